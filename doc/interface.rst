@@ -1,0 +1,415 @@
+Interface of lpc_top
+====================
+
+This page gives what is seen at the ports and registers of the linear-protection
+coordinator, fully enough to build a testbench from. Times are in cycles of the
+port's own clock. A cycle ``n`` is the cycle whose closing rising edge samples the
+inputs. All ports except ``ring_*`` belong to ``clk``.
+
+Ports
+-----
+
+=================  ====  =====  =====  ==============================================
+Port               Dir   Width  Edge   Function
+=================  ====  =====  =====  ==============================================
+``clk``            in    1      south  Core clock, 125 MHz
+``rst_n``          in    1      south  Core reset, active low, asynchronous assertion
+``fr_rx_valid``    in    4      west   Receive stream ``k`` beat valid
+``fr_rx_last``     in    4      west   Last beat of a receive message
+``fr_rx_data``     in    128    west   Stream ``k`` on bits ``32k+31:32k``
+``fr_rx_ready``    out   4      west   Receive stream ``k`` ready
+``fr_tx_valid``    out   4      west   Transmit stream ``k`` beat valid
+``fr_tx_last``     out   4      west   Last beat of a transmit message
+``fr_tx_data``     out   128    west   Stream ``k`` on bits ``32k+31:32k``
+``fr_tx_ready``    in    4      west   Transmit stream ``k`` ready
+``fab_rd_en``      in    1      east   Fabric map read request
+``fab_rd_addr``    in    9      east   Map word address
+``fab_rd_valid``   out   1      east   Read data valid
+``fab_rd_data``    out   128    east   Map word, eight 16-bit entries
+``fab_swap_req``   out   1      east   Shadow bank holds updates, swap wanted
+``fab_swap_ack``   in    1      east   Swap at this sub-frame boundary
+``ring_clk``       in    1      south  Register-ring clock, 25 MHz, asynchronous
+``ring_rst_n``     in    1      south  Ring reset, active low, asynchronous assertion
+``ring_in_valid``  in    1      south  Ring byte valid
+``ring_in_data``   in    8      south  Ring byte
+``ring_out_valid`` out   1      south  Forwarded ring byte valid
+``ring_out_data``  out   8      south  Forwarded ring byte
+``scan_mode``      in    1      south  Test mode, 0 in operation
+``scan_en``        in    1      south  Scan shift enable, 0 in operation
+``scan_in``        in    16     south  Scan chain inputs
+``scan_out``       out   16     south  Scan chain outputs
+=================  ====  =====  =====  ==============================================
+
+Every stream and fabric port is registered at the pin. In operation ``scan_mode``
+and ``scan_en`` must be held at 0.
+
+Connections
+-----------
+
+The block serves 4,096 connections ``c`` (12 bits). Connection ``c`` is handled by
+lane ``c mod 8`` at index ``c / 8`` and belongs to framer stream ``c[11:10]`` in both
+directions. Each connection has a 64-bit state word, a timer entry and one 16-bit
+entry in each map bank.
+
+Receive streams
+---------------
+
+Each stream carries messages of exactly two 32-bit beats. A beat is transferred in
+a cycle where ``fr_rx_valid[k]`` and ``fr_rx_ready[k]`` are both high.
+``fr_rx_last[k]`` is 0 on beat 0 and 1 on beat 1.
+
+Beat 0:
+
+=======  ===========  ===============================================
+Bits     Field        Meaning
+=======  ===========  ===============================================
+31:28    code         ``4'hA``
+27:17    reserved     0
+16       aps_valid    Beat 1 holds newly received APS bytes
+15       sd_p         Signal degrade on the protection path
+14       sf_p         Signal fail on the protection path
+13       sd_w         Signal degrade on the working path
+12       sf_w         Signal fail on the working path
+11:0     connection   Connection number ``c``
+=======  ===========  ===============================================
+
+Beat 1 (the received APS/PCC bytes 1 to 4):
+
+=======  ===================================================================
+Bits     Meaning
+=======  ===================================================================
+31:28    Request/state code
+27:24    Protection type, bits A, B, D, R from bit 27 down
+23:16    Requested signal
+15:8     Bridged signal
+7:0      Reserved byte, ignored
+=======  ===================================================================
+
+A message is dropped and counted as malformed when beat 0 has a wrong code,
+a reserved bit set, or ``fr_rx_last`` high. In the last case only that beat is
+dropped. When beat 1 arrives with ``fr_rx_last`` low, the message and every
+following beat up to and including the next beat with ``fr_rx_last`` high are
+dropped, and one malformed message is counted. A message on stream ``k`` whose
+``c[11:10]`` is not ``k`` is dropped and counted as misrouted. Counts are in the
+``RX_DROP`` registers.
+
+The flags are levels. Each message carries the current flags of the connection,
+whether or not they changed. Messages of one connection are taken in arrival
+order. A message is queued to the event buffer of its lane. When a buffer has no
+free entry and no waiting entry of the same connection, the stream stalls
+(``fr_rx_ready[k]`` low) until one is freed. The four streams share nothing but
+the lanes' buffers, so a stall of one stream stalls another only while both wait
+for the same lane.
+
+Transmit streams
+----------------
+
+Transmitted APS updates leave on stream ``c[11:10]`` as two-beat messages, with
+``fr_tx_valid[k]`` held high and the data unchanged until ``fr_tx_ready[k]`` is
+high. ``fr_tx_last[k]`` marks beat 1. The framer repeats the last APS of each
+connection until a new message arrives for it.
+
+=====  =======  =============================================================
+Beat   Bits     Meaning
+=====  =======  =============================================================
+0      31:28    ``4'hB``
+0      27:12    0
+0      11:0     Connection number
+1      31:28    Transmitted request/state code
+1      27:24    Protection type: A = 1, B = 1 for 1:1, D = 1, R = revertive
+1      23:16    Requested signal (0 null, 1 normal traffic)
+1      15:8     Bridged signal (0 null, 1 normal traffic)
+1      7:0      0
+=====  =======  =============================================================
+
+A message is sent when an enabled connection's transmitted APS changes, and once
+when a connection is enabled. Updates of one connection leave in the order they
+were made. Between connections the order is free. A disabled connection sends
+nothing. When ``fr_tx_ready[k]`` stays low, updates of stream ``k`` wait in the
+lanes, and the other streams are not delayed.
+
+Protection logic
+----------------
+
+Each visit of a connection evaluates its state word once, after applying the
+event and command that were waiting for it. The request codes, in rising
+priority, are: NR ``0000``, DNR ``0001``, RR ``0010``, EXER ``0100``, WTR ``0101``,
+MS ``0111``, SD ``1001``, SF ``1011``, FS ``1101``, SF-P ``1110``, LO ``1111``. A
+larger code wins.
+
+Defects
+~~~~~~~
+
+The message's four flags set the defect levels. With a hold-off of 0, a defect is
+effective while its level is high. A rise that was merged with a later fall in
+the event buffer is effective for one evaluation, and the connection is then
+visited again with the latest level (``recheck``). With a hold-off above 0, a
+defect that rises starts the hold-off timer. It becomes effective when the
+hold-off expires with its level still high. A defect whose level falls is no
+longer effective. When every defect that waited for the hold-off has fallen, the
+hold-off timer stops. Rises merged away are ignored with a hold-off above 0.
+
+Local request
+~~~~~~~~~~~~~
+
+The local request is the first that holds, with its requested signal:
+
+====  ==================================================  =======  ======
+Step  Condition                                           Request  Signal
+====  ==================================================  =======  ======
+1     operator lockout                                    LO       0
+2     SF-P effective                                      SF-P     0
+3     operator forced switch                              FS       1
+4     SF-W effective                                      SF       1
+5     SD-W effective                                      SD       1
+6     SD-P effective                                      SD       0
+7     operator manual switch                              MS       1
+8     wait-to-restore state                               WTR      1
+9     operator exercise                                   EXER     0
+10    do-not-revert state                                 DNR      1
+11    otherwise                                           NR       0
+====  ==================================================  =======  ======
+
+The wait-to-restore state holds in revertive operation when the last transmitted
+request was SF or SD with signal 1 (so the defect on working has just cleared),
+or was WTR and the wait-to-restore timer has not expired. The do-not-revert state
+holds in non-revertive operation when the last transmitted request was SF or SD
+with signal 1, or DNR. A Clear command ends both states at once.
+
+Far-end request
+~~~~~~~~~~~~~~~
+
+A received APS is accepted when its request code is one of the eleven above, its
+requested and bridged signals are 0 or 1, and its type has A = 1, D = 1 and B
+equal to the connection's architecture. An accepted APS becomes the far-end
+request and clears both protocol-failure flags. A bad code or signal sets
+``fop_inv``, a type mismatch sets ``fop_pm``, and the far-end request is then
+ignored until an accepted APS arrives. The R bit is not compared.
+
+Top request and outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the local request's code is at least the far-end request's, the local
+request is the top request and is transmitted. Otherwise the far-end request is
+the top request, and NR is transmitted with the far-end requested signal. The
+selector, the requested signal and the bridged signal all take the top request's
+signal. The bridge follows it in 1:1 and is permanent (1) in 1+1. A disabled
+connection keeps its selector and bridge at working (0), transmits nothing and
+ignores the far end, but its defect levels and far-end APS are still recorded.
+
+Timers
+~~~~~~
+
+One timer runs per connection. Hold-off counts in 100 ms ticks (settings 0 to
+100) and wait-to-restore in minutes (settings 1 to 15; 0 is taken as 1). A timer
+started with a setting of ``N`` expires on the ``N+1``-th tick boundary after the
+start, so it never expires early and is at most one step late. The hold-off
+replaces a running wait-to-restore timer. When the hold-off then stops with the
+request still WTR, the wait-to-restore timer restarts with its full time. The
+tick is ``TICK_PERIOD`` cycles of ``clk`` and the minute is 600 ticks.
+
+Visit timing
+~~~~~~~~~~~~
+
+A sweep visits each connection once every 1,024 cycles while it runs. The sweep
+runs while an event, a command or an output update waits, while a connection
+needs another visit, and for one full sweep after every tick while a timer runs.
+Otherwise it stops, and no state changes.
+
+Fabric map port
+---------------
+
+Map word ``a`` (``fab_rd_addr``) holds the entries of connections ``8a`` to
+``8a+7``. The entry of connection ``c`` is at ``fab_rd_data[16s+15:16s]`` of word
+``c[11:3]``, with ``s = c[2:0]``.
+
+=======  ===========  ===================================================
+Bits     Field        Owner
+=======  ===========  ===================================================
+15:2     provision    ring (``CONN_COMMAND`` op 4)
+1        bridge       lanes (1 bridged to protection)
+0        selector     lanes (1 selects protection)
+=======  ===========  ===================================================
+
+A read presented in cycle ``n`` (``fab_rd_en`` high) returns the word of the
+active bank in cycle ``n+4`` with ``fab_rd_valid`` high. Reads may be presented
+in every cycle. Reads continue while the sweep is stopped.
+
+Every map update (a lane's selector and bridge, or a provisioning write) goes to
+the shadow bank and into a log of 64 entries. The first update after a swap
+raises ``fab_swap_req``. The fabric answers with ``fab_swap_ack`` high for one
+cycle at a sub-frame boundary. An acknowledge counts only while ``fab_swap_req``
+is high, and ``fab_swap_req`` falls in the cycle after it. A read presented in
+the cycle after the acknowledge or later returns the new active bank. A read
+presented in the acknowledge cycle or earlier returns the old one. After the
+swap the log is copied into the new shadow bank, and updates wait until the copy
+ends (one cycle an entry). ``fab_swap_req`` can rise again only after that. While
+the log is full, updates wait in the lanes.
+
+Register ring
+-------------
+
+The ring carries frames of eight bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high. At least one cycle with ``ring_in_valid`` low separates
+two frames. The block forwards every byte after exactly 16 cycles of
+``ring_clk`` on ``ring_out_*``, unchanged except in a frame that it serves.
+
+====  ========  =================================================================
+Byte  Bits      Meaning
+====  ========  =================================================================
+0     7:6       Status: 0 not served, 1 done, 2 not ready, 3 error
+0     5:2       0
+0     1:0       Operation: 0 none, 1 read, 2 write, 3 none
+1     7:0       Hop count
+2     7:0       Register address bits 15:8
+3     7:0       Register address bits 7:0
+4-7   7:0       Data, most significant byte first
+====  ========  =================================================================
+
+The block serves a frame whose hop count is 0, whose status is 0 and whose
+operation is read or write. Every frame leaves with its hop count less one
+(modulo 256). A served frame leaves with status done, and a read with the
+register's value in bytes 4 to 7. While the core is in reset or in its initial
+sweep, a served frame leaves with status not ready and its data unchanged, and
+no register changes. An access to an undefined address, and a write to
+``CONN_COMMAND`` while a command is busy, leave with status error and change
+nothing.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Unused bits read 0.
+
+==========  ==============  ====  ============  =============================================
+Address     Name            Type  Reset         Contents
+==========  ==============  ====  ============  =============================================
+0x0000      ``ID``          RO    0x4C50_4301   Block identity and version
+0x0004      ``STATUS``      RO    0             [0] ready, [1] sweep running, [2] swap
+                                                request, [3] log copy running, [14:8] log
+                                                entries
+0x0008      ``TICK_PERIOD`` RW    12,500,000    [23:0] cycles of ``clk`` per 100 ms tick
+                                                (values below 64 are taken as 64)
+0x000C      ``WHEEL``       RO    0             [12:0] tick position, [28:16] minute position
+0x0010      ``RX_DROP_0``   RC    0             [15:0] malformed, [31:16] misrouted on stream 0;
+                                                saturating; a write clears
+0x0014      ``RX_DROP_1``   RC    0             stream 1
+0x0018      ``RX_DROP_2``   RC    0             stream 2
+0x001C      ``RX_DROP_3``   RC    0             stream 3
+0x0020      ``CONN_SELECT`` RW    0             [11:0] connection
+0x0024      ``CONN_DATA_LO`` RW   0             Command data, or state word bits 31:0
+0x0028      ``CONN_DATA_HI`` RW   0             State word bits 63:32
+0x002C      ``CONN_COMMAND`` RW   0             Write [2:0] starts an operation; read [31]
+                                                done, [30] busy, [2:0] last operation
+==========  ==============  ====  ============  =============================================
+
+Per-connection access is posted. Write ``CONN_SELECT`` and ``CONN_DATA_LO``, then
+write the operation to ``CONN_COMMAND``. ``busy`` is then set and ``done``
+cleared. The operation is applied at the connection's next visit (op 4 at the
+map unit), and ``done`` is set when it completes. Poll ``CONN_COMMAND`` for
+``done``.
+
+==  ================  =================================================================
+Op  Name              Action
+==  ================  =================================================================
+1   config write      ``CONN_DATA_LO`` [0] enable, [1] architecture (0 1+1, 1 1:1),
+                      [2] revertive, [9:3] hold-off in 100 ms, [13:10] wait-to-restore
+                      in minutes
+2   operator command  ``CONN_DATA_LO`` [2:0]: 0 clear, 1 lockout, 2 forced switch,
+                      3 manual switch, 4 exercise; others are ignored
+3   status read       The state word after the visit appears in ``CONN_DATA_HI`` and
+                      ``CONN_DATA_LO``
+4   map provision     ``CONN_DATA_LO`` [13:0] into the entry's provision field
+==  ================  =================================================================
+
+A config write that sets enable on a disabled connection makes it send its APS
+and write its map entry at that visit. Other op values are ignored and leave
+status error.
+
+State word
+----------
+
+=======  ===============  ==========================================================
+Bits     Field            Meaning
+=======  ===============  ==========================================================
+0        enable           Connection in service
+3:1      spare            0
+4        arch             0 1+1, 1 1:1
+5        revertive        1 revertive
+12:6     holdoff          Hold-off in 100 ms ticks
+16:13    wtr_minutes      Wait-to-restore in minutes
+20:17    level            Defect levels {SD-P, SF-P, SD-W, SF-W}
+24:21    effective        Effective defects, same order
+28:25    request          Top request code
+29       signal           Requested and bridged signal of the top request
+30       selector         1 selects protection
+31       bridge           1 bridges to protection
+35:32    tx_request       Transmitted request code
+39:36    far_request      Accepted far-end request code
+43:40    far_type         Accepted far-end protection type
+44       far_signal       Accepted far-end requested signal
+45       far_bridged      Accepted far-end bridged signal
+46       far_valid        A far-end APS has been accepted
+49:47    command          0 none, 1 LO, 2 FS, 3 MS, 4 EXER
+50       fop_pm           Protocol failure: type mismatch
+51       fop_inv          Protocol failure: invalid request or signal
+52       timer_gen        Flips on every timer start
+54:53    timer_kind       0 none, 1 hold-off, 2 wait-to-restore
+55       tx_pending       APS update not yet handed to the inserter
+56       map_pending      Map update not yet handed to the map unit
+57       recheck          Another visit is needed
+63:58    reserved         0
+=======  ===============  ==========================================================
+
+Where requests meet
+-------------------
+
+=====================================================  ====================================================
+Case                                                   Outcome
+=====================================================  ====================================================
+Two messages of one connection before its visit        Merged: levels take the latest, a rise is kept
+                                                       for one evaluation, the latest accepted APS wins
+A message for a connection in the cycle its index is   Goes to a new entry and is evaluated at the next
+searched, or while its entry is being evaluated        visit
+A ring command and a message for one connection in     Both apply in that evaluation. The command is
+one visit                                              applied first, then the message
+A lane update and a provisioning write to one map      Both apply. They own different bits, and their
+entry                                                  order is free
+A map update in the cycle of ``fab_swap_ack``          It is in the shadow bank before the swap, or waits
+                                                       for the copy to end. It is never lost
+A fabric read in the cycle of the role change          Returns the bank given under Fabric map port
+Messages of several streams for one lane in one cycle  Taken one a cycle, in round-robin order of streams
+APS updates of several lanes for one stream            Sent one message at a time, round-robin over lanes
+Map updates of several lanes and the ring              One a cycle, the ring first, then round-robin over
+                                                       lanes
+=====================================================  ====================================================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-stage synchroniser of its
+own clock (bypassed while ``scan_mode`` is high). Each must be held low for at
+least 4 cycles of its own clock, and ``rst_n`` also for at least 2 cycles of
+``ring_clk`` (80 ns).
+
+After ``rst_n`` rises, the block runs its initial sweep of 512 cycles. It writes
+every state word to its reset value (all fields 0: disabled, NR, working), clears
+every timer entry, and writes zero to every entry of both map banks. Bank A is
+then active. Until the sweep ends, ``fr_rx_ready`` is low, ``fr_tx_valid``,
+``fab_rd_valid`` and ``fab_swap_req`` are low, fabric reads and acknowledges
+are ignored, and ring accesses get status not ready. ``STATUS.ready`` then rises.
+Connections must be configured again after a core reset.
+
+With only the core in reset, the ring keeps forwarding frames and answers with
+status not ready. With only the ring in reset, ``ring_out_valid`` is low, frames
+are lost, the core keeps running, and an access that the core has not taken is
+dropped. An access that the core took before the ring reset completes in the
+core. Register values do not change on a ring reset.
+
+Latency and throughput
+----------------------
+
+A full sweep takes 1,024 cycles, so every waiting event is evaluated within
+1,024 cycles of its arrival at the lane. From a signal-fail flag at
+``fr_rx_*`` to the swapped map at ``fab_rd_data``, with hold-off 0, an
+immediate acknowledge and no other traffic, the latency is at most 1,600 cycles.

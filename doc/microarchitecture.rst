@@ -1,0 +1,215 @@
+Microarchitecture
+=================
+
+This page fixes the units, their connections and their cycle timing inside
+``lpc_top``. Types and constants are in ``lpc_pkg``. The port-level behaviour is
+in the interface page, which wins where the two disagree.
+
+Units
+-----
+
+=========================  ==============  ================================================
+Instance in ``lpc_top``    Module          Clock
+=========================  ==============  ================================================
+``u_rst_core``             lpc_reset_sync  ``clk``
+``u_rst_ring``             lpc_reset_sync  ``ring_clk``
+``u_gate_sweep``           lpc_clock_gate  ``clk`` to ``clk_sweep``
+``u_gate_ohx``             lpc_clock_gate  ``clk`` to ``clk_ohx``
+``u_gate_apsi``            lpc_clock_gate  ``clk`` to ``clk_apsi``
+``u_gate_map``             lpc_clock_gate  ``clk`` to ``clk_map``
+``u_ohx``                  lpc_ohx         ``clk`` (skid registers), ``clk_ohx``
+``g_lane[N].u_lane``       lpc_lane        ``clk_sweep``
+``u_sweep``                lpc_sweep       ``clk_sweep``
+``u_timer``                lpc_timer       ``clk`` (tick and wheels), ``clk_sweep``
+``u_map``                  lpc_map         ``clk`` (fabric read path), ``clk_map``
+``u_apsi``                 lpc_apsi        ``clk_apsi``, ``clk`` (output registers)
+``u_ring``                 lpc_ring_node   ``ring_clk``
+``u_regs``                 lpc_regs        ``clk``
+=========================  ==============  ================================================
+
+Macros sit inside ``lpc_sram`` wrappers named ``u_bank`` (lanes), ``u_bank_0``
+and ``u_bank_1`` (timer), ``u_bank_a_low``, ``u_bank_a_high``, ``u_bank_b_low``
+and ``u_bank_b_high`` (map), each holding ``u_macro``. The wrapper ties the BIST
+pins low, ``A_DLY`` high and ``A_REN`` high, and passes ``A_CLK``, ``A_MEN``,
+``A_WEN``, ``A_ADDR``, ``A_DIN``, ``A_BM`` and ``A_DOUT``. The macro writes on
+``A_MEN & A_WEN`` and reads on ``A_MEN & ~A_WEN`` at the rising edge, and
+``A_DOUT`` holds the last read word.
+
+All units share one clock. The gated clocks are branches of ``clk``, so every
+handshake between units is synchronous. The gate enables are built so that no
+request ever meets a stopped clock.
+
+Reset and ready
+---------------
+
+``rst_core_n`` (from ``u_rst_core``) resets every ``clk`` register with an
+asynchronous reset. ``u_sweep`` drives ``init`` high from reset until the initial
+sweep has written index 511, and ``ready`` is ``~init`` registered. Units accept
+nothing at the ports while ``ready`` is low.
+
+Sweep schedule
+--------------
+
+``u_sweep`` issues one step per cycle of ``clk_sweep`` to every lane and to the
+timer unit, through registered outputs:
+
+=====================  ====================================================
+Signal                 Meaning
+=====================  ====================================================
+``step_read``          Read ``step_read_index`` in this cycle
+``step_write``         Write ``step_write_index`` in this cycle
+``step_search``        Search the event buffer and command slot for
+                       ``step_search_index`` in this cycle
+``init``               Initial sweep: write the reset word at
+                       ``step_write_index`` (every cycle, no reads)
+``tick_sweep``         A tick arrived while a timer runs (to the timer unit)
+=====================  ====================================================
+
+A slot pair of index ``i`` (even) is four cycles: read ``i``, read ``i+1``, write
+``i``, write ``i+1``. The search of ``i`` is in the cycle before its read, and the
+search of ``i+1`` is in the read cycle of ``i``. The write of an index is exactly
+two cycles after its read. When the sweep starts, its first cycle is a search of
+the first index with nothing else, and it stops after the write of the last
+index of a slot pair. It resumes at the next index.
+
+The read data is captured in ``rd_data`` (no enable, no logic between the
+macro's ``A_DOUT`` and the register) at the end of every cycle. In the write
+cycle of index ``i``, ``rd_data`` holds the word of ``i``. The evaluation runs in
+that cycle and ends at ``A_DIN``. ``A_MEN``, ``A_WEN`` and ``A_ADDR`` come from
+registered step signals only.
+
+At 8 lanes, index ``i`` runs from 0 to 511 and a sweep has 256 slot pairs.
+
+Run rule
+~~~~~~~~
+
+The sweep runs while ``init`` is high, any lane's ``lane_work`` is high, or the
+post-tick count is not zero. A tick (``tick`` from the timer unit, one cycle of
+``clk``) while ``timers_running`` is high loads the post-tick count with 256 slot
+pairs, counted from the first slot pair that starts after the tick. When the run
+condition is false at the end of a slot pair, the sweep stops.
+
+The sweep gate's enable is the OR of: the run condition, ``init``, any lane's
+``push_valid``, any ``cmd_valid``, any ``lane_busy``, the tick while
+``timers_running``, and the sweep still inside a slot pair.
+
+Lane
+----
+
+Ports of ``lpc_lane`` (``#(parameter int LANE)``):
+
+=========================  ====  ===============================================
+Port                       Dir   Meaning
+=========================  ====  ===============================================
+``clk``, ``rst_n``         in    ``clk_sweep``, core reset
+``init``                   in    Initial sweep
+``step_*``                 in    Sweep steps
+``push_valid``             in    Event from the extractor
+``push_ready``             out   Event taken in this cycle
+``push_event``             in    ``event_t``
+``cmd_valid``              in    Command from the register block
+``cmd_ready``              out   Command taken into the slot in this cycle
+``cmd``                    in    ``command_t``
+``cmd_done``               out   One-cycle pulse at the write of the command's
+                                 visit
+``cmd_status``             out   ``state_t`` written at that visit
+``timer_flag``             in    ``timer_flag_t``, valid in the write cycle
+``timer_op``               out   ``timer_op_t``, valid the cycle after the write
+``timer_op_valid``         out   Marks ``timer_op``
+``aps_valid[4]``           out   APS output register of stream ``s`` full
+``aps_ready[4]``           in    Inserter takes it
+``aps_update[4]``          out   ``aps_update_t``
+``map_valid``              out   Map output register full
+``map_ready``              in    Map unit takes it
+``map_update``             out   ``map_update_t``
+``lane_work``              out   Event entries, a command, or words with a pending
+                                 bit remain (keeps the sweep running)
+``lane_busy``              out   ``lane_work`` or an output register is full
+                                 (keeps the clock running)
+=========================  ====  ===============================================
+
+The event buffer has ``EVENT_DEPTH`` entries, each with valid, in-flight, index,
+levels, kept rises (one a defect), and the latest APS. A kept rise is set when any
+message merged into the entry had that level high, so the evaluation sees
+``level | rise``. A push merges into a
+valid entry of the same index that is not in flight, unless that index is being
+searched in the same cycle. Otherwise it takes a free entry. ``push_ready`` is
+low when neither is possible. The search marks the matching entry in flight and
+its fields are carried to the write cycle. The entry is freed at the write.
+
+The command slot holds one command. The search of its index takes it in the same
+way, and ``cmd_done`` pulses at the write. A status read returns the word as
+written.
+
+The lane counts words of its bank with ``tx_pending``, ``map_pending`` or
+``recheck`` set, from the old and new words at every write. The count is cleared
+by the initial sweep.
+
+A pending APS update is loaded into the stream's output register when the
+register is empty at the write, and ``tx_pending`` is then cleared. The same holds
+for the map output register and ``map_pending``.
+
+Timer unit
+----------
+
+At 8 lanes, timer bank 0 holds lanes 0 to 3 and bank 1 lanes 4 to 7, four
+16-bit ``timer_entry_t`` to a word, lane ``l`` in bits ``16(l mod 4)+15:16(l mod 4)``
+of word ``i``. The unit reads the words of the next slot pair's two indexes while
+the lanes work on the current one, holds them, and compares each entry with the
+wheel position in the cycle before the lane's write cycle, so that a stopped
+sweep never leaves a stale comparison. It hands ``timer_flag`` to each lane
+(expired, kind, generation), takes ``timer_op`` back, computes the new deadline
+as the wheel position plus the duration plus one, and writes the word in a later
+slot pair's write cycles, long before the index is read again. Held entries stay
+in their registers across a stop. Entry ``e`` has expired when
+``(position - e.deadline) mod 8192 < 4096``, using the tick wheel for hold-off and
+the minute wheel for wait-to-restore.
+
+``tick`` pulses every ``TICK_PERIOD`` cycles of ``clk``. The tick wheel counts
+ticks and the minute wheel counts every 600 ticks. These run on ``clk``.
+``timers_running`` is high while any entry has a kind other than none.
+
+Map unit
+--------
+
+Bank A is ``u_bank_a_low`` (slots 0 to 3) and ``u_bank_a_high`` (slots 4 to 7),
+bank B likewise. ``A_BM`` selects the 16-bit slot and, within it, either the
+selector and bridge bits or the provision bits. The unit takes one update a
+cycle from the lanes' map registers (round-robin) and the register block's
+provisioning writes (first), writes the shadow bank and appends to the log. It
+drives ``fab_swap_req`` from a register, takes the acknowledge, swaps roles,
+copies the log, and serves fabric reads with a fixed latency of four cycles.
+Only the update path is behind ``u_gate_map``.
+
+Extractor and inserter
+----------------------
+
+``lpc_ohx`` registers each receive stream at the pins (skid registers on
+``clk``), assembles and checks messages behind ``u_gate_ohx``, and pushes each to
+its lane. Per lane it picks one stream a cycle, round-robin. ``lpc_apsi`` picks
+for each stream one of the lanes' APS registers (round-robin), and sends the two
+beats from output registers at the pins.
+
+Register ring
+-------------
+
+``lpc_ring_node`` delays the ring by 16 cycles and serves frames as the interface
+page describes. It runs a four-phase request and acknowledge with ``lpc_regs``
+through ``lpc_sync`` stages. The address, write data and read data of the
+crossing have no reset and change only while request and acknowledge are both
+low. Only the handshake control is reset. The node learns the core's ``ready``
+through a synchroniser, and answers not ready at once when it is low. It drops
+the request when the acknowledge has not come by the cycle that byte 0 must
+leave, and answers not ready.
+
+``lpc_regs`` holds the registers, serves an access when the synchronised request
+rises while ``ready`` is high, sends per-connection commands to lane
+``c mod 8`` (ops 1 to 3) or the map unit (op 4), and keeps ``busy`` and
+``done``.
+
+Scan
+----
+
+The RTL has the scan ports. ``scan_out`` is tied to 0 in RTL, and the flow
+replaces flip-flops with scan flip-flops and stitches the chains. The clock gates'
+``SCE`` pin is ``scan_en``. ``scan_mode`` bypasses both reset synchronisers.
