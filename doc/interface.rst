@@ -284,7 +284,7 @@ Addresses are byte addresses of 32-bit registers. Unused bits read 0.
 Address     Name            Type  Reset         Contents
 ==========  ==============  ====  ============  =============================================
 0x0000      ``ID``          RO    0x4C50_4301   Block identity and version
-0x0004      ``STATUS``      RO    0             [0] ready, [1] sweep running, [2] swap
+0x0004      ``STATUS``      RO    0             [0] ready, [1] sweep clock running, [2] swap
                                                 request, [3] log copy running, [14:8] log
                                                 entries
 0x0008      ``TICK_PERIOD`` RW    12,500,000    [23:0] cycles of ``clk`` per 100 ms tick
