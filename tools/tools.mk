@@ -1,0 +1,16 @@
+# Tool commands
+
+# Synthesis: gatesyn, from a Tcl script that reads its inputs from the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Place and route: laypnr runs the flow's OpenROAD scripts, 8 threads
+LAYOUT = laypnr -threads 8 -no_splash -exit
+
+# Simulation: poppy, four-state
+SIMULATE = poppy sim
+
+# Equivalence: eqcheck, from a job file
+PROVE = eqcheck --config
+
+# Version lines for run records
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
