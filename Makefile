@@ -1,0 +1,92 @@
+# lpc_top build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Build folders
+FLOW_DIR ?= build/flow
+export FLOW_RESULTS := $(FLOW_DIR)/results
+export FLOW_REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+STAMPS := $(FLOW_DIR)/stamps
+
+# Sources
+export DESIGN_TOP := lpc_top
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
+
+# Show a stage's own progress lines and errors, keep the rest in its log
+PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
+
+.PHONY: all synth floorplan grid scan place early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
+all: place
+
+$(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
+	@mkdir -p $@
+
+# A stage reruns when the content of its inputs changes: each stamp holds their checksums and is
+# rewritten only when one of them differs.
+define inputs
+$(STAMPS)/$(1).sum: $(filter $(FLOW_RESULTS)/%,$(2)) FORCE | $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+$(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)))
+$(FLOW_RESULTS)/1_synth.v: $(STAMPS)/synth.sum | $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS)
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	SYNTH_SDC=constraints/lpc_top_func.sdc SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_REPORTS) \
+	    $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log $(PROGRESS)
+
+# Floorplan, pins and tracks
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/settings/floorplan.tcl
+$(eval $(call inputs,floorplan,$(FLOW_RESULTS)/1_synth.v $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@echo "floorplan"
+	$(LAYOUT) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl 2>&1 $(PROGRESS)
+
+# Power grid
+$(eval $(call inputs,grid,$(FLOW_RESULTS)/2_floorplan.odb flow/grid.tcl flow/settings/grid.tcl $(LAYOUT_COMMON)))
+$(FLOW_RESULTS)/3_grid.odb: $(STAMPS)/grid.sum
+	@echo "power grid"
+	$(LAYOUT) -log $(LOGS)/3_grid.log flow/grid.tcl 2>&1 $(PROGRESS)
+
+# Scan flops and chains
+$(eval $(call inputs,scan,$(FLOW_RESULTS)/3_grid.odb flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/4_scan.odb: $(STAMPS)/scan.sum
+	@echo "scan insertion"
+	$(LAYOUT) -log $(LOGS)/4_scan.log flow/scan.tcl 2>&1 $(PROGRESS)
+
+# Placement
+PLACE_INPUTS := flow/place.tcl flow/report_place.tcl flow/plan.tcl flow/settings/place.tcl flow/settings/floorplan.tcl
+$(eval $(call inputs,place,$(FLOW_RESULTS)/4_scan.odb $(PLACE_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/5_place.odb: $(STAMPS)/place.sum
+	@echo "placement"
+	$(LAYOUT) -log $(LOGS)/5_place.log flow/place.tcl 2>&1 $(PROGRESS)
+	@cat $(FLOW_REPORTS)/5_place_summary.rpt
+$(FLOW_RESULTS)/5_place.def: $(FLOW_RESULTS)/5_place.odb
+
+synth: $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+grid: $(FLOW_RESULTS)/3_grid.odb
+scan: $(FLOW_RESULTS)/4_scan.odb
+place: $(FLOW_RESULTS)/5_place.odb
+
+# Sign-off's check of constraints on the placed layout
+early: $(FLOW_RESULTS)/5_place.def
+	signoff run signoff/lpc_top.toml --early $<
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS)

@@ -1,0 +1,73 @@
+# Floorplan
+
+source flow/kit.tcl
+source flow/settings/floorplan.tcl
+source flow/plan.tcl
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+
+read_verilog $results/1_synth.v
+link_design lpc_top
+source flow/timing.tcl
+
+# Outline
+set margin $floorplan(margin)
+set die_width [expr {$floorplan(core_width) + 2 * $margin}]
+set die_height [expr {$floorplan(core_height) + 2 * $margin}]
+initialize_floorplan -site $floorplan(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $floorplan(core_width)}] [expr {$margin + $floorplan(core_height)}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $floorplan(track_x) -y_offset 0 -y_pitch $floorplan(track_y)
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macros, found by master and named by bank
+set block [ord::get_db_block]
+set placed {}
+foreach inst [lsort -command compare_names [macro_instances]] {
+    set bank [bank_of [$inst getName]]
+    if {$bank eq "" || ![dict exists $floorplan(banks) $bank]} {
+        error "macro [$inst getName] has no place in the plan"
+    }
+    if {$bank in $placed} {
+        error "bank $bank is claimed by two macros"
+    }
+    lassign [dict get $floorplan(banks) $bank] column row
+    set orientation [dict get $floorplan(rows) $row]
+    set x [snap [dict get [plan_columns] $column] $floorplan(track_x)]
+    set y [dict get [plan_rows] $row]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $bank
+    puts "floorplan: $bank [$inst getName] at $x $y $orientation"
+}
+if {[llength $placed] != [dict size $floorplan(banks)]} {
+    error "placed [llength $placed] macros, the plan has [dict size $floorplan(banks)]"
+}
+
+# Rows beside and under the macros
+cut_rows -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo)
+
+# Hard keep-out in the gap between back-to-back rows
+foreach {lower upper} {1 2 3 4} {
+    set bottom [expr {[dict get [plan_rows] $lower] + $macro_height}]
+    set top [dict get [plan_rows] $upper]
+    create_blockage -region [list [core_x0] $bottom [core_x1] $top]
+}
+
+# Soft blockages in the vertical channels; the east channel keeps room for the fabric port registers
+foreach {name x0 x1} [plan_channels] {
+    if {$name eq "east"} {
+        create_blockage -region [list $x0 [core_y0] $x1 [core_y1]] -max_density $floorplan(channel_density)
+    } else {
+        create_blockage -region [list $x0 [core_y0] $x1 [core_y1]] -soft
+    }
+}
+
+source flow/pins.tcl
+
+write_db $results/2_floorplan.odb

@@ -1,0 +1,52 @@
+# Floorplan settings
+
+# Outline: 6520 sites by 547 rows inside a 30.24 um margin, which is a whole number of
+# Metal2 (0.48 um) and Metal3 (0.42 um) pitches, so tracks, sites and rows share one origin
+set floorplan(site)        CoreSite
+set floorplan(margin)      30.24
+set floorplan(core_width)  3129.60
+set floorplan(core_height) 2067.66
+
+# Routing tracks on Metal1 to Metal5, in um
+set floorplan(track_x) 0.48
+set floorplan(track_y) 0.42
+
+# Macro columns, west to east
+set floorplan(west_zone) 320.0
+set floorplan(channel)   150.0
+
+# Macro rows, south to north, with their orientation
+set floorplan(pair_gap) 10.0
+set floorplan(rows) {
+    1 R0
+    2 MX
+    3 R0
+    4 MX
+    5 R0
+}
+
+# Bank of each macro, by column and row
+set floorplan(banks) {
+    lane0       {A 1}
+    lane1       {B 1}
+    lane2       {C 1}
+    lane3       {A 2}
+    lane4       {B 2}
+    map_a_low   {C 2}
+    timer0      {A 3}
+    timer1      {B 3}
+    map_b_low   {C 3}
+    lane5       {A 4}
+    lane6       {B 4}
+    lane7       {C 4}
+    map_a_high  {B 5}
+    map_b_high  {C 5}
+}
+
+# Keep-out around each macro, and the density allowed in the vertical channels
+set floorplan(halo)             2.0
+set floorplan(channel_density)  20.0
+
+# Pin layers
+set floorplan(pin_layer_h) Metal3
+set floorplan(pin_layer_v) Metal2

@@ -1,0 +1,20 @@
+# Power grid settings, widths and pitches in um
+
+# Standard-cell rails
+set grid(rail_width) 0.44
+
+# TopMetal1 stripes, vertical
+set grid(tm1_width)  4.0
+set grid(tm1_pitch)  75.6
+set grid(tm1_offset) 20.0
+
+# TopMetal2 straps, horizontal, which are the block's supply pins.
+# They stay at 5 um or less, so the wide-line spacing rule of TopMetal2 never applies.
+set grid(tm2_width)  5.0
+set grid(tm2_pitch)  60.48
+set grid(tm2_offset) 15.0
+
+# Metal5 straps across each macro
+set grid(macro_width)  2.0
+set grid(macro_pitch)  19.2
+set grid(macro_offset) 4.0
