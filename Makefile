@@ -85,6 +85,24 @@ place: $(FLOW_RESULTS)/5_place.odb
 early: $(FLOW_RESULTS)/5_place.def
 	signoff run signoff/lpc_top.toml --early $<
 
+# Floorplan targets on a layout, by default the placed one
+CHECK_DEF ?= $(FLOW_RESULTS)/5_place.def
+check-floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) flow/check_floorplan.tcl 2>&1 | { grep --line-buffered -E '^check:|passed|rror' || true; }
+
+# The floorplan check must fail on a layout with planted faults
+test-check-floorplan: $(CHECK_DEF)
+	@echo "floorplan check on planted faults"
+	CHECK_GOOD_DEF=$(CHECK_DEF) CHECK_BAD_DEF=$(FLOW_RESULTS)/floorplan_faults.def \
+	    $(LAYOUT) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1
+	CHECK_DEF=$(FLOW_RESULTS)/floorplan_faults.def $(LAYOUT) flow/check_floorplan.tcl \
+	    > $(LOGS)/floorplan_faults_check.log 2>&1; test $$? -eq 1
+	@missed=0; while read -r line; do \
+	    if grep -q -F "$$line" $(LOGS)/floorplan_faults_check.log; then echo "found: $$line"; \
+	    else echo "missed: $$line"; missed=$$((missed + 1)); fi; \
+	done < tests/cases/floorplan_faults.expect; \
+	echo "$$(( $$(wc -l < tests/cases/floorplan_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 

@@ -89,3 +89,37 @@ proc macro_instances {} {
 proc compare_names {a b} {
     string compare [$a getName] [$b getName]
 }
+
+# Standard-cell area, macro area, and a list of cell and area
+proc cell_areas {} {
+    set cell_area 0.0
+    set macro_area 0.0
+    set areas {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ne "CORE_SPACER"} {
+            set cell_area [expr {$cell_area + $area}]
+            lappend areas $inst $area
+        }
+    }
+    list $cell_area $macro_area $areas
+}
+
+# Density of each plan region, counting each cell by its centre
+proc region_densities {areas} {
+    set densities {}
+    foreach {name x0 y0 x1 y1} [plan_regions] {
+        set inside 0.0
+        foreach {inst area} $areas {
+            set box [$inst getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set inside [expr {$inside + $area}] }
+        }
+        lappend densities $name [expr {$inside / (($x1 - $x0) * ($y1 - $y0))}]
+    }
+    return $densities
+}

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 # Path groups for the report
 set macros [lsort -command compare_names [macro_instances]]
 set macro_cells [get_cells [lmap inst $macros { $inst getName }]]
-set registers [all_registers -edge_triggered]
+set registers [get_cells -quiet [lmap cell [all_registers -cells -edge_triggered] { expr {[get_property $cell is_macro] ? [continue] : [get_full_name $cell]} }]]
 group_path -name macro_read -from $macro_cells
 group_path -name macro_write -to $macro_cells
 group_path -name input -from [all_inputs]
@@ -29,10 +29,6 @@ foreach group {register macro_read macro_write input output} {
     lassign [worst_path -path_group $group] slack from to
     puts $summary [format "%-14s %9s  %s" $group $slack $to]
 }
-foreach clock {clk ring_clk} {
-    lassign [worst_path -path_group $clock] slack from to
-    puts $summary [format "%-14s %9s  %s" $clock $slack $to]
-}
 puts $summary "worst slack [format %.3f [sta::worst_slack -max]]  total negative slack [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "worst hold slack [format %.3f [sta::worst_slack -min]]"
 
@@ -54,46 +50,21 @@ foreach inst $macros {
 }
 
 # Cells and utilization
-set block [ord::get_db_block]
-set cell_area 0.0
-set cell_count 0
-set macro_area 0.0
-set areas {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    if {[$master getType] in {CORE_SPACER}} continue
-    incr cell_count
-    set cell_area [expr {$cell_area + $area}]
-    lappend areas $inst $area
-}
-set core [$block getCoreArea]
+lassign [cell_areas] cell_area macro_area areas
+set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts $summary ""
-puts $summary "cells $cell_count"
+puts $summary "cells [expr {[llength $areas] / 2}]"
 puts $summary "cell area [format %.0f $cell_area] um2, macro area [format %.0f $macro_area] um2"
 puts $summary "utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%"
 
-# Density of each plan region, by the centre of each cell
+# Density of each plan region
 puts $summary ""
-puts $summary [format "%-12s %10s %10s %8s" region area cells density]
+puts $summary [format "%-12s %8s" region density]
 set over {}
-foreach {name x0 y0 x1 y1} [plan_regions] {
-    set inside 0.0
-    foreach {inst area} $areas {
-        set box [$inst getBBox]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set inside [expr {$inside + $area}] }
-    }
-    set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-    set density [expr {$inside / $region_area}]
+foreach {name density} [region_densities $areas] {
     if {$density > $place(region_limit)} { lappend over $name }
-    puts $summary [format "%-12s %10.0f %10.0f %7.1f%%" $name $region_area $inside [expr {100 * $density}]]
+    puts $summary [format "%-12s %7.1f%%" $name [expr {100 * $density}]]
 }
 puts $summary "regions over [expr {100 * $place(region_limit)}]%: [expr {[llength $over] ? $over : "none"}]"
 close $summary

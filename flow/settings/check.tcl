@@ -1,0 +1,19 @@
+# Floorplan target settings
+
+# Outline: a 3:2 die with the core about 30 um inside it
+set check(aspect)        1.5
+set check(aspect_margin) 0.01
+set check(core_margin)   {29.5 31.0}
+
+# Utilization of cells and macros over the core, and of every plan region
+set check(utilization_max) 0.70
+set check(region_max)      0.65
+
+# Distance from a stream or fabric port to the flops it feeds, in um
+set check(port_register_max) {fr_ 340.0 fab_ 200.0}
+
+# Layers
+set check(pin_layers)    {Metal2 Metal3}
+set check(signal_top)    Metal5
+set check(supply_layers) {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}
+set check(tm2_wide)      5.0
