@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan of ``lpc_top`` was reviewed before any design work by reviewers who
+had no part in it and saw only the requirements and the plan. Each case below
+is a fault that the review showed with a concrete failing case. The plan was
+fixed for each one, and the fixes are part of *Specification of lpc_top* and
+*Interface of lpc_top*. Rows DR-1 to DR-11 come from the first review of the
+plan and rows R2-1 to R2-4 from a second one. The testbench runs are named in
+*Specification of lpc_top*, section Verification. The state of a case becomes
+closed when the run that covers it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 24 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+     - State
+   * - DR-1
+     - The event buffers, command slots and tick counter were behind the sweep
+       clock gate. With the sweep stopped, an SF push was never written, a ring
+       command was lost, and a wait-to-restore never expired because the tick
+       counter had stopped.
+     - serious
+     - The tick counter, minute divider and wheels run on the free-running
+       clock. The sweep gate opens on a push or command request and on stored
+       work, and a sender holds its request until it is taken.
+     - Testbench runs events (SF while the sweep is stopped), ring (command
+       while stopped) and timers (WTR with no other traffic)
+     - open
+   * - DR-2
+     - ``fab_swap_req`` was the log's not-empty flag and stayed high through the
+       copy. With an immediate acknowledge and eight logged updates the fabric
+       swapped twice, and the active bank kept only two of the eight updates.
+     - serious
+     - An append sets the request and the acknowledge clears it. The
+       acknowledge counts only while the request is high, and updates wait
+       during the copy, so the request cannot rise again before the copy ends.
+     - Testbench run map (three or more logged updates with an immediate
+       acknowledge, an acknowledge in each cycle of a copy, both banks checked
+       after each swap)
+     - open
+   * - DR-3
+     - One APS output register in each lane served all four streams. With
+       ``fr_tx_ready[2]`` held low, all the lanes' registers filled with stream 2
+       updates and APS stopped on all streams.
+     - serious
+     - Each lane has one APS output register a stream.
+     - Testbench run backpressure (one stream's ready held low while the other
+       three are checked)
+     - open
+   * - DR-4
+     - A full lane output register did not keep the sweep clock running. After
+       a burst that filled all eight APS registers as the last traffic, the gate
+       closed before the inserter took them and the updates were stranded.
+     - serious
+     - A full lane output register is part of the sweep gate's enable.
+     - Testbench run backpressure (burst on one index of all lanes as the last
+       traffic, then each APS message checked)
+     - open
+   * - DR-5
+     - An event that merged into an entry in the cycle the sweep searched it was
+       freed at the write without being evaluated, so an SF-P rise was lost
+       behind an SF-W rise.
+     - serious
+     - A push for a connection that is being searched, or whose entry is in
+       flight, takes a new entry and is evaluated in the next sweep.
+     - Testbench run events (a push in each cycle from the search to the
+       write) and the Murphi model of the lane pipeline
+     - open
+   * - DR-6
+     - A tick between the timer compare and the lane's visit made the post-tick
+       sweep miss that connection. With an equality compare the timer then never
+       fired.
+     - serious
+     - The post-tick sweep counts from the first slot pair compared against the
+       new position, and expiry uses a compare that is safe across wheel wrap.
+     - Testbench run timers (a tick at each offset around one compare, a
+       deadline across a wheel wrap)
+     - open
+   * - DR-7
+     - The timer writes trail the lanes by two slot pairs, so a rule to stop
+       after all writes in flight could not be met. The sweep did not stop
+       and the idle-power target failed.
+     - serious
+     - The sweep stops after the lanes' last write, and the timer unit keeps its
+       held entries in registers across the stop.
+     - Testbench run idle (``STATUS`` bit 1 reads 0 once the work is gone) and
+       the idle-power ratio script
+     - open
+   * - DR-8
+     - Delaying the capture flops' clock by 0.3 ns, on top of 0.27 to 0.33 ns
+       of register skew, used up the 0.6 ns skew limit and added to the
+       insertion delay.
+     - serious
+     - Capture flops are not delayed. Extra margin comes from taking a
+       macro's ``A_CLK`` at most 0.2 ns earlier, counted in the skew over all
+       sinks. By the budget in *Specification of lpc_top*, section Read
+       capture, the capture closes with 0.06 to 0.12 ns without it.
+     - Placed timing of all read-capture paths at the slow corner, and the
+       clock insertion and skew script at each corner
+     - open
+   * - DR-9
+     - Lanes 0 to 3 and lanes 4 to 7 shared two bands of about 0.72 mm² each,
+       which were 69 to 97 % full before the tree and repair.
+     - serious
+     - Each lane has a patch of a band to itself, facing at most one lane
+       bank. The timer and map banks face lane patches or the map unit's patch.
+     - Floorplan check, region densities at placement and after routing, each
+       at most 65 %
+     - open
+   * - DR-10
+     - A hold-off of zero started a timer one 100 ms step away, up to 12.5
+       million cycles against a latency bound of 1,600 cycles.
+     - minor
+     - A hold-off of zero starts no timer, and the flag acts in the same visit.
+     - Testbench run latency (hold-off zero)
+     - open
+   * - DR-11
+     - The planned widths added up to 3,133 µm in a 3,130 µm core, and the
+       fabric control ports beside rows 3 and 4 could not be registered at their
+       pins.
+     - minor
+     - West zone of 320 µm, channels of 150 µm and an east channel of about
+       157 µm that may hold the port registers.
+     - Floorplan check (pin sides, distance from each port to its register)
+     - open
+   * - R2-1
+     - A short SF pulse merged in the event buffer (rise, then fall before the
+       visit, hold-off zero, quiet block) could leave the connection on
+       protection for good. The visit that acted on the rise freed the entry,
+       and nothing else kept the sweep running to see the low level.
+     - serious
+     - The visit stores the latest level and sets the state word's ``recheck``
+       bit. The sweep keeps running until another visit evaluates the low level
+       and starts the wait-to-restore.
+     - Testbench run events (short SF pulse on a quiet block)
+     - open
+   * - R2-2
+     - After a core-only reset the framers kept repeating the old APS (SF, for
+       example), because lanes send APS only when it changes.
+     - serious
+     - Enabling a connection sets ``tx_pending`` and ``map_pending``, so it sends
+       its current APS and writes its map entry at that visit.
+     - Testbench run resets
+     - open
+   * - R2-3
+     - With one timer entry a connection, a hold-off that replaced a running
+       wait-to-restore could leave the connection on protection indefinitely
+       when the defect cleared before the hold-off expired.
+     - serious
+     - The hold-off replaces the WTR timer. When the hold-off stops with the
+       request still WTR, the full WTR restarts.
+     - Testbench run timers
+     - open
+   * - R2-4
+     - An asynchronous ring reset during a ring-to-core write could corrupt the
+       address and data that the core samples.
+     - serious
+     - The crossing's address, data and read-data registers have no reset and
+       change only while request and acknowledge are both low. Only the
+       handshake control is reset.
+     - Testbench run resets (a ring reset in each cycle of a transfer) and the
+       crossing check of sign-off
+     - open

@@ -1,0 +1,647 @@
+Specification of lpc_top
+========================
+
+``lpc_top`` coordinates G.873.1 linear protection (1+1 and 1:1, bidirectional,
+revertive) for 4,096 OTN connections of the access switch. It takes the
+signal-fail and signal-degrade flags and the received APS/PCC bytes of each
+connection from four line framers, runs each connection's request logic, sends
+the transmitted APS bytes back to the framers and keeps the connection map that
+the switch fabric reads. It is built on IHP SG13G2 as one flat level at 125 MHz,
+with about 105,000 instances (an estimate until synthesis) and fourteen
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
+
+What you see at the ports and registers is fixed in *Interface of lpc_top*, and
+the cycle timing inside the block in *Microarchitecture*. This page is the plan
+that both follow. Where this page and the interface page disagree, the
+interface page is right.
+
+Data flow
+---------
+
+A framer message enters on the west edge, is checked by the overhead extractor
+and is queued to the event buffer of the lane that owns the connection. The lane
+applies it when the sweep next visits the connection, and the evaluation may
+change the transmitted APS, the selector and the bridge. APS changes leave
+through the APS inserter on the west edge. Selector and bridge changes go to the
+shadow bank of the map unit, which swaps banks with the fabric by request and
+acknowledge, and the fabric reads the active bank on the east edge.
+
+Connection ``c`` (12 bits) belongs to lane ``c mod LANES`` at index
+``c / LANES``, and to framer stream ``c[11:10]`` in both directions.
+
+Units
+-----
+
+========================  ==================================  ==============  ====================================
+Unit                      Module                              Macros          Clock
+========================  ==================================  ==============  ====================================
+Overhead extractor        ``lpc_ohx``                         none            ``clk`` (pin registers), ``clk_ohx``
+Protection lanes          ``lpc_lane`` (one a lane)           8 state banks   ``clk_sweep``
+Sweep sequencer           ``lpc_sweep``                       none            ``clk_sweep``
+Timer unit                ``lpc_timer``                       2 timer banks   ``clk`` (tick, wheels), ``clk_sweep``
+Map unit                  ``lpc_map``                         4 map banks     ``clk`` (fabric reads), ``clk_map``
+APS inserter              ``lpc_apsi``                        none            ``clk_apsi``, ``clk`` (pin registers)
+Register ring node        ``lpc_ring_node``                   none            ``ring_clk``
+Registers                 ``lpc_regs``                        none            ``clk``
+Wrappers                  ``lpc_sram``, ``lpc_clock_gate``,   none            as used
+                          ``lpc_sync``, ``lpc_reset_sync``
+========================  ==================================  ==============  ====================================
+
+The macro wrapper ties the BIST pins low and ``A_DLY`` high. The clock-gate
+wrapper holds one ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. The
+gated clocks are branches of ``clk``, and the handshakes between units are
+therefore synchronous.
+
+Sweep and lane loop
+-------------------
+
+Each lane owns one state bank of 512 words, one 64-bit state word a connection.
+The fields of the word are listed in *Interface of lpc_top*, section State word.
+The single port of the bank runs a fixed slot pair of four cycles for the even
+index ``i``:
+
+=====  ===============  =================  ======================================
+Cycle  Bank port        Event search       Evaluation
+=====  ===============  =================  ======================================
+0      read ``i``       ``i+1``
+1      read ``i+1``
+2      write ``i``                         ``i``, from ``rd_data`` to ``A_DIN``
+3      write ``i+1``    ``i+2`` (next)     ``i+1``
+=====  ===============  =================  ======================================
+
+The read data is captured in ``rd_data`` at the macro pins at the end of the
+cycle after the read. In the write cycle the request-priority compare and the
+next-state choice run from ``rd_data`` and end at ``A_DIN``. This one-cycle path
+is the lane loop. ``A_MEN``, ``A_WEN`` and ``A_ADDR`` come from the registered
+step signals alone, because ``A_MEN`` and ``A_WEN`` need 0.3 to 0.4 ns of
+setup at the slow corner, while ``A_DIN`` needs none. A lane finishes one
+connection every two cycles, so a sweep takes ``8192 / LANES`` cycles (1,024 at
+8 lanes, 8.2 µs).
+
+Events take no slots. A push from the extractor goes into the lane's event
+buffer of 16 entries (``EVENT_DEPTH``), merging into a waiting entry of the same
+connection where it can. The search marks the matching entry in flight, and the
+entry is freed at the write. A push for a connection that is being searched in
+that cycle, or whose entry is in flight, takes a new entry and is evaluated in
+the next sweep. Without this rule a flag merged after the search would be freed
+without being evaluated. The buffer is full only when all its entries hold
+different connections, and the extractor then stalls that stream. Because each
+entry is taken within one sweep, the buffer cannot deadlock. A per-connection command
+from the ring waits in a one-entry command slot and is taken by the search in
+the same way.
+
+The outputs never stall the loop. A change of the transmitted APS sets
+``tx_pending`` and a change of selector or bridge sets ``map_pending``. At each
+visit, including the one that made the change, a pending update is loaded into
+the lane's APS output register for the connection's stream (four a lane) or
+into its map output register, if that register is empty, and the bit is cleared
+in the written word. Otherwise the update waits for the next sweep. A
+connection that is enabled sets both bits and thus sends its APS and writes its
+map entry at that visit.
+
+The sweep runs while any event entry, command or pending bit is left, while a
+word has ``recheck`` set, and for one full sweep after each 100 ms tick while
+any timer runs. That sweep is counted from the first slot pair that compares
+against the new wheel position. Otherwise the sequencer stops after the lanes'
+last write of a slot pair and later resumes at the next index.
+
+The lanes, the sequencer, the timer unit's sweep side and their banks sit behind
+the sweep clock gate. Its enable is the OR of the run condition, the initial
+sweep, a push request, a command request, a full lane output register, a tick
+while a timer runs, and a slot pair still in progress. A sender holds its
+request until the lane takes it, which means that no request meets a stopped
+clock.
+
+Timer unit
+----------
+
+The timer unit keeps one 16-bit entry a connection (kind, generation bit,
+13-bit deadline), four entries to a timer-bank word. At 8 lanes, index ``i`` of
+lanes 0 to 3 is in word ``i`` of timer bank 0 and of lanes 4 to 7 in word ``i``
+of timer bank 1. The unit reads the two words of the next slot pair while the
+lanes work on the current one, compares each entry in the cycle before the
+lane's write cycle, and hands each lane an expiry flag with its read data. The
+lane alone decides to start, stop or keep its timer. The unit writes the
+returned entry two slot pairs later, long before that index is read again. Its
+held entries stay in their registers while the sweep is stopped.
+
+========================  =====================================================
+Item                      Rule
+========================  =====================================================
+Tick                      Every ``TICK_PERIOD`` cycles of ``clk`` (12,500,000
+                          after reset, 100 ms), on the free-running clock
+Tick wheel                Counts ticks, 13 bits, used by hold-off
+Minute wheel              Counts every 600 ticks, 13 bits, used by
+                          wait-to-restore
+Deadline                  Wheel position + setting + 1. A timer does not
+                          expire early and is at most one step late
+Expiry                    ``(position - deadline) mod 8192 < 4096``, which makes
+                          wheel wrap harmless
+Hold-off of zero          Starts no timer, and the flag acts in the same visit
+Hold-off during WTR       Replaces the WTR entry. When the hold-off stops with
+                          the request still WTR, the full WTR restarts
+========================  =====================================================
+
+The longest deadlines, 101 ticks for a hold-off and 16 minutes for a
+wait-to-restore, stay far below the half range of 4,096 steps. The sweep that
+follows a tick visits each connection within 1,024 cycles, and an expired entry
+is therefore acted on long before its compare could wrap.
+
+Map unit
+--------
+
+Bank A is made of the macros ``u_bank_a_low`` (slots 0 to 3) and
+``u_bank_a_high`` (slots 4 to 7), and bank B likewise. Each bank holds 512 words
+of 128 bits, eight 16-bit entries a word. The lanes own the selector and bridge
+bits of an entry and the ring's provisioning writes own the provision field. Both
+use bit-masked writes, and no update reads first.
+
+An update goes to the shadow bank and into a log of 64 entries
+(``MAP_LOG_DEPTH``). An append sets ``fab_swap_req``, and the acknowledge clears
+it. The acknowledge counts only while the request is high. The banks change
+roles in the cycle after the acknowledge, and the log is then copied into the
+new shadow bank at one entry a cycle. New updates wait until the copy ends, so
+an old entry never overwrites a newer one and the request cannot rise again
+before the copy is complete. A full log refuses updates, and the lanes keep them
+pending.
+
+A fabric read registers ``fab_rd_en`` and ``fab_rd_addr``, reads both macros of
+the active bank, captures the data at the macro pins, selects the bank and
+registers ``fab_rd_data`` with ``fab_rd_valid``, four cycles after the read is
+presented. The read path stays on the free-running clock, and reads continue
+while the sweep is stopped.
+
+Register ring
+-------------
+
+The ring node forwards each ring byte after 16 cycles of ``ring_clk``. This
+delay is long enough to finish an access to this block inside the frame. The
+address is complete after byte 3 and the write data after byte 7, and the
+status must leave with byte 0 in cycle 16. In between, the node runs a
+four-phase request and acknowledge with ``lpc_regs`` through two-flop
+synchronisers. The crossing's address, write data and read data registers have
+no reset and change only while request and acknowledge are both low. If the
+acknowledge has not come by the cycle that byte 0 must leave, the node drops the
+request and answers not ready. Per-connection accesses are posted. You write
+the connection and the command, then poll the done bit of ``CONN_COMMAND``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-stage synchroniser of its
+own clock, which ``scan_mode`` bypasses. Assertion clears all registers of the
+domain at once, without a clock. The minimum lengths therefore only have to
+cover what a reset cannot clear by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum length
+     - Must clear
+   * - ``rst_n``
+     - 4 cycles of ``clk`` and 2 cycles of ``ring_clk`` (80 ns)
+     - All ``clk`` registers. These include the event buffers, command slots and
+       output registers, the timer unit's held entries, the sweep position, the
+       tick counter and wheels, the map log and swap handshake, the registers and
+       the core side of the ring handshake
+   * - ``ring_rst_n``
+     - 4 cycles of ``ring_clk`` (160 ns)
+     - The ring node's 16-cycle delay line, its handshake control and the ring
+       side's synchronisers
+
+These lengths suffice for the following reasons.
+
+* **Clocks.** The clock-gate latches have no reset. While ``rst_n`` is low the
+  clocks must keep running, and each latch takes its reset-state enable in the
+  first low phase. The gated clocks are therefore defined well before the
+  release, which the synchroniser delays by two further cycles.
+* **Pipelines.** All pipeline registers have an asynchronous reset. The macros
+  are not reset. After the release, the initial sweep of 512 cycles writes the
+  reset word to all state words, clears all timer entries and writes zero to
+  both map banks, all banks in parallel at one word a cycle.
+  Until it ends, ``fr_rx_ready`` is low, no update or swap is made, fabric reads
+  and acknowledges are ignored and ring accesses are answered not ready.
+* **Fabric handshake.** ``fab_swap_req`` is cleared by the reset and stays low
+  through the initial sweep. An acknowledge in that time has nothing to
+  answer.
+* **Ring handshake after a core reset.** The core's acknowledge falls with the
+  reset. The ring node either sees it fall within two of its cycles or times out
+  at byte 0 of the frame (16 ring cycles, 640 ns). Both happen long before the
+  initial sweep ends (512 core cycles, 4.1 µs, about 102 ring cycles). The
+  core cannot serve a request left over from before the reset. The two
+  ``ring_clk`` cycles asked of ``rst_n`` make sure that the ring node's
+  synchroniser samples the core's ``ready`` low during the reset itself. The
+  initial sweep alone would already hold it low for far longer.
+* **Ring handshake after a ring reset.** The request falls with the reset. The
+  core sees it low after its two synchroniser stages and drops a raised
+  acknowledge, about 3 core cycles (24 ns) in all. Four ring cycles (160 ns)
+  cover this more than six times, and the ring node leaves reset with request
+  and acknowledge both low. That is the only state in which the crossing's data
+  registers may change, and an access that the core took before the reset
+  completes in the core.
+
+After a core reset all connections are disabled and must be configured again.
+The register values do not change on a ring reset.
+
+Clocks and modes
+----------------
+
+=============  ====================  ====================  =========================================
+Clock          Mode ``func``         Mode ``shift``        Notes
+=============  ====================  ====================  =========================================
+``clk``        8.0 ns (125 MHz)      40 ns (25 MHz)        Core. Four gated branches near the root
+``ring_clk``   40 ns (25 MHz)        40 ns (25 MHz)        Asynchronous to ``clk`` in both modes
+=============  ====================  ====================  =========================================
+
+Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0, and mode ``shift`` holds
+both at 1. Each mode has its own SDC.
+
+===========================================  ==========================================
+Margin                                       Value
+===========================================  ==========================================
+Uncertainty, setup                           0.24 ns
+Uncertainty, hold                            0.05 ns
+OCV, cells and nets, all corners             0.95 early, 1.05 late
+Long-life derate, slow corner                Late cell delays x 1.05 x 1.08 = 1.134,
+                                             macros included
+Long-life derate, fast corner (hold)         1.134 kept on the capture clock's cells
+Maximum transition                           1.0 ns on data nets, 0.4 ns on clock paths
+===========================================  ==========================================
+
+The long-life settings are applied by a constraint script at build time, on top
+of the unchanged PDK views. At the slow corner the 1.134 factor lengthens all
+setup paths. At the fast corner it stays only on the capture clock, which makes
+the hold checks harder. Both corners are timed for setup and hold. Setup
+binds at the slow corner (1.08 V, 125 °C) and hold at the fast one. The PDK's
+fast view of the macro is at 1.32 V and -55 °C, while the cells' fast view is at
+1.32 V and -40 °C. The fast corner pairs these two, the nearest that the PDK
+gives.
+
+Paths between ``clk`` and ``ring_clk`` take ``set_max_delay
+-ignore_clock_latency`` of one core period and ``set_false_path -hold``, with no
+clock groups. Each crossing is a two-flop synchroniser or a word held stable
+behind the synchronised handshake. Because the word is held for at least the
+synchroniser's two cycles before its flag is seen, one core period (8 ns) bounds
+its skew against the flag with room to spare. The reset inputs take the same
+kind of bound (one period of their own clock, no hold check), because their
+release is resynchronised. No other timing exception is planned, and any that is
+added carries its reason in the SDC.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+Utilization counts the standard-cell area and the macro area over the core
+area. The plan has 1.9 mm² of cells (estimate) and 14 x 0.1501 = 2.101 mm² of
+macros, 4.001 mm² in all. At 62 % the core needs 6.454 mm². A 3:2 die whose
+core lies 30 µm inside it then measures at least 3,186 x 2,124 µm, which is
+rounded up to the plan's die.
+
+=================  ==================  ==========================================
+Item               Size                Derivation
+=================  ==================  ==========================================
+Die                3,190 x 2,127 µm    3:2, rounded up from 3,186 x 2,124 µm
+Core               3,130 x 2,067 µm    30 µm inside the die on each side
+Core area          6.470 mm²           Utilization 4.001 / 6.470 = 61.8 %
+Rows               547 of 3.78 µm      Core height on the site grid (2,067.66 µm)
+=================  ==================  ==========================================
+
+On the site grid the core becomes 6,520 sites of 0.48 µm by 547 rows
+(3,129.60 x 2,067.66 µm), 30.24 µm inside the die. That margin is a whole number
+of Metal2 and Metal3 pitches, which gives sites, rows and tracks one origin. The
+outline is fixed at RTL freeze from the synthesised netlist with scan flops.
+The placed and final utilization are reported beside it and will read higher,
+because the tree and the repairs add cells.
+
+Columns and bands
+~~~~~~~~~~~~~~~~~
+
+Each macro is 784.48 x 191.34 µm, has its pins on the bottom edge on Metal2 and
+blocks Metal1 to Metal4. The macros stand in three columns (A, B, C from west to
+east) and five rows. Vertical routing cannot cross a macro, so vertical channels
+lie between the columns and east of column C. The east channel takes what is
+left of the core width, 3,130 - 320 - 3 x 784.48 - 2 x 150 = 156.56 µm.
+
+===========================  ============  =====================================
+Width, west to east          µm            Holds
+===========================  ============  =====================================
+West zone                    320.00        Extractor and inserter, framer pins
+Column A                     784.48        Macros, bands
+Channel A-B                  150.00        Clock trunk, timer flags, ring
+                                           accesses, buffers
+Column B                     784.48        Macros, bands
+Channel B-C                  150.00        As channel A-B
+Column C                     784.48        Macros, bands
+East channel                 156.56        Buffers and the fabric port registers
+Core width                   3,130.00
+===========================  ============  =====================================
+
+=============================  ============  ================================
+Height, south to north         µm            Holds
+=============================  ============  ================================
+Band 0                         363.43        Logic
+Rows 1 and 2, 10 µm gap        392.68        Macros back to back
+Band 1                         363.43        Logic
+Rows 3 and 4, 10 µm gap        392.68        Macros back to back
+Band 2                         363.43        Logic
+Row 5, flush north             191.34        Macros, one free slot
+Core height                    2,067.00
+=============================  ============  ================================
+
+The three bands share what the five rows and two gaps leave:
+(2,067 - 5 x 191.34 - 2 x 10) / 3 = 363.43 µm, about 96 cell rows each.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each macro's pin edge faces a band. Rows 1, 3 and 5 are placed R0 with their
+pins facing south, rows 2 and 4 MX with their pins facing north. No other
+orientation is used. The columns cut each band into three patches of
+784.48 x 363.43 µm. Each lane has a patch to itself, and a patch faces at most
+one lane bank, and the other macro facing it is a timer or map bank, or none.
+
+=========  ===============  ====================  ====================  =============================
+Row        Pins face        Column A              Column B              Column C
+=========  ===============  ====================  ====================  =============================
+Band 0                      lane 0, clock root    lane 1, ring node     lane 2
+                            and gates
+1 (R0)     band 0           lane 0                lane 1                lane 2
+2 (MX)     band 1           lane 3                lane 4                map A-low
+Band 1                      lane 3, timer unit    lane 4, timer unit    map unit core, low half
+3 (R0)     band 1           timer bank 0          timer bank 1          map B-low
+4 (MX)     band 2           lane 5                lane 6                lane 7
+Band 2                      lane 5                lane 6, map A-high    lane 7, map B-high capture,
+                                                  capture               high half
+5 (R0)     band 2           free for logic        map A-high            map B-high
+=========  ===============  ====================  ====================  =============================
+
+Region density
+~~~~~~~~~~~~~~
+
+Each region must be at most 65 % full after the clock tree and repair. The
+logic regions are the west zone (0.661 mm²), nine patches (0.285 mm² each) and
+the free slot of row 5 (0.150 mm²), 3.377 mm² in all. The channels (0.944 mm²)
+hold only buffers and port registers, and the two 10 µm gaps between
+back-to-back rows (0.047 mm²) hold nothing.
+
+==================================  ===========  =================================
+Case                                Cells, mm²   Mean density, all cells in the
+                                                 logic regions
+==================================  ===========  =================================
+Planned cells (estimate)            1.90         56 %
+Final utilization 64 %              2.04         60 %
+Final utilization 66 %              2.17         64 %
+Final utilization 68 %              2.30         68 %
+Limit, 65 % of the logic regions    2.20         65 %
+==================================  ===========  =================================
+
+A patch can take 0.185 mm² of cells at 65 %. The region limit therefore allows
+the cells to grow by about 16 % over the plan from synthesis to the final
+layout, unless the channels take part of the growth as buffers. The plan expects
+a final utilization of 64 to 68 %. The limit holds at the low end of that
+range and is missed at the high end unless the channels take a share of the
+added buffers.
+
+Keep-outs and pins
+~~~~~~~~~~~~~~~~~~
+
+The 10 µm gaps between back-to-back rows are hard keep-outs. Rows are cut
+around each macro with a small halo. The vertical channels are kept for buffers,
+and the east channel also takes the fabric port registers.
+
+==============  ==============================================================
+Edge            Ports
+==============  ==============================================================
+West            Framer streams. Receive and transmit of stream ``k`` lie
+                together, stream 0 southmost
+East            Fabric map port. ``fab_rd_data[63:0]`` beside band 1,
+                ``fab_rd_data[127:64]`` beside band 2, the other fabric ports
+                between them
+South           ``clk``, ``rst_n`` and the test controls below channel A-B.
+                The ring ports and scan chain 15 below column B
+==============  ==============================================================
+
+The west edge carries 280 pins on 2,067 µm and the east edge 141, and neither
+edge is crowded. Each stream and fabric port is registered at its pin.
+
+Clock tree
+----------
+
+The clock enters at the south edge below channel A-B. The four clock gates
+(sweep, extractor, inserter and map update path) sit in band 0 of column A,
+close to the root. An idle unit's clock then stops as early in the tree as
+possible. The trunks from the root through the gates to the last buffer before
+the leaf flops run on Metal4 (vertical, in the channels) and Metal5 (horizontal,
+over the macros and along the bands) at 0.40 µm, twice the minimum width, apart
+from pin access.
+
+=======================================  ===============================
+Target                                   Limit
+=======================================  ===============================
+Insertion delay, core domain             under 3.0 ns at each corner
+Skew, core domain                        under 0.6 ns over every sink,
+                                         macro clock pins included
+Transition on clock paths                0.4 ns, built to meet it at the
+                                         slow corner
+=======================================  ===============================
+
+The longest branch, from the root to the fabric port registers beside band 2
+on the east edge, is about 3.8 mm long. Within 3.0 ns the tree must therefore
+average about 0.8 ns a millimetre along that branch, gates and leaf level
+included. The PDK's Liberty limits fanout to 8, which also binds the leaf
+clusters.
+
+Read capture
+------------
+
+The read-data capture is the critical path of the block. Each capture flop is
+placed at its ``A_DOUT`` pin with no logic in between, and its clock must not
+arrive before the macro's ``A_CLK``. The figures below are read from the PDK's
+slow Liberty view of the macro (1.08 V, 125 °C) at a capture-flop load of about
+3 fF.
+
+===================================================  ==========
+Item                                                 ns
+===================================================  ==========
+Clock period                                         8.00
+Setup uncertainty                                    -0.24
+Scan-flop setup, about                               -0.30
+``A_CLK`` to ``A_DOUT`` at 0.15 ns clock slew         6.47
+Same, with 1.134                                     7.34
+Slack                                                0.12
+===================================================  ==========
+
+At the 0.4 ns clock-slew limit the same arc reads about 6.53 ns (7.40 ns with
+the derate) and only 0.06 ns is left. Drive the macro clock pins well below
+the limit. Where more margin is needed, ``A_CLK`` is taken one tree
+level earlier, by at most 0.2 ns. The lane loop can give this time because the
+setup of ``A_DIN`` is -0.9 ns. The capture flops are not delayed instead,
+because that spends the skew and insertion budgets. The skew figure counts the
+macro clock pins, so the register skew must stay within 0.6 ns less any such
+offset. Put the capture flops on the same last buffer as ``A_CLK`` where you
+can. The common path then removes the OCV derate from the shared segment.
+``A_DIN`` and ``A_ADDR`` need about 1.0 ns and 0.85 ns of hold at the slow
+corner, and delay cells are expected on those pins.
+
+Power grid
+----------
+
+=============  ===========  ======================================================
+Layer          Direction    Use
+=============  ===========  ======================================================
+Metal1         horizontal   Standard-cell rails
+Metal5         horizontal   Straps across each macro, joining its ``VDD!``,
+                            ``VDDARRAY!`` and ``VSS!`` pins on Metal4 to TopMetal1
+TopMetal1      vertical     Stripes over the whole core
+TopMetal2      horizontal   Straps, which are the block's supply pins
+=============  ===========  ======================================================
+
+TopMetal2 lines wider than 5 µm must keep 5 µm from any parallel TopMetal2 line
+that runs beside them for more than 50 µm (the PDK's rule TM2.bR). The straps
+are kept at 5 µm or less, and the rule only binds where a wider shape is added.
+The project's spacing check measures it on the final layout all the same. Static IR
+drop must stay under 3 % on ``VDD`` and on ``VSS`` at the workload's power, that
+is under 32 mV at 1.08 V. The block is one level and has the whole 3 % to
+itself. The macros' power view in the PDK gives a fixed energy for each access.
+Any power or IR-drop figure that includes the macros is therefore an
+estimate.
+
+Protection latency
+------------------
+
+From a signal-fail flag at ``fr_rx_*`` to the swapped map at ``fab_rd_data``,
+with a hold-off of zero, an immediate acknowledge and no other traffic, the
+latency is at most ``8192 / LANES + 576`` cycles, or 1,600 at 8 lanes. The first
+term is the wait for the sweep to reach the connection, at most one sweep. The
+rest of the path is planned as follows. The banks change roles in the cycle
+after the acknowledge, which is the cycle in which the fabric presents its read.
+
+=======================================================  ============
+Stage                                                    Cycles
+=======================================================  ============
+Second beat of the message (the flag is in beat 0)       1
+Receive pin register, assembly and check                 3
+Push to the lane, one stream a cycle                     1
+Event-buffer write and sweep-clock start                 2
+Wait for the search of the connection                    up to 1,024
+Search, read, read capture, evaluation and write         4
+Lane map output register                                 1
+Map unit arbitration, shadow write and log append        3
+Swap request register at the pin                         1
+Immediate acknowledge, one cycle after the request       1
+Read presented in the cycle after the acknowledge        1
+Fabric read latency                                      4
+Pipeline, in all                                         22
+Reserve                                                  554
+Bound beyond the sweep                                   576
+=======================================================  ============
+
+Only the search-to-write spacing and the fabric read latency are fixed by the
+interface and microarchitecture pages. The other stages are the plan's
+allocation, and the RTL may shift cycles between them. The reserve covers cases
+just outside the measured conditions, such as a push that waits for three other
+streams (3 cycles), map updates of all eight lanes and the ring in one cycle
+(8 cycles) and an earlier swap's log copy (up to 64 cycles). The figure is
+measured by the testbench's latency run.
+
+Sizing parameter
+----------------
+
+``LANES`` is set in ``lpc_pkg``. It is planned at 8 and may be 4, because only 4
+and 8 split the eight state banks evenly.
+
+==========================  ==================  ==================
+Item                        ``LANES = 8``       ``LANES = 4``
+==========================  ==================  ==================
+State banks a lane          1                   2
+Indexes a lane              512                 1,024
+Sweep, cycles               1,024               2,048
+Latency bound, cycles       1,600               2,624
+Timer bank of index ``i``   0 for lanes 0-3,    ``i / 512``
+                            1 for lanes 4-7
+Timer word of index ``i``   ``i``               ``i mod 512``
+==========================  ==================  ==================
+
+At 4 lanes each lane's two banks would face one patch, which needs a floorplan
+of its own. Only ``LANES = 8`` is planned and built.
+
+Verification
+------------
+
+The reference model (``model/lpc_model_pkg.sv``) is written from the interface
+page before the RTL and is the testbench's scoreboard. The self-checking
+testbench (top ``lpc_tb``) is written from the same page by another author than
+the RTL's. It runs in Verilator, at most twelve runs in under 40 seconds
+together, each ending in ``BENCH PASS`` or ``BENCH FAIL``. Runs that need timers
+shorten the tick through ``TICK_PERIOD`` (64 cycles at least).
+
+===============  ==================================================================
+Run              Drives and checks
+===============  ==================================================================
+workload         Sustained traffic on all streams. Prints ``FIGURE sweep_cycles N``
+                 and gives the full-load activity for power
+latency          One SF flag with a hold-off of zero and an immediate acknowledge.
+                 Prints ``FIGURE protection_latency_cycles N``
+idle             No stream traffic and no timer, the fabric still reading.
+                 ``STATUS`` bit 1 must read 0 once the work is gone. Gives the idle
+                 activity
+protocol         G.873.1 cases: SF and SD on both paths, operator commands,
+                 far-end requests, protocol failures, wait-to-restore and DNR
+timers           Ticks at each offset around one compare, a deadline across a
+                 wheel wrap, a WTR with no other traffic, a hold-off that replaces
+                 a WTR
+events           Merging, a push in every cycle from search to write, an SF while
+                 the sweep is stopped, a short SF pulse on a quiet block
+map              Logged updates with an immediate acknowledge, an acknowledge in
+                 every cycle of a copy, a read in the role-change cycle, a lane
+                 update and a provisioning write to one entry
+backpressure     One stream's ``fr_tx_ready`` held low, a burst on one index of
+                 all lanes as the last traffic, receive stalls
+malformed        Malformed and misrouted messages and the ``RX_DROP`` counters
+ring             Every register, ops 1 to 4, error and not-ready answers,
+                 forwarding, a command while the sweep is stopped
+resets           Each reset alone in mid-traffic and both together, at the minimum
+                 length, from a random start state, a ring reset in each cycle of a
+                 transfer, an access in the first cycle after each reset, and a
+                 connection enabled again after a core-only reset
+===============  ==================================================================
+
+The design-review page maps each failing case to its run. Two Murphi models in
+``murphi/``, run by ``make model`` outside CI, check the two-ended APS exchange
+and the lane pipeline with its event buffer, at the smallest size at which
+requests collide. Each must finish within five minutes, and what a cut-down
+model leaves out is written in its notes. Each counterexample becomes a
+testbench case.
+
+The installed ``signoff`` command with ``signoff/lpc_top.toml`` is the sign-off.
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs it
+together with the project's scripts, which cover what the command does not
+measure:
+
+* a scan shift simulation through all 16 chains,
+* a short four-state reset simulation in which no control output is unknown,
+* utilization against the frozen outline,
+* clock insertion delay and skew of the core domain at each corner,
+* clock-path slew against 0.4 ns at each pin of the tree, at each corner and
+  mode,
+* the layers and width of the clock trunks on the routed database,
+* TopMetal2 spacing on the final layout,
+* the idle-power ratio of the standard cells (at most 15 % of full load, from
+  the idle and workload activities),
+* the floorplan targets (region densities, keep-outs, pin sides, port register
+  distance, macro orientation, chains, routing layers).
+
+CI runs on every landing. It runs ``signoff run --only lock,design,bench``, the
+flow at full size through detailed routing, an equivalence proof of that
+netlist against the RTL, ``signoff run --early`` on the placed design and the
+floorplan check. A miss that is not yet met stands in ``signoff/pending`` with
+its figure.
+
+Flat timing across a hierarchy does not apply, because the block is one level.
+No figure has been measured yet. Each figure is entered here with the run that
+made it.
