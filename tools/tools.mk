@@ -14,3 +14,6 @@ PROVE = eqcheck --config
 
 # Version lines for run records
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Options of the place-and-route tool's own, which the flow's scripts source where a step allows
+export FLOW_HOOK_CTS := tools/hooks/cts.tcl
