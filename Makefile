@@ -26,7 +26,7 @@ LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -75,11 +75,19 @@ $(FLOW_RESULTS)/5_place.odb: $(STAMPS)/place.sum
 	@cat $(FLOW_REPORTS)/5_place_summary.rpt
 $(FLOW_RESULTS)/5_place.def: $(FLOW_RESULTS)/5_place.odb
 
+# Clock tree and timing repair
+CTS_INPUTS := flow/cts.tcl flow/report_cts.tcl flow/settings/cts.tcl flow/plan.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_CTS)
+$(eval $(call inputs,cts,$(FLOW_RESULTS)/5_place.odb $(CTS_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/6_cts.odb: $(STAMPS)/cts.sum
+	@echo "clock tree"
+	$(LAYOUT) -log $(LOGS)/6_cts.log flow/cts.tcl 2>&1 $(PROGRESS)
+
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 grid: $(FLOW_RESULTS)/3_grid.odb
 scan: $(FLOW_RESULTS)/4_scan.odb
 place: $(FLOW_RESULTS)/5_place.odb
+cts: $(FLOW_RESULTS)/6_cts.odb
 
 # Sign-off's check of constraints on the placed layout
 early: $(FLOW_RESULTS)/5_place.def
@@ -102,6 +110,19 @@ test-check-floorplan: $(CHECK_DEF)
 	    else echo "missed: $$line"; missed=$$((missed + 1)); fi; \
 	done < tests/cases/floorplan_faults.expect; \
 	echo "$$(( $$(wc -l < tests/cases/floorplan_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
+
+# Continuous integration: sources and bench, the flow as far as it reaches, the early
+# sign-off check on the placed layout, and the floorplan check with its planted faults
+ci:
+	@echo "ci: sign-off on sources and bench"
+	signoff run signoff/lpc_top.toml --only lock,design,bench
+	@echo "ci: flow"
+	$(MAKE) place
+	@echo "ci: early sign-off on the placed layout"
+	$(MAKE) early
+	@echo "ci: floorplan targets"
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -70,4 +70,15 @@ foreach {name x0 x1} [plan_channels] {
 
 source flow/pins.tcl
 
+# Clock gates beside the clock entry, at the east edge of band 0 in column A, so the
+# gated branches start at the root
+set gate_x [snap [expr {[dict get [plan_columns] A] + $macro_width - $floorplan(gate_inset)}] $floorplan(track_x)]
+set gate_y [core_y0]
+foreach inst [lsort -command compare_names [[ord::get_db_block] getInsts]] {
+    if {[[$inst getMaster] getName] ne $floorplan(clock_gate)} continue
+    place_inst -name [$inst getName] -location [list $gate_x $gate_y] -orientation R0 -status FIRM
+    puts "floorplan: clock gate [$inst getName] at $gate_x $gate_y"
+    set gate_y [expr {$gate_y + 2 * $floorplan(row_height)}]
+}
+
 write_db $results/2_floorplan.odb

@@ -47,6 +47,11 @@ set floorplan(banks) {
 set floorplan(halo)             2.0
 set floorplan(channel_density)  20.0
 
+# Clock gates, placed a little west of channel A-B
+set floorplan(clock_gate)  sg13g2_slgcp_1
+set floorplan(gate_inset)  30.0
+set floorplan(row_height)  3.78
+
 # Pin layers
 set floorplan(pin_layer_h) Metal3
 set floorplan(pin_layer_v) Metal2

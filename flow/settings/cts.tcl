@@ -1,0 +1,25 @@
+# Clock tree settings
+
+# Cells of the tree
+set cts(root_buffer) sg13g2_buf_16
+set cts(buffers)     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Leaf clusters: the kit's fanout limit of 8, within 60 um
+set cts(cluster_size)     8
+set cts(cluster_diameter) 60.0
+
+# Longest wire between two cells of the tree, in um
+set cts(buffer_distance) 1000.0
+
+# Trunks: root, gates and every net above the leaves, at twice the minimum width and spacing
+set cts(trunk_layers) Metal4-Metal5
+set cts(trunk_width)  0.40
+set cts(trunk_space)  0.40
+
+# Targets at the slow corner, in ns
+set cts(max_insertion) 3.0
+set cts(max_skew)      0.6
+set cts(max_slew)      0.4
+
+# Hold margin of repair, in ns; the SRAM address and data pins need it
+set cts(hold_margin) 0.1
