@@ -26,7 +26,7 @@ LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -82,12 +82,19 @@ $(FLOW_RESULTS)/6_cts.odb: $(STAMPS)/cts.sum
 	@echo "clock tree"
 	$(LAYOUT) -log $(LOGS)/6_cts.log flow/cts.tcl 2>&1 $(PROGRESS)
 
+# Routing
+$(eval $(call inputs,route,$(FLOW_RESULTS)/6_cts.odb flow/route.tcl flow/settings/route.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/7_route.odb: $(STAMPS)/route.sum
+	@echo "routing"
+	$(LAYOUT) -log $(LOGS)/7_route.log flow/route.tcl 2>&1 $(PROGRESS)
+
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 grid: $(FLOW_RESULTS)/3_grid.odb
 scan: $(FLOW_RESULTS)/4_scan.odb
 place: $(FLOW_RESULTS)/5_place.odb
 cts: $(FLOW_RESULTS)/6_cts.odb
+route: $(FLOW_RESULTS)/7_route.odb
 
 # Sign-off's check of constraints on the placed layout
 early: $(FLOW_RESULTS)/5_place.def

@@ -9,36 +9,36 @@ inputs. All ports except ``ring_*`` belong to ``clk``.
 Ports
 -----
 
-=================  ====  =====  =====  ==============================================
-Port               Dir   Width  Edge   Function
-=================  ====  =====  =====  ==============================================
-``clk``            in    1      south  Core clock, 125 MHz
-``rst_n``          in    1      south  Core reset, active low, asynchronous assertion
-``fr_rx_valid``    in    4      west   Receive stream ``k`` beat valid
-``fr_rx_last``     in    4      west   Last beat of a receive message
-``fr_rx_data``     in    128    west   Stream ``k`` on bits ``32k+31:32k``
-``fr_rx_ready``    out   4      west   Receive stream ``k`` ready
-``fr_tx_valid``    out   4      west   Transmit stream ``k`` beat valid
-``fr_tx_last``     out   4      west   Last beat of a transmit message
-``fr_tx_data``     out   128    west   Stream ``k`` on bits ``32k+31:32k``
-``fr_tx_ready``    in    4      west   Transmit stream ``k`` ready
-``fab_rd_en``      in    1      east   Fabric map read request
-``fab_rd_addr``    in    9      east   Map word address
-``fab_rd_valid``   out   1      east   Read data valid
-``fab_rd_data``    out   128    east   Map word, eight 16-bit entries
-``fab_swap_req``   out   1      east   Shadow bank holds updates, swap wanted
-``fab_swap_ack``   in    1      east   Swap at this sub-frame boundary
-``ring_clk``       in    1      south  Register-ring clock, 25 MHz, asynchronous
-``ring_rst_n``     in    1      south  Ring reset, active low, asynchronous assertion
-``ring_in_valid``  in    1      south  Ring byte valid
-``ring_in_data``   in    8      south  Ring byte
-``ring_out_valid`` out   1      south  Forwarded ring byte valid
-``ring_out_data``  out   8      south  Forwarded ring byte
-``scan_mode``      in    1      south  Test mode, 0 in operation
-``scan_en``        in    1      south  Scan shift enable, 0 in operation
-``scan_in``        in    16     south  Scan chain inputs
-``scan_out``       out   16     south  Scan chain outputs
-=================  ====  =====  =====  ==============================================
+==================  ====  =====  =====  ==============================================
+Port                Dir   Width  Edge   Function
+==================  ====  =====  =====  ==============================================
+``clk``             in    1      south  Core clock, 125 MHz
+``rst_n``           in    1      south  Core reset, active low, asynchronous assertion
+``fr_rx_valid``     in    4      west   Receive stream ``k`` beat valid
+``fr_rx_last``      in    4      west   Last beat of a receive message
+``fr_rx_data``      in    128    west   Stream ``k`` on bits ``32k+31:32k``
+``fr_rx_ready``     out   4      west   Receive stream ``k`` ready
+``fr_tx_valid``     out   4      west   Transmit stream ``k`` beat valid
+``fr_tx_last``      out   4      west   Last beat of a transmit message
+``fr_tx_data``      out   128    west   Stream ``k`` on bits ``32k+31:32k``
+``fr_tx_ready``     in    4      west   Transmit stream ``k`` ready
+``fab_rd_en``       in    1      east   Fabric map read request
+``fab_rd_addr``     in    9      east   Map word address
+``fab_rd_valid``    out   1      east   Read data valid
+``fab_rd_data``     out   128    east   Map word, eight 16-bit entries
+``fab_swap_req``    out   1      east   Shadow bank holds updates, swap wanted
+``fab_swap_ack``    in    1      east   Swap at this sub-frame boundary
+``ring_clk``        in    1      south  Register-ring clock, 25 MHz, asynchronous
+``ring_rst_n``      in    1      south  Ring reset, active low, asynchronous assertion
+``ring_in_valid``   in    1      south  Ring byte valid
+``ring_in_data``    in    8      south  Ring byte
+``ring_out_valid``  out   1      south  Forwarded ring byte valid
+``ring_out_data``   out   8      south  Forwarded ring byte
+``scan_mode``       in    1      south  Test mode, 0 in operation
+``scan_en``         in    1      south  Scan shift enable, 0 in operation
+``scan_in``         in    16     south  Scan chain inputs
+``scan_out``        out   16     south  Scan chain outputs
+==================  ====  =====  =====  ==============================================
 
 Every stream and fabric port is registered at the pin. In operation ``scan_mode``
 and ``scan_en`` must be held at 0.
@@ -278,29 +278,31 @@ nothing.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Unused bits read 0.
+Addresses are byte addresses of 32-bit registers. Unused bits read 0. A write to
+a read-only register changes nothing and leaves with status done.
 
-==========  ==============  ====  ============  =============================================
-Address     Name            Type  Reset         Contents
-==========  ==============  ====  ============  =============================================
-0x0000      ``ID``          RO    0x4C50_4301   Block identity and version
-0x0004      ``STATUS``      RO    0             [0] ready, [1] sweep clock running, [2] swap
-                                                request, [3] log copy running, [14:8] log
-                                                entries
-0x0008      ``TICK_PERIOD`` RW    12,500,000    [23:0] cycles of ``clk`` per 100 ms tick
-                                                (values below 64 are taken as 64)
-0x000C      ``WHEEL``       RO    0             [12:0] tick position, [28:16] minute position
-0x0010      ``RX_DROP_0``   RC    0             [15:0] malformed, [31:16] misrouted on stream 0;
-                                                saturating; a write clears
-0x0014      ``RX_DROP_1``   RC    0             stream 1
-0x0018      ``RX_DROP_2``   RC    0             stream 2
-0x001C      ``RX_DROP_3``   RC    0             stream 3
-0x0020      ``CONN_SELECT`` RW    0             [11:0] connection
-0x0024      ``CONN_DATA_LO`` RW   0             Command data, or state word bits 31:0
-0x0028      ``CONN_DATA_HI`` RW   0             State word bits 63:32
-0x002C      ``CONN_COMMAND`` RW   0             Write [2:0] starts an operation; read [31]
-                                                done, [30] busy, [2:0] last operation
-==========  ==============  ====  ============  =============================================
+==========  ================  ====  ============  ==========================================
+Address     Name              Type  Reset         Contents
+==========  ================  ====  ============  ==========================================
+0x0000      ``ID``            RO    0x4C50_4301   Block identity and version
+0x0004      ``STATUS``        RO    0             [0] ready, [1] sweep clock running,
+                                                  [2] swap request, [3] log copy running,
+                                                  [14:8] log entries
+0x0008      ``TICK_PERIOD``   RW    12,500,000    [23:0] cycles of ``clk`` per 100 ms tick
+                                                  (values below 64 are taken as 64)
+0x000C      ``WHEEL``         RO    0             [12:0] tick position, [28:16] minute
+                                                  position
+0x0010      ``RX_DROP_0``     RW    0             [15:0] malformed, [31:16] misrouted on
+                                                  stream 0, saturating; any write clears
+0x0014      ``RX_DROP_1``     RW    0             stream 1
+0x0018      ``RX_DROP_2``     RW    0             stream 2
+0x001C      ``RX_DROP_3``     RW    0             stream 3
+0x0020      ``CONN_SELECT``   RW    0             [11:0] connection
+0x0024      ``CONN_DATA_LO``  RW    0             Command data, or state word bits 31:0
+0x0028      ``CONN_DATA_HI``  RW    0             State word bits 63:32
+0x002C      ``CONN_COMMAND``  RW    0             Write [2:0] starts an operation; read
+                                                  [31] done, [30] busy, [2:0] last operation
+==========  ================  ====  ============  ==========================================
 
 Per-connection access is posted. Write ``CONN_SELECT`` and ``CONN_DATA_LO``, then
 write the operation to ``CONN_COMMAND``. ``busy`` is then set and ``done``
@@ -397,7 +399,9 @@ every state word to its reset value (all fields 0: disabled, NR, working), clear
 every timer entry, and writes zero to every entry of both map banks. Bank A is
 then active. Until the sweep ends, ``fr_rx_ready`` is low, ``fr_tx_valid``,
 ``fab_rd_valid`` and ``fab_swap_req`` are low, fabric reads and acknowledges
-are ignored, and ring accesses get status not ready. ``STATUS.ready`` then rises.
+are ignored, and ring accesses get status not ready. ``STATUS.ready`` then rises, at most 520 cycles after the first rising edge of ``clk``
+with ``rst_n`` high (two synchroniser cycles, the 512-cycle sweep, and two
+registers).
 Connections must be configured again after a core reset.
 
 With only the core in reset, the ring keeps forwarding frames and answers with
