@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 # Build folders
 FLOW_DIR ?= build/flow
@@ -26,7 +27,7 @@ LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts route early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route final early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -88,6 +89,15 @@ $(FLOW_RESULTS)/7_route.odb: $(STAMPS)/route.sum
 	@echo "routing"
 	$(LAYOUT) -log $(LOGS)/7_route.log flow/route.tcl 2>&1 $(PROGRESS)
 
+# Final database, timing on extracted wires, and the merged GDS
+$(eval $(call inputs,finish,$(FLOW_RESULTS)/7_route.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/8_final.odb: $(STAMPS)/finish.sum
+	@echo "finish"
+	$(LAYOUT) -log $(LOGS)/8_final.log flow/finish.tcl 2>&1 $(PROGRESS)
+	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_RESULTS)/8_final.def $(FLOW_RESULTS)/8_final.gds 2>&1 \
+	    | tee $(LOGS)/8_final_gds.log $(PROGRESS)
+$(FLOW_RESULTS)/8_final.def $(FLOW_RESULTS)/8_final.gds: $(FLOW_RESULTS)/8_final.odb
+
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 grid: $(FLOW_RESULTS)/3_grid.odb
@@ -95,6 +105,7 @@ scan: $(FLOW_RESULTS)/4_scan.odb
 place: $(FLOW_RESULTS)/5_place.odb
 cts: $(FLOW_RESULTS)/6_cts.odb
 route: $(FLOW_RESULTS)/7_route.odb
+final: $(FLOW_RESULTS)/8_final.odb
 
 # Sign-off's check of constraints on the placed layout
 early: $(FLOW_RESULTS)/5_place.def

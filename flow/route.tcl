@@ -1,0 +1,40 @@
+# Routing
+
+source flow/kit.tcl
+source flow/settings/route.tcl
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+
+read_db $results/6_cts.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+
+# Layers and capacity
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer share} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Fill the rows before routing, so that the router sees the fillers
+filler_placement $route(fillers)
+global_connect
+
+# Global route, then protect gates from antenna charge
+global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt
+repair_antennas -ratio_margin $route(antenna_margin)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock > $reports/7_global_route_setup.rpt
+puts "route: global setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+
+# Detailed route
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+check_antennas -report_file $reports/7_route_antenna.rpt
+
+write_db $results/7_route.odb
+write_def $results/7_route.def

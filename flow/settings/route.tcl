@@ -1,0 +1,17 @@
+# Routing settings
+
+# Signal layers, and the clock trunks above the leaves
+set route(signal_layers) Metal1-Metal5
+set route(clock_layers)  Metal4-Metal5
+
+# Share of each layer's tracks that global routing leaves free for detailed routing
+set route(adjustment) {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# Antenna repair margin, in percent of the ratio
+set route(antenna_margin) 30
+
+# Filler cells; decap cells break the kit's Metal1 rules, so none are used
+set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Detailed routing passes
+set route(iterations) 64
