@@ -17,3 +17,7 @@ set scan(strip) 40.0
 
 # First placement, only to find the flops' places for stitching
 set scan(density) 0.60
+
+# Buffer trees of the scan enable and reset nets: the kit's fanout limit and a mid-size buffer
+set scan(tree_fanout) 8
+set scan(tree_buffer) sg13g2_buf_4
