@@ -23,14 +23,23 @@ global_connect
 # Global route, then protect gates from antenna charge
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt
 repair_antennas -ratio_margin $route(antenna_margin)
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental
 
+# Repair against the global routes, which move hold most at the SRAM pins
+estimate_parasitics -global_routing
+puts "route: global setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $route(hold_margin)
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock > $reports/7_global_route_setup.rpt
-puts "route: global setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock > $reports/7_global_route_hold.rpt
+puts "route: repaired setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
 
 # Detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1

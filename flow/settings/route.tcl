@@ -13,5 +13,8 @@ set route(antenna_margin) 30
 # Filler cells; decap cells break the kit's Metal1 rules, so none are used
 set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Hold margin of the repair at global route, in ns
+set route(hold_margin) 0.1
+
 # Detailed routing passes
 set route(iterations) 64
