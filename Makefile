@@ -27,7 +27,7 @@ LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts route final early check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route final early picture check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -141,6 +141,13 @@ ci:
 	@echo "ci: floorplan targets"
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+
+# Picture of a layout for the documents, drawn by OpenROAD from the DEF
+PICTURE_DEF ?= $(FLOW_RESULTS)/5_place.def
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@echo "picture: $(FLOW_REPORTS)/layout.png"
 
 tool-versions:
 	@$(TOOL_VERSIONS)
