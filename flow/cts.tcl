@@ -21,6 +21,69 @@ set cts_args [list -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 if {[info exists ::env(FLOW_HOOK_CTS)]} { source $::env(FLOW_HOOK_CTS) }
 clock_tree_synthesis {*}$cts_args
 
+# Hang each macro and its capture flops on the same tree net: the macro's A_CLK directly,
+# its flops through leaf buffers of their own. The macro is then clocked one level before its
+# flops, and on-chip variation acts only on that last level, so the flops' clock cannot come first.
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster $cts(capture_buffer)]
+set rebuilt 0
+foreach macro [lsort -command compare_names [macro_instances]] {
+    set clock_pin [$macro findITerm A_CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
+                lappend flops [list [$load getInst] {*}[[$load getInst] getLocation]]
+            }
+        }
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set group 0
+    for {set first 0} {$first < [llength $flops]} {incr first $cts(cluster_size)} {
+        set members [lrange $flops $first [expr {$first + $cts(cluster_size) - 1}]]
+        set name "[$macro getName]_capture_$group"
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set branch [odb::dbNet_create $block $name]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $branch
+        set sum_x 0
+        foreach member $members {
+            set flop [lindex $member 0]
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect $branch
+            incr sum_x [lindex $member 1]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [lindex [lindex $members 0] 2]
+        $buffer setPlacementStatus PLACED
+        incr group
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    set parent_driver [[$parent getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
+        $parent_driver swapMaster [[ord::get_db] findMaster $cts(capture_parent)]
+    }
+    incr rebuilt
+}
+global_connect
+
+# Remove leaf buffers that the move left without loads
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [llength [$out getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+detailed_placement
+puts "clock: $rebuilt macros share a tree net with their capture flops"
+
 # Put the trunk rule on every clock net above the leaves
 set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunks 0

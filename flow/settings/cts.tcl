@@ -4,6 +4,11 @@
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers)     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Leaf buffers of each macro's capture flops, and the buffer above them and the macro,
+# which carries the macro's clock pin and the capture leaves together
+set cts(capture_buffer) sg13g2_buf_8
+set cts(capture_parent) sg13g2_buf_16
+
 # Leaf clusters: the kit's fanout limit of 8, within 60 um
 set cts(cluster_size)     8
 set cts(cluster_diameter) 60.0
@@ -20,6 +25,10 @@ set cts(trunk_space)  0.40
 set cts(max_insertion) 3.0
 set cts(max_skew)      0.6
 set cts(max_slew)      0.4
+
+# Skew the tree is built to, in ns. The late derate of 1.134 on clock cells and the
+# wires' spread at the slow corner widen it, so it is set below the 0.6 ns target.
+set cts(build_skew) 0.25
 
 # Hold margin of repair, in ns; the SRAM address and data pins need it
 set cts(hold_margin) 0.1
