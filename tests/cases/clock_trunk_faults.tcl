@@ -1,0 +1,47 @@
+# Clock trunk faults
+
+source checks/views.tcl
+set output $::env(CHECK_BAD_DEF)
+set expect [open $::env(CHECK_BAD_EXPECT) w]
+
+proc microns {value} { ord::dbu_to_microns $value }
+proc dbu {value} { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+
+# Replace the wires of a net by one straight path of default width
+proc plant {net layer_name x y length} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + [dbu $length]}] $y
+    $encoder end
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Route the root on Metal3 for 40 um from its port
+set root [[$block findBTerm clk] getNet]
+lassign [centre [[$block findBTerm clk] getBBox]] x y
+plant $root Metal3 $x [expr {$y + [dbu 5.0]}] 40.0
+puts $expect "trunk: FAIL net [$root getName]: Metal3 width 0.20 um"
+puts "trunk faults: [$root getName] on Metal3"
+
+# Route the first clock gate's output on Metal5 at minimum width for 30 um
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} { lappend gates [$inst getName] }
+}
+set gate [$block findInst [lindex [lsort $gates] 0]]
+set gated [[$gate findITerm GCLK] getNet]
+lassign [centre [[$gate findITerm GCLK] getBBox]] x y
+plant $gated Metal5 $x $y 30.0
+puts $expect "trunk: FAIL net [$gated getName]: Metal5 width 0.20 um"
+puts "trunk faults: [$gated getName] on Metal5 at minimum width"
+
+close $expect
+write_def $output
