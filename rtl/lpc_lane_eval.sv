@@ -44,16 +44,16 @@ module lpc_lane_eval
   localparam logic [STEPS-1:0] STEP_SIGNAL = 11'b010_1101_1100;
 
   // Command
-  logic      config_write;
-  logic      operator_write;
-  logic      clear;
-  logic      enable;
-  logic      arch;
-  logic      revertive;
+  logic       config_write;
+  logic       operator_write;
+  logic       clear;
+  logic       enable;
+  logic       arch;
+  logic       revertive;
   logic [6:0] holdoff;
   logic [3:0] wtr_minutes;
-  operator_t command;
-  logic      enable_rise;
+  operator_t  command;
+  logic       enable_rise;
 
   assign config_write = command_hit & (command_op == OP_CONFIG);
   assign operator_write = command_hit & (command_op == OP_OPERATOR) & (command_data[2:0] <= 3'd4);
@@ -113,19 +113,19 @@ module lpc_lane_eval
   assign recheck = enable & holdoff_zero & |(rise & ~level);
 
   // Far-end acceptance
-  logic code_valid;
-  logic signal_valid;
-  logic type_match;
-  logic received;
-  logic accepted;
+  logic       code_valid;
+  logic       signal_valid;
+  logic       type_match;
+  logic       received;
+  logic       accepted;
   logic [3:0] far_request;
   logic [3:0] far_type;
-  logic far_signal;
-  logic far_bridged;
-  logic far_valid;
-  logic fop_inv;
-  logic fop_pm;
-  logic far_active;
+  logic       far_signal;
+  logic       far_bridged;
+  logic       far_valid;
+  logic       fop_inv;
+  logic       fop_pm;
+  logic       far_active;
 
   always_comb begin
     case (event_aps.request)
