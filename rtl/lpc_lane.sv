@@ -1,0 +1,322 @@
+// Protection lane
+
+module lpc_lane
+  import lpc_pkg::*;
+#(
+  // The lane number is part of the connection, c = {index, LANE}, but the
+  // stream c[11:10] lies in the index alone, so no logic reads it
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int LANE = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      init,
+  input  logic                      step_read,
+  input  logic [INDEX_W-1:0]        step_read_index,
+  input  logic                      step_write,
+  input  logic [INDEX_W-1:0]        step_write_index,
+  input  logic                      step_search,
+  input  logic [INDEX_W-1:0]        step_search_index,
+  input  logic                      push_valid,
+  output logic                      push_ready,
+  input  event_t                    push_event,
+  input  logic                      cmd_valid,
+  output logic                      cmd_ready,
+  input  command_t                  cmd,
+  output logic                      cmd_done,
+  output state_t                    cmd_status,
+  input  timer_flag_t               timer_flag,
+  output timer_op_t                 timer_op,
+  output logic                      timer_op_valid,
+  output logic [STREAMS-1:0]        aps_valid,
+  input  logic [STREAMS-1:0]        aps_ready,
+  output aps_update_t [STREAMS-1:0] aps_update,
+  output logic                      map_valid,
+  input  logic                      map_ready,
+  output map_update_t               map_update,
+  output logic                      lane_work,
+  output logic                      lane_busy
+);
+
+  localparam int PENDING_W = $clog2(INDEXES + 1);
+
+  // Bank control from the step signals alone, because the macro's enable and
+  // write pins have a positive setup time
+  logic        visit;
+  logic        read_upper;
+  logic        write_upper;
+  logic        bank_enable;
+  logic        bank_write;
+  logic [8:0]  bank_address;
+  logic [63:0] bank_din;
+  logic [63:0] bank_dout;
+  state_t      new_word;
+
+  assign visit = step_write & ~init;
+  assign read_upper = (BANKS_PER_LANE > 1) & step_read_index[INDEX_W-1];
+  assign write_upper = (BANKS_PER_LANE > 1) & step_write_index[INDEX_W-1];
+  assign bank_enable = init | (step_read & ~read_upper) | (step_write & ~write_upper);
+  assign bank_write = step_write | init;
+  assign bank_address = bank_write ? step_write_index[8:0] : step_read_index[8:0];
+  assign bank_din = init ? 64'd0 : new_word;
+
+  lpc_sram u_bank (
+    .clk  (clk),
+    .men  (bank_enable),
+    .wen  (bank_write),
+    .addr (bank_address),
+    .din  (bank_din),
+    .bm   ({64{1'b1}}),
+    .dout (bank_dout)
+  );
+
+  // Capture the read data at the macro pins
+  logic [63:0] rd_data;
+
+  always_ff @(posedge clk) begin
+    rd_data <= bank_dout;
+  end
+
+  // Second bank of a lane at four lanes. The initial sweep writes both banks
+  // at once.
+  logic [63:0] rd_upper;
+
+  if (BANKS_PER_LANE > 1) begin : g_upper
+    logic        upper_enable;
+    logic [63:0] upper_dout;
+
+    assign upper_enable = init | (step_read & read_upper) | (step_write & write_upper);
+
+    lpc_sram u_bank (
+      .clk  (clk),
+      .men  (upper_enable),
+      .wen  (bank_write),
+      .addr (bank_address),
+      .din  (bank_din),
+      .bm   ({64{1'b1}}),
+      .dout (upper_dout)
+    );
+
+    always_ff @(posedge clk) begin
+      rd_upper <= upper_dout;
+    end
+  end else begin : g_lower_only
+    assign rd_upper = 64'd0;
+  end
+
+  // Event buffer and command slot
+  logic        event_hit;
+  logic [3:0]  event_level;
+  logic [3:0]  event_rise;
+  logic        event_aps_valid;
+  aps_t        event_aps;
+  logic        command_hit;
+  conn_op_t    command_op;
+  logic [13:0] command_data;
+  logic        events_waiting;
+
+  lpc_lane_events u_events (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .init              (init),
+    .step_search       (step_search),
+    .step_search_index (step_search_index),
+    .push_valid        (push_valid),
+    .push_ready        (push_ready),
+    .push_event        (push_event),
+    .cmd_valid         (cmd_valid),
+    .cmd_ready         (cmd_ready),
+    .cmd               (cmd),
+    .event_hit         (event_hit),
+    .event_level       (event_level),
+    .event_rise        (event_rise),
+    .event_aps_valid   (event_aps_valid),
+    .event_aps         (event_aps),
+    .command_hit       (command_hit),
+    .command_op        (command_op),
+    .command_data      (command_data),
+    .waiting           (events_waiting)
+  );
+
+  // Stream of the written connection and its free output registers. The
+  // connection is {index, LANE}, so its two top bits are the index's.
+  logic [1:0] write_stream;
+  logic       aps_free;
+  logic       map_free;
+
+  assign write_stream = step_write_index[INDEX_W-1:INDEX_W-2];
+  assign aps_free = ~aps_valid[write_stream];
+  assign map_free = ~map_valid;
+
+  // Evaluate the visit
+  state_t    old_word;
+  timer_op_t eval_timer_op;
+  logic      aps_load;
+  logic      map_load;
+
+  assign old_word = write_upper ? rd_upper : rd_data;
+
+  lpc_lane_eval u_eval (
+    .old_word        (old_word),
+    .event_hit       (event_hit),
+    .event_level     (event_level),
+    .event_rise      (event_rise),
+    .event_aps_valid (event_aps_valid),
+    .event_aps       (event_aps),
+    .command_hit     (command_hit),
+    .command_op      (command_op),
+    .command_data    (command_data),
+    .timer_flag      (timer_flag),
+    .aps_free        (aps_free),
+    .map_free        (map_free),
+    .new_word        (new_word),
+    .timer_op        (eval_timer_op),
+    .aps_load        (aps_load),
+    .map_load        (map_load)
+  );
+
+  // APS output registers, one per stream. A free register takes the data of
+  // every visit on its stream and only its valid bit waits for the evaluation,
+  // which keeps the wide enable out of the lane loop. The fixed bits of the
+  // APS bytes are not stored.
+  logic [STREAMS-1:0]              aps_open;
+  logic [STREAMS-1:0]              aps_take;
+  logic [STREAMS-1:0][INDEX_W-1:0] aps_index;
+  logic [STREAMS-1:0][3:0]         aps_request;
+  logic [STREAMS-1:0]              aps_arch;
+  logic [STREAMS-1:0]              aps_revertive;
+  logic [STREAMS-1:0]              aps_signal;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      aps_open[s] = visit & ~aps_valid[s] & (write_stream == 2'(s));
+    end
+  end
+
+  assign aps_take = aps_open & {STREAMS{aps_load}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aps_valid <= '0;
+    end else begin
+      aps_valid <= aps_take | (aps_valid & ~aps_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (aps_open[s]) begin
+        aps_index[s] <= step_write_index;
+        aps_request[s] <= new_word.tx_request;
+        aps_arch[s] <= new_word.arch;
+        aps_revertive[s] <= new_word.revertive;
+        aps_signal[s] <= new_word.signal;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      aps_update[s].index = aps_index[s];
+      aps_update[s].aps.request = aps_request[s];
+      aps_update[s].aps.prot_type = {1'b1, aps_arch[s], 1'b1, aps_revertive[s]};
+      aps_update[s].aps.signal = {7'd0, aps_signal[s]};
+      aps_update[s].aps.bridged = {7'd0, aps_signal[s]};
+    end
+  end
+
+  // Map output register, loaded in the same way
+  logic map_open;
+
+  assign map_open = visit & ~map_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= (map_open & map_load) | (map_valid & ~map_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_open) begin
+      map_update <= '{index: step_write_index, selector: new_word.selector, bridge: new_word.bridge};
+    end
+  end
+
+  // Timer request, one a visit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer_op_valid <= 1'b0;
+    end else begin
+      timer_op_valid <= visit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    timer_op <= eval_timer_op;
+  end
+
+  // Command completion. The status stays until the next command completes,
+  // and its reserved and spare fields, always 0, are not stored.
+  logic [57:4] status_fields;
+  logic        status_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_done <= 1'b0;
+    end else begin
+      cmd_done <= command_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_hit) begin
+      status_fields <= new_word[57:4];
+      status_enable <= new_word.enable;
+    end
+  end
+
+  assign cmd_status = state_t'({6'd0, status_fields, 3'd0, status_enable});
+
+  // Count the words that still hold a pending bit. The change is registered
+  // first to keep the counter's carry out of the lane loop, and lane_work
+  // includes a registered rise so that the sweep never sees a gap.
+  logic                 old_pending;
+  logic                 new_pending;
+  logic                 pending_rise;
+  logic                 pending_fall;
+  logic [PENDING_W-1:0] pending_count;
+
+  assign old_pending = old_word.tx_pending | old_word.map_pending | old_word.recheck;
+  assign new_pending = new_word.tx_pending | new_word.map_pending | new_word.recheck;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_rise <= 1'b0;
+      pending_fall <= 1'b0;
+    end else begin
+      pending_rise <= visit & new_pending & ~old_pending;
+      pending_fall <= visit & old_pending & ~new_pending;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else if (init) begin
+      pending_count <= '0;
+    end else if (pending_rise) begin
+      pending_count <= pending_count + 1'b1;
+    end else if (pending_fall) begin
+      pending_count <= pending_count - 1'b1;
+    end
+  end
+
+  // Work keeps the sweep running, and busy also keeps the clock for the outputs.
+  // The timer request register also covers cmd_done, which pulses with it.
+  assign lane_work = events_waiting | pending_rise | (pending_count != '0);
+  assign lane_busy = lane_work | |aps_valid | map_valid | timer_op_valid;
+
+endmodule
