@@ -5,6 +5,7 @@ source flow/settings/floorplan.tcl
 source flow/plan.tcl
 
 set stage $::env(CHECK_STAGE)
+if {$stage ni {synthesis placed tree final}} { error "unknown stage '$stage'" }
 puts "utilization: $layout, $stage"
 
 # Count cells and macros over the core, with the flow's own area rule
