@@ -1,0 +1,3313 @@
+// Top-level testbench of lpc_top
+
+`timescale 1ns/1ps
+
+module lpc_tb;
+  import lpc_model_pkg::*;
+
+  // Clocks and resets
+  logic    clk        = 1'b0;
+  logic    ring_clk   = 1'b0;
+  logic    rst_n      = 1'b0;
+  logic    ring_rst_n = 1'b0;
+  realtime clk_half   = 4.0;
+  realtime ring_half  = 20.02;
+
+  // Block ports
+  logic [3:0]   fr_rx_valid   = '0;
+  logic [3:0]   fr_rx_last    = '0;
+  logic [127:0] fr_rx_data    = '0;
+  wire  [3:0]   fr_rx_ready;
+  wire  [3:0]   fr_tx_valid;
+  wire  [3:0]   fr_tx_last;
+  wire  [127:0] fr_tx_data;
+  logic [3:0]   fr_tx_ready   = '0;
+  logic         fab_rd_en     = 1'b0;
+  logic [8:0]   fab_rd_addr   = '0;
+  wire          fab_rd_valid;
+  wire  [127:0] fab_rd_data;
+  wire          fab_swap_req;
+  logic         fab_swap_ack  = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data  = '0;
+  wire          ring_out_valid;
+  wire  [7:0]   ring_out_data;
+  logic         scan_mode     = 1'b0;
+  logic         scan_en       = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  wire  [15:0]  scan_out;
+
+  lpc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fr_rx_valid    (fr_rx_valid),
+    .fr_rx_last     (fr_rx_last),
+    .fr_rx_data     (fr_rx_data),
+    .fr_rx_ready    (fr_rx_ready),
+    .fr_tx_valid    (fr_tx_valid),
+    .fr_tx_last     (fr_tx_last),
+    .fr_tx_data     (fr_tx_data),
+    .fr_tx_ready    (fr_tx_ready),
+    .fab_rd_en      (fab_rd_en),
+    .fab_rd_addr    (fab_rd_addr),
+    .fab_rd_valid   (fab_rd_valid),
+    .fab_rd_data    (fab_rd_data),
+    .fab_swap_req   (fab_swap_req),
+    .fab_swap_ack   (fab_swap_ack),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Core clock from +period_ns
+  initial begin
+    real period;
+    period = 8.0;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // Ring clock, slightly off 40 ns so that its phase to clk drifts
+  initial begin
+    #(13.3);
+    forever #(ring_half) ring_clk = ~ring_clk;
+  end
+
+  longint cyc  = 0;
+  longint rcyc = 0;
+  always @(posedge clk)
+    cyc <= cyc + 1;
+  always @(posedge ring_clk)
+    rcyc <= rcyc + 1;
+
+  // Timing margins of the checks
+  localparam longint MAP_SETTLE   = 2 * SWEEP + 256;
+  localparam int     RING_DELAY   = 16;
+  localparam int     RESET_CYCLES = 10;
+
+  // Acknowledge policies
+  localparam int ACK_NONE      = 0;
+  localparam int ACK_IMMEDIATE = 1;
+  localparam int ACK_ALWAYS    = 2;
+  localparam int ACK_DELAYED   = 3;
+  localparam int ACK_MANUAL    = 4;
+
+  // Read policies
+  localparam int READ_OFF    = 0;
+  localparam int READ_SEQ    = 1;
+  localparam int READ_RANDOM = 2;
+  localparam int READ_FIXED  = 3;
+
+  // Transmit ready policies
+  localparam int TX_READY  = 0;
+  localparam int TX_RANDOM = 1;
+  localparam int TX_HOLD   = 2;
+
+  // Receive beat kinds
+  localparam int BEAT_OTHER = 0;
+  localparam int BEAT_HEAD  = 1;
+  localparam int BEAT_TAIL  = 2;
+
+  string  test_name  = "";
+  int     errors     = 0;
+  longint test_limit = 3_000_000;
+  longint seed_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR [%s] cycle %0d: %s", test_name, cyc, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%s] cycle %0d: %s", test_name, cyc, text);
+  endfunction
+
+  // Own generator, so that a run repeats from its seed
+  function automatic int unsigned rnd(int unsigned range);
+    seed_state = seed_state ^ (seed_state << 13);
+    seed_state = seed_state ^ (seed_state >> 7);
+    seed_state = seed_state ^ (seed_state << 17);
+    if (range == 0)
+      return 0;
+    return int'(seed_state[47:16] % range);
+  endfunction
+
+  // Scoreboard
+  track_settings settings = new();
+  conn_track     trk[CONNECTIONS];
+  bit            busy_set[int];
+  longint        bound_msg = SWEEP + 64;
+
+  function automatic void new_trackers();
+    wheel_model w;
+    w = new();
+    settings.wheel = w;
+    for (int c = 0; c < CONNECTIONS; c++)
+      trk[c] = new(c, settings);
+    busy_set.delete();
+  endfunction
+
+  function automatic void touch(int c);
+    busy_set[c] = 1'b1;
+  endfunction
+
+  // Core state as seen from the ports
+  bit     core_up           = 1'b0;
+  longint core_up_cycle     = 0;
+  longint rst_release_cycle = 0;
+  longint ready_delay       = 0;
+
+  // Receive streams
+  typedef struct {
+    logic [31:0] data;
+    logic        last;
+    int          kind;
+    int          c;
+    logic [3:0]  flags;
+    logic        aps_valid;
+    logic [31:0] aps;
+    longint      not_before;
+  } rx_beat_t;
+
+  rx_beat_t rx_queue[STREAMS][$];
+  rx_beat_t rx_urgent[STREAMS][$];
+  bit       rx_from_urgent[STREAMS] = '{default: 1'b0};
+  bit       rx_mid[STREAMS]         = '{default: 1'b0};
+  bit       rx_shown[STREAMS]       = '{default: 1'b0};
+  longint   rx_messages[STREAMS]    = '{default: 0};
+  longint   rx_head_cycle[CONNECTIONS];
+  longint   rx_tail_cycle[CONNECTIONS];
+  longint   rx_stall_cycle          = -1_000_000;
+  bit       rx_stall_stream[STREAMS] = '{default: 1'b0};
+  longint   rx_stall_cycles[STREAMS] = '{default: 0};
+  longint   rx_first_take           = -1;
+
+  // Transmit streams
+  int          tx_mode[STREAMS]       = '{default: TX_READY};
+  int          tx_percent[STREAMS]    = '{default: 100};
+  bit          tx_prev_valid[STREAMS] = '{default: 1'b0};
+  bit          tx_prev_ready[STREAMS] = '{default: 1'b0};
+  logic [31:0] tx_prev_data[STREAMS]  = '{default: '0};
+  logic        tx_prev_last[STREAMS]  = '{default: 1'b0};
+  bit          tx_mid[STREAMS]        = '{default: 1'b0};
+  int          tx_conn[STREAMS]       = '{default: 0};
+  longint      tx_messages[STREAMS]   = '{default: 0};
+  longint      aps_cycle[CONNECTIONS];
+  logic [31:0] aps_last[CONNECTIONS];
+  int          aps_count[CONNECTIONS];
+  longint      tx_last_cycle          = 0;
+
+  // Interval watch on chosen connections
+  bit     watch_on[CONNECTIONS];
+  longint watch_max[CONNECTIONS];
+  longint watch_min[CONNECTIONS];
+  longint watch_from = 0;
+
+  initial begin
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      rx_head_cycle[c] = -1;
+      rx_tail_cycle[c] = -1;
+      aps_cycle[c]     = -1;
+      aps_last[c]      = '0;
+      aps_count[c]     = 0;
+      watch_on[c]      = 1'b0;
+      watch_max[c]     = 0;
+      watch_min[c]     = 0;
+    end
+  end
+
+  // Fabric port
+  typedef struct {
+    longint     cycle;
+    logic [8:0] addr;
+    int         epoch;
+    int         expect_data;
+  } read_t;
+
+  int           rd_mode         = READ_OFF;
+  logic [8:0]   rd_next         = '0;
+  logic [8:0]   rd_fixed        = '0;
+  read_t        rd_pipe[$];
+  bit           reads_started   = 1'b0;
+  longint       reads_checked   = 0;
+  int           epoch           = 0;
+  longint       swap_time[$];
+  logic [127:0] snap_word[2][MAP_WORDS];
+  bit           snap_valid[2][MAP_WORDS];
+  bit           final_exact     = 1'b0;
+  int           ack_mode        = ACK_NONE;
+  int           ack_min         = 1;
+  int           ack_max         = 40;
+  bit           ack_armed       = 1'b0;
+  longint       ack_due         = 0;
+  bit           ack_pulse       = 1'b0;
+  bit           swap_fall_due   = 1'b0;
+  longint       swaps           = 0;
+  longint       last_swap_cycle = 0;
+  longint       swap_rise_cycle = -1;
+  longint       acks_ignored    = 0;
+  longint       read_log_cycle[$];
+  logic [127:0] read_log_data[$];
+  bit           read_log_on     = 1'b0;
+  logic [127:0] last_word[MAP_WORDS];
+  longint       last_word_cycle[MAP_WORDS];
+
+  initial begin
+    for (int p = 0; p < 2; p++)
+      for (int a = 0; a < MAP_WORDS; a++) begin
+        snap_word[p][a]  = '0;
+        snap_valid[p][a] = 1'b0;
+      end
+    for (int a = 0; a < MAP_WORDS; a++) begin
+      last_word[a]       = '0;
+      last_word_cycle[a] = -1;
+    end
+  end
+
+  // Register ring
+  typedef struct {
+    int          id;
+    logic [63:0] bytes;
+    int          gap;
+    bit          hook;
+    int          conn;
+    logic [2:0]  op;
+    logic [31:0] data;
+  } ring_req_t;
+
+  ring_req_t   ring_q[$];
+  bit          ring_hold     = 1'b0;
+  bit          ring_busy     = 1'b0;
+  ring_req_t   ring_cur;
+  int          ring_byte     = 0;
+  int          ring_gap_left = 0;
+  int          ring_next_id  = 1;
+  bit          rh_valid[64];
+  logic [7:0]  rh_data[64];
+  int          rh_id[64];
+  int          rh_byte[64];
+  longint      rh_cycle[64];
+  logic [63:0] frame_in[int];
+  longint      frame_start[int];
+  logic [63:0] frame_out[int];
+  int          frame_out_count[int];
+  bit          frame_done[int];
+  longint      frame_done_cycle[int];
+  longint      frame_sent_cycle[int];
+  longint      ring_reset_from[$];
+  longint      ring_reset_to[$];
+  bit          ring_rst_prev  = 1'b0;
+  longint      ring_bytes_out = 0;
+  longint      ring_frames    = 0;
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      rh_valid[i] = 1'b0;
+      rh_data[i]  = '0;
+      rh_id[i]    = 0;
+      rh_byte[i]  = 0;
+      rh_cycle[i] = -100;
+    end
+  end
+
+  // Register values the bench expects
+  logic [31:0] reg_tick      = TICK_PERIOD_RESET;
+  logic [31:0] reg_select    = '0;
+  logic [31:0] reg_data_lo   = '0;
+  logic [31:0] reg_data_hi   = '0;
+  int          drop_bad[STREAMS]   = '{default: 0};
+  int          drop_route[STREAMS] = '{default: 0};
+
+  function automatic void reset_expectations();
+    reg_tick    = TICK_PERIOD_RESET;
+    reg_select  = '0;
+    reg_data_lo = '0;
+    reg_data_hi = '0;
+    foreach (drop_bad[k]) begin
+      drop_bad[k]   = 0;
+      drop_route[k] = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // Per-cycle drivers and monitors, all acting at the falling edge of clk
+  // ---------------------------------------------------------------------------------------
+
+  function automatic void core_step();
+    if (!rst_n) begin
+      core_up = 1'b0;
+      return;
+    end
+    if (!core_up && fr_rx_ready != 4'd0) begin
+      core_up       = 1'b1;
+      core_up_cycle = cyc;
+      ready_delay   = cyc - rst_release_cycle;
+      if (fr_rx_ready != 4'hF)
+        fail($sformatf("receive ready rose as %b after reset, not on every stream",
+                       fr_rx_ready));
+      if (ready_delay < 512)
+        fail($sformatf("ready %0d cycles after reset, before a 512-cycle initial sweep",
+                       ready_delay));
+    end
+    if (!core_up) begin
+      if (fr_tx_valid != 4'd0)
+        fail("transmit valid during reset or the initial sweep");
+      if (fab_swap_req)
+        fail("swap request during reset or the initial sweep");
+    end
+  endfunction
+
+  function automatic void rx_step();
+    for (int k = 0; k < STREAMS; k++) begin
+      rx_beat_t b;
+      bit       have;
+      if (!rst_n) begin
+        fr_rx_valid[k] = 1'b0;
+        rx_mid[k]      = 1'b0;
+        rx_shown[k]    = 1'b0;
+        continue;
+      end
+      if (!rx_shown[k] && !rx_mid[k])
+        rx_from_urgent[k] = rx_urgent[k].size() != 0;
+      have = rx_from_urgent[k] ? rx_urgent[k].size() != 0 : rx_queue[k].size() != 0;
+      if (have)
+        b = rx_from_urgent[k] ? rx_urgent[k][0] : rx_queue[k][0];
+      if (have && (rx_shown[k] || b.not_before <= cyc)) begin
+        fr_rx_valid[k]           = 1'b1;
+        fr_rx_last[k]            = b.last;
+        fr_rx_data[32 * k +: 32] = b.data;
+        rx_shown[k]              = 1'b1;
+        if (fr_rx_ready[k]) begin
+          if (rx_from_urgent[k])
+            void'(rx_urgent[k].pop_front());
+          else
+            void'(rx_queue[k].pop_front());
+          rx_shown[k] = 1'b0;
+          rx_mid[k]   = b.kind == BEAT_HEAD;
+          if (rx_first_take < 0)
+            rx_first_take = cyc;
+          if (b.kind == BEAT_HEAD)
+            rx_head_cycle[b.c] = cyc;
+          if (b.kind == BEAT_TAIL) begin
+            rx_tail_cycle[b.c] = cyc;
+            trk[b.c].add_message(b.flags, b.aps_valid, b.aps, cyc, bound_msg);
+            touch(b.c);
+            rx_messages[k]++;
+          end
+        end else if (core_up) begin
+          rx_stall_cycle     = cyc;
+          rx_stall_stream[k] = 1'b1;
+          rx_stall_cycles[k]++;
+        end
+      end else begin
+        fr_rx_valid[k] = 1'b0;
+      end
+    end
+    if (cyc - rx_stall_cycle < 2 * SWEEP)
+      bound_msg = 2 * SWEEP + 128;
+    else
+      bound_msg = SWEEP + 64;
+  endfunction
+
+  function automatic void tx_step();
+    for (int k = 0; k < STREAMS; k++) begin
+      bit          ready;
+      logic [31:0] d;
+      int          c;
+      case (tx_mode[k])
+        TX_RANDOM: ready = rnd(100) < tx_percent[k];
+        TX_HOLD:   ready = 1'b0;
+        default:   ready = 1'b1;
+      endcase
+      fr_tx_ready[k] = ready;
+      d = fr_tx_data[32 * k +: 32];
+      if (!rst_n || !core_up) begin
+        tx_prev_valid[k] = 1'b0;
+        tx_mid[k]        = 1'b0;
+        continue;
+      end
+      if (tx_prev_valid[k] && !tx_prev_ready[k]) begin
+        if (!fr_tx_valid[k] || d != tx_prev_data[k] || fr_tx_last[k] != tx_prev_last[k])
+          fail($sformatf("transmit stream %0d dropped or changed a beat before it was taken",
+                         k));
+      end
+      if (fr_tx_valid[k] && ready) begin
+        tx_last_cycle = cyc;
+        if (!tx_mid[k]) begin
+          if (fr_tx_last[k] || d[31:28] != 4'hB || d[27:12] != 16'd0 || d[11:10] != k[1:0])
+            fail($sformatf("transmit stream %0d beat 0 %h last %b is not a header for it", k,
+                           d, fr_tx_last[k]));
+          tx_conn[k] = d[11:0];
+          tx_mid[k]  = 1'b1;
+        end else begin
+          c = tx_conn[k];
+          if (!fr_tx_last[k] || d[7:0] != 8'd0)
+            fail($sformatf("transmit stream %0d beat 1 %h last %b malformed", k, d,
+                           fr_tx_last[k]));
+          if (watch_on[c] && aps_cycle[c] >= watch_from) begin
+            if (cyc - aps_cycle[c] > watch_max[c])
+              watch_max[c] = cyc - aps_cycle[c];
+            if (watch_min[c] == 0 || cyc - aps_cycle[c] < watch_min[c])
+              watch_min[c] = cyc - aps_cycle[c];
+          end
+          aps_cycle[c] = cyc;
+          aps_last[c]  = d;
+          aps_count[c]++;
+          trk[c].see_aps(d, cyc);
+          touch(c);
+          tx_mid[k] = 1'b0;
+          tx_messages[k]++;
+        end
+      end
+      tx_prev_valid[k] = fr_tx_valid[k];
+      tx_prev_ready[k] = ready;
+      tx_prev_data[k]  = d;
+      tx_prev_last[k]  = fr_tx_last[k];
+    end
+  endfunction
+
+  // Check one map word against the scoreboard, or against its first read since the swap
+  function automatic void check_word(logic [8:0] addr, int ep, logic [127:0] data);
+    int          p;
+    longint      t_swap;
+    bit          exact;
+    logic [1:0]  value;
+    logic [1:0]  allowed[$];
+    logic [15:0] e;
+    bit          found;
+    p = ep & 1;
+    last_word[addr]       = data;
+    last_word_cycle[addr] = cyc;
+    if (snap_valid[p][addr]) begin
+      if (snap_word[p][addr] != data)
+        fail($sformatf("map word %0d read %h, earlier %h in the same active bank", addr, data,
+                       snap_word[p][addr]));
+      return;
+    end
+    t_swap = swap_time[ep];
+    for (int s = 0; s < 8; s++) begin
+      int c;
+      c = addr * 8 + s;
+      e = data[16 * s +: 16];
+      trk[c].map_values(t_swap, MAP_SETTLE, final_exact, exact, value, allowed);
+      if (exact) begin
+        if (e[1:0] != value)
+          fail($sformatf("connection %0d map entry bridge/selector %b, expected %b", c, e[1:0],
+                         value));
+        else if (final_exact)
+          trk[c].map_confirm();
+      end else begin
+        found = 1'b0;
+        foreach (allowed[i])
+          if (allowed[i] == e[1:0])
+            found = 1'b1;
+        if (!found)
+          fail($sformatf("connection %0d map entry bridge/selector %b never held", c, e[1:0]));
+      end
+      if (trk[c].prov_exact(t_swap, final_exact)) begin
+        if (e[15:2] != trk[c].prov_latest())
+          fail($sformatf("connection %0d map provision %h, expected %h", c, e[15:2],
+                         trk[c].prov_latest()));
+        else if (final_exact)
+          trk[c].prov_confirm();
+      end else if (!trk[c].prov_allowed(e[15:2])) begin
+        fail($sformatf("connection %0d map provision %h never written", c, e[15:2]));
+      end
+    end
+    snap_word[p][addr]  = data;
+    snap_valid[p][addr] = 1'b1;
+    reads_checked++;
+  endfunction
+
+  function automatic void fabric_step();
+    bit         en;
+    logic [8:0] addr;
+    bit         ack;
+    read_t      r;
+    int         expect_data;
+
+    // Present this cycle's read
+    en   = 1'b0;
+    addr = '0;
+    if (rst_n && rd_mode != READ_OFF) begin
+      en = 1'b1;
+      case (rd_mode)
+        READ_SEQ: begin
+          addr    = rd_next;
+          rd_next = rd_next + 1;
+        end
+        READ_RANDOM: addr = rnd(MAP_WORDS);
+        default: addr = rd_fixed;
+      endcase
+    end
+    fab_rd_en   = en;
+    fab_rd_addr = addr;
+    if (!rst_n)
+      rd_pipe.delete();
+    if (en) begin
+      if (core_up && cyc > core_up_cycle + 4)
+        expect_data = 1;
+      else if (core_up || cyc > rst_release_cycle + 500)
+        expect_data = 2;
+      else
+        expect_data = 0;
+      rd_pipe.push_back('{cyc, addr, epoch, expect_data});
+    end
+
+    // Check the read from four cycles ago
+    if (!rst_n) begin
+      if (fab_rd_valid)
+        fail("read valid during reset");
+      reads_started = 1'b0;
+    end else begin
+      while (rd_pipe.size() != 0 && rd_pipe[0].cycle < cyc - 4)
+        void'(rd_pipe.pop_front());
+      if (rd_pipe.size() != 0 && rd_pipe[0].cycle == cyc - 4) begin
+        r = rd_pipe.pop_front();
+        if (r.expect_data == 1 || (r.expect_data == 2 && reads_started)) begin
+          if (!fab_rd_valid)
+            fail($sformatf("read of word %0d from cycle %0d gave no data 4 cycles later",
+                           r.addr, r.cycle));
+        end else if (r.expect_data == 0 && fab_rd_valid) begin
+          fail($sformatf("read of word %0d in cycle %0d answered during reset or the initial sweep",
+                         r.addr, r.cycle));
+        end
+        if (fab_rd_valid) begin
+          reads_started = 1'b1;
+          check_word(r.addr, r.epoch, fab_rd_data);
+          if (read_log_on && r.addr == rd_fixed) begin
+            read_log_cycle.push_back(r.cycle);
+            read_log_data.push_back(fab_rd_data);
+          end
+        end
+      end else if (fab_rd_valid) begin
+        fail("read valid without a read 4 cycles earlier");
+      end
+    end
+
+    // Swap handshake
+    ack = 1'b0;
+    if (rst_n) begin
+      case (ack_mode)
+        ACK_IMMEDIATE: ack = fab_swap_req;
+        ACK_ALWAYS:    ack = 1'b1;
+        ACK_DELAYED: begin
+          if (fab_swap_req && !ack_armed) begin
+            ack_armed = 1'b1;
+            ack_due   = cyc + ack_min + rnd(ack_max - ack_min + 1);
+          end
+          ack = ack_armed && cyc >= ack_due;
+        end
+        ACK_MANUAL: begin
+          ack       = ack_pulse;
+          ack_pulse = 1'b0;
+        end
+        default: ack = 1'b0;
+      endcase
+    end
+    fab_swap_ack = ack;
+    if (swap_fall_due) begin
+      if (fab_swap_req)
+        fail("swap request still high in the cycle after the acknowledge");
+      swap_fall_due = 1'b0;
+    end
+    if (fab_swap_req && swap_rise_cycle < 0)
+      swap_rise_cycle = cyc;
+    if (ack && fab_swap_req && core_up) begin
+      epoch++;
+      swap_time.push_back(cyc);
+      for (int a = 0; a < MAP_WORDS; a++)
+        snap_valid[epoch & 1][a] = 1'b0;
+      swaps++;
+      last_swap_cycle = cyc;
+      swap_fall_due   = 1'b1;
+      swap_rise_cycle = -1;
+      ack_armed       = 1'b0;
+    end else if (ack) begin
+      acks_ignored++;
+    end
+  endfunction
+
+  function automatic void reset_fabric_model();
+    epoch = 0;
+    swap_time.delete();
+    swap_time.push_back(cyc);
+    for (int p = 0; p < 2; p++)
+      for (int a = 0; a < MAP_WORDS; a++)
+        snap_valid[p][a] = 1'b0;
+    rd_pipe.delete();
+    swap_fall_due   = 1'b0;
+    swap_rise_cycle = -1;
+    ack_armed       = 1'b0;
+  endfunction
+
+  // Periodic scoreboard sweep for outputs that never came
+  longint next_track_check = 0;
+
+  function automatic void track_step();
+    int drop[$];
+    if (cyc < next_track_check)
+      return;
+    next_track_check = cyc + 256;
+    foreach (busy_set[c]) begin
+      trk[c].check(cyc);
+      if (!trk[c].busy() || trk[c].failed)
+        drop.push_back(c);
+    end
+    foreach (drop[i])
+      busy_set.delete(drop[i]);
+  endfunction
+
+  initial begin
+    new_trackers();
+    reset_fabric_model();
+  end
+
+  always @(negedge clk) begin
+    core_step();
+    rx_step();
+    tx_step();
+    fabric_step();
+    track_step();
+    if (errors + settings.errors > 40) begin
+      $display("BENCH FAIL: too many errors");
+      $error("%0d errors", errors + settings.errors);
+      $finish;
+    end
+    if (cyc > test_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", test_limit));
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Ring driver and monitor, at the falling edge of ring_clk
+  // ---------------------------------------------------------------------------------------
+
+  function automatic bit ring_uncertain(longint r);
+    foreach (ring_reset_from[i]) begin
+      longint to;
+      to = (i < ring_reset_to.size()) ? ring_reset_to[i] : rcyc + 1000;
+      if (r >= ring_reset_from[i] - RING_DELAY - 2 && r <= to + 3)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void ring_check_byte(int id, int b, logic [7:0] in, logic [7:0] out);
+    logic [63:0] f;
+    logic [1:0]  status;
+    bit          served;
+    f      = frame_in[id];
+    served = served_frame(f);
+    status = frame_out.exists(id) ? frame_status(frame_out[id]) : RING_NOT_SERVED;
+    case (b)
+      0: begin
+        if (!served && out != in)
+          fail($sformatf("ring frame %0d byte 0 changed from %h to %h though not served", id, in,
+                         out));
+        if (served && (out[5:0] != in[5:0] || out[7:6] == RING_NOT_SERVED))
+          fail($sformatf("ring frame %0d byte 0 %h after service, sent %h", id, out, in));
+      end
+      1: begin
+        if (out != in - 8'd1)
+          fail($sformatf("ring frame %0d hop count %0d, expected %0d", id, out, in - 8'd1));
+      end
+      2, 3: begin
+        if (out != in)
+          fail($sformatf("ring frame %0d address byte %0d changed from %h to %h", id, b, in,
+                         out));
+      end
+      default: begin
+        if (!served || status == RING_NOT_READY || (status == RING_DONE && f[57:56] == RING_WRITE)) begin
+          if (out != in)
+            fail($sformatf("ring frame %0d data byte %0d changed from %h to %h", id, b, in, out));
+        end
+      end
+    endcase
+    if (!frame_out.exists(id))
+      frame_out[id] = '0;
+    frame_out[id][63 - 8 * b -: 8] = out;
+    frame_out_count[id]++;
+    if (b == 7) begin
+      frame_done[id]       = 1'b1;
+      frame_done_cycle[id] = cyc;
+      ring_frames++;
+    end
+  endfunction
+
+  always @(negedge ring_clk) begin
+    bit         v;
+    logic [7:0] d;
+    int         id;
+    int         b;
+    int         slot;
+    longint     r;
+    r = rcyc;
+
+    // Record ring reset intervals
+    if (!ring_rst_n && ring_rst_prev)
+      ring_reset_from.push_back(r);
+    if (ring_rst_n && !ring_rst_prev && ring_reset_from.size() > ring_reset_to.size())
+      ring_reset_to.push_back(r);
+    ring_rst_prev = ring_rst_n;
+
+    // Drive this cycle's byte
+    v  = 1'b0;
+    d  = '0;
+    id = 0;
+    b  = 0;
+    if (ring_busy) begin
+      v  = 1'b1;
+      id = ring_cur.id;
+      b  = ring_byte;
+      d  = frame_byte(ring_cur.bytes, ring_byte);
+      ring_byte++;
+    end else if (ring_gap_left > 0) begin
+      ring_gap_left--;
+    end else if (ring_q.size() != 0 && !ring_hold) begin
+      ring_cur  = ring_q.pop_front();
+      ring_busy = 1'b1;
+      v         = 1'b1;
+      id        = ring_cur.id;
+      b         = 0;
+      d         = frame_byte(ring_cur.bytes, 0);
+      ring_byte = 1;
+      frame_start[id] = r;
+    end
+    if (ring_busy && ring_byte == 8) begin
+      ring_busy     = 1'b0;
+      ring_gap_left = ring_cur.gap;
+      frame_sent_cycle[ring_cur.id] = cyc;
+      if (ring_cur.hook && ring_cur.op != OP_PROVISION) begin
+        trk[ring_cur.conn].add_command(ring_cur.op, ring_cur.data, cyc, cyc + 160, bound_msg + 160);
+        touch(ring_cur.conn);
+      end
+    end
+    ring_in_valid = v;
+    ring_in_data  = d;
+    slot = int'(r % 64);
+    rh_valid[slot] = v;
+    rh_data[slot]  = d;
+    rh_id[slot]    = id;
+    rh_byte[slot]  = b;
+    rh_cycle[slot] = r;
+
+    // Check the byte that entered 16 cycles ago
+    slot = int'((r - RING_DELAY) % 64);
+    if (r >= RING_DELAY) begin
+      bit in_v;
+      in_v = rh_cycle[slot] == r - RING_DELAY && rh_valid[slot];
+      if (!ring_rst_n) begin
+        if (ring_out_valid)
+          fail("ring output valid during ring reset");
+      end else if (ring_out_valid && !in_v) begin
+        fail($sformatf("ring byte %h leaves with no byte 16 cycles earlier", ring_out_data));
+      end else if (!ring_out_valid && in_v) begin
+        if (!ring_uncertain(r - RING_DELAY))
+          fail($sformatf("ring frame %0d byte %0d lost", rh_id[slot], rh_byte[slot]));
+      end else if (ring_out_valid && in_v) begin
+        ring_bytes_out++;
+        ring_check_byte(rh_id[slot], rh_byte[slot], rh_data[slot], ring_out_data);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Ring accesses
+  // ---------------------------------------------------------------------------------------
+
+  task automatic ring_post(input logic [1:0] op, input logic [7:0] hop, input logic [15:0] address,
+                           input logic [31:0] data, input bit hook, input int conn,
+                           output int id);
+    ring_req_t q;
+    id = ring_next_id++;
+    q.id    = id;
+    q.bytes = make_frame(op, hop, address, data);
+    q.gap   = 1;
+    q.hook  = hook;
+    q.conn  = conn;
+    q.op    = data[2:0];
+    q.data  = reg_data_lo;
+    frame_in[id]        = q.bytes;
+    frame_done[id]      = 1'b0;
+    frame_out_count[id] = 0;
+    ring_q.push_back(q);
+  endtask
+
+  task automatic ring_post_raw(input logic [63:0] bytes, input int gap, output int id);
+    ring_req_t q;
+    id = ring_next_id++;
+    q.id    = id;
+    q.bytes = bytes;
+    q.gap   = gap;
+    q.hook  = 1'b0;
+    q.conn  = 0;
+    q.op    = '0;
+    q.data  = '0;
+    frame_in[id]        = bytes;
+    frame_done[id]      = 1'b0;
+    frame_out_count[id] = 0;
+    ring_q.push_back(q);
+  endtask
+
+  // Wait for a frame to come back; got is 0 if it was lost
+  task automatic ring_wait(input int id, output logic [63:0] f, output bit got);
+    got = 1'b0;
+    f   = '0;
+    forever begin
+      @(posedge clk);
+      if (frame_done[id]) begin
+        got = 1'b1;
+        f   = frame_out[id];
+        break;
+      end
+      if (frame_start.exists(id) && rcyc > frame_start[id] + 8 + RING_DELAY + 4)
+        break;
+    end
+  endtask
+
+  task automatic reg_access_i(input logic [1:0] op, input logic [15:0] address,
+                            input logic [31:0] data, output logic [1:0] status,
+                            output logic [31:0] value);
+    int          id;
+    logic [63:0] f;
+    bit          got;
+    ring_post(op, 8'd0, address, data, 1'b0, 0, id);
+    ring_wait(id, f, got);
+    if (!got) begin
+      fail($sformatf("ring access to %h lost", address));
+      status = RING_NOT_SERVED;
+      value  = '0;
+      return;
+    end
+    status = frame_status(f);
+    value  = frame_data(f);
+  endtask
+
+  task automatic reg_read_i(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] status;
+    reg_access_i(RING_READ, address, '0, status, value);
+    if (status != RING_DONE)
+      fail($sformatf("read of register %h ended with status %0d", address, status));
+  endtask
+
+  task automatic reg_write_i(input logic [15:0] address, input logic [31:0] value);
+    logic [1:0]  status;
+    logic [31:0] back;
+    reg_access_i(RING_WRITE, address, value, status, back);
+    if (status != RING_DONE)
+      fail($sformatf("write of register %h ended with status %0d", address, status));
+    case (address)
+      REG_TICK_PERIOD:  reg_tick    = {8'd0, value[23:0]};
+      REG_CONN_SELECT:  reg_select  = {20'd0, value[11:0]};
+      REG_CONN_DATA_LO: reg_data_lo = value;
+      REG_CONN_DATA_HI: reg_data_hi = value;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_expect_i(input logic [15:0] address, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    reg_read_i(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register %h read %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Per-connection operation, polled until done; word is the state for a status read
+  task automatic conn_op_i(input int c, input logic [2:0] op, input logic [31:0] data,
+                         output logic [63:0] word);
+    int          ids[$];
+    int          id;
+    logic [63:0] f;
+    bit          got;
+    logic [31:0] value;
+    int          polls;
+    word = '0;
+    if (reg_select != c) begin
+      ring_post(RING_WRITE, 8'd0, REG_CONN_SELECT, c, 1'b0, 0, id);
+      ids.push_back(id);
+      reg_select = c;
+    end
+    if (op != OP_STATUS && reg_data_lo != data) begin
+      ring_post(RING_WRITE, 8'd0, REG_CONN_DATA_LO, data, 1'b0, 0, id);
+      ids.push_back(id);
+      reg_data_lo = data;
+    end
+    if (op == OP_PROVISION)
+      trk[c].provision(data[13:0], cyc);
+    ring_post(RING_WRITE, 8'd0, REG_CONN_COMMAND, {29'd0, op}, 1'b1, c, id);
+    ids.push_back(id);
+    foreach (ids[i]) begin
+      ring_wait(ids[i], f, got);
+      if (!got || frame_status(f) != RING_DONE) begin
+        fail($sformatf("connection %0d op %0d: ring write ended with status %0d", c, op,
+                       got ? frame_status(f) : 0));
+        if (i == ids.size() - 1 && op != OP_PROVISION)
+          trk[c].retract_command(cyc);
+        return;
+      end
+    end
+    polls = 0;
+    forever begin
+      reg_read_i(REG_CONN_COMMAND, value);
+      polls++;
+      if (value[29:3] != 0 || value[2:0] != op)
+        fail($sformatf("CONN_COMMAND read %h during op %0d", value, op));
+      if (value[31]) begin
+        if (value[30])
+          fail($sformatf("CONN_COMMAND read %h: done and busy together", value));
+        break;
+      end
+      if (!value[30])
+        fail($sformatf("CONN_COMMAND read %h: neither busy nor done after a start", value));
+      if (polls > 60) begin
+        fail($sformatf("connection %0d op %0d never completed", c, op));
+        return;
+      end
+    end
+    case (op)
+      OP_STATUS: begin
+        reg_read_i(REG_CONN_DATA_HI, value);
+        word[63:32] = value;
+        reg_read_i(REG_CONN_DATA_LO, value);
+        word[31:0]  = value;
+        reg_data_hi = word[63:32];
+        reg_data_lo = word[31:0];
+        trk[c].see_done(1'b1, word, cyc);
+      end
+      OP_PROVISION: trk[c].provision_done(cyc);
+      default: trk[c].see_done(1'b0, '0, cyc);
+    endcase
+  endtask
+
+  task automatic configure(input int c, input bit enable, input bit arch, input bit revertive,
+                           input int holdoff, input int wtr);
+    logic [63:0] word;
+    conn_op(c, OP_CONFIG, config_data(enable, arch, revertive, holdoff, wtr), word);
+  endtask
+
+  task automatic operator_command(input int c, input logic [2:0] command);
+    logic [63:0] word;
+    conn_op(c, OP_OPERATOR, {29'd0, command}, word);
+  endtask
+
+  task automatic provision(input int c, input logic [13:0] value);
+    logic [63:0] word;
+    conn_op(c, OP_PROVISION, {18'd0, value}, word);
+  endtask
+
+  // Status read compared exactly with the model, pending bits included
+  task automatic status_check_i(input int c);
+    logic [63:0] word;
+    state_t      expected;
+    logic [63:0] mask;
+    conn_op_i(c, OP_STATUS, '0, word);
+    if (trk[c].failed || trk[c].cands.size() != 1)
+      return;
+    expected = trk[c].state();
+    mask = expected.enable ? 64'hFFFF_FFFF_FFFF_FFFF : DISABLED_MASK;
+    if (((word ^ expected) & mask) != 0)
+      fail($sformatf("connection %0d status %h, expected %h (differs in %h)", c, word, expected,
+                     (word ^ expected) & mask));
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Traffic helpers
+  // ---------------------------------------------------------------------------------------
+
+  function automatic void send_message(int c, logic [3:0] flags, logic aps_valid,
+                                       logic [31:0] aps, longint not_before = 0,
+                                       bit urgent = 1'b0);
+    rx_beat_t h;
+    rx_beat_t t;
+    int       k;
+    k = stream_of(c);
+    h.data       = rx_beat0(c[11:0], flags, aps_valid);
+    h.last       = 1'b0;
+    h.kind       = BEAT_HEAD;
+    h.c          = c;
+    h.flags      = flags;
+    h.aps_valid  = aps_valid;
+    h.aps        = aps;
+    h.not_before = not_before;
+    t            = h;
+    t.data       = aps_valid ? aps : 32'h0;
+    t.last       = 1'b1;
+    t.kind       = BEAT_TAIL;
+    t.not_before = 0;
+    if (urgent) begin
+      rx_urgent[k].push_back(h);
+      rx_urgent[k].push_back(t);
+    end else begin
+      rx_queue[k].push_back(h);
+      rx_queue[k].push_back(t);
+    end
+  endfunction
+
+  // A beat that the block must drop
+  function automatic void send_raw(int k, logic [31:0] data, logic last, longint not_before = 0);
+    rx_beat_t b;
+    b.data       = data;
+    b.last       = last;
+    b.kind       = BEAT_OTHER;
+    b.c          = 0;
+    b.flags      = '0;
+    b.aps_valid  = 1'b0;
+    b.aps        = '0;
+    b.not_before = not_before;
+    rx_queue[k].push_back(b);
+  endfunction
+
+  function automatic logic [31:0] far_aps(int c, logic [3:0] code, logic signal);
+    return aps_word(code, protection_type(trk[c].state().arch, 1'b1), {7'd0, signal},
+                    {7'd0, signal});
+  endfunction
+
+  function automatic bit rx_idle();
+    for (int k = 0; k < STREAMS; k++)
+      if (rx_queue[k].size() != 0 || rx_urgent[k].size() != 0 || rx_shown[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_cycles(input longint n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_rx_idle(input longint limit);
+    longint start;
+    start = cyc;
+    while (!rx_idle()) begin
+      @(posedge clk);
+      if (cyc - start > limit) begin
+        fail("receive queues did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ring_idle();
+    while (ring_q.size() != 0 || ring_busy)
+      @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Common procedures
+  // ---------------------------------------------------------------------------------------
+
+  task automatic wait_core_up(input longint limit);
+    longint start;
+    start = cyc;
+    while (!core_up) begin
+      @(posedge clk);
+      if (cyc - start > limit) begin
+        fail("block never became ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Both resets from time zero, then the initial sweep
+  task automatic bring_up();
+    logic [31:0] value;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    new_trackers();
+    reset_fabric_model();
+    reset_expectations();
+    #(200);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n             = 1'b1;
+    rst_release_cycle = cyc;
+    wait_core_up(2000);
+    note($sformatf("ready %0d cycles after reset", ready_delay));
+    reg_expect(REG_ID, ID_VALUE, "identity");
+    reg_read(REG_STATUS, value);
+    if (!value[0])
+      fail($sformatf("STATUS %h without ready after the initial sweep", value));
+  endtask
+
+  function automatic string describe(int c);
+    string text;
+    text = $sformatf("connection %0d: %0d histories, %0d inputs waiting", c,
+                     trk[c].cands.size(), trk[c].inputs.size());
+    if (trk[c].cands.size() != 0) begin
+      state_t s;
+      s = trk[c].cands[0].s;
+      text = {text, $sformatf(", state %h, owed %0d, timer %0d", s, trk[c].cands[0].owed.size(),
+                              s.timer_kind)};
+    end
+    return text;
+  endfunction
+
+  // Wait until every connection has settled, timers included
+  task automatic wait_quiet_i(input longint limit);
+    longint start;
+    start = cyc;
+    wait_rx_idle(limit);
+    forever begin
+      int busy[$];
+      foreach (busy_set[c]) begin
+        trk[c].check(cyc);
+        if (trk[c].busy() && !trk[c].failed)
+          busy.push_back(c);
+      end
+      if (busy.size() == 0 && fr_tx_valid == 4'd0)
+        break;
+      if (cyc - start > limit) begin
+        fail($sformatf("%0d connections still busy after %0d cycles", busy.size(), limit));
+        for (int i = 0; i < busy.size() && i < 5; i++)
+          $display("  %s", describe(busy[i]));
+        return;
+      end
+      wait_cycles(256);
+    end
+  endtask
+
+  // Take every swap the block asks for, then compare the whole active bank exactly
+  task automatic settle_map_i();
+    int     old_ack;
+    int     old_read;
+    longint low_since;
+    longint start;
+    old_ack  = ack_mode;
+    old_read = rd_mode;
+    ack_mode = ACK_IMMEDIATE;
+    start     = cyc;
+    low_since = cyc;
+    while (cyc - low_since < 2 * SWEEP) begin
+      @(posedge clk);
+      if (fab_swap_req)
+        low_since = cyc;
+      if (cyc - start > 20 * SWEEP) begin
+        fail("swap requests did not stop");
+        break;
+      end
+    end
+    final_exact = 1'b1;
+    for (int a = 0; a < MAP_WORDS; a++)
+      snap_valid[epoch & 1][a] = 1'b0;
+    rd_mode = READ_SEQ;
+    rd_next = '0;
+    wait_cycles(MAP_WORDS + 8);
+    final_exact = 1'b0;
+    ack_mode    = old_ack;
+    rd_mode     = old_read;
+  endtask
+
+  // Status reads in index order, so that each one is visited soon after the last
+  task automatic status_sweep_i(input int conns[$]);
+    int order[$];
+    order = conns;
+    for (int i = 0; i < order.size(); i++)
+      for (int j = i + 1; j < order.size(); j++)
+        if (index_of(order[j]) < index_of(order[i])) begin
+          int t;
+          t        = order[i];
+          order[i] = order[j];
+          order[j] = t;
+        end
+    foreach (order[i])
+      status_check_i(order[i]);
+  endtask
+
+  task automatic check_drop_counters_i();
+    for (int k = 0; k < STREAMS; k++) begin
+      logic [31:0] expected;
+      expected = {drop_route[k] > 65535 ? 16'hFFFF : 16'(drop_route[k]),
+                  drop_bad[k] > 65535 ? 16'hFFFF : 16'(drop_bad[k])};
+      reg_expect_i(REG_RX_DROP_0 + 16'(4 * k), expected, $sformatf("RX_DROP_%0d", k));
+    end
+  endtask
+
+  // STATUS once the block has nothing left to do
+  task automatic check_status_idle_i(input bit sweep_stopped);
+    logic [31:0] value;
+    reg_read_i(REG_STATUS, value);
+    if (!value[0] || value[2] || value[3] || value[14:8] != 0 || value[31:15] != 0 ||
+        value[7:4] != 0)
+      fail($sformatf("STATUS %h when idle (ready, no swap request, no copy, empty log expected)",
+                     value));
+    if (sweep_stopped && value[1])
+      fail($sformatf("STATUS %h: sweep clock still running with no work left", value));
+  endtask
+
+  // End of every run: outputs settled, map and state words exact, counters
+  task automatic final_check_i(input int conns[$], input bit sweep_stopped);
+    note("final checks");
+    wait_quiet_i(200_000);
+    settle_map_i();
+    status_sweep_i(conns);
+    wait_quiet_i(20_000);
+    wait_cycles(3 * SWEEP);
+    check_status_idle_i(sweep_stopped);
+    check_drop_counters_i();
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + settings.errors;
+    note($sformatf("%0d APS messages, %0d swaps, %0d map words checked, %0d ring frames, most histories %0d",
+                   tx_messages[0] + tx_messages[1] + tx_messages[2] + tx_messages[3], swaps,
+                   reads_checked, ring_frames, settings.max_candidates));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+      $error("%0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // Set the tick and wait until the wheel moves at the new rate
+  task automatic set_tick_i(input int period);
+    logic [31:0] first;
+    logic [31:0] value;
+    longint      start;
+    longint      effective;
+    effective = period < 64 ? 64 : period;
+    reg_write_i(REG_TICK_PERIOD, period);
+    reg_read_i(REG_WHEEL, first);
+    start = cyc;
+    forever begin
+      reg_read_i(REG_WHEEL, value);
+      if (value[12:0] - first[12:0] >= 2)
+        break;
+      if (cyc - start > 3 * effective + 2000) begin
+        fail($sformatf("wheel did not advance within %0d cycles after TICK_PERIOD = %0d",
+                       cyc - start, period));
+        break;
+      end
+    end
+    settings.wheel.period       = effective;
+    settings.wheel.phase        = cyc;
+    settings.wheel.err          = effective + 200;
+    settings.wheel.minute_phase = cyc;
+    settings.wheel.minute_err   = effective * MINUTE + 200;
+  endtask
+
+  // Locate a tick (or minute) boundary by polling WHEEL; the window is the span in which
+  // the two reads that straddle it were taken
+  task automatic measure_wheel_i(input bit minute, input longint limit);
+    int          id[2];
+    logic [63:0] f[2];
+    bit          got[2];
+    logic [12:0] earlier;
+    logic [12:0] now_pos;
+    longint      lo;
+    longint      hi;
+    longint      start;
+    bit          have;
+    have  = 1'b0;
+    start = cyc;
+    forever begin
+      longint sent0;
+      ring_post(RING_READ, 8'd0, REG_WHEEL, '0, 1'b0, 0, id[0]);
+      ring_post(RING_READ, 8'd0, REG_WHEEL, '0, 1'b0, 0, id[1]);
+      ring_wait(id[0], f[0], got[0]);
+      ring_wait(id[1], f[1], got[1]);
+      if (!got[0] || !got[1]) begin
+        fail("WHEEL read lost");
+        return;
+      end
+      for (int i = 0; i < 2; i++) begin
+        now_pos = minute ? f[i][28:16] : f[i][12:0];
+        if (have && now_pos != earlier) begin
+          hi = frame_done_cycle[id[i]];
+          if (minute) begin
+            settings.wheel.minute_phase = (lo + hi) / 2;
+            settings.wheel.minute_err   = (hi - lo) / 2 + 16;
+          end else begin
+            settings.wheel.phase = (lo + hi) / 2;
+            settings.wheel.err   = (hi - lo) / 2 + 16;
+          end
+          note($sformatf("%s boundary at cycle %0d +- %0d", minute ? "minute" : "tick",
+                         (lo + hi) / 2, (hi - lo) / 2 + 16));
+          return;
+        end
+        earlier = now_pos;
+        have   = 1'b1;
+        lo     = frame_sent_cycle[id[i]] - 40;
+      end
+      if (cyc - start > limit) begin
+        fail("wheel boundary not found");
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint next_tick(longint t);
+    return wheel_model::nth_after(t, 1, settings.wheel.period, settings.wheel.phase);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // Shared traffic pieces
+  // ---------------------------------------------------------------------------------------
+
+  bit     traffic_on  = 1'b0;
+  bit     probes_on   = 1'b0;
+  int     probe_list[$];
+  bit     is_enabled[CONNECTIONS];
+  logic [31:0] config_of[int];
+  bit     is_probe[CONNECTIONS];
+
+  initial begin
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      is_enabled[c] = 1'b0;
+      is_probe[c]   = 1'b0;
+    end
+  end
+
+  // Configure a set of connections in index order, so that the stopped sweep resumes
+  // just earlier each of them
+  task automatic configure_list_i(input int conns[$]);
+    int order[$];
+    order = conns;
+    for (int i = 0; i < order.size(); i++)
+      for (int j = i + 1; j < order.size(); j++)
+        if (index_of(order[j]) < index_of(order[i])) begin
+          int t;
+          t        = order[i];
+          order[i] = order[j];
+          order[j] = t;
+        end
+    foreach (order[i]) begin
+      logic [63:0] word;
+      conn_op_i(order[i], OP_CONFIG, config_of[order[i]], word);
+      is_enabled[order[i]] = config_of[order[i]][0];
+    end
+  endtask
+
+  // A probe toggles its far-end request at every visit, so that each visit sends an APS
+  task automatic probe_driver();
+    while (probes_on) begin
+      foreach (probe_list[i]) begin
+        int          c;
+        logic [31:0] aps;
+        c = probe_list[i];
+        if (rx_urgent[stream_of(c)].size() != 0)
+          continue;
+        if (aps_cycle[c] >= 0 && aps_last[c][31:28] == REQ_NR && aps_last[c][16])
+          aps = far_aps(c, REQ_NR, 1'b0);
+        else
+          aps = far_aps(c, REQ_SF, 1'b1);
+        send_message(c, 4'd0, 1'b1, aps, 0, 1'b1);
+      end
+      wait_cycles(64);
+    end
+  endtask
+
+  function automatic logic [3:0] pattern_flags(int c, int pass);
+    logic [3:0] table_of[8];
+    int         h;
+    table_of = '{4'b0000, 4'b0001, 4'b0000, 4'b0010, 4'b0100, 4'b0001, 4'b1000, 4'b1001};
+    h = (c * 7 + pass * 13 + (c >> 3)) % 8;
+    return table_of[h];
+  endfunction
+
+  // Sustained receive traffic on one stream: enabled connections in turn with disabled
+  // ones in between, one message every gap cycles
+  task automatic stream_traffic(input int k, input int gap, input int enabled[$]);
+    int pass;
+    int e;
+    int j;
+    pass = 0;
+    e    = 0;
+    j    = 0;
+    while (traffic_on) begin
+      int c;
+      if (rx_queue[k].size() < 6) begin
+        if (enabled.size() != 0 && (j % 2) == 0) begin
+          c = enabled[e];
+          e++;
+          if (e == enabled.size()) begin
+            e = 0;
+            pass++;
+          end
+          if (rnd(8) == 0)
+            send_message(c, pattern_flags(c, pass), 1'b1,
+                         far_aps(c, rnd(2) ? REQ_NR : REQ_SD, 1'b0));
+          else
+            send_message(c, pattern_flags(c, pass), 1'b0, '0);
+        end else begin
+          c = k * 1024 + ((j * 37) % 1024);
+          if (!is_enabled[c] && !is_probe[c])
+            send_message(c, 4'(rnd(16)), 1'b0, '0);
+        end
+        j++;
+      end
+      wait_cycles(gap);
+    end
+  endtask
+
+  // Register reads in the background, as a ring master polling status would do
+  task automatic ring_poller(input int period);
+    while (traffic_on) begin
+      logic [31:0] value;
+      reg_read(REG_STATUS, value);
+      if (!value[0])
+        fail($sformatf("STATUS %h lost ready in operation", value));
+      reg_read(REG_WHEEL, value);
+      wait_cycles(period);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // workload: sustained traffic on every port, sweep interval, full-load activity
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int          enabled[STREAMS][$];
+    int          all[$];
+    int          checks[$];
+    longint      steady_start;
+    longint      steady_end;
+    longint      worst;
+    longint      best;
+    int          per_stream;
+    per_stream = 32;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 4;
+    ack_max  = 160;
+    set_tick(64);
+
+    // Probes, one a stream, on different lanes
+    for (int k = 0; k < STREAMS; k++) begin
+      int c;
+      c = connection_at(k * 128 + 64 + 3 * k, (2 * k + 1) % LANES);
+      probe_list.push_back(c);
+      is_probe[c] = 1'b1;
+      all.push_back(c);
+      config_of[c] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    end
+
+    // Non-revertive connections with short hold-offs, so that no timer outlives the run
+    for (int k = 0; k < STREAMS; k++)
+      for (int j = 0; j < per_stream; j++) begin
+        int c;
+        c = k * 1024 + j * (1024 / per_stream) + (j % LANES);
+        if (is_probe[c])
+          continue;
+        enabled[k].push_back(c);
+        all.push_back(c);
+        config_of[c] = config_data(1'b1, j[0], 1'b0, (j % 4 == 3) ? 2 : 0, 1);
+      end
+    note($sformatf("configuring %0d connections", all.size()));
+    configure_list(all);
+
+    // Traffic on every stream, probes, ring polling
+    note("traffic starts");
+    traffic_on = 1'b1;
+    probes_on  = 1'b1;
+    foreach (probe_list[i])
+      watch_on[probe_list[i]] = 1'b1;
+    fork
+      stream_traffic(0, 24, enabled[0]);
+      stream_traffic(1, 24, enabled[1]);
+      stream_traffic(2, 24, enabled[2]);
+      stream_traffic(3, 24, enabled[3]);
+      probe_driver();
+      ring_poller(2000);
+    join_none
+
+    // Measure the sweep over a steady window
+    wait_cycles(4 * SWEEP);
+    watch_from   = cyc;
+    steady_start = cyc;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    wait_cycles(24 * SWEEP);
+    steady_end = cyc;
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    traffic_on = 1'b0;
+    probes_on  = 1'b0;
+    worst = 0;
+    best  = 0;
+    foreach (probe_list[i]) begin
+      int c;
+      c = probe_list[i];
+      watch_on[c] = 1'b0;
+      note($sformatf("probe %0d: %0d APS, interval %0d to %0d cycles", c, aps_count[c],
+                     watch_min[c], watch_max[c]));
+      if (watch_max[c] > worst)
+        worst = watch_max[c];
+      if (best == 0 || watch_min[c] < best)
+        best = watch_min[c];
+      if (watch_max[c] == 0)
+        fail($sformatf("probe %0d saw no two visits in the steady window", c));
+    end
+    note($sformatf("received %0d/%0d/%0d/%0d messages, stalled %0d/%0d/%0d/%0d cycles",
+                   rx_messages[0], rx_messages[1], rx_messages[2], rx_messages[3],
+                   rx_stall_cycles[0], rx_stall_cycles[1], rx_stall_cycles[2],
+                   rx_stall_cycles[3]));
+    $display("FIGURE sweep_cycles %0d", worst);
+    if (worst > SWEEP + 64 || best < SWEEP - 64)
+      fail($sformatf("visit interval %0d to %0d cycles, sweep is %0d", best, worst, SWEEP));
+
+    // Settle and check
+    checks = probe_list;
+    for (int k = 0; k < STREAMS; k++)
+      for (int j = 0; j < 4; j++)
+        checks.push_back(enabled[k][j * 7]);
+    checks.push_back(5);
+    checks.push_back(1024 + 37);
+    final_check(checks, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // latency: SF flag at the receive port to the swapped map at the fabric port
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_latency();
+    int          trial_conn[$];
+    int          primer;
+    int          base;
+    longint      worst;
+    int          all[$];
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_IMMEDIATE;
+    base     = 300;
+    primer   = connection_at(base, 7);
+    trial_conn.push_back(connection_at(base, 1));
+    trial_conn.push_back(connection_at(base + 1, 2));
+    trial_conn.push_back(connection_at(base + 2, 3));
+    trial_conn.push_back(connection_at(base - 1, 4));
+    trial_conn.push_back(connection_at(base + 200, 5));
+    foreach (trial_conn[i]) begin
+      all.push_back(trial_conn[i]);
+      config_of[trial_conn[i]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    end
+    configure_list(all);
+    wait_quiet(20_000);
+    settle_map();
+    worst = 0;
+    foreach (trial_conn[i]) begin
+      int     c;
+      longint start;
+      longint latency;
+      bit     seen;
+      c = trial_conn[i];
+
+      // Leave the sweep stopped just after the primer's index
+      send_message(primer, 4'(i + 1), 1'b0, '0);
+      wait_quiet(10_000);
+      wait_cycles(2 * SWEEP);
+      rd_mode  = READ_FIXED;
+      rd_fixed = c / 8;
+      wait_cycles(8);
+
+      // Signal fail on working, hold-off zero
+      send_message(c, 4'b0001, 1'b0, '0);
+      wait_rx_idle(100);
+      start = rx_head_cycle[c];
+      seen  = 1'b0;
+      while (cyc - start < 4000) begin
+        @(posedge clk);
+        if (last_word_cycle[c / 8] > start && last_word[c / 8][16 * (c % 8)]) begin
+          seen = 1'b1;
+          break;
+        end
+      end
+      latency = last_word_cycle[c / 8] - start;
+      if (!seen) begin
+        fail($sformatf("connection %0d: selector never reached the fabric port", c));
+      end else begin
+        note($sformatf("connection %0d (index %0d): %0d cycles", c, index_of(c), latency));
+        if (latency > 1600)
+          fail($sformatf("connection %0d: protection latency %0d cycles, limit 1600", c,
+                         latency));
+        if (latency > worst)
+          worst = latency;
+      end
+      rd_mode = READ_SEQ;
+      wait_quiet(10_000);
+    end
+    $display("FIGURE protection_latency_cycles %0d", worst);
+    all.push_back(primer);
+    final_check(all, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // idle: no traffic, no timer, fabric reading; the sweep clock must stop
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_idle();
+    int          conns[$];
+    longint      idle_start;
+    longint      aps_before;
+    logic [31:0] value;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_IMMEDIATE;
+    for (int i = 0; i < 8; i++) begin
+      int c;
+      c = connection_at(40 + 61 * i, i);
+      conns.push_back(c);
+      config_of[c] = config_data(1'b1, i[0], 1'b0, 0, 1);
+    end
+    configure_list(conns);
+
+    // Some work first, ending without any timer
+    foreach (conns[i])
+      send_message(conns[i], 4'b0001, 1'b0, '0);
+    wait_cycles(3 * SWEEP);
+    foreach (conns[i])
+      send_message(conns[i], 4'b0000, 1'b1, far_aps(conns[i], REQ_NR, 1'b0));
+    operator_command(conns[2], CMD_FS);
+    operator_command(conns[2], CMD_CLEAR);
+    final_check(conns, 1'b1);
+
+    // Idle window
+    aps_before = tx_messages[0] + tx_messages[1] + tx_messages[2] + tx_messages[3];
+    idle_start = cyc;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(4000);
+      reg_read(REG_STATUS, value);
+      if (value[1] || value[2] || value[3] || !value[0])
+        fail($sformatf("STATUS %h in the idle window", value));
+      if (fab_swap_req)
+        fail("swap request in the idle window");
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (tx_messages[0] + tx_messages[1] + tx_messages[2] + tx_messages[3] != aps_before)
+      fail("APS sent in the idle window");
+    note($sformatf("idle window of %0d cycles", cyc - idle_start));
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // scenarios: G.873.1 request logic, one script a connection, all scripts side by side
+  // ---------------------------------------------------------------------------------------
+
+  localparam logic [3:0] F_NONE = 4'b0000;
+  localparam logic [3:0] F_SFW  = 4'b0001;
+  localparam logic [3:0] F_SDW  = 4'b0010;
+  localparam logic [3:0] F_SFP  = 4'b0100;
+  localparam logic [3:0] F_SDP  = 4'b1000;
+
+  task automatic test_scenarios();
+    int          sc[string];
+    int          conns[$];
+    int          round_cycles;
+    logic [3:0]  mismatch;
+    round_cycles = 2600;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 300;
+
+    // Scripts and their configuration
+    sc["sf_revert"]  = connection_at(10, 0);
+    sc["sd_revert"]  = connection_at(23, 1);
+    sc["sfp"]        = connection_at(36, 2);
+    sc["sdp"]        = connection_at(49, 3);
+    sc["holdoff"]    = connection_at(62, 4);
+    sc["ho_short"]   = connection_at(75, 5);
+    sc["lockout"]    = connection_at(140, 6);
+    sc["forced"]     = connection_at(153, 7);
+    sc["manual"]     = connection_at(166, 0);
+    sc["exercise"]   = connection_at(179, 1);
+    sc["far_end"]    = connection_at(192, 2);
+    sc["fop"]        = connection_at(205, 3);
+    sc["dnr"]        = connection_at(270, 4);
+    sc["one_plus"]   = connection_at(283, 5);
+    sc["sf_sd"]      = connection_at(296, 6);
+    sc["sf_fs"]      = connection_at(309, 7);
+    sc["disabled"]   = connection_at(322, 0);
+    sc["reconfig"]   = connection_at(400, 1);
+    sc["disable"]    = connection_at(413, 2);
+    sc["lo_far"]     = connection_at(426, 3);
+    sc["sfp_far"]    = connection_at(439, 4);
+    sc["sd_both"]    = connection_at(452, 5);
+    sc["wtr_again"]  = connection_at(465, 6);
+    foreach (sc[name]) begin
+      conns.push_back(sc[name]);
+      config_of[sc[name]] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    end
+    config_of[sc["holdoff"]]  = config_data(1'b1, 1'b1, 1'b1, 3, 1);
+    config_of[sc["ho_short"]] = config_data(1'b1, 1'b1, 1'b1, 20, 1);
+    config_of[sc["dnr"]]      = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    config_of[sc["one_plus"]] = config_data(1'b1, 1'b0, 1'b1, 0, 0);
+    config_of[sc["disabled"]] = config_data(1'b0, 1'b1, 1'b1, 0, 1);
+    config_of[sc["disable"]]  = config_data(1'b1, 1'b0, 1'b1, 0, 1);
+    configure_list(conns);
+    set_tick(64);
+
+    // Round 1
+    note("round 1");
+    send_message(sc["sf_revert"], F_SFW, 1'b0, '0);
+    send_message(sc["sd_revert"], F_SDW, 1'b0, '0);
+    send_message(sc["sfp"], F_SFP, 1'b0, '0);
+    send_message(sc["sdp"], F_SDP, 1'b0, '0);
+    send_message(sc["holdoff"], F_SFW, 1'b0, '0);
+    send_message(sc["ho_short"], F_SFW, 1'b0, '0);
+    send_message(sc["ho_short"], F_NONE, 1'b0, '0, cyc + 300);
+    send_message(sc["far_end"], F_NONE, 1'b1, far_aps(sc["far_end"], REQ_SF, 1'b1));
+    mismatch = protection_type(1'b0, 1'b1);
+    send_message(sc["fop"], F_NONE, 1'b1, aps_word(REQ_SF, mismatch, 8'd1, 8'd1));
+    send_message(sc["dnr"], F_SFW, 1'b0, '0);
+    send_message(sc["one_plus"], F_SFW, 1'b0, '0);
+    send_message(sc["sf_sd"], F_SFW | F_SDW, 1'b0, '0);
+    send_message(sc["sf_fs"], F_SFW, 1'b0, '0);
+    send_message(sc["disabled"], F_SFW | F_SDP, 1'b1, far_aps(sc["disabled"], REQ_SF, 1'b1));
+    send_message(sc["sfp_far"], F_NONE, 1'b1, far_aps(sc["sfp_far"], REQ_FS, 1'b1));
+    send_message(sc["sd_both"], F_SDW | F_SDP, 1'b0, '0);
+    send_message(sc["wtr_again"], F_SFW, 1'b0, '0);
+    operator_command(sc["lockout"], CMD_LO);
+    operator_command(sc["forced"], CMD_FS);
+    operator_command(sc["manual"], CMD_MS);
+    operator_command(sc["exercise"], CMD_EXER);
+    operator_command(sc["lo_far"], CMD_LO);
+    wait_cycles(round_cycles);
+
+    // Round 2
+    note("round 2");
+    send_message(sc["sf_revert"], F_NONE, 1'b0, '0);
+    send_message(sc["sd_revert"], F_NONE, 1'b0, '0);
+    send_message(sc["sfp"], F_NONE, 1'b0, '0);
+    send_message(sc["sdp"], F_NONE, 1'b0, '0);
+    send_message(sc["holdoff"], F_NONE, 1'b0, '0);
+    send_message(sc["lockout"], F_SFW, 1'b0, '0);
+    send_message(sc["forced"], F_SFP, 1'b0, '0);
+    send_message(sc["manual"], F_SDW, 1'b0, '0);
+    send_message(sc["far_end"], F_NONE, 1'b1, far_aps(sc["far_end"], REQ_NR, 1'b0));
+    send_message(sc["fop"], F_NONE, 1'b1,
+                 aps_word(REQ_SF, protection_type(1'b1, 1'b0), 8'd1, 8'd1));
+    send_message(sc["dnr"], F_NONE, 1'b0, '0);
+    send_message(sc["one_plus"], F_NONE, 1'b0, '0);
+    send_message(sc["sf_sd"], F_SDW, 1'b0, '0);
+    send_message(sc["disabled"], F_SDW, 1'b0, '0);
+    send_message(sc["sfp_far"], F_SFP, 1'b0, '0);
+    send_message(sc["lo_far"], F_NONE, 1'b1, far_aps(sc["lo_far"], REQ_SF, 1'b1));
+    send_message(sc["sd_both"], F_SDP, 1'b0, '0);
+    send_message(sc["wtr_again"], F_NONE, 1'b0, '0);
+    operator_command(sc["exercise"], CMD_CLEAR);
+    operator_command(sc["sf_fs"], CMD_FS);
+    configure(sc["reconfig"], 1'b1, 1'b0, 1'b1, 0, 1);
+    configure(sc["disable"], 1'b0, 1'b0, 1'b1, 0, 1);
+    wait_cycles(round_cycles);
+
+    // Round 3
+    note("round 3");
+    send_message(sc["forced"], F_NONE, 1'b0, '0);
+    send_message(sc["manual"], F_NONE, 1'b0, '0);
+    send_message(sc["far_end"], F_NONE, 1'b1, far_aps(sc["far_end"], REQ_FS, 1'b1));
+    send_message(sc["fop"], F_NONE, 1'b1, aps_word(4'b0011, protection_type(1'b1, 1'b1),
+                                                   8'd0, 8'd0));
+    send_message(sc["sf_sd"], F_NONE, 1'b0, '0);
+    send_message(sc["sfp_far"], F_NONE, 1'b0, '0);
+    send_message(sc["sd_both"], F_NONE, 1'b0, '0);
+    send_message(sc["wtr_again"], F_SFW, 1'b0, '0);
+    operator_command(sc["holdoff"], CMD_CLEAR);
+    operator_command(sc["lockout"], CMD_CLEAR);
+    operator_command(sc["dnr"], CMD_CLEAR);
+    operator_command(sc["sf_fs"], CMD_CLEAR);
+    operator_command(sc["lo_far"], CMD_CLEAR);
+    configure(sc["disable"], 1'b1, 1'b0, 1'b1, 0, 1);
+    wait_cycles(round_cycles);
+
+    // Round 4
+    note("round 4");
+    send_message(sc["lockout"], F_NONE, 1'b0, '0);
+    send_message(sc["far_end"], F_NONE, 1'b1, far_aps(sc["far_end"], REQ_SD, 1'b0));
+    send_message(sc["fop"], F_NONE, 1'b1, far_aps(sc["fop"], REQ_NR, 1'b0));
+    send_message(sc["sf_fs"], F_NONE, 1'b0, '0);
+    send_message(sc["sfp_far"], F_NONE, 1'b1, far_aps(sc["sfp_far"], REQ_NR, 1'b0));
+    send_message(sc["wtr_again"], F_NONE, 1'b0, '0);
+    operator_command(sc["forced"], CMD_CLEAR);
+    operator_command(sc["manual"], CMD_CLEAR);
+    wait_cycles(round_cycles);
+
+    // Round 5
+    note("round 5");
+    send_message(sc["far_end"], F_SDP, 1'b1, far_aps(sc["far_end"], REQ_SF, 1'b1));
+    send_message(sc["fop"], F_NONE, 1'b1, aps_word(REQ_SF, protection_type(1'b1, 1'b1),
+                                                   8'd2, 8'd1));
+    wait_cycles(round_cycles);
+
+    // Round 6
+    note("round 6");
+    send_message(sc["far_end"], F_SDP, 1'b1, far_aps(sc["far_end"], REQ_NR, 1'b0));
+    send_message(sc["fop"], F_NONE, 1'b1, aps_word(4'b0011, protection_type(1'b0, 1'b1),
+                                                   8'd1, 8'd1));
+    wait_cycles(round_cycles);
+
+    // Round 7
+    note("round 7");
+    send_message(sc["far_end"], F_NONE, 1'b0, '0);
+    send_message(sc["fop"], F_NONE, 1'b1, far_aps(sc["fop"], REQ_SF, 1'b1));
+    wait_cycles(round_cycles);
+
+    final_check(conns, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // timers: tick offsets, stopped sweep, hold-off against wait-to-restore, wheel wrap
+  // ---------------------------------------------------------------------------------------
+
+  bit     keepalive_on = 1'b0;
+  int     keepalive_conn = 0;
+
+  task automatic keepalive();
+    int n;
+    n = 0;
+    while (keepalive_on) begin
+      send_message(keepalive_conn, 4'(n % 3), 1'b0, '0);
+      n++;
+      wait_cycles(64);
+    end
+  endtask
+
+  // DR-6: a whole block of hold-offs expires on one tick that falls inside the block while
+  // the sweep is running; every one of them must be acted on in the sweep after the tick
+  task automatic tick_offsets(input int period, input int block[$], input int first_index,
+                              input int shift);
+    longint t_a;
+    longint t_k;
+    longint wake;
+    longint late;
+    int     stop_index;
+    int     target;
+    int     d;
+    int     ka2;
+    longint first_seen;
+    int     first_pos;
+    longint earlier[int];
+    stop_index = first_index + block.size();
+    target     = first_index + block.size() / 2;
+    set_tick(period);
+    measure_wheel(1'b0, 40 * period);
+    t_a = next_tick(cyc + 400);
+    t_k = t_a + 2 * period;
+    d   = (target - stop_index + 2 * INDEXES) % INDEXES;
+    wake = -1;
+    for (int m = 0; m < 12; m++) begin
+      longint w;
+      w = t_k - 2 * d - SWEEP * m - shift;
+      if (w >= t_a + 100 + settings.wheel.err && w <= t_a + period - 1500)
+        wake = w;
+    end
+    if (wake < 0) begin
+      fail("no wake time places the tick inside the block");
+      return;
+    end
+    note($sformatf("tick expected at %0d +- %0d, block woken at %0d", t_k, settings.wheel.err,
+                   wake));
+    while (cyc < wake)
+      @(posedge clk);
+    foreach (block[i]) begin
+      earlier[block[i]] = aps_count[block[i]];
+      send_message(block[i], F_SFW, 1'b0, '0);
+    end
+    keepalive_on = 1'b1;
+    fork
+      keepalive();
+    join_none
+    while (cyc < t_k - 1100)
+      @(posedge clk);
+    keepalive_on = 1'b0;
+    while (cyc < t_k - 600)
+      @(posedge clk);
+    ka2 = connection_at((target + 150) % INDEXES, 7);
+    send_message(ka2, 4'b0010, 1'b0, '0);
+
+    // Every expiry in the sweep that follows the tick
+    while (cyc < t_k + settings.wheel.err + SWEEP + 200)
+      @(posedge clk);
+    first_seen = -1;
+    first_pos  = -1;
+    late       = 0;
+    foreach (block[i]) begin
+      int c;
+      c = block[i];
+      if (aps_count[c] == earlier[c]) begin
+        fail($sformatf("connection %0d (index %0d): hold-off not acted on within a sweep of the tick",
+                       c, index_of(c)));
+        continue;
+      end
+      if (first_seen < 0 || aps_cycle[c] < first_seen) begin
+        first_seen = aps_cycle[c];
+        first_pos  = i;
+      end
+      if (aps_cycle[c] - t_k > late)
+        late = aps_cycle[c] - t_k;
+    end
+    note($sformatf("first expiry at block position %0d of %0d, last %0d cycles after the tick",
+                   first_pos, block.size(), late));
+    if (first_pos <= 0 || first_pos >= block.size() - 1)
+      fail($sformatf("tick fell at block position %0d, outside the block: offsets not exercised",
+                     first_pos));
+    wait_quiet(20_000);
+  endtask
+
+  task automatic test_timers();
+    int          block[$];
+    int          all[$];
+    int          h;
+    int          h2;
+    int          h3;
+    int          w;
+    int          z;
+    logic [31:0] value;
+    longint      m2_hi;
+    longint      restart;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_IMMEDIATE;
+
+    // Block of 96 consecutive indexes on stream 1, one connection each
+    for (int i = 0; i < 96; i++) begin
+      int c;
+      c = connection_at(160 + i, i % LANES);
+      block.push_back(c);
+      config_of[c] = config_data(1'b1, 1'b1, 1'b0, 1, 1);
+    end
+    keepalive_conn = connection_at(20, 0);
+    h  = connection_at(330, 2);
+    h2 = connection_at(340, 3);
+    h3 = connection_at(350, 4);
+    w  = connection_at(470, 5);
+    z  = connection_at(30, 6);
+    config_of[h]  = config_data(1'b1, 1'b1, 1'b1, 2, 1);
+    config_of[h2] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    config_of[h3] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    config_of[w]  = config_data(1'b1, 1'b1, 1'b1, 100, 1);
+    config_of[z]  = config_data(1'b1, 1'b1, 1'b0, 40, 1);
+    all = block;
+    configure_list(all);
+
+    // Tick offsets around the visits of the block, two cycle phases
+    note("tick offsets");
+    tick_offsets(4501, block, 160, 0);
+    foreach (block[i])
+      send_message(block[i], F_NONE, 1'b0, '0);
+    wait_quiet(20_000);
+    status_check(block[block.size() - 1]);
+    tick_offsets(4501, block, 160, 1);
+
+    // A stopped sweep must still see ticks, events and commands
+    note("stopped sweep");
+    all.delete();
+    all.push_back(h);
+    all.push_back(h2);
+    all.push_back(h3);
+    all.push_back(w);
+    all.push_back(z);
+    configure_list(all);
+    set_tick(3000);
+    wait_quiet(20_000);
+    wait_cycles(2 * SWEEP);
+    reg_read(REG_STATUS, value);
+    if (value[1])
+      fail($sformatf("STATUS %h: sweep clock running with nothing to do", value));
+    send_message(h, F_SFW, 1'b0, '0);
+    wait_cycles(4 * SWEEP);
+    reg_read(REG_STATUS, value);
+    if (value[1])
+      note("sweep clock running between ticks with a hold-off waiting");
+    wait_quiet(30_000);
+    reg_read(REG_STATUS, value);
+    if (value[1])
+      fail($sformatf("STATUS %h: sweep clock running after the hold-off", value));
+    operator_command(h2, CMD_FS);
+    wait_quiet(10_000);
+    wait_cycles(2 * SWEEP);
+    send_message(h3, F_SFW, 1'b0, '0);
+    wait_quiet(10_000);
+
+    // Hold-off replacing a running wait-to-restore, cleared earlier it expires
+    note("hold-off against wait-to-restore");
+    set_tick(64);
+    send_message(w, F_SFW, 1'b0, '0);
+    measure_wheel(1'b1, 45_000);
+    wait_quiet(20_000);
+    send_message(w, F_NONE, 1'b0, '0);
+    wait_rx_idle(100);
+    begin
+      longint s1_hi;
+      longint m1;
+      s1_hi = rx_tail_cycle[w] + SWEEP + 64;
+      m1    = wheel_model::nth_after(s1_hi + settings.wheel.minute_err, 1,
+                                     settings.wheel.period * MINUTE, settings.wheel.minute_phase);
+      m2_hi = m1 + settings.wheel.period * MINUTE + settings.wheel.minute_err;
+      while (cyc < m1 + settings.wheel.minute_err + 200)
+        @(posedge clk);
+    end
+    send_message(w, F_SFW, 1'b0, '0);
+    wait_cycles(2 * SWEEP + 200);
+    send_message(w, F_NONE, 1'b0, '0);
+    wait_rx_idle(100);
+    restart = rx_tail_cycle[w];
+    begin
+      int count;
+      count = aps_count[w];
+      wait_quiet(200_000);
+      if (aps_count[w] != count + 1)
+        fail($sformatf("connection %0d: %0d APS after the hold-off stopped, expected one (NR)", w,
+                       aps_count[w] - count));
+      else if (aps_cycle[w] < m2_hi + SWEEP)
+        fail($sformatf("connection %0d: wait-to-restore ended at cycle %0d, by the old deadline, not restarted",
+                       w, aps_cycle[w]));
+      else
+        note($sformatf("wait-to-restore restarted at %0d, ended at %0d", restart, aps_cycle[w]));
+    end
+
+    // Deadline across the wrap of the 100 ms wheel
+    note("wheel wrap");
+    rd_mode = READ_OFF;
+    reg_read(REG_WHEEL, value);
+    begin
+      longint to_wrap;
+      to_wrap = 8192 - 20 - value[12:0];
+      if (to_wrap < 0)
+        to_wrap += 8192;
+      note($sformatf("wheel at %0d, waiting %0d ticks", value[12:0], to_wrap));
+      wait_cycles(to_wrap * 64);
+    end
+    reg_read(REG_WHEEL, value);
+    note($sformatf("hold-off of 40 started near wheel position %0d", value[12:0]));
+    send_message(z, F_SFW, 1'b0, '0);
+    wait_quiet(20_000);
+    reg_read(REG_WHEEL, value);
+    note($sformatf("hold-off over at wheel position %0d", value[12:0]));
+    rd_mode = READ_SEQ;
+
+    all.delete();
+    for (int i = 0; i < 96; i += 19)
+      all.push_back(block[i]);
+    all.push_back(h);
+    all.push_back(h2);
+    all.push_back(h3);
+    all.push_back(w);
+    all.push_back(z);
+    final_check(all, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // events: merging in the event buffer and pushes around a connection's visit
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_events();
+    int          block[$];
+    int          all[$];
+    int          e1;
+    int          e2;
+    int          e3;
+    int          q;
+    int          primer;
+    longint      t_seen[int];
+    longint      times[$];
+    int          who[$];
+    bit          is_final[$];
+    int          earlier;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_IMMEDIATE;
+    e1     = connection_at(12, 0);
+    e2     = connection_at(25, 1);
+    e3     = connection_at(38, 2);
+    primer = connection_at(400, 5);
+    q      = connection_at(144, 3);
+    keepalive_conn = connection_at(20, 0);
+    config_of[e1] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    config_of[e2] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    config_of[e3] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    config_of[q]  = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    for (int i = 0; i < 64; i++) begin
+      int c;
+      c = connection_at(320 + i, i % LANES);
+      block.push_back(c);
+      config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    end
+    all = block;
+    all.push_back(e1);
+    all.push_back(e2);
+    all.push_back(e3);
+    all.push_back(q);
+    configure_list(all);
+    set_tick(64);
+
+    // Two messages of one connection earlier its visit
+    note("merging");
+    send_message(e1, F_SFW, 1'b0, '0);
+    send_message(e1, F_NONE, 1'b0, '0);
+    send_message(e2, F_NONE, 1'b1, far_aps(e2, REQ_SF, 1'b1));
+    send_message(e2, F_NONE, 1'b1, far_aps(e2, REQ_NR, 1'b0));
+    send_message(e3, F_SDP, 1'b0, '0);
+    send_message(e3, F_SDW, 1'b0, '0);
+    wait_quiet(20_000);
+    send_message(e3, F_NONE, 1'b0, '0);
+    send_message(e3, F_SFP, 1'b0, '0);
+    send_message(e3, F_NONE, 1'b0, '0);
+    wait_quiet(20_000);
+
+    // DR-5: a push for each connection of the block at one offset from its visit, the
+    // offsets running through every cycle from earlier the search to after the write
+    note("pushes around the visit");
+    keepalive_on = 1'b1;
+    fork
+      keepalive();
+    join_none
+    foreach (block[i])
+      send_message(block[i], F_SFW, 1'b0, '0);
+    begin
+      longint start;
+      start = cyc;
+      while (cyc - start < 3 * SWEEP) begin
+        int done;
+        done = 0;
+        foreach (block[i])
+          if (aps_count[block[i]] != 0 && aps_last[block[i]][31:28] == REQ_SF)
+            done++;
+        if (done == block.size())
+          break;
+        @(posedge clk);
+      end
+    end
+    foreach (block[i]) begin
+      t_seen[block[i]] = aps_cycle[block[i]];
+      times.push_back(aps_cycle[block[i]] + 300);
+      who.push_back(block[i]);
+      is_final.push_back(1'b0);
+      times.push_back(aps_cycle[block[i]] + SWEEP - 44 + i);
+      who.push_back(block[i]);
+      is_final.push_back(1'b1);
+    end
+    for (int i = 0; i < times.size(); i++)
+      for (int j = i + 1; j < times.size(); j++)
+        if (times[j] < times[i]) begin
+          longint tt;
+          int     ww;
+          bit     ff;
+          tt = times[i];
+          times[i] = times[j];
+          times[j] = tt;
+          ww = who[i];
+          who[i] = who[j];
+          who[j] = ww;
+          ff = is_final[i];
+          is_final[i] = is_final[j];
+          is_final[j] = ff;
+        end
+    foreach (times[i])
+      send_message(who[i], is_final[i] ? (F_SFW | F_SFP) : F_SFW, 1'b0, '0, times[i]);
+    wait_rx_idle(4 * SWEEP);
+    wait_cycles(3 * SWEEP);
+    keepalive_on = 1'b0;
+    wait_quiet(20_000);
+    foreach (block[i])
+      if (aps_last[block[i]][31:28] != REQ_SFP)
+        fail($sformatf("connection %0d: last APS %s after the SF-P push", block[i],
+                       aps_text(aps_last[block[i]])));
+
+    // A 100-cycle SF pulse merged earlier the visit on a quiet block must still revert
+    note("short pulse");
+    send_message(primer, F_SDW, 1'b0, '0);
+    wait_quiet(10_000);
+    wait_cycles(2 * SWEEP);
+    earlier = aps_count[q];
+    send_message(q, F_SFW, 1'b0, '0);
+    send_message(q, F_NONE, 1'b0, '0, cyc + 100);
+    wait_quiet(200_000);
+    if (aps_count[q] != earlier + 3 || aps_last[q][31:28] != REQ_NR)
+      fail($sformatf("connection %0d: %0d APS after the pulse, last %s; expected SF, WTR, NR", q,
+                     aps_count[q] - earlier, aps_text(aps_last[q])));
+
+    all.delete();
+    all.push_back(e1);
+    all.push_back(e2);
+    all.push_back(e3);
+    all.push_back(q);
+    all.push_back(primer);
+    all.push_back(block[0]);
+    all.push_back(block[31]);
+    all.push_back(block[63]);
+    final_check(all, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // map: swaps, replay of the log, reads at the role change, provisioning
+  // ---------------------------------------------------------------------------------------
+
+  task automatic toggle_far(input int conns[$], input bit on);
+    foreach (conns[i])
+      send_message(conns[i], F_NONE, 1'b1, far_aps(conns[i], on ? REQ_SF : REQ_NR, on));
+  endtask
+
+  task automatic test_map();
+    int          all[$];
+    int          same_index[$];
+    int          spread[$];
+    logic [31:0] value;
+    longint      swaps_before;
+    longint      t_ack;
+    int          r;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_NONE;
+
+    // 72 connections, enabled with the acknowledge held back, fill the 64-entry log
+    for (int i = 0; i < 9; i++)
+      for (int l = 0; l < LANES; l++) begin
+        int c;
+        c = connection_at(50 + 50 * i, l);
+        all.push_back(c);
+        config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+        if (i == 4)
+          same_index.push_back(c);
+        if (l == i % LANES)
+          spread.push_back(c);
+      end
+    note("filling the log");
+    configure_list(all);
+    wait_cycles(MAP_SETTLE);
+    reg_read(REG_STATUS, value);
+    note($sformatf("STATUS %h with the log full", value));
+    if (!value[2] || value[14:8] != 64)
+      fail($sformatf("STATUS %h: expected a swap request and 64 log entries", value));
+
+    // One swap, then the rest of the updates; each bank compared after its swap
+    note("swaps after settling");
+    ack_mode  = ACK_MANUAL;
+    ack_pulse = 1'b1;
+    wait_cycles(MAP_SETTLE);
+    if (!fab_swap_req)
+      fail("no swap request for the updates that waited for the replay");
+    ack_pulse = 1'b1;
+    wait_cycles(MAP_WORDS + 200);
+    toggle_far(spread, 1'b1);
+    wait_quiet(20_000);
+    wait_cycles(MAP_SETTLE);
+    ack_pulse = 1'b1;
+    wait_cycles(MAP_WORDS + 200);
+
+    // A read in the cycle of the role change and around it
+    note("read at the role change");
+    r = spread[3];
+    begin
+      int one[$];
+      one.push_back(r);
+      toggle_far(one, 1'b0);
+    end
+    wait_quiet(20_000);
+    wait_cycles(MAP_SETTLE);
+    rd_mode  = READ_FIXED;
+    rd_fixed = r / 8;
+    read_log_cycle.delete();
+    read_log_data.delete();
+    read_log_on = 1'b1;
+    wait_cycles(10);
+    ack_pulse = 1'b1;
+    wait_cycles(1);
+    @(posedge clk);
+    t_ack = last_swap_cycle;
+    wait_cycles(12);
+    read_log_on = 1'b0;
+    foreach (read_log_cycle[i]) begin
+      logic expect_sel;
+      expect_sel = read_log_cycle[i] <= t_ack;
+      if (read_log_cycle[i] >= t_ack - 3 && read_log_cycle[i] <= t_ack + 3 &&
+          read_log_data[i][16 * (r % 8)] != expect_sel)
+        fail($sformatf("read presented %0d cycles from the acknowledge returned the %s bank",
+                       read_log_cycle[i] - t_ack, expect_sel ? "new" : "old"));
+    end
+    rd_mode = READ_SEQ;
+
+    // DR-2: eight updates in one visit with an immediate acknowledge
+    note("immediate acknowledge");
+    ack_mode     = ACK_IMMEDIATE;
+    swaps_before = swaps;
+    toggle_far(same_index, 1'b1);
+    wait_quiet(20_000);
+    wait_cycles(MAP_SETTLE);
+    note($sformatf("%0d swaps for 8 updates", swaps - swaps_before));
+    settle_map();
+    toggle_far(same_index, 1'b0);
+    toggle_far(spread, 1'b0);
+    wait_quiet(20_000);
+    settle_map();
+
+    // Acknowledge offered in every cycle, through every replay
+    note("acknowledge every cycle");
+    ack_mode = ACK_ALWAYS;
+    toggle_far(all, 1'b1);
+    wait_quiet(40_000);
+    wait_cycles(MAP_SETTLE);
+    toggle_far(same_index, 1'b0);
+    wait_quiet(20_000);
+    settle_map();
+
+    // Lane update and provisioning write on one entry, and provisioning alone
+    note("provisioning");
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 100;
+    send_message(spread[5], F_NONE, 1'b1, far_aps(spread[5], REQ_NR, 1'b0));
+    provision(spread[5], 14'h1A5);
+    provision(connection_at(7, 7), 14'h3FFF);
+    provision(connection_at(500, 0), 14'h0001);
+    provision(spread[1], 14'h2AAA);
+    send_message(spread[1], F_SFW, 1'b0, '0);
+    provision(spread[1], 14'h1555);
+    wait_quiet(20_000);
+    settle_map();
+
+    all.delete();
+    all = spread;
+    all.push_back(same_index[0]);
+    all.push_back(same_index[7]);
+    final_check(all, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // backpressure: transmit ready held or random, bursts, receive stalls
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    int          all[$];
+    int          burst[$];
+    longint      stalls_before;
+    int          counts[int];
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 200;
+    for (int k = 0; k < STREAMS; k++)
+      for (int l = 0; l < LANES; l++) begin
+        int c;
+        c = connection_at(k * 128 + 10 + 13 * l, l);
+        all.push_back(c);
+        config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+      end
+    for (int l = 0; l < LANES; l++) begin
+      int c;
+      c = connection_at(77, l);
+      burst.push_back(c);
+      config_of[c] = config_data(1'b1, l[0], 1'b0, 0, 1);
+    end
+    begin
+      int both[$];
+      both = all;
+      foreach (burst[i])
+        both.push_back(burst[i]);
+      configure_list(both);
+    end
+
+    // DR-3: stream 2 held while the others must keep flowing
+    note("stream 2 held");
+    tx_mode[2]              = TX_HOLD;
+    settings.hold_output[2] = 1'b1;
+    settings.coalesce[2]    = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      toggle_far(all, round[0] == 0);
+      wait_cycles(2 * SWEEP + 300);
+    end
+    note("stream 2 released");
+    tx_mode[2]              = TX_READY;
+    settings.hold_output[2] = 1'b0;
+    wait_quiet(40_000);
+    settings.coalesce[2] = 1'b0;
+
+    // Random ready on every stream
+    note("random ready");
+    for (int k = 0; k < STREAMS; k++) begin
+      tx_mode[k]    = TX_RANDOM;
+      tx_percent[k] = 30;
+    end
+    for (int round = 0; round < 4; round++) begin
+      toggle_far(all, round[0] == 0);
+      wait_cycles(2 * SWEEP + 300);
+    end
+    wait_quiet(40_000);
+    for (int k = 0; k < STREAMS; k++)
+      tx_mode[k] = TX_READY;
+
+    // Receive stalls: lane 0 flooded from streams 0 and 2, lane 1 lightly from stream 1
+    note("receive stalls");
+    stalls_before = rx_stall_cycles[1];
+    for (int i = 0; i < 48; i++) begin
+      send_message(connection_at(2 * i + 1, 0), 4'(i % 16), 1'b0, '0);
+      send_message(connection_at(256 + 2 * i + 1, 0), 4'(i % 16), 1'b0, '0);
+    end
+    for (int i = 0; i < 10; i++)
+      send_message(connection_at(128 + 11 * i, 1), 4'(i % 16), 1'b0, '0);
+    wait_rx_idle(20 * SWEEP);
+    note($sformatf("stall cycles by stream: %0d %0d %0d %0d", rx_stall_cycles[0],
+                   rx_stall_cycles[1], rx_stall_cycles[2], rx_stall_cycles[3]));
+    if (rx_stall_cycles[0] == 0 && rx_stall_cycles[2] == 0)
+      fail("flooding one lane never stalled a stream");
+    if (rx_stall_cycles[1] != stalls_before)
+      fail("stream 1 stalled though its lane had room");
+    wait_quiet(40_000);
+
+    // DR-4: a burst of changes on one index of all lanes as the last traffic
+    note("burst on one index");
+    foreach (burst[i])
+      counts[burst[i]] = aps_count[burst[i]];
+    toggle_far(burst, 1'b1);
+    wait_quiet(20_000);
+    foreach (burst[i])
+      if (aps_count[burst[i]] != counts[burst[i]] + 1)
+        fail($sformatf("connection %0d: %0d APS after the burst, expected 1", burst[i],
+                       aps_count[burst[i]] - counts[burst[i]]));
+
+    all.delete();
+    for (int i = 0; i < 32; i += 5)
+      all.push_back(connection_at((i / 8) * 128 + 10 + 13 * (i % 8), i % 8));
+    foreach (burst[i])
+      all.push_back(burst[i]);
+    all.push_back(connection_at(1, 0));
+    final_check(all, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // malformed: dropped and misrouted messages and the RX_DROP counters
+  // ---------------------------------------------------------------------------------------
+
+  task automatic test_malformed();
+    int          good[STREAMS];
+    int          all[$];
+    logic [31:0] value;
+    int          saturate;
+    saturate = 65_540;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_IMMEDIATE;
+    for (int k = 0; k < STREAMS; k++) begin
+      good[k] = connection_at(k * 128 + 40, k + 2);
+      all.push_back(good[k]);
+      config_of[good[k]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    end
+    configure_list(all);
+
+    // Each kind of bad input between good messages
+    for (int k = 0; k < STREAMS; k++) begin
+      int c;
+      int other;
+      c     = good[k];
+      other = good[(k + 1) % STREAMS];
+      send_message(c, F_SDP, 1'b0, '0);
+      send_raw(k, rx_beat0(c[11:0], F_SFW, 1'b0) ^ 32'h6000_0000, 1'b0);
+      send_raw(k, 32'h0, 1'b1);
+      drop_bad[k]++;
+      send_raw(k, rx_beat0(c[11:0], F_SFW, 1'b0) | 32'h0010_0000, 1'b0);
+      send_raw(k, 32'h0, 1'b1);
+      drop_bad[k]++;
+      send_raw(k, rx_beat0(c[11:0], F_SFW, 1'b0), 1'b1);
+      drop_bad[k]++;
+      send_message(c, F_SDW, 1'b0, '0);
+      send_raw(k, rx_beat0(c[11:0], F_SFW, 1'b0), 1'b0);
+      send_raw(k, 32'h0, 1'b0);
+      send_raw(k, rx_beat0(c[11:0], F_SFP, 1'b0), 1'b0);
+      send_raw(k, 32'h0, 1'b0);
+      send_raw(k, 32'h0, 1'b1);
+      drop_bad[k]++;
+      send_raw(k, rx_beat0(other[11:0], F_SFW, 1'b0), 1'b0);
+      send_raw(k, 32'h0, 1'b1);
+      drop_route[k]++;
+    end
+    wait_rx_idle(10_000);
+    wait_quiet(20_000);
+    check_drop_counters();
+
+    // Reads leave the counters, writes clear them
+    check_drop_counters();
+    for (int k = 0; k < STREAMS; k++) begin
+      reg_write(REG_RX_DROP_0 + 16'(4 * k), 32'h1234_5678);
+      drop_bad[k]   = 0;
+      drop_route[k] = 0;
+    end
+    check_drop_counters();
+
+    // Good traffic after the drops
+    foreach (good[k])
+      send_message(good[k], F_SFW, 1'b0, '0);
+    wait_quiet(20_000);
+
+    // Saturation: single-beat drops on streams 0 and 1, misrouted messages on 2 and 3
+    note("saturating the counters");
+    for (int i = 0; i < saturate; i++) begin
+      send_raw(0, rx_beat0(good[0][11:0], F_NONE, 1'b0), 1'b1);
+      send_raw(1, rx_beat0(good[1][11:0], F_NONE, 1'b0), 1'b1);
+      send_raw(2, rx_beat0(good[3][11:0], F_SFW, 1'b0), 1'b0);
+      send_raw(2, 32'h0, 1'b1);
+      send_raw(3, rx_beat0(good[2][11:0], F_SFW, 1'b0), 1'b0);
+      send_raw(3, 32'h0, 1'b1);
+    end
+    drop_bad[0]   = saturate;
+    drop_bad[1]   = saturate;
+    drop_route[2] = saturate;
+    drop_route[3] = saturate;
+    wait_rx_idle(4 * saturate);
+    final_check(all, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // ring: registers, per-connection operations, errors, forwarding
+  // ---------------------------------------------------------------------------------------
+
+  // Reads posted one after another until the block is ready; each must be not ready or done
+  // by its place relative to the ready edge
+  task automatic reads_through_init_i(input longint limit);
+    longint start;
+    int     not_ready;
+    int     done_after;
+    start      = cyc;
+    not_ready  = 0;
+    done_after = 0;
+    while (cyc - start < limit) begin
+      int          id;
+      logic [63:0] f;
+      bit          got;
+      ring_post(RING_READ, 8'd0, REG_ID, 32'hDEAD_BEEF, 1'b0, 0, id);
+      ring_wait(id, f, got);
+      if (!got) begin
+        fail("ring read lost while the core starts");
+        continue;
+      end
+      if (frame_status(f) == RING_NOT_READY) begin
+        not_ready++;
+        if (core_up && frame_sent_cycle[id] - 60 > core_up_cycle)
+          fail($sformatf("read answered not ready %0d cycles after the block became ready",
+                         frame_sent_cycle[id] - core_up_cycle));
+      end else if (frame_status(f) == RING_DONE) begin
+        if (!core_up || frame_done_cycle[id] < core_up_cycle)
+          fail("read served before the initial sweep ended");
+        if (frame_data(f) != ID_VALUE)
+          fail($sformatf("ID read %h", frame_data(f)));
+        done_after++;
+        if (done_after > 2)
+          break;
+      end else begin
+        fail($sformatf("read ended with status %0d while the core starts", frame_status(f)));
+      end
+    end
+    if (not_ready == 0)
+      fail("no read saw the core not ready");
+    note($sformatf("%0d reads not ready while the core started", not_ready));
+  endtask
+
+  task automatic test_ring();
+    logic [1:0]  status;
+    logic [31:0] value;
+    int          c;
+    int          c2;
+    int          id;
+    int          id2;
+    logic [63:0] f;
+    bit          got;
+    logic [63:0] word;
+    int          conns[$];
+
+    // Reset, with reads through the reset and the initial sweep
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    new_trackers();
+    reset_fabric_model();
+    reset_expectations();
+    rd_mode = READ_SEQ;
+    #(200);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_cycles(30);
+    for (int i = 0; i < 3; i++) begin
+      reg_access(RING_READ, REG_ID, '0, status, value);
+      if (status != RING_NOT_READY)
+        fail($sformatf("read with the core in reset ended with status %0d", status));
+    end
+    fork
+      begin
+        wait_cycles(40);
+        @(negedge clk);
+        rst_n             = 1'b1;
+        rst_release_cycle = cyc;
+      end
+    join_none
+    reads_through_init(3000);
+    wait_core_up(100);
+    ack_mode = ACK_IMMEDIATE;
+
+    // Every register at its reset value
+    note("reset values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    reg_expect(REG_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD");
+    reg_expect(REG_WHEEL, 32'h0, "WHEEL");
+    for (int k = 0; k < STREAMS; k++)
+      reg_expect(REG_RX_DROP_0 + 16'(4 * k), 32'h0, "RX_DROP");
+    reg_expect(REG_CONN_SELECT, 32'h0, "CONN_SELECT");
+    reg_expect(REG_CONN_DATA_LO, 32'h0, "CONN_DATA_LO");
+    reg_expect(REG_CONN_DATA_HI, 32'h0, "CONN_DATA_HI");
+    reg_expect(REG_CONN_COMMAND, 32'h0, "CONN_COMMAND");
+
+    // Read-write registers keep only their bits
+    note("read-write registers");
+    reg_write(REG_TICK_PERIOD, 32'hFF12_3456);
+    reg_expect(REG_TICK_PERIOD, 32'h0012_3456, "TICK_PERIOD");
+    reg_write(REG_TICK_PERIOD, 32'd10);
+    reg_expect(REG_TICK_PERIOD, 32'd10, "TICK_PERIOD below 64");
+    begin
+      logic [31:0] w0;
+      logic [31:0] w1;
+      longint      t0;
+      reg_read(REG_WHEEL, w0);
+      t0 = cyc;
+      wait_cycles(64 * 100);
+      reg_read(REG_WHEEL, w1);
+      if (w1[12:0] - w0[12:0] < 95 || w1[12:0] - w0[12:0] > 105)
+        fail($sformatf("%0d ticks in %0d cycles with TICK_PERIOD 10, expected 64 cycles a tick",
+                       w1[12:0] - w0[12:0], cyc - t0));
+    end
+    reg_write(REG_TICK_PERIOD, TICK_PERIOD_RESET);
+    reg_write(REG_CONN_SELECT, 32'hFFFF_FFFF);
+    reg_expect(REG_CONN_SELECT, 32'h0000_0FFF, "CONN_SELECT");
+    reg_write(REG_CONN_DATA_LO, 32'hA5A5_5A5A);
+    reg_expect(REG_CONN_DATA_LO, 32'hA5A5_5A5A, "CONN_DATA_LO");
+    reg_write(REG_CONN_DATA_HI, 32'h0123_4567);
+    reg_expect(REG_CONN_DATA_HI, 32'h0123_4567, "CONN_DATA_HI");
+
+    // Writes to read-only registers change nothing
+    note("read-only registers");
+    for (int i = 0; i < 3; i++) begin
+      logic [15:0] a;
+      a = (i == 0) ? REG_ID : (i == 1) ? REG_STATUS : REG_WHEEL;
+      reg_access(RING_WRITE, a, 32'hFFFF_FFFF, status, value);
+      if (status != RING_DONE && status != RING_ERROR)
+        fail($sformatf("write to read-only %h ended with status %0d", a, status));
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_read(REG_WHEEL, value);
+    if (value[28:16] != 0)
+      fail($sformatf("WHEEL %h after a write", value));
+
+    // Undefined addresses
+    note("undefined addresses");
+    for (int i = 0; i < 7; i++) begin
+      logic [15:0] a;
+      case (i)
+        0: a = 16'h0030;
+        1: a = 16'h0034;
+        2: a = 16'h0002;
+        3: a = 16'h0101;
+        4: a = 16'h1000;
+        5: a = 16'h8000;
+        default: a = 16'hFFFC;
+      endcase
+      reg_access(RING_READ, a, 32'h1111_2222, status, value);
+      if (status != RING_ERROR)
+        fail($sformatf("read of undefined %h ended with status %0d", a, status));
+      reg_access(RING_WRITE, a, 32'h0, status, value);
+      if (status != RING_ERROR)
+        fail($sformatf("write of undefined %h ended with status %0d", a, status));
+    end
+    reg_expect(REG_CONN_SELECT, 32'h0000_0FFF, "CONN_SELECT after errors");
+    reg_expect(REG_CONN_DATA_LO, 32'hA5A5_5A5A, "CONN_DATA_LO after errors");
+    reg_expect(REG_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD after errors");
+
+    // Frames for other hops, and frames this hop must not serve
+    note("forwarding");
+    for (int i = 0; i < 48; i++) begin
+      logic [63:0] raw;
+      logic [7:0]  hop;
+      logic [1:0]  st;
+      logic [1:0]  op;
+      hop = 8'(1 + rnd(255));
+      st  = RING_NOT_SERVED;
+      op  = 2'(rnd(4));
+      if (i % 4 == 1) begin
+        hop = 8'd0;
+        st  = 2'(1 + rnd(3));
+      end
+      if (i % 4 == 2) begin
+        hop = 8'd0;
+        op  = rnd(2) ? 2'd0 : 2'd3;
+      end
+      raw = {st, 4'd0, op, hop, REG_TICK_PERIOD, 32'(rnd(32'hFFFF_FFFF))};
+      ring_post_raw(raw, 1 + rnd(4), id);
+    end
+    wait_ring_idle();
+    wait_cycles(40 * 5);
+    reg_expect(REG_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD after foreign frames");
+
+    // Per-connection operations 1 to 4
+    note("per-connection operations");
+    ack_mode = ACK_IMMEDIATE;
+    c = connection_at(100, 3);
+    configure(c, 1'b1, 1'b1, 1'b1, 0, 1);
+    status_check(c);
+    operator_command(c, CMD_FS);
+    conn_op(c, OP_OPERATOR, 32'd5, word);
+    status_check(c);
+    operator_command(c, CMD_CLEAR);
+    provision(c, 14'h0ABC);
+    status_check(c);
+
+    // Undefined operations leave CONN_COMMAND as it was
+    note("undefined operations");
+    reg_read(REG_CONN_COMMAND, value);
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] op;
+      logic [31:0] after;
+      op = (i == 0) ? 0 : 4 + i;
+      reg_access(RING_WRITE, REG_CONN_COMMAND, op, status, after);
+      if (status != RING_ERROR)
+        fail($sformatf("CONN_COMMAND write of op %0d ended with status %0d", op, status));
+      reg_expect(REG_CONN_COMMAND, value, "CONN_COMMAND after an undefined op");
+    end
+
+    // A command while another is busy is refused
+    note("command while busy");
+    c2 = connection_at(357, 2);
+    ring_post(RING_WRITE, 8'd0, REG_CONN_SELECT, c2, 1'b0, 0, id);
+    ring_wait(id, f, got);
+    reg_select = c2;
+    reg_write(REG_CONN_DATA_LO, config_data(1'b1, 1'b0, 1'b1, 0, 1));
+    ring_post(RING_WRITE, 8'd0, REG_CONN_COMMAND, {29'd0, OP_CONFIG}, 1'b1, c2, id);
+    ring_post(RING_WRITE, 8'd0, REG_CONN_COMMAND, {29'd0, OP_OPERATOR}, 1'b0, 0, id2);
+    ring_wait(id, f, got);
+    if (!got || frame_status(f) != RING_DONE)
+      fail("first command refused");
+    ring_wait(id2, f, got);
+    if (!got || frame_status(f) != RING_ERROR)
+      fail($sformatf("command while busy ended with status %0d, expected error",
+                     got ? frame_status(f) : 0));
+    begin
+      int polls;
+      polls = 0;
+      forever begin
+        reg_read(REG_CONN_COMMAND, value);
+        polls++;
+        if (value[31] || polls > 40)
+          break;
+      end
+      if (value != {1'b1, 28'd0, OP_CONFIG})
+        fail($sformatf("CONN_COMMAND %h after the refused command, expected done with op 1",
+                       value));
+      trk[c2].see_done(1'b0, '0, cyc);
+    end
+
+    // Core reset alone: the ring forwards and answers not ready
+    note("core reset under ring traffic");
+    fork
+      begin
+        wait_cycles(25);
+        rst_n = 1'b0;
+        new_trackers();
+        reset_fabric_model();
+        reset_expectations();
+        wait_cycles(RESET_CYCLES);
+        @(negedge clk);
+        rst_n             = 1'b1;
+        rst_release_cycle = cyc;
+      end
+    join_none
+    reads_through_init(3000);
+    wait_core_up(100);
+    reg_expect(REG_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD after core reset");
+    reg_expect(REG_CONN_SELECT, 32'h0, "CONN_SELECT after core reset");
+    reg_expect(REG_CONN_DATA_LO, 32'h0, "CONN_DATA_LO after core reset");
+    reg_expect(REG_CONN_COMMAND, 32'h0, "CONN_COMMAND after core reset");
+
+    conns.push_back(c);
+    conns.push_back(c2);
+    final_check(conns, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // resets: each alone in traffic, together, at minimum length, across ring transfers
+  // ---------------------------------------------------------------------------------------
+
+  bit background_on = 1'b0;
+  int background[$];
+
+  task automatic background_traffic();
+    int n;
+    n = 0;
+    while (background_on) begin
+      int c;
+      c = background[n % background.size()];
+      if (core_up && rx_queue[stream_of(c)].size() < 4)
+        send_message(c, pattern_flags(c, n / background.size()), 1'b0, '0);
+      n++;
+      wait_cycles(200);
+    end
+  endtask
+
+  function automatic void flush_rx();
+    for (int k = 0; k < STREAMS; k++) begin
+      if (!rx_shown[k])
+        rx_queue[k].delete();
+      rx_urgent[k].delete();
+    end
+  endfunction
+
+  // Core reset for the given time; valid is kept on every stream so that the first ready
+  // cycle must take a beat
+  task automatic core_reset(input realtime length, input bit check_first);
+    int waiting[STREAMS];
+    rst_n = 1'b0;
+    #(0.1);
+    new_trackers();
+    reset_fabric_model();
+    reset_expectations();
+    for (int k = 0; k < STREAMS; k++) begin
+      rx_queue[k].delete();
+      rx_urgent[k].delete();
+      rx_shown[k] = 1'b0;
+      rx_mid[k]   = 1'b0;
+      waiting[k]  = connection_at(k * 128 + 5, k);
+      send_message(waiting[k], F_SDP, 1'b0, '0);
+    end
+    rx_first_take = -1;
+    #(length);
+    rst_n             = 1'b1;
+    rst_release_cycle = cyc;
+    wait_core_up(2000);
+    if (check_first && rx_first_take != core_up_cycle)
+      fail($sformatf("first beat taken in cycle %0d, ready rose in cycle %0d", rx_first_take,
+                     core_up_cycle));
+  endtask
+
+  // Everything at its reset state after a core reset
+  task automatic check_after_core_reset_i(input int conns[$]);
+    reg_expect_i(REG_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD after core reset");
+    reg_expect_i(REG_CONN_SELECT, 32'h0, "CONN_SELECT after core reset");
+    reg_expect_i(REG_CONN_DATA_LO, 32'h0, "CONN_DATA_LO after core reset");
+    reg_expect_i(REG_CONN_DATA_HI, 32'h0, "CONN_DATA_HI after core reset");
+    reg_expect_i(REG_CONN_COMMAND, 32'h0, "CONN_COMMAND after core reset");
+    reg_expect_i(REG_WHEEL, 32'h0, "WHEEL after core reset");
+    check_drop_counters_i();
+    settle_map_i();
+    status_sweep_i(conns);
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles);
+    @(posedge ring_clk);
+    #(7.0);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #(3.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    int          conns[$];
+    logic [31:0] value;
+    logic [1:0]  status;
+    int          id;
+    logic [63:0] f;
+    bit          got;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 60;
+    for (int i = 0; i < 8; i++) begin
+      int c;
+      c = connection_at(17 + 63 * i, i);
+      conns.push_back(c);
+      config_of[c] = config_data(1'b1, i[0], 1'b0, 0, 1);
+    end
+    configure_list(conns);
+    reg_write(REG_TICK_PERIOD, 32'd5000);
+    reg_write(REG_CONN_DATA_HI, 32'hCAFE_0001);
+    background = conns;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(3 * SWEEP);
+
+    // Ring reset alone in traffic; registers keep their values
+    note("ring reset alone");
+    fork
+      repeat (6) begin
+        int i;
+        ring_post(RING_READ, 8'd0, REG_STATUS, '0, 1'b0, 0, i);
+      end
+    join_none
+    wait_cycles(30);
+    ring_reset_pulse(4 + rnd(4));
+    wait_ring_idle();
+    wait_cycles(40 * 5);
+    reg_expect(REG_TICK_PERIOD, 32'd5000, "TICK_PERIOD after ring reset");
+    reg_expect(REG_CONN_DATA_HI, 32'hCAFE_0001, "CONN_DATA_HI after ring reset");
+
+    // An access in the first ring cycle after the ring reset ends
+    note("access right after a ring reset");
+    for (int round = 0; round < 2; round++) begin
+      ring_hold = 1'b1;
+      @(posedge ring_clk);
+      #(5.0);
+      ring_rst_n = 1'b0;
+      ring_post(RING_READ, 8'd0, REG_CONN_DATA_HI, '0, 1'b0, 0, id);
+      repeat (4) @(posedge ring_clk);
+      #(1.0);
+      ring_rst_n = 1'b1;
+      ring_hold  = 1'b0;
+      ring_wait(id, f, got);
+      wait_cycles(20 * 5);
+      if (frame_out_count[id] != 0 && frame_out_count[id] != 8)
+        fail($sformatf("frame in the first cycle after ring reset left with %0d of 8 bytes",
+                       frame_out_count[id]));
+      if (got && frame_status(f) == RING_DONE && frame_data(f) != 32'hCAFE_0001)
+        fail($sformatf("read in the first cycle after ring reset returned %h", frame_data(f)));
+      note($sformatf("frame in the first cycle after ring reset %s",
+                     got ? "served" : "dropped whole"));
+      reg_expect(REG_CONN_DATA_HI, 32'hCAFE_0001, "read after a ring reset");
+    end
+
+    // Ring reset in each cycle of a write's transfer to the core
+    note("ring reset across a transfer");
+    for (int o = 0; o < 28; o++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = reg_data_hi;
+      new_value = 32'h5A00_0000 | o;
+      ring_post(RING_WRITE, 8'd0, REG_CONN_DATA_HI, new_value, 1'b0, 0, id);
+      while (!frame_start.exists(id))
+        @(posedge ring_clk);
+      while (rcyc < frame_start[id] + o)
+        @(posedge ring_clk);
+      #(11.0);
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #(2.0);
+      ring_rst_n = 1'b1;
+      wait_cycles(20 * 5);
+      reg_read(REG_CONN_DATA_HI, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("ring reset at offset %0d left CONN_DATA_HI %h, neither %h nor %h", o,
+                       value, old_value, new_value));
+      if (o >= 8 + RING_DELAY && value != new_value)
+        fail($sformatf("ring reset at offset %0d, after the frame left, lost the write", o));
+      reg_data_hi = value;
+    end
+
+    // Core reset alone in traffic, then a connection enabled again
+    note("core reset alone");
+    wait_cycles(rnd(3000));
+    core_reset(80.0 + rnd(40), 1'b1);
+    check_after_core_reset(conns);
+    configure(conns[0], 1'b1, 1'b1, 1'b1, 0, 1);
+    wait_quiet(10_000);
+    if (aps_count[conns[0]] == 0)
+      fail("connection enabled again after a core reset sent no APS");
+
+    // Core reset in each cycle of a write's transfer; the ring keeps forwarding
+    note("core reset across a transfer");
+    for (int o = 0; o < 28; o += 1) begin
+      ring_post(RING_WRITE, 8'd0, REG_CONN_DATA_HI, 32'h7700_0000 | o, 1'b0, 0, id);
+      while (!frame_start.exists(id))
+        @(posedge ring_clk);
+      while (rcyc < frame_start[id] + o)
+        @(posedge ring_clk);
+      #(9.0);
+      core_reset(80.0, 1'b0);
+      ring_wait(id, f, got);
+      if (!got)
+        fail($sformatf("frame lost on a core reset at offset %0d", o));
+      else if (frame_status(f) != RING_DONE && frame_status(f) != RING_NOT_READY)
+        fail($sformatf("frame across a core reset ended with status %0d", frame_status(f)));
+      reg_expect(REG_CONN_DATA_HI, 32'h0, "CONN_DATA_HI after a core reset");
+    end
+
+    // Both resets together at the minimum length, from random traffic states
+    note("both resets at minimum length");
+    background = conns;
+    for (int round = 0; round < 3; round++) begin
+      configure_list(conns);
+      wait_cycles(500 + rnd(4000));
+      fork
+        ring_reset_pulse(4);
+      join_none
+      #(rnd(7) * 1.0);
+      core_reset(80.0, 1'b1);
+      wait_cycles(100);
+      check_after_core_reset(conns);
+      reg_write(REG_CONN_DATA_HI, 32'hCAFE_0002);
+      reg_expect(REG_CONN_DATA_HI, 32'hCAFE_0002, "write after both resets");
+    end
+
+    background_on = 1'b0;
+    wait_cycles(400);
+    configure(conns[3], 1'b1, 1'b1, 1'b0, 0, 1);
+    final_check(conns, 1'b1);
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------
+  // Procedures that use the ring run in one server thread. Tests reach them through the
+  // small wrappers below, because the simulator expands every task at each call.
+  // ---------------------------------------------------------------------------------------
+
+  localparam int K_REG_ACCESS     = 1;
+  localparam int K_REG_READ       = 2;
+  localparam int K_REG_WRITE      = 3;
+  localparam int K_REG_EXPECT     = 4;
+  localparam int K_CONN_OP        = 5;
+  localparam int K_STATUS_CHECK   = 6;
+  localparam int K_WAIT_QUIET     = 7;
+  localparam int K_SETTLE_MAP     = 8;
+  localparam int K_STATUS_SWEEP   = 9;
+  localparam int K_FINAL_CHECK    = 10;
+  localparam int K_SET_TICK       = 11;
+  localparam int K_MEASURE_WHEEL  = 12;
+  localparam int K_CONFIGURE_LIST = 13;
+  localparam int K_STATUS_IDLE    = 14;
+  localparam int K_CHECK_DROPS    = 15;
+  localparam int K_AFTER_RESET    = 16;
+  localparam int K_READS_INIT     = 17;
+
+  typedef struct {
+    int          id;
+    int          kind;
+    longint      a;
+    longint      b;
+    logic [63:0] d;
+  } call_t;
+
+  call_t       call_q[$];
+  int          call_next = 1;
+  bit          call_done[int];
+  logic [63:0] call_r0[int];
+  logic [63:0] call_r1[int];
+  int          call_list[int][$];
+  string       call_text[int];
+
+  task automatic call(input int kind, input longint a, input longint b, input logic [63:0] d,
+                      input int list[$], input string text, output logic [63:0] r0,
+                      output logic [63:0] r1);
+    call_t q;
+    int    id;
+    id = call_next++;
+    q.id   = id;
+    q.kind = kind;
+    q.a    = a;
+    q.b    = b;
+    q.d    = d;
+    call_list[id] = list;
+    call_text[id] = text;
+    call_done[id] = 1'b0;
+    call_q.push_back(q);
+    while (!call_done[id])
+      @(posedge clk);
+    r0 = call_r0[id];
+    r1 = call_r1[id];
+    call_done.delete(id);
+    call_r0.delete(id);
+    call_r1.delete(id);
+    call_list.delete(id);
+    call_text.delete(id);
+  endtask
+
+  task automatic server();
+    forever begin
+      call_t       q;
+      logic [63:0] r0;
+      logic [63:0] r1;
+      int          list[$];
+      logic [1:0]  status;
+      logic [31:0] value;
+      while (call_q.size() == 0)
+        @(posedge clk);
+      q    = call_q.pop_front();
+      list = call_list[q.id];
+      r0   = '0;
+      r1   = '0;
+      case (q.kind)
+        K_REG_ACCESS: begin
+          reg_access_i(q.a[1:0], q.b[15:0], q.d[31:0], status, value);
+          r0 = {62'd0, status};
+          r1 = {32'd0, value};
+        end
+        K_REG_READ: begin
+          reg_read_i(q.b[15:0], value);
+          r1 = {32'd0, value};
+        end
+        K_REG_WRITE:      reg_write_i(q.b[15:0], q.d[31:0]);
+        K_REG_EXPECT:     reg_expect_i(q.b[15:0], q.d[31:0], call_text[q.id]);
+        K_CONN_OP:        conn_op_i(int'(q.a), q.b[2:0], q.d[31:0], r0);
+        K_STATUS_CHECK:   status_check_i(int'(q.a));
+        K_WAIT_QUIET:     wait_quiet_i(q.a);
+        K_SETTLE_MAP:     settle_map_i();
+        K_STATUS_SWEEP:   status_sweep_i(list);
+        K_FINAL_CHECK:    final_check_i(list, q.a[0]);
+        K_SET_TICK:       set_tick_i(int'(q.a));
+        K_MEASURE_WHEEL:  measure_wheel_i(q.a[0], q.b);
+        K_CONFIGURE_LIST: configure_list_i(list);
+        K_STATUS_IDLE:    check_status_idle_i(q.a[0]);
+        K_CHECK_DROPS:    check_drop_counters_i();
+        K_AFTER_RESET:    check_after_core_reset_i(list);
+        K_READS_INIT:     reads_through_init_i(q.a);
+        default:          fail($sformatf("unknown call %0d", q.kind));
+      endcase
+      call_r0[q.id]   = r0;
+      call_r1[q.id]   = r1;
+      call_done[q.id] = 1'b1;
+    end
+  endtask
+
+  initial
+    server();
+
+  int no_list[$];
+
+  task automatic reg_access(input logic [1:0] op, input logic [15:0] address,
+                            input logic [31:0] data, output logic [1:0] status,
+                            output logic [31:0] value);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_REG_ACCESS, op, address, data, no_list, "", r0, r1);
+    status = r0[1:0];
+    value  = r1[31:0];
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_REG_READ, 0, address, '0, no_list, "", r0, r1);
+    value = r1[31:0];
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_REG_WRITE, 0, address, value, no_list, "", r0, r1);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                            input string what);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_REG_EXPECT, 0, address, expected, no_list, what, r0, r1);
+  endtask
+
+  task automatic conn_op(input int c, input logic [2:0] op, input logic [31:0] data,
+                         output logic [63:0] word);
+    logic [63:0] r1;
+    call(K_CONN_OP, c, op, data, no_list, "", word, r1);
+  endtask
+
+  task automatic status_check(input int c);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_STATUS_CHECK, c, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic wait_quiet(input longint limit);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_WAIT_QUIET, limit, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic settle_map();
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_SETTLE_MAP, 0, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic status_sweep(input int conns[$]);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_STATUS_SWEEP, 0, 0, '0, conns, "", r0, r1);
+  endtask
+
+  task automatic final_check(input int conns[$], input bit sweep_stopped);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_FINAL_CHECK, sweep_stopped, 0, '0, conns, "", r0, r1);
+  endtask
+
+  task automatic set_tick(input int period);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_SET_TICK, period, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic measure_wheel(input bit minute, input longint limit);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_MEASURE_WHEEL, minute, limit, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic configure_list(input int conns[$]);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_CONFIGURE_LIST, 0, 0, '0, conns, "", r0, r1);
+  endtask
+
+  task automatic check_status_idle(input bit sweep_stopped);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_STATUS_IDLE, sweep_stopped, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic check_drop_counters();
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_CHECK_DROPS, 0, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic check_after_core_reset(input int conns[$]);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_AFTER_RESET, 0, 0, '0, conns, "", r0, r1);
+  endtask
+
+  task automatic reads_through_init(input longint limit);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_READS_INIT, limit, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------------------
+
+  initial begin
+    string name;
+    int    seed;
+    name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_state = seed_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    test_name  = name;
+    $display("[%s] seed %0d, clock half period %0.3f ns", name, seed, clk_half);
+    case (name)
+      "workload":     begin test_limit = 400_000;   test_workload();     end
+      "latency":      begin test_limit = 200_000;   test_latency();      end
+      "idle":         begin test_limit = 200_000;   test_idle();         end
+      "scenarios":    begin test_limit = 600_000;   test_scenarios();    end
+      "timers":       begin test_limit = 1_500_000; test_timers();       end
+      "events":       begin test_limit = 500_000;   test_events();       end
+      "map":          begin test_limit = 400_000;   test_map();          end
+      "backpressure": begin test_limit = 400_000;   test_backpressure(); end
+      "malformed":    begin test_limit = 600_000;   test_malformed();    end
+      "ring":         begin test_limit = 400_000;   test_ring();         end
+      "resets":       begin test_limit = 600_000;   test_resets();       end
+      default: fail($sformatf("no run named %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule
