@@ -103,6 +103,9 @@ module lpc_ohx
       end
     end
 
+    // The ready rule leaves room for every beat already on its way
+    assert property (@(posedge clk) !(pin_valid[s] && !pop && (count == 2'(SKID_DEPTH))));
+
     // Message assembly
     phase_t                         phase;
     logic [CONN_W-1:0]              connection;
