@@ -4,7 +4,7 @@
 
 module xprop_tb;
 
-  // The interface page bounds the initial sweep at 520 cycles after the release
+  // Wait past the initial sweep, which ends at most 520 cycles after the release
   localparam int SWEEP_CYCLES = 600;
   localparam int WINDOW_CYCLES = 2048;
   localparam time CORE_HALF = 4ns;
