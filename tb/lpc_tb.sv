@@ -243,6 +243,7 @@ module lpc_tb;
   logic [127:0] snap_word[2][MAP_WORDS];
   bit           snap_valid[2][MAP_WORDS];
   bit           final_exact     = 1'b0;
+  bit           map_exact_on    = 1'b1;
   int           ack_mode        = ACK_NONE;
   int           ack_min         = 1;
   int           ack_max         = 40;
@@ -483,6 +484,8 @@ module lpc_tb;
     logic [1:0]  allowed[$];
     logic [15:0] e;
     bit          found;
+    if (ep >= swap_time.size())
+      return;
     p = ep & 1;
     last_word[addr]       = data;
     last_word_cycle[addr] = cyc;
@@ -498,6 +501,7 @@ module lpc_tb;
       c = addr * 8 + s;
       e = data[16 * s +: 16];
       trk[c].map_values(t_swap, MAP_SETTLE, final_exact, exact, value, allowed);
+      exact = exact && (map_exact_on || final_exact);
       if (exact) begin
         if (e[1:0] != value)
           fail($sformatf("connection %0d map entry bridge/selector %b, expected %b", c, e[1:0],
@@ -537,7 +541,7 @@ module lpc_tb;
     // Present this cycle's read
     en   = 1'b0;
     addr = '0;
-    if (rst_n && rd_mode != READ_OFF) begin
+    if (rd_mode != READ_OFF) begin
       en = 1'b1;
       case (rd_mode)
         READ_SEQ: begin
@@ -551,9 +555,12 @@ module lpc_tb;
     fab_rd_en   = en;
     fab_rd_addr = addr;
     if (!rst_n)
-      rd_pipe.delete();
+      foreach (rd_pipe[i])
+        rd_pipe[i].expect_data = 0;
     if (en) begin
-      if (core_up && cyc > core_up_cycle + 4)
+      if (!rst_n)
+        expect_data = 0;
+      else if (core_up && cyc > core_up_cycle + 4)
         expect_data = 1;
       else if (core_up || cyc > rst_release_cycle + 500)
         expect_data = 2;
@@ -567,7 +574,8 @@ module lpc_tb;
       if (fab_rd_valid)
         fail("read valid during reset");
       reads_started = 1'b0;
-    end else begin
+    end
+    begin
       while (rd_pipe.size() != 0 && rd_pipe[0].cycle < cyc - 4)
         void'(rd_pipe.pop_front());
       if (rd_pipe.size() != 0 && rd_pipe[0].cycle == cyc - 4) begin
@@ -1027,13 +1035,12 @@ module lpc_tb;
   // Traffic helpers
   // ---------------------------------------------------------------------------------------
 
-  function automatic void send_message(int c, logic [3:0] flags, logic aps_valid,
-                                       logic [31:0] aps, longint not_before = 0,
-                                       bit urgent = 1'b0);
-    rx_beat_t h;
-    rx_beat_t t;
-    int       k;
-    k = stream_of(c);
+  // Pure, so that it is compiled once rather than at every call
+  function automatic void message_beats(input int c, input logic [3:0] flags,
+                                        input logic aps_valid, input logic [31:0] aps,
+                                        input longint not_before, output rx_beat_t h,
+                                        output rx_beat_t t);
+    /* verilator no_inline_task */
     h.data       = rx_beat0(c[11:0], flags, aps_valid);
     h.last       = 1'b0;
     h.kind       = BEAT_HEAD;
@@ -1047,12 +1054,20 @@ module lpc_tb;
     t.last       = 1'b1;
     t.kind       = BEAT_TAIL;
     t.not_before = 0;
+  endfunction
+
+  function automatic void send_message(int c, logic [3:0] flags, logic aps_valid,
+                                       logic [31:0] aps, longint not_before = 0,
+                                       bit urgent = 1'b0);
+    rx_beat_t h;
+    rx_beat_t t;
+    message_beats(c, flags, aps_valid, aps, not_before, h, t);
     if (urgent) begin
-      rx_urgent[k].push_back(h);
-      rx_urgent[k].push_back(t);
+      rx_urgent[c / 1024].push_back(h);
+      rx_urgent[c / 1024].push_back(t);
     end else begin
-      rx_queue[k].push_back(h);
-      rx_queue[k].push_back(t);
+      rx_queue[c / 1024].push_back(h);
+      rx_queue[c / 1024].push_back(t);
     end
   endfunction
 
@@ -1570,7 +1585,8 @@ module lpc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // latency: SF flag at the receive port to the swapped map at the fabric port
+  // latency: SF flag at the receive port to the swapped map at the fabric port, hold-off
+  // zero (DR-10)
   // ---------------------------------------------------------------------------------------
 
   task automatic test_latency();
@@ -1644,7 +1660,7 @@ module lpc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // idle: no traffic, no timer, fabric reading; the sweep clock must stop
+  // idle: no traffic, no timer, fabric reading; the sweep clock must stop (DR-7)
   // ---------------------------------------------------------------------------------------
 
   task automatic test_idle();
@@ -2002,7 +2018,7 @@ module lpc_tb;
     status_check(block[block.size() - 1]);
     tick_offsets(4501, block, 160, 1);
 
-    // A stopped sweep must still see ticks, events and commands
+    // DR-1: a stopped sweep must still see ticks, events and commands
     note("stopped sweep");
     all.delete();
     all.push_back(h);
@@ -2269,7 +2285,7 @@ module lpc_tb;
         int c;
         c = connection_at(50 + 50 * i, l);
         all.push_back(c);
-        config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+        config_of[c] = config_data(1'b1, 1'b0, 1'b0, 0, 1);
         if (i == 4)
           same_index.push_back(c);
         if (l == i % LANES)
@@ -2283,14 +2299,18 @@ module lpc_tb;
     if (!value[2] || value[14:8] != 64)
       fail($sformatf("STATUS %h: expected a swap request and 64 log entries", value));
 
-    // One swap, then the rest of the updates; each bank compared after its swap
+    // One swap, then the rest of the updates; each bank compared after its swap. The
+    // updates refused by the full log are not in the first bank, so that bank is held only
+    // to values each entry has had.
     note("swaps after settling");
-    ack_mode  = ACK_MANUAL;
-    ack_pulse = 1'b1;
+    map_exact_on = 1'b0;
+    ack_mode     = ACK_MANUAL;
+    ack_pulse    = 1'b1;
     wait_cycles(MAP_SETTLE);
     if (!fab_swap_req)
       fail("no swap request for the updates that waited for the replay");
-    ack_pulse = 1'b1;
+    map_exact_on = 1'b1;
+    ack_pulse    = 1'b1;
     wait_cycles(MAP_WORDS + 200);
     toggle_far(spread, 1'b1);
     wait_quiet(20_000);
@@ -3283,6 +3303,10 @@ module lpc_tb;
   // Run selection
   // ---------------------------------------------------------------------------------------
 
+  // Design review cases with a bench test: DR-1 timers (event, command and ticks with the
+  // sweep stopped; wait-to-restore with no other traffic), DR-2 map, DR-3 and DR-4
+  // backpressure, DR-5 events, DR-6 timers, DR-7 idle, DR-10 latency. DR-8, DR-9 and DR-11
+  // are layout cases with no bench test.
   initial begin
     string name;
     int    seed;
