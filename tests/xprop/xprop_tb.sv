@@ -12,8 +12,8 @@ module xprop_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n;
+  logic ring_rst_n;
 
   wire [3:0] fr_rx_ready;
   wire [3:0] fr_tx_valid;
@@ -80,7 +80,11 @@ module xprop_tb;
   initial begin
     $timeformat(-9, 0, " ns", 0);
 
-    // Hold both resets for ten ring cycles, well past their minimum lengths
+    // Assert both resets from an unknown level before the first clock edge, and hold them
+    // for ten ring cycles, well past their minimum lengths
+    #1ns;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     $display("xprop: resets asserted");
     repeat (10) @(posedge ring_clk);
     @(negedge clk) rst_n = 1'b1;
