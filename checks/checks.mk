@@ -139,7 +139,7 @@ check-scan: | $(CHECKS_DIR)/scan
 	    $(LAYOUT_CHECK) checks/write_netlist.tcl $(call show,$(CHECKS_DIR)/scan/netlist.log,netlist)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/scan/lpc_top.v tests/scan/scan_tb.sv \
 	    > $(CHECKS_DIR)/scan/files.f
-	@set -o pipefail; $(call simulate_netlist_check,scan_tb,$(CHECKS_DIR)/scan/files.f) $(chain_lengths) \
+	@set -o pipefail; $(call simulate_check,scan_tb,$(CHECKS_DIR)/scan/files.f) $(chain_lengths) \
 	    $(call show,$(CHECKS_DIR)/scan/scan.log,scan)
 
 # Four-state reset simulation of the RTL and of the synthesised netlist
@@ -154,7 +154,7 @@ check-xprop-rtl: | $(CHECKS_DIR)/xprop
 check-xprop-netlist: | $(CHECKS_DIR)/xprop
 	@$(call need,$(SYNTH_NETLIST),xprop)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) tests/xprop/xprop_tb.sv > $(CHECKS_DIR)/xprop/netlist.f
-	@set -o pipefail; $(call simulate_netlist_check,xprop_tb,$(CHECKS_DIR)/xprop/netlist.f) \
+	@set -o pipefail; $(call simulate_check,xprop_tb,$(CHECKS_DIR)/xprop/netlist.f) \
 	    $(call show,$(CHECKS_DIR)/xprop/netlist.log,xprop)
 
 # Idle power from the testbench's idle and workload runs on the final netlist. An RTL run of
@@ -181,7 +181,7 @@ check-idle-power: | $(CHECKS_DIR)/power
 	    start=$$(sed -n "s/^FIGURE $$figure \([0-9][0-9]*\)$$/\1/p" $(POWER_DIR)/$${run}_rtl.log); \
 	    test -n "$$start" || { echo "power: FAIL no FIGURE $$figure in $(POWER_DIR)/$${run}_rtl.log"; exit 1; }; \
 	    echo "power: $$run run on the final netlist, window from $$start ns"; \
-	    $(call simulate_netlist_check,lpc_tb power_dump,$(POWER_DIR)/netlist.f) +test=$$run \
+	    $(call simulate_check,lpc_tb power_dump,$(POWER_DIR)/netlist.f) +test=$$run \
 	        +power_from_ns=$$start +power_window_ns=$(POWER_WINDOW_NS) +power_vcd=$(POWER_DIR)/$$run.vcd \
 	        $(call show,$(POWER_DIR)/$${run}_netlist.log,power) \
 	        || { echo "power: FAIL the $$run run fails on the final netlist"; exit 1; }; \
@@ -258,7 +258,7 @@ test-check-scan: | $(CHECK_CASES)
 	    || { echo "scan_faults: FAIL planting the fault, see $(CHECK_CASES)/scan_faults_plant.log"; exit 1; }
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_CASES)/scan_faults.v tests/scan/scan_tb.sv \
 	    > $(CHECK_CASES)/scan_faults.f
-	$(call expect_failure,scan_faults,$(call simulate_netlist_check,scan_tb,$(CHECK_CASES)/scan_faults.f) \
+	$(call expect_failure,scan_faults,$(call simulate_check,scan_tb,$(CHECK_CASES)/scan_faults.f) \
 	    $(chain_lengths),$(CHECK_CASES)/scan_faults.expect)
 
 test-check-xprop: | $(CHECK_CASES)
