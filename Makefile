@@ -113,8 +113,16 @@ early: $(FLOW_RESULTS)/5_place.def
 
 # Floorplan targets on a layout, by default the placed one
 CHECK_DEF ?= $(FLOW_RESULTS)/5_place.def
+# A failed item passes only while signoff/pending lists it as check_floorplan/ITEM.
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) flow/check_floorplan.tcl 2>&1 | { grep --line-buffered -E '^check:|passed|rror' || true; }
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^check:|passed|rror' $(LOGS)/check_floorplan.log; \
+	    grep -q ' passed, ' $(LOGS)/check_floorplan.log || { echo "check: no verdict"; exit 1; }; \
+	    unlisted=0; for item in $$(sed -n 's/^check: FAIL \([^ ]*\).*/\1/p' $(LOGS)/check_floorplan.log); do \
+	        if grep -q "^check_floorplan/$$item " signoff/pending 2>/dev/null; then echo "check: $$item is listed in signoff/pending"; \
+	        else echo "check: $$item is not listed in signoff/pending"; unlisted=$$((unlisted + 1)); fi; \
+	    done; \
+	    test $$unlisted -eq 0 && { test $$status -eq 0 || grep -q '^check: FAIL' $(LOGS)/check_floorplan.log; }
 
 # The floorplan check must fail on a layout with planted faults
 test-check-floorplan: $(CHECK_DEF)

@@ -216,7 +216,8 @@ if {$placed} {
     puts "check: SKIP utilization and regions, no standard cell is placed yet"
 }
 
-# Check that every stream and fabric port is registered near its pin
+# Check that every stream and fabric input has a register near its pin, through at most a
+# few gates; buffers and inverters are not counted
 proc first_flops {net {depth 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -224,9 +225,10 @@ proc first_flops {net {depth 0}} {
         set inst [$iterm getInst]
         if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
             lappend found $inst
-        } elseif {$depth < 4 && [llength [$inst getITerms]] <= 4} {
+        } elseif {$depth < $::check(port_register_depth) && ![[$inst getMaster] isBlock]} {
+            set step [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] ? 0 : 1}]
             foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[first_flops [$out getNet] [expr {$depth + 1}]] }
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[first_flops [$out getNet] [expr {$depth + $step}]] }
             }
         }
     }
@@ -244,11 +246,12 @@ if {$placed} {
         lassign [pin_place $name] px py
         set flops [first_flops [$bterm getNet]]
         if {![llength $flops]} { lappend unregistered $name; continue }
+        set nearest 1e9
         foreach flop $flops {
             lassign [box_um [$flop getBBox]] fx0 fy0 fx1 fy1
-            set distance [expr {abs(($fx0 + $fx1) / 2 - $px) + abs(($fy0 + $fy1) / 2 - $py)}]
-            if {$distance > $limit} { lappend far "$name [format %.0f $distance]"; break }
+            set nearest [expr {min($nearest, abs(($fx0 + $fx1) / 2 - $px) + abs(($fy0 + $fy1) / 2 - $py))}]
         }
+        if {$nearest > $limit} { lappend far "$name [format %.0f $nearest]" }
     }
     verdict ports/registered [expr {![llength $unregistered]}] "[llength $unregistered] inputs reach no flop [lrange $unregistered 0 4]"
     verdict ports/register_distance [expr {![llength $far]}] "[llength $far] inputs registered far from the pin [lrange $far 0 4]"

@@ -59,13 +59,10 @@ foreach {lower upper} {1 2 3 4} {
     create_blockage -region [list [core_x0] $bottom [core_x1] $top]
 }
 
-# Soft blockages in the vertical channels; the east channel keeps room for the fabric port registers
+# Soft blockages in the vertical channels: global placement keeps logic out, while buffers
+# and the fabric port registers, which placement moves there itself, stay legal
 foreach {name x0 x1} [plan_channels] {
-    if {$name eq "east"} {
-        create_blockage -region [list $x0 [core_y0] $x1 [core_y1]] -max_density $floorplan(channel_density)
-    } else {
-        create_blockage -region [list $x0 [core_y0] $x1 [core_y1]] -soft
-    }
+    create_blockage -region [list $x0 [core_y0] $x1 [core_y1]] -soft
 }
 
 source flow/pins.tcl

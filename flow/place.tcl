@@ -41,6 +41,78 @@ foreach {macro iterm flop} $captures {
 }
 puts "place: $moved read-capture flops moved to their pins"
 
+# Move the stream and fabric port registers to their pins, with at most two gates between.
+# The ports' budgets leave the register side of each port a full cycle for the way inward.
+proc is_flop {inst} { expr {[$inst findITerm SCD] ne "NULL"} }
+
+# Flops that an input reaches first, breadth first through at most depth gates; buffers and
+# inverters, which repair adds, are not counted
+proc flops_after {net depth} {
+    set nets [list $net]
+    set level 0
+    while {[llength $nets] && $level <= $depth} {
+        set found {}
+        set next {}
+        set through {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_flop $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} continue
+                set repair [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        if {$repair} { lappend through [$out getNet] } else { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        if {[llength $found]} { return $found }
+        if {[llength $through]} {
+            set nets [concat $through $next]
+        } else {
+            set nets $next
+            incr level
+        }
+    }
+    return {}
+}
+
+proc flops_before {net depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} { return [list $inst] }
+    if {$depth == 0 || [[$inst getMaster] isBlock]} { return {} }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend found {*}[flops_before [$iterm getNet] [expr {$depth - 1}]] }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pinned 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {![string match fr_* $name] && ![string match fab_* $name] || $net eq "NULL"} continue
+    set flops [expr {[$bterm getIoType] eq "INPUT" ? [flops_after $net 2] : [flops_before $net 2]}]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach flop [lsort -unique $flops] {
+        set width [[$flop getMaster] getWidth]
+        set x [expr {$pin_x < [$core xMin] ? [$core xMin] : [$core xMax] - $width}]
+        $flop setLocation $x [expr {max([$core yMin], min($pin_y, [$core yMax] - [[$flop getMaster] getHeight]))}]
+        incr pinned
+    }
+}
+puts "place: $pinned port registers moved to their pins"
+
 # Repair slew, capacitance and fanout, which also builds the scan enable and reset trees
 estimate_parasitics -placement
 repair_design

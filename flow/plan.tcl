@@ -73,7 +73,7 @@ proc plan_regions {} {
 # Plan bank of a macro instance, from its path
 proc bank_of {name} {
     if {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} { return lane$lane }
-    if {[regexp {u_timer\W+u_bank_(\d+)\W} $name -> bank]} { return timer$bank }
+    if {[regexp {u_timer\W.*?bank\D*?(\d+)} $name -> bank]} { return timer$bank }
     if {[regexp {u_map\W+u_bank_([ab])_(low|high)\W} $name -> bank half]} { return map_${bank}_$half }
     return ""
 }

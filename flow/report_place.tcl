@@ -6,7 +6,9 @@ estimate_parasitics -placement
 # Path groups for the report
 set macros [lsort -command compare_names [macro_instances]]
 set macro_cells [get_cells [lmap inst $macros { $inst getName }]]
-set registers [get_cells -quiet [lmap cell [all_registers -cells -edge_triggered] { expr {[get_property $cell is_macro] ? [continue] : [get_full_name $cell]} }]]
+set registers [get_cells -quiet [lmap cell [all_registers -cells -edge_triggered] {
+    expr {[get_property $cell ref_name] eq $macro_master ? [continue] : [get_full_name $cell]}
+}]]
 group_path -name macro_read -from $macro_cells
 group_path -name macro_write -to $macro_cells
 group_path -name input -from [all_inputs]

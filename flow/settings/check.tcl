@@ -12,6 +12,9 @@ set check(region_max)      0.65
 # Distance from a stream or fabric port to the flops it feeds, in um
 set check(port_register_max) {fr_ 340.0 fab_ 200.0}
 
+# Gates allowed between such a port and its register, buffers and inverters aside
+set check(port_register_depth) 2
+
 # Layers
 set check(pin_layers)    {Metal2 Metal3}
 set check(signal_top)    Metal5

@@ -43,9 +43,8 @@ set floorplan(banks) {
     map_b_high  {C 5}
 }
 
-# Keep-out around each macro, and the density allowed in the vertical channels
-set floorplan(halo)             2.0
-set floorplan(channel_density)  20.0
+# Keep-out around each macro
+set floorplan(halo) 2.0
 
 # Clock gates, placed a little west of channel A-B
 set floorplan(clock_gate)  sg13g2_slgcp_1
