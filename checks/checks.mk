@@ -37,8 +37,11 @@ need = test -e $(1) || { echo "$(2): FAIL no $(1)"; exit 1; }
 # Keep the whole output in a log and show the check's own lines
 show = 2>&1 | tee $(1) | { grep --line-buffered -E '^($(2):|Error|ERROR|FATAL)' || true; }
 
-# Chain lengths from the flow's scan report, as plusargs of the scan testbench
-chain_lengths = $$(awk '$$1 == "chain" { printf "+chain%s=%s ", $$2, $$4 }' $(SCAN_REPORT))
+# Trace the chain lengths of a layout into plusargs of the scan testbench
+define trace_chains
+	@set -o pipefail; CHECK_LAYOUT=$(1) CHECK_CHAINS=$(2) CHECK_SCAN_REPORT=$(SCAN_REPORT) \
+	    $(LAYOUT_CHECK) checks/scan_chains.tcl $(call show,$(2).log,scan)
+endef
 
 .PHONY: checks test-checks check-clock-trunks check-clock-slew check-clock-tree check-utilization \
     check-utilization-synthesis check-utilization-placed check-utilization-tree check-utilization-final \
@@ -131,15 +134,15 @@ check-tm2-spacing: | $(CHECKS_DIR)
 	@$(call need,$(FINAL_GDS),tm2)
 	@set -o pipefail; $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(FINAL_GDS) $(call show,$(CHECKS_DIR)/tm2_spacing.log,tm2)
 
-# Scan shift through every chain of the newest stitched netlist
+# Scan shift through every chain of the newest stitched netlist, each as long as the layout has it
 check-scan: | $(CHECKS_DIR)/scan
 	@$(call need,$(STITCHED_DB),scan)
-	@$(call need,$(SCAN_REPORT),scan)
+	$(call trace_chains,$(STITCHED_DB),$(CHECKS_DIR)/scan/chains.args)
 	@set -o pipefail; CHECK_LAYOUT=$(STITCHED_DB) CHECK_NETLIST=$(CHECKS_DIR)/scan/lpc_top.v \
 	    $(LAYOUT_CHECK) checks/write_netlist.tcl $(call show,$(CHECKS_DIR)/scan/netlist.log,netlist)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/scan/lpc_top.v tests/scan/scan_tb.sv \
 	    > $(CHECKS_DIR)/scan/files.f
-	@set -o pipefail; $(call simulate_check,scan_tb,$(CHECKS_DIR)/scan/files.f) $(chain_lengths) \
+	@set -o pipefail; $(call simulate_check,scan_tb,$(CHECKS_DIR)/scan/files.f) $$(cat $(CHECKS_DIR)/scan/chains.args) \
 	    $(call show,$(CHECKS_DIR)/scan/scan.log,scan)
 
 # Four-state reset simulation of the RTL and of the synthesised netlist
@@ -249,9 +252,10 @@ test-check-tm2-spacing: | $(CHECK_CASES)
 	$(call expect_failure,tm2_spacing_faults,$(KLAYOUT_PYTHON) checks/tm2_spacing.py \
 	    $(CHECK_CASES)/tm2_spacing_faults.gds,$(CHECK_CASES)/tm2_spacing_faults.expect)
 
+# The chain lengths come from the layout before the fault, so the bypassed flop shows
 test-check-scan: | $(CHECK_CASES)
 	@$(call need,$(STITCHED_DB),scan_faults)
-	@$(call need,$(SCAN_REPORT),scan_faults)
+	$(call trace_chains,$(STITCHED_DB),$(CHECK_CASES)/scan_faults.args)
 	@CHECK_LAYOUT=$(STITCHED_DB) CHECK_BAD_NETLIST=$(CHECK_CASES)/scan_faults.v \
 	    CHECK_BAD_EXPECT=$(CHECK_CASES)/scan_faults.expect $(LAYOUT_CHECK) tests/cases/scan_faults.tcl \
 	    > $(CHECK_CASES)/scan_faults_plant.log 2>&1 \
@@ -259,7 +263,7 @@ test-check-scan: | $(CHECK_CASES)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_CASES)/scan_faults.v tests/scan/scan_tb.sv \
 	    > $(CHECK_CASES)/scan_faults.f
 	$(call expect_failure,scan_faults,$(call simulate_check,scan_tb,$(CHECK_CASES)/scan_faults.f) \
-	    $(chain_lengths),$(CHECK_CASES)/scan_faults.expect)
+	    $$(cat $(CHECK_CASES)/scan_faults.args),$(CHECK_CASES)/scan_faults.expect)
 
 test-check-xprop: | $(CHECK_CASES)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) tests/cases/xprop_unreset.sv tests/xprop/xprop_tb.sv \
