@@ -94,8 +94,10 @@ foreach net $trunks {
         incr failures $broken
         incr failed_nets
     }
-    puts [format "trunk: net %s Metal4 %.1f um, Metal5 %.1f um, %d pin-access shapes, %d broken" \
-        $name [dict get $length Metal4] [dict get $length Metal5] $access $broken]
+    set rule [$net getNonDefaultRule]
+    set rule [expr {$rule eq "NULL" ? "no wire rule" : "rule [$rule getName]"}]
+    puts [format "trunk: net %s (%s) Metal4 %.1f um, Metal5 %.1f um, %d pin-access shapes, %d broken" \
+        $name $rule [dict get $length Metal4] [dict get $length Metal5] $access $broken]
 }
 
 puts "trunk: allowance $pin_reach um around each pin for vias and stubs off the trunk layers"
