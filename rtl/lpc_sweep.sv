@@ -34,7 +34,8 @@ module lpc_sweep
     READ_ODD,
     WRITE_EVEN,
     WRITE_ODD,
-    TAIL
+    TAIL,
+    SETTLE
   } phase_t;
 
   phase_t              phase;
@@ -82,8 +83,8 @@ module lpc_sweep
       end
     end else begin
       unique case (phase)
-        IDLE, TAIL: begin
-          phase_next = IDLE;
+        IDLE, TAIL, SETTLE: begin
+          phase_next = (phase == TAIL) ? SETTLE : IDLE;
           if (run) begin
             phase_next = START;
             search_next = 1'b1;
@@ -182,9 +183,9 @@ module lpc_sweep
     end
   end
 
-  // Keep the clock running for every request, until ready is set, and through
-  // the cycle after the last write, in which the timer unit takes the last
-  // timer operation
+  // Keep the clock running for every request, until ready is set, and for two
+  // cycles after the last write, in which the timer unit takes the last timer
+  // operation and counts it
   assign running = init | (phase != IDLE);
   assign gate_enable = running | ~ready | run | tick_armed | (|push_valid) | (|cmd_valid) | (|lane_busy);
 
