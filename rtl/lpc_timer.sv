@@ -33,33 +33,32 @@ module lpc_timer
 
   logic [23:0] period;
   logic [23:0] cycle_count;
-  logic [23:0] cycle_next;
   logic        tick_next;
   logic [9:0]  minute_ticks;
 
-  assign period = (tick_period < PERIOD_FLOOR) ? PERIOD_FLOOR : tick_period;
-  assign cycle_next = cycle_count + 1'b1;
-  assign tick_next = cycle_next >= period;
+  // Count down from the period, so the tick needs only a compare with 1 and a
+  // new period takes effect at the next tick
+  assign period = (tick_period[23:6] == '0) ? PERIOD_FLOOR : tick_period;
+  assign tick_next = cycle_count == 24'd1;
 
-  // Compare against the current period, so that a shorter period written
-  // while the count is above it ends the tick interval at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
       tick <= 1'b0;
     end else begin
-      cycle_count <= tick_next ? '0 : cycle_next;
+      cycle_count <= (cycle_count <= 24'd1) ? period : cycle_count - 1'b1;
       tick <= tick_next;
     end
   end
 
-  // Advance the wheels with the tick, so they are new in the tick cycle
+  // Advance the wheels in the cycle after the tick, so that every slot pair
+  // that starts after the tick compares with the new positions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_position <= '0;
       minute_ticks <= '0;
       minute_position <= '0;
-    end else if (tick_next) begin
+    end else if (tick) begin
       tick_position <= tick_position + 1'b1;
       if (minute_ticks == MINUTE_LAST) begin
         minute_ticks <= '0;
@@ -234,16 +233,24 @@ module lpc_timer
     end
   end
 
-  // Count running timers at each operation, not at the bank write, so that a
-  // timer started just before the sweep stops is seen by the next tick
+  // Count running timers from each operation, not at the bank write, so that a
+  // timer started just before the sweep stops is seen by the next tick. The
+  // changes are registered first to keep the sum off the path from the lanes.
   logic [COUNT_W-1:0] running_count;
   logic [LANES-1:0]   started_lanes;
   logic [LANES-1:0]   stopped_lanes;
   logic [3:0]         started;
   logic [3:0]         stopped;
 
-  assign started_lanes = now_running & ~was_running;
-  assign stopped_lanes = was_running & ~now_running;
+  always_ff @(posedge clk_sweep or negedge rst_n) begin
+    if (!rst_n) begin
+      started_lanes <= '0;
+      stopped_lanes <= '0;
+    end else begin
+      started_lanes <= now_running & ~was_running;
+      stopped_lanes <= was_running & ~now_running;
+    end
+  end
 
   always_comb begin
     started = '0;
@@ -259,7 +266,7 @@ module lpc_timer
       running_count <= '0;
     end else if (init) begin
       running_count <= '0;
-    end else if (op_cycle) begin
+    end else begin
       running_count <= running_count + COUNT_W'(started) - COUNT_W'(stopped);
     end
   end
