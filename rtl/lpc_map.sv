@@ -123,14 +123,26 @@ module lpc_map
 
   map_write_t       log_entry [MAP_LOG_DEPTH];
   logic [LOG_W-1:0] replay_index;
+  logic             write_valid;
+  logic             write_bank;
+  logic             write_copy;
+  logic [LOG_W-1:0] write_slot;
+  map_write_t       write_entry;
 
   assign replay_last = log_copy & ({1'b0, replay_index} == log_count - 1'b1);
 
+  // Fill the log from the write stage, one cycle after the grant, to keep the
+  // wide write of the log off the arbitration path. An update granted in the
+  // acknowledge cycle is still in the write stage when the copy reads it.
+  map_write_t replay_entry;
+
   always_ff @(posedge clk_map) begin
-    if (append) begin
-      log_entry[log_count[LOG_W-1:0]] <= update;
+    if (write_valid && !write_copy) begin
+      log_entry[write_slot] <= write_entry;
     end
   end
+
+  assign replay_entry = (write_valid && !write_copy && write_slot == replay_index) ? write_entry : log_entry[replay_index];
 
   always_ff @(posedge clk_map or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,11 +164,6 @@ module lpc_map
   // loaded; after an acknowledge in that cycle it lands in the new active bank
   // one cycle before the first fabric read of that bank, and the log copy
   // repeats it in the new shadow bank.
-
-  logic       write_valid;
-  logic       write_bank;
-  map_write_t write_entry;
-
   always_ff @(posedge clk_map or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -168,7 +175,9 @@ module lpc_map
   always_ff @(posedge clk_map) begin
     if (append || log_copy) begin
       write_bank <= ~active;
-      write_entry <= log_copy ? log_entry[replay_index] : update;
+      write_copy <= log_copy;
+      write_slot <= log_count[LOG_W-1:0];
+      write_entry <= log_copy ? replay_entry : update;
     end
   end
 
