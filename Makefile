@@ -27,7 +27,7 @@ LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts route final early picture check-floorplan test-check-floorplan ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route final early picture check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -137,18 +137,21 @@ test-check-floorplan: $(CHECK_DEF)
 	done < tests/cases/floorplan_faults.expect; \
 	echo "$$(( $$(wc -l < tests/cases/floorplan_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
 
-# Continuous integration: sources and bench, the flow as far as it reaches, the early
-# sign-off check on the placed layout, and the floorplan check with its planted faults
+# Continuous integration: sources and bench, the flow to the merged GDS, the early sign-off
+# check on the placed layout, and the floorplan and flow checks with their planted faults
 ci:
 	@echo "ci: sign-off on sources and bench"
 	signoff run signoff/lpc_top.toml --only lock,design,bench
 	@echo "ci: flow"
-	$(MAKE) place
+	$(MAKE) final
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) early
 	@echo "ci: floorplan targets"
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+	@echo "ci: routed flow"
+	$(MAKE) check-flow
+	$(MAKE) test-check-flow
 
 # Picture of a layout for the documents, drawn by OpenROAD from the DEF
 PICTURE_DEF ?= $(FLOW_RESULTS)/5_place.def
@@ -156,6 +159,20 @@ picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture: $(FLOW_REPORTS)/layout.png"
+
+# Router violations and final slack of the routed flow, against signoff/pending
+check-flow: $(FLOW_RESULTS)/8_final.odb
+	flow/check_flow.sh $(FLOW_REPORTS) $(LOGS)
+
+# The flow check must fail on a router marker, a negative slack and a missing figure
+test-check-flow:
+	@echo "flow check on planted faults"
+	flow/check_flow.sh tests/cases/flow_faults tests/cases/flow_faults > $(LOGS)/flow_faults_check.log 2>&1; test $$? -eq 1
+	@missed=0; while read -r line; do \
+	    if grep -q -F "$$line" $(LOGS)/flow_faults_check.log; then echo "found: $$line"; \
+	    else echo "missed: $$line"; missed=$$((missed + 1)); fi; \
+	done < tests/cases/flow_faults.expect; \
+	echo "$$(( $$(wc -l < tests/cases/flow_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
 
 tool-versions:
 	@$(TOOL_VERSIONS)

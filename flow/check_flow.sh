@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Routed flow check
+set -uo pipefail
+
+reports=$1
+logs=$2
+pending=signoff/pending
+passed=0
+failed=0
+
+# Judge one figure; a miss passes only while signoff/pending lists flow/NAME
+judge() {
+    local name=$1 ok=$2 detail=$3
+    if [[ $ok == 1 ]]; then
+        echo "flow: PASS $name $detail"
+        passed=$((passed + 1))
+    elif grep -q "^flow/$name " "$pending" 2>/dev/null; then
+        echo "flow: FAIL $name $detail, listed in $pending"
+        passed=$((passed + 1))
+    else
+        echo "flow: FAIL $name $detail"
+        failed=$((failed + 1))
+    fi
+}
+
+# Read the router's violations and the final slacks; a missing figure fails
+drc=$reports/7_route_drc.rpt
+if [[ -f $drc ]]; then
+    markers=$(grep -c '^violation type' "$drc" || true)
+    judge router_drc $(( markers == 0 )) "$markers router violations"
+else
+    judge router_drc 0 "no router report $drc"
+fi
+for kind in setup hold; do
+    line=$(grep "^finish: $kind worst slack" "$logs/8_final.log" 2>/dev/null | tail -1)
+    if [[ -z $line ]]; then
+        judge ${kind}_slack 0 "no $kind figure in $logs/8_final.log"
+        continue
+    fi
+    slack=$(awk '{print $5}' <<< "$line")
+    judge ${kind}_slack "$(awk -v s="$slack" 'BEGIN {print (s >= 0) ? 1 : 0}')" "worst $slack ns after extraction"
+done
+
+echo "$passed passed, $failed failed"
+(( failed == 0 ))
