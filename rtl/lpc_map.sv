@@ -133,16 +133,13 @@ module lpc_map
 
   // Fill the log from the write stage, one cycle after the grant, to keep the
   // wide write of the log off the arbitration path. An update granted in the
-  // acknowledge cycle is still in the write stage when the copy reads it.
-  map_write_t replay_entry;
-
+  // acknowledge cycle is never the first entry, because the request rises
+  // only after one, so the copy reaches it after it is written.
   always_ff @(posedge clk_map) begin
     if (write_valid && !write_copy) begin
       log_entry[write_slot] <= write_entry;
     end
   end
-
-  assign replay_entry = (write_valid && !write_copy && write_slot == replay_index) ? write_entry : log_entry[replay_index];
 
   always_ff @(posedge clk_map or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,7 +174,7 @@ module lpc_map
       write_bank <= ~active;
       write_copy <= log_copy;
       write_slot <= log_count[LOG_W-1:0];
-      write_entry <= log_copy ? replay_entry : update;
+      write_entry <= log_copy ? log_entry[replay_index] : update;
     end
   end
 
@@ -307,5 +304,6 @@ module lpc_map
   // Handshake rules
   assert property (@(posedge clk) !(fab_swap_req && log_count == '0));
   assert property (@(posedge clk) !(append && log_copy));
+  assert property (@(posedge clk) !(log_copy && write_valid && !write_copy && write_slot == replay_index));
 
 endmodule
