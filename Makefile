@@ -1,26 +1,18 @@
 # lpc_top build
 
+include flow/config.mk
 include tools/tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-export PDK_ROOT ?= /opt/pdk
-export FLOW_HOME ?= /opt/orfs/flow
-PYTHON_EXE ?= python3
-
 # Build folders
-FLOW_DIR ?= build/flow
 export FLOW_RESULTS := $(FLOW_DIR)/results
 export FLOW_REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 STAMPS := $(FLOW_DIR)/stamps
 
-# Sources
-export DESIGN_TOP := lpc_top
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export RTL_FILES
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
 
@@ -42,10 +34,10 @@ $(STAMPS)/$(1).sum: $(filter $(FLOW_RESULTS)/%,$(2)) FORCE | $(STAMPS)
 endef
 
 # Synthesis
-$(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)))
+$(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl flow/config.mk $(CONSTRAINTS)))
 $(FLOW_RESULTS)/1_synth.v: $(STAMPS)/synth.sum | $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS)
 	@echo "synthesis: $(words $(RTL_FILES)) files"
-	SYNTH_SDC=constraints/lpc_top_func.sdc SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_REPORTS) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_REPORTS) \
 	    $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log $(PROGRESS)
 
 # Floorplan, pins and tracks
@@ -140,18 +132,18 @@ test-check-floorplan: $(CHECK_DEF)
 # Continuous integration: sources and bench, the flow to the merged GDS, the early sign-off
 # check on the placed layout, and the floorplan and flow checks with their planted faults
 ci:
-	@echo "ci: sign-off on sources and bench"
-	signoff run signoff/lpc_top.toml --only lock,design,bench
-	@echo "ci: flow"
-	$(MAKE) final
-	@echo "ci: early sign-off on the placed layout"
-	$(MAKE) early
-	@echo "ci: floorplan targets"
-	$(MAKE) check-floorplan
-	$(MAKE) test-check-floorplan
-	@echo "ci: routed flow"
-	$(MAKE) check-flow
-	$(MAKE) test-check-flow
+	@failed=""; \
+	for step in "sign-off on sources and bench:signoff run signoff/lpc_top.toml --only lock,design,bench" \
+	            "flow to the merged GDS:$(MAKE) final" \
+	            "early sign-off on the placed layout:$(MAKE) early" \
+	            "floorplan targets:$(MAKE) check-floorplan" \
+	            "floorplan check on planted faults:$(MAKE) test-check-floorplan" \
+	            "routed flow:$(MAKE) check-flow" \
+	            "flow check on planted faults:$(MAKE) test-check-flow"; do \
+	    echo "ci: $${step%%:*}"; \
+	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed$${failed#;}"; exit 1; fi; echo "ci: every step passed"
 
 # Picture of a layout for the documents, drawn by OpenROAD from the DEF
 PICTURE_DEF ?= $(FLOW_RESULTS)/5_place.def
