@@ -36,17 +36,17 @@ module lpc_timer
   logic        tick_next;
   logic [9:0]  minute_ticks;
 
-  // Count down from the period, so the tick needs only a compare with 1 and a
-  // new period takes effect at the next tick
+  // Count from 1 and compare with the current period, so that a shorter
+  // period written in mid-interval ends the interval at once
   assign period = (tick_period[23:6] == '0) ? PERIOD_FLOOR : tick_period;
-  assign tick_next = cycle_count == 24'd1;
+  assign tick_next = cycle_count >= period;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= '0;
+      cycle_count <= 24'd1;
       tick <= 1'b0;
     end else begin
-      cycle_count <= (cycle_count <= 24'd1) ? period : cycle_count - 1'b1;
+      cycle_count <= tick_next ? 24'd1 : cycle_count + 1'b1;
       tick <= tick_next;
     end
   end
