@@ -1,39 +1,9 @@
 # Scan chain lengths of a layout
 
 source checks/views.tcl
+source checks/scan_trace.tcl
 set output $::env(CHECK_CHAINS)
 set chains 16
-
-# Find the scan inputs that a net reaches directly or through buffers and inverters, and
-# whether it reaches a given port
-proc scan_sinks {net port} {
-    set flops {}
-    set reaches 0
-    set pending [list $net]
-    for {set depth 0} {$depth < 24 && [llength $pending]} {incr depth} {
-        set next {}
-        foreach net $pending {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq $port} { set reaches 1 }
-            }
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SCD"} {
-                    lappend flops $inst
-                } elseif {$pin eq "A" && [$inst findITerm Q] eq "NULL"} {
-                    foreach out {X Y} {
-                        set output [$inst findITerm $out]
-                        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                    }
-                }
-            }
-        }
-        set pending $next
-    }
-    list $flops $reaches
-}
 
 # Trace each chain from its scan input to its scan output
 set lengths {}

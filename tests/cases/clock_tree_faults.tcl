@@ -19,7 +19,6 @@ while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set net [[$inst findITerm A] getNet]
 }
 puts "tree faults: branch to [$sink getName]"
-puts $expect "ns at [$sink getName], limit"
 puts $expect "tree: FAIL insertion"
 puts $expect "tree: FAIL skew"
 

@@ -1,25 +1,15 @@
 # Scan chain fault
 
 source checks/views.tcl
+source checks/scan_trace.tcl
 set netlist $::env(CHECK_BAD_NETLIST)
 set expect [open $::env(CHECK_BAD_EXPECT) w]
 
-# Follow a net to the scan input of the next flip-flop, through buffers
+# Follow a net to the scan input of the next flip-flop
 proc next_flop {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set onward ""
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            if {$pin eq "SCD"} { return $inst }
-            if {$pin eq "A" && [$inst findITerm X] ne "NULL" && [$inst findITerm Q] eq "NULL"} {
-                set onward [[$inst findITerm X] getNet]
-            }
-        }
-        if {$onward eq "" || $onward eq "NULL"} { return "" }
-        set net $onward
-    }
-    return ""
+    lassign [scan_sinks $net ""] flops reaches
+    if {[llength $flops] != 1} { return "" }
+    return [lindex $flops 0]
 }
 
 # Walk ten flops into chain 3, then take the eleventh flop out of the chain by feeding
