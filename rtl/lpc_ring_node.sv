@@ -111,13 +111,25 @@ module lpc_ring_node
     end
   end
 
+  // Take bytes only from a frame that starts after reset, so a frame cut by the
+  // reset release is dropped whole rather than forwarded in part
+  logic listening;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      listening <= 1'b0;
+    end else if (!ring_in_valid) begin
+      listening <= 1'b1;
+    end
+  end
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       line_valid <= '0;
       position <= '0;
       hop_zero <= 1'b0;
     end else begin
-      line_valid <= {line_valid[RING_DELAY-1:1], ring_in_valid};
+      line_valid <= {line_valid[RING_DELAY-1:1], ring_in_valid && listening};
       if (!line_valid[1]) begin
         position <= '0;
       end else if (position != 4'd8) begin
