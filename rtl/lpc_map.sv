@@ -71,7 +71,6 @@ module lpc_map
   logic                   accept;
   logic [LANES-1:0]       lane_turn;
   logic [LANES-1:0]       lane_masked;
-  logic [LANES-1:0]       lane_pool;
   logic [LANES-1:0]       lane_pick;
   logic [LANES-1:0]       lane_grant;
   logic [WORD_W-1:0]      lane_word;
@@ -82,8 +81,7 @@ module lpc_map
 
   assign accept = ready & ~log_copy & (log_count != LOG_FULL);
   assign lane_masked = map_valid & lane_turn;
-  assign lane_pool = (lane_masked != '0) ? lane_masked : map_valid;
-  assign lane_pick = lane_pool & (~lane_pool + 1'b1);
+  assign lane_pick = (lane_masked != '0) ? (lane_masked & (~lane_masked + 1'b1)) : (map_valid & (~map_valid + 1'b1));
   assign lane_grant = (accept & ~prov_valid) ? lane_pick : '0;
   assign map_ready = lane_grant;
   assign prov_ready = accept & prov_valid;
@@ -169,13 +167,12 @@ module lpc_map
     end
   end
 
+  // Load the data every cycle, so that the grant drives only the valid bit
   always_ff @(posedge clk_map) begin
-    if (append || log_copy) begin
-      write_bank <= ~active;
-      write_copy <= log_copy;
-      write_slot <= log_count[LOG_W-1:0];
-      write_entry <= log_copy ? log_entry[replay_index] : update;
-    end
+    write_bank <= ~active;
+    write_copy <= log_copy;
+    write_slot <= log_count[LOG_W-1:0];
+    write_entry <= log_copy ? log_entry[replay_index] : update;
   end
 
   assign gate_enable = (|map_valid) | prov_valid | write_valid | log_copy;
