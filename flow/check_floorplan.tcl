@@ -216,8 +216,8 @@ if {$placed} {
     puts "check: SKIP utilization and regions, no standard cell is placed yet"
 }
 
-# Check that every stream and fabric input has a register near its pin, through at most a
-# few gates; buffers and inverters are not counted
+# Check that every stream and fabric input has a register in its zone beside the pin (the west
+# zone or the east channel), through at most a few gates; buffers and inverters are not counted
 proc first_flops {net {depth 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -225,8 +225,9 @@ proc first_flops {net {depth 0}} {
         set inst [$iterm getInst]
         if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
             lappend found $inst
-        } elseif {$depth < $::check(port_register_depth) && ![[$inst getMaster] isBlock]} {
+        } elseif {![[$inst getMaster] isBlock]} {
             set step [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] ? 0 : 1}]
+            if {$depth + $step > $::check(port_register_depth)} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[first_flops [$out getNet] [expr {$depth + $step}]] }
             }
@@ -235,26 +236,33 @@ proc first_flops {net {depth 0}} {
     return $found
 }
 if {$placed} {
+    set zones {}
+    foreach {name x0 y0 x1 y1} [plan_regions] { dict set zones $name [list $x0 $x1] }
     set far {}
     set unregistered {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {[$bterm getIoType] ne "INPUT"} continue
-        set limit ""
-        foreach {prefix distance} $check(port_register_max) { if {[string match $prefix* $name]} { set limit $distance } }
-        if {$limit eq "" || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set zone ""
+        foreach {prefix region} $check(port_register_zone) { if {[string match $prefix* $name]} { set zone $region } }
+        if {$zone eq ""} continue
+        lassign [dict get $zones $zone] zx0 zx1
         lassign [pin_place $name] px py
         set flops [first_flops [$bterm getNet]]
         if {![llength $flops]} { lappend unregistered $name; continue }
+        set beside 0
         set nearest 1e9
         foreach flop $flops {
             lassign [box_um [$flop getBBox]] fx0 fy0 fx1 fy1
-            set nearest [expr {min($nearest, abs(($fx0 + $fx1) / 2 - $px) + abs(($fy0 + $fy1) / 2 - $py))}]
+            set x [expr {($fx0 + $fx1) / 2}]
+            set dy [expr {abs(($fy0 + $fy1) / 2 - $py)}]
+            if {$x >= $zx0 && $x <= $zx1 && $dy <= $check(port_register_dy)} { set beside 1 }
+            set nearest [expr {min($nearest, $dy)}]
         }
-        if {$nearest > $limit} { lappend far "$name [format %.0f $nearest]" }
+        if {!$beside} { lappend far "$name [format %.0f $nearest]" }
     }
     verdict ports/registered [expr {![llength $unregistered]}] "[llength $unregistered] inputs reach no flop [lrange $unregistered 0 4]"
-    verdict ports/register_distance [expr {![llength $far]}] "[llength $far] inputs registered far from the pin [lrange $far 0 4]"
+    verdict ports/register_distance [expr {![llength $far]}] "[llength $far] inputs with no register in their zone beside the pin [lrange $far 0 4]"
 } else {
     puts "check: SKIP ports/register_distance, no standard cell is placed yet"
 }

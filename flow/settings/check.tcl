@@ -9,8 +9,9 @@ set check(core_margin)   {29.5 31.0}
 set check(utilization_max) 0.70
 set check(region_max)      0.65
 
-# Distance from a stream or fabric port to the flops it feeds, in um
-set check(port_register_max) {fr_ 340.0 fab_ 200.0}
+# Zone that holds the register of a stream or fabric port, and its largest offset along the edge, in um
+set check(port_register_zone) {fr_ west fab_ channel_east}
+set check(port_register_dy)   150.0
 
 # Gates allowed between such a port and its register, buffers and inverters aside
 set check(port_register_depth) 2
