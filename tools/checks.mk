@@ -7,3 +7,6 @@ LAYOUT_CHECK = laypnr -threads 2 -no_splash -exit
 # zero-delay, so the kit's models run without their specify blocks and timing checks.
 # Arguments: the top modules, then a file list.
 simulate_check = poppy sim --build-threads 4 --threads 2 -nospecify $(foreach top,$(1),--top $(top)) -f $(2)
+
+# GDS checks: a Python that holds KLayout's module
+GDS_PYTHON ?= $(PYTHON_EXE)
