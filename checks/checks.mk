@@ -6,7 +6,6 @@ CHECKS_DIR := build/checks
 CHECK_CASES := $(CHECKS_DIR)/cases
 CHECK_MODES := func shift
 CHECK_CORNERS := slow fast typical
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # Kit models for simulation
 KIT_REFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -132,7 +131,7 @@ check-utilization: check-utilization-synthesis check-utilization-placed check-ut
 # TopMetal2 spacing on the final GDS
 check-tm2-spacing: | $(CHECKS_DIR)
 	@$(call need,$(FINAL_GDS),tm2)
-	@set -o pipefail; $(KLAYOUT_PYTHON) checks/tm2_spacing.py $(FINAL_GDS) $(call show,$(CHECKS_DIR)/tm2_spacing.log,tm2)
+	@set -o pipefail; $(GDS_PYTHON) checks/tm2_spacing.py $(FINAL_GDS) $(call show,$(CHECKS_DIR)/tm2_spacing.log,tm2)
 
 # Scan shift through every chain of the newest stitched netlist, each as long as the layout has it
 check-scan: | $(CHECKS_DIR)/scan
@@ -247,9 +246,9 @@ test-check-utilization: | $(CHECK_CASES)
 	    $(LAYOUT_CHECK) checks/utilization.tcl,$(CHECK_CASES)/utilization_faults.expect)
 
 test-check-tm2-spacing: | $(CHECK_CASES)
-	@$(KLAYOUT_PYTHON) tests/cases/tm2_spacing_faults.py $(CHECK_CASES)/tm2_spacing_faults.gds \
+	@$(GDS_PYTHON) tests/cases/tm2_spacing_faults.py $(CHECK_CASES)/tm2_spacing_faults.gds \
 	    $(CHECK_CASES)/tm2_spacing_faults.expect
-	$(call expect_failure,tm2_spacing_faults,$(KLAYOUT_PYTHON) checks/tm2_spacing.py \
+	$(call expect_failure,tm2_spacing_faults,$(GDS_PYTHON) checks/tm2_spacing.py \
 	    $(CHECK_CASES)/tm2_spacing_faults.gds,$(CHECK_CASES)/tm2_spacing_faults.expect)
 
 # The chain lengths come from the layout before the fault, so the bypassed flop shows
