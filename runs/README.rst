@@ -1,0 +1,37 @@
+Runs
+====
+
+This folder records the layout runs of ``lpc_top`` that changed the flow or
+settled a question. Each record names the commit that was run and the command,
+so you can repeat it. The build itself is never committed; rerun ``make final``
+and read ``build/flow/reports`` and ``build/flow/logs``.
+
+Summary
+-------
+
+Slacks are at the slow corner (setup) and the fast corner (hold), in ns, with
+the OCV derates, the long-life late derate of 1.134, and the uncertainty of the
+functional SDC. Area is the standard-cell area without fillers. The macros add
+2,101,434 um2.
+
+================  =========  =====  =====  ======  ==========  ==========  ===============
+Run               Stage      WNS    TNS    Hold    Overflow    Router DRC  Cell area (um2)
+================  =========  =====  =====  ======  ==========  ==========  ===============
+9c4301b, make ci  placement  0.131  0.000  -0.486  not routed  not routed  1,323,106
+9c4301b, make ci  tree       0.208  0.000  0.100   not routed  not routed  not reported
+9c4301b, make ci  final      0.231  0.000  -0.547  none        0           not reported
+================  =========  =====  =====  ======  ==========  ==========  ===============
+
+At placement the clocks are ideal and the wires estimated from placement. The
+tree row uses placement parasitics with the clocks propagated. The final row is
+timed on wires extracted with the flow platform's rules, at one nominal RC
+corner. Global routing reported 3,620 gcell edges over the capacity that the
+layer adjustments leave, each with free tracks left, so no edge overflows its
+real capacity.
+
+Records
+-------
+
+- ``port_registers.rst``: stream and fabric registers at their pins, and soft
+  blockages in all three channels.
+- ``capture_clock.rst``: each macro shares a tree net with its capture flops.
