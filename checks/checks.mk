@@ -191,6 +191,9 @@ check-idle-power: | $(CHECKS_DIR)/power
 	        || { echo "power: FAIL the $$run run ended before its window"; exit 1; }; \
 	    ! grep -E '^(ERROR|BENCH FAIL)' $(POWER_DIR)/$${run}_netlist.log \
 	        || { echo "power: FAIL the bench reports errors on the final netlist"; exit 1; }; \
+	    netlist_start=$$(sed -n "s/^FIGURE $$figure \([0-9][0-9]*\)$$/\1/p" $(POWER_DIR)/$${run}_netlist.log); \
+	    test "$$netlist_start" = "$$start" || { echo "power: FAIL the netlist run starts its window at \
+	        '$$netlist_start' ns, the RTL run at $$start ns"; exit 1; }; \
 	done
 	@set -o pipefail; CHECK_LAYOUT=$(ROUTED_DB) CHECK_MODE=func CHECK_CORNER=typical CHECK_VCD_SCOPE=lpc_tb/dut \
 	    CHECK_REPORTS=$(POWER_DIR) CHECK_WORKLOAD_VCD=$(POWER_DIR)/workload.vcd CHECK_IDLE_VCD=$(POWER_DIR)/idle.vcd \
