@@ -60,41 +60,53 @@ module lpc_ohx
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
 
-    // Skid buffer on the free-running clock
+    // Skid buffer on the free-running clock, with one-hot slot pointers
     logic [32:0]                    skid_entry [SKID_DEPTH];
-    logic [1:0]                     write_pointer;
-    logic [1:0]                     read_pointer;
+    logic [SKID_DEPTH-1:0]          write_slot;
+    logic [SKID_DEPTH-1:0]          read_slot;
     logic [1:0]                     count;
     logic [1:0]                     count_next;
     logic                           pop;
     logic                           head_valid;
+    logic [32:0]                    head;
     logic                           head_last;
     logic [31:0]                    head_data;
 
+    always_comb begin
+      head = '0;
+      for (int e = 0; e < SKID_DEPTH; e++) begin
+        if (read_slot[e]) begin
+          head = head | skid_entry[e];
+        end
+      end
+    end
+
     assign head_valid = (count != 2'd0);
-    assign head_last = skid_entry[read_pointer][32];
-    assign head_data = skid_entry[read_pointer][31:0];
+    assign head_last = head[32];
+    assign head_data = head[31:0];
     assign count_next = count + {1'b0, pin_valid[s]} - {1'b0, pop};
     assign skid_busy[s] = head_valid;
 
     always_ff @(posedge clk) begin
-      if (pin_valid[s]) begin
-        skid_entry[write_pointer] <= {pin_last[s], pin_data[s]};
+      for (int e = 0; e < SKID_DEPTH; e++) begin
+        if (pin_valid[s] && write_slot[e]) begin
+          skid_entry[e] <= {pin_last[s], pin_data[s]};
+        end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
+        write_slot <= SKID_DEPTH'(1);
+        read_slot <= SKID_DEPTH'(1);
         count <= '0;
         fr_rx_ready[s] <= 1'b0;
       end else begin
         if (pin_valid[s]) begin
-          write_pointer <= (write_pointer == 2'(SKID_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+          write_slot <= {write_slot[SKID_DEPTH-2:0], write_slot[SKID_DEPTH-1]};
         end
         if (pop) begin
-          read_pointer <= (read_pointer == 2'(SKID_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+          read_slot <= {read_slot[SKID_DEPTH-2:0], read_slot[SKID_DEPTH-1]};
         end
         count <= count_next;
         // Open only with room for the beat in the pin register and one more,
