@@ -29,7 +29,14 @@ module lpc_apsi
     logic                 any_request;
     logic                 take;
     logic [CONN_W-1:0]    connection;
-    aps_t                 aps;
+    logic [3:0]           request_code;
+    logic                 arch_bit;
+    logic                 revertive_bit;
+    logic                 signal;
+    logic                 bridged;
+    logic [7:0]           tx_high;
+    logic                 tx_signal;
+    logic [11:0]          tx_low;
     logic                 accept;
     logic                 send_header;
     logic                 send_body;
@@ -66,10 +73,16 @@ module lpc_apsi
       end
     end
 
+    // Keep only what a lane can vary: the type always has A and D set, and the
+    // signal fields are 0 or 1
     always_ff @(posedge clk_apsi) begin
       if (take) begin
         connection <= {aps_update[pick][s].index, pick};
-        aps <= aps_update[pick][s].aps;
+        request_code <= aps_update[pick][s].aps.request;
+        arch_bit <= aps_update[pick][s].aps.prot_type[2];
+        revertive_bit <= aps_update[pick][s].aps.prot_type[0];
+        signal <= aps_update[pick][s].aps.signal[0];
+        bridged <= aps_update[pick][s].aps.bridged[0];
       end
     end
 
@@ -94,13 +107,20 @@ module lpc_apsi
       end
     end
 
+    // Register only the bits that can be 1 in either beat
     always_ff @(posedge clk) begin
       if (send_body) begin
-        fr_tx_data[32*s +: 32] <= {aps, 8'h00};
+        tx_high <= {request_code, 1'b1, arch_bit, 1'b1, revertive_bit};
+        tx_signal <= signal;
+        tx_low <= {3'd0, bridged, 8'h00};
       end else if (send_header) begin
-        fr_tx_data[32*s +: 32] <= {TX_CODE, 16'h0000, connection};
+        tx_high <= {TX_CODE, 4'h0};
+        tx_signal <= 1'b0;
+        tx_low <= connection;
       end
     end
+
+    assign fr_tx_data[32*s +: 32] = {tx_high, 7'd0, tx_signal, 4'd0, tx_low};
 
   end
 
