@@ -333,11 +333,13 @@ package lpc_model_pkg;
     end else begin
       n.recheck   = 1'b0;
       n.effective = n.effective & n.level;
-      rises       = e.valid ? (n.level & ~old_level & ~n.effective) : 4'd0;
       if (n.timer_kind == TIMER_HOLDOFF && expired) begin
         n.effective  = n.effective | n.level;
         n.timer_kind = TIMER_NONE;
       end
+
+      // A rise that the expiry above made effective starts no timer of its own
+      rises = e.valid ? (n.level & ~old_level & ~n.effective) : 4'd0;
       if (rises != 0) begin
         n.timer_kind    = TIMER_HOLDOFF;
         n.timer_gen     = !n.timer_gen;
@@ -499,8 +501,32 @@ package lpc_model_pkg;
     endfunction
 
     function bit same(candidate k);
-      return s == k.s && next == k.next && due_lo == k.due_lo && due_hi == k.due_hi &&
-             owed == k.owed && cmd_done == k.cmd_done && cmd_word == k.cmd_word;
+      return s == k.s && next == k.next && owed == k.owed && cmd_done == k.cmd_done &&
+             cmd_word == k.cmd_word;
+    endfunction
+
+    // Join an equal history, keeping the widest windows of both; 1 if anything widened
+    function bit absorb(candidate k);
+      bit wider;
+      wider = 1'b0;
+      if (k.t_last < t_last) begin
+        t_last = k.t_last;
+        wider  = 1'b1;
+      end
+      if (k.due_lo < due_lo) begin
+        due_lo = k.due_lo;
+        wider  = 1'b1;
+      end
+      if (k.due_hi > due_hi) begin
+        due_hi = k.due_hi;
+        wider  = 1'b1;
+      end
+      if (k.recheck_by > recheck_by)
+        recheck_by = k.recheck_by;
+      foreach (owed_by[i])
+        if (k.owed_by[i] > owed_by[i])
+          owed_by[i] = k.owed_by[i];
+      return wider;
     endfunction
   endclass
 
@@ -510,6 +536,7 @@ package lpc_model_pkg;
     longint     out_max;
     bit         coalesce[STREAMS];
     bit         hold_output[STREAMS];
+    longint     released[STREAMS];
     int         errors;
     int         max_candidates;
 
@@ -521,6 +548,7 @@ package lpc_model_pkg;
       foreach (coalesce[k]) begin
         coalesce[k]    = 1'b0;
         hold_output[k] = 1'b0;
+        released[k]    = -1_000_000;
       end
     endfunction
   endclass
@@ -540,6 +568,7 @@ package lpc_model_pkg;
     longint        prov_changed;
     bit            prov_inflight;
     int            messages_seen;
+    bit            trace;
     longint        last_seen;
     string         last_error;
 
@@ -564,6 +593,7 @@ package lpc_model_pkg;
       prov_changed   = -1_000_000;
       prov_inflight  = 1'b0;
       messages_seen  = 0;
+      trace          = 1'b0;
       last_seen      = 0;
       last_error     = "";
     endfunction
@@ -591,20 +621,34 @@ package lpc_model_pkg;
       cands = kept;
     endfunction
 
-    function bit busy();
-      return cands.size() != 1 || inputs.size() != 0 || cands[0].owed.size() != 0 ||
-             cands[0].s.recheck || cands[0].s.timer_kind != TIMER_NONE;
-    endfunction
-
     // Close and prune, so that a missing output is found without a later message
     function void check(longint now);
       closure(now);
       prune(now);
     endfunction
 
+    // Work is left while any history still owes an output, a visit or a timer
+    function bit busy();
+      if (inputs.size() != 0)
+        return 1'b1;
+      foreach (cands[i])
+        if (cands[i].owed.size() != 0 || cands[i].s.recheck ||
+            cands[i].s.timer_kind != TIMER_NONE)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Nothing owed, no timer and one map value in every history; a status read picks among
+    // the rest
     function bit settled();
-      return cands.size() == 1 && inputs.size() == 0 && cands[0].owed.size() == 0 &&
-             !cands[0].s.recheck;
+      if (inputs.size() != 0)
+        return 1'b0;
+      foreach (cands[i])
+        if (cands[i].owed.size() != 0 || cands[i].s.recheck ||
+            cands[i].s.timer_kind != TIMER_NONE ||
+            {cands[i].s.bridge, cands[i].s.selector} != {cands[0].s.bridge, cands[0].s.selector})
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     function state_t state();
@@ -636,6 +680,9 @@ package lpc_model_pkg;
           return;
         end
       end
+      if (trace)
+        $display("TRACE %0d: message flags %b aps %0d %s at %0d", c, flags, aps_valid,
+                 aps_text(aps), now);
       it = new();
       it.is_command = 1'b0;
       it.flags      = flags;
@@ -655,6 +702,8 @@ package lpc_model_pkg;
       input_item it;
       if (failed)
         return;
+      if (trace)
+        $display("TRACE %0d: command op %0d data %h at %0d", c, op, data, t_lo);
       it = new();
       it.is_command = 1'b1;
       it.flags      = '0;
@@ -671,17 +720,6 @@ package lpc_model_pkg;
         cands[i].cmd_done = 1'b0;
       inputs.push_back(it);
       closure(t_lo);
-    endfunction
-
-    local function void add_candidate(ref candidate set[$], input candidate k);
-      foreach (set[i]) begin
-        if (set[i].same(k)) begin
-          if (k.t_last < set[i].t_last)
-            set[i].t_last = k.t_last;
-          return;
-        end
-      end
-      set.push_back(k);
     endfunction
 
     // Every history that one more visit can make from k, up to time now
@@ -777,13 +815,20 @@ package lpc_model_pkg;
       steps = 0;
       while (work.size() != 0) begin
         candidate k;
-        k = work.pop_front();
-        begin
-          int earlier;
-          earlier = result.size();
-          add_candidate(result, k);
-          if (result.size() == earlier)
+        candidate grown;
+        k     = work.pop_front();
+        grown = null;
+        foreach (result[i])
+          if (result[i].same(k)) begin
+            grown = result[i];
+            break;
+          end
+        if (grown != null) begin
+          if (!grown.absorb(k))
             continue;
+          k = grown;
+        end else begin
+          result.push_back(k);
         end
         more.delete();
         successors(k, now, more);
@@ -826,7 +871,9 @@ package lpc_model_pkg;
           ok  = 1'b0;
           why = "recheck visit not made";
         end
+        // Updates held by a stream's ready get one more sweep after it is released
         if (ok && k.owed.size() != 0 && now > k.owed_by[0] &&
+            now > cfg.released[stream_of(c)] + 2 * SWEEP + cfg.out_max &&
             !cfg.hold_output[stream_of(c)]) begin
           ok  = 1'b0;
           why = $sformatf("APS %s expected by cycle %0d not sent", aps_text(k.owed[0]),
@@ -865,28 +912,32 @@ package lpc_model_pkg;
       if (failed)
         return;
       closure(now);
+      if (trace) begin
+        $display("TRACE %0d: APS %s at %0d, %0d histories", c, aps_text(aps), now, cands.size());
+        foreach (cands[i])
+          $display("TRACE %0d:   %h next %0d owed %0d due %0d..%0d", c, cands[i].s, cands[i].next,
+                   cands[i].owed.size(), cands[i].due_lo, cands[i].due_hi);
+      end
+      // Where updates may coalesce, a message can stand for any owed update that has its
+      // value, the ones before it never having left
       expected = "";
       foreach (cands[i]) begin
         candidate k;
         k = cands[i];
-        if (k.owed.size() != 0) begin
+        if (k.owed.size() != 0)
           expected = {expected, " ", aps_text(k.owed[0])};
-          if (k.owed[0] == aps) begin
-            void'(k.owed.pop_front());
-            void'(k.owed_by.pop_front());
-            kept.push_back(k);
-          end else if (cfg.coalesce[stream_of(c)]) begin
-            for (int m = 1; m < k.owed.size(); m++) begin
-              if (k.owed[m] == aps) begin
-                for (int d = 0; d <= m; d++) begin
-                  void'(k.owed.pop_front());
-                  void'(k.owed_by.pop_front());
-                end
-                kept.push_back(k);
-                break;
-              end
-            end
+        for (int m = 0; m < k.owed.size(); m++) begin
+          candidate n;
+          if (m > 0 && !cfg.coalesce[stream_of(c)])
+            break;
+          if (k.owed[m] != aps)
+            continue;
+          n = k.copy();
+          for (int d = 0; d <= m; d++) begin
+            void'(n.owed.pop_front());
+            void'(n.owed_by.pop_front());
           end
+          kept.push_back(n);
         end
       end
       if (kept.size() == 0) begin
@@ -909,6 +960,13 @@ package lpc_model_pkg;
       if (failed)
         return;
       closure(now);
+      if (trace) begin
+        $display("TRACE %0d: done (word %0d %h) at %0d, %0d histories", c, has_word, word, now,
+                 cands.size());
+        foreach (cands[i])
+          $display("TRACE %0d:   %h done %0d word %h", c, cands[i].s, cands[i].cmd_done,
+                   cands[i].cmd_word);
+      end
       expected = "";
       foreach (cands[i]) begin
         candidate k;

@@ -8,8 +8,8 @@ module lpc_tb;
   // Clocks and resets
   logic    clk        = 1'b0;
   logic    ring_clk   = 1'b0;
-  logic    rst_n      = 1'b0;
-  logic    ring_rst_n = 1'b0;
+  logic    rst_n      = 1'b1;
+  logic    ring_rst_n = 1'b1;
   realtime clk_half   = 4.0;
   realtime ring_half  = 20.02;
 
@@ -146,12 +146,17 @@ module lpc_tb;
   bit            busy_set[int];
   longint        bound_msg = SWEEP + 64;
 
+  int trace_conn = -1;
+  bit trace_tx   = 1'b0;
+
   function automatic void new_trackers();
     wheel_model w;
     w = new();
     settings.wheel = w;
     for (int c = 0; c < CONNECTIONS; c++)
       trk[c] = new(c, settings);
+    if (trace_conn >= 0)
+      trk[trace_conn].trace = 1'b1;
     busy_set.delete();
   endfunction
 
@@ -209,7 +214,7 @@ module lpc_tb;
   bit     watch_on[CONNECTIONS];
   longint watch_max[CONNECTIONS];
   longint watch_min[CONNECTIONS];
-  longint watch_from = 0;
+  longint watch_from = 64'h7FFF_FFFF_FFFF;
 
   initial begin
     for (int c = 0; c < CONNECTIONS; c++) begin
@@ -303,6 +308,7 @@ module lpc_tb;
   bit          frame_done[int];
   longint      frame_done_cycle[int];
   longint      frame_sent_cycle[int];
+  bit          frame_uncertain[int];
   longint      ring_reset_from[$];
   longint      ring_reset_to[$];
   bit          ring_rst_prev  = 1'b0;
@@ -459,6 +465,8 @@ module lpc_tb;
             if (watch_min[c] == 0 || cyc - aps_cycle[c] < watch_min[c])
               watch_min[c] = cyc - aps_cycle[c];
           end
+          if (trace_tx)
+            $display("TX %0d stream %0d: %s at %0d", c, k, aps_text(d), cyc);
           aps_cycle[c] = cyc;
           aps_last[c]  = d;
           aps_count[c]++;
@@ -500,6 +508,7 @@ module lpc_tb;
       int c;
       c = addr * 8 + s;
       e = data[16 * s +: 16];
+      trk[c].closure(cyc);
       trk[c].map_values(t_swap, MAP_SETTLE, final_exact, exact, value, allowed);
       exact = exact && (map_exact_on || final_exact);
       if (exact) begin
@@ -822,7 +831,9 @@ module lpc_tb;
       end else if (ring_out_valid && !in_v) begin
         fail($sformatf("ring byte %h leaves with no byte 16 cycles earlier", ring_out_data));
       end else if (!ring_out_valid && in_v) begin
-        if (!ring_uncertain(r - RING_DELAY))
+        if (rh_byte[slot] == 0 && ring_uncertain(r - RING_DELAY))
+          frame_uncertain[rh_id[slot]] = 1'b1;
+        if (!ring_uncertain(r - RING_DELAY) && !frame_uncertain.exists(rh_id[slot]))
           fail($sformatf("ring frame %0d byte %0d lost", rh_id[slot], rh_byte[slot]));
       end else if (ring_out_valid && in_v) begin
         ring_bytes_out++;
@@ -1137,6 +1148,9 @@ module lpc_tb;
   // Both resets from time zero, then the initial sweep
   task automatic bring_up();
     logic [31:0] value;
+
+    // Assert with an edge, so that asynchronous resets act before the first clock edge
+    #(1.0);
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     new_trackers();
@@ -1944,8 +1958,9 @@ module lpc_tb;
     ka2 = connection_at((target + 150) % INDEXES, 7);
     send_message(ka2, 4'b0010, 1'b0, '0);
 
-    // Every expiry in the sweep that follows the tick
-    while (cyc < t_k + settings.wheel.err + SWEEP + 200)
+    // Every expiry in the sweep that follows the tick. Its APS may wait one more sweep for
+    // a full lane register, which is still far short of the next tick that a miss would cost.
+    while (cyc < t_k + settings.wheel.err + 2 * SWEEP + 200)
       @(posedge clk);
     first_seen = -1;
     first_pos  = -1;
@@ -2443,6 +2458,7 @@ module lpc_tb;
     note("stream 2 released");
     tx_mode[2]              = TX_READY;
     settings.hold_output[2] = 1'b0;
+    settings.released[2]    = cyc;
     wait_quiet(40_000);
     settings.coalesce[2] = 1'b0;
 
@@ -2638,6 +2654,7 @@ module lpc_tb;
     int          conns[$];
 
     // Reset, with reads through the reset and the initial sweep
+    #(1.0);
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     new_trackers();
@@ -2858,9 +2875,12 @@ module lpc_tb;
   bit background_on = 1'b0;
   int background[$];
 
+  bit background_running = 1'b0;
+
   task automatic background_traffic();
     int n;
     n = 0;
+    background_running = 1'b1;
     while (background_on) begin
       int c;
       c = background[n % background.size()];
@@ -2869,6 +2889,16 @@ module lpc_tb;
       n++;
       wait_cycles(200);
     end
+    background_running = 1'b0;
+  endtask
+
+  task automatic start_background();
+    while (background_running)
+      @(posedge clk);
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
   endtask
 
   function automatic void flush_rx();
@@ -2883,6 +2913,7 @@ module lpc_tb;
   // cycle must take a beat
   task automatic core_reset(input realtime length, input bit check_first);
     int waiting[STREAMS];
+    background_on = 1'b0;
     rst_n = 1'b0;
     #(0.1);
     new_trackers();
@@ -2950,10 +2981,7 @@ module lpc_tb;
     reg_write(REG_TICK_PERIOD, 32'd5000);
     reg_write(REG_CONN_DATA_HI, 32'hCAFE_0001);
     background = conns;
-    background_on = 1'b1;
-    fork
-      background_traffic();
-    join_none
+    start_background();
     wait_cycles(3 * SWEEP);
 
     // Ring reset alone in traffic; registers keep their values
@@ -3055,6 +3083,7 @@ module lpc_tb;
     background = conns;
     for (int round = 0; round < 3; round++) begin
       configure_list(conns);
+      start_background();
       wait_cycles(500 + rnd(4000));
       fork
         ring_reset_pulse(4);
@@ -3314,6 +3343,9 @@ module lpc_tb;
     seed = 1;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("trace=%d", trace_conn))
+      trk[trace_conn].trace = 1'b1;
+    trace_tx = $test$plusargs("trace_tx");
     seed_state = seed_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     test_name  = name;
     $display("[%s] seed %0d, clock half period %0.3f ns", name, seed, clk_half);

@@ -5,6 +5,7 @@ TB_RUNS  := workload latency idle scenarios timers events map backpressure malfo
 TB_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_CELLS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
             $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
             $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 TB_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := model/lpc_model_pkg.sv tb/lpc_tb.sv
