@@ -23,13 +23,15 @@ judge() {
     fi
 }
 
-# Read the router's violations and the final slacks; a missing figure fails
+# Read the router's violations from its report and from its log, which must agree;
+# a missing figure fails
 drc=$reports/7_route_drc.rpt
-if [[ -f $drc ]]; then
-    markers=$(grep -c '^violation type' "$drc" || true)
-    judge router_drc $(( markers == 0 )) "$markers router violations"
+logged=$(grep -o 'Number of violations = [0-9]*' "$logs/7_route.log" 2>/dev/null | tail -1 | awk '{print $NF}')
+if [[ ! -f $drc || -z $logged ]]; then
+    judge router_drc 0 "no router report $drc or no count in $logs/7_route.log"
 else
-    judge router_drc 0 "no router report $drc"
+    markers=$(grep -c '^violation type' "$drc" || true)
+    judge router_drc $(( markers == 0 && logged == 0 )) "$markers markers in the report, $logged in the log"
 fi
 for kind in setup hold; do
     line=$(grep "^finish: $kind worst slack" "$logs/8_final.log" 2>/dev/null | tail -1)
