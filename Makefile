@@ -171,3 +171,7 @@ tool-versions:
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS)
+
+# Testbench, the project's own sign-off checks and the protocol models
+include tb/tb.mk
+include checks/checks.mk
