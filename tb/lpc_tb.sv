@@ -191,6 +191,7 @@ module lpc_tb;
   longint   rx_head_cycle[CONNECTIONS];
   longint   rx_tail_cycle[CONNECTIONS];
   longint   rx_stall_cycle          = -1_000_000;
+  longint   rx_stall_at[STREAMS]    = '{default: -1_000_000};
   bit       rx_stall_stream[STREAMS] = '{default: 1'b0};
   longint   rx_stall_cycles[STREAMS] = '{default: 0};
   longint   rx_first_take           = -1;
@@ -405,12 +406,17 @@ module lpc_tb;
             rx_head_cycle[b.c] = cyc;
           if (b.kind == BEAT_TAIL) begin
             rx_tail_cycle[b.c] = cyc;
-            trk[b.c].add_message(b.flags, b.aps_valid, b.aps, cyc, bound_msg);
+
+            // A message may wait behind a full buffer only on a stream that has stalled
+            trk[b.c].add_message(b.flags, b.aps_valid, b.aps, cyc,
+                                 (cyc - rx_stall_at[k] < 2 * SWEEP) ? 2 * SWEEP + 128 :
+                                                                      SWEEP + 64);
             touch(b.c);
             rx_messages[k]++;
           end
         end else if (core_up) begin
           rx_stall_cycle     = cyc;
+          rx_stall_at[k]     = cyc;
           rx_stall_stream[k] = 1'b1;
           rx_stall_cycles[k]++;
         end
@@ -1588,11 +1594,8 @@ module lpc_tb;
     if (worst > SWEEP + 64 || best < SWEEP - 64)
       fail($sformatf("visit interval %0d to %0d cycles, sweep is %0d", best, worst, SWEEP));
 
-    // Settle and check
-    checks = probe_list;
-    for (int k = 0; k < STREAMS; k++)
-      for (int j = 0; j < 4; j++)
-        checks.push_back(enabled[k][j * 7]);
+    // Settle and check every enabled connection's state word
+    checks = all;
     checks.push_back(5);
     checks.push_back(1024 + 37);
     final_check(checks, 1'b1);
@@ -1614,10 +1617,9 @@ module lpc_tb;
     ack_mode = ACK_IMMEDIATE;
     base     = 300;
     primer   = connection_at(base, 7);
-    trial_conn.push_back(connection_at(base, 1));
-    trial_conn.push_back(connection_at(base + 1, 2));
-    trial_conn.push_back(connection_at(base + 2, 3));
-    trial_conn.push_back(connection_at(base - 1, 4));
+    // The sweep resumes just past the primer, so the index before that is visited last
+    for (int i = -1; i < 8; i++)
+      trial_conn.push_back(connection_at(base + i, (i + 9) % 7));
     trial_conn.push_back(connection_at(base + 200, 5));
     foreach (trial_conn[i]) begin
       all.push_back(trial_conn[i]);
