@@ -154,16 +154,8 @@ package lpc_model_pkg;
                     {7'd0, s.signal}, {7'd0, s.signal});
   endfunction
 
-  function automatic logic [31:0] tx_beat0(input logic [11:0] c);
-    return {4'hB, 16'd0, c};
-  endfunction
-
   function automatic logic [1:0] stream_of(input int c);
     return c[11:10];
-  endfunction
-
-  function automatic int lane_of(input int c);
-    return c % LANES;
   endfunction
 
   function automatic int index_of(input int c);
@@ -261,7 +253,7 @@ package lpc_model_pkg;
   endfunction
 
   // One visit of one connection. A kept rise counts either for every flag seen in the
-  // merged messages or only for flags that were low earlier them; rise_from_level picks the
+  // merged messages or only for flags that were low before them; rise_from_level picks the
   // second reading.
   function automatic void evaluate(input state_t s, input event_t e, input command_t cmd,
                                    input bit expired, input bit rise_from_level,
@@ -986,7 +978,7 @@ package lpc_model_pkg;
         if (has_word)
           fail($sformatf("status word %h not expected (expected%s)", word, expected), now);
         else
-          fail("command reported done earlier its visit could apply it", now);
+          fail("command reported done before its visit could apply it", now);
         return;
       end
       cands = kept;

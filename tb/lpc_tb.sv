@@ -81,10 +81,15 @@ module lpc_tb;
     forever #(ring_half) ring_clk = ~ring_clk;
   end
 
-  longint cyc  = 0;
-  longint rcyc = 0;
+  longint  cyc           = 0;
+  longint  rcyc          = 0;
+  realtime rst_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
   always @(posedge clk)
     cyc <= cyc + 1;
+
   always @(posedge ring_clk)
     rcyc <= rcyc + 1;
 
@@ -192,7 +197,6 @@ module lpc_tb;
   longint   rx_tail_cycle[CONNECTIONS];
   longint   rx_stall_cycle          = -1_000_000;
   longint   rx_stall_at[STREAMS]    = '{default: -1_000_000};
-  bit       rx_stall_stream[STREAMS] = '{default: 1'b0};
   longint   rx_stall_cycles[STREAMS] = '{default: 0};
   longint   rx_first_take           = -1;
 
@@ -209,7 +213,6 @@ module lpc_tb;
   longint      aps_cycle[CONNECTIONS];
   logic [31:0] aps_last[CONNECTIONS];
   int          aps_count[CONNECTIONS];
-  longint      tx_last_cycle          = 0;
 
   // Interval watch on chosen connections
   bit     watch_on[CONNECTIONS];
@@ -260,7 +263,6 @@ module lpc_tb;
   longint       swaps           = 0;
   longint       last_swap_cycle = 0;
   longint       swap_rise_cycle = -1;
-  longint       acks_ignored    = 0;
   longint       read_log_cycle[$];
   logic [127:0] read_log_data[$];
   bit           read_log_on     = 1'b0;
@@ -313,7 +315,6 @@ module lpc_tb;
   longint      ring_reset_from[$];
   longint      ring_reset_to[$];
   bit          ring_rst_prev  = 1'b0;
-  longint      ring_bytes_out = 0;
   longint      ring_frames    = 0;
 
   initial begin
@@ -417,7 +418,6 @@ module lpc_tb;
         end else if (core_up) begin
           rx_stall_cycle     = cyc;
           rx_stall_at[k]     = cyc;
-          rx_stall_stream[k] = 1'b1;
           rx_stall_cycles[k]++;
         end
       end else begin
@@ -453,7 +453,6 @@ module lpc_tb;
                          k));
       end
       if (fr_tx_valid[k] && ready) begin
-        tx_last_cycle = cyc;
         if (!tx_mid[k]) begin
           if (fr_tx_last[k] || d[31:28] != 4'hB || d[27:12] != 16'd0 || d[11:10] != k[1:0])
             fail($sformatf("transmit stream %0d beat 0 %h last %b is not a header for it", k,
@@ -587,7 +586,8 @@ module lpc_tb;
     // Check the read from four cycles ago
     if (!rst_n) begin
       if (fab_rd_valid)
-        fail("read valid during reset");
+        fail($sformatf("read valid during reset, %0.2f ns after rst_n fell",
+                       $realtime - rst_fall_time));
       reads_started = 1'b0;
     end
     begin
@@ -654,8 +654,6 @@ module lpc_tb;
       swap_fall_due   = 1'b1;
       swap_rise_cycle = -1;
       ack_armed       = 1'b0;
-    end else if (ack) begin
-      acks_ignored++;
     end
   endfunction
 
@@ -842,7 +840,6 @@ module lpc_tb;
         if (!ring_uncertain(r - RING_DELAY) && !frame_uncertain.exists(rh_id[slot]))
           fail($sformatf("ring frame %0d byte %0d lost", rh_id[slot], rh_byte[slot]));
       end else if (ring_out_valid && in_v) begin
-        ring_bytes_out++;
         ring_check_byte(rh_id[slot], rh_byte[slot], rh_data[slot], ring_out_data);
       end
     end
@@ -1341,7 +1338,7 @@ module lpc_tb;
     int          id[2];
     logic [63:0] f[2];
     bit          got[2];
-    logic [12:0] earlier;
+    logic [12:0] previous;
     logic [12:0] now_pos;
     longint      lo;
     longint      hi;
@@ -1361,7 +1358,7 @@ module lpc_tb;
       end
       for (int i = 0; i < 2; i++) begin
         now_pos = minute ? f[i][28:16] : f[i][12:0];
-        if (have && now_pos != earlier) begin
+        if (have && now_pos != previous) begin
           hi = frame_done_cycle[id[i]];
           if (minute) begin
             settings.wheel.minute_phase = (lo + hi) / 2;
@@ -1374,7 +1371,7 @@ module lpc_tb;
                          (lo + hi) / 2, (hi - lo) / 2 + 16));
           return;
         end
-        earlier = now_pos;
+        previous = now_pos;
         have   = 1'b1;
         lo     = frame_sent_cycle[id[i]] - 40;
       end
@@ -1408,7 +1405,7 @@ module lpc_tb;
   end
 
   // Configure a set of connections in index order, so that the stopped sweep resumes
-  // just earlier each of them
+  // just before each of them
   task automatic configure_list_i(input int conns[$]);
     int order[$];
     order = conns;
@@ -1921,7 +1918,7 @@ module lpc_tb;
     int     ka2;
     longint first_seen;
     int     first_pos;
-    longint earlier[int];
+    longint count_at_wake[int];
     stop_index = first_index + block.size();
     target     = first_index + block.size() / 2;
     set_tick(period);
@@ -1945,7 +1942,7 @@ module lpc_tb;
     while (cyc < wake)
       @(posedge clk);
     foreach (block[i]) begin
-      earlier[block[i]] = aps_count[block[i]];
+      count_at_wake[block[i]] = aps_count[block[i]];
       send_message(block[i], F_SFW, 1'b0, '0);
     end
     keepalive_on = 1'b1;
@@ -1970,7 +1967,7 @@ module lpc_tb;
     foreach (block[i]) begin
       int c;
       c = block[i];
-      if (aps_count[c] == earlier[c]) begin
+      if (aps_count[c] == count_at_wake[c]) begin
         fail($sformatf("connection %0d (index %0d): hold-off not acted on within a sweep of the tick",
                        c, index_of(c)));
         continue;
@@ -2065,7 +2062,7 @@ module lpc_tb;
     send_message(h3, F_SFW, 1'b0, '0);
     wait_quiet(10_000);
 
-    // Hold-off replacing a running wait-to-restore, cleared earlier it expires
+    // Hold-off replacing a running wait-to-restore, cleared before it expires
     note("hold-off against wait-to-restore");
     set_tick(64);
     send_message(w, F_SFW, 1'b0, '0);
@@ -2149,7 +2146,7 @@ module lpc_tb;
     longint      times[$];
     int          who[$];
     bit          is_final[$];
-    int          earlier;
+    int          count_at_pulse;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_IMMEDIATE;
@@ -2177,7 +2174,7 @@ module lpc_tb;
     configure_list(all);
     set_tick(64);
 
-    // Two messages of one connection earlier its visit
+    // Two messages of one connection before its visit
     note("merging");
     send_message(e1, F_SFW, 1'b0, '0);
     send_message(e1, F_NONE, 1'b0, '0);
@@ -2192,7 +2189,7 @@ module lpc_tb;
     wait_quiet(20_000);
 
     // DR-5: a push for each connection of the block at one offset from its visit, the
-    // offsets running through every cycle from earlier the search to after the write
+    // offsets running through every cycle from before the search to after the write
     note("pushes around the visit");
     keepalive_on = 1'b1;
     fork
@@ -2250,18 +2247,18 @@ module lpc_tb;
         fail($sformatf("connection %0d: last APS %s after the SF-P push", block[i],
                        aps_text(aps_last[block[i]])));
 
-    // A 100-cycle SF pulse merged earlier the visit on a quiet block must still revert
+    // A 100-cycle SF pulse merged before the visit on a quiet block must still revert
     note("short pulse");
     send_message(primer, F_SDW, 1'b0, '0);
     wait_quiet(10_000);
     wait_cycles(2 * SWEEP);
-    earlier = aps_count[q];
+    count_at_pulse = aps_count[q];
     send_message(q, F_SFW, 1'b0, '0);
     send_message(q, F_NONE, 1'b0, '0, cyc + 100);
     wait_quiet(200_000);
-    if (aps_count[q] != earlier + 3 || aps_last[q][31:28] != REQ_NR)
+    if (aps_count[q] != count_at_pulse + 3 || aps_last[q][31:28] != REQ_NR)
       fail($sformatf("connection %0d: %0d APS after the pulse, last %s; expected SF, WTR, NR", q,
-                     aps_count[q] - earlier, aps_text(aps_last[q])));
+                     aps_count[q] - count_at_pulse, aps_text(aps_last[q])));
 
     all.delete();
     all.push_back(e1);
@@ -2903,19 +2900,17 @@ module lpc_tb;
     join_none
   endtask
 
-  function automatic void flush_rx();
-    for (int k = 0; k < STREAMS; k++) begin
-      if (!rx_shown[k])
-        rx_queue[k].delete();
-      rx_urgent[k].delete();
-    end
-  endfunction
-
   // Core reset for the given time; valid is kept on every stream so that the first ready
   // cycle must take a beat
   task automatic core_reset(input realtime length, input bit check_first);
-    int waiting[STREAMS];
+    int      waiting[STREAMS];
+    realtime phase;
     background_on = 1'b0;
+
+    // Keep the edge off clk's edges, where the bench would sample in the same time step
+    phase = $realtime - $floor($realtime / clk_half) * clk_half;
+    if (phase < 0.05 || phase > clk_half - 0.05)
+      #(0.5);
     rst_n = 1'b0;
     #(0.1);
     new_trackers();
