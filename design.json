@@ -20,24 +20,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lpc_tb",
-    "files": ["model/lpc_model_pkg.sv", "tb/lpc_tb.sv"],
+    "files": [
+      "model/lpc_model_pkg.sv",
+      "tb/lpc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=scenarios",
+      "+test=timers",
+      "+test=events",
+      "+test=map",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=ring",
+      "+test=resets"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lpc_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lpc_top_func.sdc"]},
-  "goal": {"figure": "bench_sweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lpc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

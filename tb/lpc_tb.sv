@@ -1049,12 +1049,11 @@ module lpc_tb;
   // Traffic helpers
   // ---------------------------------------------------------------------------------------
 
-  // Pure, so that it is compiled once rather than at every call
-  function automatic void message_beats(input int c, input logic [3:0] flags,
-                                        input logic aps_valid, input logic [31:0] aps,
-                                        input longint not_before, output rx_beat_t h,
-                                        output rx_beat_t t);
-    /* verilator no_inline_task */
+  // Build the two beats of a message, each a plain function of its inputs
+  function automatic rx_beat_t head_beat(input int c, input logic [3:0] flags,
+                                         input logic aps_valid, input logic [31:0] aps,
+                                         input longint not_before);
+    rx_beat_t h;
     h.data       = rx_beat0(c[11:0], flags, aps_valid);
     h.last       = 1'b0;
     h.kind       = BEAT_HEAD;
@@ -1063,11 +1062,17 @@ module lpc_tb;
     h.aps_valid  = aps_valid;
     h.aps        = aps;
     h.not_before = not_before;
+    return h;
+  endfunction
+
+  function automatic rx_beat_t tail_beat(input rx_beat_t h);
+    rx_beat_t t;
     t            = h;
-    t.data       = aps_valid ? aps : 32'h0;
+    t.data       = h.aps_valid ? h.aps : 32'h0;
     t.last       = 1'b1;
     t.kind       = BEAT_TAIL;
     t.not_before = 0;
+    return t;
   endfunction
 
   function automatic void send_message(int c, logic [3:0] flags, logic aps_valid,
@@ -1075,7 +1080,8 @@ module lpc_tb;
                                        bit urgent = 1'b0);
     rx_beat_t h;
     rx_beat_t t;
-    message_beats(c, flags, aps_valid, aps, not_before, h, t);
+    h = head_beat(c, flags, aps_valid, aps, not_before);
+    t = tail_beat(h);
     if (urgent) begin
       rx_urgent[c / 1024].push_back(h);
       rx_urgent[c / 1024].push_back(t);
