@@ -14,7 +14,7 @@ LOGS := $(FLOW_DIR)/logs
 STAMPS := $(FLOW_DIR)/stamps
 
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl
+LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl $(FLOW_HOOK_ESTIMATE)
 
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }

@@ -16,30 +16,36 @@ foreach {layer share} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# Fill the rows before routing, so that the router sees the fillers
-filler_placement $route(fillers)
-global_connect
-
-# Global route, then protect gates from antenna charge
+# Global route
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt
+
+# Repair against the global routes. A net between two bands detours through a channel, since
+# the macros block vertical routing, so slew is repaired again before setup and hold.
+# The rows must still be free of fillers here, or hold repair finds no room for delay cells.
+estimate_parasitics -global_routing
+puts "route: global setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $route(hold_margin)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Protect gates from antenna charge
 repair_antennas -ratio_margin $route(antenna_margin)
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-
-# Repair against the global routes, which move hold most at the SRAM pins
-estimate_parasitics -global_routing
-puts "route: global setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $route(hold_margin)
-detailed_placement
-global_route -end_incremental
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock > $reports/7_global_route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock > $reports/7_global_route_hold.rpt
 puts "route: repaired setup worst slack [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+
+# Fill the rows once every cell is in, so that the router sees the fillers
+filler_placement $route(fillers)
+global_connect
 
 # Detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
