@@ -20,14 +20,20 @@ Run               Stage      WNS    TNS    Hold    Overflow    Router DRC  Cell 
 9c4301b, make ci  placement  0.131  0.000  -0.486  not routed  not routed  1,323,106
 9c4301b, make ci  tree       0.208  0.000  0.100   not routed  not routed  not reported
 9c4301b, make ci  final      0.231  0.000  -0.547  none        0           not reported
+928084f, final    placement  0.124  0.000  -0.554  not routed  not routed  1,303,960
+928084f, final    tree       0.096  0.000  0.100   not routed  not routed  not reported
+928084f, final    final      0.001  0.000  0.031   none        0           not reported
 ================  =========  =====  =====  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
-tree row uses placement parasitics with the clocks propagated. The final row is
-timed on wires extracted with the flow platform's rules, at one nominal RC
-corner. Global routing reported 3,620 gcell edges over the capacity that the
-layer adjustments leave, each with free tracks left, so no edge overflows its
-real capacity.
+tree row uses placement parasitics with the clocks propagated. The final row of
+9c4301b was timed without wires, because the final step extracted the layout
+but did not hand the parasitics to the timer (``hold_repair.rst``). From
+928084f on, the final row is timed on the extracted wires, scaled to the slow
+and fast corners, and sign-off's own figures for that run are 0.094 ns setup
+and 0.019 ns hold. Global routing reported about 3,000 gcell edges over the
+capacity that the layer adjustments leave, each with free tracks left, so no
+edge overflows its real capacity.
 
 Records
 -------
@@ -35,3 +41,5 @@ Records
 - ``port_registers.rst``: stream and fabric registers at their pins, and soft
   blockages in all three channels.
 - ``capture_clock.rst``: each macro shares a tree net with its capture flops.
+- ``hold_repair.rst``: final timing on extracted wires, hold repair before the
+  fillers, via resistance and estimates that follow extraction.
