@@ -1,10 +1,14 @@
 include = "signoff/lpc_top.limits.toml"
 design = "design.json"
 
+# The flow's build folder; another one can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/8_final.def"
-gds = "build/flow/results/8_final.gds"
+synth = "$flow/results/1_synth.v"
+def = "$flow/results/8_final.def"
+gds = "$flow/results/8_final.gds"
 
 [[mode]]
 name = "func"
