@@ -33,7 +33,9 @@ set_dont_touch [get_cells -hierarchical *u_gate_*]
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
-synthesize
+# Keep the inner stages beside the netlist as hints for the equivalence check
+set stages [file rootname $netlist]_stages
+synthesize -stages $stages
 report_results
 
 # Write the netlist and the reports
