@@ -139,7 +139,9 @@ ci:
 	            "floorplan targets:$(MAKE) check-floorplan" \
 	            "floorplan check on planted faults:$(MAKE) test-check-floorplan" \
 	            "routed flow:$(MAKE) check-flow" \
-	            "flow check on planted faults:$(MAKE) test-check-flow"; do \
+	            "flow check on planted faults:$(MAKE) test-check-flow" \
+	            "equivalence of the final netlist and the RTL:$(MAKE) eqcheck" \
+	            "equivalence check on a planted fault:$(MAKE) test-eqcheck"; do \
 	    echo "ci: $${step%%:*}"; \
 	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
 	done; \
@@ -175,3 +177,4 @@ clean-flow:
 # Testbench, the project's own sign-off checks and the protocol models
 include tb/tb.mk
 include checks/checks.mk
+include tools/eqcheck.mk
