@@ -214,11 +214,28 @@ module lpc_tb;
   logic [31:0] aps_last[CONNECTIONS];
   int          aps_count[CONNECTIONS];
 
-  // Interval watch on chosen connections
+  // Interval watch on chosen connections. A message counts as isolated when its stream
+  // carried nothing else for QUIET cycles on either side and its beats left back to back,
+  // because only then is the delay from the visit to the port the same every time.
+  localparam int QUIET = 16;
+
   bit     watch_on[CONNECTIONS];
   longint watch_max[CONNECTIONS];
   longint watch_min[CONNECTIONS];
   longint watch_from = 64'h7FFF_FFFF_FFFF;
+  longint watch_to   = 64'h7FFF_FFFF_FFFF;
+  longint watch_last[CONNECTIONS];
+  bit     watch_last_clean[CONNECTIONS];
+  longint clean_max[CONNECTIONS];
+  longint clean_min[CONNECTIONS];
+  int     clean_count[CONNECTIONS];
+  int     unclean_count[CONNECTIONS];
+  longint tx_busy_cycle[STREAMS] = '{default: -1_000_000};
+  longint tx_head_cycle[STREAMS] = '{default: -1};
+  bit     tx_head_quiet[STREAMS] = '{default: 1'b0};
+  int     quiet_conn[STREAMS]    = '{default: -1};
+  longint quiet_cycle[STREAMS];
+  bit     quiet_ok[STREAMS];
 
   initial begin
     for (int c = 0; c < CONNECTIONS; c++) begin
@@ -230,6 +247,11 @@ module lpc_tb;
       watch_on[c]      = 1'b0;
       watch_max[c]     = 0;
       watch_min[c]     = 0;
+      watch_last[c]    = -1;
+      clean_max[c]     = 0;
+      clean_min[c]     = 0;
+      clean_count[c]   = 0;
+      unclean_count[c] = 0;
     end
   end
 
@@ -430,6 +452,30 @@ module lpc_tb;
       bound_msg = SWEEP + 64;
   endfunction
 
+  // One watched message: the interval from the last one, and the isolated interval where
+  // both ends were isolated
+  function automatic void watch_record(int c, longint t, bit isolated);
+    longint gap;
+    if (!isolated)
+      unclean_count[c]++;
+    if (watch_last[c] >= 0) begin
+      gap = t - watch_last[c];
+      if (gap > watch_max[c])
+        watch_max[c] = gap;
+      if (watch_min[c] == 0 || gap < watch_min[c])
+        watch_min[c] = gap;
+      if (isolated && watch_last_clean[c]) begin
+        clean_count[c]++;
+        if (gap > clean_max[c])
+          clean_max[c] = gap;
+        if (clean_min[c] == 0 || gap < clean_min[c])
+          clean_min[c] = gap;
+      end
+    end
+    watch_last[c]       = t;
+    watch_last_clean[c] = isolated;
+  endfunction
+
   function automatic void tx_step();
     for (int k = 0; k < STREAMS; k++) begin
       bit          ready;
@@ -447,6 +493,16 @@ module lpc_tb;
         tx_mid[k]        = 1'b0;
         continue;
       end
+      // Close the isolation window of the last watched message
+      if (quiet_conn[k] >= 0) begin
+        if (fr_tx_valid[k] && cyc > quiet_cycle[k])
+          quiet_ok[k] = 1'b0;
+        if (!quiet_ok[k] || cyc >= quiet_cycle[k] + QUIET) begin
+          watch_record(quiet_conn[k], quiet_cycle[k], quiet_ok[k]);
+          quiet_conn[k] = -1;
+        end
+      end
+
       if (tx_prev_valid[k] && !tx_prev_ready[k]) begin
         if (!fr_tx_valid[k] || d != tx_prev_data[k] || fr_tx_last[k] != tx_prev_last[k])
           fail($sformatf("transmit stream %0d dropped or changed a beat before it was taken",
@@ -457,18 +513,21 @@ module lpc_tb;
           if (fr_tx_last[k] || d[31:28] != 4'hB || d[27:12] != 16'd0 || d[11:10] != k[1:0])
             fail($sformatf("transmit stream %0d beat 0 %h last %b is not a header for it", k,
                            d, fr_tx_last[k]));
-          tx_conn[k] = d[11:0];
-          tx_mid[k]  = 1'b1;
+          tx_conn[k]       = d[11:0];
+          tx_mid[k]        = 1'b1;
+          tx_head_cycle[k] = cyc;
+          tx_head_quiet[k] = cyc - tx_busy_cycle[k] > QUIET;
         end else begin
           c = tx_conn[k];
           if (!fr_tx_last[k] || d[7:0] != 8'd0)
             fail($sformatf("transmit stream %0d beat 1 %h last %b malformed", k, d,
                            fr_tx_last[k]));
-          if (watch_on[c] && aps_cycle[c] >= watch_from) begin
-            if (cyc - aps_cycle[c] > watch_max[c])
-              watch_max[c] = cyc - aps_cycle[c];
-            if (watch_min[c] == 0 || cyc - aps_cycle[c] < watch_min[c])
-              watch_min[c] = cyc - aps_cycle[c];
+          if (watch_on[c] && cyc >= watch_from && cyc <= watch_to) begin
+            if (quiet_conn[k] >= 0)
+              watch_record(quiet_conn[k], quiet_cycle[k], 1'b0);
+            quiet_conn[k]  = c;
+            quiet_cycle[k] = cyc;
+            quiet_ok[k]    = tx_head_quiet[k] && tx_head_cycle[k] == cyc - 1;
           end
           if (trace_tx)
             $display("TX %0d stream %0d: %s at %0d", c, k, aps_text(d), cyc);
@@ -481,6 +540,8 @@ module lpc_tb;
           tx_messages[k]++;
         end
       end
+      if (fr_tx_valid[k])
+        tx_busy_cycle[k] = cyc;
       tx_prev_valid[k] = fr_tx_valid[k];
       tx_prev_ready[k] = ready;
       tx_prev_data[k]  = d;
@@ -1499,6 +1560,8 @@ module lpc_tb;
       reg_read(REG_STATUS, value);
       if (!value[0])
         fail($sformatf("STATUS %h lost ready in operation", value));
+      if (cyc > watch_from && cyc < watch_to && !value[1])
+        fail($sformatf("STATUS %h: sweep clock stopped inside the steady window", value));
       reg_read(REG_WHEEL, value);
       wait_cycles(period);
     end
@@ -1507,6 +1570,8 @@ module lpc_tb;
   // ---------------------------------------------------------------------------------------
   // workload: sustained traffic on every port, sweep interval, full-load activity
   // ---------------------------------------------------------------------------------------
+
+  localparam int GUARD = 12;
 
   task automatic test_workload();
     int          enabled[STREAMS][$];
@@ -1535,13 +1600,17 @@ module lpc_tb;
       config_of[c] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
     end
 
-    // Non-revertive connections with short hold-offs, so that no timer outlives the run
+    // Non-revertive connections with short hold-offs, so that no timer outlives the run.
+    // They are spread over the stream's 128 indexes but keep GUARD indexes clear on either
+    // side of the probe, so that nothing else leaves on the probe's stream near its visit.
     for (int k = 0; k < STREAMS; k++)
       for (int j = 0; j < per_stream; j++) begin
         int c;
-        c = k * 1024 + j * (1024 / per_stream) + (j % LANES);
-        if (is_probe[c])
-          continue;
+        int position;
+        position = j * (128 - 2 * GUARD - 1) / per_stream;
+        if (position >= index_of(probe_list[k]) % 128 - GUARD)
+          position += 2 * GUARD + 1;
+        c = connection_at(k * 128 + position, j % LANES);
         enabled[k].push_back(c);
         all.push_back(c);
         config_of[c] = config_data(1'b1, j[0], 1'b0, (j % 4 == 3) ? 2 : 0, 1);
@@ -1571,31 +1640,44 @@ module lpc_tb;
     $display("FIGURE steady_start_ns %0d", longint'($realtime));
     wait_cycles(24 * SWEEP);
     steady_end = cyc;
+    watch_to   = cyc;
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
     traffic_on = 1'b0;
     probes_on  = 1'b0;
+    wait_cycles(QUIET + 2);
+
+    // Sweep interval from isolated visits only; every probe message must have been isolated
     worst = 0;
     best  = 0;
     foreach (probe_list[i]) begin
       int c;
       c = probe_list[i];
       watch_on[c] = 1'b0;
-      note($sformatf("probe %0d: %0d APS, interval %0d to %0d cycles", c, aps_count[c],
-                     watch_min[c], watch_max[c]));
-      if (watch_max[c] > worst)
-        worst = watch_max[c];
-      if (best == 0 || watch_min[c] < best)
-        best = watch_min[c];
-      if (watch_max[c] == 0)
-        fail($sformatf("probe %0d saw no two visits in the steady window", c));
+      note($sformatf("probe %0d: %0d isolated intervals of %0d to %0d cycles, all intervals %0d to %0d, %0d messages not isolated",
+                     c, clean_count[c], clean_min[c], clean_max[c], watch_min[c], watch_max[c],
+                     unclean_count[c]));
+      if (clean_max[c] > worst)
+        worst = clean_max[c];
+      if (best == 0 || clean_min[c] < best)
+        best = clean_min[c];
+      if (clean_count[c] < 20)
+        fail($sformatf("probe %0d: %0d isolated intervals in the steady window, expected 20 or more",
+                       c, clean_count[c]));
+      if (unclean_count[c] != 0)
+        fail($sformatf("probe %0d: %0d messages shared the stream near the visit", c,
+                       unclean_count[c]));
+      if (watch_max[c] > SWEEP + 64 || watch_min[c] < SWEEP - 64)
+        fail($sformatf("probe %0d: visit interval %0d to %0d cycles at the port", c,
+                       watch_min[c], watch_max[c]));
     end
     note($sformatf("received %0d/%0d/%0d/%0d messages, stalled %0d/%0d/%0d/%0d cycles",
                    rx_messages[0], rx_messages[1], rx_messages[2], rx_messages[3],
                    rx_stall_cycles[0], rx_stall_cycles[1], rx_stall_cycles[2],
                    rx_stall_cycles[3]));
     $display("FIGURE sweep_cycles %0d", worst);
-    if (worst > SWEEP + 64 || best < SWEEP - 64)
-      fail($sformatf("visit interval %0d to %0d cycles, sweep is %0d", best, worst, SWEEP));
+    if (worst != SWEEP || best != SWEEP)
+      fail($sformatf("isolated visit interval %0d to %0d cycles, the sweep is %0d", best, worst,
+                     SWEEP));
 
     // Settle and check every enabled connection's state word
     checks = all;
