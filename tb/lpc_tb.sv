@@ -354,6 +354,7 @@ module lpc_tb;
   logic [31:0] reg_select    = '0;
   logic [31:0] reg_data_lo   = '0;
   logic [31:0] reg_data_hi   = '0;
+  logic [31:0] reg_command   = '0;
   int          drop_bad[STREAMS]   = '{default: 0};
   int          drop_route[STREAMS] = '{default: 0};
 
@@ -362,6 +363,7 @@ module lpc_tb;
     reg_select  = '0;
     reg_data_lo = '0;
     reg_data_hi = '0;
+    reg_command = '0;
     foreach (drop_bad[k]) begin
       drop_bad[k]   = 0;
       drop_route[k] = 0;
@@ -1060,6 +1062,7 @@ module lpc_tb;
         return;
       end
     end
+    reg_command = value;
     case (op)
       OP_STATUS: begin
         reg_read_i(REG_CONN_DATA_HI, value);
@@ -1213,6 +1216,25 @@ module lpc_tb;
         return;
       end
     end
+  endtask
+
+  // Wait until a connection has sent count APS messages in all
+  task automatic wait_aps(input int c, input int count, input longint limit);
+    longint start;
+    start = cyc;
+    while (aps_count[c] < count && cyc - start < limit)
+      @(posedge clk);
+    if (aps_count[c] != count)
+      fail($sformatf("connection %0d: %0d APS messages within %0d cycles, expected %0d", c,
+                     aps_count[c], limit, count));
+  endtask
+
+  task automatic expect_sweep_stopped(input string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[1])
+      fail($sformatf("STATUS %h %s: the sweep clock still runs, so the block is not quiet", value,
+                     what));
   endtask
 
   // Both resets from time zero, then the initial sweep
@@ -2084,8 +2106,6 @@ module lpc_tb;
     int          w;
     int          z;
     logic [31:0] value;
-    longint      m2_hi;
-    longint      restart;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_IMMEDIATE;
@@ -2106,7 +2126,7 @@ module lpc_tb;
     config_of[h]  = config_data(1'b1, 1'b1, 1'b1, 2, 1);
     config_of[h2] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
     config_of[h3] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
-    config_of[w]  = config_data(1'b1, 1'b1, 1'b1, 100, 1);
+    config_of[w]  = config_data(1'b1, 1'b1, 1'b1, 50, 2);
     config_of[z]  = config_data(1'b1, 1'b1, 1'b0, 40, 1);
     all = block;
     configure_list(all);
@@ -2150,41 +2170,72 @@ module lpc_tb;
     send_message(h3, F_SFW, 1'b0, '0);
     wait_quiet(10_000);
 
-    // Hold-off replacing a running wait-to-restore, cleared before it expires
+    // R2-3: a hold-off replacing a wait-to-restore with two minutes left, the defect gone
+    // before the hold-off expires. The full wait-to-restore restarts, so the connection
+    // reverts one minute step after the old deadline. A 500 ms hold-off is 5 ticks, which
+    // at the shortest tick passes inside one sweep and could never be seen cleared before
+    // it expires. The case therefore runs at ten times the times (hold-off 5 s, cleared
+    // after 2 s), which keeps the order of the events.
     note("hold-off against wait-to-restore");
     set_tick(64);
     send_message(w, F_SFW, 1'b0, '0);
     measure_wheel(1'b1, 45_000);
     wait_quiet(20_000);
-    send_message(w, F_NONE, 1'b0, '0);
-    wait_rx_idle(100);
     begin
-      longint s1_hi;
-      longint m1;
-      s1_hi = rx_tail_cycle[w] + SWEEP + 64;
-      m1    = wheel_model::nth_after(s1_hi + settings.wheel.minute_err, 1,
-                                     settings.wheel.period * MINUTE, settings.wheel.minute_phase);
-      m2_hi = m1 + settings.wheel.period * MINUTE + settings.wheel.minute_err;
-      while (cyc < m1 + settings.wheel.minute_err + 200)
+      longint minute;
+      longint err;
+      longint b1;
+      longint old_end;
+      longint new_end;
+      longint visit;
+      int     count;
+      minute = settings.wheel.period * MINUTE;
+      err    = settings.wheel.minute_err;
+      b1     = wheel_model::nth_after(cyc + err + 2 * SWEEP, 1, minute,
+                                      settings.wheel.minute_phase);
+
+      // Start the wait-to-restore before boundary b1, so that it ends on the third
+      // boundary from there on
+      while (cyc < b1 - err - 3 * SWEEP)
         @(posedge clk);
-    end
-    send_message(w, F_SFW, 1'b0, '0);
-    wait_cycles(2 * SWEEP + 200);
-    send_message(w, F_NONE, 1'b0, '0);
-    wait_rx_idle(100);
-    restart = rx_tail_cycle[w];
-    begin
-      int count;
       count = aps_count[w];
-      wait_quiet(200_000);
-      if (aps_count[w] != count + 1)
-        fail($sformatf("connection %0d: %0d APS after the hold-off stopped, expected one (NR)", w,
-                       aps_count[w] - count));
-      else if (aps_cycle[w] < m2_hi + SWEEP)
-        fail($sformatf("connection %0d: wait-to-restore ended at cycle %0d, by the old deadline, not restarted",
-                       w, aps_cycle[w]));
+      send_message(w, F_NONE, 1'b0, '0);
+      wait_aps(w, count + 1, 2 * SWEEP);
+      if (aps_last[w][31:28] != REQ_WTR)
+        fail($sformatf("connection %0d: %s after SF cleared, expected WTR", w, aps_text(aps_last[w])));
+      if (aps_cycle[w] > b1 - err)
+        fail("wait-to-restore started too close to the minute boundary");
+      old_end = b1 + 2 * minute;
+      new_end = b1 + 3 * minute;
+
+      // A timer runs and the tick is far shorter than a sweep, so the sweep runs without a
+      // stop and the connection's visits stay on the phase of its last APS
+      visit = aps_cycle[w];
+      while (visit < b1 + err + 400)
+        visit += SWEEP;
+      while (cyc < visit - 300)
+        @(posedge clk);
+      send_message(w, F_SFW, 1'b0, '0);
+      while (cyc < visit + 20 * settings.wheel.period)
+        @(posedge clk);
+      send_message(w, F_NONE, 1'b0, '0);
+      note($sformatf("hold-off started near %0d with the wait-to-restore due at %0d, SF cleared at %0d",
+                     visit, old_end, cyc));
+
+      // Nothing until the restarted wait-to-restore ends, then NR
+      count = aps_count[w];
+      while (aps_count[w] == count && cyc < new_end + err + 3 * SWEEP)
+        @(posedge clk);
+      if (aps_count[w] != count + 1 || aps_last[w][31:28] != REQ_NR)
+        fail($sformatf("connection %0d: %0d APS after the hold-off stopped, last %s, expected NR",
+                       w, aps_count[w] - count, aps_text(aps_last[w])));
+      else if (aps_cycle[w] < old_end + err + SWEEP)
+        fail($sformatf("connection %0d: wait-to-restore ended at cycle %0d, by the old deadline %0d, not restarted",
+                       w, aps_cycle[w], old_end));
       else
-        note($sformatf("wait-to-restore restarted at %0d, ended at %0d", restart, aps_cycle[w]));
+        note($sformatf("wait-to-restore restarted, ended at %0d (old deadline %0d, new %0d)",
+                       aps_cycle[w], old_end, new_end));
+      wait_quiet(20_000);
     end
 
     // Deadline across the wrap of the 100 ms wheel
@@ -2235,6 +2286,9 @@ module lpc_tb;
     int          who[$];
     bit          is_final[$];
     int          count_at_pulse;
+    int          buffered[LANES];
+    int          pulsed[LANES];
+    int          primer_late;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_IMMEDIATE;
@@ -2254,11 +2308,22 @@ module lpc_tb;
       block.push_back(c);
       config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
     end
+    primer_late = connection_at(252, 0);
+    for (int l = 0; l < LANES; l++) begin
+      buffered[l] = connection_at(299, l);
+      pulsed[l]   = connection_at(250, l);
+      config_of[buffered[l]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+      config_of[pulsed[l]]   = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    end
     all = block;
     all.push_back(e1);
     all.push_back(e2);
     all.push_back(e3);
     all.push_back(q);
+    for (int l = 0; l < LANES; l++) begin
+      all.push_back(buffered[l]);
+      all.push_back(pulsed[l]);
+    end
     configure_list(all);
     set_tick(64);
 
@@ -2274,6 +2339,36 @@ module lpc_tb;
     send_message(e3, F_NONE, 1'b0, '0);
     send_message(e3, F_SFP, 1'b0, '0);
     send_message(e3, F_NONE, 1'b0, '0);
+    wait_quiet(20_000);
+
+    // Every entry of each lane's event buffer keeps its own APS. Sixteen messages fill each
+    // buffer before the sweep reaches them, the enabled connection takes another place in
+    // every round, and a merge into another entry with another APS comes last.
+    note("full event buffers");
+    send_message(connection_at(300, 0), F_SDW, 1'b0, '0);
+    wait_quiet(10_000);
+    for (int round = 0; round < 16; round++) begin
+      int counts[LANES];
+      foreach (buffered[l])
+        counts[l] = aps_count[buffered[l]];
+      for (int place = 0; place < 16; place++)
+        for (int l = 0; l < LANES; l++) begin
+          int c;
+          if (place == round) begin
+            c = buffered[l];
+            send_message(c, F_NONE, 1'b1, far_aps(c, round[0] ? REQ_NR : REQ_FS, !round[0]));
+          end else begin
+            c = connection_at(284 + (place < round ? place : place - 1), l);
+            send_message(c, F_NONE, 1'b1, far_aps(c, REQ_SD, 1'b0));
+          end
+        end
+      for (int l = 0; l < LANES; l++)
+        send_message(connection_at(284, l), F_NONE, 1'b1,
+                     far_aps(connection_at(284, l), REQ_SF, 1'b1));
+      foreach (buffered[l])
+        wait_aps(buffered[l], counts[l] + 1, 3 * SWEEP);
+      wait_cycles(64);
+    end
     wait_quiet(20_000);
 
     // DR-5: a push for each connection of the block at one offset from its visit, the
@@ -2335,18 +2430,64 @@ module lpc_tb;
         fail($sformatf("connection %0d: last APS %s after the SF-P push", block[i],
                        aps_text(aps_last[block[i]])));
 
-    // A 100-cycle SF pulse merged before the visit on a quiet block must still revert
+    // R2-1: a 100-cycle SF pulse merged before the visit, on a quiet block, revertive with a
+    // hold-off of zero. Protection, then wait-to-restore at the recheck visit one sweep
+    // later, then NR when it expires.
     note("short pulse");
     send_message(primer, F_SDW, 1'b0, '0);
     wait_quiet(10_000);
     wait_cycles(2 * SWEEP);
+    expect_sweep_stopped("before the short pulse");
     count_at_pulse = aps_count[q];
     send_message(q, F_SFW, 1'b0, '0);
     send_message(q, F_NONE, 1'b0, '0, cyc + 100);
+    begin
+      longint switched;
+      wait_aps(q, count_at_pulse + 1, 2 * SWEEP);
+      switched = aps_cycle[q];
+      wait_aps(q, count_at_pulse + 2, 2 * SWEEP);
+      if (aps_count[q] == count_at_pulse + 2 && aps_cycle[q] - switched > SWEEP + 16)
+        fail($sformatf("connection %0d: WTR %0d cycles after SF, not at the next visit", q,
+                       aps_cycle[q] - switched));
+    end
     wait_quiet(200_000);
     if (aps_count[q] != count_at_pulse + 3 || aps_last[q][31:28] != REQ_NR)
       fail($sformatf("connection %0d: %0d APS after the pulse, last %s; expected SF, WTR, NR", q,
                      aps_count[q] - count_at_pulse, aps_text(aps_last[q])));
+
+    // Pulses of each flag alone, and a Clear, on each lane in turn with the block quiet.
+    // Any other work would keep the sweep running and hide a lost recheck. The connections
+    // share index 250 and the sweep always stops just past it, so each pulse is merged
+    // before its visit.
+    note("pulses on each lane");
+    send_message(primer_late, F_SDW, 1'b0, '0);
+    wait_quiet(10_000);
+    for (int l = 0; l < LANES; l++) begin
+      int          c;
+      logic [3:0]  flags[5];
+      logic [3:0]  final_code[5];
+      c          = pulsed[l];
+      flags      = '{F_SFW, F_NONE, F_SDW, F_SFP, F_SDP};
+      final_code = '{REQ_DNR, REQ_NR, REQ_DNR, REQ_NR, REQ_NR};
+      for (int step = 0; step < 5; step++) begin
+        int count;
+        expect_sweep_stopped($sformatf("before step %0d on lane %0d", step, l));
+        count = aps_count[c];
+        if (flags[step] == F_NONE) begin
+          operator_command(c, CMD_CLEAR);
+          wait_aps(c, count + 1, 2 * SWEEP);
+        end else begin
+          send_message(c, flags[step], 1'b0, '0);
+          send_message(c, F_NONE, 1'b0, '0, cyc + 100);
+          wait_aps(c, count + 2, 3 * SWEEP);
+        end
+        if (aps_last[c][31:28] != final_code[step])
+          fail($sformatf("connection %0d, step %0d: last APS %s, expected %s", c, step,
+                         aps_text(aps_last[c]), code_name(final_code[step])));
+        wait_cycles(64);
+      end
+    end
+    wait_quiet(10_000);
 
     all.delete();
     all.push_back(e1);
@@ -2357,6 +2498,10 @@ module lpc_tb;
     all.push_back(block[0]);
     all.push_back(block[31]);
     all.push_back(block[63]);
+    all.push_back(buffered[2]);
+    all.push_back(buffered[5]);
+    all.push_back(pulsed[0]);
+    all.push_back(pulsed[7]);
     final_check(all, 1'b1);
   endtask
 
@@ -3010,7 +3155,8 @@ module lpc_tb;
       rx_shown[k] = 1'b0;
       rx_mid[k]   = 1'b0;
       waiting[k]  = connection_at(k * 128 + 5, k);
-      send_message(waiting[k], F_SDP, 1'b0, '0);
+      if (check_first)
+        send_message(waiting[k], F_SDP, 1'b0, '0);
     end
     rx_first_take = -1;
     #(length);
@@ -3044,6 +3190,120 @@ module lpc_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Register contents the bench expects, by address
+  function automatic logic [31:0] register_mask(logic [15:0] address);
+    case (address)
+      REG_TICK_PERIOD: return 32'h00FF_FFFF;
+      REG_CONN_SELECT: return 32'h0000_0FFF;
+      default:         return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] expected_register(logic [15:0] address);
+    case (address)
+      REG_TICK_PERIOD:  return reg_tick;
+      REG_CONN_SELECT:  return reg_select;
+      REG_CONN_DATA_LO: return reg_data_lo;
+      REG_CONN_DATA_HI: return reg_data_hi;
+      REG_CONN_COMMAND: return reg_command;
+      default:          return '0;
+    endcase
+  endfunction
+
+  function automatic void set_expected_register(logic [15:0] address, logic [31:0] value);
+    case (address)
+      REG_TICK_PERIOD:  reg_tick    = value;
+      REG_CONN_SELECT:  reg_select  = value;
+      REG_CONN_DATA_LO: reg_data_lo = value;
+      REG_CONN_DATA_HI: reg_data_hi = value;
+      default: ;
+    endcase
+  endfunction
+
+  // Read every register in one burst of frames. Each must hold what the bench expects,
+  // except target, whose value is returned for the caller to judge.
+  task automatic read_all_registers(input logic [15:0] target, output logic [31:0] target_value);
+    int          ids[12];
+    logic [15:0] addresses[12];
+    logic [63:0] f;
+    bit          got;
+    for (int i = 0; i < 12; i++) begin
+      addresses[i] = 16'(4 * i);
+      ring_post(RING_READ, 8'd0, addresses[i], '0, 1'b0, 0, ids[i]);
+    end
+    target_value = '0;
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] value;
+      logic [31:0] expected;
+      int          k;
+      ring_wait(ids[i], f, got);
+      if (!got || frame_status(f) != RING_DONE) begin
+        fail($sformatf("read of register %h lost or refused", addresses[i]));
+        continue;
+      end
+      value = frame_data(f);
+      if (addresses[i] == target) begin
+        target_value = value;
+        continue;
+      end
+      k = (addresses[i] - REG_RX_DROP_0) / 4;
+      case (addresses[i])
+        REG_ID: expected = ID_VALUE;
+        REG_STATUS: begin
+          value    = value & 32'h1;
+          expected = 32'h1;
+        end
+        REG_WHEEL: expected = value;
+        REG_RX_DROP_0, REG_RX_DROP_0 + 16'd4, REG_RX_DROP_0 + 16'd8, REG_RX_DROP_0 + 16'd12:
+          expected = {16'(drop_route[k]), 16'(drop_bad[k])};
+        default: expected = expected_register(addresses[i]);
+      endcase
+      if (value != expected)
+        fail($sformatf("register %h read %h after a ring reset, expected %h", addresses[i], value,
+                       expected));
+    end
+  endtask
+
+  // Enable a connection through the ring and time its APS from the command frame. The
+  // connection must send its current APS at the visit that applies the command.
+  task automatic enable_at_once(input int c, input string what);
+    int          id;
+    logic [63:0] f;
+    bit          got;
+    int          count;
+    logic [31:0] value;
+    count = aps_count[c];
+    reg_write(REG_CONN_SELECT, c);
+    reg_write(REG_CONN_DATA_LO, config_of[c]);
+    ring_post(RING_WRITE, 8'd0, REG_CONN_COMMAND, {29'd0, OP_CONFIG}, 1'b1, c, id);
+    ring_wait(id, f, got);
+    if (!got || frame_status(f) != RING_DONE) begin
+      fail($sformatf("%s: command frame ended with status %0d", what, got ? frame_status(f) : 0));
+      return;
+    end
+    while (aps_count[c] == count && cyc < frame_sent_cycle[id] + 4 * SWEEP)
+      @(posedge clk);
+    if (aps_count[c] == count)
+      fail($sformatf("%s: connection %0d sent no APS", what, c));
+    else if (aps_cycle[c] > frame_sent_cycle[id] + 200)
+      fail($sformatf("%s: connection %0d sent its APS %0d cycles after the command, limit 200",
+                     what, c, aps_cycle[c] - frame_sent_cycle[id]));
+    else
+      note($sformatf("%s: APS %0d cycles after the command", what,
+                     aps_cycle[c] - frame_sent_cycle[id]));
+    is_enabled[c] = 1'b1;
+
+    // Wait for done, so that the next command is not refused as busy
+    value = '0;
+    for (int polls = 0; polls < 40 && !value[31]; polls++)
+      reg_read(REG_CONN_COMMAND, value);
+    reg_command = value;
+    if (!value[31])
+      fail($sformatf("%s: command never completed", what));
+    else
+      trk[c].see_done(1'b0, '0, cyc);
+  endtask
+
   task automatic test_resets();
     int          conns[$];
     logic [31:0] value;
@@ -3052,6 +3312,20 @@ module lpc_tb;
     logic [63:0] f;
     bit          got;
     bring_up();
+
+    // Test mode takes rst_n past the synchroniser, so the block is ready two cycles sooner
+    note("core reset in test mode");
+    begin
+      longint functional;
+      functional = ready_delay;
+      scan_mode  = 1'b1;
+      core_reset(80.0, 1'b0);
+      scan_mode = 1'b0;
+      if (ready_delay != functional - 2)
+        fail($sformatf("ready %0d cycles after a reset in test mode, %0d in operation",
+                       ready_delay, functional));
+    end
+
     rd_mode  = READ_SEQ;
     ack_mode = ACK_DELAYED;
     ack_min  = 1;
@@ -3086,7 +3360,7 @@ module lpc_tb;
 
     // An access in the first ring cycle after the ring reset ends
     note("access right after a ring reset");
-    for (int round = 0; round < 2; round++) begin
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
       ring_hold = 1'b1;
       @(posedge ring_clk);
       #(5.0);
@@ -3095,44 +3369,66 @@ module lpc_tb;
       repeat (4) @(posedge ring_clk);
       #(1.0);
       ring_rst_n = 1'b1;
-      ring_hold  = 1'b0;
+
+      // Release the frame so that its byte 0 is sampled by the chosen edge after the release
+      repeat (edge_count - 1) @(posedge ring_clk);
+      #(1.0);
+      ring_hold = 1'b0;
       ring_wait(id, f, got);
       wait_cycles(20 * 5);
       if (frame_out_count[id] != 0 && frame_out_count[id] != 8)
-        fail($sformatf("frame in the first cycle after ring reset left with %0d of 8 bytes",
-                       frame_out_count[id]));
+        fail($sformatf("frame at edge %0d after a ring reset left with %0d of 8 bytes",
+                       edge_count, frame_out_count[id]));
       if (got && frame_status(f) == RING_DONE && frame_data(f) != 32'hCAFE_0001)
-        fail($sformatf("read in the first cycle after ring reset returned %h", frame_data(f)));
-      note($sformatf("frame in the first cycle after ring reset %s",
-                     got ? "served" : "dropped whole"));
+        fail($sformatf("read at edge %0d after a ring reset returned %h", edge_count,
+                       frame_data(f)));
+      note($sformatf("frame at edge %0d after the ring reset %s", edge_count,
+                     got ? $sformatf("left with status %0d", frame_status(f)) : "dropped whole"));
+
+      // The synchroniser holds the node in reset through edge 2. A byte at edge 3 may belong
+      // to a frame cut by the reset, which the node can tell only after one idle cycle, so a
+      // frame starting there is lost and the first one it can take starts at edge 4.
+      if (edge_count <= 3 && got)
+        fail($sformatf("frame with byte 0 at edge %0d after the ring reset was forwarded",
+                       edge_count));
+      if (edge_count == 4 && (!got || frame_status(f) != RING_DONE))
+        fail("frame with byte 0 at edge 4 after the ring reset, after an idle cycle, not served");
       reg_expect(REG_CONN_DATA_HI, 32'hCAFE_0001, "read after a ring reset");
     end
 
     // Ring reset in each cycle of a write's transfer to the core
     note("ring reset across a transfer");
-    for (int o = 0; o < 28; o++) begin
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      old_value = reg_data_hi;
-      new_value = 32'h5A00_0000 | o;
-      ring_post(RING_WRITE, 8'd0, REG_CONN_DATA_HI, new_value, 1'b0, 0, id);
-      while (!frame_start.exists(id))
-        @(posedge ring_clk);
-      while (rcyc < frame_start[id] + o)
-        @(posedge ring_clk);
-      #(11.0);
-      ring_rst_n = 1'b0;
-      repeat (4) @(posedge ring_clk);
-      #(2.0);
-      ring_rst_n = 1'b1;
-      wait_cycles(20 * 5);
-      reg_read(REG_CONN_DATA_HI, value);
-      if (value != old_value && value != new_value)
-        fail($sformatf("ring reset at offset %0d left CONN_DATA_HI %h, neither %h nor %h", o,
-                       value, old_value, new_value));
-      if (o >= 8 + RING_DELAY && value != new_value)
-        fail($sformatf("ring reset at offset %0d, after the frame left, lost the write", o));
-      reg_data_hi = value;
+    begin
+      logic [15:0] targets[4];
+      targets = '{REG_CONN_DATA_HI, REG_CONN_DATA_LO, REG_CONN_SELECT, REG_TICK_PERIOD};
+      for (int o = 0; o < 28; o++) begin
+        logic [15:0] target;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        target    = targets[o % 4];
+        old_value = expected_register(target);
+
+        // Every bit of the new value differs from the old one, so a mix of the two shows
+        new_value = ~old_value & register_mask(target);
+        ring_post(RING_WRITE, 8'd0, target, new_value, 1'b0, 0, id);
+        while (!frame_start.exists(id))
+          @(posedge ring_clk);
+        while (rcyc < frame_start[id] + o)
+          @(posedge ring_clk);
+        #(11.0);
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        #(2.0);
+        ring_rst_n = 1'b1;
+        wait_cycles(20 * 5);
+        read_all_registers(target, value);
+        if (value != old_value && value != new_value)
+          fail($sformatf("ring reset at offset %0d left register %h at %h, neither %h nor %h", o,
+                         target, value, old_value, new_value));
+        if (o >= 8 + RING_DELAY && value != new_value)
+          fail($sformatf("ring reset at offset %0d, after the frame left, lost the write", o));
+        set_expected_register(target, value);
+      end
     end
 
     // Core reset alone in traffic, then a connection enabled again
@@ -3140,27 +3436,66 @@ module lpc_tb;
     wait_cycles(rnd(3000));
     core_reset(80.0 + rnd(40), 1'b1);
     check_after_core_reset(conns);
-    configure(conns[0], 1'b1, 1'b1, 1'b1, 0, 1);
-    wait_quiet(10_000);
-    if (aps_count[conns[0]] == 0)
-      fail("connection enabled again after a core reset sent no APS");
+    begin
+      int count;
+      count = aps_count[conns[0]];
+      configure(conns[0], 1'b1, 1'b1, 1'b1, 0, 1);
+      wait_quiet(10_000);
+      if (aps_count[conns[0]] != count + 1 || aps_last[conns[0]][31:28] != REQ_NR)
+        fail($sformatf("connection %0d enabled again after a core reset sent %0d APS, last %s",
+                       conns[0], aps_count[conns[0]] - count, aps_text(aps_last[conns[0]])));
+    end
 
-    // Core reset in each cycle of a write's transfer; the ring keeps forwarding
+    // Core reset in each cycle of a write's transfer; the ring keeps forwarding. Resets that
+    // begin before the node can hand the access over must leave status not ready, and the
+    // long ones outlast the node's wait for the core's answer.
     note("core reset across a transfer");
-    for (int o = 0; o < 28; o += 1) begin
+    for (int o = 0; o < 32; o++) begin
+      int      offset;
+      realtime length;
+      offset = (o < 28) ? o : o - 20;
+      length = (o < 28) ? 80.0 : 480.0;
       ring_post(RING_WRITE, 8'd0, REG_CONN_DATA_HI, 32'h7700_0000 | o, 1'b0, 0, id);
       while (!frame_start.exists(id))
         @(posedge ring_clk);
-      while (rcyc < frame_start[id] + o)
+      while (rcyc < frame_start[id] + offset)
         @(posedge ring_clk);
       #(9.0);
-      core_reset(80.0, 1'b0);
+      core_reset(length, 1'b0);
       ring_wait(id, f, got);
       if (!got)
-        fail($sformatf("frame lost on a core reset at offset %0d", o));
+        fail($sformatf("frame lost on a core reset at offset %0d", offset));
       else if (frame_status(f) != RING_DONE && frame_status(f) != RING_NOT_READY)
         fail($sformatf("frame across a core reset ended with status %0d", frame_status(f)));
+      else if (offset <= 8 && frame_status(f) != RING_NOT_READY)
+        fail($sformatf("core reset at offset %0d, before the frame was whole, left status %0d",
+                       offset, frame_status(f)));
       reg_expect(REG_CONN_DATA_HI, 32'h0, "CONN_DATA_HI after a core reset");
+    end
+
+    // The reset clears the sweep position, so the first sweep after it starts at index 0 and
+    // a command for index 2 is applied within a few slot pairs
+    note("first visit after a core reset");
+    begin
+      int c;
+      int count;
+      c = connection_at(2, 5);
+      config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+      enable_at_once(c, "first command after a core reset");
+
+      // R2-2: a connection that failed over, then a core reset, then enabled again
+      note("failed-over connection enabled again after a core reset");
+      send_message(c, F_SFW, 1'b0, '0);
+      wait_quiet(10_000);
+      if (aps_last[c][31:28] != REQ_SF)
+        fail($sformatf("connection %0d did not fail over: last APS %s", c, aps_text(aps_last[c])));
+      count = aps_count[c];
+      core_reset(80.0, 1'b0);
+      enable_at_once(c, "enable after a core reset");
+      wait_quiet(10_000);
+      if (aps_count[c] != count + 1 || aps_last[c][31:28] != REQ_NR)
+        fail($sformatf("connection %0d sent %0d APS after it was enabled again, last %s", c,
+                       aps_count[c] - count, aps_text(aps_last[c])));
     end
 
     // Both resets together at the minimum length, from random traffic states
@@ -3419,8 +3754,10 @@ module lpc_tb;
 
   // Design review cases with a bench test: DR-1 timers (event, command and ticks with the
   // sweep stopped; wait-to-restore with no other traffic), DR-2 map, DR-3 and DR-4
-  // backpressure, DR-5 events, DR-6 timers, DR-7 idle, DR-10 latency. DR-8, DR-9 and DR-11
-  // are layout cases with no bench test.
+  // backpressure, DR-5 events, DR-6 timers, DR-7 idle, DR-10 latency, R2-1 events (short
+  // pulse, pulses on each lane), R2-2 resets (failed-over connection enabled again), R2-3
+  // timers (hold-off against wait-to-restore), R2-4 resets (ring reset across a transfer).
+  // DR-8, DR-9 and DR-11 are layout cases with no bench test.
   initial begin
     string name;
     int    seed;
