@@ -133,7 +133,7 @@ test-check-floorplan: $(CHECK_DEF)
 # check on the placed layout, and the floorplan and flow checks with their planted faults
 ci:
 	@failed=""; \
-	for step in "sign-off on sources and bench:signoff run signoff/lpc_top.toml --only lock,design,bench" \
+	for step in "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage" \
 	            "flow to the merged GDS:$(MAKE) final" \
 	            "early sign-off on the placed layout:$(MAKE) early" \
 	            "floorplan targets:$(MAKE) check-floorplan" \

@@ -406,7 +406,8 @@ Connections must be configured again after a core reset.
 
 With only the core in reset, the ring keeps forwarding frames and answers with
 status not ready. With only the ring in reset, ``ring_out_valid`` is low, frames
-are lost, the core keeps running, and an access that the core has not taken is
+are lost (also a frame whose byte 0 arrives in the first three cycles of
+``ring_clk`` after ``ring_rst_n`` rises), the core keeps running, and an access that the core has not taken is
 dropped. An access that the core took before the ring reset completes in the
 core. Register values do not change on a ring reset.
 
