@@ -7,7 +7,6 @@ package lpc_pkg;
   localparam int STREAMS = 4;
   localparam int CONNECTIONS = 4096;
   localparam int CONN_W = 12;
-  localparam int BANK_WORDS = 512;
   localparam int BANKS_PER_LANE = 8 / LANES;
   localparam int LANE_W = $clog2(LANES);
   localparam int INDEXES = CONNECTIONS / LANES;
