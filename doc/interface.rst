@@ -96,8 +96,9 @@ dropped, and one malformed message is counted. A message on stream ``k`` whose
 The flags are levels. Each message carries the current flags of the connection,
 whether or not they changed. Messages of one connection are taken in arrival
 order. A message is queued to the event buffer of its lane. When a buffer has no
-free entry and no waiting entry of the same connection, the stream stalls
-(``fr_rx_ready[k]`` low) until one is freed. The four streams share nothing but
+free entry and no waiting entry of the same connection that the message can
+merge into (an entry whose connection is being searched in that cycle cannot
+take it), the stream stalls (``fr_rx_ready[k]`` low) until one is freed. The four streams share nothing but
 the lanes' buffers, so a stall of one stream stalls another only while both wait
 for the same lane.
 
@@ -165,16 +166,19 @@ Step  Condition                                           Request  Signal
 6     SD-P effective                                      SD       0
 7     operator manual switch                              MS       1
 8     wait-to-restore state                               WTR      1
-9     operator exercise                                   EXER     0
+9     operator exercise                                   EXER     note
 10    do-not-revert state                                 DNR      1
 11    otherwise                                           NR       0
 ====  ==================================================  =======  ======
+
+Exercise requests signal 1 in the do-not-revert state and 0 otherwise, so it
+never moves the selector.
 
 The wait-to-restore state holds in revertive operation when the last transmitted
 request was SF or SD with signal 1 (so the defect on working has just cleared),
 or was WTR and the wait-to-restore timer has not expired. The do-not-revert state
 holds in non-revertive operation when the last transmitted request was SF or SD
-with signal 1, or DNR. A Clear command ends both states at once.
+with signal 1, DNR, or EXER with signal 1. A Clear command ends both states at once.
 
 Far-end request
 ~~~~~~~~~~~~~~~
@@ -190,7 +194,12 @@ Top request and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When the local request's code is at least the far-end request's, the local
-request is the top request and is transmitted. Otherwise the far-end request is
+request is the top request and is transmitted. One tie is broken the other way:
+a far-end SD with signal 1 (working degraded at the far end) beats a local SD
+with signal 0 (protection degraded here), so that both ends select protection.
+Without this rule an end that sees SD-W and an end that sees SD-P would each
+keep its own request, and in 1:1 each would bridge where the other does not
+select. Otherwise the far-end request is
 the top request, and NR is transmitted with the far-end requested signal. The
 selector, the requested signal and the bridged signal all take the top request's
 signal. The bridge follows it in 1:1 and is permanent (1) in 1+1. A disabled
@@ -371,7 +380,8 @@ Case                                                   Outcome
 Two messages of one connection before its visit        Merged: levels take the latest, a rise is kept
                                                        for one evaluation, the latest accepted APS wins
 A message for a connection in the cycle its index is   Goes to a new entry and is evaluated at the next
-searched, or while its entry is being evaluated        visit
+searched, or while its entry is being evaluated        visit. With no free entry the stream stalls,
+                                                       at most until that entry is freed at its write
 A ring command and a message for one connection in     Both apply in that evaluation. The command is
 one visit                                              applied first, then the message
 A lane update and a provisioning write to one map      Both apply. They own different bits, and their

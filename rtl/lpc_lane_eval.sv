@@ -154,8 +154,13 @@ module lpc_lane_eval
   logic dnr_state;
 
   assign last_switched = ((old_word.tx_request == REQ_SF) | (old_word.tx_request == REQ_SD)) & old_word.signal;
+
+  // Exercise keeps the signal of the do-not-revert state that it interrupts
+  logic exercise_switched;
+
+  assign exercise_switched = (old_word.tx_request == REQ_EXER) & old_word.signal;
   assign wtr_state = revertive & ~clear & (last_switched | ((old_word.tx_request == REQ_WTR) & ~wtr_expired));
-  assign dnr_state = ~revertive & ~clear & (last_switched | (old_word.tx_request == REQ_DNR));
+  assign dnr_state = ~revertive & ~clear & (last_switched | (old_word.tx_request == REQ_DNR) | exercise_switched);
 
   // Local request as one step, first that holds
   logic [STEPS-1:0] condition;
@@ -182,6 +187,14 @@ module lpc_lane_eval
 
   assign step = condition & ~higher;
 
+  // Signal of each step; exercise in the do-not-revert state requests protection
+  logic [STEPS-1:0] step_signal;
+
+  always_comb begin
+    step_signal = STEP_SIGNAL;
+    step_signal[STEP_EXER] = dnr_state;
+  end
+
   // Top request as one of twelve candidates, the eleven steps and the far end.
   // Every output is precomputed per candidate from early inputs, so that the
   // priority result only drives the final AND-OR.
@@ -193,6 +206,8 @@ module lpc_lane_eval
     for (int s = 0; s < STEPS; s++) begin
       far_above[s] = far_active & (far_request > STEP_CODE[s]);
     end
+    // A far-end SD on working wins over a local SD on protection, so both ends select protection
+    far_above[STEP_SD_P] = far_active & ((far_request > REQ_SD) | ((far_request == REQ_SD) & far_signal));
   end
 
   assign top_step = step & ~far_above;
@@ -209,9 +224,9 @@ module lpc_lane_eval
 
   always_comb begin
     for (int s = 0; s < STEPS; s++) begin
-      step_bridge[s] = arch ? STEP_SIGNAL[s] : enable;
-      step_tx_changed[s] = (STEP_CODE[s] != old_word.tx_request) | (STEP_SIGNAL[s] != old_word.signal);
-      step_map_changed[s] = (STEP_SIGNAL[s] != old_word.selector) | (step_bridge[s] != old_word.bridge);
+      step_bridge[s] = arch ? step_signal[s] : enable;
+      step_tx_changed[s] = (STEP_CODE[s] != old_word.tx_request) | (step_signal[s] != old_word.signal);
+      step_map_changed[s] = (step_signal[s] != old_word.selector) | (step_bridge[s] != old_word.bridge);
     end
   end
 
@@ -236,7 +251,7 @@ module lpc_lane_eval
   end
 
   assign request = tx_request | (far_request & {4{top_far}});
-  assign signal = |(top_step & STEP_SIGNAL) | (top_far & far_signal);
+  assign signal = |(top_step & step_signal) | (top_far & far_signal);
   assign bridge = |(top_step & step_bridge) | (top_far & far_bridge);
   assign tx_changed = |(top_step & step_tx_changed) | (top_far & far_tx_changed) | type_changed;
   assign map_changed = |(top_step & step_map_changed) | (top_far & far_map_changed);
