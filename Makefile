@@ -178,3 +178,4 @@ clean-flow:
 include tb/tb.mk
 include checks/checks.mk
 include tools/eqcheck.mk
+include murphi/murphi.mk
