@@ -238,8 +238,9 @@ proc buffer_tree {net master size} {
         set index 0
         foreach cluster [clusters $items $size] {
             set name "[$net getName]_tree_${level}_$index"
+            # Name the net apart from its buffer: a netlist can't hold a wire and an instance of one name
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block "${name}_net"]
             [$buffer findITerm X] connect $branch
             foreach item $cluster {
                 set load [lindex $item 0]
