@@ -54,7 +54,7 @@ $(FLOW_RESULTS)/3_grid.odb: $(STAMPS)/grid.sum
 	$(LAYOUT) -log $(LOGS)/3_grid.log flow/grid.tcl 2>&1 $(PROGRESS)
 
 # Scan flops and chains
-$(eval $(call inputs,scan,$(FLOW_RESULTS)/3_grid.odb flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs,scan,$(FLOW_RESULTS)/3_grid.odb flow/scan.tcl flow/settings/scan.tcl flow/fences.tcl flow/plan.tcl flow/settings/floorplan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/4_scan.odb: $(STAMPS)/scan.sum
 	@echo "scan insertion"
 	$(LAYOUT) -log $(LOGS)/4_scan.log flow/scan.tcl 2>&1 $(PROGRESS)
@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/6_cts.odb: $(STAMPS)/cts.sum
 	$(LAYOUT) -log $(LOGS)/6_cts.log flow/cts.tcl 2>&1 $(PROGRESS)
 
 # Routing
-$(eval $(call inputs,route,$(FLOW_RESULTS)/6_cts.odb flow/route.tcl flow/settings/route.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs,route,$(FLOW_RESULTS)/6_cts.odb flow/route.tcl flow/settings/route.tcl flow/plan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/7_route.odb: $(STAMPS)/route.sum
 	@echo "routing"
 	$(LAYOUT) -log $(LOGS)/7_route.log flow/route.tcl 2>&1 $(PROGRESS)

@@ -407,6 +407,42 @@ a final utilization of 64 to 68 %. The limit holds at the low end of that
 range and is missed at the high end unless the channels take a share of the
 added buffers.
 
+Fences
+~~~~~~
+
+Each unit's logic is held in a fence, so that a lane stays in the patch that
+its state bank faces. A register belongs to a unit by its name. A gate belongs
+to the unit whose registers and macros it alone feeds, and a gate shared
+between units stays free, like the sweep sequencer, the register file and the
+reset synchronisers. The fences are found from the placed macros: a patch runs
+from a bank's pin edge to the next macro of its column or to the core edge.
+Each unit's fence lies against the pins it reads and is sized for its cells at
+half fill when the scan flops are in. The rest of each patch is open to free
+logic and to the buffers of the tree and of repair.
+
+==================  ========================================  =======================
+Fence               Cells                                     Place
+==================  ========================================  =======================
+``lane0`` to        ``g_lane[N]``                             Patch of lane N's bank,
+``lane7``                                                     against the bank
+``timer``           ``u_timer``                               Band 1 A and B, against
+                                                              the timer banks
+``map``             ``u_map``, but for its high half          Band 1 C, whole
+``map_high``        Gates into the two high banks, their      Band 2 C, against the
+                    captures, ``fab_rd_data[127:64]``         B-high bank
+``ring``            ``u_ring``                                Band 0 B, beside the
+                                                              ring ports
+``west``            ``u_ohx``, ``u_apsi``                     West zone, a strip
+                                                              along the framer pins
+==================  ========================================  =======================
+
+Where two fences share a patch (lane 3 and the timer, lane 4 and the timer,
+lane 7 and the map's high half, lane 1 and the ring node), each takes the side
+of its own pins. The capture flops of the A-high bank and the stream and
+fabric port registers are moved to their pins after placement and leave their
+fences there. The floorplan check reports each fence's cells and fill, which
+must stay at most 65 %, like the regions.
+
 Keep-outs and pins
 ~~~~~~~~~~~~~~~~~~
 

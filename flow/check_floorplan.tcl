@@ -212,8 +212,44 @@ if {$placed} {
     foreach {name density} [region_densities $areas] {
         verdict region/$name [expr {$density <= $check(region_max)}] "[format %.1f [expr {100 * $density}]]%"
     }
+
+    # Check that each unit has its fence, holds its cells inside it and leaves room for buffers
+    foreach {unit pattern anchor} $floorplan(fences) {
+        set region [$block findRegion fence_$unit]
+        if {$region eq "NULL" || ![llength [$region getGroups]]} {
+            verdict fences/$unit 0 "no fence"
+            continue
+        }
+        set boxes [lmap box [$region getBoundaries] { box_um $box }]
+        set outside 0
+        set members 0
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            incr members
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            set in 0
+            foreach box $boxes { if {[inside $x $y {*}$box]} { set in 1; break } }
+            if {!$in} { incr outside }
+        }
+        set filled 0.0
+        set room 0.0
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            set room [expr {$room + ($bx1 - $bx0) * ($by1 - $by0)}]
+        }
+        foreach {inst area} $areas {
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            foreach box $boxes {
+                if {[inside [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] {*}$box]} { set filled [expr {$filled + $area}]; break }
+            }
+        }
+        set fill [expr {$filled / $room}]
+        verdict fences/$unit [expr {$members && !$outside && $fill <= $check(region_max)}] \
+            "$members cells, $outside outside, [format %.1f [expr {100 * $fill}]]% full"
+    }
 } else {
-    puts "check: SKIP utilization and regions, no standard cell is placed yet"
+    puts "check: SKIP utilization, regions and fences, no standard cell is placed yet"
 }
 
 # Check that every stream and fabric input has a register in its zone beside the pin (the west

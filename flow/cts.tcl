@@ -19,19 +19,27 @@ set cts_args [list -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -distance_between_buffers $cts(buffer_distance) -apply_ndr none]
 if {[info exists ::env(FLOW_HOOK_CTS)]} { source $::env(FLOW_HOOK_CTS) }
+
+# Take the macros' clock pins off the clock while the tree is built. The builder clusters sinks
+# by distance, and a macro's clock pin lies close to sinks across its row that a wire can reach
+# only through a channel. Each macro joins the branch of its own capture flops afterwards.
+set macro_clocks {}
+foreach macro [macro_instances] {
+    set clock_pin [$macro findITerm A_CLK]
+    dict set macro_clocks [$macro getName] [$clock_pin getNet]
+    $clock_pin disconnect
+}
 clock_tree_synthesis {*}$cts_args
 
-# Hang each macro and its capture flops on the same tree net: the macro's A_CLK directly,
-# its flops through leaf buffers of their own. The macro is then clocked one level before its
-# flops, and on-chip variation acts only on that last level, so the flops' clock cannot come first.
+# Hang each macro and its capture flops on the same tree net, the one above most of the flops'
+# leaf buffers: the macro's A_CLK directly, its flops through leaf buffers of their own. The
+# macro is then clocked one level before its flops, and on-chip variation acts only on that
+# last level, so the flops' clock cannot come first.
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster $cts(capture_buffer)]
 set rebuilt 0
 foreach macro [lsort -command compare_names [macro_instances]] {
     set clock_pin [$macro findITerm A_CLK]
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set parent [[[$driver getInst] findITerm A] getNet]
     set flops {}
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
@@ -42,6 +50,20 @@ foreach macro [lsort -command compare_names [macro_instances]] {
             }
         }
     }
+    if {![llength $flops]} { error "macro [$macro getName] has no capture flops" }
+    set branches {}
+    foreach member $flops {
+        set leaf [[[lindex $member 0] findITerm CLK] getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+        dict incr branches [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![dict size $branches]} {
+        $clock_pin connect [dict get $macro_clocks [$macro getName]]
+        puts "clock: [$macro getName] keeps its own clock net, its capture flops have no leaf buffers"
+        continue
+    }
+    set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $branches] 0]
     set flops [lsort -integer -index 1 $flops]
     set group 0
     for {set first 0} {$first < [llength $flops]} {incr first $cts(cluster_size)} {
@@ -63,7 +85,6 @@ foreach macro [lsort -command compare_names [macro_instances]] {
         $buffer setPlacementStatus PLACED
         incr group
     }
-    $clock_pin disconnect
     $clock_pin connect $parent
     set parent_driver [[$parent getFirstOutput] getInst]
     if {[string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
@@ -81,6 +102,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
 }
+puts "clock: [join_fences] tree buffers joined their fences"
 detailed_placement
 puts "clock: $rebuilt macros share a tree net with their capture flops"
 
@@ -113,6 +135,7 @@ estimate_parasitics -placement
 # Repair setup, then hold
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
+puts "clock: [join_fences] repair buffers joined their fences"
 detailed_placement
 check_placement -verbose
 

@@ -25,6 +25,19 @@ foreach macro [macro_instances] {
     }
 }
 
+# Take a cell out of its fence if it was moved outside it
+proc leave_fence {inst} {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} return
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence [[$group getRegion] getBoundaries] {
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} return
+    }
+    $group removeInst $inst
+}
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place(density)
 
@@ -37,6 +50,7 @@ foreach {macro iterm flop} $captures {
     set height [[$flop getMaster] getHeight]
     set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $height : [$box yMax]}]
     $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
+    leave_fence $flop
     incr moved
 }
 puts "place: $moved read-capture flops moved to their pins"
@@ -108,6 +122,7 @@ foreach bterm [$block getBTerms] {
         set width [[$flop getMaster] getWidth]
         set x [expr {$pin_x < [$core xMin] ? [$core xMin] : [$core xMax] - $width}]
         $flop setLocation $x [expr {max([$core yMin], min($pin_y, [$core yMax] - [[$flop getMaster] getHeight]))}]
+        leave_fence $flop
         incr pinned
     }
 }
@@ -117,7 +132,8 @@ puts "place: $pinned port registers moved to their pins"
 estimate_parasitics -placement
 repair_design
 
-# Legalise
+# Legalise, with the new buffers in the fences they stand in
+puts "place: [join_fences] buffers joined their fences"
 detailed_placement -max_displacement $place(max_displacement)
 improve_placement
 check_placement -verbose

@@ -123,3 +123,31 @@ proc region_densities {areas} {
     }
     return $densities
 }
+
+# Put each cell that repair or the tree added inside a fence into that fence's group. The placer
+# keeps every other cell out of the fences, so legalisation would move such a cell away.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach fence $fences {
+            lassign $fence x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}

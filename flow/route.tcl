@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/settings/route.tcl
+source flow/plan.tcl
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
@@ -28,6 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $route(hold_margin)
+puts "route: [join_fences] repair buffers joined their fences"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -35,6 +37,7 @@ global_route -end_incremental
 # Protect gates from antenna charge
 repair_antennas -ratio_margin $route(antenna_margin)
 global_route -start_incremental
+join_fences
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

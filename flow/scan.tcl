@@ -2,6 +2,8 @@
 
 source flow/kit.tcl
 source flow/settings/scan.tcl
+source flow/settings/floorplan.tcl
+source flow/plan.tcl
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
@@ -65,6 +67,9 @@ foreach inst [$block getInsts] {
         error "[$inst getName] ([$master getName]) is sequential and has no scan twin"
     }
 }
+
+# Fence each unit's logic, so that the chains follow the fenced places
+source flow/fences.tcl
 
 # Place once to find where the flops lie
 global_placement -density $scan(density)

@@ -54,3 +54,30 @@ set floorplan(row_height)  3.78
 # Pin layers
 set floorplan(pin_layer_h) Metal3
 set floorplan(pin_layer_v) Metal2
+
+# Unit fences: the registers and macros of each unit by name, and what its logic faces (the
+# banks whose pins face a patch, the patch beside a port, or the zone west of the columns).
+# The first pattern that matches a name wins. The map's high half (the gates into both high
+# banks, their captures and fab_rd_data[127:64]) has a fence of its own beside the B-high bank.
+set floorplan(fences) {
+    lane0 {^g_lane\\?\[0\\?\]\.}    {banks lane0}
+    lane1 {^g_lane\\?\[1\\?\]\.}    {banks lane1}
+    lane2 {^g_lane\\?\[2\\?\]\.}    {banks lane2}
+    lane3 {^g_lane\\?\[3\\?\]\.}    {banks lane3}
+    lane4 {^g_lane\\?\[4\\?\]\.}    {banks lane4}
+    lane5 {^g_lane\\?\[5\\?\]\.}    {banks lane5}
+    lane6 {^g_lane\\?\[6\\?\]\.}    {banks lane6}
+    lane7 {^g_lane\\?\[7\\?\]\.}    {banks lane7}
+    timer {^u_timer\.}                {banks timer0 timer1}
+    map_high {^u_map\.(u_bank_[ab]_high\.|rd_data\\?\[\d\\?\]\\?\[1\\?\]|fab_rd_data\\?\[(6[4-9]|[7-9]\d|1[01]\d|12[0-7])\\?\])} {banks map_b_high}
+    map   {^u_map\.}                  {banks map_a_low map_b_low}
+    ring  {^u_ring\.}                 {pin ring_clk}
+    west  {^u_(ohx|apsi)\.}           {zone west}
+}
+
+# Members must stay inside their fence, and other cells such as buffers may enter it
+set floorplan(fence_type) INCLUSIVE
+
+# Fill of a fence when it is made, with the scan flops in. Repair and the tree add 15 to 20%,
+# which leaves each plan region under its 65% limit.
+set floorplan(fence_fill) 0.50

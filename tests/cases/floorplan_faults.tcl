@@ -23,4 +23,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Move one cell of lane 0 out of its fence, into the west zone
+set member [lindex [[$block findGroup fence_lane0] getInsts] 0]
+$member setLocation [ord::microns_to_dbu 100.0] [ord::microns_to_dbu 1000.0]
+
 write_def $::env(CHECK_BAD_DEF)
