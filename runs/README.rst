@@ -14,16 +14,19 @@ the OCV derates, the long-life late derate of 1.134, and the uncertainty of the
 functional SDC. Area is the standard-cell area without fillers. The macros add
 2,101,434 um2.
 
-================  =========  =====  =====  ======  ==========  ==========  ===============
-Run               Stage      WNS    TNS    Hold    Overflow    Router DRC  Cell area (um2)
-================  =========  =====  =====  ======  ==========  ==========  ===============
-9c4301b, make ci  placement  0.131  0.000  -0.486  not routed  not routed  1,323,106
-9c4301b, make ci  tree       0.208  0.000  0.100   not routed  not routed  not reported
-9c4301b, make ci  final      0.231  0.000  -0.547  none        0           not reported
-928084f, final    placement  0.124  0.000  -0.554  not routed  not routed  1,303,960
-928084f, final    tree       0.096  0.000  0.100   not routed  not routed  not reported
-928084f, final    final      0.001  0.000  0.031   none        0           not reported
-================  =========  =====  =====  ======  ==========  ==========  ===============
+================  =========  ======  ========  ======  ==========  ==========  ===============
+Run               Stage      WNS     TNS       Hold    Overflow    Router DRC  Cell area (um2)
+================  =========  ======  ========  ======  ==========  ==========  ===============
+9c4301b, make ci  placement  0.131   0.000     -0.486  not routed  not routed  1,323,106
+9c4301b, make ci  tree       0.208   0.000     0.100   not routed  not routed  not reported
+9c4301b, make ci  final      0.231   0.000     -0.547  none        0           not reported
+928084f, final    placement  0.124   0.000     -0.554  not routed  not routed  1,303,960
+928084f, final    tree       0.096   0.000     0.100   not routed  not routed  not reported
+928084f, final    final      0.001   0.000     0.031   none        0           not reported
+c826857, final    placement  -0.948  -175.839  -0.549  not routed  not routed  1,344,405
+c826857, final    tree       -0.937  -273.962  0.100   not routed  not routed  not reported
+c826857, final    final      -0.068  -0.093    0.045   none        0           not reported
+================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
 tree row uses placement parasitics with the clocks propagated. The final row of
@@ -43,3 +46,5 @@ Records
 - ``capture_clock.rst``: each macro shares a tree net with its capture flops.
 - ``hold_repair.rst``: final timing on extracted wires, hold repair before the
   fillers, via resistance and estimates that follow extraction.
+- ``fences.rst``: a fence for each lane and unit, and macros on their capture
+  flops' branch.
