@@ -272,6 +272,7 @@ package lpc_model_pkg;
     bit         wtr_expired;
     bit         last_sf_sd;
     bit         far_ok;
+    bit         far_tie;
 
     n        = s;
     v        = '0;
@@ -347,7 +348,8 @@ package lpc_model_pkg;
     last_sf_sd = (s.tx_request == REQ_SF || s.tx_request == REQ_SD) && s.signal;
     wtr_state  = n.revertive && !clear &&
                  (last_sf_sd || (s.tx_request == REQ_WTR && !wtr_expired));
-    dnr_state  = !n.revertive && !clear && (last_sf_sd || s.tx_request == REQ_DNR);
+    dnr_state  = !n.revertive && !clear &&
+                 (last_sf_sd || s.tx_request == REQ_DNR || (s.tx_request == REQ_EXER && s.signal));
     if (n.command == CMD_LO)      begin local_code = REQ_LO;   local_signal = 1'b0; end
     else if (n.effective[SFP])    begin local_code = REQ_SFP;  local_signal = 1'b0; end
     else if (n.command == CMD_FS) begin local_code = REQ_FS;   local_signal = 1'b1; end
@@ -356,7 +358,7 @@ package lpc_model_pkg;
     else if (n.effective[SDP])    begin local_code = REQ_SD;   local_signal = 1'b0; end
     else if (n.command == CMD_MS) begin local_code = REQ_MS;   local_signal = 1'b1; end
     else if (wtr_state)           begin local_code = REQ_WTR;  local_signal = 1'b1; end
-    else if (n.command == CMD_EXER) begin local_code = REQ_EXER; local_signal = 1'b0; end
+    else if (n.command == CMD_EXER) begin local_code = REQ_EXER; local_signal = dnr_state; end
     else if (dnr_state)           begin local_code = REQ_DNR;  local_signal = 1'b1; end
     else                          begin local_code = REQ_NR;   local_signal = 1'b0; end
 
@@ -374,8 +376,12 @@ package lpc_model_pkg;
     end
 
     // Top request
-    far_ok = n.enable && n.far_valid && !n.fop_pm && !n.fop_inv;
-    if (far_ok && n.far_request > local_code) begin
+    far_ok  = n.enable && n.far_valid && !n.fop_pm && !n.fop_inv;
+
+    // A far-end SD with signal 1 beats a local SD with signal 0 of the same code, so that an
+    // end with SD-W and an end with SD-P both select protection.
+    far_tie = n.far_request == REQ_SD && n.far_signal && local_code == REQ_SD && !local_signal;
+    if (far_ok && (n.far_request > local_code || far_tie)) begin
       top_code     = n.far_request;
       top_signal   = n.far_signal;
       n.tx_request = REQ_NR;
