@@ -213,6 +213,7 @@ module lpc_tb;
   longint      aps_cycle[CONNECTIONS];
   logic [31:0] aps_last[CONNECTIONS];
   int          aps_count[CONNECTIONS];
+  logic [4:0]  aps_history[int][$];
 
   // Interval watch on chosen connections. A message counts as isolated when its stream
   // carried nothing else for QUIET cycles on either side and its beats left back to back,
@@ -536,6 +537,8 @@ module lpc_tb;
           aps_cycle[c] = cyc;
           aps_last[c]  = d;
           aps_count[c]++;
+          if (aps_history.exists(c))
+            aps_history[c].push_back({d[31:28], d[16]});
           trk[c].see_aps(d, cyc);
           touch(c);
           tx_mid[k] = 1'b0;
@@ -1229,6 +1232,13 @@ module lpc_tb;
                      aps_count[c], limit, count));
   endtask
 
+  task automatic expect_sweep_clock(input string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (!value[1])
+      fail($sformatf("STATUS %h %s: the sweep clock is off", value, what));
+  endtask
+
   task automatic expect_sweep_stopped(input string what);
     logic [31:0] value;
     reg_read(REG_STATUS, value);
@@ -1840,11 +1850,53 @@ module lpc_tb;
   localparam logic [3:0] F_SFP  = 4'b0100;
   localparam logic [3:0] F_SDP  = 4'b1000;
 
+  // Directed outcomes, judged from the ports without the model
+  function automatic logic [4:0] sent(logic [3:0] code, logic signal);
+    return {code, signal};
+  endfunction
+
+  function automatic string sent_text(logic [4:0] value);
+    return $sformatf("%s %0d", code_name(value[4:1]), value[0]);
+  endfunction
+
+  // Last APS and map entry of a connection; the selector takes the signal, and the bridge
+  // does too in 1:1
+  function automatic void expect_outcome(int c, logic [4:0] value, string what);
+    logic [1:0] entry;
+    logic [1:0] wanted;
+    entry  = last_word[c / 8][16 * (c % 8) +: 2];
+    wanted = {config_of[c][1] ? value[0] : 1'b1, value[0]};
+    if (aps_last[c][31:28] != value[4:1] || aps_last[c][23:16] != {7'd0, value[0]} ||
+        aps_last[c][15:8] != {7'd0, value[0]})
+      fail($sformatf("%s: connection %0d sent %s last, expected %s", what, c,
+                     aps_text(aps_last[c]), sent_text(value)));
+    if (entry != wanted)
+      fail($sformatf("%s: connection %0d map bridge/selector %b, expected %b", what, c, entry,
+                     wanted));
+  endfunction
+
+  // Every APS a connection sent, in order
+  function automatic void expect_history(int c, logic [4:0] values[$], string what);
+    string seen;
+    string wanted;
+    seen   = "";
+    wanted = "";
+    foreach (aps_history[c][i])
+      seen = {seen, " ", sent_text(aps_history[c][i])};
+    foreach (values[i])
+      wanted = {wanted, " ", sent_text(values[i])};
+    if (seen != wanted)
+      fail($sformatf("%s: connection %0d sent%s, expected%s", what, c, seen, wanted));
+  endfunction
+
   task automatic test_scenarios();
     int          sc[string];
     int          conns[$];
     int          round_cycles;
     logic [3:0]  mismatch;
+    logic [4:0]  after_round[string][$];
+    logic [4:0]  history[string][$];
+    string       directed[$];
     round_cycles = 2600;
     bring_up();
     rd_mode  = READ_SEQ;
@@ -1876,9 +1928,76 @@ module lpc_tb;
     sc["sfp_far"]    = connection_at(439, 4);
     sc["sd_both"]    = connection_at(452, 5);
     sc["wtr_again"]  = connection_at(465, 6);
+
+    // Directed cases from the APS exchange model: the SD tie in both orders of arrival and
+    // in one message, the far end's NR with signal 1, a far-end FS during WTR, exercise
+    // inside and outside the do-not-revert state
+    directed = '{"tie_local", "tie_local_1p1", "tie_far", "tie_far_1p1", "tie_one",
+                 "tie_one_1p1", "sdw_local", "sdw_local_1p1", "sdw_far", "sdw_far_1p1",
+                 "sdp_sd_null", "sdw_sd_normal", "nr_far", "wtr_far_fs", "exer_dnr",
+                 "exer_dnr_1p1", "exer_nr"};
+    foreach (directed[i])
+      sc[directed[i]] = connection_at(100 + 2 * i, i % LANES);
     foreach (sc[name]) begin
       conns.push_back(sc[name]);
       config_of[sc[name]] = config_data(1'b1, 1'b1, 1'b1, 0, 1);
+    end
+
+    // Names ending in _1p1 are 1+1, and the exercise cases are non-revertive
+    foreach (directed[i]) begin
+      string name;
+      bit    one_plus_one;
+      name         = directed[i];
+      one_plus_one = name.substr(name.len() - 4, name.len() - 1) == "_1p1";
+      aps_history[sc[name]] = {};
+      config_of[sc[name]]   = config_data(1'b1, !one_plus_one, name.substr(0, 3) != "exer", 0,
+                                          1);
+    end
+
+    // Last APS after each of rounds 1 to 5, and every APS sent
+    after_round["tie_local"]     = '{sent(REQ_SD, 0), sent(REQ_NR, 1), sent(REQ_NR, 1),
+                                     sent(REQ_NR, 0), sent(REQ_NR, 0)};
+    history["tie_local"]         = '{sent(REQ_NR, 0), sent(REQ_SD, 0), sent(REQ_NR, 1),
+                                     sent(REQ_NR, 0)};
+    after_round["tie_far"]       = '{sent(REQ_NR, 1), sent(REQ_NR, 1), sent(REQ_NR, 1),
+                                     sent(REQ_NR, 0), sent(REQ_NR, 0)};
+    history["tie_far"]           = '{sent(REQ_NR, 0), sent(REQ_NR, 1), sent(REQ_NR, 0)};
+    after_round["tie_one"]       = after_round["tie_far"];
+    history["tie_one"]           = history["tie_far"];
+    after_round["sdw_local"]     = '{sent(REQ_SD, 1), sent(REQ_SD, 1), sent(REQ_SD, 1),
+                                     sent(REQ_SD, 1), sent(REQ_SD, 1)};
+    history["sdw_local"]         = '{sent(REQ_NR, 0), sent(REQ_SD, 1)};
+    after_round["sdw_far"]       = '{sent(REQ_NR, 0), sent(REQ_SD, 1), sent(REQ_SD, 1),
+                                     sent(REQ_SD, 1), sent(REQ_SD, 1)};
+    history["sdw_far"]           = history["sdw_local"];
+    after_round["sdp_sd_null"]   = '{sent(REQ_SD, 0), sent(REQ_SD, 0), sent(REQ_SD, 0),
+                                     sent(REQ_SD, 0), sent(REQ_SD, 0)};
+    history["sdp_sd_null"]       = '{sent(REQ_NR, 0), sent(REQ_SD, 0)};
+    after_round["sdw_sd_normal"] = after_round["sdw_local"];
+    history["sdw_sd_normal"]     = history["sdw_local"];
+    after_round["nr_far"]        = '{sent(REQ_NR, 1), sent(REQ_NR, 0), sent(REQ_NR, 0),
+                                     sent(REQ_NR, 0), sent(REQ_NR, 0)};
+    history["nr_far"]            = '{sent(REQ_NR, 0), sent(REQ_NR, 1), sent(REQ_NR, 0)};
+    after_round["wtr_far_fs"]    = '{sent(REQ_SF, 1), sent(REQ_WTR, 1), sent(REQ_NR, 1),
+                                     sent(REQ_NR, 0), sent(REQ_NR, 0)};
+    history["wtr_far_fs"]        = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_WTR, 1),
+                                     sent(REQ_NR, 1), sent(REQ_NR, 0)};
+    after_round["exer_dnr"]      = '{sent(REQ_SF, 1), sent(REQ_DNR, 1), sent(REQ_EXER, 1),
+                                     sent(REQ_EXER, 1), sent(REQ_NR, 0)};
+    history["exer_dnr"]          = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_DNR, 1),
+                                     sent(REQ_EXER, 1), sent(REQ_NR, 0)};
+    after_round["exer_nr"]       = '{sent(REQ_EXER, 0), sent(REQ_EXER, 0), sent(REQ_NR, 0),
+                                     sent(REQ_NR, 0), sent(REQ_NR, 0)};
+    history["exer_nr"]           = '{sent(REQ_NR, 0), sent(REQ_EXER, 0), sent(REQ_NR, 0)};
+    foreach (directed[i]) begin
+      string name;
+      string base;
+      name = directed[i];
+      base = name.substr(0, name.len() - 5);
+      if (!after_round.exists(name)) begin
+        after_round[name] = after_round[base];
+        history[name]     = history[base];
+      end
     end
     config_of[sc["holdoff"]]  = config_data(1'b1, 1'b1, 1'b1, 3, 1);
     config_of[sc["ho_short"]] = config_data(1'b1, 1'b1, 1'b1, 20, 1);
@@ -1909,12 +2028,31 @@ module lpc_tb;
     send_message(sc["sfp_far"], F_NONE, 1'b1, far_aps(sc["sfp_far"], REQ_FS, 1'b1));
     send_message(sc["sd_both"], F_SDW | F_SDP, 1'b0, '0);
     send_message(sc["wtr_again"], F_SFW, 1'b0, '0);
+    send_message(sc["tie_local"], F_SDP, 1'b0, '0);
+    send_message(sc["tie_local_1p1"], F_SDP, 1'b0, '0);
+    send_message(sc["tie_far"], F_NONE, 1'b1, far_aps(sc["tie_far"], REQ_SD, 1'b1));
+    send_message(sc["tie_far_1p1"], F_NONE, 1'b1, far_aps(sc["tie_far_1p1"], REQ_SD, 1'b1));
+    send_message(sc["tie_one"], F_SDP, 1'b1, far_aps(sc["tie_one"], REQ_SD, 1'b1));
+    send_message(sc["tie_one_1p1"], F_SDP, 1'b1, far_aps(sc["tie_one_1p1"], REQ_SD, 1'b1));
+    send_message(sc["sdw_local"], F_SDW, 1'b0, '0);
+    send_message(sc["sdw_local_1p1"], F_SDW, 1'b0, '0);
+    send_message(sc["sdw_far"], F_NONE, 1'b1, far_aps(sc["sdw_far"], REQ_SD, 1'b0));
+    send_message(sc["sdw_far_1p1"], F_NONE, 1'b1, far_aps(sc["sdw_far_1p1"], REQ_SD, 1'b0));
+    send_message(sc["sdp_sd_null"], F_SDP, 1'b1, far_aps(sc["sdp_sd_null"], REQ_SD, 1'b0));
+    send_message(sc["sdw_sd_normal"], F_SDW, 1'b1, far_aps(sc["sdw_sd_normal"], REQ_SD, 1'b1));
+    send_message(sc["nr_far"], F_NONE, 1'b1, far_aps(sc["nr_far"], REQ_FS, 1'b1));
+    send_message(sc["wtr_far_fs"], F_SFW, 1'b0, '0);
+    send_message(sc["exer_dnr"], F_SFW, 1'b0, '0);
+    send_message(sc["exer_dnr_1p1"], F_SFW, 1'b0, '0);
     operator_command(sc["lockout"], CMD_LO);
     operator_command(sc["forced"], CMD_FS);
     operator_command(sc["manual"], CMD_MS);
     operator_command(sc["exercise"], CMD_EXER);
     operator_command(sc["lo_far"], CMD_LO);
+    operator_command(sc["exer_nr"], CMD_EXER);
     wait_cycles(round_cycles);
+    foreach (directed[i])
+      expect_outcome(sc[directed[i]], after_round[directed[i]][0], "round 1");
 
     // Round 2
     note("round 2");
@@ -1937,11 +2075,27 @@ module lpc_tb;
     send_message(sc["lo_far"], F_NONE, 1'b1, far_aps(sc["lo_far"], REQ_SF, 1'b1));
     send_message(sc["sd_both"], F_SDP, 1'b0, '0);
     send_message(sc["wtr_again"], F_NONE, 1'b0, '0);
+    // The far end's SD reaches tie_local now, and the other tie cases see SD-P again
+    foreach (directed[i])
+      if (directed[i].substr(0, 3) == "tie_")
+        send_message(sc[directed[i]], F_SDP, directed[i].substr(0, 8) == "tie_local",
+                     far_aps(sc[directed[i]], REQ_SD, 1'b1));
+    send_message(sc["sdw_local"], F_SDW, 1'b1, far_aps(sc["sdw_local"], REQ_SD, 1'b0));
+    send_message(sc["sdw_local_1p1"], F_SDW, 1'b1, far_aps(sc["sdw_local_1p1"], REQ_SD, 1'b0));
+    send_message(sc["sdw_far"], F_SDW, 1'b0, '0);
+    send_message(sc["sdw_far_1p1"], F_SDW, 1'b0, '0);
+    send_message(sc["nr_far"], F_NONE, 1'b1, far_aps(sc["nr_far"], REQ_NR, 1'b1));
+    send_message(sc["wtr_far_fs"], F_NONE, 1'b0, '0);
+    send_message(sc["exer_dnr"], F_NONE, 1'b0, '0);
+    send_message(sc["exer_dnr_1p1"], F_NONE, 1'b0, '0);
+    send_message(sc["exer_nr"], F_NONE, 1'b0, '0);
     operator_command(sc["exercise"], CMD_CLEAR);
     operator_command(sc["sf_fs"], CMD_FS);
     configure(sc["reconfig"], 1'b1, 1'b0, 1'b1, 0, 1);
     configure(sc["disable"], 1'b0, 1'b0, 1'b1, 0, 1);
     wait_cycles(round_cycles);
+    foreach (directed[i])
+      expect_outcome(sc[directed[i]], after_round[directed[i]][1], "round 2");
 
     // Round 3
     note("round 3");
@@ -1960,7 +2114,16 @@ module lpc_tb;
     operator_command(sc["sf_fs"], CMD_CLEAR);
     operator_command(sc["lo_far"], CMD_CLEAR);
     configure(sc["disable"], 1'b1, 1'b0, 1'b1, 0, 1);
+    foreach (directed[i])
+      if (directed[i].substr(0, 3) == "tie_")
+        send_message(sc[directed[i]], F_NONE, 1'b0, '0);
+    send_message(sc["wtr_far_fs"], F_NONE, 1'b1, far_aps(sc["wtr_far_fs"], REQ_FS, 1'b1));
+    operator_command(sc["exer_dnr"], CMD_EXER);
+    operator_command(sc["exer_dnr_1p1"], CMD_EXER);
+    operator_command(sc["exer_nr"], CMD_CLEAR);
     wait_cycles(round_cycles);
+    foreach (directed[i])
+      expect_outcome(sc[directed[i]], after_round[directed[i]][2], "round 3");
 
     // Round 4
     note("round 4");
@@ -1972,14 +2135,26 @@ module lpc_tb;
     send_message(sc["wtr_again"], F_NONE, 1'b0, '0);
     operator_command(sc["forced"], CMD_CLEAR);
     operator_command(sc["manual"], CMD_CLEAR);
+    foreach (directed[i])
+      if (directed[i].substr(0, 3) == "tie_")
+        send_message(sc[directed[i]], F_NONE, 1'b1, far_aps(sc[directed[i]], REQ_NR, 1'b0));
+    send_message(sc["wtr_far_fs"], F_NONE, 1'b1, far_aps(sc["wtr_far_fs"], REQ_NR, 1'b0));
+    send_message(sc["exer_dnr"], F_NONE, 1'b0, '0);
+    send_message(sc["exer_dnr_1p1"], F_NONE, 1'b0, '0);
     wait_cycles(round_cycles);
+    foreach (directed[i])
+      expect_outcome(sc[directed[i]], after_round[directed[i]][3], "round 4");
 
     // Round 5
     note("round 5");
     send_message(sc["far_end"], F_SDP, 1'b1, far_aps(sc["far_end"], REQ_SF, 1'b1));
     send_message(sc["fop"], F_NONE, 1'b1, aps_word(REQ_SF, protection_type(1'b1, 1'b1),
                                                    8'd2, 8'd1));
+    operator_command(sc["exer_dnr"], CMD_CLEAR);
+    operator_command(sc["exer_dnr_1p1"], CMD_CLEAR);
     wait_cycles(round_cycles);
+    foreach (directed[i])
+      expect_outcome(sc[directed[i]], after_round[directed[i]][4], "round 5");
 
     // Round 6
     note("round 6");
@@ -1995,6 +2170,8 @@ module lpc_tb;
     wait_cycles(round_cycles);
 
     final_check(conns, 1'b1);
+    foreach (directed[i])
+      expect_history(sc[directed[i]], history[directed[i]], directed[i]);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -2273,6 +2450,120 @@ module lpc_tb;
   // events: merging in the event buffer and pushes around a connection's visit
   // ---------------------------------------------------------------------------------------
 
+  // Lane pipeline finding L1: one lane's buffer full with 16 waiting connections, and a
+  // further push for the first of them at each offset around its search. A push in the
+  // search cycle cannot merge and must wait for a free entry, which the write of that
+  // connection gives. The fill carries far SF and the push far NR, so a merged push sends
+  // nothing and one that missed the search sends NR 1 at this visit and NR 0 at the next.
+  // A running wait-to-restore keeps the sweep going, so that every visit stays on one phase.
+  localparam int EVENT_DEPTH    = 16;
+  localparam int SEARCH_FIRST   = -18;
+  localparam int SEARCH_OFFSETS = 16;
+
+  task automatic full_buffer_search(input int first[$], input int timer_conn);
+    longint phase[$];
+    int     count[$];
+    int     merged_max[$];
+    int     split_min[$];
+    int     stall_max[$];
+
+    // Start a wait-to-restore
+    send_message(timer_conn, F_SFW, 1'b0, '0);
+    wait_aps(timer_conn, aps_count[timer_conn] + 1, 2 * SWEEP);
+    send_message(timer_conn, F_NONE, 1'b0, '0);
+    wait_aps(timer_conn, aps_count[timer_conn] + 1, 2 * SWEEP);
+
+    // Phase of each first connection from an isolated visit
+    foreach (first[g]) begin
+      count.push_back(aps_count[first[g]]);
+      send_message(first[g], F_NONE, 1'b1, far_aps(first[g], REQ_SF, 1'b1));
+    end
+    foreach (first[g]) begin
+      wait_aps(first[g], count[g] + 1, 2 * SWEEP);
+      phase.push_back(aps_cycle[first[g]]);
+      merged_max.push_back(-1000);
+      split_min.push_back(1000);
+      stall_max.push_back(0);
+      send_message(first[g], F_NONE, 1'b1, far_aps(first[g], REQ_NR, 1'b0));
+    end
+    wait_cycles(2 * SWEEP);
+
+    for (int t = 0; t < SEARCH_OFFSETS; t++) begin
+      int     offset;
+      longint due[$];
+      longint stalls[$];
+      longint last_due;
+      offset   = SEARCH_FIRST + t;
+      last_due = 0;
+      count.delete();
+
+      // Fill each buffer, then the push and messages behind it on the same stream, for a
+      // lane that no group uses
+      foreach (first[g]) begin
+        longint d;
+        d = phase[g];
+        while (d < cyc + 600)
+          d += SWEEP;
+        due.push_back(d);
+        if (d > last_due)
+          last_due = d;
+        count.push_back(aps_count[first[g]]);
+        stalls.push_back(rx_stall_cycles[stream_of(first[g])]);
+        send_message(first[g], F_NONE, 1'b1, far_aps(first[g], REQ_SF, 1'b1), d - 400);
+        for (int i = 1; i < EVENT_DEPTH; i++)
+          send_message(first[g] + LANES * i, 4'(t % 3), 1'b0, '0);
+        send_message(first[g], F_NONE, 1'b1, far_aps(first[g], REQ_NR, 1'b0), d + offset);
+        for (int i = 0; i < 6; i++)
+          send_message(connection_at(index_of(first[g]) + i, LANES - 1), 4'(t % 3), 1'b0, '0);
+      end
+      while (cyc < last_due + SWEEP + 300)
+        @(posedge clk);
+
+      // Merged pushes send nothing, the others NR 1 at this visit and NR 0 at the next
+      foreach (first[g]) begin
+        int     c;
+        int     sent_now;
+        longint arrival;
+        longint late;
+        c        = first[g];
+        sent_now = aps_count[c] - count[g];
+        arrival  = rx_tail_cycle[c] - due[g];
+        late     = aps_cycle[c] - due[g] - SWEEP;
+        if (rx_stall_cycles[stream_of(c)] - stalls[g] > stall_max[g])
+          stall_max[g] = rx_stall_cycles[stream_of(c)] - stalls[g];
+        if (sent_now == 0) begin
+          if (arrival > merged_max[g])
+            merged_max[g] = arrival;
+        end else if (sent_now == 2 && aps_last[c][31:28] == REQ_NR && !aps_last[c][16]) begin
+          if (arrival < split_min[g])
+            split_min[g] = arrival;
+          if (late > 4 || late < -4)
+            fail($sformatf("connection %0d: APS %0d cycles off its visit phase", c, late));
+        end else begin
+          fail($sformatf("connection %0d: %0d APS after a push at offset %0d, last %s", c,
+                         sent_now, arrival, aps_text(aps_last[c])));
+        end
+      end
+    end
+
+    // Merged below one arrival offset, evaluated at the next sweep from there on
+    foreach (first[g]) begin
+      note($sformatf("lane %0d index %0d: merged up to offset %0d, next sweep from %0d, %s %0d",
+                     first[g] % LANES, index_of(first[g]), merged_max[g], split_min[g],
+                     "longest receive stall", stall_max[g]));
+      if (merged_max[g] < -900 || split_min[g] > 900)
+        fail($sformatf("connection %0d: offsets %0d to %0d stay on one side of the search",
+                       first[g], SEARCH_FIRST, SEARCH_FIRST + SEARCH_OFFSETS - 1));
+      else if (merged_max[g] >= split_min[g])
+        fail($sformatf("connection %0d: a push at offset %0d merged, one at %0d missed %s",
+                       first[g], merged_max[g], split_min[g], "the search"));
+      if (stall_max[g] > 4)
+        fail($sformatf("connection %0d: receive ready low for %0d cycles, %s", first[g],
+                       stall_max[g], "though the entry's write frees one within 4"));
+    end
+    operator_command(timer_conn, CMD_CLEAR);
+  endtask
+
   task automatic test_events();
     int          block[$];
     int          all[$];
@@ -2289,6 +2580,8 @@ module lpc_tb;
     int          buffered[LANES];
     int          pulsed[LANES];
     int          primer_late;
+    int          searched[$];
+    int          timer_conn;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_IMMEDIATE;
@@ -2309,6 +2602,11 @@ module lpc_tb;
       config_of[c] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
     end
     primer_late = connection_at(252, 0);
+    searched    = '{connection_at(440, 6), connection_at(161, 5)};
+    timer_conn  = connection_at(470, 2);
+    foreach (searched[i])
+      config_of[searched[i]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    config_of[timer_conn] = config_data(1'b1, 1'b1, 1'b1, 0, 8);
     for (int l = 0; l < LANES; l++) begin
       buffered[l] = connection_at(299, l);
       pulsed[l]   = connection_at(250, l);
@@ -2320,10 +2618,13 @@ module lpc_tb;
     all.push_back(e2);
     all.push_back(e3);
     all.push_back(q);
+    all.push_back(timer_conn);
     for (int l = 0; l < LANES; l++) begin
       all.push_back(buffered[l]);
       all.push_back(pulsed[l]);
     end
+    foreach (searched[i])
+      all.push_back(searched[i]);
     configure_list(all);
     set_tick(64);
 
@@ -2429,6 +2730,10 @@ module lpc_tb;
       if (aps_last[block[i]][31:28] != REQ_SFP)
         fail($sformatf("connection %0d: last APS %s after the SF-P push", block[i],
                        aps_text(aps_last[block[i]])));
+
+    note("full buffer around the search");
+    full_buffer_search(searched, timer_conn);
+    wait_quiet(20_000);
 
     // R2-1: a 100-cycle SF pulse merged before the visit, on a quiet block, revertive with a
     // hold-off of zero. Protection, then wait-to-restore at the recheck visit one sweep
@@ -2652,6 +2957,7 @@ module lpc_tb;
     int          burst[$];
     longint      stalls_before;
     int          counts[int];
+    int          held[$];
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_DELAYED;
@@ -2670,11 +2976,16 @@ module lpc_tb;
       burst.push_back(c);
       config_of[c] = config_data(1'b1, l[0], 1'b0, 0, 1);
     end
+    held = '{connection_at(450, 4), connection_at(452, 4), connection_at(453, 4)};
+    foreach (held[i])
+      config_of[held[i]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
     begin
       int both[$];
       both = all;
       foreach (burst[i])
         both.push_back(burst[i]);
+      foreach (held[i])
+        both.push_back(held[i]);
       configure_list(both);
     end
 
@@ -2737,12 +3048,55 @@ module lpc_tb;
         fail($sformatf("connection %0d: %0d APS after the burst, expected 1", burst[i],
                        aps_count[burst[i]] - counts[burst[i]]));
 
+    // Lane pipeline cases: three connections of one lane and stream changed while the stream
+    // is held. The first update waits at the pins and the second in the lane's APS register,
+    // which must keep the sweep clock running after the sweep stops. The third push meets
+    // that stopped sweep and full register, and its update, made by the last write of a slot
+    // pair, must wait in its word with no other work left. A second change of the first
+    // connection must leave as its latest state.
+    note("three connections of one lane held");
+    wait_cycles(2 * SWEEP);
+    expect_sweep_stopped("before the held stream");
+    foreach (held[i])
+      counts[held[i]] = aps_count[held[i]];
+    tx_mode[3]              = TX_HOLD;
+    settings.hold_output[3] = 1'b1;
+    settings.coalesce[3]    = 1'b1;
+    foreach (held[i]) begin
+      send_message(held[i], F_NONE, 1'b1, far_aps(held[i], REQ_SF, 1'b1));
+      wait_cycles(3 * SWEEP);
+      if (i > 0)
+        expect_sweep_clock($sformatf("with %0d updates waiting for a held stream", i + 1));
+    end
+    send_message(held[0], F_NONE, 1'b1, far_aps(held[0], REQ_NR, 1'b0));
+    wait_cycles(3 * SWEEP);
+    foreach (held[i])
+      if (aps_count[held[i]] != counts[held[i]])
+        fail($sformatf("connection %0d: APS left a held stream", held[i]));
+    note("stream 3 released");
+    tx_mode[3]              = TX_READY;
+    settings.hold_output[3] = 1'b0;
+    settings.released[3]    = cyc;
+    wait_quiet(20_000);
+    settings.coalesce[3] = 1'b0;
+    wait_cycles(2 * SWEEP);
+    expect_sweep_stopped("after the held updates left");
+    foreach (held[i])
+      if (aps_count[held[i]] - counts[held[i]] != (i == 0 ? 2 : 1))
+        fail($sformatf("connection %0d: %0d APS after the release, expected %0d", held[i],
+                       aps_count[held[i]] - counts[held[i]], i == 0 ? 2 : 1));
+    expect_outcome(held[0], sent(REQ_NR, 1'b0), "held stream");
+    expect_outcome(held[1], sent(REQ_NR, 1'b1), "held stream");
+    expect_outcome(held[2], sent(REQ_NR, 1'b1), "held stream");
+
     all.delete();
     for (int i = 0; i < 32; i += 5)
       all.push_back(connection_at((i / 8) * 128 + 10 + 13 * (i % 8), i % 8));
     foreach (burst[i])
       all.push_back(burst[i]);
     all.push_back(connection_at(1, 0));
+    foreach (held[i])
+      all.push_back(held[i]);
     final_check(all, 1'b1);
   endtask
 
@@ -3757,7 +4111,9 @@ module lpc_tb;
   // backpressure, DR-5 events, DR-6 timers, DR-7 idle, DR-10 latency, R2-1 events (short
   // pulse, pulses on each lane), R2-2 resets (failed-over connection enabled again), R2-3
   // timers (hold-off against wait-to-restore), R2-4 resets (ring reset across a transfer).
-  // DR-8, DR-9 and DR-11 are layout cases with no bench test.
+  // DR-8, DR-9 and DR-11 are layout cases with no bench test. Protocol model cases: A1 to A3
+  // and exercise in the do-not-revert state in scenarios, L1 in events, and the lane output
+  // register cases of the lane pipeline model in backpressure.
   initial begin
     string name;
     int    seed;
