@@ -8,7 +8,10 @@ fixed for each one, and the fixes are part of *Specification of lpc_top* and
 *Interface of lpc_top*. Rows DR-1 to DR-11 come from the first review of the
 plan and rows R2-1 to R2-4 from a second one. The testbench runs are named in
 *Specification of lpc_top*, section Verification. The state of a case becomes
-closed when the run that covers it passes.
+closed when the run that covers it passes. Bench results are from
+``signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage``
+at commit 7af2ff1, layout figures from the first whole sign-off run (see the
+run records).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,7 @@ closed when the run that covers it passes.
        work, and a sender holds its request until it is taken.
      - Testbench runs events (SF while the sweep is stopped), ring (command
        while stopped) and timers (WTR with no other traffic)
-     - open
+     - closed: runs timers and ring pass
    * - DR-2
      - ``fab_swap_req`` was the log's not-empty flag and stayed high through the
        copy. With an immediate acknowledge and eight logged updates the fabric
@@ -43,7 +46,7 @@ closed when the run that covers it passes.
      - Testbench run map (three or more logged updates with an immediate
        acknowledge, an acknowledge in each cycle of a copy, both banks checked
        after each swap)
-     - open
+     - closed: run map passes
    * - DR-3
      - One APS output register in each lane served all four streams. With
        ``fr_tx_ready[2]`` held low, all the lanes' registers filled with stream 2
@@ -52,7 +55,7 @@ closed when the run that covers it passes.
      - Each lane has one APS output register a stream.
      - Testbench run backpressure (one stream's ready held low while the other
        three are checked)
-     - open
+     - closed: run backpressure passes
    * - DR-4
      - A full lane output register did not keep the sweep clock running. After
        a burst that filled all eight APS registers as the last traffic, the gate
@@ -61,7 +64,7 @@ closed when the run that covers it passes.
      - A full lane output register is part of the sweep gate's enable.
      - Testbench run backpressure (burst on one index of all lanes as the last
        traffic, then each APS message checked)
-     - open
+     - closed: run backpressure passes
    * - DR-5
      - An event that merged into an entry in the cycle the sweep searched it was
        freed at the write without being evaluated, so an SF-P rise was lost
@@ -71,7 +74,7 @@ closed when the run that covers it passes.
        flight, takes a new entry and is evaluated in the next sweep.
      - Testbench run events (a push in each cycle from the search to the
        write) and the Murphi model of the lane pipeline
-     - open
+     - closed: run events passes; the lane pipeline model passes
    * - DR-6
      - A tick between the timer compare and the lane's visit made the post-tick
        sweep miss that connection. With an equality compare the timer then never
@@ -81,7 +84,7 @@ closed when the run that covers it passes.
        new position, and expiry uses a compare that is safe across wheel wrap.
      - Testbench run timers (a tick at each offset around one compare, a
        deadline across a wheel wrap)
-     - open
+     - closed: run timers passes
    * - DR-7
      - The timer writes trail the lanes by two slot pairs, so a rule to stop
        after all writes in flight could not be met. The sweep did not stop
@@ -91,7 +94,7 @@ closed when the run that covers it passes.
        held entries in registers across the stop.
      - Testbench run idle (``STATUS`` bit 1 reads 0 once the work is gone) and
        the idle-power ratio script
-     - open
+     - closed: run idle passes; idle power 14.4 % of full load
    * - DR-8
      - Delaying the capture flops' clock by 0.3 ns, on top of 0.27 to 0.33 ns
        of register skew, used up the 0.6 ns skew limit and added to the
@@ -103,7 +106,7 @@ closed when the run that covers it passes.
        capture, the capture closes with 0.06 to 0.12 ns without it.
      - Placed timing of all read-capture paths at the slow corner, and the
        clock insertion and skew script at each corner
-     - open
+     - closed: capture flops share the macro clock branch; sign-off skew 0.283 ns
    * - DR-9
      - Lanes 0 to 3 and lanes 4 to 7 shared two bands of about 0.72 mm² each,
        which were 69 to 97 % full before the tree and repair.
@@ -112,14 +115,14 @@ closed when the run that covers it passes.
        bank. The timer and map banks face lane patches or the map unit's patch.
      - Floorplan check, region densities at placement and after routing, each
        at most 65 %
-     - open
+     - closed on the plan outline: worst region 63.8 % after routing
    * - DR-10
      - A hold-off of zero started a timer one 100 ms step away, up to 12.5
        million cycles against a latency bound of 1,600 cycles.
      - minor
      - A hold-off of zero starts no timer, and the flag acts in the same visit.
      - Testbench run latency (hold-off zero)
-     - open
+     - closed: run latency passes, 1,037 cycles
    * - DR-11
      - The planned widths added up to 3,133 µm in a 3,130 µm core, and the
        fabric control ports beside rows 3 and 4 could not be registered at their
@@ -128,7 +131,7 @@ closed when the run that covers it passes.
      - West zone of 320 µm, channels of 150 µm and an east channel of about
        157 µm that may hold the port registers.
      - Floorplan check (pin sides, distance from each port to its register)
-     - open
+     - open: ``fab_swap_ack`` and ``fr_tx_ready`` reach logic before their register
    * - R2-1
      - A short SF pulse merged in the event buffer (rise, then fall before the
        visit, hold-off zero, quiet block) could leave the connection on
@@ -139,7 +142,7 @@ closed when the run that covers it passes.
        bit. The sweep keeps running until another visit evaluates the low level
        and starts the wait-to-restore.
      - Testbench run events (short SF pulse on a quiet block)
-     - open
+     - closed: run events passes
    * - R2-2
      - After a core-only reset the framers kept repeating the old APS (SF, for
        example), because lanes send APS only when it changes.
@@ -147,7 +150,7 @@ closed when the run that covers it passes.
      - Enabling a connection sets ``tx_pending`` and ``map_pending``, so it sends
        its current APS and writes its map entry at that visit.
      - Testbench run resets
-     - open
+     - closed: run resets passes
    * - R2-3
      - With one timer entry a connection, a hold-off that replaced a running
        wait-to-restore could leave the connection on protection indefinitely
@@ -156,7 +159,7 @@ closed when the run that covers it passes.
      - The hold-off replaces the WTR timer. When the hold-off stops with the
        request still WTR, the full WTR restarts.
      - Testbench run timers
-     - open
+     - closed: run timers passes
    * - R2-4
      - An asynchronous ring reset during a ring-to-core write could corrupt the
        address and data that the core samples.
@@ -166,4 +169,24 @@ closed when the run that covers it passes.
        handshake control is reset.
      - Testbench run resets (a ring reset in each cycle of a transfer) and the
        crossing check of sign-off
-     - open
+     - closed: run resets passes
+   * - M-1
+     - Found by the APS exchange model, not by the review. One end saw SD on
+       working and the other SD on protection. Each kept its own SD request,
+       since equal codes went to the local request, and in 1:1 each end bridged
+       where the other did not select.
+     - serious
+     - A far-end SD with signal 1 beats a local SD with signal 0, so both ends
+       select protection.
+     - Protocol model ``aps_exchange`` (``make model``); testbench run
+       scenarios (SD tie in both orders, 1+1 and 1:1)
+     - closed: run scenarios passes
+   * - M-2
+     - Found while writing the APS exchange model. Exercise carried signal 0,
+       so an exercise in the do-not-revert state moved both ends back to
+       working.
+     - minor
+     - Exercise requests the do-not-revert signal, and the do-not-revert state
+       holds after an exercise with signal 1.
+     - Testbench run scenarios (exercise in and out of do-not-revert)
+     - closed: run scenarios passes
