@@ -12,11 +12,11 @@ const
   CHANGE_BUDGET: 2;
   SETTLE_SEND_LIMIT: 16;
 
-  -- Set to true to let a far-end SD with signal 1 beat a local SD with signal 0.
-  -- The rule as specified (false) leaves SD-W at one end and SD-P at the other
+  -- True, as specified: a far-end SD with signal 1 beats a local SD with signal 0.
+  -- The earlier rule (false) leaves SD-W at one end and SD-P at the other
   -- selecting different paths. Applying the same tie break to NR locks both ends
   -- on protection after a forced switch is cleared.
-  SIGNAL_BREAKS_TIES: false;
+  SIGNAL_BREAKS_TIES: true;
 
   REQ_NR: 0;
   REQ_DNR: 1;

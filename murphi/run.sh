@@ -81,9 +81,25 @@ check() {
   fi
 }
 
-# APS exchange, as specified and with the SD tie broken by the signal
+# Check one run that must fail: the tie rule that the specification had before this model
+counterexample() {
+  local run=$1 expect=$2
+  shift 2
+  local before=$failed
+  check "$run" "$@"
+  if [ "$failed" -gt "$before" ] && grep -q "$expect" "$build/$run.log"; then
+    failed=$before
+    echo "[model] $run: failed as expected ($expect)"
+    printf '%-22s %-6s %12s %8s  %s\n' "$run" "FAILED" - - "as expected" >> "$summary"
+  else
+    failed=$((before + 1))
+    echo "[model] $run: expected the failure '$expect', which did not come"
+  fi
+}
+
+# APS exchange as specified, and the old equal-code tie that it disproved
 check aps_exchange aps_exchange
-check aps_exchange_sd_tie aps_exchange SIGNAL_BREAKS_TIES=true
+counterexample aps_exchange_old_tie "stable selector is bridged at the far end" aps_exchange SIGNAL_BREAKS_TIES=false
 
 # Lane pipeline at the sizes that fit the time limit
 check lane_pipeline lane_pipeline
