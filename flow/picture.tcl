@@ -6,4 +6,16 @@ read_lef $views/lef/sg13g2_stdcell.lef
 read_lef $views/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Hide the power grid, fill and labels, so that macros, cells and pins show
+set hidden {
+    {Nets/Power false}
+    {Nets/Ground false}
+    {Misc/Instances/Names false}
+    {Misc/Instances/Pins false}
+    {Instances/Physical/Fill\ cell false}
+}
+set options {}
+foreach option $hidden {
+    lappend options -display_option $option
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
