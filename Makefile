@@ -19,7 +19,7 @@ LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl $(FLOW_HOOK_ESTIMATE)
 # Show a stage's own progress lines and errors, keep the rest in its log
 PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts route final early picture check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route final early picture power-sources check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -54,13 +54,13 @@ $(FLOW_RESULTS)/3_grid.odb: $(STAMPS)/grid.sum
 	$(LAYOUT) -log $(LOGS)/3_grid.log flow/grid.tcl 2>&1 $(PROGRESS)
 
 # Scan flops and chains
-$(eval $(call inputs,scan,$(FLOW_RESULTS)/3_grid.odb flow/scan.tcl flow/settings/scan.tcl flow/fences.tcl flow/plan.tcl flow/settings/floorplan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs,scan,$(FLOW_RESULTS)/3_grid.odb flow/scan.tcl flow/settings/scan.tcl flow/trees.tcl flow/fences.tcl flow/plan.tcl flow/settings/floorplan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/4_scan.odb: $(STAMPS)/scan.sum
 	@echo "scan insertion"
 	$(LAYOUT) -log $(LOGS)/4_scan.log flow/scan.tcl 2>&1 $(PROGRESS)
 
 # Placement
-PLACE_INPUTS := flow/place.tcl flow/report_place.tcl flow/plan.tcl flow/settings/place.tcl flow/settings/floorplan.tcl
+PLACE_INPUTS := flow/place.tcl flow/report_place.tcl flow/plan.tcl flow/trees.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl
 $(eval $(call inputs,place,$(FLOW_RESULTS)/4_scan.odb $(PLACE_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/5_place.odb: $(STAMPS)/place.sum
 	@echo "placement"
@@ -146,6 +146,11 @@ ci:
 	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed$${failed#;}"; exit 1; fi; echo "ci: every step passed"
+
+# Supply sources for sign-off's drop analysis, one at each bump, on the final layout's straps
+power-sources: $(FLOW_RESULTS)/8_final.def
+	SOURCES_DEF=$< SOURCES_TOML=signoff/lpc_top.sources.toml $(LAYOUT) flow/power_sources.tcl \
+	    > $(LOGS)/power_sources.log 2>&1; status=$$?; grep -E '^power:|rror' $(LOGS)/power_sources.log; test $$status -eq 0
 
 # Picture of a layout for the documents, drawn by OpenROAD from the DEF
 PICTURE_DEF ?= $(FLOW_RESULTS)/5_place.def

@@ -31,13 +31,15 @@ foreach macro [macro_instances] {
 }
 clock_tree_synthesis {*}$cts_args
 
-# Hang each macro and its capture flops on the same tree net, the one above most of the flops'
-# leaf buffers: the macro's A_CLK directly, its flops through leaf buffers of their own. The
-# macro is then clocked one level before its flops, and on-chip variation acts only on that
-# last level, so the flops' clock cannot come first.
+# Hang each macro and its capture flops on the branch above most of the flops' leaf buffers,
+# through capture roots: the macro's A_CLK on a root, its flops on leaf buffers below the roots.
+# The macro is then clocked one level before its flops, and on-chip variation acts only on the
+# levels below the branch, so the flops' clock cannot come first.
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster $cts(capture_buffer)]
+set root_master [[ord::get_db] findMaster $cts(capture_parent)]
 set rebuilt 0
+set capture_roots {}
 foreach macro [lsort -command compare_names [macro_instances]] {
     set clock_pin [$macro findITerm A_CLK]
     set flops {}
@@ -65,6 +67,22 @@ foreach macro [lsort -command compare_names [macro_instances]] {
     }
     set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $branches] 0]
     set flops [lsort -integer -index 1 $flops]
+
+    # Capture roots on the branch: the kit's fanout limit of 8 leaves no room for the macro and
+    # eight leaves on one net, so each root takes part of the leaves and the nearest the macro too
+    set roots {}
+    set leaves_per_root [expr {($cts(cluster_size) - 1)}]
+    set leaf_count [expr {([llength $flops] + $cts(cluster_size) - 1) / $cts(cluster_size)}]
+    set root_count [expr {($leaf_count + $leaves_per_root - 1) / $leaves_per_root}]
+    for {set index 0} {$index < $root_count} {incr index} {
+        set name "[$macro getName]_capture_root_$index"
+        set root [odb::dbInst_create $block $root_master $name]
+        set root_net [odb::dbNet_create $block $name]
+        $root_net setSigType CLOCK
+        [$root findITerm A] connect $parent
+        [$root findITerm X] connect $root_net
+        lappend roots $root $root_net
+    }
     set group 0
     for {set first 0} {$first < [llength $flops]} {incr first $cts(cluster_size)} {
         set members [lrange $flops $first [expr {$first + $cts(cluster_size) - 1}]]
@@ -72,7 +90,8 @@ foreach macro [lsort -command compare_names [macro_instances]] {
         set buffer [odb::dbInst_create $block $leaf_master $name]
         set branch [odb::dbNet_create $block $name]
         $branch setSigType CLOCK
-        [$buffer findITerm A] connect $parent
+        set root_net [lindex $roots [expr {2 * ($group * $root_count / $leaf_count) + 1}]]
+        [$buffer findITerm A] connect $root_net
         [$buffer findITerm X] connect $branch
         set sum_x 0
         foreach member $members {
@@ -85,11 +104,28 @@ foreach macro [lsort -command compare_names [macro_instances]] {
         $buffer setPlacementStatus PLACED
         incr group
     }
-    $clock_pin connect $parent
-    set parent_driver [[$parent getFirstOutput] getInst]
-    if {[string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
-        $parent_driver swapMaster [[ord::get_db] findMaster $cts(capture_parent)]
+    # Place each root among its leaves, and hang the macro on the root nearest its clock pin
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach {root root_net} $roots {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach load [$root_net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $root setPlacementStatus PLACED
+        set distance [expr {abs($sum_x / $count - $pin_x) + abs($sum_y / $count - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $root_net] }
     }
+    $clock_pin connect [lindex $nearest 1]
+    dict set capture_roots $parent [concat [expr {[dict exists $capture_roots $parent] ? [dict get $capture_roots $parent] : {}}] \
+        [lmap {root root_net} $roots { set root }]]
     incr rebuilt
 }
 global_connect
@@ -102,6 +138,33 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
 }
+# Where a branch now drives more than the fanout limit, move its capture roots under a trunk
+# buffer of their own
+set trunks 0
+dict for {parent roots} $capture_roots {
+    set loads 0
+    foreach iterm [$parent getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads <= $cts(cluster_size)} continue
+    set name "[[lindex $roots 0] getName]_trunk"
+    set trunk [odb::dbInst_create $block $root_master $name]
+    set trunk_net [odb::dbNet_create $block $name]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $parent
+    [$trunk findITerm X] connect $trunk_net
+    set sum_x 0
+    set sum_y 0
+    foreach root $roots {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $trunk_net
+        lassign [$root getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $trunk setLocation [expr {$sum_x / [llength $roots]}] [expr {$sum_y / [llength $roots]}]
+    $trunk setPlacementStatus PLACED
+    incr trunks
+}
+puts "clock: $trunks branches over the fanout limit got a trunk for their capture roots"
 puts "clock: [join_fences] tree buffers joined their fences"
 detailed_placement
 puts "clock: $rebuilt macros share a tree net with their capture flops"

@@ -15,6 +15,17 @@ check_antennas -report_file $reports/8_final_antenna.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Rename each net that repair gave its driver's name. A Verilog netlist cannot hold a wire and
+# an instance of one name, and the scan enable and reset trees come out of the tree step so.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from their drivers"
+
 # Write the database and DEF ahead of extraction, which drops the router's patches
 write_db $results/8_final.odb
 write_def $results/8_final.def

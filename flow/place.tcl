@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/settings/place.tcl
+source flow/settings/scan.tcl
 source flow/settings/floorplan.tcl
 source flow/plan.tcl
 set results $::env(FLOW_RESULTS)
@@ -127,6 +128,40 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place: $pinned port registers moved to their pins"
+
+# Buffer every port, so that no port drives or is driven by logic directly
+buffer_ports -inputs -outputs
+puts "place: ports buffered"
+
+# Build the scan enable and reset trees again on the placed loads. They were first built on the
+# placement that ordered the chains, and their nets are kept from repair.
+source flow/trees.tcl
+set block [ord::get_db_block]
+set trees {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_tree_(\d+)_\d+$} [$inst getName] -> root level]} continue
+    dict lappend trees $root $inst
+}
+dict for {root buffers} $trees {
+    set net [$block findNet $root]
+    if {$net eq "NULL"} { error "tree $root has no root net" }
+    set loads {}
+    foreach buffer $buffers {
+        set branch [[$buffer findITerm X] getNet]
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {_tree_\d+_\d+$} [[$iterm getInst] getName]]} { lappend loads $iterm }
+        }
+    }
+    $net setDoNotTouch false
+    set branches [lmap buffer $buffers { [$buffer findITerm X] getNet }]
+    foreach branch $branches { $branch setDoNotTouch false }
+    foreach buffer $buffers { odb::dbInst_destroy $buffer }
+    foreach branch $branches { odb::dbNet_destroy $branch }
+    foreach iterm $loads { $iterm connect $net }
+    lassign [buffer_tree $net [[ord::get_db] findMaster $scan(tree_buffer)] \
+        [[ord::get_db] findMaster $scan(tree_trunk_buffer)] $scan(tree_fanout)] added levels
+    puts "place: $root to [llength $loads] pins through $added buffers in $levels levels"
+}
 
 # Repair slew, capacitance and fanout, which also builds the scan enable and reset trees
 estimate_parasitics -placement

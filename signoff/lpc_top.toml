@@ -1,4 +1,4 @@
-include = "signoff/lpc_top.limits.toml"
+include = ["signoff/lpc_top.limits.toml", "signoff/lpc_top.sources.toml"]
 design = "design.json"
 
 # The flow's build folder; another one can be judged with -D flow=FOLDER
@@ -55,3 +55,62 @@ input_pct = [0, 40]
 name = "ring_out_*"
 modes = ["shift"]
 output_pct = [0, 40]
+
+# Crossings between clk and ring_clk. A ring access is a four-phase handshake: the ring node
+# holds address, data and direction, then raises access_req; the register file acknowledges
+# after its synchroniser, and holds the read data and status until the request falls.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req"]
+reason = "request level of a ring access, held until the acknowledge returns, into the two-flop lpc_sync of the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_ack"]
+reason = "acknowledge level, held while the synchronised request is high, into the ring node's two-flop lpc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sweep.ready"]
+reason = "the core's ready level, set when the initial sweep ends, into the ring node's two-flop lpc_sync; the node starts no access while it reads low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_addr", "u_ring.access_wdata", "u_ring.access_write"]
+reason = "held by the ring node from before access_req rises until the acknowledge returns; the register file reads them only while its synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata", "u_regs.access_status"]
+to = ["u_ring.line_data"]
+reason = "loaded one core cycle before access_ack rises and held until the request falls; the ring node takes them into the frame only after its synchronised acknowledge"
+
+# Resets: each pin is asserted asynchronously and released through its own synchroniser in
+# functional operation
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.first", "u_rst_core.second"]
+modes = ["func"]
+reason = "core reset, released through the two-flop reset synchroniser u_rst_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.first", "u_rst_ring.second"]
+modes = ["func"]
+reason = "ring reset, released through the two-flop reset synchroniser u_rst_ring"
+
+# In scan mode both synchronisers are bypassed, so each reset pin reaches its flops directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers so that the tester controls every reset; both pins are held inactive while the chains shift"
+
+# Power of the workload run, at the bumps listed in signoff/lpc_top.sources.toml (a 200 um
+# area array assumed above the block)
+[power]
+workload = "test=workload"

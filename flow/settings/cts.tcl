@@ -4,8 +4,8 @@
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers)     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Leaf buffers of each macro's capture flops, and the buffer above them and the macro,
-# which carries the macro's clock pin and the capture leaves together
+# Leaf buffers of each macro's capture flops, and the capture roots above them, which carry
+# the macro's clock pin and the capture leaves together
 set cts(capture_buffer) sg13g2_buf_8
 set cts(capture_parent) sg13g2_buf_16
 

@@ -18,3 +18,8 @@ set grid(tm2_offset) 15.0
 set grid(macro_width)  2.0
 set grid(macro_pitch)  19.2
 set grid(macro_offset) 4.0
+
+# Bumps assumed above the block for the drop analysis: an area array of this pitch, VDD and VSS
+# in a checkerboard, the outer bumps at least this far inside the die
+set grid(bump_pitch) 200.0
+set grid(bump_edge)  100.0

@@ -21,3 +21,6 @@ set scan(density) 0.60
 # Buffer trees of the scan enable and reset nets: the kit's fanout limit and a mid-size buffer
 set scan(tree_fanout) 8
 set scan(tree_buffer) sg13g2_buf_4
+
+# Buffers above the leaves of those trees, whose nets span a large part of the die
+set scan(tree_trunk_buffer) sg13g2_buf_16
