@@ -26,6 +26,9 @@ Run               Stage      WNS     TNS       Hold    Overflow    Router DRC  C
 c826857, final    placement  -0.948  -175.839  -0.549  not routed  not routed  1,344,405
 c826857, final    tree       -0.937  -273.962  0.100   not routed  not routed  not reported
 c826857, final    final      -0.068  -0.093    0.045   none        0           not reported
+a5b37ae, final    placement  -1.117  -463.280  -0.555  not routed  not routed  1,382,204
+a5b37ae, final    tree       -0.769  -6.658    0.100   not routed  not routed  not reported
+a5b37ae, final    final      0.135   0.000     0.044   none        0           not reported
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -48,3 +51,5 @@ Records
   fillers, via resistance and estimates that follow extraction.
 - ``fences.rst``: a fence for each lane and unit, and macros on their capture
   flops' branch.
+- ``signoff_timing.rst``: the first crossing, timing and electrical sign-off
+  runs, and what the flow changed for them.
