@@ -40,9 +40,11 @@ $(FLOW_RESULTS)/1_synth.v: $(STAMPS)/synth.sum | $(FLOW_RESULTS) $(FLOW_REPORTS)
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_REPORTS) \
 	    $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log $(PROGRESS)
 
-# Floorplan, pins and tracks
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/settings/floorplan.tcl
-$(eval $(call inputs,floorplan,$(FLOW_RESULTS)/1_synth.v $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
+# Floorplan, pins and tracks. The outline mode is kept in a file, so that a change of it reruns the step.
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/outline.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl
+$(FLOW_RESULTS)/outline.mode: FORCE | $(FLOW_RESULTS)
+	@echo $(FLOORPLAN_OUTLINE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call inputs,floorplan,$(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/outline.mode $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	@echo "floorplan"
 	$(LAYOUT) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl 2>&1 $(PROGRESS)

@@ -318,6 +318,14 @@ outline is fixed at RTL freeze from the synthesised netlist with scan flops.
 The placed and final utilization are reported beside it and will read higher,
 because the tree and the repairs add cells.
 
+The freeze outline is derived by ``make FLOORPLAN_OUTLINE=freeze``. The
+standard-cell area of the synthesised netlist, each flip-flop counted at the
+area of its scan twin, and the macro area make up 62 % of a 3:2 core, which is
+rounded up to the site grid and the rows. The die adds the 30.24 µm margin.
+The columns keep their width, the bands share the height as above, and the west
+zone and the three channels shrink in the plan's proportions to the width the
+columns leave. Until the outline is switched, the flow builds the plan's.
+
 Columns and bands
 ~~~~~~~~~~~~~~~~~
 

@@ -10,6 +10,12 @@ read_verilog $results/1_synth.v
 link_design lpc_top
 source flow/timing.tcl
 
+# Derive the outline from the netlist at RTL freeze
+if {$floorplan(outline) eq "freeze"} {
+    source flow/settings/scan.tcl
+    source flow/outline.tcl
+}
+
 # Outline
 set margin $floorplan(margin)
 set die_width [expr {$floorplan(core_width) + 2 * $margin}]

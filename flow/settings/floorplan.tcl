@@ -15,6 +15,16 @@ set floorplan(track_y) 0.42
 set floorplan(west_zone) 320.0
 set floorplan(channel)   150.0
 
+# Outline at RTL freeze: make FLOORPLAN_OUTLINE=freeze derives the core from the synthesised
+# netlist with scan flops (flow/outline.tcl) and keeps the plan's proportions of the zones
+set floorplan(outline) [expr {[info exists ::env(FLOORPLAN_OUTLINE)] ? $::env(FLOORPLAN_OUTLINE) : "plan"}]
+set floorplan(freeze_utilization) 0.62
+if {$floorplan(outline) ni {plan freeze}} { error "FLOORPLAN_OUTLINE is plan or freeze, not $floorplan(outline)" }
+if {$floorplan(outline) eq "freeze"} {
+    set floorplan(plan) [list $floorplan(core_width) $floorplan(west_zone) $floorplan(channel)]
+    if {[file exists $::env(FLOW_RESULTS)/outline.tcl]} { source $::env(FLOW_RESULTS)/outline.tcl }
+}
+
 # Macro rows, south to north, with their orientation
 set floorplan(pair_gap) 10.0
 set floorplan(rows) {
