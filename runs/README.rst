@@ -53,3 +53,5 @@ Records
   flops' branch.
 - ``signoff_timing.rst``: the first crossing, timing and electrical sign-off
   runs, and what the flow changed for them.
+- ``freeze_outline.rst``: the outline derived from the netlist, run to global
+  route in its own build folder.
