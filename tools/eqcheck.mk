@@ -22,6 +22,9 @@ EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 # Every clock that design.json lists
 EQ_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
+# The resets that design.json lists, held active while the job's reset runs
+EQ_RESETS = $(shell python3 -c 'import json; d = json.load(open("design.json")); rs = [d["reset"]] + d.get("more_resets", []); print(", ".join("%s: %d" % (r["port"], 0 if r["active"] == "low" else 1) for r in rs))')
+
 # Scan stays in functional mode, and its outputs, which the RTL ties low, are left out
 EQ_CONSTANTS := scan_en: 0, scan_mode: 0
 EQ_SCAN_OUTPUTS := scan_out
@@ -45,6 +48,8 @@ define eq_job
 	   echo "clock: $(call eq_list,$(EQ_CLOCKS))"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {$(EQ_CONSTANTS)}"; \
+	   echo "reset: {$(EQ_RESETS)}"; \
+	   echo "reset_cycles: 4"; \
 	   echo "hints: ['$$(readlink -f $(EQ_STAGES))']"; \
 	   echo "threads: $(EQ_THREADS)"; \
 	   echo "budget_wall_s: $(EQ_BUDGET_S)"; \
