@@ -4,10 +4,9 @@
 import re
 import sys
 
-# Swap the first two-input NAND for a NOR, which has the same pins and differs
-# whenever exactly one input is high
-FROM_CELL = "sg13g2_nand2_1"
-TO_CELL = "sg13g2_nor2_1"
+# Swap the output buffer of fab_rd_valid for an inverter, so the port reads high
+# under reset where the RTL holds it low: a difference at the first compared frame
+PORT = "fab_rd_valid"
 
 
 def main():
@@ -17,16 +16,19 @@ def main():
     with open(source) as file:
         text = file.read()
 
-    # Find the first instance of the cell
-    match = re.search(r"^(\s*)" + FROM_CELL + r"(\s+)(\S+)", text, re.M)
+    # Find the buffer that drives the port
+    pattern = r"^(\s*)(sg13g2_(?:buf|dlygate\w+)_\d+)(\s+)(\S+)(\s*\(\.A\([^)]*\),\s*)\.X\(" + PORT + r"\)"
+    match = re.search(pattern, text, re.M)
     if match is None:
-        sys.exit(f"swapped_gate: no {FROM_CELL} in {source}")
+        sys.exit(f"swapped_gate: no buffer drives {PORT} in {source}")
 
-    # Write the copy with that instance alone swapped
-    text = text[:match.start()] + match.group(1) + TO_CELL + match.group(2) + match.group(3) + text[match.end():]
+    # Write the copy with that instance alone turned into an inverter
+    swapped = (match.group(1) + "sg13g2_inv_1" + match.group(3) + match.group(4)
+               + match.group(5) + ".Y(" + PORT + ")")
+    text = text[:match.start()] + swapped + text[match.end():]
     with open(bad, "w") as file:
         file.write(text)
-    print(f"swapped_gate: {match.group(3)} is now {TO_CELL} instead of {FROM_CELL} in {bad}")
+    print(f"swapped_gate: {match.group(4)} drives {PORT} through sg13g2_inv_1 instead of {match.group(2)} in {bad}")
 
 
 if __name__ == "__main__":
