@@ -17,9 +17,9 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl $(FLOW_HOOK_ESTIMATE)
 
 # Show a stage's own progress lines and errors, keep the rest in its log
-PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish):|rror|FLOW-040' || true; }
+PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish|views):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts route final early picture power-sources check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route final views signoff signoff-command signoff-checks early picture power-sources check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -100,6 +100,65 @@ place: $(FLOW_RESULTS)/5_place.odb
 cts: $(FLOW_RESULTS)/6_cts.odb
 route: $(FLOW_RESULTS)/7_route.odb
 final: $(FLOW_RESULTS)/8_final.odb
+
+# Hand-off views
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v _physical.v \
+    $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+run_views = VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT_VIEWS) -log $(VIEWS_DIR)/logs/$(2).log flow/views.tcl 2>&1 $(PROGRESS)
+copy_view = cp $(1) $(2) && test -s $(2) && echo "views: wrote $(2) ($$(stat -c %s $(2)) bytes)" \
+    || { echo "views: FAIL $(2) is missing or empty"; exit 1; }
+
+views: $(FLOW_RESULTS)/8_final.odb $(FLOW_RESULTS)/8_final.gds
+	rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/logs
+
+	@# Copy the merged GDS and the final step's parasitics, the nominal extraction standing for typical
+	@$(call copy_view,$(FLOW_RESULTS)/8_final.gds,$(VIEWS_DIR)/$(DESIGN_TOP).gds)
+	@$(call copy_view,$(FLOW_RESULTS)/8_final_slow.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef)
+	@$(call copy_view,$(FLOW_RESULTS)/8_final.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_typical.spef)
+	@$(call copy_view,$(FLOW_RESULTS)/8_final_fast.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_fast.spef)
+
+	@echo "views: abstract and netlists"
+	$(call run_views,VIEWS_STEP=layout,layout)
+
+	@for mode in $(VIEW_MODES); do \
+	    echo "views: constraints of mode $$mode"; \
+	    $(call run_views,VIEWS_STEP=constraints VIEWS_MODE=$$mode,sdc_$$mode) || exit 1; \
+	done
+
+	@# Write each corner's timing model in a session of its own
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views: timing model at the $$corner corner"; \
+	    $(call run_views,VIEWS_STEP=model VIEWS_CORNER=$$corner,model_$$corner) || exit 1; \
+	done
+
+	@missing=0; for file in $(VIEW_FILES); do \
+	    test -s $$file || { echo "views: FAIL $$file is missing or empty"; missing=$$((missing + 1)); }; \
+	done; test $$missing -eq 0
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+# Whole sign-off from a clean build: the flow to GDS, the views, the sign-off command and the
+# project's own checks. The command and the checks both run when one of them fails (make -k),
+# so that one run lists every miss.
+signoff:
+	$(MAKE) clean-flow
+	rm -rf $(VIEWS_DIR) $(CHECKS_DIR)
+	$(MAKE) final
+	$(MAKE) views
+	$(MAKE) -k signoff-command signoff-checks
+
+signoff-command:
+	signoff run signoff/lpc_top.toml
+
+# A check without its input would be skipped, which counts as a failure here
+signoff-checks:
+	@for item in $(CHECK_PLAN); do for input in $$(echo $${item#*:} | tr + ' '); do \
+	    test -e $$input || { echo "signoff: $${item%%:*} cannot run, no $$input"; exit 1; }; \
+	done; done
+	$(MAKE) checks
 
 # Sign-off's check of constraints on the placed layout
 early: $(FLOW_RESULTS)/5_place.def
