@@ -114,3 +114,19 @@ reason = "scan_mode bypasses the reset synchronisers so that the tester controls
 # area array assumed above the block)
 [power]
 workload = "test=workload"
+
+# Transmit data bits that the message format holds at 0 in both beats: bits 15:12 (beat 0 reserved,
+# beat 1 bridged-signal byte above bit 8) and bits 23:17 (beat 0 reserved, beat 1 requested-signal
+# byte above bit 16) of every stream
+[[allow]]
+what = "constant_output"
+names = ["fr_tx_data[12]", "fr_tx_data[13]", "fr_tx_data[14]", "fr_tx_data[15]", "fr_tx_data[17]",
+    "fr_tx_data[18]", "fr_tx_data[19]", "fr_tx_data[20]", "fr_tx_data[21]", "fr_tx_data[22]",
+    "fr_tx_data[23]", "fr_tx_data[44]", "fr_tx_data[45]", "fr_tx_data[46]", "fr_tx_data[47]",
+    "fr_tx_data[49]", "fr_tx_data[50]", "fr_tx_data[51]", "fr_tx_data[52]", "fr_tx_data[53]",
+    "fr_tx_data[54]", "fr_tx_data[55]", "fr_tx_data[76]", "fr_tx_data[77]", "fr_tx_data[78]",
+    "fr_tx_data[79]", "fr_tx_data[81]", "fr_tx_data[82]", "fr_tx_data[83]", "fr_tx_data[84]",
+    "fr_tx_data[85]", "fr_tx_data[86]", "fr_tx_data[87]", "fr_tx_data[108]", "fr_tx_data[109]",
+    "fr_tx_data[110]", "fr_tx_data[111]", "fr_tx_data[113]", "fr_tx_data[114]", "fr_tx_data[115]",
+    "fr_tx_data[116]", "fr_tx_data[117]", "fr_tx_data[118]", "fr_tx_data[119]"]
+reason = "the transmit message format of the interface specification fixes these bits at 0 in both beats"
