@@ -216,7 +216,7 @@ power-sources: $(FLOW_RESULTS)/8_final.def
 # Picture of a layout for the documents, drawn by OpenROAD from the DEF
 PICTURE_DEF ?= $(FLOW_RESULTS)/5_place.def
 picture: $(PICTURE_DEF)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture: $(FLOW_REPORTS)/layout.png"
 

@@ -13,6 +13,7 @@ set hidden {
     {Misc/Instances/Names false}
     {Misc/Instances/Pins false}
     {Instances/Physical/Fill\ cell false}
+    {Misc/Regions false}
 }
 set options {}
 foreach option $hidden {
