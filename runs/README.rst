@@ -55,3 +55,5 @@ Records
   runs, and what the flow changed for them.
 - ``freeze_outline.rst``: the outline derived from the netlist, run to global
   route in its own build folder.
+- ``clock_trunks.rst``: why the trunk check fails, and three runs that keep the
+  trunks on Metal4 and Metal5 but miss setup or the pin allowance at the SRAMs.
