@@ -29,6 +29,11 @@ c826857, final    final      -0.068  -0.093    0.045   none        0           n
 a5b37ae, final    placement  -1.117  -463.280  -0.555  not routed  not routed  1,382,204
 a5b37ae, final    tree       -0.769  -6.658    0.100   not routed  not routed  not reported
 a5b37ae, final    final      0.135   0.000     0.044   none        0           not reported
+a5b37ae, signoff  final      0.156   0.000     0.020   none        0           1,424,807
+af8d871, freeze   placement  -3.005  -3931.5   -0.527  not routed  not routed  1,411,990
+af8d871, freeze   tree       -2.869  -2520.2   0.058   not routed  not routed  not reported
+af8d871, freeze   global     none    none      none    GRT-0116    not routed  not reported
+6e5dcd0, trunk 3  final      -0.087  not rep.  0.043   none        0           not reported
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -53,6 +58,10 @@ Records
   flops' branch.
 - ``signoff_timing.rst``: the first crossing, timing and electrical sign-off
   runs, and what the flow changed for them.
+- ``first_full_signoff.rst``: the first run of every sign-off check, and the
+  tree nets that made the layout's netlist unreadable.
+- ``second_full_signoff.rst``: the second whole run, 27 checks passed, with
+  sign-off's figures in the row ``a5b37ae, signoff`` above.
 - ``freeze_outline.rst``: the outline derived from the netlist, run to global
   route in its own build folder.
 - ``clock_trunks.rst``: why the trunk check fails, and three runs that keep the
