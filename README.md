@@ -50,6 +50,11 @@ project's checks (`make checks`), and the bench (`make bench`).
 | Equivalence of the final netlist and the RTL | proved | equiv, rtl and the project's eqcheck pass | met |
 | Mutants and coverage | 85%, 90% | 29 of 30, 20 of 20 control; 100% lines, 99.7% branches | met |
 
+The whole run gave SIGNOFF FAIL: 27 checks passed, electrical was open (listed
+in `signoff/pending`), structure failed on 44 transmit data bits that the
+message format holds at 0, which are now listed with their reason (structure
+alone then passed on the same layout), and record had no row yet, which a
+`--record` run on the same layout has since written (`runs/signoff.csv`).
 Open items, each with its figure and cause, are in `signoff/pending`. A Liberty
 model's output arcs lack the derate (see `doc/integration.rst`).
 
