@@ -58,6 +58,8 @@ Records
   flops' branch.
 - ``signoff_timing.rst``: the first crossing, timing and electrical sign-off
   runs, and what the flow changed for them.
+- ``placement_report.rst``: placed timing by path group, read captures, lane
+  loops and region densities.
 - ``first_full_signoff.rst``: the first run of every sign-off check, and the
   tree nets that made the layout's netlist unreadable.
 - ``second_full_signoff.rst``: the second whole run, 27 checks passed, with
