@@ -32,7 +32,7 @@ EQ_SCAN_OUTPUTS := scan_out
 eq_comma := ,
 eq_list = [$(subst ' ','$(eq_comma) ',$(foreach item,$(1),'$(item)'))]
 
-.PHONY: eqcheck test-eqcheck eqcheck-inputs
+.PHONY: equivalence test-equivalence equivalence-inputs
 
 # Write a job that compares inputs/$(2) with the reference
 define eq_job
@@ -70,7 +70,7 @@ define eq_run
 endef
 
 # Reference, netlist of the final layout, and its copy without the scan outputs
-eqcheck-inputs:
+equivalence-inputs:
 	@for input in $(EQ_FINAL_DB) $(EQ_STAGES)/hints.lec $(RTL_FILES); do \
 	    test -e $$input || { echo "eqcheck: FAIL no $$input"; exit 1; }; \
 	done
@@ -87,7 +87,7 @@ eqcheck-inputs:
 	@python3 checks/drop_ports.py $(EQ_DIR)/$(DESIGN_TOP)_final.v $(EQ_INPUTS)/$(DESIGN_TOP)_final.v $(EQ_SCAN_OUTPUTS)
 
 # The final netlist, or the candidate that EQ_CANDIDATE names, must be proved equal to the RTL
-eqcheck: eqcheck-inputs
+equivalence: equivalence-inputs
 	$(call eq_job,$(EQ_JOB),$(EQ_CANDIDATE))
 	$(call eq_run,$(EQ_JOB))
 	@test "$$(cat $(EQ_DIR)/$(EQ_JOB).status)" = 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQ_DIR)/$(EQ_JOB).out \
@@ -97,10 +97,10 @@ eqcheck: eqcheck-inputs
 
 # The same target must fail on a copy of the final netlist with one gate swapped, and end
 # with a difference rather than no answer
-test-eqcheck: eqcheck-inputs
+test-equivalence: equivalence-inputs
 	@rm -f $(EQ_DIR)/swapped_gate.status
 	@python3 tests/cases/swapped_gate.py $(EQ_INPUTS)/$(DESIGN_TOP)_final.v $(EQ_INPUTS)/swapped_gate.v
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence \
 	    EQ_JOB=swapped_gate EQ_CANDIDATE=swapped_gate.v; then \
 	    echo "eqcheck: FAIL the check passed the swapped gate"; exit 1; fi
 	@test "$$(cat $(EQ_DIR)/swapped_gate.status)" = 1 \
