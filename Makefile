@@ -201,8 +201,8 @@ ci:
 	            "floorplan check on planted faults:$(MAKE) test-check-floorplan" \
 	            "routed flow:$(MAKE) check-flow" \
 	            "flow check on planted faults:$(MAKE) test-check-flow" \
-	            "equivalence of the final netlist and the RTL:$(MAKE) eqcheck" \
-	            "equivalence check on a planted fault:$(MAKE) test-eqcheck"; do \
+	            "equivalence of the final netlist and the RTL:$(MAKE) equivalence" \
+	            "equivalence check on a planted fault:$(MAKE) test-equivalence"; do \
 	    echo "ci: $${step%%:*}"; \
 	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
 	done; \
@@ -243,5 +243,5 @@ clean-flow:
 # Testbench, the project's own sign-off checks and the protocol models
 include tb/tb.mk
 include checks/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include murphi/murphi.mk

@@ -47,7 +47,7 @@ project's checks (`make checks`), and the bench (`make bench`).
 | Sweep period at 8 lanes | 1,024 cycles | 1,024 | met |
 | Protection latency | 1,600 cycles | 1,037 | met |
 | DRC, LVS, antennas, routing | clean | LVS 10 of 10, 0 router violations, antennas clean; DRC 0 markers in the first whole run (928084f) | met |
-| Equivalence of the final netlist and the RTL | proved | equiv, rtl and the project's eqcheck pass | met |
+| Equivalence of the final netlist and the RTL | proved | equiv, rtl and the project's `make equivalence` pass | met |
 | Mutants and coverage | 85%, 90% | 29 of 30, 20 of 20 control; 100% lines, 99.7% branches | met |
 
 The whole run gave SIGNOFF FAIL: 27 checks passed, electrical was open (listed
