@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 105,000 instances; the ceiling is twice that.
-cells = 210000
+# Synthesis gives about 59,000 cells at 8 lanes; the ceiling is twice that.
+cells = 120000
 
 [limits]
 ir_drop_pct = 3.0
@@ -87,3 +87,11 @@ max = 1024
 [[goal]]
 figure = "bench_protection_latency_cycles"
 max = 1600
+
+# Outline fixed at RTL freeze: 1.203 mm2 of cells with scan flops and 2.101 mm2 of macros
+# at 62% of the core give a 3:2 die of about 2,902 x 1,935 um; the band allows for the
+# site and row grid.
+[[goal]]
+figure = "die_area_um2"
+min = 5560000
+max = 5670000
