@@ -17,9 +17,9 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_COMMON := flow/kit.tcl flow/timing.tcl $(FLOW_HOOK_ESTIMATE)
 
 # Show a stage's own progress lines and errors, keep the rest in its log
-PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|finish|views):|rror|FLOW-040' || true; }
+PROGRESS = | { grep --line-buffered -E '^(synthesis|floorplan|grid|scan|place|clock|route|eco|finish|views):|rror|FLOW-040' || true; }
 
-.PHONY: all synth floorplan grid scan place cts route final views signoff signoff-command signoff-checks early picture power-sources check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
+.PHONY: all synth floorplan grid scan place cts route eco final views signoff signoff-command signoff-checks early picture power-sources check-floorplan test-check-floorplan check-flow test-check-flow ci clean-flow tool-versions FORCE
 all: place
 
 $(FLOW_RESULTS) $(FLOW_REPORTS) $(LOGS) $(STAMPS):
@@ -83,8 +83,19 @@ $(FLOW_RESULTS)/7_route.odb: $(STAMPS)/route.sum
 	@echo "routing"
 	$(LAYOUT) -log $(LOGS)/7_route.log flow/route.tcl 2>&1 $(PROGRESS)
 
+# Timing ECO on the extracted layout. ECO_SETUP_MARGIN or ECO_HOLD_MARGIN replaces the setting's
+# margin for a trial, and is kept in a file, so that a change of it reruns the step.
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+$(FLOW_RESULTS)/eco.margins: FORCE | $(FLOW_RESULTS)
+	@echo "setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call inputs,eco,$(FLOW_RESULTS)/7_route.odb $(FLOW_RESULTS)/eco.margins flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/plan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_RESULTS)/7_eco.odb: $(STAMPS)/eco.sum | $(LOGS) $(FLOW_REPORTS)
+	@echo "timing ECO"
+	$(LAYOUT) -log $(LOGS)/7_eco.log flow/eco.tcl 2>&1 $(PROGRESS)
+$(FLOW_RESULTS)/7_eco.def: $(FLOW_RESULTS)/7_eco.odb
+
 # Final database, timing on extracted wires, and the merged GDS
-$(eval $(call inputs,finish,$(FLOW_RESULTS)/7_route.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs,finish,$(FLOW_RESULTS)/7_eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/8_final.odb: $(STAMPS)/finish.sum
 	@echo "finish"
 	$(LAYOUT) -log $(LOGS)/8_final.log flow/finish.tcl 2>&1 $(PROGRESS)
@@ -99,6 +110,7 @@ scan: $(FLOW_RESULTS)/4_scan.odb
 place: $(FLOW_RESULTS)/5_place.odb
 cts: $(FLOW_RESULTS)/6_cts.odb
 route: $(FLOW_RESULTS)/7_route.odb
+eco: $(FLOW_RESULTS)/7_eco.odb
 final: $(FLOW_RESULTS)/8_final.odb
 
 # Hand-off views

@@ -23,16 +23,30 @@ judge() {
     fi
 }
 
-# Read the router's violations from its report and from its log, which must agree;
+# Read a stage's router violations from its report and from its log, which must agree;
 # a missing figure fails
-drc=$reports/7_route_drc.rpt
-logged=$(grep -o 'Number of violations = [0-9]*' "$logs/7_route.log" 2>/dev/null | tail -1 | awk '{print $NF}')
-if [[ ! -f $drc || -z $logged ]]; then
-    judge router_drc 0 "no router report $drc or no count in $logs/7_route.log"
+router_violations() {
+    local name=$1 stage=$2
+    local drc=$reports/${stage}_drc.rpt log=$logs/$stage.log
+    local logged markers
+    logged=$(grep -o 'Number of violations = [0-9]*' "$log" 2>/dev/null | tail -1 | awk '{print $NF}')
+    if [[ ! -f $drc || -z $logged ]]; then
+        judge "$name" 0 "no router report $drc or no count in $log"
+    else
+        markers=$(grep -c '^violation type' "$drc" || true)
+        judge "$name" $(( markers == 0 && logged == 0 )) "$markers markers in the report, $logged in the log"
+    fi
+}
+router_violations router_drc 7_route
+
+# The ECO routes again only when it repairs. Otherwise its log says that it kept the routed
+# layout, which the routing figure above already judges.
+if grep -q '^eco: nothing to repair' "$logs/7_eco.log" 2>/dev/null; then
+    judge eco_router_drc 1 "not rerouted, the ECO kept the routed layout"
 else
-    markers=$(grep -c '^violation type' "$drc" || true)
-    judge router_drc $(( markers == 0 && logged == 0 )) "$markers markers in the report, $logged in the log"
+    router_violations eco_router_drc 7_eco
 fi
+
 for kind in setup hold; do
     line=$(grep "^finish: $kind worst slack" "$logs/8_final.log" 2>/dev/null | tail -1)
     if [[ -z $line ]]; then

@@ -4,7 +4,7 @@ source flow/kit.tcl
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
-read_db $results/7_route.odb
+read_db $results/7_eco.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
