@@ -21,3 +21,4 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 # Options of the place-and-route tool's own, which the flow's scripts source where a step allows
 export FLOW_HOOK_CTS := tools/hooks/cts.tcl
 export FLOW_HOOK_ESTIMATE := tools/hooks/estimate.tcl
+export FLOW_HOOK_ROUTE := tools/hooks/route.tcl
