@@ -45,8 +45,8 @@ endef
 .PHONY: checks test-checks check-clock-trunks check-clock-slew check-clock-tree check-utilization \
     check-utilization-synthesis check-utilization-placed check-utilization-tree check-utilization-final \
     check-tm2-spacing check-scan check-xprop check-xprop-rtl check-xprop-netlist check-idle-power \
-    test-check-clock-trunks test-check-clock-slew test-check-clock-tree test-check-utilization \
-    test-check-tm2-spacing test-check-scan test-check-xprop test-check-idle-power
+    test-check-clock-trunks test-check-trunk-pins test-check-clock-slew test-check-clock-tree \
+    test-check-utilization test-check-tm2-spacing test-check-scan test-check-xprop test-check-idle-power
 
 $(CHECKS_DIR) $(CHECK_CASES) $(CHECKS_DIR)/scan $(CHECKS_DIR)/xprop $(CHECKS_DIR)/power:
 	@mkdir -p $@
@@ -217,8 +217,8 @@ plant = CHECK_LAYOUT=$(2) CHECK_BAD_DEF=$(CHECK_CASES)/$(1).def CHECK_BAD_EXPECT
 
 test-checks:
 	@passed=0; failed=0; \
-	for target in test-check-clock-trunks test-check-clock-slew test-check-clock-tree test-check-utilization \
-	    test-check-tm2-spacing test-check-scan test-check-xprop test-check-idle-power; do \
+	for target in test-check-clock-trunks test-check-trunk-pins test-check-clock-slew test-check-clock-tree \
+	    test-check-utilization test-check-tm2-spacing test-check-scan test-check-xprop test-check-idle-power; do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); \
 	    else echo "test-checks: $$target failed"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -229,6 +229,13 @@ test-check-clock-trunks: | $(CHECK_CASES)
 	@$(call plant,clock_trunk_faults,$(ROUTED_DB))
 	$(call expect_failure,clock_trunk_faults,CHECK_LAYOUT=$(CHECK_CASES)/clock_trunk_faults.def \
 	    $(LAYOUT_CHECK) checks/clock_trunks.tcl,$(CHECK_CASES)/clock_trunk_faults.expect)
+
+# Macros turned a quarter, each with a stub in its clock pin's access and a piece beyond it
+test-check-trunk-pins: | $(CHECK_CASES)
+	@$(call need,$(ROUTED_DB),clock_trunk_pins)
+	@$(call plant,clock_trunk_pins,$(ROUTED_DB))
+	$(call expect_failure,clock_trunk_pins,CHECK_LAYOUT=$(CHECK_CASES)/clock_trunk_pins.def \
+	    $(LAYOUT_CHECK) checks/clock_trunks.tcl,$(CHECK_CASES)/clock_trunk_pins.expect)
 
 test-check-clock-slew: | $(CHECK_CASES)
 	@$(call need,$(CLOCK_DB),clock_slew_faults)

@@ -7,16 +7,121 @@ set trunk_layers {Metal4 Metal5}
 set trunk_width 0.40
 set width_tolerance 0.005
 
-# Allow pin access: a shape off the trunk layers or width passes when it ends within 2 um of
-# a pin of its net. That holds the via stack down to the pin and a stub of about four tracks.
-set pin_reach 2.0
-set reach [expr {round($pin_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-
 proc microns {value} { ord::dbu_to_microns $value }
+proc dbu {value} { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 
-proc box_text {shape} {
-    format "(%.2f %.2f) (%.2f %.2f)" [microns [$shape xMin]] [microns [$shape yMin]] \
-        [microns [$shape xMax]] [microns [$shape yMax]]
+proc box_text {box} {
+    lassign $box x0 y0 x1 y1
+    format "(%.2f %.2f) (%.2f %.2f)" [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+}
+
+proc shape_box {shape} {
+    list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+}
+
+# Farthest that any edge of a box lies outside another box, 0 when it lies inside
+proc beyond {box outer} {
+    lassign $box x0 y0 x1 y1
+    lassign $outer left bottom right top
+    expr {max($left - $x0, $x1 - $right, $bottom - $y0, $y1 - $top, 0)}
+}
+
+# Pin access at a standard-cell pin or port: the via stack and a stub of about four Metal2 tracks
+set cell_reach [dbu 2.0]
+
+# The router narrows a trunk to the pin's width before the via stack of a macro pin. The longest
+# narrowed piece was 2.51 um, on run 3 of the trunk record (Clock trunks on Metal4 and Metal5).
+set taper [dbu 2.51]
+
+# Reach of a macro pin's access, out of the blockage on the layer above the pin and along it
+proc access_reach {pin_layer} {
+    set cut [$pin_layer getUpperLayer]
+    if {$cut eq "NULL" || [$cut getType] ne "CUT" || [$cut getUpperLayer] eq "NULL"} {
+        error "no via and landing layer above [$pin_layer getName]"
+    }
+    set landing [$cut getUpperLayer]
+    set enclosure 0
+    foreach rule [$cut getTechLayerCutEnclosureRules] {
+        set enclosure [expr {max($enclosure, [$rule getFirstOverhang], [$rule getSecondOverhang])}]
+    }
+    if {!$enclosure} { error "no enclosure rule on [$cut getName]" }
+    set spacing [$landing getSpacing]
+    set pad [expr {[$cut getWidth] + 2 * $enclosure}]
+    set pitch [$landing getPitch]
+    set patch [expr {round(double([$landing getArea]) / [$landing getWidth])}]
+    if {!$spacing || !$pitch || !$patch} { error "no spacing, pitch or area on [$landing getName]" }
+
+    # The stack clears the blockage by the spacing and may stand one track beyond the first free
+    # one. Along the edge a minimum-area landing reaches farthest. The taper adds to both.
+    set out [expr {$spacing + $pad + 2 * $pitch + $::taper}]
+    set along [expr {$patch + $::taper}]
+    set text [format "%.2f um out of the %s blockage (spacing %.2f, %s landing %.2f, two pitches %.2f, taper %.2f)\
+        and %.2f um along it (minimum-area piece %.2f, taper %.2f)" [microns $out] [$landing getName] \
+        [microns $spacing] [$cut getName] [microns $pad] [microns [expr {2 * $pitch}]] [microns $::taper] \
+        [microns $along] [microns $patch] [microns $::taper]]
+    list $landing $out $along $text
+}
+
+# Access boxes of a macro pin, one for each pin shape, placed by the instance's transform
+proc access_boxes {iterm} {
+    set inst [$iterm getInst]
+    set transform [$inst getTransform]
+    set outline [$inst getBBox]
+    lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] left bottom right top
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set rect [odb::Rect]
+            $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+            $transform apply $rect
+            set pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            lassign $pin x0 y0 x1 y1
+            if {![dict exists $::reaches [$layer getName]]} {
+                dict set ::reaches [$layer getName] [access_reach $layer]
+            }
+            lassign [dict get $::reaches [$layer getName]] landing out along
+
+            # Find the landing layer's blockage over the pin, or take the outline
+            set blocked {}
+            foreach obstruction [[$inst getMaster] getObstructions] {
+                if {[$obstruction getTechLayer] ne $landing} continue
+                set rect [odb::Rect]
+                $rect init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+                $transform apply $rect
+                if {[$rect xMin] > $x1 || [$rect xMax] < $x0 || [$rect yMin] > $y1 || [$rect yMax] < $y0} continue
+                lappend blocked [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+            if {![llength $blocked]} { set blocked [list [list $left $bottom $right $top]] }
+
+            # Reach out from the outline's side nearest the pin
+            set side [lindex [lsort -real -index 1 [list \
+                [list west [expr {$x0 - $left}]] [list east [expr {$right - $x1}]] \
+                [list south [expr {$y0 - $bottom}]] [list north [expr {$top - $y1}]]]] 0 0]
+            switch $side {
+                west {
+                    set edge [tcl::mathfunc::min {*}[lmap box $blocked { lindex $box 0 }]]
+                    set box [list [expr {$edge - $out}] [expr {$y0 - $along}] $x1 [expr {$y1 + $along}]]
+                }
+                east {
+                    set edge [tcl::mathfunc::max {*}[lmap box $blocked { lindex $box 2 }]]
+                    set box [list $x0 [expr {$y0 - $along}] [expr {$edge + $out}] [expr {$y1 + $along}]]
+                }
+                south {
+                    set edge [tcl::mathfunc::min {*}[lmap box $blocked { lindex $box 1 }]]
+                    set box [list [expr {$x0 - $along}] [expr {$edge - $out}] [expr {$x1 + $along}] $y1]
+                }
+                north {
+                    set edge [tcl::mathfunc::max {*}[lmap box $blocked { lindex $box 3 }]]
+                    set box [list [expr {$x0 - $along}] $y0 [expr {$x1 + $along}] [expr {$edge + $out}]]
+                }
+            }
+            lappend boxes [list $box $side $edge [$inst getOrient]]
+        }
+    }
+    if {![llength $boxes]} { error "macro pin [$inst getName]/[[$iterm getMTerm] getName] has no routing shape" }
+    return $boxes
 }
 
 puts "trunk: reading $layout"
@@ -32,8 +137,11 @@ if {![llength $trunks]} { error "no trunk net found from clk" }
 if {![llength $gates]} { error "no clock gate found on the clk tree" }
 
 # Check every shape of every trunk net
+set reaches [dict create]
 set failures 0
 set failed_nets 0
+set macro_pins 0
+set macro_access 0
 foreach net $trunks {
     set name [$net getName]
     set wire [$net getWire]
@@ -44,9 +152,26 @@ foreach net $trunks {
         continue
     }
 
-    # Collect the pin boxes of the net
+    # Collect the access boxes of macro pins and the boxes of other pins
     set pins {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set macro_boxes {}
+    foreach term [$net getITerms] {
+        if {[[[$term getInst] getMaster] isBlock]} {
+            set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            foreach entry [access_boxes $term] {
+                lassign $entry box side edge orient
+                lappend macro_boxes $pin_name $box
+                set axis [expr {$side in {west east} ? "x" : "y"}]
+                puts "trunk: macro pin $pin_name ($orient) on net $name, access [box_text $box],\
+                    $side of the blockage edge at $axis [format %.2f [microns $edge]]"
+            }
+            incr macro_pins
+            continue
+        }
+        set box [$term getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach term [$net getBTerms] {
         set box [$term getBBox]
         lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -75,20 +200,35 @@ foreach net $trunks {
             }
             set what "$layer width [format %.2f $width] um, [format %.2f $long] um long"
         }
+        set box [shape_box $shape]
 
-        # Let it pass as pin access when no edge lies farther than the reach from a pin's box
-        set nearest Inf
-        foreach pin $pins {
-            lassign $pin x0 y0 x1 y1
-            set beyond [expr {max($x0 - [$shape xMin], [$shape xMax] - $x1, $y0 - [$shape yMin], [$shape yMax] - $y1, 0)}]
-            set nearest [expr {min($nearest, $beyond)}]
+        # Pass a shape inside a macro pin's access box
+        set macro_pin ""
+        foreach {pin_name access_box} $macro_boxes {
+            if {[beyond $box $access_box] == 0} { set macro_pin $pin_name; break }
         }
-        if {$nearest <= $reach} {
+        if {$macro_pin ne ""} {
+            puts "trunk: pin access at macro pin $macro_pin, net $name: $what at [box_text $box]"
             incr access
-        } else {
-            puts "trunk: FAIL net $name: $what at [box_text $shape], [format %.2f [microns $nearest]] um from a pin"
-            incr broken
+            incr macro_access
+            continue
         }
+
+        # Pass a shape near a standard-cell pin or port
+        set nearest Inf
+        foreach pin $pins { set nearest [expr {min($nearest, [beyond $box $pin])}] }
+        if {$nearest <= $cell_reach} {
+            incr access
+            continue
+        }
+        set nearest_text [expr {$nearest == Inf ? "no cell pin on the net" : "[format %.2f [microns $nearest]] um from a cell pin"}]
+        if {[llength $macro_boxes]} {
+            set outside Inf
+            foreach {pin_name access_box} $macro_boxes { set outside [expr {min($outside, [beyond $box $access_box])}] }
+            append nearest_text ", [format %.2f [microns $outside]] um beyond a macro pin's access"
+        }
+        puts "trunk: FAIL net $name: $what at [box_text $box], $nearest_text"
+        incr broken
     }
     if {$broken} {
         incr failures $broken
@@ -100,7 +240,11 @@ foreach net $trunks {
         $name $rule [dict get $length Metal4] [dict get $length Metal5] $access $broken]
 }
 
-puts "trunk: allowance $pin_reach um around each pin for vias and stubs off the trunk layers"
+puts "trunk: allowance [format %.2f [microns $cell_reach]] um around each standard-cell pin and port"
+dict for {layer entry} $reaches {
+    puts "trunk: allowance at macro pins on $layer, [lindex $entry 3]"
+}
+puts "trunk: $macro_access shapes taken as pin access at $macro_pins macro pins"
 puts "trunk: [llength $trunks] nets, $failed_nets failing, $failures shapes off Metal4 and Metal5 at $trunk_width um"
 if {$failures} {
     puts "trunk: FAIL"

@@ -17,6 +17,33 @@ foreach {layer share} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Find the trunks, every clock net that feeds a buffer, inverter or clock gate
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm Q] ne "NULL" || [$inst findITerm Q_N] ne "NULL"} continue
+        lappend trunk_nets $net
+        break
+    }
+}
+
+# Put the trunks on a rule of their own for routing. At the tree stage's double spacing the router
+# narrows a trunk beside the grid's short Metal5 pads, so this rule keeps the layers' own spacing.
+set trunk_span [string map {- :} $route(clock_layers)]
+create_ndr -name $route(trunk_rule) -width [list $trunk_span $route(trunk_width)] \
+    -spacing [list $trunk_span $route(trunk_space)]
+set rule [$block findNonDefaultRule $route(trunk_rule)]
+foreach net $trunk_nets { $net setNonDefaultRule $rule }
+
+# Hold the trunks to the clock layers. The capture roots reach a macro's clock pin, so the clock
+# range above leaves them on the signal layers, and the detailed router does not keep that range.
+if {[info exists ::env(FLOW_HOOK_ROUTE)]} { source $::env(FLOW_HOOK_ROUTE) }
+puts "route: [llength $trunk_nets] trunk nets on $route(trunk_rule)"
+
 # Global route
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt
 

@@ -4,6 +4,11 @@
 set route(signal_layers) Metal1-Metal5
 set route(clock_layers)  Metal4-Metal5
 
+# Trunk rule: twice the minimum width, at the layers' own spacing
+set route(trunk_rule)  clock_trunk_route
+set route(trunk_width) 0.40
+set route(trunk_space) *1
+
 # Share of each layer's tracks that global routing leaves free for detailed routing
 set route(adjustment) {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
