@@ -40,11 +40,9 @@ $(FLOW_RESULTS)/1_synth.v: $(STAMPS)/synth.sum | $(FLOW_RESULTS) $(FLOW_REPORTS)
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_REPORTS) \
 	    $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log $(PROGRESS)
 
-# Floorplan, pins and tracks. The outline mode is kept in a file, so that a change of it reruns the step.
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/outline.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl
-$(FLOW_RESULTS)/outline.mode: FORCE | $(FLOW_RESULTS)
-	@echo $(FLOORPLAN_OUTLINE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call inputs,floorplan,$(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/outline.mode $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
+# Floorplan, pins and tracks
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl
+$(eval $(call inputs,floorplan,$(FLOW_RESULTS)/1_synth.v $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	@echo "floorplan"
 	$(LAYOUT) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl 2>&1 $(PROGRESS)
@@ -231,6 +229,32 @@ picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(FLOW_REPORTS))/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture: $(FLOW_REPORTS)/layout.png"
+
+# Wiring budget of a placed layout: the nets across the middle of each macro row and column
+# against the tracks there. It fails when a cut reaches floorplan(budget_limit) of its tracks.
+.PHONY: budget test-budget
+BUDGET_ODB ?= $(FLOW_RESULTS)/5_place.odb
+budget: $(BUDGET_ODB) | $(FLOW_REPORTS) $(LOGS)
+	BUDGET_ODB=$(BUDGET_ODB) $(LAYOUT) flow/budget.tcl > $(LOGS)/budget.log 2>&1; \
+	    status=$$?; grep -E '^budget:|rror' $(LOGS)/budget.log; \
+	    test $$status -eq 0 && grep -q '^budget: every cut' $(LOGS)/budget.log
+
+# The budget must fail on a layout whose cells are not placed and on one without macros
+BUDGET_UNPLACED_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
+test-budget: $(BUDGET_UNPLACED_ODB) $(BUDGET_ODB) | $(FLOW_RESULTS) $(LOGS)
+	@echo "wiring budget on faulty layouts"
+	BUDGET_GOOD_ODB=$(BUDGET_ODB) BUDGET_BAD_ODB=$(FLOW_RESULTS)/budget_no_macros.odb \
+	    $(LAYOUT) tests/cases/budget_no_macros.tcl > $(LOGS)/budget_no_macros.log 2>&1
+	@rm -f $(LOGS)/budget_faults.log; failed=0; \
+	for odb in $(BUDGET_UNPLACED_ODB) $(FLOW_RESULTS)/budget_no_macros.odb; do \
+	    BUDGET_ODB=$$odb $(LAYOUT) flow/budget.tcl >> $(LOGS)/budget_faults.log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "failed on $$odb"; else echo "exit $$status on $$odb"; failed=$$((failed + 1)); fi; \
+	done; \
+	while read -r line; do \
+	    if grep -q -F "$$line" $(LOGS)/budget_faults.log; then echo "found: $$line"; \
+	    else echo "missed: $$line"; failed=$$((failed + 1)); fi; \
+	done < tests/cases/budget_faults.expect; \
+	echo "$$failed failed"; test $$failed -eq 0
 
 # Router violations and final slack of the routed flow, against signoff/pending
 check-flow: $(FLOW_RESULTS)/8_final.odb

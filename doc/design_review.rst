@@ -6,7 +6,10 @@ had no part in it and saw only the requirements and the plan. Each case below
 is a fault that the review showed with a concrete failing case. The plan was
 fixed for each one, and the fixes are part of *Specification of lpc_top* and
 *Interface of lpc_top*. Rows DR-1 to DR-11 come from the first review of the
-plan and rows R2-1 to R2-4 from a second one. The testbench runs are named in
+plan and rows R2-1 to R2-4 from a second one. Rows FP-1 to FP-11 come from a
+review of the floorplan at the outline fixed at RTL freeze, made before that
+floorplan was built by a reviewer who saw only the requirements and the
+floorplan, clock and power sections of the specification. The testbench runs are named in
 *Specification of lpc_top*, section Verification. The state of a case becomes
 closed when the run that covers it passes. Bench results are from
 ``signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage``
@@ -190,3 +193,103 @@ run records).
        holds after an exercise with signal 1.
      - Testbench run scenarios (exercise in and out of do-not-revert)
      - closed: run scenarios passes
+   * - FP-1
+     - The two macros of a column stood 0.08 µm apart. Both draw 264 Metal3
+       lines up to their short edges at the same places, so facing ends break
+       the 0.21 µm Metal3 spacing (0.62 µm for the wells), and touching ends
+       short the two banks' word lines.
+     - serious
+     - The macros of a column stand 4.2 µm apart.
+     - Sign-off's DRC and LVS; the floorplan check (macro places against the
+       plan)
+     - open until the whole sign-off
+   * - FP-2
+     - The 64 capture flops of a bank spread along 763 µm of its pin edge, and
+       ``A_CLK`` arriving later than its flops costs read-capture slack one for
+       one, which the 0.6 ns skew limit does not bound.
+     - serious
+     - None new. Each macro is clocked from a capture root one level above its
+       capture flops' leaf buffers, so ``A_CLK`` comes first, and the capture
+       flops are never delayed.
+     - Read capture of every bank at placement and after the tree
+       (placement and tree reports); sign-off's setup check
+     - open until the whole sign-off
+   * - FP-3
+     - Counted from the clock pin, the fabric outputs allow at most 2.85 ns of
+       insertion at their registers, against a 3.0 ns target.
+     - serious
+     - None. The port budgets count from the mean clock arrival at the port
+       registers, so insertion delay does not spend them.
+     - Sign-off's port budget check
+     - open until the whole sign-off
+   * - FP-4
+     - The south row cut read 77 % of the router's tracks at placement, above
+       the 70 % rule, before the tree and hold repair.
+     - serious
+     - Constant nets get a tie cell beside their loads instead of a buffered
+       tree, and the scan enable tree is built on the placed loads. The budget
+       is measured again on the built floorplan.
+     - ``make budget``; global route without overflow
+     - open until the budget of the built floorplan
+   * - FP-5
+     - Buffers could not enter a fence, the clock gates would belong to the
+       fences of their units far from the clock entry, and port registers moved
+       to the east channel would leave their fence.
+     - serious
+     - None needed. The fences are inclusive regions, and each repair and tree
+       step adds its new cells to the fence they stand in. The clock gates
+       belong to no unit, and a register moved to its pin leaves its fence.
+     - Floorplan check (members outside their fence, halos); placement and
+       tree logs
+     - closed: floorplan check at placement passes
+   * - FP-6
+     - ``VDD!`` is drawn as short pieces within 38.8 µm of the pin edge (with
+       four full-width stripes at the decoder), so a TopMetal1 stripe pitch of
+       75.6 µm misses that strip on some columns, and the pieces would join
+       the grid through the decoder stripes alone.
+     - serious
+     - A VDD stripe is added over the pin strip of each macro that the regular
+       stripes miss, and the pin description was corrected.
+     - A query of every Metal4 supply pin of the 14 macros for its via (none
+       without); sign-off's power grid and IR-drop checks
+     - open until the whole sign-off
+   * - FP-7
+     - The column cuts counted every Metal5 track over a macro, while the
+       supply landings leave about 38 % of them free. Column 5 then reads about
+       63 % instead of 35 %.
+     - minor
+     - The budget counts the landings that its cut line passes. Both readings
+       stay under 70 %.
+     - ``make budget``
+     - open until the budget of the built floorplan
+   * - FP-8
+     - The widths of the table added up to 2,842.48 µm in a 2,842.56 µm core,
+       and the band heights are not whole rows.
+     - minor
+     - The table is written from the built layout. Rows are cut around the
+       macros, so a band need not be a whole number of rows.
+     - Floorplan check (macro places against the plan)
+     - closed
+   * - FP-9
+     - With only supply landings over the macros, Metal5 could fall under the
+       kit's minimum density.
+     - minor
+     - None yet. Sign-off's DRC runs the kit's rules on the merged GDS, and
+       fill goes in if a density rule fails.
+     - Sign-off's DRC
+     - open until the whole sign-off
+   * - FP-10
+     - The ring clock's pin, tree and layers were not planned.
+     - minor
+     - ``ring_clk`` enters at the south edge with the ring ports, and its
+       trunks take the same rule and layers as the core clock's.
+     - Trunk check and clock slew check
+     - open until the whole sign-off
+   * - FP-11
+     - The region densities and the IR-drop margin were not derived in the
+       specification.
+     - minor
+     - The specification gives the densities of the placed trial and the
+       drop figure of the final layout.
+     - Floorplan check; sign-off's IR-drop check
+     - open until the whole sign-off

@@ -296,193 +296,243 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
+The outline was fixed at RTL freeze (d80a202) from the synthesised netlist.
 Utilization counts the standard-cell area and the macro area over the core
-area. The plan has 1.9 mm² of cells (estimate) and 14 x 0.1501 = 2.101 mm² of
-macros, 4.001 mm² in all. At 62 % the core needs 6.454 mm². A 3:2 die whose
-core lies 30 µm inside it then measures at least 3,186 x 2,124 µm, which is
-rounded up to the plan's die.
+area. The frozen netlist has 1,202,704 µm² of cells, each flip-flop counted at
+the area of its scan twin, and the macros add 14 x 150,102 = 2,101,434 µm².
+At 62 % the core needs 5,329,255 µm². A 3:2 die whose core lies 30.24 µm
+inside it then measures 2,903.0 x 1,935.3 µm, and the site grid rounds it as
+below.
 
-=================  ==================  ==========================================
-Item               Size                Derivation
-=================  ==================  ==========================================
-Die                3,190 x 2,127 µm    3:2, rounded up from 3,186 x 2,124 µm
-Core               3,130 x 2,067 µm    30 µm inside the die on each side
-Core area          6.470 mm²           Utilization 4.001 / 6.470 = 61.8 %
-Rows               547 of 3.78 µm      Core height on the site grid (2,067.66 µm)
-=================  ==================  ==========================================
+=================  =====================  ==========================================
+Item               Size                   Derivation
+=================  =====================  ==========================================
+Core               2,842.56 x 1,874.88 µm  5,922 sites of 0.48 µm, 496 rows of 3.78 µm
+Die                2,903.04 x 1,935.36 µm  Core plus 30.24 µm on each side, 3:2
+Die area           5.618 mm²               Limit 5.56 to 5.67 mm²
+Core area          5.329 mm²               Utilization 3.304 / 5.329 = 62.0 %
+=================  =====================  ==========================================
 
-On the site grid the core becomes 6,520 sites of 0.48 µm by 547 rows
-(3,129.60 x 2,067.66 µm), 30.24 µm inside the die. That margin is a whole number
-of Metal2 and Metal3 pitches, which gives sites, rows and tracks one origin. The
-outline is fixed at RTL freeze from the synthesised netlist with scan flops.
-The placed and final utilization are reported beside it and will read higher,
-because the tree and the repairs add cells.
+The 30.24 µm margin is a whole number of Metal2 (0.48 µm) and Metal3 (0.42 µm)
+pitches, which gives sites, rows and tracks one origin. These numbers stand in
+``flow/settings/floorplan.tcl``. The placed and final utilization are reported
+beside them and read higher, because the tree and the repairs add cells.
 
-The freeze outline is derived by ``make FLOORPLAN_OUTLINE=freeze``. The
-standard-cell area of the synthesised netlist, each flip-flop counted at the
-area of its scan twin, and the macro area make up 62 % of a 3:2 core, which is
-rounded up to the site grid and the rows. The die adds the 30.24 µm margin.
-The columns keep their width, the bands share the height as above, and the west
-zone and the three channels shrink in the plan's proportions to the width the
-columns leave. Until the outline is switched, the flow builds the plan's.
+Wiring budget
+~~~~~~~~~~~~~
 
-Columns and bands
-~~~~~~~~~~~~~~~~~
+Each macro is 784.48 x 191.34 µm, has its pins on one long edge on Metal2 and
+blocks Metal1 to Metal4. Metal1, Metal3 and Metal5 run east-west and Metal2 and
+Metal4 north-south, so a wire can cross a macro only on Metal5 and only
+east-west. A row of macros across the core is therefore a wall for north-south
+wires, which must pass through the gaps beside it.
 
-Each macro is 784.48 x 191.34 µm, has its pins on the bottom edge on Metal2 and
-blocks Metal1 to Metal4. The macros stand in three columns (A, B, C from west to
-east) and five rows. Vertical routing cannot cross a macro, so vertical channels
-lie between the columns and east of column C. The east channel takes what is
-left of the core width, 3,130 - 320 - 3 x 784.48 - 2 x 150 = 156.56 µm.
+The floorplan is sized from the nets that cross a line through the middle of
+each macro row and each macro column on a placed database, against the tracks
+that cross that line outside the macros. Every cut must stay under 70 % of its
+tracks. ``make budget`` measures this (``flow/budget.tcl``) and writes the table
+with the largest unit pairs of each cut to ``wiring_budget.rst`` among the
+reports.
 
-===========================  ============  =====================================
-Width, west to east          µm            Holds
-===========================  ============  =====================================
-West zone                    320.00        Extractor and inserter, framer pins
-Column A                     784.48        Macros, bands
-Channel A-B                  150.00        Clock trunk, timer flags, ring
-                                           accesses, buffers
-Column B                     784.48        Macros, bands
-Channel B-C                  150.00        As channel A-B
-Column C                     784.48        Macros, bands
-East channel                 156.56        Buffers and the fabric port registers
-Core width                   3,130.00
-===========================  ============  =====================================
+The first floorplan at this outline kept the plan's three columns and five rows
+of macros, turned R0 and MX. Its rows 3 and 4 formed a wall across the core, and
+global routing failed there (``runs/freeze_outline.rst``):
 
-=============================  ============  ================================
-Height, south to north         µm            Holds
-=============================  ============  ================================
-Band 0                         363.43        Logic
-Rows 1 and 2, 10 µm gap        392.68        Macros back to back
-Band 1                         363.43        Logic
-Rows 3 and 4, 10 µm gap        392.68        Macros back to back
-Band 2                         363.43        Logic
-Row 5, flush north             191.34        Macros, one free slot
-Core height                    2,067.00
-=============================  ============  ================================
+=========  ============================  ====  ======  =====
+Cut        Macros passed                 Nets  Tracks  Share
+=========  ============================  ====  ======  =====
+Row 3      timer 0, timer 1, map B-low   2210  1,974   112 %
+Row 4      lanes 5, 6, 7                 2099  1,974   106 %
+=========  ============================  ====  ======  =====
 
-The three bands share what the five rows and two gaps leave:
-(2,067 - 5 x 191.34 - 2 x 10) / 3 = 363.43 µm, about 96 cell rows each.
+The floorplan below turns every macro a quarter turn. A turned macro takes
+191.34 µm of a row's width instead of 784.48 µm, so the two macro rows leave
+1,503 µm of open width for north-south wires, and east-west wires cross the
+columns on Metal5 over the macros and on every layer in the bands above and
+below them. The budget of this arrangement, placed from the frozen netlist
+(``runs/freeze_floorplan.rst``), is:
 
-Macro placement
-~~~~~~~~~~~~~~~
+==========  ======================================  ====  ======  =====  ======  =====
+Cut         Macros passed                           Nets  Tracks  Share  Router  Share
+==========  ======================================  ====  ======  =====  ======  =====
+South row   lanes 0, 2, 4, 6, timer 0, map low      2884  6,260   46 %   3,757   77 %
+North row   lanes 1, 3, 5, 7, timer 1, map high     2032  6,260   33 %   3,757   54 %
+Column 1    lanes 0, 1                              1188  5,194   23 %   4,160   29 %
+Column 2    lanes 2, 3                              1599  5,194   31 %   4,160   38 %
+Column 3    timers 0, 1                             1269  5,194   24 %   4,160   31 %
+Column 4    lanes 4, 5                              1222  5,194   24 %   4,160   29 %
+Column 5    lanes 6, 7                              1797  5,194   35 %   4,160   43 %
+Column 6    map A-low, A-high                        821  5,194   16 %   4,160   20 %
+Column 7    map B-low, B-high                        460  5,194    9 %   4,160   11 %
+==========  ======================================  ====  ======  =====  ======  =====
 
-Each macro's pin edge faces a band. Rows 1, 3 and 5 are placed R0 with their
-pins facing south, rows 2 and 4 MX with their pins facing north. No other
-orientation is used. The columns cut each band into three patches of
-784.48 x 363.43 µm. Each lane has a patch to itself, and a patch faces at most
-one lane bank, and the other macro facing it is a timer or map bank, or none.
+Router tracks are what the global router's layer adjustments leave. The south
+row reads 77 % of them, and most of its nets are buffers of the scan enable and
+constant trees and of repair, which cross in every channel.
 
-=========  ===============  ====================  ====================  =============================
-Row        Pins face        Column A              Column B              Column C
-=========  ===============  ====================  ====================  =============================
-Band 0                      lane 0, clock root    lane 1, ring node     lane 2
-                            and gates
-1 (R0)     band 0           lane 0                lane 1                lane 2
-2 (MX)     band 1           lane 3                lane 4                map A-low
-Band 1                      lane 3, timer unit    lane 4, timer unit    map unit core, low half
-3 (R0)     band 1           timer bank 0          timer bank 1          map B-low
-4 (MX)     band 2           lane 5                lane 6                lane 7
-Band 2                      lane 5                lane 6, map A-high    lane 7, map B-high capture,
-                                                  capture               high half
-5 (R0)     band 2           free for logic        map A-high            map B-high
-=========  ===============  ====================  ====================  =============================
+Much of what crosses the row cuts is local, a lane's own logic in its patch
+above and below the cut, and the buffers of the scan enable and reset trees.
+The buses that converge on one unit from every lane were narrowed for this
+floorplan, as the microarchitecture describes: one APS update bus a lane with
+the per-stream holding registers at the inserter, and the status words merged
+in two registered groups before the register file.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in seven columns of two, turned R90 (pins east) or MXR90
+(pins west), so that data bit 0 lies at the south end in either case. Two
+columns whose pins face each other share a channel of logic between them. The
+west zone holds the extractor and inserter beside the framer pins, the lanes lie
+between it and the map, the timer banks stand in the middle of the lanes, and
+the map's four banks and its core stand together beside the fabric pins.
+
+==============  ========  ======================  ========  ============================
+West to east    µm        Macros, south / north   Pins      Logic
+==============  ========  ======================  ========  ============================
+West zone       200.16                                      Extractor and inserter
+Column 1        191.34    lane 0 / lane 1         east
+Lane channel A  430.26                                      Lanes 0 and 1 (west half),
+                                                            lanes 2 and 3 (east half)
+Column 2        191.34    lane 2 / lane 3         west
+Gap             50.10                                       Wires
+Column 3        191.34    timer 0 / timer 1       east
+Timer channel   80.34                                       Timer unit
+Column 4        191.34    lane 4 / lane 5         east
+Lane channel B  430.26                                      Lanes 4 and 5 (west half),
+                                                            lanes 6 and 7 (east half)
+Column 5        191.34    lane 6 / lane 7         west
+Gap             50.10                                       Wires
+Column 6        191.34    map A-low / A-high      east
+Map channel     210.42                                      Map core and captures
+Column 7        191.34    map B-low / B-high      west
+East channel    51.54                                       Fabric port registers
+Core width      2,842.56
+==============  ========  ======================  ========  ============================
+
+Each column starts on the site grid, and the channel west of it ends there, so
+the widths are whole sites. The east channel takes what is left.
+
+=============================  ==========  ========================================
+Height, south to north         µm          Holds
+=============================  ==========  ========================================
+South band                     201.60      Clock entry and gates, ring node,
+                                           register file, sweep sequencer
+South macros                   784.48      Lanes 0, 2, 4, 6, timer 0, map low banks
+Gap between the macros         4.28        Nothing
+North macros                   784.48      Lanes 1, 3, 5, 7, timer 1, map high banks
+North band                     100.04      Logic of the north lanes, buffers
+Core height                    1,874.88
+=============================  ==========  ========================================
+
+The north macros stand 100 µm below the core's north edge and the south macros
+4.2 µm below them, both on the Metal3 track grid. Both macros draw Metal3 lines
+up to their short edges at the same places, and those need 0.21 µm between
+them and the wells 0.62 µm, so the two macros of a column never abut. Rows are
+cut around the macros, so a band is not a whole number of rows.
+
+A lane's patch is the half channel that its bank's pins face, from the middle of
+its bank's column pair to its bank. A south lane's patch runs down to the core's
+south edge and a north lane's up to the north edge, so each lane has about
+0.19 to 0.21 mm² to itself, facing its own bank and no other lane's. No macro
+slot is empty.
 
 Region density
 ~~~~~~~~~~~~~~
 
 Each region must be at most 65 % full after the clock tree and repair. The
-logic regions are the west zone (0.661 mm²), nine patches (0.285 mm² each) and
-the free slot of row 5 (0.150 mm²), 3.377 mm² in all. The channels (0.944 mm²)
-hold only buffers and port registers, and the two 10 µm gaps between
-back-to-back rows (0.047 mm²) hold nothing.
+regions are the lane patches, the timer channel, the map channel, the west
+zone, the control piece of the south band (below columns 2 to 4 and the
+channels between them), the gaps, the east channel, and the pieces of the two
+bands below and above the other columns. The tightest are the north lane
+patches, 215 x 885 µm (0.190 mm²) against 0.213 mm² for a south one. The
+frozen netlist placed on this floorplan (``runs/freeze_floorplan.rst``) gave:
 
-==================================  ===========  =================================
-Case                                Cells, mm²   Mean density, all cells in the
-                                                 logic regions
-==================================  ===========  =================================
-Planned cells (estimate)            1.90         56 %
-Final utilization 64 %              2.04         60 %
-Final utilization 66 %              2.17         64 %
-Final utilization 68 %              2.30         68 %
-Limit, 65 % of the logic regions    2.20         65 %
-==================================  ===========  =================================
+================================  ============  ==========================
+Region                            Area, mm²     Density at placement
+================================  ============  ==========================
+Lane patch, north (lanes 1, 3,    0.190         54 to 55 %
+5, 7)
+Lane patch, south                 0.213         49 to 50 %
+Timer channel                     0.134         49 %
+Map channel                       0.395         54 %
+West zone                         0.375         39 %
+Control (ring, registers, sweep)  0.145         see the run record
+Gaps and east channel             0.094, 0.097  3 to 13 %
+================================  ============  ==========================
 
-A patch can take 0.185 mm² of cells at 65 %. The region limit therefore allows
-the cells to grow by about 16 % over the plan from synthesis to the final
-layout, unless the channels take part of the growth as buffers. The plan expects
-a final utilization of 64 to 68 %. The limit holds at the low end of that
-range and is missed at the high end unless the channels take a share of the
-added buffers.
+The lanes lose their four APS output registers to the inserter after freeze,
+which takes about 9,000 µm² from each lane patch and adds about 72,000 µm² to
+the west zone. The floorplan check reports every region at placement and after
+routing.
 
 Fences
 ~~~~~~
 
-Each unit's logic is held in a fence, so that a lane stays in the patch that
-its state bank faces. A register belongs to a unit by its name. A gate belongs
-to the unit whose registers and macros it alone feeds, and a gate shared
-between units stays free, like the sweep sequencer, the register file and the
-reset synchronisers. The fences are found from the placed macros: a patch runs
-from a bank's pin edge to the next macro of its column or to the core edge.
-Each unit's fence lies against the pins it reads and is sized for its cells at
-half fill when the scan flops are in. The rest of each patch is open to free
-logic and to the buffers of the tree and of repair.
+Each unit's logic is held in a fence, the plan region of the same name. A
+register belongs to a unit by its name, a gate to the unit whose registers and
+macros it alone feeds, and a gate shared between units stays free, like the
+reset synchronisers and the clock gates. Other cells, such as buffers, may
+enter a fence, and every repair and tree step adds the new cells that stand in
+a fence to its group. The register file and the sweep sequencer have a fence
+with the ring node in the south band, which keeps them near the ring ports and
+central to the lanes. Left free, they were placed in the south band below the
+map, and the lanes' status words and the sweep's outputs then crossed the south
+row there (``runs/freeze_floorplan.rst``).
 
-==================  ========================================  =======================
-Fence               Cells                                     Place
-==================  ========================================  =======================
-``lane0`` to        ``g_lane[N]``                             Patch of lane N's bank,
-``lane7``                                                     against the bank
-``timer``           ``u_timer``                               Band 1 A and B, against
-                                                              the timer banks
-``map``             ``u_map``, but for its high half          Band 1 C, whole
-``map_high``        Gates into the two high banks, their      Band 2 C, against the
-                    captures, ``fab_rd_data[127:64]``         B-high bank
-``ring``            ``u_ring``                                Band 0 B, beside the
-                                                              ring ports
-``west``            ``u_ohx``, ``u_apsi``                     West zone, a strip
-                                                              along the framer pins
-==================  ========================================  =======================
+==================  ================================  ===============================
+Fence               Cells                             Region
+==================  ================================  ===============================
+``lane0`` to        ``g_lane[N]``                     Patch of lane N's bank
+``lane7``
+``timer``           ``u_timer``                       Timer channel, above the south
+                                                      band
+``map``             ``u_map``                         Map channel, full height
+``control``         ``u_ring``, ``u_regs``,           South band below columns 2 to
+                    ``u_sweep``                       4, beside the ring ports
+``west``            ``u_ohx``, ``u_apsi``             West zone
+==================  ================================  ===============================
 
-Where two fences share a patch (lane 3 and the timer, lane 4 and the timer,
-lane 7 and the map's high half, lane 1 and the ring node), each takes the side
-of its own pins. The capture flops of the A-high bank and the stream and
-fabric port registers are moved to their pins after placement and leave their
-fences there. The floorplan check reports each fence's cells and fill, which
-must stay at most 65 %, like the regions.
+The read-capture flops are moved to their ``A_DOUT`` pins after placement, on
+the side that the pins face, and the stream and fabric port registers to their
+pins.
 
 Keep-outs and pins
 ~~~~~~~~~~~~~~~~~~
 
-The 10 µm gaps between back-to-back rows are hard keep-outs. Rows are cut
-around each macro with a small halo. The vertical channels are kept for buffers,
-and the east channel also takes the fabric port registers.
+Rows are cut around each macro with a 2 µm halo. The two gaps above the south
+band and the east channel carry a soft blockage, so that global placement keeps logic out while
+buffers and the fabric port registers may stand there.
 
 ==============  ==============================================================
 Edge            Ports
 ==============  ==============================================================
 West            Framer streams. Receive and transmit of stream ``k`` lie
                 together, stream 0 southmost
-East            Fabric map port. ``fab_rd_data[63:0]`` beside band 1,
-                ``fab_rd_data[127:64]`` beside band 2, the other fabric ports
-                between them
-South           ``clk``, ``rst_n`` and the test controls below channel A-B.
-                The ring ports and scan chain 15 below column B
+East            Fabric map port. ``fab_rd_data[63:0]`` beside the low banks,
+                ``fab_rd_data[127:64]`` beside the high banks, the other fabric
+                ports where the two meet
+South           ``clk``, ``rst_n``, ``scan_mode`` and ``scan_en`` below the gap
+                west of the timer. The ring ports, ``ring_clk`` among them, and
+                scan chain 15 below column 3 and the timer channel. Scan inputs
+                0 to 14 below lane channel A, outputs 0 to 14 below lane
+                channel B
 ==============  ==============================================================
 
-The west edge carries 280 pins on 2,067 µm and the east edge 141, and neither
+The west edge carries 280 pins on 1,875 µm and the east edge 141, and neither
 edge is crowded. Each stream and fabric port is registered at its pin.
 
 Clock tree
 ----------
 
-The clock enters at the south edge below channel A-B. The four clock gates
-(sweep, extractor, inserter and map update path) sit in band 0 of column A,
-close to the root. An idle unit's clock then stops as early in the tree as
-possible. The trunks from the root through the gates to the last buffer before
-the leaf flops run on Metal4 (vertical, in the channels) and Metal5 (horizontal,
-over the macros and along the bands) at 0.40 µm, twice the minimum width, apart
-from pin access.
+The clock enters at the south edge below the gap west of the timer column,
+which is central to the lanes. The four clock gates (sweep, extractor, inserter
+and map update path) sit in the south band beside the entry, so that an idle
+unit's clock stops as early in the tree as possible. The trunks from the root
+through the gates to the last buffer before the leaf flops run on Metal4
+(north-south, in the channels and gaps) and Metal5 (east-west, over the macros
+and along the bands) at 0.40 µm, twice the minimum width, apart from pin
+access.
 
 =======================================  ===============================
 Target                                   Limit
@@ -494,10 +544,10 @@ Transition on clock paths                0.4 ns, built to meet it at the
                                          slow corner
 =======================================  ===============================
 
-The longest branch, from the root to the fabric port registers beside band 2
-on the east edge, is about 3.8 mm long. Within 3.0 ns the tree must therefore
-average about 0.8 ns a millimetre along that branch, gates and leaf level
-included. The PDK's Liberty limits fanout to 8, which also binds the leaf
+The longest branch, from the root to the fabric port registers at the
+north end of the east edge, is about 3.6 mm long. Within 3.0 ns the tree must
+therefore average about 0.8 ns a millimetre along that branch, gates and leaf
+level included. The PDK's Liberty limits fanout to 8, which also binds the leaf
 clusters.
 
 Read capture
@@ -539,11 +589,25 @@ Power grid
 Layer          Direction    Use
 =============  ===========  ======================================================
 Metal1         horizontal   Standard-cell rails
-Metal5         horizontal   Straps across each macro, joining its ``VDD!``,
-                            ``VDDARRAY!`` and ``VSS!`` pins on Metal4 to TopMetal1
+Metal5         horizontal   Landings of the via stacks that join each macro's
+                            ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4
+                            to every TopMetal1 stripe that crosses them
 TopMetal1      vertical     Stripes over the whole core
 TopMetal2      horizontal   Straps, which are the block's supply pins
 =============  ===========  ======================================================
+
+TopMetal1 stripes are 4 µm wide, ``VSS`` and ``VDD`` alternating every
+37.8 µm (75.6 µm pitch for each net), and TopMetal2 straps 5 µm wide at
+60.48 µm pitch. A turned macro's supply pins run east-west on Metal4, 2.81 µm
+wide. ``VSS!`` has 68 of them at 10.3 to 15.5 µm pitch. ``VDDARRAY!`` has 64,
+which stop 45.5 µm short of the pin edge, and ``VDD!`` has 64 short pieces
+within 38.8 µm of the pin edge and four full-width stripes at the decoder.
+Each TopMetal1 stripe of the same net that crosses a pin joins it through a via
+stack with a Metal5 landing of about 2.8 x 4 µm. Where the regular stripes miss
+a macro's 38.8 µm strip of ``VDD!`` pieces, one ``VDD`` stripe is added over it,
+clear of the stripes beside it. The Metal5 tracks between the pins, somewhat
+under half of those over a macro once the spacing to the landings is kept,
+stay free for signals.
 
 TopMetal2 lines wider than 5 µm must keep 5 µm from any parallel TopMetal2 line
 that runs beside them for more than 50 µm (the PDK's rule TM2.bR). The straps

@@ -45,6 +45,10 @@ lassign [box_um [$block getCoreArea]] cx0 cy0 cx1 cy1
 set aspect [expr {($dx1 - $dx0) / ($dy1 - $dy0)}]
 verdict outline/aspect [expr {abs($aspect - $check(aspect)) <= $check(aspect_margin) * $check(aspect)}] \
     "die [format %.2f [expr {$dx1 - $dx0}]] x [format %.2f [expr {$dy1 - $dy0}]] um, aspect [format %.3f $aspect]"
+set die_area [expr {($dx1 - $dx0) * ($dy1 - $dy0)}]
+lassign $check(die_area) smallest largest
+verdict outline/area [expr {$die_area >= $smallest && $die_area <= $largest}] \
+    "die [format %.0f $die_area] um2, limit $smallest to $largest"
 lassign $check(core_margin) least most
 set margins [list [expr {$cx0 - $dx0}] [expr {$cy0 - $dy0}] [expr {$dx1 - $cx1}] [expr {$dy1 - $cy1}]]
 set ok 1
@@ -52,57 +56,53 @@ foreach margin $margins { if {$margin < $least || $margin > $most} { set ok 0 } 
 verdict outline/margin $ok "core margins [lmap m $margins { format %.2f $m }] um"
 
 # Check macro places and orientations against the plan
-set columns [plan_columns]
-set rows [plan_rows]
+set places {}
+foreach {bank x y orientation column} [plan_banks] { dict set places $bank [list $x $y $orientation] }
 set macros [macro_instances]
-verdict macros/count [expr {[llength $macros] == [dict size $floorplan(banks)]}] "[llength $macros] macros"
+verdict macros/count [expr {[llength $macros] == [dict size $places]}] "[llength $macros] macros"
 foreach inst [lsort -command compare_names $macros] {
     set name [$inst getName]
     set bank [bank_of $name]
-    if {![dict exists $floorplan(banks) $bank]} {
+    if {![dict exists $places $bank]} {
         verdict macros/$name 0 "has no bank in the plan"
         continue
     }
-    lassign [dict get $floorplan(banks) $bank] column row
+    lassign [dict get $places $bank] x y wanted
     set orientation [$inst getOrient]
-    set wanted [dict get $floorplan(rows) $row]
-    verdict macros/$bank/orientation [expr {$orientation eq $wanted && $orientation in {R0 MX}}] "$orientation, plan $wanted"
+    verdict macros/$bank/orientation [expr {$orientation eq $wanted && $orientation in $check(orientations)}] "$orientation, plan $wanted"
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set ok [expr {abs($x0 - [dict get $columns $column]) < 0.5 && abs($y0 - [dict get $rows $row]) < 0.5}]
-    verdict macros/$bank/place $ok "at $x0 $y0, plan column $column row $row"
+    set ok [expr {abs($x0 - $x) < 0.5 && abs($y0 - $y) < 0.5}]
+    verdict macros/$bank/place $ok "at $x0 $y0, plan $x $y"
     verdict macros/$bank/status [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] [$inst getPlacementStatus]
 }
 
-# Check the hard keep-out between back-to-back rows and the halo around every macro
-set gaps {}
-foreach {lower upper} {1 2 3 4} {
-    lappend gaps [list [core_x0] [expr {[dict get $rows $lower] + $macro_height}] [core_x1] [dict get $rows $upper]]
-}
-foreach gap $gaps {
+# Check the soft keep-outs of the wire channels and the halo around every macro
+set layout {}
+foreach {name kind x0 x1 details} [plan_layout] { dict set layout $name [list $x0 $x1] }
+foreach name $floorplan(wire_channels) {
+    lassign [plan_region $name] gx0 gy0 gx1 gy1
     set covered 0
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        if {![$blockage isSoft]} continue
         lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
-        lassign $gap gx0 gy0 gx1 gy1
-        if {$bx0 <= $gx0 + 0.01 && $by0 <= $gy0 + 0.01 && $bx1 >= $gx1 - 0.01 && $by1 >= $gy1 - 0.01} { set covered 1 }
+        if {$bx0 <= $gx0 + 0.01 && $bx1 >= $gx1 - 0.01 && $by0 <= $gy0 + 0.01 && $by1 >= $gy1 - 0.01} { set covered 1 }
     }
-    verdict keepout/gap_[format %.0f [lindex $gap 1]] $covered "hard blockage over [lmap v $gap { format %.2f $v }]"
+    verdict keepout/$name $covered "soft blockage over [format %.2f $gx0] to [format %.2f $gx1] um"
+}
+set halos {}
+foreach macro $macros {
+    lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+    set halo $floorplan(halo)
+    lappend halos [list [expr {$mx0 - $halo + 0.01}] [expr {$my0 - $halo + 0.01}] [expr {$mx1 + $halo - 0.01}] [expr {$my1 + $halo - 0.01}]]
 }
 set intruders {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
     set box [box_um [$inst getBBox]]
-    foreach gap $gaps { if {[overlaps $box $gap]} { lappend intruders [$inst getName] } }
-    foreach macro $macros {
-        lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
-        set halo $floorplan(halo)
-        if {[overlaps $box [list [expr {$mx0 - $halo + 0.01}] [expr {$my0 - $halo + 0.01}] [expr {$mx1 + $halo - 0.01}] [expr {$my1 + $halo - 0.01}]]]} {
-            lappend intruders [$inst getName]
-        }
-    }
+    foreach halo $halos { if {[overlaps $box $halo]} { lappend intruders [$inst getName]; break } }
 }
-verdict keepout/cells [expr {![llength $intruders]}] "[llength $intruders] cells in a gap or macro halo [lrange $intruders 0 4]"
+verdict keepout/cells [expr {![llength $intruders]}] "[llength $intruders] cells in a macro halo [lrange $intruders 0 4]"
 
 # Check the pin sides
 proc pin_place {name} {
@@ -115,9 +115,10 @@ proc pin_place {name} {
     }
     return ""
 }
-set band1 [list [expr {[dict get $rows 2] + $macro_height}] [dict get $rows 3]]
-set band2 [list [expr {[dict get $rows 4] + $macro_height}] [dict get $rows 5]]
-set channel_ab [list [expr {[dict get $columns A] + $macro_width}] [dict get $columns B]]
+lassign [plan_macro_rows] south north
+set low_banks [list $south [expr {$north + 0.01}]]
+set high_banks [list [expr {$north - 0.01}] [expr {$north + $macro_width}]]
+set clock_channel [dict get $layout gap_b]
 set misplaced {}
 set layers_wrong {}
 foreach bterm [$block getBTerms] {
@@ -132,12 +133,12 @@ foreach bterm [$block getBTerms] {
         fr_*          { set want west }
         fab_rd_data*  { set want east
                         regexp {\[(\d+)\]} $name -> bit
-                        set band [expr {$bit < 64 ? $band1 : $band2}]
-                        if {$y < [lindex $band 0] || $y > [lindex $band 1]} { lappend misplaced "$name beside no band" } }
+                        set span [expr {$bit < 64 ? $low_banks : $high_banks}]
+                        if {$y < [lindex $span 0] || $y > [lindex $span 1]} { lappend misplaced "$name not beside its banks" } }
         fab_*         { set want east
-                        if {$y < [lindex $band1 1] || $y > [lindex $band2 0]} { lappend misplaced "$name not between the bands" } }
+                        if {abs($y - $north) > $check(fabric_control_span)} { lappend misplaced "$name not where the low and high banks meet" } }
         clk           { set want south
-                        if {$x < [lindex $channel_ab 0] || $x > [lindex $channel_ab 1]} { lappend misplaced "clk not below channel A-B" } }
+                        if {$x < [lindex $clock_channel 0] || $x > [lindex $clock_channel 1]} { lappend misplaced "clk not below the gap west of the timer" } }
         default       { set want south }
     }
     if {$edge ne $want} { lappend misplaced "$name on $edge, plan $want" }
@@ -180,22 +181,25 @@ foreach net [$block getNets] {
 verdict layers/supply [expr {[dict size $supply_seen] && ![llength $supply_wrong]}] "supply shapes by layer: $supply_seen"
 verdict layers/tm2_width [expr {!$wide}] "$wide TopMetal2 supply shapes wider than $check(tm2_wide) um"
 
-# Check that no signal wire runs above the top signal layer, once there are wires
+# Check that no signal wire runs above the top signal layer, once there are wires. The routed
+# nets are read from the DEF's text, which takes seconds where decoding each wire takes an hour.
 set top_level [[[ord::get_db_tech] findLayer $check(signal_top)] getRoutingLevel]
-set routed 0
-set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    incr routed
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    while {[set item [$decoder next]] != 11} {
-        set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
-    }
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > $top_level} { lappend above [$layer getName] }
 }
+if {![llength $above]} { error "no routing layer lies above $check(signal_top)" }
+set counts [exec awk -v layers=[join $above |] {
+    /^NETS / { inside = 1; next }
+    /^END NETS/ { inside = 0 }
+    inside && /^ *- / { net = $2 }
+    inside && /(ROUTED|NEW) / { routed[net] = 1; if ($0 ~ ("(ROUTED|NEW) (" layers ") ")) high[net] = 1 }
+    END { r = 0; h = 0; for (n in routed) r++; for (n in high) { h++; if (h <= 5) names = names " " n }; print r, h, names }
+} $def]
+set routed [lindex $counts 0]
+set high [lrange $counts 2 end]
 if {$routed} {
-    verdict layers/signal [expr {![llength $high]}] "[llength $high] of $routed routed nets above $check(signal_top) [lrange $high 0 4]"
+    verdict layers/signal [expr {[lindex $counts 1] == 0}] "[lindex $counts 1] of $routed routed nets above $check(signal_top) $high"
 } else {
     puts "check: SKIP layers/signal, the layout has no signal wires yet"
 }
@@ -205,6 +209,7 @@ set placed 0
 foreach inst [$block getInsts] { if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed } }
 if {$placed} {
     lassign [cell_areas] cell_area macro_area areas
+    set centres [cell_centres $areas]
     set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
     verdict utilization [expr {$utilization <= $check(utilization_max)}] \
@@ -214,7 +219,7 @@ if {$placed} {
     }
 
     # Check that each unit has its fence, holds its cells inside it and leaves room for buffers
-    foreach {unit pattern anchor} $floorplan(fences) {
+    foreach {unit pattern} $floorplan(fences) {
         set region [$block findRegion fence_$unit]
         if {$region eq "NULL" || ![llength [$region getGroups]]} {
             verdict fences/$unit 0 "no fence"
@@ -237,12 +242,7 @@ if {$placed} {
         foreach box $boxes {
             lassign $box bx0 by0 bx1 by1
             set room [expr {$room + ($bx1 - $bx0) * ($by1 - $by0)}]
-        }
-        foreach {inst area} $areas {
-            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-            foreach box $boxes {
-                if {[inside [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] {*}$box]} { set filled [expr {$filled + $area}]; break }
-            }
+            set filled [expr {$filled + [area_inside $centres {*}$box]}]
         }
         set fill [expr {$filled / $room}]
         verdict fences/$unit [expr {$members && !$outside && $fill <= $check(region_max)}] \

@@ -12,9 +12,6 @@ SYNTH_SDC := constraints/lpc_top_func.sdc
 # Build folder
 FLOW_DIR ?= build/flow
 
-# Outline: the plan's, or freeze for the one derived from the synthesised netlist
-export FLOORPLAN_OUTLINE ?= plan
-
 # Kit and flow platform
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow

@@ -10,12 +10,6 @@ read_verilog $results/1_synth.v
 link_design lpc_top
 source flow/timing.tcl
 
-# Derive the outline from the netlist at RTL freeze
-if {$floorplan(outline) eq "freeze"} {
-    source flow/settings/scan.tcl
-    source flow/outline.tcl
-}
-
 # Outline
 set margin $floorplan(margin)
 set die_width [expr {$floorplan(core_width) + 2 * $margin}]
@@ -33,50 +27,42 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Macros, found by master and named by bank
 set block [ord::get_db_block]
+set places {}
+foreach {bank x y orientation column} [plan_banks] { dict set places $bank [list $x $y $orientation] }
 set placed {}
 foreach inst [lsort -command compare_names [macro_instances]] {
     set bank [bank_of [$inst getName]]
-    if {$bank eq "" || ![dict exists $floorplan(banks) $bank]} {
+    if {$bank eq "" || ![dict exists $places $bank]} {
         error "macro [$inst getName] has no place in the plan"
     }
     if {$bank in $placed} {
         error "bank $bank is claimed by two macros"
     }
-    lassign [dict get $floorplan(banks) $bank] column row
-    set orientation [dict get $floorplan(rows) $row]
-    set x [snap [dict get [plan_columns] $column] $floorplan(track_x)]
-    set y [dict get [plan_rows] $row]
+    lassign [dict get $places $bank] x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend placed $bank
     puts "floorplan: $bank [$inst getName] at $x $y $orientation"
 }
-if {[llength $placed] != [dict size $floorplan(banks)]} {
-    error "placed [llength $placed] macros, the plan has [dict size $floorplan(banks)]"
+if {[llength $placed] != [dict size $places]} {
+    error "placed [llength $placed] macros, the plan has [dict size $places]"
 }
 
 # Rows beside and under the macros
 cut_rows -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo)
 
-# Hard keep-out in the gap between back-to-back rows
-foreach {lower upper} {1 2 3 4} {
-    set bottom [expr {[dict get [plan_rows] $lower] + $macro_height}]
-    set top [dict get [plan_rows] $upper]
-    create_blockage -region [list [core_x0] $bottom [core_x1] $top]
-}
-
-# Soft blockages in the vertical channels: global placement keeps logic out, while buffers
-# and the fabric port registers, which placement moves there itself, stay legal
-foreach {name x0 x1} [plan_channels] {
-    create_blockage -region [list $x0 [core_y0] $x1 [core_y1]] -soft
+# Soft blockages in the channels that carry only wires: global placement keeps logic out,
+# while buffers and the fabric port registers, which placement moves there itself, stay legal
+foreach name $floorplan(wire_channels) {
+    create_blockage -region [plan_region $name] -soft
 }
 
 source flow/pins.tcl
 
-# Clock gates beside the clock entry, at the east edge of band 0 in column A, so the
-# gated branches start at the root
-set gate_x [snap [expr {[dict get [plan_columns] A] + $macro_width - $floorplan(gate_inset)}] $floorplan(track_x)]
-set gate_y [core_y0]
+# Clock gates beside the clock entry, so that the gated branches start at the root
+lassign [[[ord::get_db_block] findBTerm clk] getFirstPinLocation] found clock_x clock_y
+set gate_x [snap [expr {[ord::dbu_to_microns $clock_x] - 10.0}] $floorplan(track_x)]
+set gate_y [expr {[core_y0] + 2 * $floorplan(row_height)}]
 foreach inst [lsort -command compare_names [[ord::get_db_block] getInsts]] {
     if {[[$inst getMaster] getName] ne $floorplan(clock_gate)} continue
     place_inst -name [$inst getName] -location [list $gate_x $gate_y] -orientation R0 -status FIRM

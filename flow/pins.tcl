@@ -33,8 +33,10 @@ proc place_along {edge from to names} {
     }
 }
 
-set columns [plan_columns]
-set rows [plan_rows]
+lassign [plan_macro_rows] south north
+set top [expr {$north + $macro_width}]
+set layout {}
+foreach {name kind x0 x1 details} [plan_layout] { dict set layout $name [list $x0 $x1] }
 
 # Framer streams on the west edge, receive and transmit of stream k together, stream 0 southmost
 set stream_height [expr {$floorplan(core_height) / 4.0}]
@@ -50,33 +52,34 @@ for {set k 0} {$k < 4} {incr k} {
     place_along west $from [expr {$from + $stream_height}] $names
 }
 
-# Fabric map port on the east edge: low data word beside band 1, high word beside band 2, controls between
-set band1_y0 [expr {[dict get $rows 2] + $macro_height}]
-set band2_y0 [expr {[dict get $rows 4] + $macro_height}]
+# Fabric map port on the east edge: the low data word beside the low banks, the high word beside
+# the high banks, each bit level with its banks' data pins, and the controls where they meet
 set data [port_bits fab_rd_data]
-place_along east $band1_y0 [dict get $rows 3] [lrange $data 0 63]
-place_along east $band2_y0 [dict get $rows 5] [lrange $data 64 127]
 set controls [concat [port_bits fab_rd_en] [port_bits fab_rd_addr] [port_bits fab_swap_ack] \
                      [port_bits fab_swap_req] [port_bits fab_rd_valid]]
-place_along east [dict get $rows 3] $band2_y0 $controls
+set control_span [expr {2.0 * [llength $controls]}]
+place_along east $south [expr {$north - $control_span}] [lrange $data 0 63]
+place_along east [expr {$north - $control_span}] [expr {$north + $control_span}] $controls
+place_along east [expr {$north + $control_span}] $top [lrange $data 64 127]
 
-# Clock, reset and test controls on the south edge below the channel between columns A and B
-set channel_x0 [expr {[dict get $columns A] + $macro_width}]
-set channel_x1 [dict get $columns B]
-place_along south $channel_x0 $channel_x1 [list rst_n scan_mode clk scan_en]
+# Clock, reset and test controls on the south edge below the channel west of the timer, which is
+# central to the lanes
+lassign [dict get $layout gap_b] gap_x0 gap_x1
+place_along south $gap_x0 $gap_x1 [list rst_n scan_mode clk scan_en]
 
-# Register ring and its scan chain below column B, where the ring node sits in band 0
+# Register ring and its scan chain below the timer, where the ring node sits in the south band
+lassign [dict get $layout timer] timer_x0 timer_x1
+lassign [dict get $layout timer_logic] logic_x0 logic_x1
 set ring [concat [port_bits ring_clk] [port_bits ring_rst_n] [port_bits ring_in_valid] [port_bits ring_in_data] \
                  [port_bits ring_out_valid] [port_bits ring_out_data] \
                  [lindex [port_bits scan_in] 15] [lindex [port_bits scan_out] 15]]
-set column_b [dict get $columns B]
-place_along south $column_b [expr {$column_b + $macro_width}] $ring
+place_along south $timer_x0 $logic_x1 $ring
 
-# Core scan chains: inputs below column A, outputs below column C
-set column_a [dict get $columns A]
-set column_c [dict get $columns C]
-place_along south $column_a [expr {$column_a + $macro_width}] [lrange [port_bits scan_in] 0 14]
-place_along south $column_c [expr {$column_c + $macro_width}] [lrange [port_bits scan_out] 0 14]
+# Core scan chains: inputs below the west lanes, outputs below the east lanes
+lassign [dict get $layout lanes_ab] west_x0 west_x1
+lassign [dict get $layout lanes_cd] east_x0 east_x1
+place_along south $west_x0 $west_x1 [lrange [port_bits scan_in] 0 14]
+place_along south $east_x0 $east_x1 [lrange [port_bits scan_out] 0 14]
 
 # Every port must have a place
 foreach port [[ord::get_db_block] getBTerms] {

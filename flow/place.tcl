@@ -42,15 +42,16 @@ proc leave_fence {inst} {
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place(density)
 
-# Move each read-capture flop to its macro's A_DOUT pin, in the band the pins face.
+# Move each read-capture flop to its macro's A_DOUT pin, on the side the pins face.
 # The read capture is the block's critical path and leaves no time for a wire or a buffer.
 set moved 0
 foreach {macro iterm flop} $captures {
     set box [$macro getBBox]
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set width [[$flop getMaster] getWidth]
     set height [[$flop getMaster] getHeight]
-    set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $height : [$box yMax]}]
-    $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
+    set x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] : [$box xMin] - $width}]
+    $flop setLocation $x [expr {$pin_y - $height / 2}]
     leave_fence $flop
     incr moved
 }
