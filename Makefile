@@ -111,17 +111,25 @@ route: $(FLOW_RESULTS)/7_route.odb
 eco: $(FLOW_RESULTS)/7_eco.odb
 final: $(FLOW_RESULTS)/8_final.odb
 
-# Hand-off views
-VIEWS_DIR := $(FLOW_DIR)/views
+# Hand-off views, written from the final database as it stands, so make final comes first.
+# VIEWS_DERATES=session writes the models with the derates in the session, which leaves their
+# clock-to-output and clock tree arcs underated. It is kept as the model check's bad input.
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_DERATES ?= copies
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
+VIEW_INPUTS = $(addprefix $(FLOW_RESULTS)/8_final, .odb .gds .spef _slow.spef _fast.spef)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v _physical.v \
     $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-run_views = VIEWS_DIR=$(VIEWS_DIR) $(1) $(LAYOUT_VIEWS) -log $(VIEWS_DIR)/logs/$(2).log flow/views.tcl 2>&1 $(PROGRESS)
+run_views = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DERATES=$(VIEWS_DERATES) $(1) \
+    $(LAYOUT_VIEWS) -log $(VIEWS_DIR)/logs/$(2).log flow/views.tcl 2>&1 $(PROGRESS)
 copy_view = cp $(1) $(2) && test -s $(2) && echo "views: wrote $(2) ($$(stat -c %s $(2)) bytes)" \
     || { echo "views: FAIL $(2) is missing or empty"; exit 1; }
 
-views: $(FLOW_RESULTS)/8_final.odb $(FLOW_RESULTS)/8_final.gds
+views:
+	@for file in $(VIEW_INPUTS); do \
+	    test -s $$file || { echo "views: FAIL no $$file, run make final first"; exit 1; }; \
+	done
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)/logs
 
@@ -132,16 +140,18 @@ views: $(FLOW_RESULTS)/8_final.odb $(FLOW_RESULTS)/8_final.gds
 	@$(call copy_view,$(FLOW_RESULTS)/8_final_fast.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_fast.spef)
 
 	@echo "views: abstract and netlists"
-	$(call run_views,VIEWS_STEP=layout,layout)
+	@$(call run_views,VIEWS_STEP=layout,layout)
 
+	@# Write each mode flat, then read it back alone
 	@for mode in $(VIEW_MODES); do \
 	    echo "views: constraints of mode $$mode"; \
 	    $(call run_views,VIEWS_STEP=constraints VIEWS_MODE=$$mode,sdc_$$mode) || exit 1; \
+	    $(call run_views,VIEWS_STEP=readback VIEWS_MODE=$$mode,sdc_$${mode}_alone) || exit 1; \
 	done
 
-	@# Write each corner's timing model in a session of its own
+	@# Write each corner's timing model in a session of its own, from derated copies of the kit's views
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "views: timing model at the $$corner corner"; \
+	    echo "views: timing model at the $$corner corner ($(VIEWS_DERATES))"; \
 	    $(call run_views,VIEWS_STEP=model VIEWS_CORNER=$$corner,model_$$corner) || exit 1; \
 	done
 
@@ -149,6 +159,49 @@ views: $(FLOW_RESULTS)/8_final.odb $(FLOW_RESULTS)/8_final.gds
 	    test -s $$file || { echo "views: FAIL $$file is missing or empty"; missing=$$((missing + 1)); }; \
 	done; test $$missing -eq 0
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+# Liberty models against the timer on the final database, one corner a session
+.PHONY: check-views test-check-views
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/checks
+check_model = CHECK_LAYOUT=$(FLOW_RESULTS)/8_final.odb CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_SPEF=$(3) \
+    CHECK_SDC=$(4).sdc $(LAYOUT_CHECK) checks/liberty_model.tcl
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call need,$(FLOW_RESULTS)/8_final.odb,model)
+	@set -o pipefail; failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    for file in $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef; do \
+	        $(call need,$$file,model); \
+	    done; \
+	    view=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner; work=$(VIEWS_CHECK_DIR)/model_$$corner; \
+	    $(call check_model,$$corner,$$view.lib,$$view.spef,$$work) $(call show,$$work.log,model) \
+	        || failed=$$((failed + 1)); \
+	done; \
+	echo "model: $$failed of $(words $(VIEW_CORNERS)) corners failed"; test $$failed -eq 0
+
+# The model check must fail on a slow model written with the derates in the session, and print
+# every line of tests/cases/liberty_model_underated.expect
+test-check-views:
+	@$(call need,$(FLOW_RESULTS)/8_final.odb,liberty_model_underated)
+	@$(call need,$(FLOW_RESULTS)/8_final_slow.spef,liberty_model_underated)
+	@rm -rf $(VIEWS_CHECK_DIR)/underated
+	@mkdir -p $(VIEWS_CHECK_DIR)/underated/logs
+	@echo "liberty_model_underated: writing the slow model with the derates in the session"
+	@VIEWS_DIR=$(VIEWS_CHECK_DIR)/underated VIEWS_DERATES=session VIEWS_STEP=model VIEWS_CORNER=slow \
+	    $(LAYOUT_VIEWS) -log $(VIEWS_CHECK_DIR)/underated/logs/model_slow.log flow/views.tcl > /dev/null 2>&1 \
+	    || { echo "liberty_model_underated: FAIL writing the bad model"; exit 1; }
+	@echo "liberty_model_underated: running the check on its bad input"
+	@work=$(VIEWS_CHECK_DIR)/underated; \
+	if $(call check_model,slow,$$work/$(DESIGN_TOP)_slow.lib,$(FLOW_RESULTS)/8_final_slow.spef,$$work/check_slow) \
+	    > $$work/check_slow.log 2>&1; then \
+	    echo "liberty_model_underated: FAIL the check passed its bad input"; exit 1; fi
+	@missed=0; while read -r line; do \
+	    if grep -q -F -- "$$line" $(VIEWS_CHECK_DIR)/underated/check_slow.log; then echo "found: $$line"; \
+	    else echo "missed: $$line"; missed=$$((missed + 1)); fi; \
+	done < tests/cases/liberty_model_underated.expect; \
+	echo "liberty_model_underated: $$(( $$(wc -l < tests/cases/liberty_model_underated.expect) - missed )) passed, $$missed failed"; \
+	test $$missed -eq 0
 
 # Whole sign-off from a clean build: the flow to GDS, the views, the sign-off command and the
 # project's own checks. The command and the checks both run when one of them fails (make -k),

@@ -1,78 +1,100 @@
 Integrating lpc_top
 ===================
 
-``lpc_top`` is delivered as one hard block of 3,190 x 2,127 µm on IHP SG13G2.
-It connects to the four line framers on its west edge, to the switch fabric on
-its east edge, and to the register ring, clocks, resets and test controls on its
-south edge. The block uses all metal layers, and no chip wiring may cross it.
-The port behaviour is given in *Interface of lpc_top*, and this page adds what
-you need to place, supply, clock and time the block in the chip.
+``lpc_top`` is delivered as one flat hard block on IHP SG13G2, with fourteen
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros inside. It connects to the four line
+framers on its west edge, to the switch fabric on its east edge, and to the
+register ring, clocks, resets and test controls on its south edge. The port
+behaviour is given in *Interface of lpc_top*, and the plan of the block in
+*Specification of lpc_top*. This page gives what you need to place, supply,
+clock, time and test the block in the chip, and tells you which figures still
+come from a run before the final layout.
 
-Hand-off views
---------------
+Figures that depend on the final layout are not typed here. Each is printed by a
+command that this page names, and a place marked *final* is left for it. A
+figure from an earlier run names that run.
 
-``make views`` writes the views into ``build/flow/views`` from the final routed
-database. None of them is committed.
+Outline and pins
+----------------
 
-================  ===============================================================
-View              Contents
-================  ===============================================================
-GDS               The merged layout, with the macros and standard cells drawn in
-LEF               Outline, pins and obstructions, with the TopMetal2 supply straps
-                  as power pins
-Liberty           Timing model of the ports, at the slow, typical and fast
-                  corners, each written in a session of its own with the
-                  long-life settings below
-Netlist           Final Verilog netlist with scan chains and clock tree
-SPEF              Parasitics extracted from the final layout, one file a corner
-SDC               One file for each mode, ``func`` and ``shift``
-================  ===============================================================
+The plan's outline is a 3:2 die of 2,903.04 x 1,935.36 µm (*Specification of
+lpc_top*, section Die and core). The outline of the delivered block is the one
+that ``make views`` prints from the final database, in its line ``views: die``.
 
-The setup, hold and minimum-period arcs of the Liberty models contain the
-derates. The clock-to-output arcs do not: at the slow corner the model gives
-``fab_rd_valid`` 3.77 ns where the block's timer reads 4.27 ns with the
-long-life derate, so add about 0.5 ns to the block's output arcs at the slow
-corner, or time the block flat with its netlist and SPEF. The models also leave
-out the bounds on the crossings between ``clk`` and ``ring_clk``, and cover the
-``func`` mode only.
+=======================  ===============================================================
+Item                     Final value
+=======================  ===============================================================
+Die, µm                  *final*: ``views: die`` of ``make views``
+Signal pins by edge      *final*: ``views: N signal pins on the EDGE edge on LAYER``
+Pin span of each port    *final*: ``views: pins NAME EDGE LAYER, N from x|y A to B um``
+Supply straps            *final*: ``views: supply pin VDD|VSS, N TopMetal2 straps``
+=======================  ===============================================================
 
-Supplies
---------
+The step stops with an error if any signal pin lies inside the die rather than
+on its edge, so every pin in the LEF is on the edge that the map below gives.
+The exact shape of each pin is in the LEF.
+
+==============  ========  =====  ===========================================================
+Edge            Layer     Pins   Ports
+==============  ========  =====  ===========================================================
+West            Metal3    280    ``fr_rx_*`` and ``fr_tx_*``. The receive and transmit ports
+                                 of stream ``k`` lie together, stream 0 southmost
+East            Metal3    141    ``fab_*``. ``fab_rd_data[63:0]`` beside the low map banks,
+                                 ``fab_rd_data[127:64]`` beside the high banks, and the other
+                                 fabric ports where the two meet
+South           Metal2    56     ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``, the ring
+                                 ports, ``ring_clk``, ``ring_rst_n`` and all ``scan_in`` and
+                                 ``scan_out`` bits
+North           none      0
+==============  ========  =====  ===========================================================
+
+The pin counts follow from the port list. Where each group stands along its
+edge is set in *Specification of lpc_top*, section Keep-outs and pins. Every
+stream and fabric port is registered at its pin inside the block.
+
+The abstract blocks Metal1 to Metal5 over the whole die, since the block's
+signal routing and its macros fill them. TopMetal1 is blocked only on the
+block's vertical supply stripes, so you may route TopMetal1 between them.
+TopMetal2 carries no obstruction, and the block's shapes there are its supply
+pins. Any TopMetal2 line of yours wider than 5 µm must keep 5 µm from a parallel
+TopMetal2 line that runs beside it for more than 50 µm, and this includes the
+block's straps.
+
+Supplies and IR drop
+--------------------
 
 The supply pins are the block's horizontal TopMetal2 straps, ``VDD`` and
-``VSS``, which run across the full width of the block. Connect them at their
-ends on the west and east edges, or continue them on the same layer and pitch.
-The macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` inside the block.
-TopMetal2 lines wider than 5 µm must keep 5 µm from any parallel TopMetal2 line
-that runs beside them for more than 50 µm. This applies to your straps beside
-the block's straps too. The block's static IR drop is analysed with the supply
-fed at an assumed area array of bumps on a 200 µm pitch, ``VDD`` and ``VSS`` in
-a checkerboard, each bump on the nearest TopMetal2 strap of its net (the list is
-generated by ``make power-sources``). It must stay under 3 % on each rail. If
-your bumps or chip grid feed the straps differently, the figure changes, and any
-drop in the chip grid adds to it, so share the chip's limit between the two
-levels.
+``VSS``, 5 µm wide at a pitch of 60.48 µm for each net, which run across the
+full width of the block. You can connect them at their ends on the west and east
+edges, continue them on the same layer and pitch, or land bumps on them. The
+macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` inside the block.
 
-Pins
-----
+The block's static IR drop is analysed with the supply fed from an assumed area
+array of bumps. The array has a pitch of 200 µm, ``VDD`` and ``VSS`` alternate
+in a checkerboard, the outer bumps lie at least 100 µm inside the die, and each
+bump feeds the nearest TopMetal2 strap of its net. ``make power-sources`` writes
+these points from the final layout into ``signoff/lpc_top.sources.toml`` and
+prints how many bumps of each net it placed (*final*). The drop must stay under
+3 % on each rail at the workload's power, that is 32 mV at 1.08 V. The block is
+one level and was given the whole 3 %.
 
-==============  ========  ==================================================================
-Edge            Layer     Ports
-==============  ========  ==================================================================
-West            Metal3    ``fr_rx_*`` and ``fr_tx_*``. The receive and transmit ports of
-                          stream ``k`` lie together, stream 0 southmost
-East            Metal3    ``fab_*``. ``fab_rd_data[63:0]`` beside band 1,
-                          ``fab_rd_data[127:64]`` beside band 2, the other fabric ports
-                          between them
-South           Metal2    ``clk``, ``rst_n``, ``scan_mode`` and ``scan_en`` below the channel
-                          between macro columns A and B. The ring ports with
-                          ``scan_in[15]`` and ``scan_out[15]`` below column B. The other
-                          scan ports on the same edge
-==============  ========  ==================================================================
+=====================================  =====================  =======================================
+Figure                                 Value                  Run
+=====================================  =====================  =======================================
+Drop, worst rail                       0.14 % (1.7 mV)        Second whole sign-off run, layout of
+                                                              09736bf, plan outline
+Power of the workload run, typical     95.1 mW                Same run
+Drop, worst rail                       *final*                ``make signoff`` of the release
+Bumps of each net                      *final*                ``make power-sources`` of the release
+=====================================  =====================  =======================================
 
-The columns and bands are shown in *Specification of lpc_top*, section
-Floorplan. Each stream and fabric port is registered at its pin inside the
-block.
+The figure holds only if your chip holds each of those bump points at the
+supply voltage. Your grid must therefore feed both nets at least as densely as
+the assumed array, one bump of each net in every 400 x 200 µm of the block,
+spread as evenly, and count the drop from the supply to those points against the
+chip's own budget. If the chip feeds the straps only at the block's edges, the
+drop along 5 µm straps across the whole die has not been analysed, and it will
+be many times the figure above.
 
 Clocks
 ------
@@ -81,7 +103,8 @@ Clocks
 Clock           Period                        Notes
 ==============  ============================  ============================================
 ``clk``         8.0 ns (func), 40 ns (shift)  Core clock. Insertion inside the block under
-                                              3.0 ns, skew under 0.6 ns
+                                              3.0 ns at each corner, skew under 0.6 ns
+                                              over every sink, macros included
 ``ring_clk``    40 ns in both modes           Asynchronous to ``clk``. Each crossing is
                                               synchronised inside the block
 ==============  ============================  ============================================
@@ -90,6 +113,12 @@ You can supply ``ring_clk`` from any source. No phase relation to ``clk`` is
 assumed, and the block needs no clock groups. Both clocks must run while their
 resets are asserted and released. Paths from ``clk`` to ``ring_clk`` and back are
 bounded inside the block by one core period, with no hold check.
+
+The insertion delay of each clock inside the block is in the timing models as
+their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (*final*). Your
+tree must deliver ``clk`` at the block's pin early enough that your registers
+on the block's ports see the clock at the block's mean arrival, which the port
+budgets below count from.
 
 Resets
 ------
@@ -104,46 +133,238 @@ Reset           Minimum length                              Release
 ==============  ==========================================  ===============================
 
 Both resets are asserted asynchronously, and either may come first or both
-together. After ``rst_n`` is released, the block runs its initial sweep of 512
-cycles of ``clk`` (4.1 µs). Until it ends, ring accesses are answered not ready,
+together. Inside the block each is bounded to one period of its own clock and has
+no hold check, because its release passes a two-flop synchroniser.
+
+After ``rst_n`` is released, the block runs its initial sweep of 512 cycles of
+``clk`` (4.1 µs). Until it ends, ring accesses are answered not ready,
 ``fr_rx_ready``, ``fr_tx_valid``, ``fab_rd_valid`` and ``fab_swap_req`` stay
-low, and fabric reads and acknowledges are ignored. Poll ``STATUS`` bit 0 through
-the ring before you configure the block. A core reset disables all connections,
-so the software must configure and enable each one again. A ring reset alone
-leaves the core running and its registers unchanged.
+low, and fabric reads and acknowledges are ignored. ``STATUS`` bit 0 rises at
+most 520 cycles after the first rising edge of ``clk`` with ``rst_n`` high. Poll
+it through the ring before you configure the block.
+
+=======================  ==========================================================================
+Reset asserted           Behaviour
+=======================  ==========================================================================
+``rst_n`` alone          The core stops and, after release, sweeps and disables every connection,
+                         so the software must configure and enable each one again. The ring keeps
+                         forwarding frames and answers served frames with status not ready. The
+                         framers keep repeating their last APS bytes until connections are enabled
+                         again.
+``ring_rst_n`` alone     ``ring_out_valid`` is low and frames in the ring node are lost, as is a
+                         frame whose byte 0 arrives in the first three ``ring_clk`` cycles after
+                         release. The core keeps running and its registers keep their values. An
+                         access that the core took before the reset completes in the core, and one
+                         that it had not taken is dropped.
+Both                     Both domains start from reset, in either order of release.
+=======================  ==========================================================================
 
 Port timing
 -----------
 
 The budgets below are the share of the period that the chip may use outside the
-block. They count from the mean arrival of the clock at the block's port
-registers, so your launching and capturing registers must see the clock at that
-mean arrival, or the difference comes out of the budget.
+block, for input and output delays alike. They count from the mean arrival of
+the clock at the block's port registers, so your launching and capturing
+registers must see the clock at that mean arrival, or the difference comes out of
+the budget. Every minimum input and output delay is 0 ns.
 
-=============================  ============  ======  ===============  =======
-Ports                          Clock         Budget  Input and        Minimum
-                                                     output delay
-=============================  ============  ======  ===============  =======
-``fr_*`` (adjacent framers)    ``clk``       45 %    3.6 ns           0 ns
-``fab_*`` (across the die)     ``clk``       50 %    4.0 ns           0 ns
-``ring_in_*``, ``ring_out_*``  ``ring_clk``  40 %    16 ns            0 ns
-=============================  ============  ======  ===============  =======
+=======================================  ============  ================  ================
+Ports                                    Clock         ``func``          ``shift``
+=======================================  ============  ================  ================
+``fr_*`` (adjacent framers)              ``clk``       45 %, 3.6 ns      45 %, 18 ns
+``fab_*`` (across the die)               ``clk``       50 %, 4.0 ns      50 %, 20 ns
+``ring_in_*``, ``ring_out_*``            ``ring_clk``  40 %, 16 ns       40 %, 16 ns
+``scan_in[14:0]``, ``scan_out[14:0]``    ``clk``       40 %, 3.2 ns      40 %, 16 ns
+``scan_in[15]``, ``scan_out[15]``        ``ring_clk``  40 %, 16 ns       40 %, 16 ns
+``rst_n``                                ``clk``       bound of 8 ns     bound of 40 ns
+``ring_rst_n``                           ``ring_clk``  bound of 40 ns    bound of 40 ns
+=======================================  ============  ================  ================
 
-The budgets hold in mode ``func``. Inputs are timed with an ``sg13g2_buf_4``
-driver, and outputs with a load of 10 fF, or 20 fF on ``fab_rd_valid``,
-``fab_rd_data`` and ``fab_swap_req``. ``scan_mode`` and ``scan_en`` must be held
-at 0 in operation.
+Inputs are timed with an ``sg13g2_buf_4`` driver, and outputs with a load of
+10 fF, or 20 fF on ``fab_rd_valid``, ``fab_rd_data`` and ``fab_swap_req``.
+``scan_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in
+``shift``, and must be held at 0 in operation.
+
+The Liberty models give each port's figures from the block's pins, with an
+ideal clock edge at the ``clk`` or ``ring_clk`` pin. Because the budgets count
+from the mean arrival inside the block, an input's hold figure is close to the
+clock's insertion delay and its setup figure is negative. Both are right once
+your registers see the clock at that arrival. ``make check-views`` prints every
+figure that it measures, and the release fills the table below from its logs.
+
+=============  ========  ==========================  ==========================  ======================
+Interface      Corner    Input setup, worst          Input hold, worst           Clock to output
+=============  ========  ==========================  ==========================  ======================
+Framers        slow      *final*                     *final*                     *final*
+Framers        fast      *final*                     *final*                     *final*
+Fabric         slow      *final*                     *final*                     *final*
+Fabric         fast      *final*                     *final*                     *final*
+Ring           slow      *final*                     *final*                     *final*
+Ring           fast      *final*                     *final*                     *final*
+=============  ========  ==========================  ==========================  ======================
 
 Scan
 ----
 
-The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` to
+The block has 16 scan chains, and chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``ring_clk``. Shift runs both clocks at 25 MHz with ``scan_mode`` and
-``scan_en`` at 1. ``scan_mode`` bypasses both reset synchronisers, and
-``scan_en`` opens the clock gates through their test enable. The chain lengths
-are given by the scan report of the final netlist. Only the modes ``func`` and
-``shift`` are timed, so run capture cycles at the shift period.
+``scan_en`` at 1. ``scan_mode`` bypasses both reset synchronisers, so the
+tester controls every reset, and ``scan_en`` opens the four clock gates through
+their test enable. Hold both resets inactive while the chains shift. Only the
+modes ``func`` and ``shift`` are timed, so run capture cycles at the shift
+period.
+
+==========  ============  ========================  ===========================
+Chains      Clock         Ports                     Length (flops)
+==========  ============  ========================  ===========================
+0 to 14     ``clk``       ``scan_in[14:0]``,        *final*, from the flow's
+                          ``scan_out[14:0]``        ``4_scan_chains.rpt``
+15          ``ring_clk``  ``scan_in[15]``,          *final*, same report
+                          ``scan_out[15]``
+==========  ============  ========================  ===========================
+
+The chains are stitched by placement, so their lengths follow the layout. ``make
+check-scan`` traces each chain in the final database and shifts a pattern
+through all 16.
+
+Timing models
+-------------
+
+The block is built and timed for 20-year outdoor equipment. The long-life
+settings are applied by the build on top of the unchanged PDK views, and you
+should apply the same settings to the logic around the block, so that both
+sides of each port are timed alike.
+
+=======================================  ==========================================
+Setting                                  Value
+=======================================  ==========================================
+OCV, cells and nets                      0.95 early, 1.05 late
+Late cell derate, slow corner            1.05 x 1.08 = 1.134, macros included
+Hold at the fast corner                  1.134 kept on the capture clock's cells
+Maximum transition                       1.0 ns data, 0.4 ns clock paths
+Setup corner                             slow, 1.08 V, 125 °C
+=======================================  ==========================================
+
+Each corner's Liberty model is written in a session of its own, with that
+corner's views alone. The model writer leaves every session derate out of its
+clock-to-output and clock tree arcs, so the derates are put into the library
+views instead. Written with the derates in the session, the slow model gave
+``clk`` an insertion delay of 2.567 ns against 2.888 ns in the timer, and
+``fab_rd_valid`` 3.779 ns against 4.266 ns (``make check-views`` on
+``build/flow``, layout of 09736bf).
+``make views`` writes two copies of the cell and SRAM views of each corner into
+``VIEWS_DIR/derated``, an early copy scaled by the corner's early cell derate
+and a late copy scaled by its late one. The model session reads them as its
+minimum and maximum libraries and sets no derate. Only the ``cell_rise`` and
+``cell_fall`` tables are scaled, because a timer's cell derate changes delays
+alone. Transition tables stay as they are, so the models' output transitions
+are the library's slews at the load, as in the block's own timer. Constraint
+tables (setup, hold, recovery, pulse width) and power tables also stay as they
+are, since no check derate is set.
+
+=========  ==========  =========  =================================================
+Corner     Early       Late       Note
+=========  ==========  =========  =================================================
+slow       0.95        1.134      Matches sign-off
+typical    0.95        1.05       OCV alone, matches sign-off
+fast       0.95        1.134      Sign-off grades only clock cells by 1.134 and
+                                  data cells by 1.05
+=========  ==========  =========  =================================================
+
+A copy derates a master wherever it is used, so it cannot grade a clock buffer
+and a data buffer of the same master apart. The fast model is the view for hold
+at the chip, and its hold checks need the capture clock at 1.134, so its late
+copy takes 1.134 for every cell. Its early arcs and hold checks then match the
+timer, and its setup checks and late clock-to-output arcs are pessimistic. On
+``build/flow`` (layout of 09736bf, plan outline), measured against the sign-off
+derates, the fast model's setup figures read up to 0.072 ns high and its late
+clock-to-output arcs up to 0.052 ns late, while its hold figures and early arcs
+stay within 0.007 ns. Setup at the fast corner has nanoseconds to spare.
+
+Net delays carry no derate in the models, since wires are not in a library
+view. Scaled delay tables also move the slews that the delay calculator finds
+on long wires, which makes the models read a little late on long paths. On the
+same layout the models came within 0.7 % of the timer in every one of the 276
+figures that ``make check-views`` compares (0.029 ns on the setup of
+``fr_tx_ready[2]`` at the slow corner). The same effect makes the slow model's
+minimum period about 0.07 ns pessimistic (worst setup slack 0.061 ns in the
+model session against 0.135 ns in the timer). The models cover mode ``func``
+only and leave out the bounds on the crossings between ``clk`` and
+``ring_clk`` and on the resets.
+
+The SRAM enters every figure through the PDK's views below.
+
+==================  ======================================================  ================================
+View                Used for                                                Kind
+==================  ======================================================  ================================
+Liberty, slow       Setup and hold at 1.08 V, 125 °C                        Characterised
+Liberty, typical    Typical timing, and power and IR drop                   Characterised, fixed energy an
+                                                                            access
+Liberty, fast       Hold at 1.32 V and -55 °C, paired with the cells'       Characterised
+                    1.32 V and -40 °C, the nearest the PDK gives
+LEF                 Placement, routing and the block's abstract             Abstract
+GDS                 Merged into the block's GDS                             Full layout
+Verilog             Simulation of the netlists                              Behavioural model
+==================  ======================================================  ================================
+
+No timing figure rests on a typical-only view, since the SRAM has all three
+corners. These figures rest on an abstract or simplified SRAM model:
+
+* power and IR drop, which take the typical view's fixed energy for each access
+  and are therefore estimates,
+* LVS and DRC, which treat the macro as a black box and do not check inside it,
+* equivalence, which compares the macros at their pins,
+* every gate-level simulation, which runs the behavioural model.
+
+The idle-power ratio counts standard cells only and leaves the macros out.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``VIEWS_DIR``, ``build/flow/views`` by
+default, from the final database of ``FLOW_DIR``. It does not run the flow, so
+run ``make final`` first. It stops on any missing or empty view. None of the
+views is committed.
+
+==================================  ===============================================================
+File                                Contents
+==================================  ===============================================================
+``lpc_top.gds``                     The merged layout that sign-off checks, macros and cells drawn in
+``lpc_top.lef``                     Outline, signal and supply pins, and the obstructions above
+``lpc_top.v``                       Logic netlist with scan chains and clock tree, without fill
+``lpc_top_physical.v``              Physical netlist with fill cells and the ``VDD`` and ``VSS``
+                                    connections of every cell and macro. The kit's cells need no tap
+                                    cells, so there are none
+``lpc_top_func.sdc``,               Each mode written flat, in plain numbers, with no source, variable
+``lpc_top_shift.sdc``               or procedure. Each is read back alone and must give the project's
+                                    worst slack
+``lpc_top_slow.lib``,               Timing model of each corner, written as described above
+``lpc_top_typical.lib``,
+``lpc_top_fast.lib``
+``lpc_top_slow.spef``,              Parasitics of the final layout. Typical is the nominal extraction,
+``lpc_top_typical.spef``,           slow and fast take 1.12 and 0.88 times its capacitance
+``lpc_top_fast.spef``
+==================================  ===============================================================
+
+The flat SDC files carry the slow corner's derates, which also bound hold at the
+fast corner. The sign-off applies the derates of each corner separately, as the
+table under Timing models gives.
+
+To rebuild the views and check the models, run these from the repository's
+root::
+
+    make final
+    make views
+    make check-views
+    make test-check-views
+
+``make check-views`` compares each model with the timer on the final database
+and fails beyond 2 % (see ``checks/README.rst``). ``make test-check-views``
+writes a slow model with the derates in the session, which leaves its output
+arcs underated, and passes only when the check fails on it. ``FLOW_DIR`` and
+``VIEWS_DIR`` move both to other folders, for example ``make views
+FLOW_DIR=build/trial VIEWS_DIR=build/trial_views``.
 
 The fabric's side
 -----------------
@@ -179,24 +400,32 @@ reset the framers keep repeating the old bytes until the software enables the
 connection again. A disabled connection sends nothing, and the framer goes on
 repeating its last APS until the software or the framer stops it.
 
-Long-life settings
-------------------
+Open items
+----------
 
-The block is built and timed for 20-year outdoor equipment. The settings are
-applied by the build on top of the unchanged PDK views.
+At release, this table lists every row of ``signoff/pending`` by its key, with
+the figure that the row gives, the run that figure comes from, and the figure of
+the release's own ``make signoff`` run. The rows below are those of
+``signoff/pending`` before the final layout, and their figures come from the
+older layouts named.
 
-=======================================  ==========================================
-Setting                                  Value
-=======================================  ==========================================
-OCV, cells and nets                      0.95 early, 1.05 late
-Late cell derate, slow corner            1.05 x 1.08 = 1.134, macros included
-Hold at the fast corner                  1.134 kept on the capture clock's cells
-Maximum transition                       1.0 ns data, 0.4 ns clock paths
-Clock trunks                             Metal4 and Metal5 at 0.40 µm, from the root
-                                         through the gates to the last buffer before
-                                         the leaf flops
-Setup corner                             slow, 1.08 V, 125 °C
-=======================================  ==========================================
+=======================================  ==============================================  ==========================  =========
+Key                                      Figure                                          Run                         Release
+=======================================  ==============================================  ==========================  =========
+``lpc_top:electrical:slew/*``            27 pins over the 1.0 ns slew limit at the       ``build/signoff_timing``    *final*
+                                         slow corner, 14 at typical, 3 at fast, worst
+                                         2.393 ns on the constant-one tree
+``check_floorplan/region/band1_C``       66.6 % after routing, limit 65 %                a5b37ae                     *final*
+``check_floorplan/fences/map``           66.8 % after routing, limit 65 %                a5b37ae                     *final*
+``check_clock_trunks``                   348 of 447 trunk nets off Metal4 and Metal5     ``make checks`` at 09736bf  *final*
+                                         at 0.40 µm
+``check_utilization/synthesis``          52.4 % against the outline's 62 %               ``make checks`` at 09736bf  *final*
+``check_utilization/region/band1_C``     66.3 % after the tree, limit 65 %               ``make checks`` at 09736bf  *final*
+``views/liberty_output_arcs``            ``fab_rd_valid`` 3.77 ns in the slow model      ``make views`` at 1574ca5   *final*
+                                         against 4.27 ns in the timer
+=======================================  ==============================================  ==========================  =========
 
-Apply the same settings to the logic around the block, so that both sides of
-each port are timed alike.
+The last row is what ``make check-views`` now measures. With the derated
+copies, the slow model on the layout of 09736bf gives ``fab_rd_valid`` 4.278 ns
+against 4.266 ns in the timer, so at release the row is either gone from
+``signoff/pending`` or carries the check's own figure.
