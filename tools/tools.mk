@@ -6,8 +6,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Place and route: laypnr runs the flow's OpenROAD scripts, 8 threads
 LAYOUT = laypnr -threads 8 -no_splash -exit
 
-# Hand-off views: laypnr on 4 threads, one session a step
-LAYOUT_VIEWS = laypnr -threads 4 -no_splash -exit
+# Hand-off views: laypnr on 2 threads, one session a step
+LAYOUT_VIEWS = laypnr -threads 2 -no_splash -exit
 
 # Simulation: poppy, four-state
 SIMULATE = poppy sim
