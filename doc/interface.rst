@@ -313,6 +313,25 @@ Address     Name              Type  Reset         Contents
                                                   [31] done, [30] busy, [2:0] last operation
 ==========  ================  ====  ============  ==========================================
 
+``STATUS`` bit 1 is high while the sweep clock runs. The sweep clock runs while
+the block has any of the following left to do:
+
+* a message taken at ``fr_rx_*`` whose event has not yet been applied at its
+  connection's visit,
+* a config write, operator command or status read (ops 1 to 3) written to
+  ``CONN_COMMAND`` and not yet done,
+* a tick while any timer runs, and the full sweep that follows it,
+* a connection whose state word holds ``tx_pending``, ``map_pending`` or
+  ``recheck``,
+* an APS update that a visit has made and that has not yet reached the transmit
+  pins, or a map update that the map unit has not yet taken.
+
+The message that a stream's transmit pins hold does not count, because the
+inserter that sends it has a clock gate of its own. When you hold
+``fr_tx_ready[k]`` low, bit 1 can read 0 while that one message waits at the
+pins of stream ``k`` with ``fr_tx_valid[k]`` high. A further update for the same
+stream keeps bit 1 high until the stream takes the first message.
+
 Per-connection access is posted. Write ``CONN_SELECT`` and ``CONN_DATA_LO``, then
 write the operation to ``CONN_COMMAND``. ``busy`` is then set and ``done``
 cleared. The operation is applied at the connection's next visit (op 4 at the

@@ -1793,14 +1793,27 @@ module lpc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // idle: no traffic, no timer, fabric reading; the sweep clock must stop (DR-7)
+  // idle: no traffic, no timer, fabric reading; the sweep clock must stop (DR-7), and a
+  // provisioning write after the window must reach the fabric port
   // ---------------------------------------------------------------------------------------
+
+  // Phases of the map clock. Only make bench judges them, with the watch that it binds into
+  // this module, because sign-off's bench stays at the ports.
+  localparam int MAP_CLOCK_FREE    = 0;
+  localparam int MAP_CLOCK_STOPPED = 1;
+  localparam int MAP_CLOCK_WAKE    = 2;
+
+  localparam logic [13:0] IDLE_PROVISION = 14'h2A5C;
+
+  int map_clock_phase = MAP_CLOCK_FREE;
 
   task automatic test_idle();
     int          conns[$];
     longint      idle_start;
     longint      aps_before;
+    longint      swaps_before;
     logic [31:0] value;
+    logic [15:0] entry;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_IMMEDIATE;
@@ -1826,6 +1839,7 @@ module lpc_tb;
     aps_before = tx_messages[0] + tx_messages[1] + tx_messages[2] + tx_messages[3];
     idle_start = cyc;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    map_clock_phase = MAP_CLOCK_STOPPED;
     for (int i = 0; i < 6; i++) begin
       wait_cycles(4000);
       reg_read(REG_STATUS, value);
@@ -1834,10 +1848,29 @@ module lpc_tb;
       if (fab_swap_req)
         fail("swap request in the idle window");
     end
+    map_clock_phase = MAP_CLOCK_FREE;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (tx_messages[0] + tx_messages[1] + tx_messages[2] + tx_messages[3] != aps_before)
       fail("APS sent in the idle window");
     note($sformatf("idle window of %0d cycles", cyc - idle_start));
+
+    // Wake the map with one provisioning write
+    note($sformatf("provisioning write to connection %0d after the idle window", conns[3]));
+    swaps_before    = swaps;
+    map_clock_phase = MAP_CLOCK_WAKE;
+    provision(conns[3], IDLE_PROVISION);
+    settle_map();
+    map_clock_phase = MAP_CLOCK_FREE;
+    if (swaps == swaps_before)
+      fail("no swap after the provisioning write");
+
+    // Check the entry at the fabric port after the swap
+    entry = last_word[conns[3] / 8][16 * (conns[3] % 8) +: 16];
+    if (entry[15:2] != IDLE_PROVISION)
+      fail($sformatf("connection %0d map provision %h after the idle window, expected %h",
+                     conns[3], entry[15:2], IDLE_PROVISION));
+    note($sformatf("map entry %h read after %0d swap(s)", entry, swaps - swaps_before));
+    check_status_idle(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -2958,6 +2991,8 @@ module lpc_tb;
     longint      stalls_before;
     int          counts[int];
     int          held[$];
+    int          single;
+    longint      start;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_DELAYED;
@@ -2979,6 +3014,8 @@ module lpc_tb;
     held = '{connection_at(450, 4), connection_at(452, 4), connection_at(453, 4)};
     foreach (held[i])
       config_of[held[i]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    single = connection_at(460, 2);
+    config_of[single] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
     begin
       int both[$];
       both = all;
@@ -2986,6 +3023,7 @@ module lpc_tb;
         both.push_back(burst[i]);
       foreach (held[i])
         both.push_back(held[i]);
+      both.push_back(single);
       configure_list(both);
     end
 
@@ -3048,8 +3086,43 @@ module lpc_tb;
         fail($sformatf("connection %0d: %0d APS after the burst, expected 1", burst[i],
                        aps_count[burst[i]] - counts[burst[i]]));
 
+    // One update waiting at the pins of a held stream. The inserter has its own clock gate, so
+    // the sweep clock stops and STATUS bit 1 reads 0 while fr_tx_valid[3] stays high.
+    note("one update at the pins of a held stream");
+    wait_cycles(2 * SWEEP);
+    expect_sweep_stopped("before the single held update");
+    counts[single]          = aps_count[single];
+    tx_mode[3]              = TX_HOLD;
+    settings.hold_output[3] = 1'b1;
+    send_message(single, F_NONE, 1'b1, far_aps(single, REQ_SF, 1'b1));
+    start = cyc;
+    while (!fr_tx_valid[3] && cyc - start < 2 * SWEEP)
+      @(posedge clk);
+    wait_cycles(3 * SWEEP);
+    if (!fr_tx_valid[3] || fr_tx_last[3] || fr_tx_data[96 +: 12] != single[11:0])
+      fail($sformatf("stream 3 valid %b last %b beat %h, expected the header of connection %0d",
+                     fr_tx_valid[3], fr_tx_last[3], fr_tx_data[96 +: 32], single));
+    expect_sweep_stopped("with one update at the pins of a held stream");
+    if (!fr_tx_valid[3])
+      fail("stream 3 valid fell while its ready was held low");
+    if (aps_count[single] != counts[single])
+      fail($sformatf("connection %0d: APS left a held stream", single));
+
+    // Release the stream and check the message
+    note("stream 3 released");
+    tx_mode[3]              = TX_READY;
+    settings.hold_output[3] = 1'b0;
+    settings.released[3]    = cyc;
+    wait_aps(single, counts[single] + 1, 64);
+    wait_quiet(20_000);
+    wait_cycles(2 * SWEEP);
+    if (aps_count[single] != counts[single] + 1)
+      fail($sformatf("connection %0d: %0d APS after the release, expected 1", single,
+                     aps_count[single] - counts[single]));
+    expect_outcome(single, sent(REQ_NR, 1'b1), "single held update");
+
     // Lane pipeline cases: three connections of one lane and stream changed while the stream
-    // is held. The first update waits at the pins and the second in the lane's APS register,
+    // is held. The first update waits at the pins and the second behind it for the inserter,
     // which must keep the sweep clock running after the sweep stops. The third push meets
     // that stopped sweep and full register, and its update, made by the last write of a slot
     // pair, must wait in its word with no other work left. A second change of the first
@@ -3097,6 +3170,7 @@ module lpc_tb;
     all.push_back(connection_at(1, 0));
     foreach (held[i])
       all.push_back(held[i]);
+    all.push_back(single);
     final_check(all, 1'b1);
   endtask
 

@@ -9,18 +9,22 @@ TB_CELLS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
             $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 TB_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES := model/lpc_model_pkg.sv tb/lpc_tb.sv
+TB_WATCH := tb/lpc_tb_map_clock.sv
 TB_BIN   := $(TB_DIR)/obj/lpc_tb
 TB_FLAGS := --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
-.PHONY: bench bench-one
+.PHONY: bench bench-one test-bench
 
-$(TB_BIN): $(TB_RTL) $(TB_FILES)
+# The map clock watch probes inside the block, which sign-off's bench may not do, and its
+# netlist runs have no such name. It stays out of design.json and runs here alone.
+$(TB_BIN): $(TB_RTL) $(TB_FILES) $(TB_WATCH)
 	mkdir -p $(TB_DIR)
 	verilator $(TB_FLAGS) --top-module lpc_tb -Mdir $(TB_DIR)/obj -o lpc_tb \
-	  $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 || \
+	  $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_WATCH) > $(TB_DIR)/build.log 2>&1 || \
 	  { tail -40 $(TB_DIR)/build.log; exit 1; }
 
-# Every run as sign-off runs it, from the project root with the clock period appended
+# Every run as sign-off runs it, from the project root with the clock period appended, plus
+# the map clock watch
 bench: $(TB_BIN)
 	@failed=0; start=$$(date +%s.%N); \
 	for run in $(TB_RUNS); do \
@@ -38,3 +42,33 @@ bench: $(TB_BIN)
 
 bench-one: $(TB_BIN)
 	$(TB_BIN) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=8 | tee $(TB_DIR)/$(TEST).log
+
+# Bad inputs, each a fault that a plusarg turns on and a run that must fail on it with every
+# line of its expect file: the map clock gate held open (idle) and the sweep clock kept by a
+# message at held transmit pins (backpressure)
+TB_BAD_DIR   := $(TB_DIR)_bad
+TB_BAD_BIN   := $(TB_BAD_DIR)/obj/lpc_tb
+TB_BAD_CASES := map_gate_open:idle pins_keep_sweep:backpressure
+TB_BAD_FILES := $(foreach case,$(TB_BAD_CASES),tests/cases/$(firstword $(subst :, ,$(case))).sv)
+
+$(TB_BAD_BIN): $(TB_RTL) $(TB_FILES) $(TB_WATCH) $(TB_BAD_FILES)
+	mkdir -p $(TB_BAD_DIR)
+	verilator $(TB_FLAGS) --top-module lpc_tb -Mdir $(TB_BAD_DIR)/obj -o lpc_tb \
+	  $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_WATCH) $(TB_BAD_FILES) > $(TB_BAD_DIR)/build.log 2>&1 || \
+	  { tail -40 $(TB_BAD_DIR)/build.log; exit 1; }
+
+test-bench: $(TB_BAD_BIN)
+	@passed=0; failed=0; \
+	for case in $(TB_BAD_CASES); do \
+	  name=$${case%%:*}; run=$${case##*:}; log=$(TB_BAD_DIR)/$$name.log; \
+	  echo "test-bench: $$name, run $$run"; \
+	  $(TB_BAD_BIN) +test=$$run +$$name +period_ns=8 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "test-bench: $$name passed its bad input"; failed=$$((failed + 1)); continue; fi; \
+	  missed=0; while read -r line; do \
+	    if grep -q -F -- "$$line" $$log; then echo "found: $$line"; \
+	    else echo "missed: $$line"; missed=$$((missed + 1)); fi; \
+	  done < tests/cases/$$name.expect; \
+	  if [ $$missed -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "test-bench: $$passed passed, $$failed failed"; test $$failed -eq 0
