@@ -258,7 +258,11 @@ test-check-floorplan: $(CHECK_DEF)
 ci:
 	@failed=""; \
 	for step in "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage" \
+	            "testbench with the map clock watch:$(MAKE) bench" \
+	            "testbench watches on planted faults:$(MAKE) test-bench" \
 	            "flow to the merged GDS:$(MAKE) final" \
+	            "wiring budget of the placed layout:$(MAKE) budget" \
+	            "wiring budget on faulty layouts:$(MAKE) test-budget" \
 	            "early sign-off on the placed layout:$(MAKE) early" \
 	            "floorplan targets:$(MAKE) check-floorplan" \
 	            "floorplan check on planted faults:$(MAKE) test-check-floorplan" \

@@ -417,7 +417,7 @@ the widths are whole sites. The east channel takes what is left.
 Height, south to north         µm          Holds
 =============================  ==========  ========================================
 South band                     201.60      Clock entry and gates, ring node,
-                                           register file, sweep sequencer
+                                           register file
 South macros                   784.48      Lanes 0, 2, 4, 6, timer 0, map low banks
 Gap between the macros         4.28        Nothing
 North macros                   784.48      Lanes 1, 3, 5, 7, timer 1, map high banks
@@ -443,7 +443,7 @@ Region density
 Each region must be at most 65 % full after the clock tree and repair. The
 regions are the lane patches, the timer channel, the map channel, the west
 zone, the control piece of the south band (below columns 2 to 4 and the
-channels between them), the gaps, the east channel, and the pieces of the two
+channels between them, for the ring node and the register file), the gaps, the east channel, and the pieces of the two
 bands below and above the other columns. The tightest are the north lane
 patches, 215 x 885 µm (0.190 mm²) against 0.213 mm² for a south one. The
 frozen netlist placed on this floorplan (``runs/freeze_floorplan.rst``) gave:
@@ -469,27 +469,32 @@ routing.
 Fences
 ~~~~~~
 
-Each unit's logic is held in a fence, the plan region of the same name. A
-register belongs to a unit by its name, a gate to the unit whose registers and
-macros it alone feeds, and a gate shared between units stays free, like the
-reset synchronisers and the clock gates. Other cells, such as buffers, may
-enter a fence, and every repair and tree step adds the new cells that stand in
-a fence to its group. The register file and the sweep sequencer have a fence
-with the ring node in the south band, which keeps them near the ring ports and
-central to the lanes. Left free, they were placed in the south band below the
-map, and the lanes' status words and the sweep's outputs then crossed the south
-row there (``runs/freeze_floorplan.rst``).
+Each unit's logic is held in a fence inside the plan region of the same name.
+A register belongs to a unit by its name, a gate to the unit whose registers
+and macros it alone feeds, and a gate shared between units stays free, like the
+reset synchronisers and the clock gates. The placer keeps every other cell out
+of a fence, so a fence lies against the side of its region where its banks
+stand (the west zone's against the framer pins) and is sized for its cells at
+55 % when the scan flops are in. The rest of the region, the middle of each
+lane channel for instance, takes the shared gates and the buffers of repair
+and of the tree, and every repair and tree step adds the new cells that stand
+inside a fence to its group. A region with banks on both sides, the map's, is
+fenced whole. The register file has a fence with the ring node in the south
+band, near the ring ports, and the sweep sequencer one with the timer, central
+to the lanes. Left free, they were placed in the south band below the map, and
+with fences over whole regions the shared gates crowded the band pieces below
+the columns, which overflowed global routing (``runs/freeze_floorplan.rst``).
 
 ==================  ================================  ===============================
 Fence               Cells                             Region
 ==================  ================================  ===============================
 ``lane0`` to        ``g_lane[N]``                     Patch of lane N's bank
 ``lane7``
-``timer``           ``u_timer``                       Timer channel, above the south
+``timer``           ``u_timer``, ``u_sweep``          Timer channel, above the south
                                                       band
 ``map``             ``u_map``                         Map channel, full height
-``control``         ``u_ring``, ``u_regs``,           South band below columns 2 to
-                    ``u_sweep``                       4, beside the ring ports
+``control``         ``u_ring``, ``u_regs``            South band below columns 2 to
+                                                      4, beside the ring ports
 ``west``            ``u_ohx``, ``u_apsi``             West zone
 ==================  ================================  ===============================
 

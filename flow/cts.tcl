@@ -15,7 +15,8 @@ create_ndr -name clock_trunk -width [list Metal4:Metal5 $cts(trunk_width)] -spac
 set_routing_layers -clock $cts(trunk_layers)
 
 # Build the tree
-set cts_args [list -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+set cts_args [list -root_buf $cts(root_buffer) -buf_list $cts(buffers) -tree_buf $cts(tree_buffer) \
+    -sink_clustering_buffer $cts(leaf_buffer) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -distance_between_buffers $cts(buffer_distance) -apply_ndr none]
 if {[info exists ::env(FLOW_HOOK_CTS)]} { source $::env(FLOW_HOOK_CTS) }
@@ -67,6 +68,13 @@ foreach macro [lsort -command compare_names [macro_instances]] {
     }
     set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $branches] 0]
     set flops [lsort -integer -index 1 $flops]
+
+    # Take the branch one level further up, so that the capture flops stand as deep in the tree
+    # as their neighbours and the macro one level before them
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
 
     # Capture roots on the branch: the kit's fanout limit of 8 leaves no room for the macro and
     # eight leaves on one net, so each root takes part of the leaves and the nearest the macro too
@@ -193,6 +201,47 @@ read_sdc constraints/lpc_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay each leaf whose registers the tree clocks well ahead of most others. The builder leaves
+# the registers near the root, such as the register file and the first stream's port registers,
+# early, and a delay buffer ahead of their leaf brings them up to the rest.
+set clock_pins {}
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    dict set clock_pins [get_full_name $pin] $arrival
+    lappend arrivals $arrival
+}
+set arrivals [lsort -real $arrivals]
+set floor [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $cts(early_margin)}]
+set delayed 0
+set added 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set latest -1.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [string map {\\ {}} [$iterm getName]]
+        if {![dict exists $clock_pins $name]} { set latest -1.0; break }
+        set latest [expr {max($latest, [dict get $clock_pins $name])}]
+    }
+    if {$latest < 0 || $latest >= $floor} continue
+    set leaf [$driver getInst]
+    set steps [expr {int(ceil(($floor - $latest) / $cts(delay_step)))}]
+    for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [get_pins [[$leaf findITerm A] getName]] \
+            -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay
+        [[$leaf findITerm A] getNet] setSigType CLOCK
+        incr added
+    }
+    incr delayed
+}
+puts "clock: $delayed leaves more than $cts(early_margin) ns ahead of the median delayed by $added buffers"
+puts "clock: [join_fences] delay buffers joined their fences"
+detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold

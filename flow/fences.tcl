@@ -8,6 +8,10 @@ proc fence_unit {name} {
     return free
 }
 
+proc macro_instances_of {unit} {
+    lmap macro [macro_instances] { expr {[fence_unit [$macro getName]] eq $unit ? $macro : [continue]} }
+}
+
 proc is_sequential {inst} {
     expr {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}
 }
@@ -53,17 +57,35 @@ foreach inst [$block getInsts] {
         [$master getWidth] * double([$master getHeight])}]
 }
 
-# Create a region and group for each unit over its plan region, and put its cells in
+# Create a region and group for each unit in its plan region, and put its cells in. A fence
+# lies against the side of the region that its banks stand on (the west zone against the
+# framer pins) and is sized for the unit's cells at the fence fill, so that the rest of the
+# region stays open to gates shared between units and to buffers, which the placer keeps out
+# of every fence. A region with banks on both sides is fenced whole.
+set site [ord::microns_to_dbu $floorplan(track_x)]
 foreach {unit pattern} $floorplan(fences) {
     if {![dict exists $members $unit]} { error "fence $unit: no cell belongs to it" }
-    set box [lmap value [plan_region $unit] { ord::microns_to_dbu $value }]
+    lassign [lmap value [plan_region $unit] { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    set sides {}
+    foreach macro [macro_instances] {
+        if {[fence_unit [$macro getName]] ne $unit} continue
+        set box [$macro getBBox]
+        if {[$box xMax] <= $x0 + $site} { dict set sides west 1 }
+        if {[$box xMin] >= $x1 - $site} { dict set sides east 1 }
+    }
+    if {![llength [macro_instances_of $unit]] && $x0 == [[$block getCoreArea] xMin]} { dict set sides west 1 }
+    set width [expr {int(ceil([dict get $unit_area $unit] / $floorplan(fence_fill) / ($y1 - $y0) / $site)) * $site}]
+    if {[dict keys $sides] eq "west" && $width < $x1 - $x0} {
+        set x1 [expr {$x0 + $width}]
+    } elseif {[dict keys $sides] eq "east" && $width < $x1 - $x0} {
+        set x0 [expr {$x1 - $width}]
+    }
     set region [odb::dbRegion_create $block fence_$unit]
     $region setRegionType $floorplan(fence_type)
-    odb::dbBox_create $region {*}$box
-    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
     set area [expr {($x1 - $x0) * double($y1 - $y0)}]
     set group [odb::dbGroup_create $region fence_$unit]
     foreach inst [dict get $members $unit] { $group addInst $inst }
-    puts "scan: fence $unit, [llength [dict get $members $unit]] cells in [join [lmap value [plan_region $unit] { format %.0f $value }]],\
+    puts "scan: fence $unit, [llength [dict get $members $unit]] cells in [join [lmap value [list $x0 $y0 $x1 $y1] { format %.0f [ord::dbu_to_microns $value] }]],\
           [format %.0f%% [expr {100 * [dict get $unit_area $unit] / $area}]] full"
 }

@@ -4,6 +4,11 @@
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers)     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Cells above the leaves and at the leaves. A small buffer on a long branch left a 0.47 ns
+# slew and a 0.46 ns stage, and every level above the leaves spans a channel or more.
+set cts(tree_buffer) sg13g2_buf_16
+set cts(leaf_buffer) sg13g2_buf_8
+
 # Leaf buffers of each macro's capture flops, and the capture roots above them, which carry
 # the macro's clock pin and the capture leaves together
 set cts(capture_buffer) sg13g2_buf_8
@@ -29,6 +34,12 @@ set cts(max_slew)      0.4
 # Skew the tree is built to, in ns. The late derate of 1.134 on clock cells and the
 # wires' spread at the slow corner widen it, so it is set below the 0.6 ns target.
 set cts(build_skew) 0.25
+
+# Leaves clocked more than this ahead of the median register get delay buffers of about
+# the step each, in ns
+set cts(early_margin) 0.20
+set cts(delay_buffer) sg13g2_buf_2
+set cts(delay_step)   0.12
 
 # Hold margin of repair, in ns; the SRAM address and data pins need it
 set cts(hold_margin) 0.1

@@ -38,8 +38,8 @@ set floorplan(columns) {
 # rest of the height and holds the clock entry, the ring and the register file.
 set floorplan(north_band) 100.0
 
-# Columns whose piece of the south band, with the channels between them, holds the ring node,
-# the register file and the sweep sequencer, below the clock entry and the timer
+# Columns whose piece of the south band, with the channels between them, holds the ring node
+# and the register file, below the clock entry and the timer
 set floorplan(control_span) {lanes_b lanes_c}
 
 # Gap between the two macros of a column, in um. Both macros draw Metal3 lines up to their
@@ -70,14 +70,18 @@ set floorplan(fences) {
     lane5 {^g_lane\\?\[5\\?\]\.}
     lane6 {^g_lane\\?\[6\\?\]\.}
     lane7 {^g_lane\\?\[7\\?\]\.}
-    timer {^u_timer\.}
+    timer {^u_(timer|sweep)\.}
     map   {^u_map\.}
-    control {^u_(ring|regs|sweep)\.}
+    control {^u_(ring|regs)\.}
     west  {^u_(ohx|apsi)\.}
 }
 
 # Members must stay inside their fence, and other cells such as buffers may enter it
 set floorplan(fence_type) INCLUSIVE
+
+# Fill of a fence when it is made, with the scan flops in. The tree and repair add a few
+# points, and the part of a region that the fence leaves takes shared gates and buffers.
+set floorplan(fence_fill) 0.55
 
 # Channels that only carry wires: global placement keeps logic out by a soft blockage
 set floorplan(wire_channels) {gap_b gap_d east}
