@@ -116,16 +116,18 @@ Port                       Dir   Meaning
 ``timer_flag``             in    ``timer_flag_t``, valid in the write cycle
 ``timer_op``               out   ``timer_op_t``, valid the cycle after the write
 ``timer_op_valid``         out   Marks ``timer_op``
-``aps_valid[4]``           out   APS output register of stream ``s`` full
-``aps_ready[4]``           in    Inserter takes it
-``aps_update[4]``          out   ``aps_update_t``
+``aps_valid``              out   APS update on ``aps_update`` in this cycle
+``aps_update``             out   ``aps_update_t``, with the stream in the top two
+                                 bits of the index
+``aps_release[4]``         in    The inserter has emptied the holding register of
+                                 stream ``s``
 ``map_valid``              out   Map output register full
 ``map_ready``              in    Map unit takes it
 ``map_update``             out   ``map_update_t``
 ``lane_work``              out   Event entries, a command, or words with a pending
                                  bit remain (keeps the sweep running)
-``lane_busy``              out   ``lane_work`` or an output register is full
-                                 (keeps the clock running)
+``lane_busy``              out   ``lane_work``, a busy APS stream or a full map
+                                 output register (keeps the clock running)
 =========================  ====  ===============================================
 
 The event buffer has ``EVENT_DEPTH`` entries, each with valid, in-flight, index,
@@ -145,9 +147,36 @@ The lane counts words of its bank with ``tx_pending``, ``map_pending`` or
 ``recheck`` set, from the old and new words at every write. The count is cleared
 by the initial sweep.
 
-A pending APS update is loaded into the stream's output register when the
-register is empty at the write, and ``tx_pending`` is then cleared. The same holds
-for the map output register and ``map_pending``.
+A pending map update is loaded into the map output register when the register
+is empty at the write, and ``map_pending`` is then cleared.
+
+APS updates leave the lane on one bus and wait in the inserter, which has a
+holding register for each lane and stream. The lane keeps a busy copy of each of
+its four holding registers (``aps_busy``). A pending APS update is sent when the
+copy of the connection's stream is clear at the write, and ``tx_pending`` is then
+cleared. Otherwise the update waits in its word for the next sweep. The bus
+register takes the data of every visit, and only ``aps_valid`` and the copy wait
+for the evaluation. The bus lands in the holding register with no logic but its
+load enable between.
+
+=========  ===============================================  ==========================
+Cycle      Lane                                             Inserter
+=========  ===============================================  ==========================
+``w``      Write, evaluation and the decision to send
+``w+1``    ``aps_valid`` high, copy of the stream set       Bus into the holding
+                                                            register at the end
+``w+2``                                                     Holding register full,
+                                                            may be taken
+``t``                                                       Take into the message
+                                                            buffer
+``t+1``    ``aps_release`` high, copy cleared at the end    Release register
+=========  ===============================================  ==========================
+
+A copy is thus set from the send until the end of the cycle after the take, and
+covers the bus, the holding register and the release. It is part of
+``lane_busy``, so the sweep clock runs while an update is on its way or held and
+the lane never misses a release. A stream whose ``fr_tx_ready`` is held low keeps
+only its own holding registers full, and the other streams go on.
 
 Timer unit
 ----------
@@ -186,9 +215,14 @@ Extractor and inserter
 
 ``lpc_ohx`` registers each receive stream at the pins (skid registers on
 ``clk``), assembles and checks messages behind ``u_gate_ohx``, and pushes each to
-its lane. Per lane it picks one stream a cycle, round-robin. ``lpc_apsi`` picks
-for each stream one of the lanes' APS registers (round-robin), and sends the two
-beats from output registers at the pins.
+its lane. Per lane it picks one stream a cycle, round-robin. ``lpc_apsi`` lands
+each lane's update bus in the holding register of that lane and stream, picks for
+each stream one of the lanes' holding registers of that stream (round-robin), and
+sends the two beats from output registers at the pins. The holding registers,
+message buffers and release registers run on ``clk_apsi``, whose gate is open
+while a lane's ``aps_valid``, a holding register or a message buffer is set. A
+take always fills its stream's message buffer, which keeps the gate open in the
+cycle of the release.
 
 Register ring
 -------------

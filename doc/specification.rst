@@ -92,12 +92,15 @@ the same way.
 
 The outputs never stall the loop. A change of the transmitted APS sets
 ``tx_pending`` and a change of selector or bridge sets ``map_pending``. At each
-visit, including the one that made the change, a pending update is loaded into
-the lane's APS output register for the connection's stream (four a lane) or
-into its map output register, if that register is empty, and the bit is cleared
-in the written word. Otherwise the update waits for the next sweep. A
-connection that is enabled sets both bits and thus sends its APS and writes its
-map entry at that visit.
+visit, including the one that made the change, a pending APS update is sent to
+the inserter's holding register for the lane and the connection's stream (four
+a lane), and a pending map update is loaded into the lane's map output register,
+if that register is free. The bit is then cleared in the written word. Otherwise
+the update waits for the next sweep. Each lane keeps a busy copy of its four
+holding registers, which the inserter clears one cycle after it takes the
+update. The lane decides from its copies alone, and no wire from the inserter
+enters the lane loop. A connection that is enabled sets both bits and thus sends
+its APS and writes its map entry at that visit.
 
 The sweep runs while any event entry, command or pending bit is left, while a
 word has ``recheck`` set, and for one full sweep after each 100 ms tick while
@@ -107,10 +110,10 @@ last write of a slot pair and later resumes at the next index.
 
 The lanes, the sequencer, the timer unit's sweep side and their banks sit behind
 the sweep clock gate. Its enable is the OR of the run condition, the initial
-sweep, a push request, a command request, a full lane output register, a tick
-while a timer runs, and a slot pair still in progress. A sender holds its
-request until the lane takes it, which means that no request meets a stopped
-clock.
+sweep, a push request, a command request, a full map output register, a busy
+copy of a holding register, a tick while a timer runs, and a slot pair still in
+progress. A sender holds its request until the lane takes it, which means that
+no request meets a stopped clock.
 
 Timer unit
 ----------

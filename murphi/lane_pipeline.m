@@ -4,8 +4,8 @@
 -- pairs), three connections, a two-entry event buffer, three pushes and no
 -- command in a run, and run.sh checks the other sizes it lists. Timers and the
 -- post-tick sweep, the initial sweep, status reads, hold-off, and all but one
--- stream's APS register are left out. A visit stands in for the request logic
--- by taking the latest level and APS and publishing them.
+-- stream's APS holding register are left out. A visit stands in for the
+-- request logic by taking the latest level and APS and publishing them.
 
 const
   INDEXES: 4;
@@ -90,8 +90,15 @@ var
 
   pending_count: 0..INDEXES;
 
-  aps_valid: boolean;
-  aps_out: aps_update_t;
+  -- APS update bus, the lane's busy copy, and the inserter's holding register
+  -- and release pulse
+  aps_busy: boolean;
+  bus_valid: boolean;
+  bus: aps_update_t;
+  hold_valid: boolean;
+  hold: aps_update_t;
+  release: boolean;
+
   map_valid: boolean;
   map_out: map_update_t;
 
@@ -130,7 +137,14 @@ end;
 
 function lane_busy(): boolean;
 begin
-  return lane_work() | aps_valid | map_valid;
+  return lane_work() | aps_busy | map_valid;
+end;
+
+-- The inserter's own clock gate. Its message buffer, which the model leaves
+-- out, keeps the gate open in the cycle of a release.
+function inserter_enable(): boolean;
+begin
+  return bus_valid | hold_valid | release;
 end;
 
 function running(): boolean;
@@ -195,7 +209,8 @@ end;
 
 function quiet(): boolean;
 begin
-  return !push_valid & !command_valid & !command_busy & phase = STOPPED & !lane_busy();
+  return !push_valid & !command_valid & !command_busy & phase = STOPPED & !lane_busy() &
+         !inserter_enable();
 end;
 
 -- Evaluate one visit, the way the lane loop does in its write cycle
@@ -278,8 +293,12 @@ begin
   command_busy := false;
   command_budget := COMMAND_BUDGET;
   pending_count := 0;
-  aps_valid := false;
-  undefine aps_out;
+  aps_busy := false;
+  bus_valid := false;
+  undefine bus;
+  hold_valid := false;
+  undefine hold;
+  release := false;
   map_valid := false;
   undefine map_out;
   push_valid := false;
@@ -331,12 +350,21 @@ ruleset c: connection_t; level: boolean; aps: boolean do
   end;
 end;
 
--- One clock cycle of the lane
+-- One clock cycle. The lane steps when the sweep gate is open and the
+-- inserter's side when its own gate is, each from the registers as they were at
+-- the start of the cycle.
 ruleset aps_ready: boolean; map_ready: boolean do
   rule "clock"
-    gate_enable()
+    gate_enable() | inserter_enable()
   ==>
   var
+    lane_clock: boolean;
+    inserter_clock: boolean;
+    was_bus_valid: boolean;
+    was_bus: aps_update_t;
+    was_release: boolean;
+    take: boolean;
+    send: boolean;
     free_aps: boolean;
     free_map: boolean;
     taken: boolean;
@@ -351,203 +379,231 @@ ruleset aps_ready: boolean; map_ready: boolean do
     next_dout_index: index_t;
     next_dout: word_t;
   begin
-    free_aps := !aps_valid;
+    lane_clock := gate_enable();
+    inserter_clock := inserter_enable();
+    was_bus_valid := bus_valid;
+    was_bus := bus;
+    was_release := release;
+    take := hold_valid & aps_ready;
+    send := false;
+    free_aps := !aps_busy;
     free_map := !map_valid;
-    next_entry := entry;
-    next_dout_index := dout_index;
-    next_dout := dout;
 
-    -- search the buffer for the connection about to be read
-    if searching() then
-      i := search_index();
-      assert !carry[carry_slot(i)].valid & !carry[carry_slot(i)].command
-             "search overwrites a carried entry";
-      if command_slot_valid & !command_slot_in_flight & command_slot_index = i then
-        command_slot_in_flight := true;
-        carry[carry_slot(i)].command := true;
-      end;
-      for e: entry_t do
-        if entry[e].valid & !entry[e].in_flight & entry[e].index = i then
-          next_entry[e].in_flight := true;
-          carry[carry_slot(i)].valid := true;
-          carry[carry_slot(i)].level := entry[e].level;
-          carry[carry_slot(i)].rise := entry[e].rise;
-          carry[carry_slot(i)].aps_valid := entry[e].aps_valid;
-          if entry[e].aps_valid then
-            carry[carry_slot(i)].aps := entry[e].aps;
-          end;
-          carry[carry_slot(i)].seq := entry[e].seq;
+    if lane_clock then
+      next_entry := entry;
+      next_dout_index := dout_index;
+      next_dout := dout;
+
+      -- search the buffer for the connection about to be read
+      if searching() then
+        i := search_index();
+        assert !carry[carry_slot(i)].valid & !carry[carry_slot(i)].command
+               "search overwrites a carried entry";
+        if command_slot_valid & !command_slot_in_flight & command_slot_index = i then
+          command_slot_in_flight := true;
+          carry[carry_slot(i)].command := true;
         end;
-      end;
-    end;
-
-    -- read the even or odd index of the pair
-    if phase = READ_EVEN | phase = READ_ODD then
-      next_dout_index := pair * 2 + (phase = READ_ODD ? 1 : 0);
-      next_dout := bank[next_dout_index];
-    end;
-
-    -- evaluate and write back
-    if writing() then
-      i := write_index();
-      k := carry_slot(i);
-      assert rd_index = i "write uses the read data of another index";
-      old := rd_data;
-      assert old = bank[i] "read data is stale at the write";
-      new := old;
-      evaluate(i, carry[k], new);
-
-      if new.tx_pending & free_aps then
-        aps_valid := true;
-        aps_out.index := i;
-        aps_out.effective := new.effective;
-        aps_out.far := new.far;
-        new.tx_pending := false;
-      end;
-      if new.map_pending & free_map then
-        map_valid := true;
-        map_out.index := i;
-        map_out.selector := new.effective;
-        new.map_pending := false;
-      end;
-
-      bank[i] := new;
-      next_dout_index := i;
-      next_dout := new;
-      if has_bits(new) & !has_bits(old) then
-        pending_count := pending_count + 1;
-      elsif has_bits(old) & !has_bits(new) then
-        pending_count := pending_count - 1;
-      end;
-
-      -- free the command slot and the entry that were in flight
-      if carry[k].command then
-        assert command_slot_valid & command_slot_in_flight & command_slot_index = i
-               "carried command has no slot in flight";
-        command_slot_valid := false;
-        command_slot_in_flight := false;
-        undefine command_slot_index;
-        command_busy := false;
-      end;
-      if carry[k].valid then
-        taken := false;
         for e: entry_t do
-          if entry[e].valid & entry[e].in_flight & entry[e].index = i then
-            assert !taken "two entries in flight for one connection";
-            taken := true;
-            next_entry[e].valid := false;
-            next_entry[e].in_flight := false;
-            undefine next_entry[e].index;
-            undefine next_entry[e].level;
-            undefine next_entry[e].rise;
-            undefine next_entry[e].aps_valid;
-            undefine next_entry[e].aps;
-            undefine next_entry[e].seq;
+          if entry[e].valid & !entry[e].in_flight & entry[e].index = i then
+            next_entry[e].in_flight := true;
+            carry[carry_slot(i)].valid := true;
+            carry[carry_slot(i)].level := entry[e].level;
+            carry[carry_slot(i)].rise := entry[e].rise;
+            carry[carry_slot(i)].aps_valid := entry[e].aps_valid;
+            if entry[e].aps_valid then
+              carry[carry_slot(i)].aps := entry[e].aps;
+            end;
+            carry[carry_slot(i)].seq := entry[e].seq;
           end;
         end;
-        assert taken "carried entry has no entry in flight";
       end;
-      undefine carry[k];
-      carry[k].valid := false;
-      carry[k].command := false;
-    end;
 
-    -- take a command into the empty slot
-    if command_valid & !command_slot_valid then
-      command_slot_valid := true;
-      command_slot_in_flight := false;
-      command_slot_index := command_index;
-      command_valid := false;
-      undefine command_index;
-    end;
+      -- read the even or odd index of the pair
+      if phase = READ_EVEN | phase = READ_ODD then
+        next_dout_index := pair * 2 + (phase = READ_ODD ? 1 : 0);
+        next_dout := bank[next_dout_index];
+      end;
 
-    -- take the push by merge or into a free entry
-    if push_valid then
-      merged := false;
-      for e: entry_t do
-        if entry[e].valid & !entry[e].in_flight & entry[e].index = push.index &
-           !(searching() & search_index() = push.index) then
-          merged := true;
-          next_entry[e].level := push.level;
-          next_entry[e].rise := entry[e].rise | push.level;
-          if push.aps_valid then
-            next_entry[e].aps_valid := true;
-            next_entry[e].aps := push.seq;
-          end;
-          next_entry[e].seq := push.seq;
+      -- evaluate and write back
+      if writing() then
+        i := write_index();
+        k := carry_slot(i);
+        assert rd_index = i "write uses the read data of another index";
+        old := rd_data;
+        assert old = bank[i] "read data is stale at the write";
+        new := old;
+        evaluate(i, carry[k], new);
+
+        if new.tx_pending & free_aps then
+          send := true;
+          bus.index := i;
+          bus.effective := new.effective;
+          bus.far := new.far;
+          new.tx_pending := false;
         end;
-      end;
-      if !merged then
-        for e: entry_t do
-          if !merged & !entry[e].valid then
-            merged := true;
-            next_entry[e].valid := true;
-            next_entry[e].in_flight := false;
-            next_entry[e].index := push.index;
-            next_entry[e].level := push.level;
-            next_entry[e].rise := push.level;
-            next_entry[e].aps_valid := push.aps_valid;
-            if push.aps_valid then
-              next_entry[e].aps := push.seq;
-            else
+        if new.map_pending & free_map then
+          map_valid := true;
+          map_out.index := i;
+          map_out.selector := new.effective;
+          new.map_pending := false;
+        end;
+
+        bank[i] := new;
+        next_dout_index := i;
+        next_dout := new;
+        if has_bits(new) & !has_bits(old) then
+          pending_count := pending_count + 1;
+        elsif has_bits(old) & !has_bits(new) then
+          pending_count := pending_count - 1;
+        end;
+
+        -- free the command slot and the entry that were in flight
+        if carry[k].command then
+          assert command_slot_valid & command_slot_in_flight & command_slot_index = i
+                 "carried command has no slot in flight";
+          command_slot_valid := false;
+          command_slot_in_flight := false;
+          undefine command_slot_index;
+          command_busy := false;
+        end;
+        if carry[k].valid then
+          taken := false;
+          for e: entry_t do
+            if entry[e].valid & entry[e].in_flight & entry[e].index = i then
+              assert !taken "two entries in flight for one connection";
+              taken := true;
+              next_entry[e].valid := false;
+              next_entry[e].in_flight := false;
+              undefine next_entry[e].index;
+              undefine next_entry[e].level;
+              undefine next_entry[e].rise;
+              undefine next_entry[e].aps_valid;
               undefine next_entry[e].aps;
+              undefine next_entry[e].seq;
+            end;
+          end;
+          assert taken "carried entry has no entry in flight";
+        end;
+        undefine carry[k];
+        carry[k].valid := false;
+        carry[k].command := false;
+      end;
+
+      -- take a command into the empty slot
+      if command_valid & !command_slot_valid then
+        command_slot_valid := true;
+        command_slot_in_flight := false;
+        command_slot_index := command_index;
+        command_valid := false;
+        undefine command_index;
+      end;
+
+      -- take the push by merge or into a free entry
+      if push_valid then
+        merged := false;
+        for e: entry_t do
+          if entry[e].valid & !entry[e].in_flight & entry[e].index = push.index &
+             !(searching() & search_index() = push.index) then
+            merged := true;
+            next_entry[e].level := push.level;
+            next_entry[e].rise := entry[e].rise | push.level;
+            if push.aps_valid then
+              next_entry[e].aps_valid := true;
+              next_entry[e].aps := push.seq;
             end;
             next_entry[e].seq := push.seq;
           end;
         end;
+        if !merged then
+          for e: entry_t do
+            if !merged & !entry[e].valid then
+              merged := true;
+              next_entry[e].valid := true;
+              next_entry[e].in_flight := false;
+              next_entry[e].index := push.index;
+              next_entry[e].level := push.level;
+              next_entry[e].rise := push.level;
+              next_entry[e].aps_valid := push.aps_valid;
+              if push.aps_valid then
+                next_entry[e].aps := push.seq;
+              else
+                undefine next_entry[e].aps;
+              end;
+              next_entry[e].seq := push.seq;
+            end;
+          end;
+        end;
+        if merged then
+          push_valid := false;
+          undefine push;
+        end;
       end;
-      if merged then
-        push_valid := false;
-        undefine push;
-      end;
-    end;
 
-    -- inserter and map unit take the output registers
-    if !free_aps & aps_ready then
-      aps_seen[aps_out.index] := aps_out;
-      aps_valid := false;
-      undefine aps_out;
-    end;
-    if !free_map & map_ready then
-      map_seen[map_out.index] := map_out.selector;
-      map_valid := false;
-      undefine map_out;
-    end;
-
-    -- step the sweep
-    next_phase := phase;
-    next_pair := pair;
-    switch phase
-    case STOPPED:
-      if lane_work() then
-        next_phase := START;
+      -- the bus carries a send for one cycle, and the busy copy waits for the release
+      bus_valid := send;
+      if !send then
+        undefine bus;
       end;
-    case START:
-      next_phase := READ_EVEN;
-    case READ_EVEN:
-      next_phase := READ_ODD;
-    case READ_ODD:
-      next_phase := WRITE_EVEN;
-    case WRITE_EVEN:
-      next_phase := WRITE_ODD;
-    case WRITE_ODD:
-      next_pair := (pair + 1) % (INDEXES / 2);
-      if lane_work() then
+      aps_busy := send | (aps_busy & !was_release);
+
+      -- map unit takes the output register
+      if !free_map & map_ready then
+        map_seen[map_out.index] := map_out.selector;
+        map_valid := false;
+        undefine map_out;
+      end;
+
+      -- step the sweep
+      next_phase := phase;
+      next_pair := pair;
+      switch phase
+      case STOPPED:
+        if lane_work() then
+          next_phase := START;
+        end;
+      case START:
         next_phase := READ_EVEN;
-      else
-        next_phase := STOPPED;
+      case READ_EVEN:
+        next_phase := READ_ODD;
+      case READ_ODD:
+        next_phase := WRITE_EVEN;
+      case WRITE_EVEN:
+        next_phase := WRITE_ODD;
+      case WRITE_ODD:
+        next_pair := (pair + 1) % (INDEXES / 2);
+        if lane_work() then
+          next_phase := READ_EVEN;
+        else
+          next_phase := STOPPED;
+        end;
       end;
+
+      -- capture the macro output
+      rd_index := dout_index;
+      rd_data := dout;
+      dout_index := next_dout_index;
+      dout := next_dout;
+
+      entry := next_entry;
+      phase := next_phase;
+      pair := next_pair;
     end;
 
-    -- capture the macro output
-    rd_index := dout_index;
-    rd_data := dout;
-    dout_index := next_dout_index;
-    dout := next_dout;
-
-    entry := next_entry;
-    phase := next_phase;
-    pair := next_pair;
+    -- inserter: take the holding register, release it to the lane one cycle
+    -- later, and land the bus
+    if inserter_clock then
+      if take then
+        aps_seen[hold.index] := hold;
+      end;
+      release := take;
+      if was_bus_valid then
+        hold_valid := true;
+        hold := was_bus;
+      elsif take then
+        hold_valid := false;
+        undefine hold;
+      end;
+    end;
   end;
 end;
 
@@ -573,6 +629,16 @@ invariant "in-flight entry belongs to the pair being evaluated"
     entry[e].valid & entry[e].in_flight ->
       running() & carry[carry_slot(entry[e].index)].valid & entry[e].index / 2 = pair
   end;
+
+-- APS handoff
+invariant "one update in flight for the stream"
+  !(bus_valid & hold_valid) & !(bus_valid & release) & !(hold_valid & release);
+
+invariant "update in flight keeps its stream busy"
+  bus_valid | hold_valid | release -> aps_busy;
+
+invariant "release meets a running lane clock"
+  release -> gate_enable();
 
 -- Data
 invariant "pending count matches the bank"

@@ -109,10 +109,10 @@ mutant aps_exchange wtr_not_restored \
 # Lane pipeline
 mutant lane_pipeline merge_while_searched \
   'quiet lane holds the latest message' \
-  's/^           !(searching() \& search_index() = push.index) then/           true then/'
+  's/^             !(searching() \& search_index() = push.index) then/             true then/'
 mutant lane_pipeline merge_into_in_flight \
   'quiet lane holds the latest message' \
-  's/^        if entry\[e\].valid \& !entry\[e\].in_flight \& entry\[e\].index = push.index \&/        if entry[e].valid \& entry[e].index = push.index \&/'
+  's/^          if entry\[e\].valid \& !entry\[e\].in_flight \& entry\[e\].index = push.index \&/          if entry[e].valid \& entry[e].index = push.index \&/'
 mutant lane_pipeline rise_not_kept \
   'quiet lane holds the latest message' \
   's/next_entry\[e\].rise := entry\[e\].rise | push.level;/next_entry[e].rise := push.level;/'
@@ -121,28 +121,39 @@ mutant lane_pipeline recheck_not_set \
   's/^    w.recheck := c.rise \& !c.level;/    w.recheck := false;/'
 mutant lane_pipeline count_misses_new_bits \
   'pending count matches the bank' \
-  's/^        pending_count := pending_count + 1;/        pending_count := pending_count;/'
+  's/^          pending_count := pending_count + 1;/          pending_count := pending_count;/'
 mutant lane_pipeline stop_ignores_pending \
   'stopped sweep leaves no work' \
   's/^  return pending_count > 0 | command_slot_valid | exists/  return command_slot_valid | exists/'
 mutant lane_pipeline handoff_to_full_register \
-  'quiet lane holds the latest message' \
-  's/^      if new.tx_pending \& free_aps then/      if new.tx_pending then/'
+  'one update in flight for the stream' \
+  's/^        if new.tx_pending \& free_aps then/        if new.tx_pending then/'
 mutant lane_pipeline gate_ignores_push \
   'deadlock' \
-  's/^  return running() | lane_work() | push_valid | command_valid | lane_busy();/  return running() | lane_work() | command_valid | aps_valid | map_valid;/'
+  's/^  return running() | lane_work() | push_valid | command_valid | lane_busy();/  return running() | lane_work() | command_valid | aps_busy | map_valid;/'
 mutant lane_pipeline gate_ignores_output \
   'deadlock' \
-  's/^  return running() | lane_work() | push_valid | command_valid | lane_busy();/  return running() | lane_work() | push_valid | command_valid;/'
+  's/^  return running() | lane_work() | push_valid | command_valid | lane_busy();/  return running() | lane_work() | push_valid | command_valid;/' \
+  '/^invariant "release meets a running lane clock"/,/^$/s/^  release ->/  false ->/'
+mutant lane_pipeline gate_ignores_busy_stream \
+  'release meets a running lane clock' \
+  's/^  return lane_work() | aps_busy | map_valid;/  return lane_work() | map_valid;/'
+mutant lane_pipeline release_ignored \
+  'sweep stops' \
+  's/^      aps_busy := send | (aps_busy \& !was_release);/      aps_busy := send | aps_busy;/'
+mutant lane_pipeline early_release \
+  'update in flight keeps its stream busy' \
+  's/^      release := take;/      release := take | was_bus_valid;/' \
+  '/^invariant "one update in flight for the stream"/,/^$/s/^  !(bus_valid.*/  true;/'
 mutant lane_pipeline free_every_entry \
   'two entries in flight for one connection' \
-  's/^          if entry\[e\].valid \& entry\[e\].in_flight \& entry\[e\].index = i then/          if entry[e].valid \& entry[e].index = i then/'
+  's/^            if entry\[e\].valid \& entry\[e\].in_flight \& entry\[e\].index = i then/            if entry[e].valid \& entry[e].index = i then/'
 mutant lane_pipeline search_misses_odd \
   'search overwrites a carried entry' \
   '/^function search_index/,/^end;/s/return pair \* 2 + 1;/return pair * 2;/'
 mutant lane_pipeline merge_disabled \
   'one entry in flight per connection' \
-  's/^        if entry\[e\].valid \& !entry\[e\].in_flight \& entry\[e\].index = push.index \&/        if false \&/'
+  's/^          if entry\[e\].valid \& !entry\[e\].in_flight \& entry\[e\].index = push.index \&/          if false \&/'
 mutant lane_pipeline entry_kept_at_write \
   'in-flight entry belongs to the pair being evaluated' \
   '/-- free the command slot/,/assert taken/s/next_entry\[e\].valid := false;/next_entry[e].valid := true;/' \
@@ -150,10 +161,10 @@ mutant lane_pipeline entry_kept_at_write \
   '/-- free the command slot/,/assert taken/{/undefine next_entry/d}'
 mutant lane_pipeline allocate_only_while_running \
   'push is taken' \
-  's/^          if !merged \& !entry\[e\].valid then/          if !merged \& !entry[e].valid \& running() then/'
+  's/^            if !merged \& !entry\[e\].valid then/            if !merged \& !entry[e].valid \& running() then/'
 mutant lane_pipeline sweep_never_stops \
   'sweep stops' \
-  '/^    case WRITE_ODD:/,/^    end;/s/^      if lane_work() then/      if true then/'
+  '/^      case WRITE_ODD:/,/^      end;/s/^        if lane_work() then/        if true then/'
 mutant lane_pipeline entry_searched_twice \
   'event evaluated out of order' \
   '/-- free the command slot/,/assert taken/s/next_entry\[e\].valid := false;/next_entry[e].valid := true;/' \
@@ -164,15 +175,15 @@ mutant lane_pipeline odd_read_from_even \
   's/(phase = READ_ODD ? 1 : 0)/0/'
 mutant lane_pipeline read_wrong_word \
   'read data is stale at the write' \
-  's/^      next_dout := bank\[next_dout_index\];/      next_dout := bank[(next_dout_index + 1) % INDEXES];/'
+  's/^        next_dout := bank\[next_dout_index\];/        next_dout := bank[(next_dout_index + 1) % INDEXES];/'
 mutant lane_pipeline search_leaves_entry_waiting \
   'carried entry has no entry in flight' \
-  's/^          next_entry\[e\].in_flight := true;/          next_entry[e].in_flight := false;/' \
+  's/^            next_entry\[e\].in_flight := true;/            next_entry[e].in_flight := false;/' \
   '/^invariant "one entry in flight per connection"/,/^$/s/^      e != f \&/      false \&/'
 mutant lane_pipeline search_leaves_command_waiting \
   'carried command has no slot in flight' \
   's/^  COMMAND_BUDGET: .*/  COMMAND_BUDGET: 1;/' \
-  's/^        command_slot_in_flight := true;/        command_slot_in_flight := false;/'
+  's/^          command_slot_in_flight := true;/          command_slot_in_flight := false;/'
 mutant lane_pipeline command_dropped \
   'quiet lane holds the latest message' \
   's/^  COMMAND_BUDGET: .*/  COMMAND_BUDGET: 1;/' \

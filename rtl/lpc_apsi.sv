@@ -7,9 +7,9 @@ module lpc_apsi
   input  logic                                clk_apsi,
   input  logic                                rst_n,
 
-  input  logic [LANES-1:0][STREAMS-1:0]       aps_valid,
-  output logic [LANES-1:0][STREAMS-1:0]       aps_ready,
-  input  aps_update_t [LANES-1:0][STREAMS-1:0] aps_update,
+  input  logic [LANES-1:0]                    aps_valid,
+  input  aps_update_t [LANES-1:0]             aps_update,
+  output logic [LANES-1:0][STREAMS-1:0]       aps_release,
 
   output logic [STREAMS-1:0]                  fr_tx_valid,
   output logic [STREAMS-1:0]                  fr_tx_last,
@@ -18,6 +18,60 @@ module lpc_apsi
 
   output logic                                gate_enable
 );
+
+  localparam int HOLD_INDEX_W = INDEX_W - 2;
+
+  // Holding registers, one per lane and stream, so that a held stream never
+  // blocks the others. Each lands its lane's update bus with only its load
+  // enable between, and keeps the index without the stream bits.
+  logic [LANES-1:0][STREAMS-1:0]                   hold_load;
+  logic [LANES-1:0][STREAMS-1:0]                   hold_take;
+  logic [LANES-1:0][STREAMS-1:0]                   hold_valid;
+  logic [LANES-1:0][STREAMS-1:0][HOLD_INDEX_W-1:0] hold_index;
+  logic [LANES-1:0][STREAMS-1:0][3:0]              hold_request;
+  logic [LANES-1:0][STREAMS-1:0]                   hold_arch;
+  logic [LANES-1:0][STREAMS-1:0]                   hold_revertive;
+  logic [LANES-1:0][STREAMS-1:0]                   hold_signal;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        hold_load[l][s] = aps_valid[l] & (aps_update[l].index[INDEX_W-1:HOLD_INDEX_W] == 2'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_apsi or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      hold_valid <= hold_load | (hold_valid & ~hold_take);
+    end
+  end
+
+  always_ff @(posedge clk_apsi) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (hold_load[l][s]) begin
+          hold_index[l][s] <= aps_update[l].index[HOLD_INDEX_W-1:0];
+          hold_request[l][s] <= aps_update[l].request;
+          hold_arch[l][s] <= aps_update[l].arch;
+          hold_revertive[l][s] <= aps_update[l].revertive;
+          hold_signal[l][s] <= aps_update[l].signal;
+        end
+      end
+    end
+  end
+
+  // Release each holding register to its lane in the cycle after the take.
+  // The message buffer that the take fills keeps this clock running for it.
+  always_ff @(posedge clk_apsi or negedge rst_n) begin
+    if (!rst_n) begin
+      aps_release <= '0;
+    end else begin
+      aps_release <= hold_take;
+    end
+  end
 
   logic [STREAMS-1:0] message_valid;
 
@@ -33,7 +87,6 @@ module lpc_apsi
     logic                 arch_bit;
     logic                 revertive_bit;
     logic                 signal;
-    logic                 bridged;
     logic [7:0]           tx_high;
     logic                 tx_signal;
     logic [11:0]          tx_low;
@@ -42,8 +95,8 @@ module lpc_apsi
     logic                 send_body;
 
     for (genvar l = 0; l < LANES; l++) begin : g_request
-      assign request[l] = aps_valid[l][s];
-      assign aps_ready[l][s] = take && (pick == LANE_W'(l));
+      assign request[l] = hold_valid[l][s];
+      assign hold_take[l][s] = take && (pick == LANE_W'(l));
     end
 
     // Search from the lane after the last one served
@@ -73,16 +126,13 @@ module lpc_apsi
       end
     end
 
-    // Keep only what a lane can vary: the type always has A and D set, and the
-    // signal fields are 0 or 1
     always_ff @(posedge clk_apsi) begin
       if (take) begin
-        connection <= {aps_update[pick][s].index, pick};
-        request_code <= aps_update[pick][s].aps.request;
-        arch_bit <= aps_update[pick][s].aps.prot_type[2];
-        revertive_bit <= aps_update[pick][s].aps.prot_type[0];
-        signal <= aps_update[pick][s].aps.signal[0];
-        bridged <= aps_update[pick][s].aps.bridged[0];
+        connection <= {2'(s), hold_index[pick][s], pick};
+        request_code <= hold_request[pick][s];
+        arch_bit <= hold_arch[pick][s];
+        revertive_bit <= hold_revertive[pick][s];
+        signal <= hold_signal[pick][s];
       end
     end
 
@@ -112,7 +162,7 @@ module lpc_apsi
       if (send_body) begin
         tx_high <= {request_code, 1'b1, arch_bit, 1'b1, revertive_bit};
         tx_signal <= signal;
-        tx_low <= {3'd0, bridged, 8'h00};
+        tx_low <= {3'd0, signal, 8'h00};
       end else if (send_header) begin
         tx_high <= {TX_CODE, 4'h0};
         tx_signal <= 1'b0;
@@ -124,7 +174,7 @@ module lpc_apsi
 
   end
 
-  // Clock the buffers while a lane offers an update or a message waits
-  assign gate_enable = (|aps_valid) || (|message_valid);
+  // Clock the buffers while a lane sends, an update is held or a message waits
+  assign gate_enable = (|aps_valid) || (|hold_valid) || (|message_valid);
 
 endmodule

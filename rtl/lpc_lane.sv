@@ -29,9 +29,9 @@ module lpc_lane
   input  timer_flag_t               timer_flag,
   output timer_op_t                 timer_op,
   output logic                      timer_op_valid,
-  output logic [STREAMS-1:0]        aps_valid,
-  input  logic [STREAMS-1:0]        aps_ready,
-  output aps_update_t [STREAMS-1:0] aps_update,
+  output logic                      aps_valid,
+  output aps_update_t               aps_update,
+  input  logic [STREAMS-1:0]        aps_release,
   output logic                      map_valid,
   input  logic                      map_ready,
   output map_update_t               map_update,
@@ -141,12 +141,13 @@ module lpc_lane
 
   // Stream of the written connection and its free output registers. The
   // connection is {index, LANE}, so its two top bits are the index's.
-  logic [1:0] write_stream;
-  logic       aps_free;
-  logic       map_free;
+  logic [1:0]         write_stream;
+  logic [STREAMS-1:0] aps_busy;
+  logic               aps_free;
+  logic               map_free;
 
   assign write_stream = step_write_index[INDEX_W-1:INDEX_W-2];
-  assign aps_free = ~aps_valid[write_stream];
+  assign aps_free = ~aps_busy[write_stream];
   assign map_free = ~map_valid;
 
   // Evaluate the visit
@@ -176,53 +177,41 @@ module lpc_lane
     .map_load        (map_load)
   );
 
-  // APS output registers, one per stream. A free register takes the data of
-  // every visit on its stream and only its valid bit waits for the evaluation,
-  // which keeps the wide enable out of the lane loop. The fixed bits of the
-  // APS bytes are not stored.
-  logic [STREAMS-1:0]              aps_open;
-  logic [STREAMS-1:0]              aps_take;
-  logic [STREAMS-1:0][INDEX_W-1:0] aps_index;
-  logic [STREAMS-1:0][3:0]         aps_request;
-  logic [STREAMS-1:0]              aps_arch;
-  logic [STREAMS-1:0]              aps_revertive;
-  logic [STREAMS-1:0]              aps_signal;
-
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      aps_open[s] = visit & ~aps_valid[s] & (write_stream == 2'(s));
-    end
-  end
-
-  assign aps_take = aps_open & {STREAMS{aps_load}};
-
+  // APS update bus to the inserter, which lands it in its holding register for
+  // this lane and stream. The bus takes the data of every visit and only its
+  // valid bit waits for the evaluation, which keeps the wide enable out of the
+  // lane loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aps_valid <= '0;
+      aps_valid <= 1'b0;
     end else begin
-      aps_valid <= aps_take | (aps_valid & ~aps_ready);
+      aps_valid <= visit & aps_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < STREAMS; s++) begin
-      if (aps_open[s]) begin
-        aps_index[s] <= step_write_index;
-        aps_request[s] <= new_word.tx_request;
-        aps_arch[s] <= new_word.arch;
-        aps_revertive[s] <= new_word.revertive;
-        aps_signal[s] <= new_word.signal;
-      end
+    if (visit) begin
+      aps_update <= '{index: step_write_index, request: new_word.tx_request, arch: new_word.arch,
+                      revertive: new_word.revertive, signal: new_word.signal};
     end
   end
 
+  // Local copy of each holding register's state, set when the lane sends and
+  // cleared by the inserter's release. The release comes only after the
+  // holding register has been emptied, so a stream seen free here is free there.
+  logic [STREAMS-1:0] aps_send;
+
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      aps_update[s].index = aps_index[s];
-      aps_update[s].aps.request = aps_request[s];
-      aps_update[s].aps.prot_type = {1'b1, aps_arch[s], 1'b1, aps_revertive[s]};
-      aps_update[s].aps.signal = {7'd0, aps_signal[s]};
-      aps_update[s].aps.bridged = {7'd0, aps_signal[s]};
+      aps_send[s] = visit & aps_load & (write_stream == 2'(s));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aps_busy <= '0;
+    end else begin
+      aps_busy <= aps_send | (aps_busy & ~aps_release);
     end
   end
 
@@ -315,8 +304,10 @@ module lpc_lane
   end
 
   // Work keeps the sweep running, and busy also keeps the clock for the outputs.
-  // The timer request register also covers cmd_done, which pulses with it.
+  // The timer request register also covers cmd_done, which pulses with it. A
+  // busy stream covers the update bus and its holding register in the
+  // inserter, and keeps the clock until the release has been seen.
   assign lane_work = events_waiting | pending_rise | (pending_count != '0);
-  assign lane_busy = lane_work | |aps_valid | map_valid | timer_op_valid;
+  assign lane_busy = lane_work | |aps_busy | map_valid | timer_op_valid;
 
 endmodule

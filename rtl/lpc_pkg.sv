@@ -151,10 +151,14 @@ package lpc_pkg;
     logic [6:0]    duration;
   } timer_op_t;
 
-  // Lane APS output register, one per stream
+  // Lane APS update bus, one per lane. The stream is the top two bits of the
+  // index, and the type's A and D bits and the upper signal bits are fixed.
   typedef struct packed {
     logic [INDEX_W-1:0] index;
-    aps_t               aps;
+    logic [3:0]         request;
+    logic               arch;
+    logic               revertive;
+    logic               signal;
   } aps_update_t;
 
   // Lane map output register

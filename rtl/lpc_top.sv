@@ -123,9 +123,9 @@ module lpc_top
   timer_flag_t [LANES-1:0]          timer_flag;
   timer_op_t [LANES-1:0]            timer_op;
   logic [LANES-1:0]                 timer_op_valid;
-  logic [LANES-1:0][STREAMS-1:0]    aps_valid;
-  logic [LANES-1:0][STREAMS-1:0]    aps_ready;
-  aps_update_t [LANES-1:0][STREAMS-1:0] aps_update;
+  logic [LANES-1:0]                 aps_valid;
+  aps_update_t [LANES-1:0]          aps_update;
+  logic [LANES-1:0][STREAMS-1:0]    aps_release;
   logic [LANES-1:0]                 map_valid;
   logic [LANES-1:0]                 map_ready;
   map_update_t [LANES-1:0]          map_update;
@@ -177,8 +177,8 @@ module lpc_top
       .timer_op          (timer_op[N]),
       .timer_op_valid    (timer_op_valid[N]),
       .aps_valid         (aps_valid[N]),
-      .aps_ready         (aps_ready[N]),
       .aps_update        (aps_update[N]),
+      .aps_release       (aps_release[N]),
       .map_valid         (map_valid[N]),
       .map_ready         (map_ready[N]),
       .map_update        (map_update[N]),
@@ -275,8 +275,8 @@ module lpc_top
     .clk_apsi    (clk_apsi),
     .rst_n       (rst_core_n),
     .aps_valid   (aps_valid),
-    .aps_ready   (aps_ready),
     .aps_update  (aps_update),
+    .aps_release (aps_release),
     .fr_tx_valid (fr_tx_valid),
     .fr_tx_last  (fr_tx_last),
     .fr_tx_data  (fr_tx_data),
