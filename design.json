@@ -15,6 +15,7 @@
     "rtl/lpc_map.sv",
     "rtl/lpc_apsi.sv",
     "rtl/lpc_ring_node.sv",
+    "rtl/lpc_status_merge.sv",
     "rtl/lpc_regs.sv",
     "rtl/lpc_top.sv"
   ],

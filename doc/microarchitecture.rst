@@ -8,24 +8,25 @@ in the interface page, which wins where the two disagree.
 Units
 -----
 
-=========================  ==============  ================================================
-Instance in ``lpc_top``    Module          Clock
-=========================  ==============  ================================================
-``u_rst_core``             lpc_reset_sync  ``clk``
-``u_rst_ring``             lpc_reset_sync  ``ring_clk``
-``u_gate_sweep``           lpc_clock_gate  ``clk`` to ``clk_sweep``
-``u_gate_ohx``             lpc_clock_gate  ``clk`` to ``clk_ohx``
-``u_gate_apsi``            lpc_clock_gate  ``clk`` to ``clk_apsi``
-``u_gate_map``             lpc_clock_gate  ``clk`` to ``clk_map``
-``u_ohx``                  lpc_ohx         ``clk`` (skid registers), ``clk_ohx``
-``g_lane[N].u_lane``       lpc_lane        ``clk_sweep``
-``u_sweep``                lpc_sweep       ``clk_sweep``
-``u_timer``                lpc_timer       ``clk`` (tick and wheels), ``clk_sweep``
-``u_map``                  lpc_map         ``clk`` (fabric read path), ``clk_map``
-``u_apsi``                 lpc_apsi        ``clk_apsi``, ``clk`` (output registers)
-``u_ring``                 lpc_ring_node   ``ring_clk``
-``u_regs``                 lpc_regs        ``clk``
-=========================  ==============  ================================================
+=============================  ================  ================================================
+Instance in ``lpc_top``        Module            Clock
+=============================  ================  ================================================
+``u_rst_core``                 lpc_reset_sync    ``clk``
+``u_rst_ring``                 lpc_reset_sync    ``ring_clk``
+``u_gate_sweep``               lpc_clock_gate    ``clk`` to ``clk_sweep``
+``u_gate_ohx``                 lpc_clock_gate    ``clk`` to ``clk_ohx``
+``u_gate_apsi``                lpc_clock_gate    ``clk`` to ``clk_apsi``
+``u_gate_map``                 lpc_clock_gate    ``clk`` to ``clk_map``
+``u_ohx``                      lpc_ohx           ``clk`` (skid registers), ``clk_ohx``
+``g_lane[N].u_lane``           lpc_lane          ``clk_sweep``
+``u_sweep``                    lpc_sweep         ``clk_sweep``
+``u_timer``                    lpc_timer         ``clk`` (tick and wheels), ``clk_sweep``
+``u_map``                      lpc_map           ``clk`` (fabric read path), ``clk_map``
+``u_apsi``                     lpc_apsi          ``clk_apsi``, ``clk`` (output registers)
+``u_ring``                     lpc_ring_node     ``ring_clk``
+``g_status_group[G].u_merge``  lpc_status_merge  ``clk`` (done flag), ``clk_sweep`` (status word)
+``u_regs``                     lpc_regs          ``clk``
+=============================  ================  ================================================
 
 Macros sit inside ``lpc_sram`` wrappers named ``u_bank`` (lanes), ``u_bank_0``
 and ``u_bank_1`` (timer), ``u_bank_a_low``, ``u_bank_a_high``, ``u_bank_b_low``
@@ -112,7 +113,8 @@ Port                       Dir   Meaning
 ``cmd``                    in    ``command_t``
 ``cmd_done``               out   One-cycle pulse at the write of the command's
                                  visit
-``cmd_status``             out   ``state_t`` written at that visit
+``cmd_status``             out   ``state_t`` written at that visit, driven while
+                                 ``cmd_done`` is high and 0 otherwise
 ``timer_flag``             in    ``timer_flag_t``, valid in the write cycle
 ``timer_op``               out   ``timer_op_t``, valid the cycle after the write
 ``timer_op_valid``         out   Marks ``timer_op``
@@ -240,6 +242,30 @@ leave, and answers not ready.
 rises while ``ready`` is high, sends per-connection commands to lane
 ``c mod 8`` (ops 1 to 3) or the map unit (op 4), and keeps ``busy`` and
 ``done``.
+
+Only one command is served at a time, so the lanes' answers are merged by OR.
+Each lane drives ``cmd_status`` only in its ``cmd_done`` cycle.
+``g_status_group[0].u_merge`` takes lanes 0 to 3 and ``g_status_group[1].u_merge``
+lanes 4 to 7 (one group at 4 lanes). Each ORs its lanes' words and done pulses
+and registers them, the word in ``group_fields`` and ``group_enabled`` (the
+reserved and spare fields are always 0 and are not stored) and the pulse in
+``group_done``. ``lpc_regs`` ORs the groups and loads ``CONN_DATA_HI`` and
+``CONN_DATA_LO`` as before:
+
+=========  ==========================================================
+Cycle      Status path
+=========  ==========================================================
+``w``      Write of the command's visit, ``command_hit``
+``w+1``    ``cmd_done`` and the lane's ``cmd_status``
+``w+2``    The group registers
+``w+3``    ``CONN_DATA_HI`` and ``CONN_DATA_LO`` hold the word of a status
+           read, and ``done`` is set
+=========  ==========================================================
+
+The word registers run on ``clk_sweep``, which always runs at the end of a
+``cmd_done`` cycle because ``timer_op_valid`` pulses with it. They therefore cost
+no clock power while the block is idle. ``group_done`` runs on ``clk``, so that
+it falls after one cycle even when the sweep clock stops.
 
 Scan
 ----

@@ -248,7 +248,8 @@ module lpc_lane
   end
 
   // Command completion. The status stays until the next command completes,
-  // and its reserved and spare fields, always 0, are not stored.
+  // and its reserved and spare fields, always 0, are not stored. The word is
+  // driven only with cmd_done, so that the lanes' words merge by OR.
   logic [57:4] status_fields;
   logic        status_enable;
 
@@ -267,7 +268,7 @@ module lpc_lane
     end
   end
 
-  assign cmd_status = state_t'({6'd0, status_fields, 3'd0, status_enable});
+  assign cmd_status = state_t'({6'd0, status_fields, 3'd0, status_enable} & {64{cmd_done}});
 
   // Count the words that still hold a pending bit. The change is registered
   // first to keep the counter's carry out of the lane loop, and lane_work

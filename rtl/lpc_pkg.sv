@@ -14,6 +14,10 @@ package lpc_pkg;
   localparam int EVENT_DEPTH = 16;
   localparam int MAP_LOG_DEPTH = 64;
 
+  // Status words, merged and registered in groups of four lanes
+  localparam int STATUS_GROUP_LANES = 4;
+  localparam int STATUS_GROUPS = LANES / STATUS_GROUP_LANES;
+
   // Timer wheel
   localparam int WHEEL_W = 13;
   localparam logic [23:0] TICK_PERIOD_RESET = 24'd12_500_000;

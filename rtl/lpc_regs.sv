@@ -30,8 +30,8 @@ module lpc_regs
   output logic [LANES-1:0]               cmd_valid,
   input  logic [LANES-1:0]               cmd_ready,
   output command_t                       cmd,
-  input  logic [LANES-1:0]               cmd_done,
-  input  state_t [LANES-1:0]             cmd_status,
+  input  logic [STATUS_GROUPS-1:0]       group_done,
+  input  state_t [STATUS_GROUPS-1:0]     group_status,
 
   output logic                           prov_valid,
   input  logic                           prov_ready,
@@ -81,6 +81,19 @@ module lpc_regs
       access_ack <= 1'b0;
     end else begin
       access_ack <= req_sync;
+    end
+  end
+
+  // Status of the lane that served the command, merged over the groups
+  logic   cmd_done;
+  state_t cmd_status;
+
+  always_comb begin
+    cmd_done = 1'b0;
+    cmd_status = '0;
+    for (int g = 0; g < STATUS_GROUPS; g++) begin
+      cmd_done = cmd_done | group_done[g];
+      cmd_status = cmd_status | group_status[g];
     end
   end
 
@@ -160,9 +173,9 @@ module lpc_regs
       drop_clear <= '0;
     end else begin
       drop_clear <= '0;
-      if (cmd_taken && cmd_done[cmd_lane] && (last_op == RING_OP_STATUS)) begin
-        conn_data_hi <= cmd_status[cmd_lane][63:32];
-        conn_data_lo <= cmd_status[cmd_lane][31:0];
+      if (cmd_taken && cmd_done && (last_op == RING_OP_STATUS)) begin
+        conn_data_hi <= cmd_status[63:32];
+        conn_data_lo <= cmd_status[31:0];
       end
       if (write_enable) begin
         case (access_addr)
@@ -206,7 +219,7 @@ module lpc_regs
         cmd_taken <= 1'b1;
       end
       // Count the lane's done only after it took the command, so a stale pulse is never seen
-      if (cmd_taken && cmd_done[cmd_lane]) begin
+      if (cmd_taken && cmd_done) begin
         cmd_taken <= 1'b0;
         busy <= 1'b0;
         done <= 1'b1;

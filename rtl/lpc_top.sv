@@ -187,6 +187,22 @@ module lpc_top
     );
   end
 
+  // Status words, merged in groups of four lanes
+  logic [STATUS_GROUPS-1:0] group_done;
+  state_t [STATUS_GROUPS-1:0] group_status;
+
+  for (genvar G = 0; G < STATUS_GROUPS; G++) begin : g_status_group
+    lpc_status_merge u_merge (
+      .clk          (clk),
+      .clk_sweep    (clk_sweep),
+      .rst_n        (rst_core_n),
+      .lane_done    (cmd_done[STATUS_GROUP_LANES*G +: STATUS_GROUP_LANES]),
+      .lane_status  (cmd_status[STATUS_GROUP_LANES*G +: STATUS_GROUP_LANES]),
+      .group_done   (group_done[G]),
+      .group_status (group_status[G])
+    );
+  end
+
   // Timer unit
   logic [23:0]        tick_period;
   logic [WHEEL_W-1:0] tick_position;
@@ -334,8 +350,8 @@ module lpc_top
     .cmd_valid           (cmd_valid),
     .cmd_ready           (cmd_ready),
     .cmd                 (cmd),
-    .cmd_done            (cmd_done),
-    .cmd_status          (cmd_status),
+    .group_done          (group_done),
+    .group_status        (group_status),
     .prov_valid          (prov_valid),
     .prov_ready          (prov_ready),
     .prov_connection     (prov_connection),
