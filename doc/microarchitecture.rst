@@ -66,6 +66,20 @@ Signal                 Meaning
 ``tick_sweep``         A tick arrived while a timer runs (to the timer unit)
 =====================  ====================================================
 
+Every lane keeps its own copies of ``init`` and ``step_write``, registers named
+``g_lane[N].u_lane.init`` and ``g_lane[N].u_lane.step_write`` that load the
+sequencer's ``init_next`` and ``write_next`` and reset as the originals do. The
+copies hold the same values in the same cycles and are placed in the lane's
+fence. Both flags reach every lane's loop in the write cycle: ``init`` selects
+``A_DIN`` and drives ``A_MEN`` and ``A_WEN``, and ``step_write`` drives
+``A_WEN``, the ``A_ADDR`` select and the ``visit`` term of the lane's output and
+count registers. The sequencer, the timer unit and the map unit keep the
+originals. The copies carry a ``keep`` attribute, because synthesis would
+otherwise join equal registers. The other outputs are not copied.
+``step_read`` ends at ``A_MEN`` in the read cycles, ``step_search`` at the event
+buffer's registers and, through ``push_ready``, at the extractor's push
+registers, and the indexes are words rather than flags.
+
 A slot pair of index ``i`` (even) is four cycles: read ``i``, read ``i+1``, write
 ``i``, write ``i+1``. The search of ``i`` is in the cycle before its read, and the
 search of ``i+1`` is in the read cycle of ``i``. The write of an index is exactly
@@ -103,8 +117,10 @@ Ports of ``lpc_lane`` (``#(parameter int LANE)``):
 Port                       Dir   Meaning
 =========================  ====  ===============================================
 ``clk``, ``rst_n``         in    ``clk_sweep``, core reset
-``init``                   in    Initial sweep
-``step_*``                 in    Sweep steps
+``init_next``              in    Next state of ``init``, into the lane's copy
+``step_write_next``        in    Next state of ``step_write``, into the lane's
+                                 copy
+``step_*``                 in    The other sweep steps
 ``push_valid``             in    Event from the extractor
 ``push_ready``             out   Event taken in this cycle
 ``push_event``             in    ``event_t``

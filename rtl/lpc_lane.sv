@@ -11,10 +11,10 @@ module lpc_lane
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      init,
+  input  logic                      init_next,
   input  logic                      step_read,
   input  logic [INDEX_W-1:0]        step_read_index,
-  input  logic                      step_write,
+  input  logic                      step_write_next,
   input  logic [INDEX_W-1:0]        step_write_index,
   input  logic                      step_search,
   input  logic [INDEX_W-1:0]        step_search_index,
@@ -40,6 +40,22 @@ module lpc_lane
 );
 
   localparam int PENDING_W = $clog2(INDEXES + 1);
+
+  // The lane's own copies of the sweep's init and step_write registers, loaded
+  // from the same next state, so that neither flag crosses the die inside the
+  // lane loop. keep stops synthesis from joining the equal registers.
+  (* keep *) logic init;
+  (* keep *) logic step_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init <= 1'b1;
+      step_write <= 1'b0;
+    end else begin
+      init <= init_next;
+      step_write <= step_write_next;
+    end
+  end
 
   // Bank control from the step signals alone, because the macro's enable and
   // write pins have a positive setup time

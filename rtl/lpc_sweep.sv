@@ -20,6 +20,8 @@ module lpc_sweep
   output logic [INDEX_W-1:0] step_write_index,
   output logic               step_search,
   output logic [INDEX_W-1:0] step_search_index,
+  output logic               init_next,
+  output logic               write_next,
   output logic               gate_enable
 );
 
@@ -46,9 +48,7 @@ module lpc_sweep
   logic [PAIR_W:0]     post_tick;
   logic                run;
   logic                tick_armed;
-  logic                init_next;
   logic                read_next;
-  logic                write_next;
   logic                search_next;
   logic [INDEX_W-1:0]  access_index;
   logic [INDEX_W-1:0]  access_next;

@@ -106,6 +106,8 @@ module lpc_top
   logic [INDEX_W-1:0] step_write_index;
   logic               step_search;
   logic [INDEX_W-1:0] step_search_index;
+  logic               init_next;
+  logic               write_next;
   logic               tick;
   logic               timers_running;
 
@@ -151,6 +153,8 @@ module lpc_top
     .step_write_index  (step_write_index),
     .step_search       (step_search),
     .step_search_index (step_search_index),
+    .init_next         (init_next),
+    .write_next        (write_next),
     .gate_enable       (sweep_enable)
   );
 
@@ -158,10 +162,10 @@ module lpc_top
     lpc_lane #(.LANE(N)) u_lane (
       .clk               (clk_sweep),
       .rst_n             (rst_core_n),
-      .init              (init),
+      .init_next         (init_next),
       .step_read         (step_read),
       .step_read_index   (step_read_index),
-      .step_write        (step_write),
+      .step_write_next   (write_next),
       .step_write_index  (step_write_index),
       .step_search       (step_search),
       .step_search_index (step_search_index),
