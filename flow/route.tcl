@@ -79,7 +79,40 @@ global_connect
 
 # Detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
-check_antennas -report_file $reports/7_route_antenna.rpt
+
+# Nets that the router's report names in a violation
+proc violating_nets {report} {
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
+    }
+    close $file
+    dict keys $names
+}
+
+# Repair the antenna violations that the detailed routes show and route again. Long east-west
+# wires on Metal5 over the macros reach gates whose lower layers the global routes did not
+# foresee. A net that the router leaves in a violation loses its wires, so that the next pass
+# routes it afresh.
+set antennas [check_antennas -report_file $reports/7_route_antenna.rpt]
+set shorts [violating_nets $reports/7_route_drc.rpt]
+for {set round 1} {($antennas > 0 || [llength $shorts]) && $round <= $route(repair_rounds)} {incr round} {
+    remove_fillers
+    if {$antennas > 0} { repair_antennas -ratio_margin $route(antenna_margin) }
+    foreach name $shorts {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    join_fences
+    detailed_placement
+    filler_placement $route(fillers)
+    global_connect
+    detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+    set antennas [check_antennas -report_file $reports/7_route_antenna.rpt]
+    set shorts [violating_nets $reports/7_route_drc.rpt]
+    puts "route: repair round $round, $antennas antenna nets and [llength $shorts] nets in router violations left"
+}
 
 write_db $results/7_route.odb
 write_def $results/7_route.def

@@ -15,6 +15,9 @@ set route(adjustment) {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.
 # Antenna repair margin, in percent of the ratio
 set route(antenna_margin) 30
 
+# Rounds of antenna repair and routing after the first detailed route
+set route(repair_rounds) 3
+
 # Filler cells; decap cells break the kit's Metal1 rules, so none are used
 set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
