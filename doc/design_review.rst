@@ -55,16 +55,21 @@ run records).
        ``fr_tx_ready[2]`` held low, all the lanes' registers filled with stream 2
        updates and APS stopped on all streams.
      - serious
-     - Each lane has one APS output register a stream.
+     - Each lane has one holding register a stream, since RTL freeze kept at
+       the inserter and fed by one update bus a lane. A lane sends an update
+       only while its copy of that stream's busy flag is clear.
      - Testbench run backpressure (one stream's ready held low while the other
-       three are checked)
+       three are checked); lane pipeline model (one update in flight a stream)
      - closed: run backpressure passes
    * - DR-4
      - A full lane output register did not keep the sweep clock running. After
        a burst that filled all eight APS registers as the last traffic, the gate
        closed before the inserter took them and the updates were stranded.
      - serious
-     - A full lane output register is part of the sweep gate's enable.
+     - A full lane output register is part of the sweep gate's enable. Since
+       the holding registers moved to the inserter, a lane's busy copy, set
+       from the send until the cycle after the inserter takes the update, keeps
+       the gate open instead.
      - Testbench run backpressure (burst on one index of all lanes as the last
        traffic, then each APS message checked)
      - closed: run backpressure passes
@@ -133,8 +138,17 @@ run records).
      - minor
      - West zone of 320 µm, channels of 150 µm and an east channel of about
        157 µm that may hold the port registers.
-     - Floorplan check (pin sides, distance from each port to its register)
-     - open: ``fab_swap_ack`` and ``fr_tx_ready`` reach logic before their register
+     - Floorplan check (pin sides, distance from each port to its register).
+       ``fab_swap_ack`` and ``fr_tx_ready`` are the two inputs that reach logic
+       before their first register, and they stay so. ``fab_swap_ack`` passes
+       two or three gates to ``fab_swap_req``, the bank role and the log copy
+       flag, because the request must fall and the banks change roles in the
+       cycle after the acknowledge. ``fr_tx_ready[k]`` passes one to six gates
+       to its stream's 24 output and message registers, because a valid/ready
+       sender must advance in the cycle of the transfer, and a registered ready
+       would repeat or lose a beat. Both paths are timed against the port
+       budgets.
+     - closed: floorplan check passes; sign-off's port budget check
    * - R2-1
      - A short SF pulse merged in the event buffer (rise, then fall before the
        visit, hold-off zero, quiet block) could leave the connection on
