@@ -16,6 +16,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 # Stages of the current build
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_synth.v
+FLOORPLAN_DB = $(FLOW_RESULTS)/2_floorplan.odb
 SCAN_DB = $(FLOW_RESULTS)/4_scan.odb
 PLACED_DB = $(FLOW_RESULTS)/5_place.odb
 TREE_DB = $(FLOW_RESULTS)/6_cts.odb
@@ -53,7 +54,7 @@ $(CHECKS_DIR) $(CHECK_CASES) $(CHECKS_DIR)/scan $(CHECKS_DIR)/xprop $(CHECKS_DIR
 
 # Every check whose input the build already holds
 CHECK_PLAN = \
-    check-utilization-synthesis:$(SCAN_DB) \
+    check-utilization-synthesis:$(FLOORPLAN_DB) \
     check-utilization-placed:$(PLACED_DB) \
     check-utilization-tree:$(TREE_DB) \
     check-utilization-final:$(ROUTED_DB) \
@@ -115,7 +116,7 @@ define run_utilization
 endef
 
 check-utilization-synthesis: | $(CHECKS_DIR)
-	$(call run_utilization,$(SCAN_DB),synthesis)
+	$(call run_utilization,$(FLOORPLAN_DB),synthesis)
 
 check-utilization-placed: | $(CHECKS_DIR)
 	$(call run_utilization,$(PLACED_DB),placed)

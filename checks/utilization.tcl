@@ -8,8 +8,23 @@ set stage $::env(CHECK_STAGE)
 if {$stage ni {synthesis placed tree final}} { error "unknown stage '$stage'" }
 puts "utilization: $layout, $stage"
 
-# Count cells and macros over the core, with the flow's own area rule
+# Count cells and macros over the core, with the flow's own area rule. At synthesis, the rule
+# that sized the outline at RTL freeze: the synthesised netlist, each flip-flop at the area
+# of its scan twin, before scan insertion adds its trees.
 lassign [cell_areas] cell_area macro_area areas
+if {$stage eq "synthesis"} {
+    source flow/settings/scan.tcl
+    set db [ord::get_db]
+    set cell_area 0.0
+    foreach {inst area} $areas {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $scan(twins) $master]} {
+            set twin [$db findMaster [dict get $scan(twins) $master]]
+            set area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+        }
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
 if {$cell_area <= 0.0 || $macro_area <= 0.0} { error "no standard cells or no macros in $layout" }
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
@@ -18,7 +33,7 @@ puts [format "utilization: cells %.0f um2, macros %.0f um2, core %.0f um2, utili
     $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 set failed 0
 
-# Hold the netlist with scan to the outline's target, which was sized from it
+# Hold the netlist to the outline's target, which was sized from the frozen netlist
 set target 0.62
 set tolerance 0.01
 if {$stage eq "synthesis"} {
