@@ -221,7 +221,7 @@ signoff-checks:
 	@for item in $(CHECK_PLAN); do for input in $$(echo $${item#*:} | tr + ' '); do \
 	    test -e $$input || { echo "signoff: $${item%%:*} cannot run, no $$input"; exit 1; }; \
 	done; done
-	$(MAKE) checks
+	$(MAKE) -k checks check-views budget check-floorplan CHECK_DEF=$(FLOW_RESULTS)/8_final.def
 
 # Sign-off's check of constraints on the placed layout
 early: $(FLOW_RESULTS)/5_place.def

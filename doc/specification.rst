@@ -446,27 +446,27 @@ Region density
 Each region must be at most 65 % full after the clock tree and repair. The
 regions are the lane patches, the timer channel, the map channel, the west
 zone, the control piece of the south band (below columns 2 to 4 and the
-channels between them, for the ring node and the register file), the gaps, the east channel, and the pieces of the two
-bands below and above the other columns. The tightest are the north lane
+channels between them, for the ring node and the register file), the gaps,
+the east channel, and the pieces of the two bands below and above the other
+columns. The tightest are the north lane
 patches, 215 x 885 µm (0.190 mm²) against 0.213 mm² for a south one. The
-frozen netlist placed on this floorplan (``runs/freeze_floorplan.rst``) gave:
+first layout built with ``make final`` on this floorplan, from the RTL after
+freeze (``runs/freeze_floorplan.rst``, run 6), gave at placement:
 
 ================================  ============  ==========================
 Region                            Area, mm²     Density at placement
 ================================  ============  ==========================
-Lane patch, north (lanes 1, 3,    0.190         54 to 55 %
+Lane patch, north (lanes 1, 3,    0.190         52.9 to 54.0 %
 5, 7)
-Lane patch, south                 0.213         49 to 50 %
-Timer channel                     0.134         49 %
-Map channel                       0.395         54 %
-West zone                         0.375         39 %
-Control (ring, registers, sweep)  0.145         see the run record
-Gaps and east channel             0.094, 0.097  3 to 13 %
+Lane patch, south                 0.213         49.1 to 50.0 %
+Timer channel                     0.134         53.2 %
+Map channel                       0.395         52.7 %
+West zone                         0.375         52.3 %
+Control (ring, registers)         0.145         27.1 %
+Gaps, east channel, band pieces                 1.3 to 12.2 %
 ================================  ============  ==========================
 
-The lanes lose their four APS output registers to the inserter after freeze,
-which takes about 9,000 µm² from each lane patch and adds about 72,000 µm² to
-the west zone. The floorplan check reports every region at placement and after
+The floorplan check reports every region at placement and after
 routing.
 
 Fences
