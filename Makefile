@@ -60,7 +60,8 @@ $(FLOW_RESULTS)/4_scan.odb: $(STAMPS)/scan.sum
 	$(LAYOUT) -log $(LOGS)/4_scan.log flow/scan.tcl 2>&1 $(PROGRESS)
 
 # Placement
-PLACE_INPUTS := flow/place.tcl flow/report_place.tcl flow/plan.tcl flow/trees.tcl flow/settings/place.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl
+PLACE_INPUTS := flow/place.tcl flow/report_place.tcl flow/plan.tcl flow/trees.tcl flow/ties.tcl flow/settings/place.tcl \
+    flow/settings/scan.tcl flow/settings/ties.tcl flow/settings/floorplan.tcl
 $(eval $(call inputs,place,$(FLOW_RESULTS)/4_scan.odb $(PLACE_INPUTS) $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/5_place.odb: $(STAMPS)/place.sum
 	@echo "placement"

@@ -135,7 +135,8 @@ buffer_ports -inputs -outputs
 puts "place: ports buffered"
 
 # Build the scan enable and reset trees again on the placed loads. They were first built on the
-# placement that ordered the chains, and their nets are kept from repair.
+# placement that ordered the chains, and their nets are kept from repair. A tree that a scan
+# step of an earlier flow built on a constant net is only taken apart.
 source flow/trees.tcl
 set block [ord::get_db_block]
 set trees {}
@@ -156,12 +157,79 @@ dict for {root buffers} $trees {
     $net setDoNotTouch false
     set branches [lmap buffer $buffers { [$buffer findITerm X] getNet }]
     foreach branch $branches { $branch setDoNotTouch false }
-    foreach buffer $buffers { odb::dbInst_destroy $buffer }
+    foreach buffer $buffers {
+        $buffer setDoNotTouch false
+        odb::dbInst_destroy $buffer
+    }
     foreach branch $branches { odb::dbNet_destroy $branch }
     foreach iterm $loads { $iterm connect $net }
+    if {[tie_value $net] ne ""} {
+        $net setDoNotTouch true
+        puts "place: $root holds a constant, [llength $buffers] buffers of its tree taken out"
+        continue
+    }
     lassign [buffer_tree $net [[ord::get_db] findMaster $scan(tree_buffer)] \
-        [[ord::get_db] findMaster $scan(tree_trunk_buffer)] $scan(tree_fanout)] added levels
+        [[ord::get_db] findMaster $scan(tree_trunk_buffer)] $scan(tree_fanout) $scan(tree_span)] added levels
     puts "place: $root to [llength $loads] pins through $added buffers in $levels levels"
+}
+
+# Build a tree on the placed pins of each net that drives several macro mask pins. One gate
+# drives the mask pins along a macro's whole pin edge, and placement and repair string them on
+# chains of small buffers, which later repair reworks past the macro's own slew limit (0.38 ns
+# at the fast corner). The tree starts at the last net ahead of the pins with their polarity.
+set masks {}
+foreach macro [macro_instances] {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match $scan(mask_pins) [[$iterm getMTerm] getName]]} continue
+        set root $net
+        set inverted 0
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set role [cell_role [[$driver getInst] getMaster]]
+            if {$role ni {buffer inverter}} break
+            foreach pin [[$driver getInst] getITerms] { if {[$pin isInputSignal]} { set net [$pin getNet] } }
+            if {$role eq "inverter"} { set inverted [expr {!$inverted}] }
+            if {!$inverted} { set root $net }
+        }
+        if {[tie_value $root] eq ""} { dict incr masks [$root getName] }
+    }
+}
+dict for {name pins} $masks {
+    if {$pins < 2} continue
+    set net [$block findNet $name]
+    lassign [net_loads $net] loads cells
+    set inverted_loads 0
+    foreach {load inverted} $loads { incr inverted_loads $inverted }
+    if {$inverted_loads} {
+        puts "place: mask net $name keeps its buffers, $inverted_loads of its loads are inverted"
+        continue
+    }
+    foreach {load inverted} $loads { $load disconnect }
+    set branches {}
+    foreach cell $cells {
+        foreach pin [$cell getITerms] { if {[$pin isOutputSignal]} { lappend branches [$pin getNet] } }
+        $cell setDoNotTouch false
+        odb::dbInst_destroy $cell
+    }
+    foreach branch $branches {
+        $branch setDoNotTouch false
+        odb::dbNet_destroy $branch
+    }
+    foreach {load inverted} $loads { $load connect $net }
+    lassign [buffer_tree $net [[ord::get_db] findMaster $scan(tree_buffer)] \
+        [[ord::get_db] findMaster $scan(tree_trunk_buffer)] $scan(tree_fanout) $scan(tree_span)] added levels
+    puts "place: mask net $name to [expr {[llength $loads] / 2}] pins, $pins on macros, through $added buffers in $levels levels, [llength $cells] buffers taken out"
+}
+
+# Keep repair off the constant nets and any buffers that placement hung on them. Tie cells
+# replace them once the placement is legal.
+foreach net [$block getNets] {
+    if {[tie_value $net] eq ""} continue
+    $net setDoNotTouch true
+    lassign [net_loads $net] loads cells
+    foreach cell $cells {
+        foreach pin [$cell getITerms] { if {[$pin isOutputSignal]} { [$pin getNet] setDoNotTouch true } }
+    }
 }
 
 # Repair slew, capacitance and fanout, which also builds the scan enable and reset trees
@@ -172,6 +240,9 @@ repair_design
 puts "place: [join_fences] buffers joined their fences"
 detailed_placement -max_displacement $place(max_displacement)
 improve_placement
+
+# Put tie cells beside the loads of the constant nets, with every other cell held still
+source flow/ties.tcl
 check_placement -verbose
 
 source flow/report_place.tcl

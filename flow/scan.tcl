@@ -204,11 +204,13 @@ close $report
 puts "scan: [dict size $domains] clocks, [expr {$index + 1}] chains"
 
 # Balanced buffer trees for the scan enable and the reset nets, which reach every flop.
-# Repair alone strings such nets into long chains of buffers.
+# Repair alone strings such nets into long chains of buffers. A tie cell that holds the reset
+# pins of unreset flops gets no tree: placement splits it into tie cells beside the pins.
 source flow/trees.tcl
 
 set tree_nets [list [$block findNet scan_en]]
 foreach net [$block getNets] {
+    if {[tie_value $net] ne ""} continue
     set resets 0
     set loads 0
     foreach iterm [$net getITerms] {
@@ -221,7 +223,7 @@ foreach net [$block getNets] {
 foreach net $tree_nets {
     set loads [llength [$net getITerms]]
     lassign [buffer_tree $net [$db findMaster $scan(tree_buffer)] [$db findMaster $scan(tree_trunk_buffer)] \
-        $scan(tree_fanout)] added levels
+        $scan(tree_fanout) $scan(tree_span)] added levels
     puts "scan: [$net getName] to $loads pins through $added buffers in $levels levels"
 }
 global_connect
