@@ -4,10 +4,11 @@
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers)     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Cells above the leaves and at the leaves. A small buffer on a long branch left a 0.47 ns
-# slew and a 0.46 ns stage, and every level above the leaves spans a channel or more.
-set cts(tree_buffer) sg13g2_buf_16
-set cts(leaf_buffer) sg13g2_buf_8
+# Cells above the leaves and at the leaves. A 4x buffer on a long branch left a 0.47 ns slew
+# and a 0.46 ns stage, since every level above the leaves spans a channel or more. With 16x
+# buffers there and 8x leaves the tree took 7.0 of the 12.1 mW of the idle run, 16% of full load.
+set cts(tree_buffer) sg13g2_buf_8
+set cts(leaf_buffer) sg13g2_buf_4
 
 # Leaf buffers of each macro's capture flops, and the capture roots above them, which carry
 # the macro's clock pin and the capture leaves together
@@ -37,7 +38,7 @@ set cts(build_skew) 0.25
 
 # Leaves clocked more than this ahead of the median register get delay buffers of about
 # the step each, in ns
-set cts(early_margin) 0.20
+set cts(early_margin) 0.25
 set cts(delay_buffer) sg13g2_buf_2
 set cts(delay_step)   0.12
 
