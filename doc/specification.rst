@@ -352,26 +352,26 @@ The floorplan below turns every macro a quarter turn. A turned macro takes
 191.34 µm of a row's width instead of 784.48 µm, so the two macro rows leave
 1,503 µm of open width for north-south wires, and east-west wires cross the
 columns on Metal5 over the macros and on every layer in the bands above and
-below them. The budget of this arrangement, placed from the frozen netlist
-(``runs/freeze_floorplan.rst``), is:
+below them. The budget of this arrangement, on the placed layout of the RTL
+after freeze (``make budget`` at 6310ed8, ``runs/freeze_floorplan.rst``), is:
 
 ==========  ======================================  ====  ======  =====  ======  =====
 Cut         Macros passed                           Nets  Tracks  Share  Router  Share
 ==========  ======================================  ====  ======  =====  ======  =====
-South row   lanes 0, 2, 4, 6, timer 0, map low      2884  6,260   46 %   3,757   77 %
-North row   lanes 1, 3, 5, 7, timer 1, map high     2032  6,260   33 %   3,757   54 %
-Column 1    lanes 0, 1                              1188  5,194   23 %   4,160   29 %
-Column 2    lanes 2, 3                              1599  5,194   31 %   4,160   38 %
-Column 3    timers 0, 1                             1269  5,194   24 %   4,160   31 %
-Column 4    lanes 4, 5                              1222  5,194   24 %   4,160   29 %
-Column 5    lanes 6, 7                              1797  5,194   35 %   4,160   43 %
-Column 6    map A-low, A-high                        821  5,194   16 %   4,160   20 %
-Column 7    map B-low, B-high                        460  5,194    9 %   4,160   11 %
+South row   lanes 0, 2, 4, 6, timer 0, map low      2321  6,260   37 %   3,757   62 %
+North row   lanes 1, 3, 5, 7, timer 1, map high     2214  6,260   35 %   3,757   59 %
+Column 1    lanes 0, 1                               856  5,194   17 %   4,160   21 %
+Column 2    lanes 2, 3                               994  5,194   19 %   4,160   24 %
+Column 3    timers 0, 1                              893  5,194   17 %   4,160   22 %
+Column 4    lanes 4, 5                               839  5,194   16 %   4,160   20 %
+Column 5    lanes 6, 7                               422  5,194    8 %   4,160   10 %
+Column 6    map A-low, A-high                        297  5,194    6 %   4,160    7 %
+Column 7    map B-low, B-high                        304  5,194    6 %   4,160    7 %
 ==========  ======================================  ====  ======  =====  ======  =====
 
-Router tracks are what the global router's layer adjustments leave. The south
-row reads 77 % of them, and most of its nets are buffers of the scan enable and
-constant trees and of repair, which cross in every channel.
+Router tracks are what the global router's layer adjustments leave. The first
+placement of this arrangement, with the frozen netlist and a buffered tree on
+the constant nets, read 46 % (77 % of router tracks) on the south row.
 
 Much of what crosses the row cuts is local, a lane's own logic in its patch
 above and below the cut, and the buffers of the scan enable and reset trees.
