@@ -34,6 +34,12 @@ af8d871, freeze   placement  -3.005  -3931.5   -0.527  not routed  not routed  1
 af8d871, freeze   tree       -2.869  -2520.2   0.058   not routed  not routed  not reported
 af8d871, freeze   global     none    none      none    GRT-0116    not routed  not reported
 6e5dcd0, trunk 3  final      -0.087  not rep.  0.043   none        0           not reported
+af8d871 net, fp3  placement  -3.503  -4,234    n/a     GRT-0116    not routed  not reported
+eb11164 net, fp5  placement  -1.462  -1,383    -0.544  none        1           1,433,151
+2ee5eaf, make     placement  -0.861  -278.8    n/a     not routed  not routed  1,374,105
+2ee5eaf, make     final      0.192   0.000     0.053   none        0           not reported
+6310ed8, make     placement  -1.499  -789.8    n/a     not routed  not routed  not reported
+6310ed8, make     final      0.167   0.000     0.039   none        0           not reported
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -58,6 +64,10 @@ Records
   flops' branch.
 - ``signoff_timing.rst``: the first crossing, timing and electrical sign-off
   runs, and what the flow changed for them.
+- ``freeze_floorplan.rst``: the floorplan at the outline fixed at RTL freeze,
+  from the first placement to the first routed layouts. Rows "af8d871 net" and
+  "eb11164 net" ran the stage scripts on the frozen netlist of af8d871 with the
+  flow of the commit named; rows "make" ran ``make final`` on a clean folder.
 - ``placement_report.rst``: placed timing by path group, read captures, lane
   loops and region densities.
 - ``first_full_signoff.rst``: the first run of every sign-off check, and the

@@ -121,3 +121,16 @@ Not checked
 * Each run was made once. The repair after the tree and at global route
   answers small changes with large swings, so a single run does not show how
   much of a loss is due to the trunk layers.
+
+Since
+-----
+
+Run 3's rule went into the flow at ee76035: ``flow/route.tcl`` gives every
+clock net that feeds a buffer, inverter or clock gate, capture roots included,
+the 0.40 µm rule and the Metal4-Metal5 range before global route. The check now
+takes the via stack and taper beside a macro's ``A_CLK`` as pin access, from
+the macro's placed geometry (``checks/README.rst``), which passed the 12 shapes
+that every run above left. On run 3's layout the check then failed 2 nets and
+3 shapes. On the freeze floorplan (``freeze_floorplan.rst``, run 7) it fails 14
+of 632 nets, mostly Metal5 pieces narrowed where a trunk crosses a turned
+macro beside its supply landings.

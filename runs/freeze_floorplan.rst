@@ -37,6 +37,10 @@ Run   Change                                 Register   TNS       Read   Densest
 6     As 5, with the three RTL changes       -0.861     -279      +0.12  lane 5      0.47,      passed
       after freeze, ``make final``                                       54.0 %      -6.87
       (2ee5eaf)
+7     Tie cells beside their loads, trees    -1.499     -790      +0.09  lane 53.3 %  0.51,      passed
+      on placed loads under 500 µm, 8x                                               -1.52
+      tree buffers above 4x leaves,
+      ``make final`` (6310ed8)
 ====  =====================================  =========  ========  =====  ==========  =========  ========
 
 Run 1 left the read-capture flops where the placer put them. The script that
@@ -115,6 +119,43 @@ second round none:
     finish: setup worst slack 0.192 total negative slack 0.000
     finish: hold worst slack 0.053 total negative slack 0.000
 
+Run 7
+-----
+
+Run 7 is the layout that the sign-off figures of this stage come from. Its
+route needed no repair round, and the checks on it gave:
+
+=================================================  ==============================
+Check                                              Result
+=================================================  ==============================
+Setup and hold, flow's extraction                  +0.167 ns, +0.039 ns
+Sign-off timing, electrical, crossings, structure  slack 39 of 39, clocks 16 of
+(``--only``, ``build/signoff_r2``)                 16, sdc 23 of 23, electrical
+                                                   19 of 19 (the old slew row
+                                                   then had nothing to cover)
+Floorplan check on the routed DEF                  97 passed, 0 failed
+Wiring budget at placement                         rows 37 and 35 %, columns 6
+                                                   to 19 % of their tracks
+Clock tree (``make checks``), slow corner          insertion 2.602 ns, skew
+                                                   0.549 ns
+Clock trunks                                       14 of 632 nets fail
+Idle power                                         9.995 / 62.207 mW = 16.1 %
+=================================================  ==============================
+
+Idle power was 16.0 % on run 6 (12.067 / 75.522 mW), where the tree took
+7.0 mW of the idle run. Run 7's smaller tree buffers cut both runs, and the
+ratio stayed. On run 7's netlist, with its idle activity, the free-running
+leaves take 2.44 mW, the tree above them 1.9 mW and the 166 buffers that
+delay early leaves 0.55 mW. A trial that only resized cells in the power
+analysis read 15.3 % with 4x buffers in the free-running tree, and about 14.5 %
+with the delay buffers gone as well, but the delay buffers are what hold the
+skew at 0.549 ns (0.618 ns without them in run 5). That trade was not made.
+
+A trial on run 6's tree kept Metal5 off the macros' Metal4 supply pins, so that
+the trunks would cross the macros between the pins at full width. Global route
+then started at -7.80 ns and repaired to -0.08 ns, and the detailed route left
+two violations after three repair rounds, so it was dropped.
+
 What is left
 ------------
 
@@ -123,5 +164,6 @@ What is left
   read before this record.
 * The push path from the extractor to each lane's event search (-0.86 ns at
   placement in run 6) and the sweep's indexes to the lanes are closed by repair,
-  not at their cause. The RTL changes for them were under way.
-* Sign-off was not run on any layout of this record.
+  not at their cause. RTL changes for them were written but not taken into
+  the layout.
+* The whole sign-off of run 7's commit is in ``freeze_signoff.rst``.
