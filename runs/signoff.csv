@@ -1,6 +1,6 @@
 name,figure,value
-lpc_top,bench_idle_end_ns,363140
-lpc_top,bench_idle_start_ns,165420
+lpc_top,bench_idle_end_ns,365060
+lpc_top,bench_idle_start_ns,167348
 lpc_top,bench_protection_latency_cycles,1037
 lpc_top,bench_steady_end_ns,971372
 lpc_top,bench_steady_start_ns,774764
@@ -8,9 +8,9 @@ lpc_top,bench_sweep_cycles,1024
 lpc_top,cell_area_um2,1.42481e+06
 lpc_top,core_area_um2,6.47095e+06
 lpc_top,die_area_um2,6.78894e+06
-lpc_top,hold_slack_ns,0.019669
+lpc_top,hold_slack_ns,0.033454
 lpc_top,period_ns,8
-lpc_top,power_mw,95.1198
-lpc_top,setup_slack_ns,0.155767
-lpc_top,synth_cells,58730
-lpc_top,wire_length_um,9.06278e+06
+lpc_top,power_mw,95.1992
+lpc_top,setup_slack_ns,0.193008
+lpc_top,synth_cells,59395
+lpc_top,wire_length_um,7.19694e+06
