@@ -5,9 +5,9 @@ lpc_top,bench_protection_latency_cycles,1037
 lpc_top,bench_steady_end_ns,971372
 lpc_top,bench_steady_start_ns,774764
 lpc_top,bench_sweep_cycles,1024
-lpc_top,cell_area_um2,1.42481e+06
-lpc_top,core_area_um2,6.47095e+06
-lpc_top,die_area_um2,6.78894e+06
+lpc_top,cell_area_um2,1.42027e+06
+lpc_top,core_area_um2,5.32946e+06
+lpc_top,die_area_um2,5.61843e+06
 lpc_top,hold_slack_ns,0.033454
 lpc_top,period_ns,8
 lpc_top,power_mw,95.1992
