@@ -61,7 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set centre [expr {round($centre / 0.24) * 0.24}]
     dict set added $s0 $centre
     add_pdn_stripe -grid core -layer TopMetal1 -width $grid(tm1_width) -pitch [expr {2 * ($x1 - $core_x0) + 1000}] \
-        -offset [format %.2f [expr {$centre - $core_x0}]] -nets VDD -extend_to_boundary
+        -offset [format %.2f [expr {$centre - $core_x0}]] -nets VDD
     puts "grid: VDD stripe at x [format %.2f $centre] um over the pin strip of [$inst getName]"
 }
 
