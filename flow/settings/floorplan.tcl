@@ -49,8 +49,10 @@ set floorplan(pair_gap) 4.2
 # Orientation that puts the pin edge east or west, with bit 0 of the data at the south end
 set floorplan(orientation) {east R90 west MXR90}
 
-# Keep-out around each macro
-set floorplan(halo) 2.0
+# Keep-out around each macro. The cell rows end at a turned macro's long edge, and the kit
+# wants 1.8 um of p-well between n-wells of different nets (NW.b1), which a 2 um keep-out
+# did not leave there (836 markers).
+set floorplan(halo) 3.0
 
 # Clock gates beside the clock entry in the south band
 set floorplan(clock_gate) sg13g2_slgcp_1
