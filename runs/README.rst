@@ -40,6 +40,7 @@ eb11164 net, fp5  placement  -1.462  -1,383    -0.544  none        1           1
 2ee5eaf, make     final      0.192   0.000     0.053   none        0           not reported
 6310ed8, make     placement  -1.499  -789.8    n/a     not routed  not routed  not reported
 6310ed8, make     final      0.167   0.000     0.039   none        0           not reported
+30a537b, signoff  final      0.181   0.000     0.018   none        0           1,427,670
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -64,6 +65,8 @@ Records
   flops' branch.
 - ``signoff_timing.rst``: the first crossing, timing and electrical sign-off
   runs, and what the flow changed for them.
+- ``freeze_signoff.rst``: the whole ``make signoff`` at 30a537b on a clean
+  clone, and the run before it.
 - ``freeze_floorplan.rst``: the floorplan at the outline fixed at RTL freeze,
   from the first placement to the first routed layouts. Rows "af8d871 net" and
   "eb11164 net" ran the stage scripts on the frozen netlist of af8d871 with the
