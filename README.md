@@ -10,85 +10,85 @@ with fourteen 512x64 SRAM macros, clocked at 125 MHz at the slow corner with the
 long-life derates, and configured over a daisy-chained register ring on its own
 25 MHz clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed layout (`make picture`): SRAM macros in green, the
-three logic bands and the west zone in grey, the hatched vertical channels, the
-framer pins on the west edge, the fabric pins on the east and the ring, clock,
-reset and scan pins on the south.
+The picture is the routed layout of the freeze floorplan (`make picture` on
+`8_final.def`, signal wires hidden): fourteen SRAM macros turned a quarter in
+seven columns, the logic of each bank in the channel that its pins face, the
+clock wires over them, and the clock pins on the south edge. The framer pins lie on the west edge and the fabric pins on the east.
 
-**The design is not signed off.** The state below comes from the runs named in
-each row. Open items are listed in `signoff/pending` and at the end of this page.
+**The design is not signed off.** One whole `make signoff` from a clean clone
+gave SIGNOFF FAIL on one antenna net, and three of the project's own checks
+miss their limits by small margins. Each miss stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and results
 
-Figures are from commit 09736bf (layout snapshot `build/snap_b`), unless a row
-says otherwise: the whole sign-off run `signoff run signoff/lpc_top.toml -D
-flow=build/snap_b -j 8` (run record `runs/second_full_signoff.rst`), the
-project's checks (`make checks`), and the bench (`make bench`).
+Figures are from one `make signoff` run on a clean clone of commit 30a537b with
+an empty `build/` (run record `runs/freeze_signoff.rst`): the sign-off command
+and the project's checks in the same build.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, with OCV, the long-life derate and 240 ps uncertainty | 125 MHz (8.0 ns) | setup slack +0.156 ns | met |
-| Hold at every corner, 50 ps uncertainty, capture clock derated | 0 ns | +0.020 ns (fast corner) | met |
-| Register-ring clock, asynchronous | 25 MHz | met; crossings 10 of 10 schemes | met |
-| Modes | func, shift at 25 MHz | both timed at three corners, 39 of 39 slack items | met |
-| I/O budgets | 45%, 50%, 40% from mean arrival | sdc 23 of 23, clocks 16 of 16 | met |
-| Clock insertion delay, core domain | under 3.0 ns | 2.848 ns (slow) | met |
-| Clock skew, every sink including macros | under 0.6 ns | 0.501 ns (slow) | met |
-| Clock-path slew, every pin, each corner and mode | 0.4 ns | 0.282 ns | met |
-| Data slew | 1.0 ns | 2.393 ns on the constant-one tree; scan-enable tree and map mask pins also over | **open** |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | all trunk nets | 348 of 447 nets fail | **open** |
-| Idle power over full load, standard cells | at most 15% | 8.41 / 62.01 mW = 13.6% | met |
-| Static IR drop per rail | under 3% | ir 2 of 2 items passed (assumed 200 um bump array) | met |
-| Outline 3:2 at 62% utilization | 62% | 53.8% placed on the plan's outline; the freeze outline is computed but not yet routable | **open** |
-| Region density after tree and repair | at most 65% | band 1 C 66.3% | **open** |
-| Pin edges, layers, macro orientation, keep-outs | plan | floorplan check 81 of 83, misses as above | met |
+| Core clock at slow, 1.08 V, 125 C, with OCV, the long-life derate and 240 ps uncertainty | 125 MHz (8.0 ns) | setup +0.181 ns (func, slow) | met |
+| Hold at every corner, 50 ps uncertainty, capture clock derated | 0 ns | +0.018 ns (fast) | met |
+| Register-ring clock, asynchronous | 25 MHz | crossings 10 of 10 | met |
+| Modes | func, shift at 25 MHz | 39 of 39 slack items at three corners | met |
+| I/O budgets | 45%, 50%, 40% from mean arrival | sdc 23 of 23, clocks 16 of 16, port skew 0.250 ns | met |
+| Clock insertion delay, core domain | under 3.0 ns | 2.708 ns (slow) | met |
+| Clock skew, every sink including macros | under 0.6 ns | 0.620 ns (slow), 0.370 (typical), 0.270 (fast) | **open** |
+| Clock-path slew, every pin, each corner and mode | 0.4 ns | 0.315 ns | met |
+| Data slew, capacitance, fanout | 1.0 ns | electrical 19 of 19, worst 0.921 ns | met |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | all trunk nets | 9 of 454 nets fail | **open** |
+| Idle power over full load, standard cells | at most 15% | 9.197 / 60.938 mW = 15.1% | **open** |
+| Static IR drop per rail | under 3% | VDD 0.165%, VSS 0.149% (assumed 200 um bump array) | met |
+| Outline 3:2 at 62% utilization, fixed at RTL freeze | 62% | die 2,903.04 x 1,935.36 um (5.618 mm2), 62.4% at synthesis | met |
+| Region density after tree and repair | at most 65% | 58.7% worst (timer channel) | met |
+| Wiring budget, every macro row and column | under 70% of tracks | every cut under 70%; rows 37% and 35%, columns 6 to 19% on the layout of 6310ed8 | met |
+| Pin edges, layers, macro orientation, keep-outs | plan | floorplan check 97 of 97 on the routed layout | met |
 | Sweep period at 8 lanes | 1,024 cycles | 1,024 | met |
 | Protection latency | 1,600 cycles | 1,037 | met |
-| DRC, LVS, antennas, routing | clean | LVS 10 of 10, 0 router violations, antennas clean; DRC 0 markers in the first whole run (928084f) | met |
-| Equivalence of the final netlist and the RTL | proved | equiv, rtl and the project's `make equivalence` pass | met |
+| DRC, LVS, routing | clean | DRC 0, LVS 10 of 10, 0 router violations | met |
+| Antennas | ratio 200 | one net at 224.86 | **open** |
+| Equivalence of the final netlist and the RTL | proved | equiv 6 of 6, rtl 6 of 6 | met |
 | Mutants and coverage | 85%, 90% | 29 of 30, 20 of 20 control; 100% lines, 99.7% branches | met |
-
-The whole run gave SIGNOFF FAIL: 27 checks passed, electrical was open (listed
-in `signoff/pending`), structure failed on 44 transmit data bits that the
-message format holds at 0, which are now listed with their reason (structure
-alone then passed on the same layout), and record had no row yet, which a
-`--record` run on the same layout has since written (`runs/signoff.csv`).
-Open items, each with its figure and cause, are in `signoff/pending`. A Liberty
-model's output arcs lack the derate (see `doc/integration.rst`).
+| Liberty models against the timer | within 2% | 92 of 92 at each corner | met |
 
 ## State
 
-- **RTL freeze** is declared at commit d80a202. Every later RTL change needs a
-  reason from a report, a review or a failing test. The outline computed at
-  freeze from the synthesised netlist with scan flops (1.203 mm2 of cells and
-  2.101 mm2 of macros at 62%) is a 3:2 die of about 2,902 x 1,935 um with a core
-  of about 2,842 x 1,875 um (5.33 mm2), 30 um inside the die. The layout still
-  uses the plan's outline (3,190 x 2,128 um), because the first run at the
-  freeze outline overflowed global routing between bands 1 and 2
-  (`runs/freeze_outline.rst`).
-- **Size.** Synthesis gives 58,537 cells (54,292 logic cells), against the
-  planned 105,000 instances, with `LANES` at 8 as planned. At 4 lanes the design
-  would be smaller still, so 8 is the nearer setting. Placement holds about
-  75,600 cells with scan, tree and repair buffers.
-- **Closed** at the commit above: function, equivalence, crossings, timing in
-  both modes, clock tree, routing, LVS, antennas, power and drop, and the two
-  bench goals.
-- **Open:** data slew, the trunk rule, the freeze outline, one region's density
-  and the Liberty output arcs. Flat timing across a hierarchy does not apply: the
-  block is one level.
+- **RTL freeze** was declared at d80a202. Three changes followed, each for a
+  path that a timing report showed crossing the die: one APS update bus a lane
+  with the holding registers at the inserter, the lanes' status words merged in
+  two registered groups, and a copy of the sweep's `init` and `step_write` in
+  each lane. The outline did not move for them.
+- **Floorplan.** The outline fixed at freeze is a 3:2 die of 2,903.04 x
+  1,935.36 um. The macros stand turned in seven columns of two, sized from a
+  wiring budget and reviewed before they were built (`doc/specification.rst`,
+  Floorplan; `doc/design_review.rst`, FP-1 to FP-11).
+- **Size.** Synthesis gives 59,395 cells at `LANES` = 8, against the planned
+  105,000 instances, and the final layout holds 77,569.
+- **Closed:** function, equivalence, crossings, timing in both modes at three
+  corners, electrical, port budgets, insertion delay, clock slew, the outline
+  and utilization, region density, DRC, LVS, IR drop, the wiring budget and the
+  Liberty models.
+- **Open:** one antenna net, clock skew (0.020 ns over), nine trunk nets, and
+  the idle ratio (0.1 point over). Skew and idle power pull against each other
+  through the buffers that delay the early leaves. Mutant 13 (scan enable
+  inverted at the map's clock gate) survives sign-off's mutant run, whose bench
+  may not look inside the design; `make bench` checks the map's gated clock in
+  the idle run instead.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. CI runs it through `.ci/run`: sign-off's source, bench, mutant and coverage checks, the flow at full size to the merged GDS, sign-off's early check on the placed layout, the floorplan and flow checks with their planted faults, and the equivalence of the final netlist and the RTL with its planted fault. |
+| `make ci` | The test command. CI runs it through `.ci/run`: sign-off's source, bench, mutant and coverage checks, the bench with its watches, the flow at full size to the merged GDS, the wiring budget, sign-off's early check on the placed layout, the floorplan and flow checks with their planted faults, and the equivalence of the final netlist and the RTL with its planted fault. |
+| `make signoff` | The whole sign-off from a clean build: the flow, the views, the sign-off command and the project's checks (about 40 minutes). |
 | `make bench` | The eleven testbench runs in Verilator (about 20 s). |
-| `make final` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing and the merged GDS, in `build/flow`. Each stage reruns only when the content of its inputs changes. |
+| `make final` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, the timing ECO and the merged GDS, in `build/flow`. Each stage reruns only when the content of its inputs changes. |
+| `make views` | The hand-off views from the final layout: GDS, LEF, netlists, SDC per mode, SPEF and Liberty per corner (`doc/integration.rst`). |
 | `make checks` | The project's own checks of what sign-off does not measure (see `checks/README.rst`). |
 | `make model` | The two Murphi protocol models (about 6 minutes, not in CI). |
-| `signoff run signoff/lpc_top.toml` | The whole sign-off (about 75 minutes). |
 
 The tools each step uses, and their versions, are in `tools/README.rst`.
 `build/` should be a link to a scratch folder; nothing in it is committed.
@@ -99,6 +99,7 @@ The tools each step uses, and their versions, are in `tools/README.rst`.
 - `doc/interface.rst`: ports, formats, registers and protection logic.
 - `doc/microarchitecture.rst`: units and their cycle timing.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
+- `doc/release.rst`: the release record.
 - `doc/design_review.rst`: the review cases and what covers each.
 - `runs/`: the run table and a record of each run that decided something.
 - `murphi/README.rst`: the protocol models, what they found and leave out.
