@@ -10,9 +10,10 @@ behaviour is given in *Interface of lpc_top*, and the plan of the block in
 clock, time and test the block in the chip, and tells you which figures still
 come from a run before the final layout.
 
-Figures that depend on the final layout are not typed here. Each is printed by a
-command that this page names, and a place marked *final* is left for it. A
-figure from an earlier run names that run.
+Figures that depend on the final layout come from the release run, the one
+``make signoff`` on a clean checkout of 30a537b (*Release 1.0*), and each is
+printed by the command that this page names. A figure from an earlier run
+names that run.
 
 Outline and pins
 ----------------
@@ -24,10 +25,11 @@ that ``make views`` prints from the final database, in its line ``views: die``.
 =======================  ===============================================================
 Item                     Final value
 =======================  ===============================================================
-Die, µm                  *final*: ``views: die`` of ``make views``
-Signal pins by edge      *final*: ``views: N signal pins on the EDGE edge on LAYER``
-Pin span of each port    *final*: ``views: pins NAME EDGE LAYER, N from x|y A to B um``
-Supply straps            *final*: ``views: supply pin VDD|VSS, N TopMetal2 straps``
+Die, µm                  2,903.04 x 1,935.36 (``views: die``)
+Signal pins by edge      280 on the west edge and 141 on the east on Metal3, 56 on
+                         the south on Metal2
+Pin span of each port    ``views: pins NAME EDGE LAYER, N from x|y A to B um``
+Supply straps            31 TopMetal2 straps of 5.00 µm each for ``VDD`` and ``VSS``
 =======================  ===============================================================
 
 The step stops with an error if any signal pin lies inside the die rather than
@@ -74,7 +76,7 @@ array of bumps. The array has a pitch of 200 µm, ``VDD`` and ``VSS`` alternate
 in a checkerboard, the outer bumps lie at least 100 µm inside the die, and each
 bump feeds the nearest TopMetal2 strap of its net. ``make power-sources`` writes
 these points from the final layout into ``signoff/lpc_top.sources.toml`` and
-prints how many bumps of each net it placed (*final*). The drop must stay under
+prints how many bumps of each net it placed (63 of each for the release). The drop must stay under
 3 % on each rail at the workload's power, that is 32 mV at 1.08 V. The block is
 one level and was given the whole 3 %.
 
@@ -84,8 +86,10 @@ Figure                                 Value                  Run
 Drop, worst rail                       0.14 % (1.7 mV)        Second whole sign-off run, layout of
                                                               09736bf, plan outline
 Power of the workload run, typical     95.1 mW                Same run
-Drop, worst rail                       *final*                ``make signoff`` of the release
-Bumps of each net                      *final*                ``make power-sources`` of the release
+Drop, worst rail                       0.165 % (1.98 mV),     ``make signoff`` of the release
+                                       ``VDD``
+Power of the workload run, typical     94.11 mW               Same run
+Bumps of each net                      63                     ``make power-sources`` on that layout
 =====================================  =====================  =======================================
 
 The figure holds only if your chip holds each of those bump points at the
@@ -115,7 +119,9 @@ resets are asserted and released. Paths from ``clk`` to ``ring_clk`` and back ar
 bounded inside the block by one core period, with no hold check.
 
 The insertion delay of each clock inside the block is in the timing models as
-their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (*final*). Your
+their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the
+release, ``clk`` reads 1.785 to 2.798 ns in the slow model, within 0.4 % of the
+timer. Your
 tree must deliver ``clk`` at the block's pin early enough that your registers
 on the block's ports see the clock at the block's mean arrival, which the port
 budgets below count from.
@@ -190,17 +196,18 @@ ideal clock edge at the ``clk`` or ``ring_clk`` pin. Because the budgets count
 from the mean arrival inside the block, an input's hold figure is close to the
 clock's insertion delay and its setup figure is negative. Both are right once
 your registers see the clock at that arrival. ``make check-views`` prints every
-figure that it measures, and the release fills the table below from its logs.
+figure that it measures. The table gives the largest of each kind over the
+ports that it measures, from the release run's models.
 
 =============  ========  ==========================  ==========================  ======================
 Interface      Corner    Input setup, worst          Input hold, worst           Clock to output
 =============  ========  ==========================  ==========================  ======================
-Framers        slow      *final*                     *final*                     *final*
-Framers        fast      *final*                     *final*                     *final*
-Fabric         slow      *final*                     *final*                     *final*
-Fabric         fast      *final*                     *final*                     *final*
-Ring           slow      *final*                     *final*                     *final*
-Ring           fast      *final*                     *final*                     *final*
+Framers        slow      0.889 ns                    1.645 ns                    4.693 ns
+Framers        fast      0.273 ns                    0.663 ns                    1.765 ns
+Fabric         slow      0.339 ns                    1.642 ns                    3.923 ns
+Fabric         fast      -0.012 ns                   0.685 ns                    1.582 ns
+Ring           slow      0.278 ns                    0.061 ns                    1.424 ns
+Ring           fast      0.082 ns                    0.050 ns                    0.576 ns
 =============  ========  ==========================  ==========================  ======================
 
 Scan
@@ -218,9 +225,9 @@ period.
 ==========  ============  ========================  ===========================
 Chains      Clock         Ports                     Length (flops)
 ==========  ============  ========================  ===========================
-0 to 14     ``clk``       ``scan_in[14:0]``,        *final*, from the flow's
-                          ``scan_out[14:0]``        ``4_scan_chains.rpt``
-15          ``ring_clk``  ``scan_in[15]``,          *final*, same report
+0 to 14     ``clk``       ``scan_in[14:0]``,        831 or 832 each, from the
+                          ``scan_out[14:0]``        release's ``make check-scan``
+15          ``ring_clk``  ``scan_in[15]``,          212, same run
                           ``scan_out[15]``
 ==========  ============  ========================  ===========================
 
@@ -403,29 +410,20 @@ repeating its last APS until the software or the framer stops it.
 Open items
 ----------
 
-At release, this table lists every row of ``signoff/pending`` by its key, with
-the figure that the row gives, the run that figure comes from, and the figure of
-the release's own ``make signoff`` run. The rows below are those of
-``signoff/pending`` before the final layout, and their figures come from the
-older layouts named.
+The release is not signed off. Each row of ``signoff/pending`` at release is
+below by its key, with its figure from the release run.
 
-=======================================  ==============================================  ==========================  =========
-Key                                      Figure                                          Run                         Release
-=======================================  ==============================================  ==========================  =========
-``lpc_top:electrical:slew/*``            27 pins over the 1.0 ns slew limit at the       ``build/signoff_timing``    *final*
-                                         slow corner, 14 at typical, 3 at fast, worst
-                                         2.393 ns on the constant-one tree
-``check_floorplan/region/band1_C``       66.6 % after routing, limit 65 %                a5b37ae                     *final*
-``check_floorplan/fences/map``           66.8 % after routing, limit 65 %                a5b37ae                     *final*
-``check_clock_trunks``                   348 of 447 trunk nets off Metal4 and Metal5     ``make checks`` at 09736bf  *final*
-                                         at 0.40 µm
-``check_utilization/synthesis``          52.4 % against the outline's 62 %               ``make checks`` at 09736bf  *final*
-``check_utilization/region/band1_C``     66.3 % after the tree, limit 65 %               ``make checks`` at 09736bf  *final*
-``views/liberty_output_arcs``            ``fab_rd_valid`` 3.77 ns in the slow model      ``make views`` at 1574ca5   *final*
-                                         against 4.27 ns in the timer
-=======================================  ==============================================  ==========================  =========
+==========================  ======================================================
+Key                         Figure
+==========================  ======================================================
+``lpc_top:antenna:nets``    One net over the antenna rule, ratio 224.86 against
+                            200, at the address pin ``A_ADDR[8]`` of timer bank 0
+``check_clock_tree``        Skew 0.620 ns against 0.6 ns at the slow corner
+``check_clock_trunks``      9 of 454 trunk nets keep pieces at 0.20 µm away from
+                            any pin
+``check_idle_power``        Idle 9.197 mW over full load 60.938 mW, 15.1 %
+                            against 15 %
+==========================  ======================================================
 
-The last row is what ``make check-views`` now measures. With the derated
-copies, the slow model on the layout of 09736bf gives ``fab_rd_valid`` 4.278 ns
-against 4.266 ns in the timer, so at release the row is either gone from
-``signoff/pending`` or carries the check's own figure.
+The skew and the antenna net matter to your timing and yield reviews; the
+timing models and the port figures above already include the skew as built.
