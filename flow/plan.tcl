@@ -220,7 +220,7 @@ proc join_fences {} {
     }
     set joined 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -3,6 +3,7 @@
 source flow/kit.tcl
 source flow/settings/route.tcl
 source flow/plan.tcl
+source flow/settings/floorplan.tcl
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
@@ -43,6 +44,56 @@ foreach net $trunk_nets { $net setNonDefaultRule $rule }
 # range above leaves them on the signal layers, and the detailed router does not keep that range.
 if {[info exists ::env(FLOW_HOOK_ROUTE)]} { source $::env(FLOW_HOOK_ROUTE) }
 puts "route: [llength $trunk_nets] trunk nets on $route(trunk_rule)"
+
+# Diodes at the macros' pins whose gates lie above the pin's layer. The macro's abstract puts
+# the gates of three address pins on Metal3, so the flow's antenna check counts no Metal2 wire
+# against them, while a check that takes the gate at the pin itself does (sign-off read 224.86 on
+# one such net). A diode beside each of these pins protects the gate under either reading.
+set diode_master [[ord::get_db] findMaster $route(diode_cell)]
+if {$diode_master eq "NULL"} { error "route: no diode cell $route(diode_cell)" }
+set halo [ord::microns_to_dbu [expr {$floorplan(halo) + $route(diode_gap)}]]
+set diodes 0
+foreach macro [lsort -command compare_names [macro_instances]] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        # Tied pins keep their tie cell beside them on a net that repair may not touch
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+        set mterm [$iterm getMTerm]
+        set model [$mterm getDefaultAntennaModel]
+        if {$model eq "NULL"} continue
+        set pin_level 99
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer ne "NULL"} { set pin_level [expr {min($pin_level, [$layer getRoutingLevel])}] }
+            }
+        }
+        set above 0
+        foreach pair [$model getGateArea] {
+            if {[[lindex $pair 1] getRoutingLevel] > $pin_level} { set above 1 }
+        }
+        if {!$above} continue
+        # Beside the pin, outside the halo on the macro's side that the pin lies on
+        lassign [$iterm getAvgXY] found x y
+        set sides [list [expr {$x - [$box xMin]}] W [expr {[$box xMax] - $x}] E \
+            [expr {$y - [$box yMin]}] S [expr {[$box yMax] - $y}] N]
+        set side [lindex [lsort -stride 2 -index 0 -integer $sides] 1]
+        switch $side {
+            W { set x [expr {[$box xMin] - $halo - [$diode_master getWidth]}] }
+            E { set x [expr {[$box xMax] + $halo}] }
+            S { set y [expr {[$box yMin] - $halo - [$diode_master getHeight]}] }
+            N { set y [expr {[$box yMax] + $halo}] }
+        }
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master "[$macro getName]_diode_[$mterm getName]"]
+        [$diode findITerm A] connect [$iterm getNet]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+puts "route: $diodes diodes at macro pins whose gates lie above the pin's layer, [join_fences] joined their fences"
+detailed_placement
+global_connect
 
 # Global route
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt

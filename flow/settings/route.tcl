@@ -15,6 +15,11 @@ set route(adjustment) {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.
 # Antenna repair margin, in percent of the ratio
 set route(antenna_margin) 30
 
+# Diode cell beside the macro pins whose gates lie above the pin's layer, and its gap from
+# the macro's halo, in um
+set route(diode_cell) sg13g2_antennanp
+set route(diode_gap)  0.5
+
 # Rounds of antenna repair and routing after the first detailed route
 set route(repair_rounds) 3
 
