@@ -244,6 +244,13 @@ puts "clock: [join_fences] delay buffers joined their fences"
 detailed_placement
 estimate_parasitics -placement
 
+# Even out the tree. The builder balances the gated branches against the free ones coarsely,
+# and the macros' capture roots and the delayed leaves change it after the build.
+even_clock_tree $cts(even_skew)
+puts "clock: [join_fences] tree buffers joined their fences after evening"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup, then hold
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)

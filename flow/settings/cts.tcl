@@ -42,5 +42,8 @@ set cts(early_margin) 0.25
 set cts(delay_buffer) sg13g2_buf_2
 set cts(delay_step)   0.12
 
+# Skew limit that the tree is evened out to after the build, in ns
+set cts(even_skew) 0.35
+
 # Hold margin of repair, in ns; the SRAM address and data pins need it
 set cts(hold_margin) 0.1
