@@ -17,7 +17,7 @@ Instance in ``lpc_top``        Module            Clock
 ``u_gate_ohx``                 lpc_clock_gate    ``clk`` to ``clk_ohx``
 ``u_gate_apsi``                lpc_clock_gate    ``clk`` to ``clk_apsi``
 ``u_gate_map``                 lpc_clock_gate    ``clk`` to ``clk_map``
-``u_ohx``                      lpc_ohx           ``clk`` (skid registers), ``clk_ohx``
+``u_ohx``                      lpc_ohx           ``clk`` (pin registers), ``clk_ohx``
 ``g_lane[N].u_lane``           lpc_lane          ``clk_sweep``
 ``u_sweep``                    lpc_sweep         ``clk_sweep``
 ``u_timer``                    lpc_timer         ``clk`` (tick and wheels), ``clk_sweep``
@@ -231,9 +231,12 @@ Only the update path is behind ``u_gate_map``.
 Extractor and inserter
 ----------------------
 
-``lpc_ohx`` registers each receive stream at the pins (skid registers on
-``clk``), assembles and checks messages behind ``u_gate_ohx``, and pushes each to
-its lane. Per lane it picks one stream a cycle, round-robin. ``lpc_apsi`` lands
+``lpc_ohx`` registers each receive stream at the pins (pin registers, skid
+pointers and ready on ``clk``), assembles and checks messages behind
+``u_gate_ohx``, and pushes each to its lane. The skid entries run on ``clk_ohx``
+too: a beat lands only in a cycle with its pin register valid, and the gate is
+open in every such cycle, so the entries do not clock while the streams are
+quiet. Per lane it picks one stream a cycle, round-robin. ``lpc_apsi`` lands
 each lane's update bus in the holding register of that lane and stream, picks for
 each stream one of the lanes' holding registers of that stream (round-robin), and
 sends the two beats from output registers at the pins. The holding registers,

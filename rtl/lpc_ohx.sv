@@ -60,7 +60,8 @@ module lpc_ohx
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
 
-    // Skid buffer on the free-running clock, with one-hot slot pointers
+    // Skid buffer with one-hot slot pointers. The pointers and count run on the free-running
+    // clock; the entries take a beat only in a cycle with pin_valid, which opens the gated clock.
     logic [32:0]                    skid_entry [SKID_DEPTH];
     logic [SKID_DEPTH-1:0]          write_slot;
     logic [SKID_DEPTH-1:0]          read_slot;
@@ -87,7 +88,7 @@ module lpc_ohx
     assign count_next = count + {1'b0, pin_valid[s]} - {1'b0, pop};
     assign skid_busy[s] = head_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_ohx) begin
       for (int e = 0; e < SKID_DEPTH; e++) begin
         if (pin_valid[s] && write_slot[e]) begin
           skid_entry[e] <= {pin_last[s], pin_data[s]};
@@ -262,7 +263,8 @@ module lpc_ohx
     end
   end
 
-  // Clock the assembly while beats, pushes or clears wait
-  assign gate_enable = (|skid_busy) || (|push_valid) || (|drop_clear);
+  // Clock the assembly while beats, pushes or clears wait, and the skid entries while a beat
+  // arrives from the pin registers
+  assign gate_enable = (|pin_valid) || (|skid_busy) || (|push_valid) || (|drop_clear);
 
 endmodule
