@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/6_cts.odb: $(STAMPS)/cts.sum
 	$(LAYOUT) -log $(LOGS)/6_cts.log flow/cts.tcl 2>&1 $(PROGRESS)
 
 # Routing
-$(eval $(call inputs,route,$(FLOW_RESULTS)/6_cts.odb flow/route.tcl flow/settings/route.tcl flow/plan.tcl $(FLOW_HOOK_ROUTE) $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs,route,$(FLOW_RESULTS)/6_cts.odb flow/route.tcl flow/trunk_access.tcl flow/settings/route.tcl flow/plan.tcl $(FLOW_HOOK_ROUTE) $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(FLOW_RESULTS)/7_route.odb: $(STAMPS)/route.sum
 	@echo "routing"
 	$(LAYOUT) -log $(LOGS)/7_route.log flow/route.tcl 2>&1 $(PROGRESS)

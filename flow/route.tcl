@@ -84,7 +84,9 @@ foreach macro [lsort -command compare_names [macro_instances]] {
             S { set y [expr {[$box yMin] - $halo - [$diode_master getHeight]}] }
             N { set y [expr {[$box yMax] + $halo}] }
         }
-        set diode [odb::dbInst_create [ord::get_db_block] $diode_master "[$macro getName]_diode_[$mterm getName]"]
+        # No brackets in the name, which netlists and parasitics would read as a bus bit
+        set diode_name "[$macro getName]_diode_[string map {\[ _ \] {}} [$mterm getName]]"
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master $diode_name]
         [$diode findITerm A] connect [$iterm getNet]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
@@ -141,6 +143,45 @@ proc violating_nets {report} {
     close $file
     dict keys $names
 }
+
+# Bring each trunk's pin access within the trunk rule's reach: move the cell at a long stub under
+# the trunk's drop, reroute the nets of every cell that moved, and look again
+source flow/trunk_access.tcl
+set trunk_layer_names [split $trunk_span :]
+for {set round 1} {$round <= $route(trunk_rounds)} {incr round} {
+    set ruled {}
+    foreach net [$block getNets] { if {[$net getNonDefaultRule] eq $rule} { lappend ruled $net } }
+    set stubs [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]
+    puts "route: trunk round $round, [dict size $stubs] pins reached by stubs over $route(trunk_reach) um"
+    if {![dict size $stubs]} break
+    remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    global_route -start_incremental
+    # The moved cells hold their new places while the legalizer moves their neighbours aside
+    set aligned [trunk_align $stubs $route(trunk_shift)]
+    foreach inst $aligned { $inst setPlacementStatus FIRM }
+    detailed_placement
+    foreach inst $aligned { $inst setPlacementStatus PLACED }
+    set touched 0
+    foreach inst [$block getInsts] {
+        if {[$inst getLocation] eq [dict get $before [$inst getName]]} continue
+        incr touched
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "route: trunk round $round, [llength $aligned] cells moved under their trunk's drop, $touched cells moved in all"
+    filler_placement $route(fillers)
+    global_connect
+    detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+}
+set ruled {}
+foreach net [$block getNets] { if {[$net getNonDefaultRule] eq $rule} { lappend ruled $net } }
+puts "route: [dict size [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]] pins left with trunk stubs over $route(trunk_reach) um"
 
 # Repair the antenna violations that the detailed routes show and route again. Long east-west
 # wires on Metal5 over the macros reach gates whose lower layers the global routes did not

@@ -20,6 +20,12 @@ set route(antenna_margin) 30
 set route(diode_cell) sg13g2_antennanp
 set route(diode_gap)  0.5
 
+# Trunk pin access: the reach of a stub from its pin, the farthest a cell moves along its row
+# to stand under its trunk's drop, in um, and the rounds of moving and routing
+set route(trunk_reach)  2.0
+set route(trunk_shift)  6.0
+set route(trunk_rounds) 2
+
 # Rounds of antenna repair and routing after the first detailed route
 set route(repair_rounds) 3
 
