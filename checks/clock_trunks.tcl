@@ -136,7 +136,39 @@ foreach gate [lsort $gates] { puts "trunk: clock gate $gate" }
 if {![llength $trunks]} { error "no trunk net found from clk" }
 if {![llength $gates]} { error "no clock gate found on the clk tree" }
 
+# Width of the metal that a narrow piece lies in: the piece joined, across its narrow side, with
+# the net's trunk-width wires on its layer that span the piece's whole length and touch it or
+# each other. A router patch between two trunk wires, or inside one, is no narrower than they are.
+proc merged_width {box wires} {
+    lassign $box x0 y0 x1 y1
+    set across [expr {($x1 - $x0) <= ($y1 - $y0) ? "x" : "y"}]
+    if {$across eq "x"} {
+        set low $x0; set high $x1; set from $y0; set to $y1; set near 0; set far 2; set start 1; set end 3
+    } else {
+        set low $y0; set high $y1; set from $x0; set to $x1; set near 1; set far 3; set start 0; set end 2
+    }
+    set spans {}
+    foreach wire $wires {
+        if {[lindex $wire $start] > $from || [lindex $wire $end] < $to} continue
+        lappend spans [list [lindex $wire $near] [lindex $wire $far]]
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach span $spans {
+            lassign $span a b
+            if {$a <= $high && $b >= $low && ($a < $low || $b > $high)} {
+                set low [expr {min($low, $a)}]
+                set high [expr {max($high, $b)}]
+                set grown 1
+            }
+        }
+    }
+    expr {$high - $low}
+}
+
 # Check every shape of every trunk net
+set merged_pieces 0
 set reaches [dict create]
 set failures 0
 set failed_nets 0
@@ -179,6 +211,22 @@ foreach net $trunks {
     set length [dict create Metal4 0.0 Metal5 0.0]
     set access 0
     set broken 0
+    set merged 0
+
+    # The net's wires on the trunk layers at the trunk width, by layer, for pieces that lie
+    # between or inside them
+    set wide [dict create]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $trunk_layers} continue
+        if {abs([microns [expr {min([$shape getDX], [$shape getDY])}]] - $trunk_width) > $width_tolerance} continue
+        dict lappend wide $layer [shape_box $shape]
+    }
+
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     set shape [odb::dbShape]
@@ -199,6 +247,13 @@ foreach net $trunks {
                 continue
             }
             set what "$layer width [format %.2f $width] um, [format %.2f $long] um long"
+            if {$layer in $trunk_layers && [dict exists $wide $layer] &&
+                [merged_width [shape_box $shape] [dict get $wide $layer]] >= [dbu $trunk_width] - [dbu $width_tolerance]} {
+                puts "trunk: piece within wide metal, net $name: $what at [box_text [shape_box $shape]]"
+                incr merged
+                incr merged_pieces
+                continue
+            }
         }
         set box [shape_box $shape]
 
@@ -245,6 +300,7 @@ dict for {layer entry} $reaches {
     puts "trunk: allowance at macro pins on $layer, [lindex $entry 3]"
 }
 puts "trunk: $macro_access shapes taken as pin access at $macro_pins macro pins"
+puts "trunk: $merged_pieces narrow pieces within trunk-width metal of their net"
 puts "trunk: [llength $trunks] nets, $failed_nets failing, $failures shapes off Metal4 and Metal5 at $trunk_width um"
 if {$failures} {
     puts "trunk: FAIL"

@@ -43,5 +43,28 @@ plant $gated Metal5 $x $y 30.0
 puts $expect "trunk: FAIL net [$gated getName]: Metal5 width 0.20 um"
 puts "trunk faults: [$gated getName] on Metal5 at minimum width"
 
+# Route the second clock gate's output on Metal4 at the trunk width for 10 um and continue it at
+# minimum width for 5 um: the narrow piece only touches the wide one at its end, so it is no part
+# of trunk-width metal
+set gate [$block findInst [lindex [lsort $gates] 1]]
+set gated [[$gate findITerm GCLK] getNet]
+lassign [centre [[$gate findITerm GCLK] getBBox]] x y
+set layer [[ord::get_db_tech] findLayer Metal4]
+set rule [[$block findNonDefaultRule clock_trunk_route] getLayerRule $layer]
+if {$rule eq "NULL"} { error "no trunk rule on Metal4" }
+set wire [$gated getWire]
+if {$wire eq "NULL"} { set wire [odb::dbWire_create $gated] }
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath $layer ROUTED $rule
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + [dbu 10.0]}]
+$encoder newPath $layer ROUTED
+$encoder addPoint $x [expr {$y + [dbu 10.0]}]
+$encoder addPoint $x [expr {$y + [dbu 15.0]}]
+$encoder end
+puts $expect "trunk: FAIL net [$gated getName]: Metal4 width 0.20 um"
+puts "trunk faults: [$gated getName] on Metal4 at the trunk width, then at minimum width"
+
 close $expect
 write_def $output
