@@ -5,16 +5,16 @@ lpc_top,bench_protection_latency_cycles,1037
 lpc_top,bench_steady_end_ns,971372
 lpc_top,bench_steady_start_ns,774764
 lpc_top,bench_sweep_cycles,1024
-lpc_top,cell_area_um2,1.42767e+06
+lpc_top,cell_area_um2,1.41422e+06
 lpc_top,core_area_um2,5.32946e+06
 lpc_top,die_area_um2,5.61843e+06
 lpc_top,excepted_endpoints,3148
 lpc_top,exceptions,12
-lpc_top,hold_slack_ns,0.017988
+lpc_top,hold_slack_ns,0.046578
 lpc_top,max_delays_ns,48
 lpc_top,period_ns,8
-lpc_top,power_mw,94.1069
-lpc_top,setup_slack_ns,0.180568
-lpc_top,synth_cells,59395
+lpc_top,power_mw,91.2481
+lpc_top,setup_slack_ns,0.164291
+lpc_top,synth_cells,59339
 lpc_top,timed_endpoints,56224
-lpc_top,wire_length_um,7.25547e+06
+lpc_top,wire_length_um,7.19679e+06
