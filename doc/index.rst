@@ -14,7 +14,7 @@ flat block on IHP SG13G2 at 125 MHz.
   clocks, resets, port budgets, scan and timing models for the chip.
 * `Design review <design_review.html>`_ lists the failing cases found in
   review, their fixes and the runs that cover them.
-* `Release 1.0 <release.html>`_ records the commit, the sign-off verdict, the
+* `Release 1.1 <release.html>`_ records the commit, the sign-off verdict, the
   check results and the open items of the release.
 
 Each page renders with docutils (``python3 -m docutils PAGE.rst PAGE.html``).

@@ -11,7 +11,7 @@ clock, time and test the block in the chip, and tells you which figures still
 come from a run before the final layout.
 
 Figures that depend on the final layout come from the release run, the one
-``make signoff`` on a clean checkout of 30a537b (*Release 1.0*), and each is
+``make signoff`` on a clean checkout of 4e7dac9 (*Release 1.1*), and each is
 printed by the command that this page names. A figure from an earlier run
 names that run.
 
@@ -86,9 +86,12 @@ Figure                                 Value                  Run
 Drop, worst rail                       0.14 % (1.7 mV)        Second whole sign-off run, layout of
                                                               09736bf, plan outline
 Power of the workload run, typical     95.1 mW                Same run
-Drop, worst rail                       0.165 % (1.98 mV),     ``make signoff`` of the release
-                                       ``VDD``
+Drop, worst rail                       0.165 % (1.98 mV),     ``make signoff`` of Release 1.0
+                                       ``VDD``                (30a537b)
 Power of the workload run, typical     94.11 mW               Same run
+Drop, worst rail                       0.164 % (1.97 mV),     ``make signoff`` of the release
+                                       ``VDD``                (4e7dac9)
+Power of the workload run, typical     91.25 mW               Same run
 Bumps of each net                      63                     ``make power-sources`` on that layout
 =====================================  =====================  =======================================
 
@@ -120,7 +123,7 @@ bounded inside the block by one core period, with no hold check.
 
 The insertion delay of each clock inside the block is in the timing models as
 their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the
-release, ``clk`` reads 1.785 to 2.798 ns in the slow model, within 0.4 % of the
+release, ``clk`` reads 1.902 to 2.779 ns in the slow model, within 0.4 % of the
 timer. Your
 tree must deliver ``clk`` at the block's pin early enough that your registers
 on the block's ports see the clock at the block's mean arrival, which the port
@@ -202,12 +205,12 @@ ports that it measures, from the release run's models.
 =============  ========  ==========================  ==========================  ======================
 Interface      Corner    Input setup, worst          Input hold, worst           Clock to output
 =============  ========  ==========================  ==========================  ======================
-Framers        slow      0.889 ns                    1.645 ns                    4.693 ns
-Framers        fast      0.273 ns                    0.663 ns                    1.765 ns
-Fabric         slow      0.339 ns                    1.642 ns                    3.923 ns
-Fabric         fast      -0.012 ns                   0.685 ns                    1.582 ns
-Ring           slow      0.278 ns                    0.061 ns                    1.424 ns
-Ring           fast      0.082 ns                    0.050 ns                    0.576 ns
+Framers        slow      0.394 ns                    1.719 ns                    4.280 ns
+Framers        fast      0.065 ns                    0.722 ns                    1.683 ns
+Fabric         slow      -0.326 ns                   1.592 ns                    4.071 ns
+Fabric         fast      -0.243 ns                   0.629 ns                    1.572 ns
+Ring           slow      0.300 ns                    0.063 ns                    1.444 ns
+Ring           fast      0.091 ns                    0.051 ns                    0.581 ns
 =============  ========  ==========================  ==========================  ======================
 
 Scan
@@ -292,11 +295,11 @@ stay within 0.007 ns. Setup at the fast corner has nanoseconds to spare.
 Net delays carry no derate in the models, since wires are not in a library
 view. Scaled delay tables also move the slews that the delay calculator finds
 on long wires, which makes the models read a little late on long paths. On the
-same layout the models came within 0.7 % of the timer in every one of the 276
-figures that ``make check-views`` compares (0.029 ns on the setup of
-``fr_tx_ready[2]`` at the slow corner). The same effect makes the slow model's
-minimum period about 0.07 ns pessimistic (worst setup slack 0.061 ns in the
-model session against 0.135 ns in the timer). The models cover mode ``func``
+release's layout the models came within 0.5 % of the timer in every one of
+the 276 figures that ``make check-views`` compares (largest 0.019 ns, on the
+clock-to-output of ``fr_tx_valid[0]`` at the slow corner). The worst setup
+slack read 0.158 ns in the slow model's session against 0.164 ns in
+sign-off's timer. The models cover mode ``func``
 only and leave out the bounds on the crossings between ``clk`` and
 ``ring_clk`` and on the resets.
 
@@ -410,20 +413,9 @@ repeating its last APS until the software or the framer stops it.
 Open items
 ----------
 
-The release is not signed off. Each row of ``signoff/pending`` at release is
-below by its key, with its figure from the release run.
-
-==========================  ======================================================
-Key                         Figure
-==========================  ======================================================
-``lpc_top:antenna:nets``    One net over the antenna rule, ratio 224.86 against
-                            200, at the address pin ``A_ADDR[8]`` of timer bank 0
-``check_clock_tree``        Skew 0.620 ns against 0.6 ns at the slow corner
-``check_clock_trunks``      9 of 454 trunk nets keep pieces at 0.20 µm away from
-                            any pin
-``check_idle_power``        Idle 9.197 mW over full load 60.938 mW, 15.1 %
-                            against 15 %
-==========================  ======================================================
-
-The skew and the antenna net matter to your timing and yield reviews; the
-timing models and the port figures above already include the skew as built.
+The release is signed off: ``signoff/pending`` is empty, and every project
+check passed in the release run. The items that Release 1.0 left open were
+closed by the changes in *Release 1.1* and ``runs/closure_misses.rst``: a diode
+at each SRAM address pin whose gate the macro's abstract puts on Metal3, the
+clock tree evened out after the build, the extractor's skid entries behind its
+clock gate, and the trunks' pin access.

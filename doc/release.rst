@@ -1,12 +1,14 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``lpc_top`` is the hard block at the outline fixed at RTL
+Release 1.1 of ``lpc_top`` is the hard block at the outline fixed at RTL
 freeze, its hand-off views and the record of the sign-off run made on them.
-**It is not signed off.** The one ``make signoff`` run on a clean checkout gave
-SIGNOFF FAIL on one antenna net, and three of the project's checks miss their
-limits. The views come from that run's routed database, the best one built, and
-each open item is listed below with its figure.
+**It is signed off.** The one ``make signoff`` run on a clean checkout gave
+SIGNOFF PASS, and every project check passed in the same build. It replaces
+Release 1.0 (30a537b), which was not signed off: one antenna net, clock skew
+0.620 ns, 9 trunk nets and idle power at 15.1 % were open there
+(``runs/freeze_signoff.rst``); ``runs/closure_misses.rst`` records how each was
+closed.
 
 Release
 -------
@@ -14,17 +16,16 @@ Release
 ========================  ==========================================================
 Field                     Value
 ========================  ==========================================================
-Commit                    30a537b, cloned into an empty folder with an empty
+Commit                    4e7dac9, cloned into an empty folder with an empty
                           ``build/``
 Tool versions             ``make tool-versions``, listed in ``tools/README.rst``
-Command                   ``make signoff`` (39 minutes)
-Verdict                   ``SIGNOFF FAIL lpc_top (not signed off): 28 passed;
-                          failed: antenna; not applicable: lock, frozen, rebuilt,
-                          levels, faults``
-Run record                ``runs/freeze_signoff.rst``; sign-off's figures in
-                          ``runs/signoff.csv`` at 30a537b, which its record check
+Command                   ``make signoff`` (40 minutes)
+Verdict                   ``SIGNOFF PASS lpc_top: 29 passed; not applicable: lock,
+                          frozen, rebuilt, levels, faults``
+Run record                ``runs/final_signoff.rst``; sign-off's figures in
+                          ``runs/signoff.csv`` at 4e7dac9, which its record check
                           matched (21 of 21)
-Final GDS                 SHA-256 begins 6da0b469ee41a467
+Final GDS                 SHA-256 begins 9e3ff374a652d40e
 Die                       2,903.04 x 1,935.36 µm
 ========================  ==========================================================
 
@@ -38,31 +39,30 @@ Sign-off checks
 Check           Result    Items     Figure or note
 ==============  ========  ========  ====================================================
 design          pass      14 of 14
-size            pass      2 of 2    59,395 cells after synthesis
+size            pass      2 of 2    59,339 cells after synthesis
 structure       pass      7 of 7
 bench           pass      15 of 15  sweep 1,024 cycles, latency 1,037 cycles
-placement       pass      3 of 3    cells 1,427,670 µm², core 5,329,459 µm²
-antenna         fail      0 of 1    net20226 at timer bank 0 ``A_ADDR[8]``, ratio
-                                    224.86 against 200
+placement       pass      3 of 3    cells 1,414,220 µm², core 5,329,459 µm²
+antenna         pass      1 of 1    0 nets
 grid            pass      7 of 7
 crossings       pass      10 of 10
 coverage        pass      3 of 3    100 % lines, 99.7 % branches
 equiv           pass      6 of 6
 macros          pass      7 of 7
 parasitics      pass      3 of 3
-electrical      pass      19 of 19  worst data slew 0.921 ns
-slack           pass      39 of 39  setup +0.181 ns, hold +0.018 ns
+electrical      pass      19 of 19  worst data slew 0.464 ns (slow)
+slack           pass      39 of 39  setup +0.164 ns, hold +0.047 ns
 corners         pass      12 of 12
 constrained     pass      19 of 19
-clocks          pass      16 of 16  port skew 0.250 ns at the slow corner
+clocks          pass      16 of 16  port skew 0.143 ns at the slow corner
 exceptions      pass      3 of 3
 sdc             pass      23 of 23
 gatesim         pass      22 of 22
 rtl             pass      6 of 6
-power           pass      4 of 4    94.11 mW on the workload
-routing         pass      6 of 6    7.26 m of wire, 0 router violations
+power           pass      4 of 4    91.25 mW on the workload
+routing         pass      6 of 6    7.20 m of wire, 0 router violations
 mutants         pass      2 of 2    29 of 30, 20 of 20 control
-ir              pass      2 of 2    VDD 0.165 %, VSS 0.149 %
+ir              pass      2 of 2    VDD 0.164 %, VSS 0.130 %
 lvs             pass      10 of 10
 drc             pass      3 of 3    0 markers
 goals           pass      4 of 4    die 5.618 mm²
@@ -74,26 +74,32 @@ levels          n/a                 no macro is a hardened block
 faults          n/a                 no project fault is listed
 ==============  ========  ========  ====================================================
 
+The mutant that survives is number 14: the scan enable inverted at the map's
+clock gate, which changes no port in function and shows only as a gated clock
+that never stops. ``make bench`` watches that clock in the idle run and fails
+on this fault; sign-off's bench does not reach inside the block.
+
 Project checks
 --------------
 
 ===============================  ========  ==================================================
 Target                           Result    Figure
 ===============================  ========  ==================================================
-check-utilization-synthesis      pass      62.4 % against 62 %
+check-utilization-synthesis      pass      62.3 % against 62 %
 check-utilization-placed         pass      64.8 %
-check-utilization-tree           pass      65.8 %, worst region 58.7 %
-check-utilization-final          pass      66.2 %
-check-clock-tree                 fail      slow: insertion 2.708 ns, skew 0.620 ns;
-                                           typical 1.606 and 0.370 ns; fast 1.142 and
-                                           0.270 ns
-check-clock-slew                 pass      0.315 ns worst, 0 of 17,643 pins over
-check-clock-trunks               fail      9 of 454 nets, 45 shapes
+check-utilization-tree           pass      65.8 %, densest region 57.9 %
+check-utilization-final          pass      66.0 %, densest region 58.1 %
+check-clock-tree                 pass      slow: insertion 2.698 ns, skew 0.475 ns;
+                                           typical 1.595 and 0.274 ns; fast 1.130 and
+                                           0.193 ns
+check-clock-slew                 pass      0.334 ns worst, 0 of 17,747 pins over
+check-clock-trunks               pass      0 of 494 nets; 8 router patches within
+                                           trunk-width metal
 check-tm2-spacing                pass      0 places
 check-scan                       pass      16 chains
 check-xprop-rtl                  pass
 check-xprop-netlist              pass
-check-idle-power                 fail      9.197 / 60.938 mW = 15.1 %
+check-idle-power                 pass      7.359 / 60.179 mW = 12.2 %
 check-views                      pass      92 of 92 at each corner
 budget                           pass      every cut under 70 %
 check-floorplan                  pass      97 of 97
@@ -105,16 +111,7 @@ in CI (``make ci``) and were not part of this run.
 Open items
 ----------
 
-======================  ==============================  ============================
-Key                     Figure                          Run
-======================  ==============================  ============================
-lpc_top:antenna:nets    1 net, ratio 224.86             ``make signoff`` at 30a537b
-check_clock_tree        skew 0.620 ns                   ``make signoff`` at 30a537b
-check_clock_trunks      9 of 454 nets                   ``make signoff`` at 30a537b
-check_idle_power        15.1 %                          ``make signoff`` at 30a537b
-======================  ==============================  ============================
-
-``signoff/pending`` gives the cause of each.
+None. ``signoff/pending`` is empty.
 
 Delivered views
 ---------------
@@ -125,16 +122,16 @@ first 16 hexadecimal digits of each file's SHA-256:
 =================================  ================
 File                               SHA-256
 =================================  ================
-``lpc_top.gds``                    6da0b469ee41a467
-``lpc_top.lef``                    262ea220b53fcc80
-``lpc_top.v``                      2f1d8ecff6d7bf3b
-``lpc_top_physical.v``             09afdf969de45609
-``lpc_top_func.sdc``               b3a323ba87a05018
-``lpc_top_shift.sdc``              1047ae28aa07a90a
-``lpc_top_slow.lib``               0238b9c991943ad2
-``lpc_top_typical.lib``            0c2a63e0be3f4f4b
-``lpc_top_fast.lib``               d3750ed4b609063f
-``lpc_top_slow.spef``              f5b88cf514289f1b
-``lpc_top_typical.spef``           5122472ae2643e5d
-``lpc_top_fast.spef``              f54a56b5a180c7c6
+``lpc_top.gds``                    9e3ff374a652d40e
+``lpc_top.lef``                    9d113c905b01255b
+``lpc_top.v``                      53f1fbb637641939
+``lpc_top_physical.v``             a3a9322709bf3cc1
+``lpc_top_func.sdc``               ccb92e006860e683
+``lpc_top_shift.sdc``              b0b1dcbc5c07b2fa
+``lpc_top_slow.lib``               9d5ded6f95058585
+``lpc_top_typical.lib``            a17d21ff61a49083
+``lpc_top_fast.lib``               39ad136a6440ebba
+``lpc_top_slow.spef``              5e5144b14f85f31c
+``lpc_top_typical.spef``           d30dbd6444485bfc
+``lpc_top_fast.spef``              208867bb11bdc1e1
 =================================  ================

@@ -41,6 +41,9 @@ eb11164 net, fp5  placement  -1.462  -1,383    -0.544  none        1           1
 6310ed8, make     placement  -1.499  -789.8    n/a     not routed  not routed  not reported
 6310ed8, make     final      0.167   0.000     0.039   none        0           not reported
 30a537b, signoff  final      0.181   0.000     0.018   none        0           1,427,670
+c41387b, make     tree       0.170   0.000     0.100   not routed  not routed  not reported
+c41387b, make     final      0.159   0.000     0.056   none        0           not reported
+4e7dac9, signoff  final      0.164   0.000     0.047   none        0           1,414,220
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -81,3 +84,9 @@ Records
   route in its own build folder.
 - ``clock_trunks.rst``: why the trunk check fails, and three runs that keep the
   trunks on Metal4 and Metal5 but miss setup or the pin allowance at the SRAMs.
+- ``closure_misses.rst``: the trial builds that closed the antenna net, clock
+  skew, idle power and trunk misses of the whole run at 30a537b; rows
+  "c41387b, make" ran ``make final`` on a clean clone of c41387b, whose flow
+  and sources 4e7dac9 leaves unchanged.
+- ``final_signoff.rst``: the whole ``make signoff`` at 4e7dac9 on a clean clone,
+  SIGNOFF PASS with every project check passing (Release 1.1).

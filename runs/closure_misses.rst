@@ -164,5 +164,5 @@ beside them.
 Timing of the result
 --------------------
 
-``make final`` on a clean clone of b38e999 (1 min 46 s): setup +0.159 ns,
+``make final`` on a clean clone of c41387b (1 min 46 s; the flow and sources of b38e999): setup +0.159 ns,
 hold +0.056 ns (flow's own final timing), skew at the tree stage 0.429 ns.

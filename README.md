@@ -12,71 +12,75 @@ long-life derates, and configured over a daisy-chained register ring on its own
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the freeze floorplan (`make picture` on
+The picture is the routed layout of the release (`make picture` on
 `8_final.def`, signal wires hidden): fourteen SRAM macros turned a quarter in
-seven columns, the logic of each bank in the channel that its pins face, the
-clock wires over them, and the clock pins on the south edge. The framer pins lie on the west edge and the fabric pins on the east.
+seven columns of two, the logic of each bank in the channel that its pins face,
+and the clock and control pins on the south edge. The framer pins lie on the
+west edge and the fabric pins on the east.
 
-**The design is not signed off.** One whole `make signoff` from a clean clone
-gave SIGNOFF FAIL on one antenna net, and three of the project's own checks
-miss their limits by small margins. Each miss stands in `signoff/pending` with
-its figure and cause.
+**The design is signed off.** One whole `make signoff` from a clean clone of
+4e7dac9 gave SIGNOFF PASS, and every project check passed in the same build
+(Release 1.1, `doc/release.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from one `make signoff` run on a clean clone of commit 30a537b with
-an empty `build/` (run record `runs/freeze_signoff.rst`): the sign-off command
-and the project's checks in the same build.
+Figures are from one `make signoff` run on a clean clone of commit 4e7dac9 with
+an empty `build/` (run record `runs/final_signoff.rst`): the sign-off command
+and the project's checks in the same build. The commits after 4e7dac9 change
+documents only.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, with OCV, the long-life derate and 240 ps uncertainty | 125 MHz (8.0 ns) | setup +0.181 ns (func, slow) | met |
-| Hold at every corner, 50 ps uncertainty, capture clock derated | 0 ns | +0.018 ns (fast) | met |
+| Core clock at slow, 1.08 V, 125 C, with OCV, the long-life derate and 240 ps uncertainty | 125 MHz (8.0 ns) | setup +0.164 ns (func, slow) | met |
+| Hold at every corner, 50 ps uncertainty, capture clock derated | 0 ns | +0.047 ns (fast) | met |
 | Register-ring clock, asynchronous | 25 MHz | crossings 10 of 10 | met |
 | Modes | func, shift at 25 MHz | 39 of 39 slack items at three corners | met |
-| I/O budgets | 45%, 50%, 40% from mean arrival | sdc 23 of 23, clocks 16 of 16, port skew 0.250 ns | met |
-| Clock insertion delay, core domain | under 3.0 ns | 2.708 ns (slow) | met |
-| Clock skew, every sink including macros | under 0.6 ns | 0.620 ns (slow), 0.370 (typical), 0.270 (fast) | **open** |
-| Clock-path slew, every pin, each corner and mode | 0.4 ns | 0.315 ns | met |
-| Data slew, capacitance, fanout | 1.0 ns | electrical 19 of 19, worst 0.921 ns | met |
-| Clock trunks on Metal4 and Metal5 at 0.40 um | all trunk nets | 9 of 454 nets fail | **open** |
-| Idle power over full load, standard cells | at most 15% | 9.197 / 60.938 mW = 15.1% | **open** |
-| Static IR drop per rail | under 3% | VDD 0.165%, VSS 0.149% (assumed 200 um bump array) | met |
-| Outline 3:2 at 62% utilization, fixed at RTL freeze | 62% | die 2,903.04 x 1,935.36 um (5.618 mm2), 62.4% at synthesis | met |
-| Region density after tree and repair | at most 65% | 58.7% worst (timer channel) | met |
-| Wiring budget, every macro row and column | under 70% of tracks | every cut under 70%; rows 37% and 35%, columns 6 to 19% on the layout of 6310ed8 | met |
+| I/O budgets | 45%, 50%, 40% from mean arrival | sdc 23 of 23, clocks 16 of 16, port skew 0.143 ns | met |
+| Clock insertion delay, core domain | under 3.0 ns | 2.698 ns (slow) | met |
+| Clock skew, every sink including macros | under 0.6 ns | 0.475 ns (slow), 0.274 (typical), 0.193 (fast) | met |
+| Clock-path slew, every pin, each corner and mode | 0.4 ns | 0.334 ns | met |
+| Data slew, capacitance, fanout | 1.0 ns | electrical 19 of 19, worst 0.464 ns | met |
+| Clock trunks on Metal4 and Metal5 at 0.40 um | all trunk nets | 0 of 494 nets fail | met |
+| Idle power over full load, standard cells | at most 15% | 7.359 / 60.179 mW = 12.2% | met |
+| Static IR drop per rail | under 3% | VDD 0.164%, VSS 0.130% (assumed 200 um bump array) | met |
+| Outline 3:2 at 62% utilization, fixed at RTL freeze | 62% | die 2,903.04 x 1,935.36 um (5.618 mm2), 62.3% at synthesis | met |
+| Region density after tree and repair | at most 65% | 57.9% worst after the tree, 58.1% final (timer channel) | met |
+| Wiring budget, every macro row and column | under 70% of tracks | rows 38.2% and 35.5%, columns 5.1 to 17.7% | met |
 | Pin edges, layers, macro orientation, keep-outs | plan | floorplan check 97 of 97 on the routed layout | met |
 | Sweep period at 8 lanes | 1,024 cycles | 1,024 | met |
 | Protection latency | 1,600 cycles | 1,037 | met |
 | DRC, LVS, routing | clean | DRC 0, LVS 10 of 10, 0 router violations | met |
-| Antennas | ratio 200 | one net at 224.86 | **open** |
+| Antennas | ratio 200 | 0 nets over | met |
 | Equivalence of the final netlist and the RTL | proved | equiv 6 of 6, rtl 6 of 6 | met |
 | Mutants and coverage | 85%, 90% | 29 of 30, 20 of 20 control; 100% lines, 99.7% branches | met |
-| Liberty models against the timer | within 2% | 92 of 92 at each corner | met |
+| Liberty models against the timer | within 2% | 92 of 92 at each corner, largest 0.5% | met |
 
 ## State
 
-- **RTL freeze** was declared at d80a202. Three changes followed, each for a
-  path that a timing report showed crossing the die: one APS update bus a lane
-  with the holding registers at the inserter, the lanes' status words merged in
-  two registered groups, and a copy of the sweep's `init` and `step_write` in
-  each lane. The outline did not move for them.
+- **RTL freeze** was declared at d80a202. Four changes followed, each called
+  for by a report: one APS update bus a lane with the holding registers at the
+  inserter, the lanes' status words merged in two registered groups, a copy of
+  the sweep's `init` and `step_write` in each lane (three paths that timing
+  reports showed crossing the die), and the extractor's skid entries behind its
+  clock gate (the idle power check at 15.1%). The outline did not move for
+  them.
 - **Floorplan.** The outline fixed at freeze is a 3:2 die of 2,903.04 x
   1,935.36 um. The macros stand turned in seven columns of two, sized from a
   wiring budget and reviewed before they were built (`doc/specification.rst`,
   Floorplan; `doc/design_review.rst`, FP-1 to FP-11).
-- **Size.** Synthesis gives 59,395 cells at `LANES` = 8, against the planned
-  105,000 instances, and the final layout holds 77,569.
-- **Closed:** function, equivalence, crossings, timing in both modes at three
-  corners, electrical, port budgets, insertion delay, clock slew, the outline
-  and utilization, region density, DRC, LVS, IR drop, the wiring budget and the
-  Liberty models.
-- **Open:** one antenna net, clock skew (0.020 ns over), nine trunk nets, and
-  the idle ratio (0.1 point over). Skew and idle power pull against each other
-  through the buffers that delay the early leaves. Mutant 13 (scan enable
-  inverted at the map's clock gate) survives sign-off's mutant run, whose bench
-  may not look inside the design; `make bench` checks the map's gated clock in
-  the idle run instead.
+- **Size.** Synthesis gives 59,339 cells at `LANES` = 8, against the planned
+  105,000 instances, and the final layout places 75,877 cells besides fillers.
+- **Closure since Release 1.0** (`runs/closure_misses.rst`): a diode at each
+  SRAM address pin whose gate the macro's abstract puts on Metal3, which the
+  flow's antenna check could not see; the clock tree evened out after the
+  capture roots and delayed leaves; the skid entries behind the extractor's
+  clock gate; trunk pin-access rounds after detailed routing, and a trunk check
+  that reads router patches by the metal they lie in.
+- **Left as it is.** Mutant 14 of sign-off's run (scan enable inverted at the
+  map's clock gate) survives: it changes no port in function, and sign-off's
+  bench does not look inside the design. `make bench` watches the map's gated
+  clock in the idle run and fails on that fault. The idle power and IR drop
+  rest on the SRAM's typical view and on an assumed bump array.
 
 ## Using the repository
 
