@@ -2,9 +2,9 @@ Interface of lpc_top
 ====================
 
 This page gives what is seen at the ports and registers of the linear-protection
-coordinator, fully enough to build a testbench from. Times are in cycles of the
-port's own clock. A cycle ``n`` is the cycle whose closing rising edge samples the
-inputs. All ports except ``ring_*`` belong to ``clk``.
+coordinator in Release 1.2, fully enough to build a testbench from. Times are in
+cycles of the port's own clock. A cycle ``n`` is the cycle whose closing rising
+edge samples the inputs. All ports except ``ring_*`` belong to ``clk``.
 
 Ports
 -----
@@ -164,15 +164,17 @@ Step  Condition                                           Request  Signal
 4     SF-W effective                                      SF       1
 5     SD-W effective                                      SD       1
 6     SD-P effective                                      SD       0
-7     operator manual switch                              MS       1
+7     operator manual switch to protection (MS-P)         MS       1
+7     operator manual switch to working (MS-W)            MS       0
 8     wait-to-restore state                               WTR      1
 9     operator exercise                                   EXER     note
 10    do-not-revert state                                 DNR      1
 11    otherwise                                           NR       0
 ====  ==================================================  =======  ======
 
-Exercise requests signal 1 in the do-not-revert state and 0 otherwise, so it
-never moves the selector.
+Exercise requests the signal that the connection selected before the visit (the
+state word's ``selector``), so it never moves the selector. Release 1.1 requested
+signal 1 in the do-not-revert state and 0 otherwise.
 
 The wait-to-restore state holds in revertive operation when the last transmitted
 request was SF or SD with signal 1 (so the defect on working has just cleared),
@@ -188,23 +190,62 @@ requested and bridged signals are 0 or 1, and its type has A = 1, D = 1 and B
 equal to the connection's architecture. An accepted APS becomes the far-end
 request and clears both protocol-failure flags. A bad code or signal sets
 ``fop_inv``, a type mismatch sets ``fop_pm``, and the far-end request is then
-ignored until an accepted APS arrives. The R bit is not compared.
+ignored until an accepted APS arrives. The R bit is not compared. The far end is
+active while the connection is enabled, an APS has been accepted (``far_valid``)
+and neither protocol-failure flag is set. Only an active far end takes part in
+the comparison below.
+
+A received RR is stored with its own code, but it ranks as NR in the comparison
+with the local request, so the local request always wins over it. RR only
+answers an exercise. Ranked by its code it would beat the DNR of the end that
+exercised once the exercise ends, that end would transmit NR, and both ends of a
+non-revertive connection could then return to working. Release 1.1 ranked a
+received RR by its code.
 
 Top request and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When the local request's code is at least the far-end request's, the local
-request is the top request and is transmitted. One tie is broken the other way:
-a far-end SD with signal 1 (working degraded at the far end) beats a local SD
-with signal 0 (protection degraded here), so that both ends select protection.
-Without this rule an end that sees SD-W and an end that sees SD-P would each
-keep its own request, and in 1:1 each would bridge where the other does not
-select. Otherwise the far-end request is
-the top request, and NR is transmitted with the far-end requested signal. The
-selector, the requested signal and the bridged signal all take the top request's
-signal. The bridge follows it in 1:1 and is permanent (1) in 1+1. A disabled
-connection keeps its selector and bridge at working (0), transmits nothing and
-ignores the far end, but its defect levels and far-end APS are still recorded.
+request is the top request and is transmitted. Otherwise the far-end request is
+the top request, and the state word's ``request`` field holds its code. The end
+then transmits RR with the far-end requested signal when the far-end request is
+EXER, and NR with that signal for any other far-end request. Release 1.1
+answered a far-end EXER with NR.
+
+The selector, the requested signal and the bridged signal all take the top
+request's signal. The bridge follows it in 1:1 and is permanent (1) in 1+1. A
+disabled connection keeps its selector and bridge at working (0), transmits
+nothing and ignores the far end, but its defect levels and far-end APS are still
+recorded.
+
+Two ties are broken in favour of the far end, so that both ends select
+protection:
+
+* A far-end SD with signal 1 (working degraded at the far end) beats a local SD
+  with signal 0 (protection degraded here). Without this rule an end that sees
+  SD-W and an end that sees SD-P would each keep its own request, and in 1:1
+  each would bridge where the other does not select.
+* A far-end MS with signal 1 beats a local MS-W. The MS-W end then transmits NR
+  with signal 1 and selects protection, and its MS-W stays stored. Only the
+  MS-W end yields. If the MS-P end yielded as well, both ends could yield at
+  once, each would then see NR and take its own MS again, and the pair could
+  alternate without settling. Release 1.1 keeps its own MS on this tie, so the
+  one-sided rule also settles a pair in which the far end runs Release 1.1.
+
+A far-end MS with signal 0 against a local MS-W is a plain tie. Each end keeps
+its own, and both select working.
+
+A manual switch of either kind is cancelled (``command`` becomes 0) at a visit in
+which a request above MS is the top request. Such a request is a local SF-P,
+SF-W, SD-W or SD-P that is effective, or a far-end SD, SF, FS, SF-P or LO from an
+active far end. The rule applies to the command as it stands after the visit's
+own command write, so a manual switch written at that visit is cancelled at
+once. The switch does not return when the higher request clears. Left stored, it
+would move traffic to the chosen path long after the command was overridden,
+and an MS-W, which ranks above WTR, would return traffic to a working path that
+has just recovered without the wait-to-restore time. A disabled connection keeps
+its command. Release 1.1 kept a pre-empted manual switch stored and resumed it
+when the higher request cleared.
 
 Timers
 ~~~~~~
@@ -293,7 +334,8 @@ a read-only register changes nothing and leaves with status done.
 ==========  ================  ====  ============  ==========================================
 Address     Name              Type  Reset         Contents
 ==========  ================  ====  ============  ==========================================
-0x0000      ``ID``            RO    0x4C50_4301   Block identity and version
+0x0000      ``ID``            RO    0x4C50_4302   Block identity and version
+                                                  (0x4C50_4301 in Release 1.1)
 0x0004      ``STATUS``        RO    0             [0] ready, [1] sweep clock running,
                                                   [2] swap request, [3] log copy running,
                                                   [14:8] log entries
@@ -345,7 +387,8 @@ Op  Name              Action
                       [2] revertive, [9:3] hold-off in 100 ms, [13:10] wait-to-restore
                       in minutes
 2   operator command  ``CONN_DATA_LO`` [2:0]: 0 clear, 1 lockout, 2 forced switch,
-                      3 manual switch, 4 exercise; others are ignored
+                      3 manual switch to protection, 4 exercise, 5 manual switch
+                      to working. Values 6 and 7 are ignored
 3   status read       The state word after the visit appears in ``CONN_DATA_HI`` and
                       ``CONN_DATA_LO``
 4   map provision     ``CONN_DATA_LO`` [13:0] into the entry's provision field
@@ -353,7 +396,8 @@ Op  Name              Action
 
 A config write that sets enable on a disabled connection makes it send its APS
 and write its map entry at that visit. Other op values are ignored and leave
-status error.
+status error. An operator command replaces the stored one, and clear removes it.
+Release 1.1 has no MS-W and ignores value 5.
 
 State word
 ----------
@@ -379,7 +423,7 @@ Bits     Field            Meaning
 44       far_signal       Accepted far-end requested signal
 45       far_bridged      Accepted far-end bridged signal
 46       far_valid        A far-end APS has been accepted
-49:47    command          0 none, 1 LO, 2 FS, 3 MS, 4 EXER
+49:47    command          0 none, 1 LO, 2 FS, 3 MS, 4 EXER, 5 MS-W
 50       fop_pm           Protocol failure: type mismatch
 51       fop_inv          Protocol failure: invalid request or signal
 52       timer_gen        Flips on every timer start
@@ -403,6 +447,12 @@ searched, or while its entry is being evaluated        visit. With no free entry
                                                        at most until that entry is freed at its write
 A ring command and a message for one connection in     Both apply in that evaluation. The command is
 one visit                                              applied first, then the message
+An operator command and a request above MS in one      Both apply. A manual switch of either kind is
+visit                                                  cancelled at that visit (``command`` reads 0) and
+                                                       does not return. Any other command stays stored
+MS-P at one end and MS-W at the other                  The MS-W end yields, in either order of the
+                                                       commands. Both ends select protection, and the
+                                                       MS-W stays stored
 A lane update and a provisioning write to one map      Both apply. They own different bits, and their
 entry                                                  order is free
 A map update in the cycle of ``fab_swap_ack``          It is in the shadow bank before the swap, or waits

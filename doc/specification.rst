@@ -2,12 +2,12 @@ Specification of lpc_top
 ========================
 
 ``lpc_top`` coordinates G.873.1 linear protection (1+1 and 1:1, bidirectional,
-revertive) for 4,096 OTN connections of the access switch. It takes the
-signal-fail and signal-degrade flags and the received APS/PCC bytes of each
-connection from four line framers, runs each connection's request logic, sends
-the transmitted APS bytes back to the framers and keeps the connection map that
-the switch fabric reads. It is built on IHP SG13G2 as one flat level at 125 MHz,
-with about 105,000 instances (an estimate until synthesis) and fourteen
+revertive or non-revertive) for 4,096 OTN connections of the access switch. It
+takes the signal-fail and signal-degrade flags and the received APS/PCC bytes of
+each connection from four line framers, runs each connection's request logic,
+sends the transmitted APS bytes back to the framers and keeps the connection map
+that the switch fabric reads. It is built on IHP SG13G2 as one flat level at
+125 MHz, with about 105,000 instances (an estimate until synthesis) and fourteen
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
 
 What you see at the ports and registers is fixed in *Interface of lpc_top*, and
