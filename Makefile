@@ -10,7 +10,7 @@ SHELL := /bin/bash
 # Build folders
 export FLOW_RESULTS := $(FLOW_DIR)/results
 export FLOW_REPORTS := $(FLOW_DIR)/reports
-LOGS := $(FLOW_DIR)/logs
+LOGS ?= $(FLOW_DIR)/logs
 STAMPS := $(FLOW_DIR)/stamps
 
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -134,8 +134,11 @@ views:
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)/logs
 
-	@# Copy the merged GDS and the final step's parasitics, the nominal extraction standing for typical
-	@$(call copy_view,$(FLOW_RESULTS)/8_final.gds,$(VIEWS_DIR)/$(DESIGN_TOP).gds)
+	@# Copy the merged GDS with fixed time stamps, so that a rebuild gives the same bytes, and the
+	@# final step's parasitics, the nominal extraction standing for typical
+	@$(PYTHON_EXE) flow/fixed_time_gds.py $(FLOW_RESULTS)/8_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	@test -s $(VIEWS_DIR)/$(DESIGN_TOP).gds && echo "views: wrote $(VIEWS_DIR)/$(DESIGN_TOP).gds, sha256 $$(sha256sum < $(VIEWS_DIR)/$(DESIGN_TOP).gds | cut -c1-16)" \
+	    || { echo "views: FAIL $(VIEWS_DIR)/$(DESIGN_TOP).gds is missing or empty"; exit 1; }
 	@$(call copy_view,$(FLOW_RESULTS)/8_final_slow.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef)
 	@$(call copy_view,$(FLOW_RESULTS)/8_final.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_typical.spef)
 	@$(call copy_view,$(FLOW_RESULTS)/8_final_fast.spef,$(VIEWS_DIR)/$(DESIGN_TOP)_fast.spef)
@@ -164,12 +167,13 @@ views:
 # Liberty models against the timer on the final database, one corner a session
 .PHONY: check-views test-check-views
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/checks
-check_model = CHECK_LAYOUT=$(FLOW_RESULTS)/8_final.odb CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_SPEF=$(3) \
+FINAL_DB ?= $(FLOW_RESULTS)/8_final.odb
+check_model = CHECK_LAYOUT=$(FINAL_DB) CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_SPEF=$(3) \
     CHECK_SDC=$(4).sdc $(LAYOUT_CHECK) checks/liberty_model.tcl
 
 check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@$(call need,$(FLOW_RESULTS)/8_final.odb,model)
+	@$(call need,$(FINAL_DB),model)
 	@set -o pipefail; failed=0; \
 	for corner in $(VIEW_CORNERS); do \
 	    for file in $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef; do \
@@ -207,12 +211,20 @@ test-check-views:
 # Whole sign-off from a clean build: the flow to GDS, the views, the sign-off command and the
 # project's own checks. The command and the checks both run when one of them fails (make -k),
 # so that one run lists every miss.
+# Release 1.1's layout comes first, then the manual-switch ECO on it; the two sign-off runs go
+# side by side, then the checks of each layout.
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(VIEWS_DIR) $(CHECKS_DIR)
+	rm -rf $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR)
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) -k signoff-command signoff-checks
+	$(MAKE) eco-layout eco-synth
+	$(MAKE) eco-views
+	$(MAKE) -k -j 2 signoff-command eco-signoff-command; status=$$?; \
+	    $(MAKE) -k signoff-checks; checks=$$?; \
+	    $(MAKE) -k eco-signoff-checks; eco_checks=$$?; \
+	    echo "signoff: commands exit $$status, Release 1.1 checks exit $$checks, ECO checks exit $$eco_checks"; \
+	    test $$status -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0
 
 signoff-command:
 	signoff run signoff/lpc_top.toml
@@ -270,7 +282,11 @@ ci:
 	            "routed flow:$(MAKE) check-flow" \
 	            "flow check on planted faults:$(MAKE) test-check-flow" \
 	            "equivalence of the final netlist and the RTL:$(MAKE) equivalence" \
-	            "equivalence check on a planted fault:$(MAKE) test-equivalence"; do \
+	            "equivalence check on a planted fault:$(MAKE) test-equivalence" \
+	            "ECO on the rebuilt routed database:$(MAKE) eco-layout" \
+	            "testbench on the patched RTL:$(MAKE) eco-bench" \
+	            "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage" \
+	            "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence"; do \
 	    echo "ci: $${step%%:*}"; \
 	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
 	done; \
@@ -339,3 +355,4 @@ include tb/tb.mk
 include checks/checks.mk
 include tools/equivalence.mk
 include murphi/murphi.mk
+include eco/eco.mk
