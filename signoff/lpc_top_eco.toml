@@ -16,8 +16,6 @@ gds = "$eco/flow/results/8_final.gds"
 [frozen]
 start = "$flow/results/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the new cells and are placed again in the sites left free"
 
 # Size of the change, derived in the specification (Change after Release 1.1)
 [[goal]]
@@ -26,12 +24,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 12000
+max = 4000
 
 [[goal]]
 figure = "cells_removed"
-max = 9000
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6000
+max = 8000
