@@ -307,3 +307,117 @@ run records).
        drop figure of the final layout.
      - Floorplan check; sign-off's IR-drop check
      - open until the whole sign-off
+
+Review of the change after Release 1.1
+--------------------------------------
+
+The manual switch to working, the exercise signal and the answer to a far-end
+exercise were reviewed twice. Rows ECO-1 to ECO-3 come from the review of the
+change in the plan. Rows R3-1 to R3-8 come from a second review of the changed
+interface sections by a reviewer who saw only the requirements and those
+sections. The RTL of the change keeps Release 1.1's rules where a row below is
+answered with none. Rows that stay open are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 24 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+     - State
+   * - ECO-1
+     - With MS-W stored, SF-W rises and clears. Step 7 comes before WTR, so
+       traffic returns to working at once and no wait-to-restore runs.
+     - serious
+     - A manual switch of either kind is cancelled at the visit in which a
+       request above MS is the top request.
+     - Testbench run manual (pre-emption cases); APS exchange model runs of
+       the change
+     - open until the whole sign-off
+   * - ECO-2
+     - MS-P at a Release 1.1 end against MS-W at a changed end: equal codes,
+       each end keeps its own request and in 1:1 each bridges where the other
+       does not select.
+     - serious
+     - The MS-W end yields to a far-end MS with signal 1 and keeps its MS-W
+       stored. Only that end yields.
+     - Testbench run manual with a Release 1.1 far end; APS exchange model
+       with a Release 1.1 far end
+     - open until the whole sign-off
+   * - ECO-3
+     - An exercise at the following end of a non-revertive pair in DNR takes
+       signal 0, wins over the far DNR and moves both ends to working.
+     - serious
+     - An exercise takes the selected signal. A far-end EXER that is the top
+       request is answered with RR, and a received RR ranks as NR.
+     - Testbench run manual (exercise cases); APS exchange model
+     - open until the whole sign-off
+   * - R3-1
+     - An exercise left stored under a higher request keeps the selector where
+       that request left it. In revertive operation the connection stays on
+       protection after WTR expires, until the exercise is cleared.
+     - serious
+     - None in this change: the exercise rule is the change's own. A rule that
+       takes 0 in revertive operation and the DNR signal otherwise is proposed
+       for the next change.
+     - None
+     - open
+   * - R3-2
+     - Exercises written at both ends close together can take different
+       signals. Equal codes keep each end's own, so the ends rest on different
+       entities until one exercise is cleared.
+     - serious
+     - None in this change, for the same reason as R3-1.
+     - None
+     - open
+   * - R3-3
+     - A changed end answers the exercise of a Release 1.1 end with RR, which
+       that end ranks above its own DNR when the exercise is replaced by
+       another command.
+     - serious
+     - None in this change: the RR answer is the change's own. A Release 1.1
+       end that clears its exercise leaves DNR in any case (R3-4).
+     - None
+     - open
+   * - R3-4
+     - The text did not say whether a Clear that removes a stored command also
+       ends the WTR and DNR states.
+     - serious
+     - The interface page now states Release 1.1's rule, which the change
+       keeps: a Clear ends both states at its visit. Clearing an exercise in a
+       non-revertive pair in DNR returns both ends to working.
+     - Testbench run scenarios (Clear cases)
+     - closed (text)
+   * - R3-5
+     - A Clear and a falling defect in one visit: the text did not say
+       whether WTR or DNR is entered.
+     - minor
+     - Stated: the Clear ends both states at that visit and the message does
+       not bring them back.
+     - None beyond the text
+     - closed (text)
+   * - R3-6
+     - Enabling a connection with an exercise stored takes the disabled
+       selector (0) as the exercise signal.
+     - minor
+     - None in this change, as R3-1.
+     - None
+     - open
+   * - R3-7
+     - The DNR list leaves out WTR, so a config write from revertive to
+       non-revertive during WTR reverts at once.
+     - minor
+     - None: the behaviour is Release 1.1's and the change does not touch it.
+     - None
+     - open
+   * - R3-8
+     - A config write that changes the hold-off: the text did not say whether
+       an effective defect stays effective.
+     - minor
+     - Stated: it stays effective until its level falls; the new setting
+       applies to the next rise.
+     - None beyond the text
+     - closed (text)

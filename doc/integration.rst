@@ -83,13 +83,7 @@ one level and was given the whole 3 %.
 =====================================  =====================  =======================================
 Figure                                 Value                  Run
 =====================================  =====================  =======================================
-Drop, worst rail                       0.14 % (1.7 mV)        Second whole sign-off run, layout of
-                                                              09736bf, plan outline
-Power of the workload run, typical     95.1 mW                Same run
-Drop, worst rail                       0.165 % (1.98 mV),     ``make signoff`` of Release 1.0
-                                       ``VDD``                (30a537b)
-Power of the workload run, typical     94.11 mW               Same run
-Drop, worst rail                       0.164 % (1.97 mV),     ``make signoff`` of the release
+Drop, worst rail                       0.164 % (1.97 mV),     ``make signoff`` of Release 1.1
                                        ``VDD``                (4e7dac9)
 Power of the workload run, typical     91.25 mW               Same run
 Bumps of each net                      63                     ``make power-sources`` on that layout

@@ -149,6 +149,9 @@ defect that rises starts the hold-off timer. It becomes effective when the
 hold-off expires with its level still high. A defect whose level falls is no
 longer effective. When every defect that waited for the hold-off has fallen, the
 hold-off timer stops. Rises merged away are ignored with a hold-off above 0.
+A config write that changes the hold-off keeps every effective defect effective
+until its level falls. The new setting applies to the next rise, and a setting
+of 0 makes a defect whose level is high effective at that visit.
 
 Local request
 ~~~~~~~~~~~~~
@@ -180,7 +183,11 @@ The wait-to-restore state holds in revertive operation when the last transmitted
 request was SF or SD with signal 1 (so the defect on working has just cleared),
 or was WTR and the wait-to-restore timer has not expired. The do-not-revert state
 holds in non-revertive operation when the last transmitted request was SF or SD
-with signal 1, DNR, or EXER with signal 1. A Clear command ends both states at once.
+with signal 1, DNR, or EXER with signal 1. A Clear command ends both states at the
+visit that applies it, whether or not it also removes a stored command, and a
+message applied in the same visit does not bring them back. Clearing an exercise
+in a non-revertive connection that rests in DNR therefore returns both ends to
+working, as in Release 1.1.
 
 Far-end request
 ~~~~~~~~~~~~~~~
@@ -197,10 +204,8 @@ the comparison below.
 
 A received RR is stored with its own code, but it ranks as NR in the comparison
 with the local request, so the local request always wins over it. RR only
-answers an exercise. Ranked by its code it would beat the DNR of the end that
-exercised once the exercise ends, that end would transmit NR, and both ends of a
-non-revertive connection could then return to working. Release 1.1 ranked a
-received RR by its code.
+answers an exercise, so it never pre-empts the exercising end's own DNR or NR.
+Release 1.1 ranked a received RR by its code.
 
 Top request and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~

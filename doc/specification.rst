@@ -761,3 +761,36 @@ its figure.
 Flat timing across a hierarchy does not apply, because the block is one level.
 No figure has been measured yet. Each figure is entered here with the run that
 made it.
+
+Change after Release 1.1
+------------------------
+
+Release 1.1's RTL, constraints and flow stay as they are, and ``make final``
+rebuilds its routed database. The manual switch to working is made on that
+database by ``eco/eco.tcl``, which ``make eco-layout`` runs. The RTL change is
+``eco/rtl.patch``, and ``make eco-sources`` applies it, with the model, bench
+and protocol-model patches of ``eco/``, to copies under ``build/eco/src``.
+
+The script leaves Release 1.1's evaluation in place. It shows a stored or
+written MS-W to that evaluation as MS-P, so that the request ranks at step 7,
+and corrects its results where the change differs. Each correction is a
+multiplexer in front of a pin of the state bank, of the status register or of
+an output register, selected in one of five cases: MS-W is the top request,
+MS-W yields to a far-end MS with signal 1, an exercise is the top request, a
+far-end EXER is the top request, and a far-end RR would be the top request by
+its code. The cases are decoded from registers alone (the read state word,
+the event and command registers, the timer flag), never from the evaluation's
+late outputs, so the lane loop keeps its timing. The command field takes 5
+for MS-W and 0 for a cancelled manual switch, and ``ID`` bits 1:0 are
+corrected in the read data register of the register file.
+
+The size of the change follows from the script. A lane gets about 300 gates:
+about 80 decode the command, configuration, effective defects and far end of
+the visit, about 90 find the cases and their values, about 80 give the pending
+updates and output register loads, and about 50 are the multiplexers at 42
+pins. Eight lanes and the identity correction give 2,425 gates, and repair of
+the changed paths adds up to about 40 % in buffers and resized cells, so the
+sign-off goal on cells added is 4,000. No start cell is removed or moved (goals
+0). The change reconnects about 40 pins a lane and adds about 300 nets a lane.
+With the nets that the router opens around them, the trial build routed
+about 7,000 nets, so the goal on nets rerouted is 8,000.
