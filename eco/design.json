@@ -64,7 +64,8 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=manual"
     ]
   },
   "spec": "doc/interface.rst",

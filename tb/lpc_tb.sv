@@ -211,6 +211,7 @@ module lpc_tb;
   int          tx_conn[STREAMS]       = '{default: 0};
   longint      tx_messages[STREAMS]   = '{default: 0};
   longint      aps_cycle[CONNECTIONS];
+  longint      aps_head_cycle[CONNECTIONS];
   logic [31:0] aps_last[CONNECTIONS];
   int          aps_count[CONNECTIONS];
   logic [4:0]  aps_history[int][$];
@@ -313,6 +314,7 @@ module lpc_tb;
     int          conn;
     logic [2:0]  op;
     logic [31:0] data;
+    realtime     start_at;
   } ring_req_t;
 
   ring_req_t   ring_q[$];
@@ -334,6 +336,7 @@ module lpc_tb;
   bit          frame_done[int];
   longint      frame_done_cycle[int];
   longint      frame_sent_cycle[int];
+  realtime     frame_start_time[int];
   bit          frame_uncertain[int];
   longint      ring_reset_from[$];
   longint      ring_reset_to[$];
@@ -535,6 +538,7 @@ module lpc_tb;
           if (trace_tx)
             $display("TX %0d stream %0d: %s at %0d", c, k, aps_text(d), cyc);
           aps_cycle[c] = cyc;
+          aps_head_cycle[c] = tx_head_cycle[k];
           aps_last[c]  = d;
           aps_count[c]++;
           if (aps_history.exists(c))
@@ -862,7 +866,7 @@ module lpc_tb;
       ring_byte++;
     end else if (ring_gap_left > 0) begin
       ring_gap_left--;
-    end else if (ring_q.size() != 0 && !ring_hold) begin
+    end else if (ring_q.size() != 0 && !ring_hold && $realtime >= ring_q[0].start_at) begin
       ring_cur  = ring_q.pop_front();
       ring_busy = 1'b1;
       v         = 1'b1;
@@ -871,6 +875,7 @@ module lpc_tb;
       d         = frame_byte(ring_cur.bytes, 0);
       ring_byte = 1;
       frame_start[id] = r;
+      frame_start_time[id] = $realtime;
     end
     if (ring_busy && ring_byte == 8) begin
       ring_busy     = 1'b0;
@@ -927,6 +932,7 @@ module lpc_tb;
     q.conn  = conn;
     q.op    = data[2:0];
     q.data  = reg_data_lo;
+    q.start_at = 0.0;
     frame_in[id]        = q.bytes;
     frame_done[id]      = 1'b0;
     frame_out_count[id] = 0;
@@ -943,6 +949,7 @@ module lpc_tb;
     q.conn  = 0;
     q.op    = '0;
     q.data  = '0;
+    q.start_at = 0.0;
     frame_in[id]        = bytes;
     frame_done[id]      = 1'b0;
     frame_out_count[id] = 0;
@@ -1011,6 +1018,111 @@ module lpc_tb;
     reg_read_i(address, value);
     if (value != expected)
       fail($sformatf("%s: register %h read %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Ring timing of register reads. A frame started at a ring negedge is counted from the first
+  // clk cycle after the ring edge that follows the sampling of its last byte, 17 ring half
+  // periods after the start (its anchor). The offset from the anchor to the cycle whose value
+  // the read returns is learnt at the ports from the swap request (calibrate_ring_i).
+  int ring_read_offset = -100;
+
+  function automatic realtime next_ring_negedge(realtime t);
+    int n;
+    n = $rtoi((t - 13.3) / (2.0 * ring_half)) + 1;
+    return 13.3 + 2 * n * ring_half;
+  endfunction
+
+  function automatic longint cycle_after(realtime t);
+    return longint'($rtoi((t / clk_half + 1.0) / 2.0)) + 1;
+  endfunction
+
+  task automatic timed_read_i(input logic [15:0] address, input realtime start,
+                              output logic [31:0] value, output longint anchor);
+    int          id;
+    logic [63:0] f;
+    bit          got;
+    value  = '0;
+    anchor = cycle_after(start + 17 * ring_half);
+    ring_post(RING_READ, 8'd0, address, '0, 1'b0, 0, id);
+    ring_q[ring_q.size() - 1].start_at = start - 1.0;
+    ring_wait(id, f, got);
+    if (!got || frame_status(f) != RING_DONE) begin
+      fail($sformatf("timed read of register %h lost or refused", address));
+      return;
+    end
+    if (frame_start_time[id] > start + 1.0)
+      fail($sformatf("timed read of register %h started at %0.2f ns, planned %0.2f ns", address,
+                     frame_start_time[id], start));
+    value = frame_data(f);
+  endtask
+
+  // Acknowledge in cycle n, so that the swap request is low from cycle n + 1
+  task automatic ack_in_cycle(input longint n);
+    if (cyc >= n - 1) begin
+      fail($sformatf("acknowledge for cycle %0d planned too late", n));
+      return;
+    end
+    forever begin
+      @(negedge clk);
+      if (cyc >= n - 1)
+        break;
+    end
+    #(1.0);
+    ack_pulse = 1'b1;
+  endtask
+
+  // Find the read offset: with the swap request falling at anchor + j, STATUS bit 2 reads 1
+  // exactly when the offset is below j. Each step raises the request with a provisioning write.
+  task automatic calibrate_ring_i(input int c);
+    int          old_ack;
+    bit          seen[9];
+    int          offset;
+    string       pattern;
+    old_ack  = ack_mode;
+    ack_mode = ACK_MANUAL;
+    for (int j = -2; j <= 6; j++) begin
+      logic [63:0] word;
+      logic [31:0] value;
+      realtime     start;
+      longint      anchor;
+      longint      since;
+      conn_op_i(c, OP_PROVISION, {18'd0, 14'h0100 + 14'(j + 2)}, word);
+      since = cyc;
+      while (!fab_swap_req && cyc - since < 4 * SWEEP)
+        @(posedge clk);
+      if (!fab_swap_req) begin
+        fail("no swap request for the ring calibration");
+        ack_mode = old_ack;
+        return;
+      end
+      start  = next_ring_negedge($realtime + 200.0);
+      anchor = cycle_after(start + 17 * ring_half);
+      fork
+        ack_in_cycle(anchor + j - 1);
+      join_none
+      timed_read_i(REG_STATUS, start, value, anchor);
+      seen[j + 2] = value[2];
+      wait_cycles(MAP_WORDS + 64);
+    end
+    ack_mode = old_ack;
+
+    // Expect 0 up to the offset and 1 after it
+    offset  = -100;
+    pattern = "";
+    for (int j = -2; j <= 6; j++) begin
+      pattern = {pattern, seen[j + 2] ? "1" : "0"};
+      if (seen[j + 2] && offset == -100)
+        offset = j - 1;
+      if (!seen[j + 2] && offset != -100)
+        offset = -200;
+    end
+    if (offset < -2) begin
+      fail($sformatf("ring read timing not found, STATUS bit 2 against the swap request %s", pattern));
+      return;
+    end
+    ring_read_offset = offset;
+    note($sformatf("ring reads return the value of cycle anchor + %0d (STATUS bit 2 %s)", offset,
+                   pattern));
   endtask
 
   // Per-connection operation, polled until done; word is the state for a status read
@@ -1870,7 +1982,76 @@ module lpc_tb;
       fail($sformatf("connection %0d map provision %h after the idle window, expected %h",
                      conns[3], entry[15:2], IDLE_PROVISION));
     note($sformatf("map entry %h read after %0d swap(s)", entry, swaps - swaps_before));
+
+    // Take a connection whose visit ends its sweep pair late, so that it uses the whole margin
+    status_margin(conns[4]);
+    settle_map();
     check_status_idle(1'b1);
+  endtask
+
+  // STATUS bit 1 after the last update of a quiet block reached the transmit pins. It may stay
+  // high for STATUS_MARGIN cycles after the cycle in which beat 0 first shows fr_tx_valid, and
+  // must read 0 from the next cycle on. The read is aimed at that first cycle: a first update
+  // parks the sweep behind the connection, a second one measures the delay from the message
+  // to its update at the pins, and a third is sent so that its update reaches the pins
+  // STATUS_MARGIN + 1 cycles before the read samples.
+  localparam int STATUS_MARGIN = 3;
+
+  task automatic status_margin(input int c);
+    int          margin;
+    longint      delay;
+    longint      planned;
+    longint      sample;
+    longint      anchor;
+    longint      pins;
+    realtime     start;
+    logic [31:0] value;
+    int          count;
+    margin = STATUS_MARGIN;
+    if ($test$plusargs("status_margin_short")) begin
+      $display("[fault] STATUS bit 1 margin taken one cycle short");
+      margin = STATUS_MARGIN - 1;
+    end
+    note($sformatf("STATUS bit 1 margin on connection %0d", c));
+    calibrate_ring(c);
+    settle_map();
+    if (ring_read_offset < -2)
+      return;
+
+    // Park the sweep, then measure the delay to the pins
+    delay = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_quiet(20_000);
+      wait_cycles(2 * SWEEP);
+      count = aps_count[c];
+      send_message(c, F_NONE, 1'b1, far_aps(c, trial == 0 ? REQ_SF : REQ_NR, trial == 0));
+      wait_aps(c, count + 1, 3 * SWEEP);
+      delay = aps_head_cycle[c] - rx_tail_cycle[c];
+    end
+    note($sformatf("update at the pins %0d cycles after its message", delay));
+
+    // Send the third message so that the read samples margin + 1 cycles after the pins
+    wait_quiet(20_000);
+    wait_cycles(2 * SWEEP);
+    expect_sweep_stopped("before the timed update");
+    start   = next_ring_negedge($realtime + (delay + 400) * 2.0 * clk_half);
+    sample  = cycle_after(start + 17 * ring_half) + ring_read_offset;
+    planned = sample - (margin + 1) - delay;
+    count = aps_count[c];
+    send_message(c, F_NONE, 1'b1, far_aps(c, REQ_SF, 1'b1), planned - 1);
+    timed_read(REG_STATUS, start, value, anchor);
+    wait_aps(c, count + 1, 2 * SWEEP);
+    pins = aps_head_cycle[c];
+    if (rx_tail_cycle[c] != planned || pins != planned + delay) begin
+      fail($sformatf("timed update taken in cycle %0d and at the pins in cycle %0d, planned %0d and %0d",
+                     rx_tail_cycle[c], pins, planned, planned + delay));
+      return;
+    end
+    note($sformatf("STATUS %h read in cycle %0d, %0d cycles after the update reached the pins",
+                   value, sample, sample - pins));
+    if (value[1])
+      fail($sformatf("STATUS %h %0d cycles after the update reached the pins: the sweep clock still runs",
+                     value, sample - pins));
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -3973,6 +4154,8 @@ module lpc_tb;
   localparam int K_CHECK_DROPS    = 15;
   localparam int K_AFTER_RESET    = 16;
   localparam int K_READS_INIT     = 17;
+  localparam int K_CALIBRATE_RING = 18;
+  localparam int K_TIMED_READ     = 19;
 
   typedef struct {
     int          id;
@@ -4055,6 +4238,13 @@ module lpc_tb;
         K_CHECK_DROPS:    check_drop_counters_i();
         K_AFTER_RESET:    check_after_core_reset_i(list);
         K_READS_INIT:     reads_through_init_i(q.a);
+        K_CALIBRATE_RING: calibrate_ring_i(int'(q.a));
+        K_TIMED_READ: begin
+          longint anchor;
+          timed_read_i(q.b[15:0], real'(q.a) / 1000.0, value, anchor);
+          r0 = anchor;
+          r1 = {32'd0, value};
+        end
         default:          fail($sformatf("unknown call %0d", q.kind));
       endcase
       call_r0[q.id]   = r0;
@@ -4174,6 +4364,21 @@ module lpc_tb;
     logic [63:0] r0;
     logic [63:0] r1;
     call(K_READS_INIT, limit, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic calibrate_ring(input int c);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_CALIBRATE_RING, c, 0, '0, no_list, "", r0, r1);
+  endtask
+
+  task automatic timed_read(input logic [15:0] address, input realtime start,
+                            output logic [31:0] value, output longint anchor);
+    logic [63:0] r0;
+    logic [63:0] r1;
+    call(K_TIMED_READ, longint'(start * 1000.0), address, '0, no_list, "", r0, r1);
+    anchor = r0;
+    value  = r1[31:0];
   endtask
 
   // ---------------------------------------------------------------------------------------

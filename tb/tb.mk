@@ -25,31 +25,36 @@ $(TB_BIN): $(TB_RTL) $(TB_FILES) $(TB_WATCH)
 
 # Every run as sign-off runs it, from the project root with the clock period appended, plus
 # the map clock watch
-bench: $(TB_BIN)
-	@failed=0; start=$$(date +%s.%N); \
-	for run in $(TB_RUNS); do \
+define run_bench
+failed=0; start=$$(date +%s.%N); \
+	for run in $(3); do \
 	  t0=$$(date +%s.%N); \
-	  $(TB_BIN) +test=$$run +period_ns=8 > $(TB_DIR)/$$run.log 2>&1; \
+	  $(1) +test=$$run +period_ns=8 > $(2)/$$run.log 2>&1; \
 	  t1=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $(TB_DIR)/$$run.log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_DIR)/$$run.log; then \
+	  last=$$(grep -v '^- ' $(2)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$run.log; then \
 	    result=pass; else result=FAIL; failed=1; fi; \
 	  printf '%-14s %s %6.1f s  %s\n' $$run $$result $$(echo "$$t1 - $$t0" | bc) \
-	    "$$(grep -h '^FIGURE' $(TB_DIR)/$$run.log | tr '\n' ' ')"; \
+	    "$$(grep -h '^FIGURE' $(2)/$$run.log | tr '\n' ' ')"; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	exit $$failed
+endef
+
+bench: $(TB_BIN)
+	@$(call run_bench,$(TB_BIN),$(TB_DIR),$(TB_RUNS))
 
 bench-one: $(TB_BIN)
 	$(TB_BIN) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=8 | tee $(TB_DIR)/$(TEST).log
 
 # Bad inputs, each a fault that a plusarg turns on and a run that must fail on it with every
-# line of its expect file: the map clock gate held open (idle) and the sweep clock kept by a
-# message at held transmit pins (backpressure)
+# line of its expect file: the map clock gate held open (idle), the sweep clock kept by a
+# message at held transmit pins (backpressure) and the STATUS bit 1 read aimed one cycle inside
+# the margin (idle). A case with a module of its own binds it from tests/cases.
 TB_BAD_DIR   := $(TB_DIR)_bad
 TB_BAD_BIN   := $(TB_BAD_DIR)/obj/lpc_tb
-TB_BAD_CASES := map_gate_open:idle pins_keep_sweep:backpressure
-TB_BAD_FILES := $(foreach case,$(TB_BAD_CASES),tests/cases/$(firstword $(subst :, ,$(case))).sv)
+TB_BAD_CASES := map_gate_open:idle pins_keep_sweep:backpressure status_margin_short:idle
+TB_BAD_FILES := $(wildcard $(foreach case,$(TB_BAD_CASES),tests/cases/$(firstword $(subst :, ,$(case))).sv))
 
 $(TB_BAD_BIN): $(TB_RTL) $(TB_FILES) $(TB_WATCH) $(TB_BAD_FILES)
 	mkdir -p $(TB_BAD_DIR)
