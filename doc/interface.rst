@@ -373,7 +373,10 @@ the block has any of the following left to do:
 * an APS update that a visit has made and that has not yet reached the transmit
   pins, or a map update that the map unit has not yet taken.
 
-The message that a stream's transmit pins hold does not count, because the
+An APS update keeps bit 1 high for at most 3 cycles of ``clk`` after the first
+cycle in which its beat 0 is at the transmit pins (``fr_tx_valid[k]`` high), so
+when it was the last work, bit 1 reads 0 from the fourth cycle on. The message
+that a stream's transmit pins hold does not count, because the
 inserter that sends it has a clock gate of its own. When you hold
 ``fr_tx_ready[k]`` low, bit 1 can read 0 while that one message waits at the
 pins of stream ``k`` with ``fr_tx_valid[k]`` high. A further update for the same
