@@ -165,7 +165,7 @@ proc repair_changed_paths {when} {
         }
     }
     puts "eco: $when, before repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
-    repair_design
+    repair_design -slew_margin $::eco(slew_margin) -cap_margin $::eco(slew_margin)
     repair_timing -setup -setup_margin $::eco(setup_margin)
     repair_timing -hold -setup_margin $::eco(setup_margin) -hold_margin $::eco(hold_margin)
     puts "eco: $when, after repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"

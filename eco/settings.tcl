@@ -12,3 +12,8 @@ set eco(setup_margin) 0.2
 # Hold margin of the changed paths, in ns. The SRAM data pins need it, as the flow's own repair
 # found for Release 1.1.
 set eco(hold_margin) 0.1
+
+# Slew and capacitance margin of repair on the changed nets, in percent. Repair estimates the
+# wires, and sign-off's extraction at the slow corner read up to 6% more slew than the limit
+# without a margin.
+set eco(slew_margin) 20
