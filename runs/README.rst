@@ -44,6 +44,9 @@ eb11164 net, fp5  placement  -1.462  -1,383    -0.544  none        1           1
 c41387b, make     tree       0.170   0.000     0.100   not routed  not routed  not reported
 c41387b, make     final      0.159   0.000     0.056   none        0           not reported
 4e7dac9, signoff  final      0.164   0.000     0.047   none        0           1,414,220
+830b3a7 CI, ECO   ECO        -5.874  not rep.  -0.037  none        0           not reported
+830b3a7 CI, ECO   ECO        0.133   0.000     0.074   none        0           not reported
+d6f0c69, ECO      ECO        0.144   0.000     0.077   none        0           1,450,083
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -90,3 +93,7 @@ Records
   and sources 4e7dac9 leaves unchanged.
 - ``final_signoff.rst``: the whole ``make signoff`` at 4e7dac9 on a clean clone,
   SIGNOFF PASS with every project check passing (Release 1.1).
+- ``eco_manual_switch.rst``: the manual-switch ECO on Release 1.1's routed
+  database, from the first equivalence proof to the layout that sign-off
+  recorded. Rows "ECO" are the ECO stage on the routed database of the commit
+  named.

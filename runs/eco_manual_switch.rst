@@ -1,0 +1,70 @@
+Manual-switch ECO
+=================
+
+The change after Release 1.1 was built as a script on Release 1.1's routed
+database (``make eco-layout``, ``eco/eco.tcl``). The trials below ran the script
+by hand on the routed database of a CI build of 830b3a7, and the last ones by
+make on clean clones of the commits named.
+
+Equivalence first
+-----------------
+
+The gate change was written and proved before any placement. The first version
+decoded its cases from the evaluation's results at the state bank's data pins
+(transmitted and top request), with a tap that read the status register's data
+while the initial sweep held the bank pins at 0. It missed the identity
+register, and eqcheck ended undecided after 470 s with a suspect at
+``u_regs.access_rdata[0]``. With bits 1:0 of ``ID`` corrected it proved the
+netlist equal to the patched RTL in 15 s, and unequal to Release 1.1's RTL.
+
+Timing of the first layout
+--------------------------
+
+Placed and routed without repair, the first version missed setup by 5.874 ns.
+The worst path ran from ``command_hit`` through the evaluation to the top
+request at the bank pins (arrival 9.61 ns), and then through twelve gates of the
+change to ``pending_rise``::
+
+    9.61 v load_slew20946/X (sg13g2_buf_1)
+    9.98 v eco_lane5_word28/X (sg13g2_a21o_1)
+   ...
+   13.67 ^ eco_lane5_tx_held/Y (sg13g2_nor2b_1)      slew 1.23 ns
+   15.78 ^ eco_lane5_pending_rise/X (sg13g2_mux2_1)
+   -5.87   slack (VIOLATED)
+
+The top and transmitted request arrive about 2 ns after the effective defects
+and the far-end fields, and 2.5 ns after the command. The cases were therefore
+decoded again from registers alone: the effective defects, the far end after
+the visit's message and the wait-to-restore state are rebuilt from the read
+state word, the event registers and the timer flag. That took the change from
+1,921 to 2,425 gates and the worst slack to -0.905 ns, now on Release 1.1's own
+paths, whose drivers the new gates loaded.
+
+Repair of the changed paths
+---------------------------
+
+Repair then ran twice, once at placement and once on the extracted layout, with
+every start cell and every net that the change did not touch held as it was.
+Repair still moved up to 10 start cells (tie cells, buffers), so the script puts
+them back before it legalizes the new cells. The second trial left three pins
+at 1.064 ns of slew at the slow corner in sign-off's electrical check, so repair
+now keeps a 20% slew and capacitance margin.
+
+================================  =========  ======  ======  ==========  =============
+Trial                             Cells new  Setup   Hold    Nets routed  Start cells moved
+================================  =========  ======  ======  ==========  =============
+Results decoded, no repair        1,921      -5.874  -0.037  2,671       0
+Registers decoded, one repair     2,597      -0.905  -0.044  3,723       0
+Two repairs                       3,105      +0.104  +0.082  5,573       10
+Two repairs, start cells put back 3,330      +0.133  +0.074  4,456       0
+Clean clone of d6f0c69 (margin)   3,203      +0.144  +0.077  4,329       0
+================================  =========  ======  ======  ==========  =============
+
+Setup and hold are the script's own figures on its extraction, at the slow and
+fast corners. Sign-off on the layout of d6f0c69 read setup +0.164 ns and hold
++0.068 ns (slack 39 of 39), electrical 19 of 19, frozen 6 of 6 with 3,203 cells
+added, none removed, resized or moved and 6,855 nets rerouted, antenna and
+placement clean. On the earlier layout of the fourth trial it read 3,330 cells
+added and 7,021 nets rerouted. Repeated runs of the same script on the same database gave different
+placements of the new cells (3,105 to 3,339 cells); the cause was not found, and
+each run is judged on its own figures.
