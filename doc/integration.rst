@@ -15,6 +15,27 @@ Figures that depend on the final layout come from the release run, the one
 printed by the command that this page names. A figure from an earlier run
 names that run.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the operator command manual switch to working and changes
+the exercise, the answer to a far-end exercise and the rank of a received RR
+(*Interface of lpc_top*, Protection logic). For you as integrator:
+
+* Ports, pin shapes and order, the outline, the supply straps and the clock
+  tree are those of Release 1.1. The abstract's pins and obstructions do not
+  change.
+* ``ID`` reads 0x4C50_4302. Software that checks the version must accept it.
+* ``CONN_DATA_LO[2:0]`` value 5 of op 2 is now a command, and the state word's
+  command field can read 5. A manual switch that a higher request pre-empts
+  reads 0 afterwards.
+* The change was made as an ECO on Release 1.1's routed database
+  (``make eco-layout``). The views of the changed layout come from
+  ``make eco-views`` into ``build/eco/views``, with the same files and names as
+  Release 1.1's. Port timing changes within the figures of the release run
+  (*Release*, Release 1.2). Use the Liberty, netlists and SPEF of Release 1.2
+  together.
+
 Outline and pins
 ----------------
 
