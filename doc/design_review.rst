@@ -313,9 +313,10 @@ Review of the change after Release 1.1
 
 The manual switch to working, the exercise signal and the answer to a far-end
 exercise were reviewed twice. Rows ECO-1 to ECO-3 come from the review of the
-change in the plan. Rows R3-1 to R3-8 come from a second review of the changed
-interface sections by a reviewer who saw only the requirements and those
-sections. The RTL of the change keeps Release 1.1's rules where a row below is
+change in the plan. Rows M3-1 to M3-3 come from the two-ended APS model of the
+change (``murphi/README.rst`` in the change's copy, ``make eco-model``). Rows
+R3-1 to R3-8 come from a second review of the changed interface sections by a
+reviewer who saw only the requirements and those sections. The RTL of the change keeps Release 1.1's rules where a row below is
 answered with none. Rows that stay open are listed in the README.
 
 .. list-table::
@@ -353,8 +354,41 @@ answered with none. Rows that stay open are listed in the README.
      - serious
      - An exercise takes the selected signal. A far-end EXER that is the top
        request is answered with RR, and a received RR ranks as NR.
-     - Testbench run manual (exercise cases); APS exchange model
-     - open until the whole sign-off
+     - Testbench run manual (exercise cases, selectors at every visit and the
+       RR answer); APS exchange model runs eco_two_ends and eco_against_1_1
+     - open: the exercise no longer moves a selector, but clearing it still
+       returns a pair in DNR to working (M3-1, M3-2)
+   * - M3-1
+     - Found by the APS exchange model of the change. A in DNR exercises with
+       signal 1; the Clear that ends the exercise also ends DNR, A sends NR 0
+       and both ends go to working.
+     - serious
+     - None in this change: the Clear rule is Release 1.1's and the change
+       keeps it. The model passes with a Clear that keeps DNR when it removes
+       an exercise (constant EXERCISE_CLEAR_KEEPS_DNR), proposed for the next
+       change. The bench's check of the selectors after the exercise ends runs
+       with +exercise_end_strict and fails on four cases.
+     - Model runs eco_two_ends, eco_against_1_1 (fail); bench run manual with
+       +exercise_end_strict (fails)
+     - open
+   * - M3-2
+     - Found by the model with the rule of M3-1 in place: both ends exercise
+       and clear with the other's EXER in flight. Each answers with RR 1, which
+       ends its own DNR, and both go to working.
+     - serious
+     - None in this change. The model passes when an end keeps DNR after
+       sending RR with signal 1 (RR_KEEPS_DNR), and R7 is then needed
+       (eco_without_rr_rule fails without it).
+     - Model runs eco_two_ends_dnr_kept, eco_without_rr_rule
+     - open
+   * - M3-3
+     - Found by the model: both ends exercise, the changed end with signal 1
+       and a Release 1.1 end with signal 0. Each keeps its own until one
+       exercise is cleared.
+     - minor
+     - None: the changed end cannot prevent it.
+     - Model run eco_exercise_at_1_1_end (fails, as expected)
+     - open
    * - R3-1
      - An exercise left stored under a higher request keeps the selector where
        that request left it. In revertive operation the connection stays on
