@@ -65,6 +65,7 @@ fast corners. Sign-off on the layout of d6f0c69 read setup +0.164 ns and hold
 +0.068 ns (slack 39 of 39), electrical 19 of 19, frozen 6 of 6 with 3,203 cells
 added, none removed, resized or moved and 6,855 nets rerouted, antenna and
 placement clean. On the earlier layout of the fourth trial it read 3,330 cells
-added and 7,021 nets rerouted. Repeated runs of the same script on the same database gave different
-placements of the new cells (3,105 to 3,339 cells); the cause was not found, and
-each run is judged on its own figures.
+added and 7,021 nets rerouted. The trials run by hand gave different results from one run to the next (3,105
+to 3,339 cells), and their cause was not found. Run by make on clean clones of
+d6f0c69 and 09400e3, the ECO wrote the same DEF byte for byte, and so did the
+flow of Release 1.1 in three builds.
