@@ -784,13 +784,20 @@ late outputs, so the lane loop keeps its timing. The command field takes 5
 for MS-W and 0 for a cancelled manual switch, and ``ID`` bits 1:0 are
 corrected in the read data register of the register file.
 
-The size of the change follows from the script. A lane gets about 300 gates:
-about 80 decode the command, configuration, effective defects and far end of
-the visit, about 90 find the cases and their values, about 80 give the pending
-updates and output register loads, and about 50 are the multiplexers at 42
-pins. Eight lanes and the identity correction give 2,425 gates, and repair of
-the changed paths adds up to about 40 % in buffers and resized cells, so the
-sign-off goal on cells added is 4,000. No start cell is removed or moved (goals
-0). The change reconnects about 40 pins a lane and adds about 300 nets a lane.
-With the nets that the router opens around them, the trial build routed
-about 7,000 nets, so the goal on nets rerouted is 8,000.
+The size of the change follows from the script. A lane gets about 330 gates:
+about 70 buffers take the registers that the change reads, one beside each
+register, so that its wires stay off Release 1.1's nets; about 80 gates decode
+the command, configuration, effective defects and far end of the visit; about
+90 find the cases and their values; about 40 give the pending updates and
+output register loads; and about 50 are the gates at 42 pins. Eight lanes and
+the identity correction give 3,515 gates, and repair of the changed paths adds
+up to about 40 % in buffers and resized cells, so the sign-off goal on cells
+added is 5,000. No start cell is removed or moved (goals 0). The change
+reconnects about 40 pins and adds about 400 nets a lane. With the nets that the
+router opens around them, the trial build of the layout routed about 9,400
+nets, so the goal on nets rerouted is 11,000.
+
+The stored command bits that the evaluation reads are shown through the
+change, but the scan path through them is not: a buffer that drives both the
+next scan input and the evaluation stays on the register's net, and only its
+other loads move, so scan shift never passes a gate of the change.

@@ -69,54 +69,65 @@ set places_before [cell_places]
 set pins_before [net_pins]
 global_route -start_incremental
 set eco_cells {}
+set eco_edge_cells {}
 foreach lane $eco(lanes) {
     change_lane $lane
 }
 change_identity
 puts "eco: [llength $eco_cells] cells added by the change"
 
-# Start each new cell at the centre of the pins that it drives and is driven by. A cell whose
-# neighbours are all new waits until they have a place.
-proc neighbour_places {inst placed} {
+# Start each gate that sits at a pin of the start at the centre of the pins that it drives and
+# is driven by, and every other gate of a lane at the centre of that lane's pin gates, so that
+# the nets inside the change stay short
+proc neighbour_places {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {$cell eq $inst} continue
+            if {$cell eq $inst || [string match "eco_*" [$cell getName]]} continue
             if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
-            if {[string match "eco_*" [$cell getName]] && ![dict exists $placed [$cell getName]]} continue
             lassign [$other getAvgXY] found x y
             if {$found} { lappend points $x $y }
         }
     }
     return $points
 }
-set placed {}
-set waiting $eco_cells
-for {set pass 0} {[llength $waiting] > 0 && $pass < 20} {incr pass} {
-    set later {}
-    foreach inst $waiting {
-        set points [neighbour_places $inst $placed]
-        if {[llength $points] == 0} {
-            lappend later $inst
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach {x y} $points {
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [expr {[llength $points] / 2}]
-        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $inst setPlacementStatus PLACED
-        dict set placed [$inst getName] 1
-    }
-    set waiting $later
+proc unit_of {inst} {
+    regexp {^eco_([a-z]+[0-9]*)_} [$inst getName] -> unit
+    return $unit
 }
-if {[llength $waiting] > 0} { error "eco: [llength $waiting] new cells found no placed neighbour" }
+set centres {}
+foreach inst $eco_edge_cells {
+    set points [neighbour_places $inst]
+    if {[llength $points] == 0} { error "eco: [$inst getName] has no placed neighbour" }
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $points] / 2}]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend centres [unit_of $inst] $x $y
+}
+foreach inst $eco_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} continue
+    set points [dict get $centres [unit_of $inst]]
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $points] / 2}]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+}
 
 # Put back any start cell that repair moved, so that legalization fits the new cells around it
 proc restore_start_cells {} {
@@ -233,12 +244,13 @@ proc read_extraction {} {
 # Route the changed nets, and repair once more on the extracted wires where a changed path misses
 set rerouted [route_changed_nets $pins_before $places_before]
 read_extraction
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+for {set round 1} {$round <= $eco(rounds) && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {incr round} {
     set pins_routed [net_pins]
     set places_routed [cell_places]
     global_route -start_incremental
-    repair_changed_paths "on extracted wires"
+    repair_changed_paths "round $round on extracted wires"
     set rerouted [lsort -unique [concat $rerouted [route_changed_nets $pins_routed $places_routed]]]
+    read_extraction
 }
 
 # List the new, resized, moved and removed cells

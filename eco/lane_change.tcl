@@ -11,6 +11,7 @@
 # Gates of the change, by kind: master, input pins in order, output pin
 set eco_gates {
     inv   {sg13g2_inv_1   {A}           Y}
+    buf   {sg13g2_buf_2   {A}           X}
     and2  {sg13g2_and2_1  {A B}         X}
     and3  {sg13g2_and3_1  {A B C}       X}
     and4  {sg13g2_and4_1  {A B C D}     X}
@@ -44,8 +45,17 @@ proc gate {kind name args} {
     return $net
 }
 
-# Net on the output of a register of the lane, found by its name
+# Output of a register, found by its name, through a buffer of the change beside the register.
+# The buffer keeps the change's wires off the register's own net, whose paths are Release 1.1's.
 proc register_q {name} {
+    set tap "tap[incr ::eco_taps]"
+    set net [gate buf $tap [register_net $name]]
+    edge $tap
+    return $net
+}
+
+# The register's own output net
+proc register_net {name} {
     set block [ord::get_db_block]
     foreach suffix {{$_DFF_P_} {$_DFFE_PP_} {$_DFF_PP0_} {$_DFF_PP1_} {$_DFFE_PP0P_}} {
         set inst [$block findInst $name$suffix]
@@ -53,6 +63,7 @@ proc register_q {name} {
     }
     error "eco: no register $name"
 }
+set eco_taps 0
 
 # Bit of a vector register, as synthesis names it
 proc bit {name index} {
@@ -69,11 +80,17 @@ proc register_pin {name pin} {
     error "eco: no instance $name"
 }
 
+# Mark a gate as one that sits at a pin of the start, which placement puts beside that pin
+proc edge {name} {
+    lappend ::eco_edge_cells [[ord::get_db_block] findInst "eco_$::eco_unit\_$name"]
+}
+
 # Put a multiplexer in front of a pin: the pin takes value where select is high
 proc correct {pin select value name} {
     set old [$pin getNet]
     $pin disconnect
     set net [gate mux2 $name $old $value $select]
+    edge $name
     $pin connect $net
     return $net
 }
@@ -83,17 +100,56 @@ proc clear_pin {pin clear name} {
     set old [$pin getNet]
     $pin disconnect
     set net [gate andn $name $clear $old]
+    edge $name
     $pin connect $net
     return $net
 }
 
-# Move every load of a net but scan data inputs and the change's own gates to a new net
+# Whether a load lies on a scan path: a scan data input, or a buffer, inverter or delay cell
+# whose outputs lead to scan data inputs alone
+proc scan_load {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        set loads 0
+        foreach load [[$output getNet] getITerms] {
+            if {$load eq $output} continue
+            if {![scan_load $load]} { return 0 }
+            incr loads
+        }
+        if {$loads == 0} { return 0 }
+    }
+    return 1
+}
+
+# Whether a buffer or delay cell drives a scan data input through such cells
+proc shared_with_scan {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        foreach load [[$output getNet] getITerms] {
+            if {$load ne $output && [scan_load $load]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Move every load of a net to a new net, but the scan path and the change's own gates, so that
+# shifting never passes through the change. A buffer or delay cell that drives both scan and
+# other loads stays on the scan path, and its other loads move to the new net.
 proc move_loads {from to} {
     set moved 0
     foreach iterm [$from getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "SCD"} continue
-        if {[string match "eco_*" [[$iterm getInst] getName]]} continue
+        set inst [$iterm getInst]
+        if {[string match "eco_*" [$inst getName]]} continue
+        if {[scan_load $iterm]} continue
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [shared_with_scan $inst]} {
+            set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            incr moved [move_loads [$output getNet] $to]
+            continue
+        }
         $iterm disconnect
         $iterm connect $to
         incr moved
@@ -165,10 +221,20 @@ proc change_lane {lane} {
     set no_command [gate or2 no_command [gate and2 command_high $command2 $command1] \
                         [gate nor3 command_none $command2 $command1 $command0]]
 
-    # Show MS-W to the evaluation as MS-P (command 3)
-    move_loads $r47 [gate or2 shown47 $r47 $switch_working]
-    move_loads $r48 [gate or2 shown48 $r48 $switch_working]
-    move_loads $r49 [gate andn shown49 $switch_working $r49]
+    # Show MS-W to the evaluation as MS-P (command 3), kept or written: a written 5 is ignored
+    # there, so the stored command is shown in its place
+    foreach index {47 48 49} {
+        set q$index [register_net [bit $unit.rd_data $index]]
+    }
+    set written5 [gate and4 written5 $hit $operator [gate andn data5_low $d1 $d0] $d2]
+    set stored5 [gate and3 stored5 $q49 [gate inv stored5_mid $q48] $q47]
+    set shown [gate or2 shown $written5 $stored5]
+    move_loads $q47 [gate or2 shown47 $q47 $shown]
+    move_loads $q48 [gate or2 shown48 $q48 $shown]
+    move_loads $q49 [gate andn shown49 $shown $q49]
+    foreach name {shown47 shown48 shown49} {
+        edge $name
+    }
 
     # Configuration of the visit
     set enable [gate mux2 enable $r0 $d0 $config]
@@ -185,14 +251,19 @@ proc change_lane {lane} {
                            [gate xnor2 same_kind0 $flag_kind0 $r53] [gate xnor2 same_kind1 $flag_kind1 $r54]]
     set holdoff_expired [gate and3 holdoff_expired $timer_expired $r53 [gate inv kind_low $r54]]
     set wtr_expired [gate and3 wtr_expired $timer_expired $r54 [gate inv kind_high $r53]]
-    set defects {}
+    set levels {}
+    set rises {}
+    set kept {}
     foreach index {0 1 2 3} {
         set level [gate mux2 level$index [set r[expr {17 + $index}]] [set level_in$index] $event_hit]
-        set rise [gate and2 rise$index $event_hit [set rise_in$index]]
-        set kept [gate and2 kept$index $level [gate or2 kept_or$index $holdoff_expired [set r[expr {21 + $index}]]]]
-        lappend defects [gate mux2 effective$index $kept [gate or2 raised$index $level $rise] $holdoff_zero]
+        lappend levels $level
+        lappend rises [gate and2 rise$index $event_hit [set rise_in$index]]
+        lappend kept [gate and2 kept$index $level [set r[expr {21 + $index}]]]
     }
-    set defect [gate and2 defect $enable [gate or4 any_defect {*}$defects]]
+    set any_level [gate or4 any_level {*}$levels]
+    set any_raised [gate or2 any_raised $any_level [gate or4 any_rise {*}$rises]]
+    set any_held [gate mux2 any_held [gate or4 any_kept {*}$kept] $any_level $holdoff_expired]
+    set defect [gate and2 defect $enable [gate mux2 any_defect $any_held $any_raised $holdoff_zero]]
 
     # Far end after the visit's message
     set received [gate and2 received $event_hit $event_aps_valid]
@@ -222,17 +293,19 @@ proc change_lane {lane} {
     set far_above_ms [gate and2 far_above_ms $far_active $far_request3]
     set far_ms [gate and4 far_ms [gate inv far_ms3 $far_request3] $far_request2 $far_request1 $far_request0]
     set far_ms_protection [gate and3 far_ms_protection $far_active $far_ms $far_signal]
-    set msw_step [gate and3 msw_step $switch_working $enable [gate inv no_defect $defect]]
-    set yields [gate and2 yields $msw_step $far_ms_protection]
-    set msw_top [gate and2 msw_top $msw_step [gate nor2 msw_kept $far_above_ms $far_ms_protection]]
+    set msw_enabled [gate and2 msw_enabled $switch_working $enable]
     set cancel [gate and3 cancel $manual $enable [gate or2 above_ms $defect $far_above_ms]]
     set far_above_exer [gate and2 far_above_exer $far_active \
                             [gate or2 far_above_exer_code $far_request3 [gate and2 far_above_exer_low $far_request2 [gate or2 far_exer_low $far_request1 $far_request0]]]]
-    set exercise [gate and4 exercise $exercise_command $enable [gate nor2 exercise_free $defect $wtr] [gate inv exercise_kept $far_above_exer]]
-    set low_local [gate and4 low_local $no_command $enable [gate nor2 low_free $defect $wtr] $far_active]
+    set low_local [gate and4 low_local $no_command $enable [gate inv low_free $wtr] $far_active]
     set far_low [gate inv far_low $far_request3]
-    set far_exercise [gate and4 far_exercise $low_local $far_low $far_request2 [gate nor2 far_exer_code $far_request1 $far_request0]]
-    set far_rr [gate and4 far_rr $low_local [gate nor2 far_rr_code $far_request3 $far_request2] $far_request1 [gate inv far_rr_low $far_request0]]
+
+    # Each case holds where no effective defect is above it, which is the last input to settle
+    set yields [gate andn yields $defect [gate and2 yields_early $msw_enabled $far_ms_protection]]
+    set msw_top [gate andn msw_top $defect [gate and2 msw_top_early $msw_enabled [gate nor2 msw_kept $far_above_ms $far_ms_protection]]]
+    set exercise [gate andn exercise $defect [gate and4 exercise_early $exercise_command $enable [gate inv exercise_free $wtr] [gate inv exercise_kept $far_above_exer]]]
+    set far_exercise [gate andn far_exercise $defect [gate and4 far_exercise_early $low_local $far_low $far_request2 [gate nor2 far_exer_code $far_request1 $far_request0]]]
+    set far_rr [gate andn far_rr $defect [gate and4 far_rr_early $low_local [gate nor2 far_rr_code $far_request3 $far_request2] $far_request1 [gate inv far_rr_low $far_request0]]]
 
     # Do-not-revert state, which a far-end RR no longer hides
     set sent_dnr [gate and2 sent_dnr [gate nor3 sent_dnr321 $r35 $r34 $r33] $r32]
@@ -266,21 +339,6 @@ proc change_lane {lane} {
     set map_far_exercise [gate or2 map_far_exercise [gate xor2 selector_far $far_signal $r30] [gate xor2 bridge_far [gate mux2 bridge_far_exercise $enable $far_signal $arch] $r31]]
     set map_far_rr [gate or2 map_far_rr [gate xor2 selector_dnr $dnr $r30] [gate xor2 bridge_dnr [gate mux2 bridge_far_rr $enable $dnr $arch] $r31]]
 
-    # Pending updates of the corrected cases
-    set any [gate or2 any $signal_case $tx_case]
-    set tx_changed [gate or4 tx_changed [gate and2 tx_changed_msw $msw_top $tx_msw] \
-                        [gate and2 tx_changed_yield $yields $tx_yield] \
-                        [gate and2 tx_changed_exer $exercise $tx_exercise] \
-                        [gate or2 tx_changed_far [gate and2 tx_changed_far_exer $far_exercise $tx_far_exercise] \
-                             [gate and2 tx_changed_far_rr $far_rr $tx_far_rr]]]
-    set map_changed [gate or4 map_changed [gate and2 map_changed_msw $msw_top $map_msw] \
-                         [gate and2 map_changed_yield $yields $map_yield] \
-                         [gate and2 map_changed_exer $exercise $map_exercise] \
-                         [gate or2 map_changed_far [gate and2 map_changed_far_exer $far_exercise $map_far_exercise] \
-                              [gate and2 map_changed_far_rr $far_rr $map_far_rr]]]
-    set tx_pending [gate and2 tx_pending $enable [gate or3 tx_pending_kept $r55 $enable_rise $tx_changed]]
-    set map_pending [gate or3 map_pending $r56 $enable_rise $map_changed]
-
     # Free output registers of the written connection
     set stream_free {}
     foreach stream {0 1 2 3} high {0 0 1 1} low {0 1 0 1} {
@@ -289,12 +347,37 @@ proc change_lane {lane} {
         lappend stream_free [gate and3 free$stream $high_net $low_net [gate inv idle$stream [set busy$stream]]]
     }
     set aps_free [gate or4 aps_free {*}$stream_free]
+
+    # Pending updates of the corrected cases. The parts that no case changes, and each case's
+    # own part, settle first, and the case then picks its part.
+    set any [gate or4 any $msw_top $exercise $far_rr [gate or2 any_tx $yields $far_exercise]]
+    set tx_kept [gate and2 tx_kept $enable [gate or2 tx_kept_or $r55 $enable_rise]]
+    set map_kept [gate or2 map_kept $r56 $enable_rise]
+    set recheck [[$bank findITerm "A_DIN\[57\]"] getNet]
+    set pending_kept [gate or3 pending_kept [gate andn tx_kept_held $aps_free $tx_kept] \
+                          [gate and2 map_kept_held $map_kept $map_valid] $recheck]
+    set tx_parts {}
+    set map_parts {}
+    set pending_parts {}
+    foreach name {msw_top yields exercise far_exercise far_rr} \
+            case [list $msw_top $yields $exercise $far_exercise $far_rr] \
+            tx [list $tx_msw $tx_yield $tx_exercise $tx_far_exercise $tx_far_rr] \
+            map [list $map_msw $map_yield $map_exercise $map_far_exercise $map_far_rr] {
+        lappend tx_parts [gate and2 tx_part_$name $case $tx]
+        lappend map_parts [gate and2 map_part_$name $case $map]
+        set change [gate or2 pending_change_$name [gate andn held_change_$name $aps_free $tx] [gate and2 map_change_$name $map $map_valid]]
+        lappend pending_parts [gate and2 pending_part_$name $case $change]
+    }
+    set tx_pending [gate or2 tx_pending $tx_kept [gate or3 tx_changed [gate or2 tx_changed_ms {*}[lrange $tx_parts 0 1]] \
+                                                      [gate or2 tx_changed_exer {*}[lrange $tx_parts 2 3]] [lindex $tx_parts 4]]]
+    set map_pending [gate or2 map_pending $map_kept [gate or3 map_changed [gate or2 map_changed_ms {*}[lrange $map_parts 0 1]] \
+                                                        [gate or2 map_changed_exer {*}[lrange $map_parts 2 3]] [lindex $map_parts 4]]]
+    set pending_new [gate or2 pending_new $pending_kept [gate or3 pending_changed [gate or2 pending_changed_ms {*}[lrange $pending_parts 0 1]] \
+                                                            [gate or2 pending_changed_exer {*}[lrange $pending_parts 2 3]] [lindex $pending_parts 4]]]
     set tx_held [gate andn tx_held $aps_free $tx_pending]
     set tx_sent [gate and2 tx_sent $tx_pending $aps_free]
     set map_held [gate and2 map_held $map_pending $map_valid]
     set map_sent [gate and2 map_sent $map_pending $visit]
-    set recheck [[$bank findITerm "A_DIN\[57\]"] getNet]
-    set pending_new [gate or3 pending_new $tx_held $map_held $recheck]
     set pending_old [gate or3 pending_old $r55 $r56 $r57]
 
     # Selects, one for each register enable and case
@@ -391,4 +474,5 @@ proc change_identity {} {
     set old [$pin getNet]
     $pin disconnect
     $pin connect [gate or2 identity1 $old $read_identity]
+    edge identity1
 }

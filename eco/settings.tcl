@@ -17,3 +17,7 @@ set eco(hold_margin) 0.1
 # wires, and sign-off's extraction at the slow corner read up to 6% more slew than the limit
 # without a margin.
 set eco(slew_margin) 20
+
+# Rounds of repair on the extracted layout, each followed by routing and extraction, while a
+# changed path misses
+set eco(rounds) 4

@@ -24,7 +24,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 4000
+max = 5000
 
 [[goal]]
 figure = "cells_removed"
@@ -32,4 +32,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8000
+max = 11000
