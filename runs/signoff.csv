@@ -24,16 +24,16 @@ lpc_top_eco,bench_protection_latency_cycles,1037
 lpc_top_eco,bench_steady_end_ns,971372
 lpc_top_eco,bench_steady_start_ns,774764
 lpc_top_eco,bench_sweep_cycles,1024
-lpc_top_eco,cell_area_um2,1.45008e+06
+lpc_top_eco,cell_area_um2,1.45838e+06
 lpc_top_eco,core_area_um2,5.32946e+06
 lpc_top_eco,die_area_um2,5.61843e+06
 lpc_top_eco,excepted_endpoints,3148
 lpc_top_eco,exceptions,12
-lpc_top_eco,hold_slack_ns,0.067512
+lpc_top_eco,hold_slack_ns,0.06753
 lpc_top_eco,max_delays_ns,48
 lpc_top_eco,period_ns,8
-lpc_top_eco,power_mw,91.441
+lpc_top_eco,power_mw,91.5684
 lpc_top_eco,setup_slack_ns,0.164284
 lpc_top_eco,synth_cells,59554
 lpc_top_eco,timed_endpoints,56224
-lpc_top_eco,wire_length_um,7.60176e+06
+lpc_top_eco,wire_length_um,7.86613e+06
