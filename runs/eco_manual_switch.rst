@@ -69,3 +69,40 @@ added and 7,021 nets rerouted. The trials run by hand gave different results fro
 to 3,339 cells), and their cause was not found. Run by make on clean clones of
 d6f0c69 and 09400e3, the ECO wrote the same DEF byte for byte, and so did the
 flow of Release 1.1 in three builds.
+
+Scan chain through the change
+-----------------------------
+
+The whole ``make signoff`` at 09400e3 gave SIGNOFF PASS on both configurations,
+but the project's scan check failed on the changed layout::
+
+    Error: scan_chains.tcl, 32 chain 8 forks or ends after 825 flops (0 scan inputs follow, scan_out reached 0)
+
+The last flop was ``g_lane[7].u_lane.rd_data[49]``. Its net drove a Release 1.1
+buffer (``rebuffer15856``) that fed both the evaluation and the next flop's scan
+input, and the change had moved that buffer behind its MS-W gate, so the chain
+shifted through the change. Equivalence holds ``scan_en`` at 0 and could not see
+it. The change now leaves such a buffer on the register's net and moves only its
+other loads.
+
+That small change of the netlist took repair from +0.133 ns to -1.66 ns, and
+four further rounds of repair stopped at -0.225 ns. The paths that missed were
+Release 1.1's own paths into ``pending_rise`` and ``pending_fall``, slowed by the
+loads that the change hung on their registers, and the change's path from the
+effective defects through the case select to the same flops. Four changes
+closed them, each read from the worst path of the trial before:
+
+======================================================  =======  ======  =========
+Trial                                                   Setup    Hold    Cells new
+======================================================  =======  ======  =========
+Scan path kept, one repair round                        -1.280   +0.082  2,921
+Four repair rounds on the extracted layout              -0.225   +0.084  3,953
+Cases decoded last from the defects, pending per case   -0.050   +0.083  3,625
+A buffer beside each register that the change reads     -0.008   +0.081  3,993
+MS-W shown from the written and stored codes alone      +0.068   +0.078  4,089
+======================================================  =======  ======  =========
+
+On the last layout sign-off read slack 39 of 39 (setup +0.164 ns, hold
++0.068 ns), electrical 19 of 19, frozen 6 of 6 with 4,089 cells added, none
+removed or moved and 9,425 nets rerouted, and the scan check and the equivalence
+proof passed.
