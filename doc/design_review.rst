@@ -337,7 +337,8 @@ answered with none. Rows that stay open are listed in the README.
        request above MS is the top request.
      - Testbench run manual (pre-emption cases); APS exchange model runs of
        the change
-     - open until the whole sign-off
+     - closed: run manual passes in sign-off's bench at fa0cab6; the model's
+       invariant holds in the runs that pass (M3-1)
    * - ECO-2
      - MS-P at a Release 1.1 end against MS-W at a changed end: equal codes,
        each end keeps its own request and in 1:1 each bridges where the other
@@ -347,7 +348,8 @@ answered with none. Rows that stay open are listed in the README.
        stored. Only that end yields.
      - Testbench run manual with a Release 1.1 far end; APS exchange model
        with a Release 1.1 far end
-     - open until the whole sign-off
+     - closed: run manual passes at fa0cab6; model run eco_ms_w_holds fails
+       without the yield, as it must
    * - ECO-3
      - An exercise at the following end of a non-revertive pair in DNR takes
        signal 0, wins over the far DNR and moves both ends to working.

@@ -1,3 +1,64 @@
+Release 1.2
+===========
+
+Release 1.2 of ``lpc_top`` is Release 1.1 with the manual switch to working,
+made as an ECO on Release 1.1's routed database (*Interface of lpc_top*,
+Protection logic; *Specification of lpc_top*, Change after Release 1.1).
+**It is signed off.** The one ``make signoff`` run on a clean checkout rebuilt
+Release 1.1, ran the ECO, and gave SIGNOFF PASS on both configurations, and
+every project check passed on both layouts in the same build.
+
+Release
+-------
+
+========================  ==========================================================
+Field                     Value
+========================  ==========================================================
+Commit                    fa0cab6, cloned into an empty folder with an empty
+                          ``build/``
+Command                   ``make signoff`` (57 minutes)
+Verdict, Release 1.1      ``SIGNOFF PASS lpc_top: 29 passed; not applicable: lock,
+                          frozen, rebuilt, levels, faults``
+Verdict, ECO              ``SIGNOFF PASS lpc_top_eco: 30 passed; not applicable:
+                          lock, rebuilt, levels, faults``
+Project checks            12 of 12, models 3 of 3, budget, floorplan 97 of 97, on
+                          each layout
+Run record                ``runs/release_1_2_signoff.rst``
+Views GDS, SHA-256        e102954b6eef2f98 (Release 1.1's, rebuilt: d0d583cb2132d7c6)
+========================  ==========================================================
+
+The views write the GDS with fixed time stamps, so the hash above identifies
+the layout: a rebuild of the same commit gives the same bytes. Release 1.1's
+hash below was taken from a GDS with the time of its build in it, and a rebuild
+does not reproduce it; its rebuilt views GDS reads d0d583cb2132d7c6 in both
+whole runs of this release.
+
+The ECO
+-------
+
+===============================  ===========  ==================================
+Figure                           Goal         Result
+===============================  ===========  ==================================
+cells_added                      5,000        4,089
+cells_removed                    0            0
+cells_moved                      0            0
+nets_rerouted                    11,000       9,425
+frozen                           6 of 6       ports, pins, pin order, outline,
+                                              clock tree, placement unchanged
+setup, slow / hold, fast         0 ns         +0.164 ns / +0.068 ns
+===============================  ===========  ==================================
+
+Open items
+----------
+
+``signoff/pending`` is empty. In the function of the change, its protocol
+model shows that clearing an exercise from DNR returns a non-revertive pair to
+working (M3-1) and that crossing exercises do the same (M3-2); the review cases
+R3-1 to R3-3, R3-6 and R3-7 stay open with their reasons (*Design review*). The
+bench's strict check of the selectors after an exercise ends
+(``+exercise_end_strict``) fails on four cases for that reason. Mutant 14 of
+sign-off's mutant run survives in both configurations.
+
 Release 1.1
 ===========
 
