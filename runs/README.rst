@@ -47,6 +47,11 @@ c41387b, make     final      0.159   0.000     0.056   none        0           n
 830b3a7 CI, ECO   ECO        -5.874  not rep.  -0.037  none        0           not reported
 830b3a7 CI, ECO   ECO        0.133   0.000     0.074   none        0           not reported
 d6f0c69, ECO      ECO        0.144   0.000     0.077   none        0           1,450,083
+09400e3, signoff  final      0.164   0.000     0.047   none        0           1,414,220
+09400e3, signoff  ECO        0.164   0.000     0.068   none        0           1,450,083
+b34afa1, ECO      ECO        0.068   0.000     0.078   none        0           1,458,378
+fa0cab6, signoff  final      0.164   0.000     0.047   none        0           1,414,220
+fa0cab6, signoff  ECO        0.164   0.000     0.068   none        0           1,458,378
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -97,3 +102,5 @@ Records
   database, from the first equivalence proof to the layout that sign-off
   recorded. Rows "ECO" are the ECO stage on the routed database of the commit
   named.
+- ``release_1_2_signoff.rst``: the two whole runs for Release 1.2, the first
+  with a scan chain through the change, the second the release run.
