@@ -52,8 +52,9 @@ nets rerouted                      n/a                   9,425
 =================================  ====================  ====================
 
 The mutant that survives in both is the scan enable inverted at the map's
-clock gate. The ECO's worst data slew sits on a Release 1.1 gate
-(``_048890_/A``) whose input net the change loads.
+clock gate. The ECO's worst data slew is at a pin of a Release 1.1 gate
+(``_048890_/A``); why that pin's slew rose from Release 1.1's figure was not
+read.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of 7751111 in
 15 minutes, every step, the ECO's included. The commits after it change
