@@ -13,7 +13,7 @@ The gate change was written and proved before any placement. The first version
 decoded its cases from the evaluation's results at the state bank's data pins
 (transmitted and top request), with a tap that read the status register's data
 while the initial sweep held the bank pins at 0. It missed the identity
-register, and eqcheck ended undecided after 470 s with a suspect at
+register, and the equivalence check ended undecided after 470 s with a suspect at
 ``u_regs.access_rdata[0]``. With bits 1:0 of ``ID`` corrected it proved the
 netlist equal to the patched RTL in 15 s, and unequal to Release 1.1's RTL.
 
