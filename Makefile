@@ -356,3 +356,4 @@ include checks/checks.mk
 include tools/equivalence.mk
 include murphi/murphi.mk
 include eco/eco.mk
+include eco2/eco.mk

@@ -11,7 +11,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
 ECO_TB_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
 
-.PHONY: eco-sources eco-synth eco-layout eco-bench eco-equivalence eco-views eco-signoff-command eco-signoff-checks eco-model
+.PHONY: eco-sources eco-synth eco-layout eco-bench eco-equivalence eco-views eco-signoff-command eco-signoff-checks
 
 # Copies of the RTL, model, bench and protocol models with the change's patches applied
 $(eval $(call inputs,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv murphi/*)))
@@ -53,10 +53,6 @@ eco-bench: eco-sources
 eco-equivalence: eco-sources $(ECO_RESULTS)/8_final.odb
 	$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO_DIR)/eq EQ_FINAL_DB=$(ECO_RESULTS)/8_final.odb \
 	    RTL_FILES="$(ECO_RTL_FILES)"
-
-# Protocol models with the change, outside CI
-eco-model: eco-sources
-	$(MAKE) --no-print-directory -f $(ECO_SRC)/murphi/murphi.mk model MURPHI_BUILD=$(ECO_DIR)/murphi
 
 # Hand-off views of the changed layout
 eco-views: $(ECO_RESULTS)/8_final.odb

@@ -1,0 +1,79 @@
+# Exercise and do-not-revert ECO on Release 1.2's routed database
+
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_FLOW := $(ECO2_DIR)/flow
+ECO2_RESULTS := $(ECO2_FLOW)/results
+ECO2_REPORTS := $(ECO2_FLOW)/reports
+ECO2_LOGS := $(ECO2_FLOW)/logs
+ECO2_PATCHES := $(ECO_PATCHES) eco2/rtl.patch $(wildcard eco2/bench.patch eco2/murphi.patch)
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco2/design.json"))["files"]))')
+ECO2_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco2/design.json"))["bench"]["files"]))')
+ECO2_TB_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("eco2/design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+
+.PHONY: eco2-sources eco2-synth eco2-layout eco2-bench eco2-equivalence eco2-views eco2-signoff-command eco2-signoff-checks \
+    eco-model eco-model-mutants
+
+# Copies of the RTL, model, bench and protocol models with Release 1.2's patches and then this
+# change's applied
+$(eval $(call inputs,eco2_sources,$(ECO2_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv murphi/*)))
+$(ECO2_SRC)/applied: $(STAMPS)/eco2_sources.sum
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@cp -r rtl model tb murphi $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	    echo "eco2: applying $$patch"; patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+eco2-sources: $(ECO2_SRC)/applied
+
+# Synthesis of the doubly patched RTL, which equivalence and sign-off take as the changed design's netlist
+eco2-synth: eco2-sources
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO2_DIR)/synth RTL_FILES="$(ECO2_RTL_FILES)"
+
+# The ECO on the rebuilt routed database of Release 1.2: the change, placement of the new cells,
+# routing of the changed nets and repair of the changed paths, then the merged GDS
+ECO2_INPUTS := $(ECO_RESULTS)/8_final.odb eco2/eco.tcl eco2/lane_change.tcl eco2/settings.tcl flow/settings/route.tcl \
+    flow/plan.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(CONSTRAINTS)
+$(eval $(call inputs,eco2_layout,$(ECO2_INPUTS)))
+$(ECO2_RESULTS)/8_final.odb: $(STAMPS)/eco2_layout.sum
+	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	@echo "eco: exercise and do-not-revert change on $(ECO_RESULTS)/8_final.odb"
+	ECO_START=$(ECO_RESULTS)/8_final.odb ECO_RESULTS=$(ECO2_RESULTS) ECO_REPORTS=$(ECO2_REPORTS) \
+	    $(LAYOUT) -log $(ECO2_LOGS)/eco.log eco2/eco.tcl 2>&1 $(PROGRESS)
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO2_RESULTS)/8_final.def $(ECO2_RESULTS)/8_final.gds 2>&1 \
+	    | tee $(ECO2_LOGS)/eco_gds.log $(PROGRESS)
+$(ECO2_RESULTS)/8_final.def $(ECO2_RESULTS)/8_final.gds: $(ECO2_RESULTS)/8_final.odb
+eco2-layout: $(ECO2_RESULTS)/8_final.odb
+
+# Testbench on the doubly patched RTL, with the patched model and bench
+eco2-bench: eco2-sources
+	$(MAKE) --no-print-directory bench TB_DIR=$(ECO2_DIR)/tb TB_RTL="$(ECO2_RTL_FILES)" \
+	    TB_FILES="$(ECO2_BENCH_FILES)" TB_WATCH=$(ECO2_SRC)/tb/lpc_tb_map_clock.sv TB_RUNS="$(ECO2_TB_RUNS)"
+
+# Equivalence of the changed layout's netlist with the doubly patched RTL
+eco2-equivalence: eco2-sources $(ECO2_RESULTS)/8_final.odb
+	$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO2_DIR)/eq EQ_FINAL_DB=$(ECO2_RESULTS)/8_final.odb \
+	    RTL_FILES="$(ECO2_RTL_FILES)"
+
+# Protocol models as they stand after both changes, in which either end runs Release 1.1, 1.2 or
+# 1.3; outside CI
+eco-model: eco2-sources
+	$(MAKE) --no-print-directory -f $(ECO2_SRC)/murphi/murphi.mk model MURPHI_BUILD=$(ECO2_DIR)/murphi
+eco-model-mutants: eco2-sources
+	$(MAKE) --no-print-directory -f $(ECO2_SRC)/murphi/murphi.mk model-mutants MURPHI_BUILD=$(ECO2_DIR)/murphi_mutants
+
+# Hand-off views of the changed layout
+eco2-views: $(ECO2_RESULTS)/8_final.odb
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO2_FLOW) VIEWS_DIR=$(ECO2_DIR)/views
+
+eco2-signoff-command: eco2-sources eco2-synth
+	signoff run signoff/lpc_top_eco2.toml
+
+# The project's checks on the changed layout. Stages before the ECO are Release 1.1's.
+eco2-signoff-checks: eco2-sources eco2-synth
+	$(MAKE) --no-print-directory -k checks check-views budget check-floorplan \
+	    ROUTED_DB=$(ECO2_RESULTS)/8_final.odb FINAL_GDS=$(ECO2_RESULTS)/8_final.gds FINAL_DB=$(ECO2_RESULTS)/8_final.odb \
+	    SYNTH_NETLIST=$(ECO2_DIR)/synth/results/1_synth.v RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES="$(ECO2_BENCH_FILES)" \
+	    CHECKS_DIR=$(ECO2_DIR)/checks VIEWS_DIR=$(ECO2_DIR)/views LOGS=$(ECO2_LOGS) \
+	    BUDGET_ODB=$(ECO2_RESULTS)/8_final.odb CHECK_DEF=$(ECO2_RESULTS)/8_final.def
