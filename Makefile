@@ -211,20 +211,25 @@ test-check-views:
 # Whole sign-off from a clean build: the flow to GDS, the views, the sign-off command and the
 # project's own checks. The command and the checks both run when one of them fails (make -k),
 # so that one run lists every miss.
-# Release 1.1's layout comes first, then the manual-switch ECO on it; the two sign-off runs go
-# side by side, then the checks of each layout.
+# Release 1.1's layout comes first, then the manual-switch ECO on it (Release 1.2), then the
+# exercise and do-not-revert ECO on that (Release 1.3). Two sign-off runs go side by side, then
+# the third beside Release 1.1's checks, then the checks of the two ECO layouts.
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR)
+	rm -rf $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(ECO2_DIR)
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) eco-layout eco-synth
 	$(MAKE) eco-views
+	$(MAKE) eco2-layout eco2-synth
+	$(MAKE) eco2-views
 	$(MAKE) -k -j 2 signoff-command eco-signoff-command; status=$$?; \
-	    $(MAKE) -k signoff-checks; checks=$$?; \
+	    $(MAKE) -k -j 2 eco2-signoff-command signoff-checks; status2=$$?; \
 	    $(MAKE) -k eco-signoff-checks; eco_checks=$$?; \
-	    echo "signoff: commands exit $$status, Release 1.1 checks exit $$checks, ECO checks exit $$eco_checks"; \
-	    test $$status -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0
+	    $(MAKE) -k eco2-signoff-checks; eco2_checks=$$?; \
+	    echo "signoff: Release 1.1 and 1.2 commands exit $$status, Release 1.3 command and Release 1.1 checks exit $$status2," \
+	        "Release 1.2 checks exit $$eco_checks, Release 1.3 checks exit $$eco2_checks"; \
+	    test $$status -eq 0 -a $$status2 -eq 0 -a $$eco_checks -eq 0 -a $$eco2_checks -eq 0
 
 signoff-command:
 	signoff run signoff/lpc_top.toml
@@ -286,7 +291,12 @@ ci:
 	            "ECO on the rebuilt routed database:$(MAKE) eco-layout" \
 	            "testbench on the patched RTL:$(MAKE) eco-bench" \
 	            "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage" \
-	            "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence"; do \
+	            "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence" \
+	            "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout" \
+	            "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
+	            "second ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco2.toml --only lock,design,bench,mutants,coverage" \
+	            "equivalence of the doubly changed netlist and its RTL:$(MAKE) eco2-equivalence" \
+	            "doubly changed netlist against Release 1.2's RTL:$(MAKE) eco2-unequal"; do \
 	    echo "ci: $${step%%:*}"; \
 	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
 	done; \

@@ -11,8 +11,8 @@ ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 ECO2_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco2/design.json"))["bench"]["files"]))')
 ECO2_TB_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("eco2/design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 
-.PHONY: eco2-sources eco2-synth eco2-layout eco2-bench eco2-equivalence eco2-views eco2-signoff-command eco2-signoff-checks \
-    eco-model eco-model-mutants
+.PHONY: eco2-sources eco2-synth eco2-layout eco2-bench eco2-equivalence eco2-unequal eco2-views eco2-signoff-command \
+    eco2-signoff-checks eco-model eco-model-mutants
 
 # Copies of the RTL, model, bench and protocol models with Release 1.2's patches and then this
 # change's applied
@@ -55,6 +55,16 @@ eco2-bench: eco2-sources
 eco2-equivalence: eco2-sources $(ECO2_RESULTS)/8_final.odb
 	$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO2_DIR)/eq EQ_FINAL_DB=$(ECO2_RESULTS)/8_final.odb \
 	    RTL_FILES="$(ECO2_RTL_FILES)"
+
+# The changed netlist must differ from Release 1.2's RTL, and the check must end with a difference
+# rather than no answer
+eco2-unequal: eco-sources eco2-sources $(ECO2_RESULTS)/8_final.odb
+	@rm -f $(ECO2_DIR)/eq_release_1_2/final.status
+	@if $(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO2_DIR)/eq_release_1_2 EQ_FINAL_DB=$(ECO2_RESULTS)/8_final.odb \
+	    RTL_FILES="$(ECO_RTL_FILES)"; then echo "eco2: FAIL the changed netlist equals Release 1.2's RTL"; exit 1; fi
+	@test "$$(cat $(ECO2_DIR)/eq_release_1_2/final.status)" = 1 \
+	    || { echo "eco2: FAIL the comparison with Release 1.2's RTL ended with exit $$(cat $(ECO2_DIR)/eq_release_1_2/final.status), not 1"; exit 1; }
+	@echo "eco2: PASS the changed netlist differs from Release 1.2's RTL"
 
 # Protocol models as they stand after both changes, in which either end runs Release 1.1, 1.2 or
 # 1.3; outside CI

@@ -1,5 +1,5 @@
-# Modes, ports, crossings, power and allowances of lpc_top, shared by Release 1.1's
-# configuration and the manual-switch ECO's
+# Modes, ports, crossings, power and allowances of lpc_top, shared by the configurations of
+# Release 1.1 and of both ECOs
 
 [[mode]]
 name = "func"

@@ -1,0 +1,466 @@
+# Exercise and do-not-revert change on Release 1.2's routed database
+
+source flow/kit.tcl
+source flow/settings/route.tcl
+source flow/plan.tcl
+source eco2/settings.tcl
+source eco2/lane_change.tcl
+set start $::env(ECO_START)
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set_thread_count $eco(threads)
+
+# Clear an earlier run's reports, so that none is taken for this run's
+foreach name {cells nets setup hold drc antenna paths forms} {
+    file delete $reports/eco_$name.rpt
+}
+
+if {![file exists $start]} { error "eco: no start database $start" }
+read_db $start
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Place, master and orientation of every cell, and the pins of every signal net
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Layers and capacity, as at routing
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer share} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Fill cells of the start, which give way to the new cells and are placed again at the end
+proc filler_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+set fillers_before [filler_places]
+
+# Wire length of every start net, against which a detour is judged
+set start_lengths {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set start_lengths [$net getName] [[$net getWire] getLength]
+}
+
+# Extract the layout and read it into the timer at each corner, with the final step's rules and
+# capacitance scales
+define_process_corner -ext_model_index 0 nominal
+proc read_extraction {} {
+    set spef $::results/8_final.spef
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set file [open $spef]
+        set text [read $file]
+        close $file
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} { error "eco: no capacitance unit in $spef" }
+        set file [open $::results/8_final_$corner.spef w]
+        puts -nonewline $file $text
+        close $file
+        read_spef -corner $corner $::results/8_final_$corner.spef
+    }
+}
+
+# Time the start layout, so that each correction can take Release 1.2's gate at the input with
+# the most slack to spare
+read_extraction
+set start_slacks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^eco_(lane[0-9]|regs)_} [$inst getName]] || ![regexp {^sg13g2_(mux2|nor2b)_} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        dict set start_slacks $pin [get_property [get_pins $pin] slack_max]
+    }
+}
+
+# Make the change in every lane and in the identity register
+remove_fillers
+set places_before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+set eco_cells {}
+set eco_edge_cells {}
+foreach lane $eco(lanes) {
+    change_lane $lane
+}
+change_identity
+puts "eco: [llength $eco_cells] cells added by the change; corrections by form: $eco_forms"
+set file [open $reports/eco_forms.rpt w]
+puts $file "Corrections taken into Release 1.2's gates, with the start layout's setup slack at the gate's inputs (ns)"
+puts $file [format "%-28s %-7s %8s %8s %8s" Correction Form Native Value Select]
+puts $file [join $eco_form_lines \n]
+close $file
+
+# Start each gate that sits at a pin of the start at the centre of the pins that it drives and
+# is driven by, and every other gate of a lane at the centre of that lane's pin gates, so that
+# the nets inside the change stay short
+proc neighbour_places {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [string match "eco2_*" [$cell getName]]} continue
+            if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+            lassign [$other getAvgXY] found x y
+            if {$found} { lappend points $x $y }
+        }
+    }
+    return $points
+}
+proc unit_of {inst} {
+    regexp {^eco2_([a-z]+[0-9]*)_} [$inst getName] -> unit
+    return $unit
+}
+set centres {}
+foreach inst [concat $eco_edge_cells [dict keys $eco_companions]] {
+    if {[dict exists $eco_companions $inst]} {
+        $inst setLocation {*}[[dict get $eco_companions $inst] getLocation]
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    set points [neighbour_places $inst]
+    if {[llength $points] == 0} { error "eco: [$inst getName] has no placed neighbour" }
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $points] / 2}]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend centres [unit_of $inst] $x $y
+}
+foreach inst $eco_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} continue
+    set points [dict get $centres [unit_of $inst]]
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $points] / 2}]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+}
+
+# Move every inner gate of the change to the weighted centre of the pins that its nets reach,
+# a few rounds over all of them at once, so that each gate settles between the registers and pins
+# it joins rather than at its lane's centre. A net of n pins weighs 1/(n-1) for each of them.
+set edge_names [lmap inst [concat $eco_edge_cells [dict keys $eco_companions]] {$inst getName}]
+set inner {}
+set neighbours {}
+foreach inst $eco_cells {
+    if {[$inst getName] in $edge_names} continue
+    set fixed_x 0.0
+    set fixed_y 0.0
+    set fixed_weight 0.0
+    set movable {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        if {[llength $others] == 0} continue
+        set weight [expr {1.0 / [llength $others]}]
+        foreach other $others {
+            set cell [$other getInst]
+            if {[string match "eco2_*" [$cell getName]] && [$cell getName] ni $edge_names} {
+                lappend movable $cell $weight
+            } else {
+                lassign [$other getAvgXY] found x y
+                if {!$found} { lassign [$cell getLocation] x y }
+                set fixed_x [expr {$fixed_x + $weight * $x}]
+                set fixed_y [expr {$fixed_y + $weight * $y}]
+                set fixed_weight [expr {$fixed_weight + $weight}]
+            }
+        }
+    }
+    lappend inner $inst
+    dict set neighbours $inst [list $fixed_x $fixed_y $fixed_weight $movable]
+}
+for {set round 0} {$round < $eco(settle_rounds)} {incr round} {
+    set moves {}
+    foreach inst $inner {
+        lassign [dict get $neighbours $inst] sum_x sum_y weight movable
+        foreach {cell share} $movable {
+            lassign [$cell getLocation] x y
+            set sum_x [expr {$sum_x + $share * $x}]
+            set sum_y [expr {$sum_y + $share * $y}]
+            set weight [expr {$weight + $share}]
+        }
+        if {$weight > 0} { lappend moves $inst [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}] }
+    }
+    foreach {inst x y} $moves {
+        $inst setLocation $x $y
+    }
+}
+puts "eco: [llength $inner] inner gates settled in $eco(settle_rounds) rounds"
+
+# Put back any start cell that repair moved, so that legalization fits the new cells around it
+proc restore_start_cells {} {
+    set restored 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::places_before $name]} continue
+        lassign [dict get $::places_before $name] master x y orient
+        if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq [list $master $x $y $orient]} continue
+        if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+    return $restored
+}
+
+# Legalize the new cells into free sites of their fences, with every start cell locked
+proc legalize_new_cells {} {
+    puts "eco: [join_fences] new cells joined their fences"
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::places_before [$inst getName]]} continue
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+}
+legalize_new_cells
+
+# Repair the changed paths: size and buffer the new cells and the nets that they drive, with
+# every cell and net of the start held as it is, then legalize what repair added. Repair that
+# buffered start nets took more time from the earlier releases' paths than it gave back.
+proc repair_changed_paths {when} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::places_before [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    foreach net [$::block getNets] {
+        if {[dict exists $::pins_before [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    foreach inst $::eco_fixed_size {
+        $inst setDoNotTouch 1
+    }
+    puts "eco: $when, before repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+    repair_design -slew_margin $::eco(slew_margin) -cap_margin $::eco(slew_margin)
+    repair_timing -setup -setup_margin $::eco(setup_margin)
+    repair_timing -hold -setup_margin $::eco(setup_margin) -hold_margin $::eco(hold_margin)
+    puts "eco: $when, after repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+    puts "eco: $when, [restore_start_cells] start cells that repair moved put back"
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    foreach inst [$::block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$::block getNets] {
+        $net setDoNotTouch 0
+    }
+    legalize_new_cells
+}
+estimate_parasitics -placement
+repair_changed_paths "at placement"
+
+# Destroy the wires of every net whose pins changed or whose cells moved since a reference, and
+# route those nets again
+proc route_changed_nets {pins_reference places_reference} {
+    set pins_now [net_pins]
+    set places_now [cell_places]
+    set changed {}
+    dict for {name pins} $pins_now {
+        set net [$::block findNet $name]
+        set touched [expr {![dict exists $pins_reference $name] || $pins ne [dict get $pins_reference $name]}]
+        foreach iterm [$net getITerms] {
+            if {$touched} break
+            set cell [[$iterm getInst] getName]
+            set touched [expr {![dict exists $places_reference $cell] || [dict get $places_now $cell] ne [dict get $places_reference $cell]}]
+        }
+        if {!$touched} continue
+        lappend changed $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $changed] nets to route"
+    global_route -end_incremental
+    detailed_route_clean
+
+    # The router makes way for the new wires by taking some start nets round about. Route those
+    # again now that the new wires are in, which finds most of them a shorter way.
+    global_route -start_incremental
+    set detoured [detoured_nets]
+    foreach name $detoured {
+        odb::dbWire_destroy [[$::block findNet $name] getWire]
+    }
+    puts "eco: [llength $detoured] start nets that the router took round about routed again"
+    global_route -end_incremental
+    detailed_route_clean
+    return [lsort -unique [concat $changed $detoured]]
+}
+
+# Route, and route again where the router left a violation, which it then repairs on its own
+proc detailed_route_clean {} {
+    for {set pass 1} {$pass <= $::eco(route_passes)} {incr pass} {
+        file delete $::reports/eco_drc.rpt
+        detailed_route -output_drc $::reports/eco_drc.rpt -droute_end_iter $::route(iterations) -verbose 1
+        if {![file exists $::reports/eco_drc.rpt]} { error "eco: the router wrote no report $::reports/eco_drc.rpt" }
+        set file [open $::reports/eco_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $file]]
+        close $file
+        puts "eco: router pass $pass, violations $violations"
+        if {$violations == 0} return
+    }
+    error "eco: $violations router violations left in $::reports/eco_drc.rpt"
+}
+
+# Start nets whose wire is now longer than at the start by a share and a length of the settings
+proc detoured_nets {} {
+    set found {}
+    dict for {name length} $::start_lengths {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire eq "NULL"} continue
+        set now [$wire getLength]
+        if {$now > $length * (1.0 + $::eco(detour_share)) && $now > $length + $::eco(detour_dbu)} { lappend found $name }
+    }
+    return $found
+}
+
+# Route the changed nets, and repair once more on the extracted wires where a changed path misses
+set rerouted [route_changed_nets $pins_before $places_before]
+read_extraction
+for {set round 1} {$round <= $eco(rounds) && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {incr round} {
+    set pins_routed [net_pins]
+    set places_routed [cell_places]
+    global_route -start_incremental
+    repair_changed_paths "round $round on extracted wires"
+    set rerouted [lsort -unique [concat $rerouted [route_changed_nets $pins_routed $places_routed]]]
+    read_extraction
+}
+
+# List the new, resized, moved and removed cells
+set places_after [cell_places]
+set changes {}
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} {
+        lappend changes [list new $name [lindex $place 0]]
+    } elseif {$place ne [dict get $places_before $name]} {
+        lappend changes [list moved $name [lindex $place 0]]
+    }
+}
+dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} {
+        lappend changes [list removed $name [lindex $place 0]]
+    }
+}
+set file [open $reports/eco_cells.rpt w]
+puts $file [format "%-8s %-48s %s" Change Cell Master]
+foreach change [lsort -index 0 [lsort -index 1 $changes]] {
+    puts $file [format "%-8s %-48s %s" {*}$change]
+}
+close $file
+set counts {new 0 moved 0 removed 0}
+foreach change $changes {
+    dict incr counts [lindex $change 0]
+}
+puts "eco: changed cells [join [lmap {kind count} $counts {string cat $count " " $kind}] {, }]"
+if {[dict get $counts moved] > 0 || [dict get $counts removed] > 0} { error "eco: start cells moved or removed" }
+
+# List the nets that the change routed
+set file [open $reports/eco_nets.rpt w]
+puts $file "Nets routed by the change: [llength $rerouted]"
+foreach name [lsort $rerouted] {
+    puts $file $name
+}
+close $file
+puts "eco: [llength $rerouted] nets routed by the change"
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $route(fillers)
+global_connect
+check_placement -verbose
+set fillers_after [filler_places]
+set fill_removed 0
+dict for {name place} $fillers_before {
+    if {![dict exists $fillers_after $name] || [dict get $fillers_after $name] ne $place} { incr fill_removed }
+}
+set fill_added 0
+dict for {name place} $fillers_after {
+    if {![dict exists $fillers_before $name] || [dict get $fillers_before $name] ne $place} { incr fill_added }
+}
+puts "eco: fill cells $fill_removed removed and $fill_added added around the new cells"
+
+# Write the database under the final step's names, so that the views and checks read it as they
+# read the earlier releases'
+write_db $results/8_final.odb
+write_def $results/8_final.def
+
+# Time the final layout at each corner, as the final step does
+read_extraction
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock > $reports/eco_hold.rpt
+
+# Slack of every register and bank pin that the change reaches
+set file [open $reports/eco_paths.rpt w]
+puts $file [format "%-64s %9s %9s" Pin Setup Hold]
+set worst_setup 1e9
+set worst_hold 1e9
+foreach inst [$block getInsts] {
+    if {[dict exists $places_before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[string match "eco2_*" [$cell getName]] || [$load isOutputSignal]} continue
+            set pin [get_pins "[$cell getName]/[[$load getMTerm] getName]"]
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            puts $file [format "%-64s %9.3f %9.3f" "[$cell getName]/[[$load getMTerm] getName]" $setup $hold]
+            set worst_setup [expr {min($worst_setup, $setup)}]
+            set worst_hold [expr {min($worst_hold, $hold)}]
+        }
+    }
+}
+close $file
+puts "eco: changed pins worst setup slack [format %.3f $worst_setup] worst hold slack [format %.3f $worst_hold]"
+foreach {kind side} {setup max hold min} {
+    puts "eco: $kind worst slack [format %.3f [sta::worst_slack -$side]] total negative slack [format %.3f [sta::total_negative_slack -$side]]"
+}
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} { error "eco: negative slack on the changed layout" }

@@ -1,0 +1,39 @@
+# Settings of the exercise and do-not-revert ECO
+
+# Threads of the ECO session
+set eco(threads) 8
+
+# Lanes that take the change: every lane
+set eco(lanes) {0 1 2 3 4 5 6 7}
+
+# Rounds that move the change's inner gates to the centre of their nets before legalization
+set eco(settle_rounds) 40
+
+# Delays of a two-level NAND switch and of a simple gate of the change at the slow corner, in ns, with which
+# each correction weighs the forms of taking Release 1.2's gate
+set eco(fold_mux_delay) 0.3
+set eco(fold_gate_delay) 0.25
+
+# Setup margin that repair of the changed paths aims at on estimated wires, in ns
+set eco(setup_margin) 0.2
+
+# Hold margin of the changed paths, in ns. The SRAM data pins need it, as the flow's own repair
+# found for Release 1.1.
+set eco(hold_margin) 0.1
+
+# Slew and capacitance margin of repair on the changed nets, in percent. Repair estimates the
+# wires, and sign-off's extraction at the slow corner read up to 6% more slew than the limit
+# without a margin.
+set eco(slew_margin) 20
+
+# Passes of the detailed router over the changed nets, each repairing what the one before left
+set eco(route_passes) 3
+
+# A start net is taken to be detoured, and is routed again, where its wire grew by this share and
+# by this length in database units (1000 a micrometre)
+set eco(detour_share) 0.3
+set eco(detour_dbu) 60000
+
+# Rounds of repair on the extracted layout, each followed by routing and extraction, while a
+# changed path misses
+set eco(rounds) 4
