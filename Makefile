@@ -294,6 +294,7 @@ ci:
 	            "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence" \
 	            "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout" \
 	            "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
+	            "changed testbench on Release 1.2's RTL, its bad input:$(MAKE) eco2-test-bench" \
 	            "second ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco2.toml --only lock,design,bench,mutants,coverage" \
 	            "equivalence of the doubly changed netlist and its RTL:$(MAKE) eco2-equivalence" \
 	            "doubly changed netlist against Release 1.2's RTL:$(MAKE) eco2-unequal"; do \

@@ -358,8 +358,8 @@ answered with none. Rows that stay open are listed in the README.
        request is answered with RR, and a received RR ranks as NR.
      - Testbench run manual (exercise cases, selectors at every visit and the
        RR answer); APS exchange model runs eco_two_ends and eco_against_1_1
-     - open: the exercise no longer moves a selector, but clearing it still
-       returns a pair in DNR to working (M3-1, M3-2)
+     - closed in Release 1.3 with M3-1 and M3-2; Release 1.2 keeps the fault
+       (model runs eco_two_ends and eco_against_1_1 fail on it, as they must)
    * - M3-1
      - Found by the APS exchange model of the change. A in DNR exercises with
        signal 1; the Clear that ends the exercise also ends DNR, A sends NR 0
@@ -372,7 +372,9 @@ answered with none. Rows that stay open are listed in the README.
        with +exercise_end_strict and fails on four cases.
      - Model runs eco_two_ends, eco_against_1_1 (fail); bench run manual with
        +exercise_end_strict (fails)
-     - open
+     - closed in Release 1.3: a Clear that removes an exercise keeps DNR
+       (model run r13_clear_ends_dnr fails without it; bench cases m3_1_* and
+       the exercise-end checks of run manual)
    * - M3-2
      - Found by the model with the rule of M3-1 in place: both ends exercise
        and clear with the other's EXER in flight. Each answers with RR 1, which
@@ -382,7 +384,8 @@ answered with none. Rows that stay open are listed in the README.
        sending RR with signal 1 (RR_KEEPS_DNR), and R7 is then needed
        (eco_without_rr_rule fails without it).
      - Model runs eco_two_ends_dnr_kept, eco_without_rr_rule
-     - open
+     - closed in Release 1.3: RR with signal 1 holds DNR (model run
+       r13_dnr_ends_at_rr fails without it; bench cases m3_2_*)
    * - M3-3
      - Found by the model: both ends exercise, the changed end with signal 1
        and a Release 1.1 end with signal 0. Each keeps its own until one
@@ -400,7 +403,9 @@ answered with none. Rows that stay open are listed in the README.
        takes 0 in revertive operation and the DNR signal otherwise is proposed
        for the next change.
      - None
-     - open
+     - closed in Release 1.3: the exercise takes the signal of the requests
+       below it (model run r13_selector_exercise fails with the selector
+       rule; bench cases wtr_exer*)
    * - R3-2
      - Exercises written at both ends close together can take different
        signals. Equal codes keep each end's own, so the ends rest on different
@@ -408,7 +413,9 @@ answered with none. Rows that stay open are listed in the README.
      - serious
      - None in this change, for the same reason as R3-1.
      - None
-     - open
+     - closed in Release 1.3: an exercise joins a far EXER with signal 1
+       (model runs r13_crossing_exercises and r13_crossing_yield; bench cases
+       cross_*)
    * - R3-3
      - A changed end answers the exercise of a Release 1.1 end with RR, which
        that end ranks above its own DNR when the exercise is replaced by
@@ -417,7 +424,9 @@ answered with none. Rows that stay open are listed in the README.
      - None in this change: the RR answer is the change's own. A Release 1.1
        end that clears its exercise leaves DNR in any case (R3-4).
      - None
-     - open
+     - answered in Release 1.3: a case of a pair of different releases, which
+       only a change of the Release 1.1 end closes; listed in the
+       specification (Change after Release 1.2) and the integration notes
    * - R3-4
      - The text did not say whether a Clear that removes a stored command also
        ends the WTR and DNR states.
@@ -441,19 +450,217 @@ answered with none. Rows that stay open are listed in the README.
      - minor
      - None in this change, as R3-1.
      - None
-     - open
+     - closed in Release 1.3: the exercise signal no longer reads the
+       selector (bench cases enable_*)
    * - R3-7
      - The DNR list leaves out WTR, so a config write from revertive to
        non-revertive during WTR reverts at once.
      - minor
      - None: the behaviour is Release 1.1's and the change does not touch it.
      - None
-     - open
+     - closed in Release 1.3: a WTR made non-revertive holds DNR (bench cases
+       wtr_to_dnr*)
    * - R3-8
      - A config write that changes the hold-off: the text did not say whether
        an effective defect stays effective.
      - minor
      - Stated: it stays effective until its level falls; the new setting
        applies to the next rise.
+     - None beyond the text
+     - closed (text)
+
+Review of the change after Release 1.2
+--------------------------------------
+
+The exercise and do-not-revert change was reviewed in the plan (rows ECO2-1 to
+ECO2-5), then in the two-ended APS model with each end on Release 1.1, 1.2 or
+1.3 (``make eco-model``, rows M4-n), and the changed interface and
+specification sections once more by a reviewer who saw only the requirements
+and those sections (rows R4-n, worked by hand from two-ended traces). The
+states below name the test or run that closes each row. Rows that stay open are
+listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 24 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+     - State
+   * - ECO2-1
+     - Non-revertive 1:1 pair in DNR on protection. A config write makes one end
+       revertive: neither DNR nor WTR holds, it sends NR/0, and both ends go to
+       working. A change of mode moves traffic.
+     - serious
+     - A write that makes a connection revertive while its DNR state holds
+       enters WTR at that visit (WTR/1, timer started).
+     - Bench cases mode_* (either end, with and without an exercise, selectors
+       at every visit until WTR expires); model runs r13_mode_writes_* pass and
+       r13_write_reverts fails without the rule
+     - closed
+   * - ECO2-2
+     - Non-revertive 1:1, A in DNR, exercises written at both ends. B is not in
+       DNR and a far EXER is not DNR, so B sends EXER/0, and equal codes keep
+       each end's own: A on protection, B on working.
+     - serious
+     - Taken from the model (specification, Change after Release 1.2): the
+       exercise signal follows a far EXER with signal 1, so B sends EXER/1. The
+       plan's yield (RR/1 at one visit, EXER/1 at the next) changed B's request
+       at a visit with no new input.
+     - Bench cases cross_*, enable_*; model runs r13_two_ends pass,
+       r13_crossing_exercises and r13_crossing_yield fail as they must
+     - closed
+   * - ECO2-3
+     - Non-revertive 1:1, A in DNR, B with a protocol failure. An exercise at B
+       takes 0, A answers RR/0 and leaves DNR, and the pair ends on working.
+     - serious
+     - Step 9 holds only while the far end is active; otherwise the request
+       below EXER is sent and the exercise stays stored.
+     - Bench cases fop_*; model runs r13_failures_* pass,
+       r13_exercise_no_far_end fails without the rule
+     - closed
+   * - ECO2-4
+     - Revertive 1:1 with an exercise stored under SF-W. If the exercise took the
+       far NR/1's signal after WTR, the pair would stay on protection (R3-1).
+     - minor
+     - The local request wins the tie: the exercise takes 1 only from the own
+       DNR state, a far DNR or a far EXER with signal 1.
+     - Bench cases wtr_exer*; model run r13_selector_exercise
+     - closed
+   * - ECO2-5
+     - After an exercise in a DNR pair both ends hold DNR, so a Clear at one end
+       moves nothing where Release 1.2 returned the pair to working. A Clear
+       during WTR with an exercise stored only removes the exercise.
+     - minor
+     - Stated on the interface page: the pair leaves DNR by a Clear at both ends
+       or by MS-W.
+     - Bench cases clear_*, msw*, wtr_clear
+     - closed
+   * - M4-1
+     - Found by the model: with one end revertive and the other not, an exercise
+       at the revertive end takes 1 from the far DNR and then 0 from the far
+       RR, and both ends go to working.
+     - serious
+     - None in the block: a rule that closes it needs the far end's R bit. The
+       interface page tells you to write an exercise only while both ends have
+       the same revertive setting.
+     - Model run r13_exercise_mixed_modes (fails, as it must); bench case
+       model_mixed_modes checks what the block does
+     - open (operating rule)
+   * - M4-2
+     - Found by the model: a far end on Release 1.2 or 1.1 can still move
+       traffic on an exercise at that end (specification, Change after Release
+       1.2).
+     - serious
+     - None at this end. The integration notes tell you to change both ends of a
+       protection group together.
+     - Model runs r13_against_1_2 and r13_against_1_1 (fail, as they must) and
+       their _limited runs (pass)
+     - open (pairs of different releases)
+   * - R4-1
+     - An exercise stored while both ends are revertive, then carried across a
+       change of mode written at one end first: the exercising end takes 1 from
+       the far DNR, then 0 from the far RR, and both ends go to working.
+     - serious
+     - None in the block, as M4-1. The interface page now also tells you to
+       clear every stored exercise before you write the mode of either end. A
+       latched exercise signal is proposed for the next change.
+     - Bench case model_mixed_modes checks what the block does; no model run of
+       this sequence
+     - open (operating rule)
+   * - R4-2
+     - An exercise written over a stored FS or MS-P replaces it, and the pair
+       goes to working.
+     - serious
+     - None: a command replaces the stored one, as in Release 1.1. The interface
+       page now says that the exercise ends the switch, and that traffic then
+       returns to what the requests below EXER give.
+     - None beyond the text
+     - closed (text)
+   * - R4-3
+     - A non-revertive pair on protection returns to working after an FS or MS-P
+       and its Clear, because FS and MS are not in the DNR list.
+     - serious
+     - None in this change, which changes no other request rule. The interface
+       page now states the Release 1.1 rule; adding FS/1 and MS/1 to the DNR
+       list is proposed for the next change.
+     - None
+     - open
+   * - R4-4
+     - The states rest on the last transmitted request, which the text did not
+       name; the top request field holds the far code when the far end wins.
+     - serious
+     - Stated: both states are judged from the state word's ``tx_request`` and
+       ``signal`` fields, which the RTL reads.
+     - Bench runs scenarios and exercise (status words compared with the model)
+     - closed (text)
+   * - R4-5
+     - One APS with a bad code sets ``fop_inv`` and drops the far end, so a
+       following end switches away and back.
+     - serious
+     - None in this change: the acceptance rule is Release 1.1's. Proposed for
+       the next change.
+     - None
+     - open
+   * - R4-6
+     - Disable and enable: what the far end receives while one end is disabled,
+       and what the state and timer hold at the first visit after enable.
+     - serious
+     - None in this change: Release 1.1's rules. The text is to be completed in
+       the next change; the testbench's reference model was brought in line with
+       the RTL for a connection that leads in DNR and is disabled and enabled.
+     - Bench case in run exercise (disable and enable in DNR)
+     - open (text)
+   * - R4-7
+     - One timer per connection: a write to revertive starts WTR while a
+       hold-off may run, and the text did not say when a WTR timer stops.
+     - serious
+     - Stated on the interface page (Timers): the WTR timer starts only while
+       no defect waits for its hold-off, a hold-off replaces a running WTR,
+       and the WTR timer stops at the first visit at which WTR is no longer
+       transmitted. This is Release 1.1's timer logic, which the change keeps.
+     - Bench run timers (a hold-off that replaces a WTR)
+     - closed (text)
+   * - R4-8
+     - A second defect rise while the hold-off runs: restart or not.
+     - serious
+     - Stated: a later rise does not restart a running hold-off, and each
+       waiting defect becomes effective at expiry if its level is still high
+       (Release 1.1's rule).
+     - Bench run timers
+     - closed (text)
+   * - R4-9
+     - A Clear at the end that answers a far exercise does not last, so a Clear
+       at both ends does not take the pair out of DNR while an exercise runs.
+     - minor
+     - Stated: the pair leaves DNR by a Clear at both ends once every exercise
+       is removed.
+     - Bench cases clear_*
+     - closed (text)
+   * - R4-10
+     - A Clear at the DNR end and an exercise at the other end close together:
+       the result depends on the order of the visits.
+     - minor
+     - Stated as a row of Where requests meet: either order ends in a rest that
+       the requests give, on protection in DNR or on working.
+     - None beyond the text
+     - closed (text)
+   * - R4-11
+     - The write to revertive said that WTR/1 is sent even where a higher
+       request holds at that visit.
+     - minor
+     - Reworded: the end enters the WTR state as step 8, a higher request wins,
+       and the timer starts only when WTR is transmitted.
+     - Bench cases mode_*
+     - closed (text)
+   * - R4-12
+     - A row of the table of pairs of different releases moved no traffic under
+       the Release 1.3 rules, and its trigger named no real command.
+     - minor
+     - Row removed; R3-3 is now answered in the text below the table, and the
+       column names cases that hold traffic wrongly as well.
      - None beyond the text
      - closed (text)

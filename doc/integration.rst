@@ -15,6 +15,35 @@ Figures that depend on the final layout come from the release run, the one
 printed by the command that this page names. A figure from an earlier run
 names that run.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the exercise and do-not-revert rules (*Interface of
+lpc_top*, Protection logic, and Exercises and the do-not-revert state). For
+you as integrator:
+
+* Ports, pin shapes and order, the outline, the supply straps and the clock
+  tree are those of Release 1.1 and 1.2. The abstract's pins and obstructions
+  do not change.
+* ``ID`` reads 0x4C50_4303. Software that checks the version must accept it.
+  No other register, port or request code changes.
+* Change both ends of a protection group together. Against a far end that runs
+  Release 1.2 or 1.1, an exercise at the older end can still move traffic or
+  hold it on protection past wait-to-restore (*Specification of lpc_top*,
+  Change after Release 1.2). With exercises only at the Release 1.3 end, such a
+  pair behaves as two Release 1.3 ends do.
+* Keep exercises off a pair whose ends have different revertive settings:
+  write the setting at both ends first, and clear every stored exercise before
+  you change the setting of either end.
+* An exercise is transmitted only while the far end is active. A connection
+  that is configured after its far end has started sending can hold a
+  protocol-failure flag (a message of the other architecture seen while it was
+  disabled) until the far end's next message, and its exercise waits until then.
+* The change was made as an ECO on Release 1.2's routed database
+  (``make eco2-layout``). The views of the changed layout come from
+  ``make eco2-views`` into ``build/eco2/views``, with the same files and names as
+  Release 1.1's. Use the Liberty, netlists and SPEF of Release 1.3 together.
+
 Release 1.2
 -----------
 

@@ -2,7 +2,7 @@ Interface of lpc_top
 ====================
 
 This page gives what is seen at the ports and registers of the linear-protection
-coordinator in Release 1.2, fully enough to build a testbench from. Times are in
+coordinator in Release 1.3, fully enough to build a testbench from. Times are in
 cycles of the port's own clock. A cycle ``n`` is the cycle whose closing rising
 edge samples the inputs. All ports except ``ring_*`` belong to ``clk``.
 
@@ -170,24 +170,52 @@ Step  Condition                                           Request  Signal
 7     operator manual switch to protection (MS-P)         MS       1
 7     operator manual switch to working (MS-W)            MS       0
 8     wait-to-restore state                               WTR      1
-9     operator exercise                                   EXER     note
+9     operator exercise, with an active far end           EXER     note
 10    do-not-revert state                                 DNR      1
 11    otherwise                                           NR       0
 ====  ==================================================  =======  ======
 
-Exercise requests the signal that the connection selected before the visit (the
-state word's ``selector``), so it never moves the selector. Release 1.1 requested
-signal 1 in the do-not-revert state and 0 otherwise.
+Exercise requests the signal of the request that it stands in for: 1 when the
+connection's own do-not-revert state holds, or an active far end requests DNR, or
+an active far end requests EXER with signal 1, and 0 otherwise. The local state
+wins a tie, so a revertive end whose own request below EXER is NR exercises with
+0 even where the far end sends NR with signal 1. An end therefore joins a far
+exercise that stands for a do-not-revert state, and two ends that exercise at
+once request the same signal. Step 9 holds only while the far end is active.
+Without an active far end (no APS accepted, or a protocol-failure flag set) the
+end transmits the request below EXER, and the exercise stays stored until the
+far end becomes active or the exercise is cleared. Release 1.2 requested the
+signal that the connection selected before the visit, and Release 1.1 requested
+1 in the do-not-revert state and 0 otherwise, in both cases with or without an
+active far end.
 
-The wait-to-restore state holds in revertive operation when the last transmitted
-request was SF or SD with signal 1 (so the defect on working has just cleared),
-or was WTR and the wait-to-restore timer has not expired. The do-not-revert state
-holds in non-revertive operation when the last transmitted request was SF or SD
-with signal 1, DNR, or EXER with signal 1. A Clear command ends both states at the
-visit that applies it, whether or not it also removes a stored command, and a
-message applied in the same visit does not bring them back. Clearing an exercise
-in a non-revertive connection that rests in DNR therefore returns both ends to
-working, as in Release 1.1.
+Both states are judged from the request and signal that the end last
+transmitted (state word fields ``tx_request`` and ``signal``), not from the top
+request, which holds the far-end code when the far end wins. The wait-to-restore
+state holds in revertive operation when the last transmitted request was SF or
+SD with signal 1 (so the defect on working has just cleared), or was WTR and the
+wait-to-restore timer has not expired. A config write that makes a connection
+revertive while its do-not-revert state holds (judged with the old,
+non-revertive setting) also puts it in the wait-to-restore state at that visit,
+as step 8. A higher request at that visit still wins, and WTR is then not
+transmitted and no timer starts. Otherwise the end transmits WTR with signal 1
+and the timer starts, so traffic returns to working only when it expires.
+
+The do-not-revert state holds in non-revertive operation when the last
+transmitted request was SF or SD with signal 1, DNR, EXER with signal 1, RR with
+signal 1, or WTR. FS and MS are not in the list, as in Release 1.1: a
+non-revertive pair that a forced or manual switch to protection holds returns to
+working when that command is cleared. RR with signal 1 is the answer to a far exercise on protection,
+and WTR covers a config write that makes a connection non-revertive while its
+wait-to-restore timer runs, which then rests in DNR.
+
+A Clear command that removes a stored exercise leaves both states as they were.
+Any other Clear ends both states at the visit that applies it, and a message
+applied in the same visit does not bring them back at that visit. Release 1.2
+ended both states at every Clear. A command written over a stored LO, FS or
+MS replaces it, so an exercise written over a forced or manual switch to
+protection ends that switch, and traffic returns to what the requests below EXER
+give.
 
 Far-end request
 ~~~~~~~~~~~~~~~
@@ -206,6 +234,40 @@ A received RR is stored with its own code, but it ranks as NR in the comparison
 with the local request, so the local request always wins over it. RR only
 answers an exercise, so it never pre-empts the exercising end's own DNR or NR.
 Release 1.1 ranked a received RR by its code.
+
+Exercises and the do-not-revert state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between two ends that run Release 1.3, in 1+1 and 1:1, revertive and
+non-revertive, an exercise never moves traffic while it runs or after it ends by
+Clear, by another command or by a higher request, and each end selects and
+bridges what the requests below EXER give it. A change of mode alone never moves
+traffic, and revertive operation returns to working when the wait-to-restore
+timer expires, whatever command is stored below WTR.
+
+* An exercise in a non-revertive pair that rests in DNR on protection is sent
+  as EXER with signal 1 and answered with RR with signal 1, and both ends stay
+  on protection. When it is cleared, both ends hold DNR, one from its EXER and
+  the other from its RR.
+* A Clear at one end of such a pair then ends that end's DNR. Its NR with
+  signal 0 is below the far end's DNR, so it follows the far end and nothing
+  moves. Once every exercise is removed, the pair leaves DNR by a Clear at both
+  ends, or by MS-W at either end. A Clear at the end that answers a far exercise
+  does not last while that exercise runs, because its next RR with signal 1
+  holds DNR again.
+* A Clear during WTR with an exercise stored only removes the exercise, and the
+  timer runs on.
+* Keep exercises off a pair whose ends have different revertive settings:
+  write an exercise only while both ends have the same setting, and clear every
+  stored exercise before you write the setting of either end. When one end is
+  revertive and the other is not, an exercise at the revertive end can take
+  signal 1 from the far DNR, and then 0 once the far end answers with RR, which
+  moves both ends to working.
+
+Ends of older releases behave as their releases specify, and a pair in which
+one end runs Release 1.2 or 1.1 can still move traffic on an exercise at that
+end (Specification, Change after Release 1.2). Change both ends of a protection
+group together.
 
 Top request and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +318,13 @@ Timers
 ~~~~~~
 
 One timer runs per connection. Hold-off counts in 100 ms ticks (settings 0 to
-100) and wait-to-restore in minutes (settings 1 to 15; 0 is taken as 1). A timer
+100) and wait-to-restore in minutes (settings 1 to 15; 0 is taken as 1). The
+hold-off starts when a defect rises and no hold-off runs. A later rise while it
+runs does not restart it, and each waiting defect becomes effective at expiry if
+its level is still high. The wait-to-restore timer starts when WTR becomes the
+transmitted request while no defect waits for its hold-off, and stops at the first visit at
+which WTR is no longer transmitted (a higher request, a Clear that ends the
+state, or a write to non-revertive). A timer
 started with a setting of ``N`` expires on the ``N+1``-th tick boundary after the
 start, so it never expires early and is at most one step late. The hold-off
 replaces a running wait-to-restore timer. When the hold-off then stops with the
@@ -339,8 +407,9 @@ a read-only register changes nothing and leaves with status done.
 ==========  ================  ====  ============  ==========================================
 Address     Name              Type  Reset         Contents
 ==========  ================  ====  ============  ==========================================
-0x0000      ``ID``            RO    0x4C50_4302   Block identity and version
-                                                  (0x4C50_4301 in Release 1.1)
+0x0000      ``ID``            RO    0x4C50_4303   Block identity and version
+                                                  (0x4C50_4302 in Release 1.2,
+                                                  0x4C50_4301 in Release 1.1)
 0x0004      ``STATUS``        RO    0             [0] ready, [1] sweep clock running,
                                                   [2] swap request, [3] log copy running,
                                                   [14:8] log entries
@@ -461,6 +530,18 @@ visit                                                  cancelled at that visit (
 MS-P at one end and MS-W at the other                  The MS-W end yields, in either order of the
                                                        commands. Both ends select protection, and the
                                                        MS-W stays stored
+Exercises at both ends, in any order or at once        Both request the same signal, the one of the
+                                                       requests below EXER, and nothing moves
+A Clear at the DNR end of a pair and an exercise at    The visit order decides. If the exercise is seen
+the other end close together                           first, the Clear is answered with RR/1 and the
+                                                       pair stays in DNR on protection. If the Clear is
+                                                       seen first, the exercise takes 0 and the pair
+                                                       returns to working, as the Clear alone would
+A write to revertive with an exercise stored in DNR    WTR, which ranks above the exercise, until the
+                                                       timer expires. The exercise then takes 0, and
+                                                       both ends return to working
+An exercise while the far end is not active            The request below EXER is sent, and the exercise
+                                                       waits, stored, for an active far end
 A lane update and a provisioning write to one map      Both apply. They own different bits, and their
 entry                                                  order is free
 A map update in the cycle of ``fab_swap_ack``          It is in the shadow bank before the swap, or waits

@@ -801,3 +801,82 @@ The stored command bits that the evaluation reads are shown through the
 change, but the scan path through them is not: a buffer that drives both the
 next scan input and the evaluation stays on the register's net, and only its
 other loads move, so scan shift never passes a gate of the change.
+
+Change after Release 1.2
+------------------------
+
+Release 1.1's RTL, constraints and flow and Release 1.2's ECO stay as they are,
+and make rebuilds both routed databases. The exercise and do-not-revert change
+is made on Release 1.2's routed database by ``eco2/eco.tcl``, which ``make
+eco2-layout`` runs. The RTL change is ``eco2/rtl.patch``, and ``make
+eco2-sources`` applies it with the model, bench and protocol-model patches of
+``eco2/``, after those of ``eco/``, to copies under ``build/eco2/src``.
+
+Rules
+~~~~~
+
+The rules of the change are given in *Interface of lpc_top*, Protection logic.
+The plan's rules were the starting point, and the two-ended protocol model
+(``murphi/``, with each end running Release 1.1, 1.2 or 1.3) decided two of
+them:
+
+* Crossing exercises. The plan had a local EXER with signal 0 yield to a far
+  EXER with signal 1 (RR with signal 1, protection selected). The model found
+  the yielding end then holding DNR through its RR, so its next visit sent
+  EXER with signal 1 without any new input: 1+1, non-revertive, A in DNR, B
+  following with NR/1, an exercise written at both ends, and B applying its own
+  command and A's EXER/1 at one visit (run ``r13_crossing_yield``, invariant
+  "stable visit changes nothing"). The rule taken makes the exercise signal
+  follow a far EXER with signal 1 as it follows a far DNR, so B sends EXER/1 at
+  once and no end yields. Without any crossing rule the pair returns to working
+  when the exercises are cleared (``r13_crossing_exercises``).
+* Ends of different modes. With one end revertive and the other not, an exercise
+  at the revertive end takes 1 from the far DNR, is answered with RR/1, and then
+  takes 0, which moves both ends to working (1:1, A non-revertive in DNR, B
+  written revertive and following, an exercise at B; ``r13_exercise_mixed_modes``).
+  Taking a far RR with signal 1 as DNR closed that case but left two revertive
+  ends on protection after wait-to-restore, and a rule that closes it needs the
+  far end's R bit, which the block does not compare. No rule is taken: the
+  interface page tells you to write an exercise only while both ends have the
+  same revertive setting.
+
+Each of the other rules is needed: a run with the rule taken out fails on the
+goals (``r13_selector_exercise``, ``r13_dnr_ends_at_rr``,
+``r13_clear_ends_dnr``, ``r13_exercise_no_far_end``, ``r13_write_reverts``). The
+model's notes list the runs, their results and what each cut-down run leaves
+out.
+
+Pairs of different releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against a far end that runs Release 1.2 or 1.1 only this end's rules change,
+and an exercise at the older end can still move traffic:
+
+=============  ===================================================================
+Far end        Case that moves traffic, or holds it wrongly (model run)
+=============  ===================================================================
+Release 1.2    Revertive 1+1. FS at the far end B moves both ends to protection.
+               An exercise at B replaces the FS and takes B's selector (1), so B
+               sends EXER/1, this end answers RR/1, and both stay on protection
+               with no wait-to-restore while the exercise is stored, where the
+               requests below EXER give working (``r13_against_1_2``, finding
+               R3-1 at the Release 1.2 end)
+Release 1.1    Non-revertive 1+1. SF-W rises and clears here: DNR/1, the far end
+               follows with NR/1, both on protection. An exercise at the Release
+               1.1 end is sent as EXER/0, above this end's DNR, which answers
+               RR/0, and both ends go to working (``r13_against_1_1``, finding
+               ECO-3 at the Release 1.1 end)
+=============  ===================================================================
+
+Both pairs pass when exercises are written only at the Release 1.3 end
+(``r13_against_1_2_limited``, ``r13_against_1_1_limited``, with a hold-off of 0
+at both ends, so hold-off above 0 is not covered there). Only a change of the
+older end closes these cases, so the integration notes tell you to change both
+ends of a protection group together.
+
+Finding R3-3 (a Release 1.1 end ranks an RR answer above its own DNR) no longer
+moves traffic: when that end in DNR exercises with 1 and is answered with RR/1,
+and then clears its exercise, it follows the RR with NR/1, and this end holds
+DNR through its RR/1 and sends DNR/1, so both ends stay on protection. This was
+worked by hand from the two releases' rules; the model run above stops at its
+first case.

@@ -87,3 +87,28 @@ eco2-signoff-checks: eco2-sources eco2-synth
 	    SYNTH_NETLIST=$(ECO2_DIR)/synth/results/1_synth.v RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES="$(ECO2_BENCH_FILES)" \
 	    CHECKS_DIR=$(ECO2_DIR)/checks VIEWS_DIR=$(ECO2_DIR)/views LOGS=$(ECO2_LOGS) \
 	    BUDGET_ODB=$(ECO2_RESULTS)/8_final.odb CHECK_DEF=$(ECO2_RESULTS)/8_final.def
+
+
+# Bad input of the changed bench: Release 1.2's RTL (its patches only) under the changed model
+# and bench. Each run must fail, and every line of the expect file must be in its logs.
+ECO2_BAD_DIR  := $(ECO2_DIR)/tb_bad
+ECO2_BAD_RUNS := exercise manual scenarios
+ECO2_BAD_EXPECT ?= tests/cases/eco2_bench_bad.expect
+
+.PHONY: eco2-test-bench
+eco2-test-bench: eco-sources eco2-sources
+	@$(MAKE) --no-print-directory $(ECO2_BAD_DIR)/obj/lpc_tb TB_DIR=$(ECO2_BAD_DIR) TB_RTL="$(ECO_RTL_FILES)" \
+	    TB_FILES="$(ECO2_BENCH_FILES)" TB_WATCH=$(ECO2_SRC)/tb/lpc_tb_map_clock.sv
+	@failed=0; \
+	for run in $(ECO2_BAD_RUNS); do \
+	  echo "eco2-test-bench: run $$run on Release 1.2's RTL"; \
+	  $(ECO2_BAD_DIR)/obj/lpc_tb +test=$$run +error_limit=1000 +period_ns=8 > $(ECO2_BAD_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(ECO2_BAD_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "eco2-test-bench: run $$run passed its bad input"; failed=$$((failed + 1)); \
+	  else echo "eco2-test-bench: run $$run failed with $$(grep -c '^ERROR' $(ECO2_BAD_DIR)/$$run.log) errors"; fi; \
+	done; \
+	while read -r line; do \
+	  if grep -q -F -- "$$line" $(foreach run,$(ECO2_BAD_RUNS),$(ECO2_BAD_DIR)/$(run).log); then \
+	    echo "found: $$line"; else echo "missed: $$line"; failed=$$((failed + 1)); fi; \
+	done < $(ECO2_BAD_EXPECT); \
+	echo "eco2-test-bench: $$failed failed"; test $$failed -eq 0

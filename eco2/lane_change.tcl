@@ -2,14 +2,14 @@
 
 # Release 1.2's evaluation and its corrections stay in place. Where no request at MS or above is
 # local (no effective defect, and no command other than EXER), the change evaluates the requests
-# below MS again by its own rules, from the registers alone, and a multiplexer in front of each
-# state-word, status, output and timer register pin whose value can differ takes that result.
-# Above MS the two releases agree, so the pins keep Release 1.2's value there.
+# below MS again by its own rules, from the registers alone, and each state-word, status, output
+# and timer register pin whose value can differ takes that result. Above MS the two releases
+# agree, so the pins keep Release 1.2's value there.
 
 # Gates of the change, by kind: master, input pins in order, output pin
 set eco_gates {
     inv   {sg13g2_inv_1   {A}           Y}
-    buf   {sg13g2_buf_2   {A}           X}
+    buf   {sg13g2_buf_1   {A}           X}
     and2  {sg13g2_and2_1  {A B}         X}
     and3  {sg13g2_and3_1  {A B C}       X}
     and4  {sg13g2_and4_1  {A B C D}     X}
@@ -72,11 +72,13 @@ proc register {name} {
 }
 
 # Output of a register through a buffer of the change beside it. The buffer keeps the change's
-# wires off the register's own net, whose paths belong to the earlier releases.
+# wires off the register's own net, whose paths belong to the earlier releases, and keeps its
+# smallest size, which loads that net least.
 proc register_q {name} {
     set tap "tap[incr ::eco_taps]"
     set net [gate buf $tap [[[register $name] findITerm Q] getNet]]
     edge $tap
+    lappend ::eco_fixed_size [[ord::get_db_block] findInst "eco2_$::eco_unit\_$tap"]
     return $net
 }
 set eco_taps 0
@@ -143,13 +145,6 @@ proc switch_in {name old value select} {
     return $net
 }
 
-# Setup slack at a pin of the start layout, in ns
-proc start_slack {inst pin} {
-    set slack [dict get $::start_slacks "[$inst getName]/$pin"]
-    if {![string is double -strict $slack]} { return 1e9 }
-    return $slack
-}
-
 # Reconnect a pin of a start gate to a new net
 proc reconnect {inst pin net} {
     set iterm [$inst findITerm $pin]
@@ -158,67 +153,36 @@ proc reconnect {inst pin net} {
 }
 
 # Correct one or more pins that share a net: the pins take value where select is high.
-# Where Release 1.2 corrects the pins already, its gate stays last in front of them, so that its
-# own paths keep their depth, and the change takes one or both of its data inputs:
-#   native: the earlier releases' value is switched to the change's, and Release 1.2's select is
-#           held off where the change's is on
-#   value:  Release 1.2's value is switched to the change's, and the change's select joins
-#           Release 1.2's
-#   both:   both data inputs are switched and the select stays; Release 1.2's select is on only
-#           where its class (visit, command, free stream) holds, and so is the change's
-# The start layout's slack at the gate's inputs picks the form that loses least. Elsewhere a
-# multiplexer goes in front of the pins.
-proc correct {pins select value name} {
+# Where Release 1.2 corrects the pins with a multiplexer already, the change takes that
+# multiplexer over: its select becomes select_all, which also holds in Release 1.2's own cases,
+# and its value the change's, which covers them too, so that the earlier releases' value reaches
+# the pins through that multiplexer alone. Where Release 1.2 clears the pins with a gate, the
+# change switches the gate's input from the earlier releases' value to its own and holds the
+# clearing select off wherever its own select is on. Elsewhere a switch goes in front of the pins.
+proc correct {pins select value name {select_all ""}} {
     set earlier [earlier_correction $pins]
+    if {$earlier ne "" && [string match sg13g2_mux2_* [[$earlier getMaster] getName]]} {
+        if {$select_all eq ""} { error "eco: $name has Release 1.2's multiplexer but no select for it" }
+        reconnect $earlier A1 $value
+        reconnect $earlier S $select_all
+        dict incr ::eco_forms taken
+        return
+    }
     if {$earlier ne ""} {
-        if {[string match sg13g2_mux2_* [[$earlier getMaster] getName]]} {
-            set native [start_slack $earlier A0]
-            set earlier_value [start_slack $earlier A1]
-            set earlier_select [start_slack $earlier S]
-            set mux $::eco(fold_mux_delay)
-            set gate $::eco(fold_gate_delay)
-            set forms [list native [expr {min($native - $mux, $earlier_value, $earlier_select - $gate)}] \
-                           value [expr {min($native, $earlier_value - $mux, $earlier_select - $gate)}] \
-                           both [expr {min($native - $mux, $earlier_value - $mux, $earlier_select)}]]
-            set form [lindex [lsort -real -decreasing -stride 2 -index 1 $forms] 0]
-            lappend ::eco_form_lines [format "%-28s %-7s %8.3f %8.3f %8.3f" $::eco_unit/$name $form $native $earlier_value $earlier_select]
-            lassign {A0 A1 S} native_pin value_pin select_pin
-        } else {
-            set form native
-            lassign {B_N "" A} native_pin value_pin select_pin
-        }
-        set old_select [[$earlier findITerm $select_pin] getNet]
-        switch $form {
-            native {
-                reconnect $earlier $native_pin [switch_in $name [[$earlier findITerm $native_pin] getNet] $value $select]
-                set key "off [$old_select getName]"
-                if {![dict exists $::eco_gated_selects $key]} {
-                    if {![dict exists $::eco_gated_selects above_ms]} {
-                        dict set ::eco_gated_selects above_ms [gate inv above_ms $::eco_below_ms]
-                    }
-                    dict set ::eco_gated_selects $key [gate and2 select_off[dict size $::eco_gated_selects] $old_select \
-                                                           [dict get $::eco_gated_selects above_ms]]
-                    edge select_off[expr {[dict size $::eco_gated_selects] - 1}]
-                }
-                reconnect $earlier $select_pin [dict get $::eco_gated_selects $key]
-            }
-            value {
-                reconnect $earlier $value_pin [switch_in $name [[$earlier findITerm $value_pin] getNet] $value $select]
-                set key "on [$old_select getName] [$select getName]"
-                if {![dict exists $::eco_gated_selects $key]} {
-                    dict set ::eco_gated_selects $key [gate or2 select_on[dict size $::eco_gated_selects] $old_select $select]
-                    edge select_on[expr {[dict size $::eco_gated_selects] - 1}]
-                }
-                reconnect $earlier $select_pin [dict get $::eco_gated_selects $key]
-            }
-            both {
-                reconnect $earlier $native_pin [switch_in $name [[$earlier findITerm $native_pin] getNet] $value $select]
-                reconnect $earlier $value_pin [switch_in ${name}_value [[$earlier findITerm $value_pin] getNet] $value $select]
-                edge ${name}_value
-            }
-        }
+        reconnect $earlier B_N [switch_in $name [[$earlier findITerm B_N] getNet] $value $select]
         edge $name
-        dict incr ::eco_forms $form
+        set old_select [[$earlier findITerm A] getNet]
+        set key [$old_select getName]
+        if {![dict exists $::eco_gated_selects $key]} {
+            if {![dict exists $::eco_gated_selects above_ms]} {
+                dict set ::eco_gated_selects above_ms [gate inv above_ms $::eco_below_ms]
+            }
+            dict set ::eco_gated_selects $key [gate and2 select_off[dict size $::eco_gated_selects] $old_select \
+                                                   [dict get $::eco_gated_selects above_ms]]
+            edge select_off[expr {[dict size $::eco_gated_selects] - 1}]
+        }
+        reconnect $earlier A [dict get $::eco_gated_selects $key]
+        dict incr ::eco_forms gated
         return
     }
     set old [[lindex $pins 0] getNet]
@@ -234,7 +198,16 @@ proc correct {pins select value name} {
     dict incr ::eco_forms front
 }
 set eco_forms {}
-set eco_form_lines {}
+
+# Drive pins from a gate of the change alone, in place of the earlier releases' net
+proc replace {pins value name} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $value
+    }
+    edge $name
+    dict incr ::eco_forms replaced
+}
 
 # State-word pins of the bank that carry bit index, one or two of them on one net
 proc bank_pins {bank indexes} {
@@ -364,30 +337,18 @@ proc change_lane {lane} {
     set wtr [gate andn wtr $state_clear [gate and2 wtr_mode $revertive $wtr_from]]
     set dnr [gate andn dnr $state_clear [gate andn dnr_mode $revertive $dnr_held]]
 
-    # Local request below MS with an active far end, one of four. Without an active far end the
-    # exercise does not hold, and the request is WTR, DNR or NR.
-    set local_exercise [gate andn local_exercise $wtr $exercise_command]
-    set local_dnr [gate and2 local_dnr [gate nor2 local_above_dnr $wtr $exercise_command] $dnr]
-    set local_nr [gate nor3 local_nr $wtr $exercise_command $dnr]
-    set wtr_or_exercise [gate or2 wtr_or_exercise $wtr $exercise_command]
-    set wtr_or_dnr [gate or2 wtr_or_dnr $wtr $local_dnr]
-    set alone_bit0 [gate or2 alone_bit0 $wtr $dnr]
-
     # Whether the transmitted request or signal changes, for each local request against the old word
     set change_wtr [gate nand2 change_wtr $sent_wtr $r29]
     set change_exercise1 [gate nand2 change_exercise1 $sent_exer $r29]
     set change_exercise0 [gate nand2 change_exercise0 $sent_exer [gate inv sent_signal_low $r29]]
     set change_dnr [gate nand2 change_dnr $sent_dnr $r29]
     set change_nr [gate nand2 change_nr $sent_nr [gate inv nr_signal_low $r29]]
-    set change_alone [gate or3 change_alone [gate and2 change_alone_wtr $wtr $change_wtr] \
-                          [gate and2 change_alone_dnr [gate andn alone_dnr $wtr $dnr] $change_dnr] \
-                          [gate and2 change_alone_nr [gate nor2 alone_nr $wtr $dnr] $change_nr]]
-    set change_fixed [gate or3 change_fixed [gate and2 change_local_wtr $wtr $change_wtr] \
-                          [gate and2 change_local_dnr $local_dnr $change_dnr] [gate and2 change_local_nr $local_nr $change_nr]]
     set far_sent_base [gate nor3 far_sent_base $r35 $r34 $r32]
 
-    # Results for the far end as the old word holds it, with its own activity, and as the
-    # accepted message gives it, active. Acceptance settles late and picks one at the end.
+    # Results for each state that the late wait-to-restore and do-not-revert states leave below
+    # MS (WTR; DNR; neither), each for the far end as the old word holds it, with its own
+    # activity, and as the accepted message gives it, active. Acceptance picks the far end, and
+    # the two states pick the result last.
     set results {}
     foreach tag {kept message} {
         if {$tag eq "kept"} {
@@ -396,57 +357,105 @@ proc change_lane {lane} {
             lassign [list $aps23 $aps22 $aps21 $aps20 $aps8 ""] far3 far2 far1 far0 far_signal active
         }
 
-        # Far request against the local one. A far RR ranks as NR. An exercise takes signal 1
+        # Far request against each local one. A far RR ranks as NR. An exercise takes signal 1
         # from the local DNR state, a far DNR or a far EXER with signal 1, so it never meets a
         # far EXER with a higher signal.
         set far_low [gate inv far_low_$tag $far3]
         set far_exer [gate and3 far_exer_$tag $far_low $far2 [gate nor2 far_exer_low_$tag $far1 $far0]]
         set far_dnr [gate and2 far_dnr_$tag $far0 [gate nor3 far_dnr_high_$tag $far3 $far2 $far1]]
+        set far_exer_switched [gate and2 far_exer_switched_$tag $far_exer $far_signal]
         set above_wtr [gate or2 above_wtr_$tag $far3 [gate and2 above_wtr_low_$tag $far2 $far1]]
         set above_exercise [gate or2 above_exercise_$tag $far3 \
                                 [gate and2 above_exercise_low_$tag $far2 [gate or2 above_exercise_bits_$tag $far1 $far0]]]
         set above_dnr [gate or3 above_dnr_$tag $far3 $far2 [gate and2 above_dnr_low_$tag $far1 $far0]]
         set above_nr [gate or3 above_nr_$tag $far3 $far2 $far0]
-        set far_top [gate or4 far_top_$tag [gate and2 far_wtr_$tag $wtr $above_wtr] \
-                         [gate and2 far_exercise_$tag $local_exercise $above_exercise] \
-                         [gate and2 far_dnr_top_$tag $local_dnr $above_dnr] [gate and2 far_nr_$tag $local_nr $above_nr]]
-        set exercise_signal [gate or3 exercise_signal_$tag $dnr $far_dnr [gate and2 far_exer_switched_$tag $far_exer $far_signal]]
-
-        # Transmitted and top request, signal and change with an active far end
-        set local_signal [gate or3 local_signal_$tag $wtr $local_dnr [gate and2 local_exercise_signal_$tag $local_exercise $exercise_signal]]
         set change_far [gate nand3 change_far_$tag $far_sent_base [gate xnor2 far_sent_rr_$tag $r33 $far_exer] \
                             [gate xnor2 far_sent_signal_$tag $r29 $far_signal]]
-        set change_local [gate or2 change_local_$tag $change_fixed [gate and2 change_local_exercise_$tag $local_exercise \
-                                                                       [gate mux2 change_exercise_$tag $change_exercise0 $change_exercise1 $exercise_signal]]]
-        set values [dict create \
-            tx2 [gate andn tx2_$tag $far_top $wtr_or_exercise] \
-            tx1 [gate and2 tx1_$tag $far_top $far_exer] \
-            tx0 [gate andn tx0_$tag $far_top $wtr_or_dnr] \
-            request2 [gate mux2 request2_$tag $wtr_or_exercise $far2 $far_top] \
-            request1 [gate and2 request1_$tag $far_top $far1] \
-            request0 [gate mux2 request0_$tag $wtr_or_dnr $far0 $far_top] \
-            signal [gate mux2 signal_$tag $local_signal $far_signal $far_top] \
-            tx_change [gate mux2 tx_change_$tag $change_local $change_far $far_top] \
-            top_wtr [gate andn top_wtr_$tag $above_wtr $wtr]]
-
-        # Without an active far end the local request stands alone
-        if {$active ne ""} {
-            set alone [dict create tx2 $wtr tx1 "" tx0 $alone_bit0 request2 $wtr request1 "" request0 $alone_bit0 \
-                           signal $alone_bit0 tx_change $change_alone top_wtr $wtr]
-            dict for {name value} $values {
-                set fallback [dict get $alone $name]
-                if {$fallback eq ""} {
-                    dict set values $name [gate and2 ${name}_alone_$tag $active $value]
-                } else {
-                    dict set values $name [gate mux2 ${name}_alone_$tag $fallback $value $active]
-                }
+        if {$active eq ""} {
+            set exercise_held $exercise_command
+        } else {
+            set exercise_held [gate and2 exercise_held_$tag $exercise_command $active]
+            foreach name {above_wtr above_dnr above_nr} {
+                set $name [gate and2 ${name}_active_$tag $active [set $name]]
             }
         }
-        dict set results $tag $values
+        set no_exercise [gate inv no_exercise_$tag $exercise_held]
+
+        # WTR
+        set top [set above_wtr]
+        set local [gate inv wtr_local_$tag $top]
+        dict set results $tag wtr [dict create \
+            tx2 $local tx1 [gate and2 wtr_tx1_$tag $top $far_exer] tx0 $local \
+            request2 [gate or2 wtr_request2_$tag $local $far2] request1 [gate and2 wtr_request1_$tag $top $far1] \
+            request0 [gate or2 wtr_request0_$tag $local $far0] signal [gate or2 wtr_signal_$tag $local $far_signal] \
+            tx_change [gate mux2 wtr_change_$tag $change_wtr $change_far $top] top_wtr $local]
+
+        # DNR, with an exercise above it where one holds, which then has signal 1
+        set top [gate mux2 dnr_top_$tag $above_dnr $above_exercise $exercise_held]
+        set local [gate inv dnr_local_$tag $top]
+        dict set results $tag dnr [dict create \
+            tx2 [gate and2 dnr_tx2_$tag $local $exercise_held] tx1 [gate and2 dnr_tx1_$tag $top $far_exer] \
+            tx0 [gate and2 dnr_tx0_$tag $local $no_exercise] \
+            request2 [gate mux2 dnr_request2_$tag $exercise_held $far2 $top] request1 [gate and2 dnr_request1_$tag $top $far1] \
+            request0 [gate mux2 dnr_request0_$tag $no_exercise $far0 $top] signal [gate or2 dnr_signal_$tag $local $far_signal] \
+            tx_change [gate mux2 dnr_change_$tag [gate mux2 dnr_change_local_$tag $change_dnr $change_exercise1 $exercise_held] \
+                           $change_far $top]]
+
+        # Neither, with an exercise where one holds, whose signal is then the far end's
+        set exercise_signal [gate or2 exercise_signal_$tag $far_dnr $far_exer_switched]
+        set top [gate mux2 nr_top_$tag $above_nr $above_exercise $exercise_held]
+        set local [gate inv nr_local_$tag $top]
+        dict set results $tag nr [dict create \
+            tx2 [gate and2 nr_tx2_$tag $local $exercise_held] tx1 [gate and2 nr_tx1_$tag $top $far_exer] \
+            request2 [gate mux2 nr_request2_$tag $exercise_held $far2 $top] request1 [gate and2 nr_request1_$tag $top $far1] \
+            request0 [gate and2 nr_request0_$tag $top $far0] \
+            signal [gate mux2 nr_signal_$tag [gate and2 nr_exercise_signal_$tag $exercise_held $exercise_signal] $far_signal $top] \
+            tx_change [gate mux2 nr_change_$tag [gate mux2 nr_change_local_$tag $change_nr \
+                                                     [gate mux2 nr_change_exercise_$tag $change_exercise0 $change_exercise1 $exercise_signal] \
+                                                     $exercise_held] $change_far $top]]
     }
-    foreach name {tx2 tx1 tx0 request2 request1 request0 signal tx_change top_wtr} {
-        set $name [gate mux2 $name [dict get $results kept $name] [dict get $results message $name] $accepted]
+
+    # Pick the far end by acceptance, then the state
+    foreach state {wtr dnr nr} {
+        foreach {name value} [dict get $results kept $state] {
+            dict set picked $state $name [gate mux2 ${state}_$name $value [dict get $results message $state $name] $accepted]
+        }
     }
+    foreach name {tx2 tx1 request2 request1 request0 signal tx_change} {
+        set below_wtr [gate mux2 ${name}_below_wtr [dict get $picked nr $name] [dict get $picked dnr $name] $dnr]
+        set $name [gate mux2 $name $below_wtr [dict get $picked wtr $name] $wtr]
+    }
+    set tx0 [gate mux2 tx0 [gate and2 tx0_below_wtr $dnr [dict get $picked dnr tx0]] [dict get $picked wtr tx0] $wtr]
+    set top_wtr [gate and2 top_wtr $wtr [dict get $picked wtr top_wtr]]
+    # Release 1.2's own cases, where MS-W is the top request or yields to a far MS with signal 1,
+    # and no request above MS holds. The change gives the results of these too, for the
+    # multiplexers of Release 1.2 that it takes over.
+    set msw_enabled [gate and3 msw_enabled $enable $command2 [gate andn msw_code $command1 $command0]]
+    foreach tag {kept message} far [list [list $r39 $r38 $r37 $r36 $r44 $far_kept] [list $aps23 $aps22 $aps21 $aps20 $aps8 ""]] {
+        lassign $far far3 far2 far1 far0 far_signal active
+        set yield [gate and3 ms_yield_$tag [gate inv ms_low_$tag $far3] $far2 [gate and3 ms_code_$tag $far1 $far0 $far_signal]]
+        set above $far3
+        if {$active ne ""} {
+            set yield [gate and2 ms_yield_active_$tag $yield $active]
+            set above [gate and2 ms_above_active_$tag $above $active]
+        }
+        dict set results $tag ms_yield $yield
+        dict set results $tag ms_above $above
+    }
+    set ms_yield [gate mux2 ms_yield [dict get $results kept ms_yield] [dict get $results message ms_yield] $accepted]
+    set ms_above [gate mux2 ms_above [dict get $results kept ms_above] [dict get $results message ms_above] $accepted]
+    set msw_held [gate andn msw_held $ms_above $msw_enabled]
+    set sent_ms [gate and4 sent_ms [gate inv sent_ms_high $r35] $r34 $r33 $r32]
+    set msw_change [gate mux2 msw_change [gate nand2 msw_change_top $sent_ms [gate inv msw_signal_low $r29]] \
+                        [gate nand2 msw_change_yield $sent_nr $r29] $ms_yield]
+    set msw_tx [gate inv msw_tx $ms_yield]
+    set request0 [gate or2 request0_all $request0 $msw_held]
+    set request1 [gate or2 request1_all $request1 $msw_held]
+    set tx2 [gate mux2 tx2_all $tx2 $msw_tx $msw_held]
+    set tx1 [gate mux2 tx1_all $tx1 $msw_tx $msw_held]
+    set tx0 [gate mux2 tx0_all $tx0 $msw_tx $msw_held]
+    set signal [gate mux2 signal_all $signal $ms_yield $msw_held]
+    set tx_change [gate mux2 tx_change_all $tx_change $msw_change $msw_held]
     set bridge [gate or2 bridge $signal [gate inv no_arch $arch]]
 
     # Pending updates, each worked out for both values of the change first
@@ -481,17 +490,6 @@ proc change_lane {lane} {
     set count_up [gate mux2 count_up [gate mux2 count_up0 $up00 $up01 $signal] [gate mux2 count_up1 $up10 $up11 $signal] $tx_change]
     set count_down [gate mux2 count_down [gate mux2 count_down0 $down00 $down01 $signal] [gate mux2 count_down1 $down10 $down11 $signal] $tx_change]
 
-    # Timer: hold-off while a defect level waits, wait-to-restore while WTR is the top request
-    set waiting $any_level
-    set holdoff_running [gate andn holdoff_running $r54 $r53]
-    set wtr_timer [gate andn wtr_timer $r53 $r54]
-    set timer_running [gate or2 timer_running $r54 $r53]
-    set start_holdoff [gate andn start_holdoff $holdoff_running $waiting]
-    set start_wtr [gate and3 start_wtr [gate inv not_waiting $waiting] $top_wtr [gate inv wtr_idle $wtr_timer]]
-    set stop [gate and3 stop $timer_running [gate inv stop_not_waiting $waiting] [gate inv stop_no_wtr $top_wtr]]
-    set start [gate or2 start $start_holdoff $start_wtr]
-    set kind1 [gate andn kind1 $start_holdoff [gate or2 kind1_set $start_wtr [gate andn kind1_kept $stop $r54]]]
-    set generation [gate xor2 generation $r52 $start]
 
     # Selects: no effective defect, which settles last, and no command other than EXER
     set below_ms [gate andn below_ms $defect [gate and2 below_ms_command $enable [gate or2 low_command $no_command $exercise_command]]]
@@ -499,44 +497,82 @@ proc change_lane {lane} {
     set status_select [gate and2 status_select $hit $below_ms]
     set visit_select [gate and2 visit_select $visit $below_ms]
     set open_select [gate and2 open_select $map_open $below_ms]
+
+    # Selects of the multiplexers taken over: below MS, or in Release 1.2's own cases
+    set corrected [gate or2 corrected $below_ms [gate andn msw_case $defect $msw_held]]
+    set data_all [gate andn data_all $init $corrected]
+    set status_all [gate and2 status_all $hit $corrected]
+    set visit_all [gate and2 visit_all $visit $corrected]
+    set open_all [gate and2 open_all $map_open $corrected]
     set ::eco_below_ms $below_ms
     set ::eco_gated_selects {}
     set ::eco_inverted_selects {}
 
+    # Timer: hold-off while a defect level waits, wait-to-restore while WTR is the top request.
+    # Its results are worked out for every case, so that they replace the earlier releases' at
+    # the timer pins: a level waits only while no hold-off of zero or expiry makes it effective,
+    # and WTR is the top request only below MS.
+    set waiting_levels {}
+    foreach index {0 1 2 3} level $levels {
+        lappend waiting_levels [gate andn waiting_level$index [set r[expr {21 + $index}]] $level]
+    }
+    set waiting [gate and4 waiting $enable [gate inv no_holdoff_zero $holdoff_zero] [gate inv no_holdoff_expired $holdoff_expired] \
+                     [gate or4 waiting_any {*}$waiting_levels]]
+    set wtr_needed [gate and2 wtr_needed $below_ms $top_wtr]
+    set holdoff_running [gate andn holdoff_running $r54 $r53]
+    set wtr_timer [gate andn wtr_timer $r53 $r54]
+    set timer_running [gate or2 timer_running $r54 $r53]
+    set start_holdoff [gate andn start_holdoff $holdoff_running $waiting]
+    set start_wtr [gate and3 start_wtr [gate inv not_waiting $waiting] $wtr_needed [gate inv wtr_idle $wtr_timer]]
+    set stop [gate and3 stop $timer_running [gate inv stop_not_waiting $waiting] [gate inv stop_no_wtr $wtr_needed]]
+    set start [gate or2 start $start_holdoff $start_wtr]
+    set kind1 [gate andn kind1 $start_holdoff [gate or2 kind1_set $start_wtr [gate andn kind1_kept $stop $r54]]]
+    set generation [gate xor2 generation $r52 $start]
+
     # State word at the bank and in the status register
     foreach {indexes value} [list 25 $request0 26 $request1 27 $request2 {29 30} $signal 31 $bridge 32 $tx0 33 $tx1 34 $tx2 \
-                                 52 $generation 54 $kind1 55 $tx_held 56 $map_held] {
+                                 55 $tx_held 56 $map_held] {
         set pins [bank_pins $bank $indexes]
         if {[llength $indexes] == 2 && [[lindex $pins 0] getNet] ne [[lindex $pins 1] getNet]} {
             foreach index $indexes pin $pins {
-                correct [list $pin] $data_select $value data$index
+                correct [list $pin] $data_select $value data$index $data_all
             }
         } else {
-            correct $pins $data_select $value data[lindex $indexes 0]
+            correct $pins $data_select $value data[lindex $indexes 0] $data_all
         }
     }
     foreach {index value} [list 25 $request0 26 $request1 27 $request2 29 $signal 30 $signal 31 $bridge 32 $tx0 33 $tx1 \
-                               34 $tx2 52 $generation 54 $kind1 55 $tx_held 56 $map_held] {
-        correct [list [[register [bit $unit.status_fields $index]] findITerm D]] $status_select $value status$index
+                               34 $tx2 55 $tx_held 56 $map_held] {
+        correct [list [[register [bit $unit.status_fields $index]] findITerm D]] $status_select $value status$index $status_all
     }
 
     # Output registers, the timer request and the pending count's steps
     foreach {index value} [list 0 $signal 3 $tx0 4 $tx1 5 $tx2] {
-        correct [list [[register [bit $unit.aps_update $index]] findITerm D]] $visit_select $value update$index
+        correct [list [[register [bit $unit.aps_update $index]] findITerm D]] $visit_select $value update$index $visit_all
     }
-    correct [list [[register [bit $unit.map_update 1]] findITerm D]] $open_select $signal map_selector
-    correct [list [[register [bit $unit.map_update 0]] findITerm D]] $open_select $bridge map_bridge
+    correct [list [[register [bit $unit.map_update 1]] findITerm D]] $open_select $signal map_selector $open_all
+    correct [list [[register [bit $unit.map_update 0]] findITerm D]] $open_select $bridge map_bridge $open_all
+
+    # Timer generation and kind in the state word and the status register, and the timer
+    # request, from the change's own results alone
+    foreach {index value} [list 52 $generation 54 $kind1] {
+        replace [bank_pins $bank $index] [gate andn timer_data$index $init $value] timer_data$index
+        set field [register [bit $unit.status_fields $index]]
+        replace [list [$field findITerm D]] [gate mux2 timer_status$index [register_q [bit $unit.status_fields $index]] $value $hit] \
+            timer_status$index
+    }
     foreach {index value} [list 11 $start 10 $stop 9 $kind1 7 $generation] {
-        correct [list [[register [bit $unit.timer_op $index]] findITerm D]] $below_ms $value timer$index
+        replace [list [[register [bit $unit.timer_op $index]] findITerm D]] [gate buf timer_op$index $value] timer_op$index
     }
-    correct [list [[register $unit.aps_valid] findITerm D]] $visit_select $tx_sent aps_valid
+    correct [list [[register $unit.aps_valid] findITerm D]] $visit_select $tx_sent aps_valid $visit_all
     foreach stream {0 1 2 3} free $stream_free {
         correct [list [[register [bit $unit.aps_busy $stream]] findITerm D]] [gate and2 busy_select$stream $below_ms $free] \
-            $tx_load aps_busy$stream
+            $tx_load aps_busy$stream [gate and2 busy_all$stream $corrected $free]
     }
-    correct [list [[register $unit.map_valid] findITerm D]] [gate andn map_select $map_valid $below_ms] $map_sent map_valid
-    correct [list [[register $unit.pending_rise] findITerm D]] $visit_select $count_up pending_rise
-    correct [list [[register $unit.pending_fall] findITerm D]] $visit_select $count_down pending_fall
+    correct [list [[register $unit.map_valid] findITerm D]] [gate andn map_select $map_valid $below_ms] $map_sent map_valid \
+        [gate andn map_all $map_valid $corrected]
+    correct [list [[register $unit.pending_rise] findITerm D]] $visit_select $count_up pending_rise $visit_all
+    correct [list [[register $unit.pending_fall] findITerm D]] $visit_select $count_down pending_fall $visit_all
 }
 
 # Identity register: bits 1:0 of ID read 3 (version 0x4C50_4303). Release 1.2 clears bit 0 and

@@ -9,10 +9,10 @@ set eco(lanes) {0 1 2 3 4 5 6 7}
 # Rounds that move the change's inner gates to the centre of their nets before legalization
 set eco(settle_rounds) 40
 
-# Delays of a two-level NAND switch and of a simple gate of the change at the slow corner, in ns, with which
-# each correction weighs the forms of taking Release 1.2's gate
-set eco(fold_mux_delay) 0.3
-set eco(fold_gate_delay) 0.25
+# Passes of settling and legalizing the inner gates, and the weight that draws each gate to the
+# place that the last legalization gave it
+set eco(place_passes) 3
+set eco(anchor_weight) 1.0
 
 # Setup margin that repair of the changed paths aims at on estimated wires, in ns
 set eco(setup_margin) 0.2
