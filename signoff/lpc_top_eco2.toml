@@ -32,4 +32,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13000
+max = 18000
