@@ -271,37 +271,55 @@ test-check-floorplan: $(CHECK_DEF)
 	done < tests/cases/floorplan_faults.expect; \
 	echo "$$(( $$(wc -l < tests/cases/floorplan_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
 
-# Continuous integration: sources and bench, the flow to the merged GDS, the early sign-off
-# check on the placed layout, and the floorplan and flow checks with their planted faults
+# Continuous integration: sources and benches of the three releases, the flow to the merged GDS,
+# the early sign-off check on the placed layout, the floorplan and flow checks with their planted
+# faults, both ECOs and the equivalence proofs. The sources and the layouts go side by side, each
+# step list in order, and the proofs of the ECOs, which read both, come last.
+CI_LOGS := build/ci
+CI_SOURCES := "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top" \
+    "testbench with the map clock watch:$(MAKE) bench" \
+    "testbench watches on planted faults:$(MAKE) test-bench" \
+    "testbench on the patched RTL:$(MAKE) eco-bench" \
+    "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco" \
+    "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
+    "changed testbench on Release 1.2's RTL, its bad input:$(MAKE) eco2-test-bench" \
+    "second ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco2.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco2"
+CI_LAYOUTS := "flow to the merged GDS:$(MAKE) final" \
+    "wiring budget of the placed layout:$(MAKE) budget" \
+    "wiring budget on faulty layouts:$(MAKE) test-budget" \
+    "early sign-off on the placed layout:$(MAKE) early" \
+    "floorplan targets:$(MAKE) check-floorplan" \
+    "floorplan check on planted faults:$(MAKE) test-check-floorplan" \
+    "routed flow:$(MAKE) check-flow" \
+    "flow check on planted faults:$(MAKE) test-check-flow" \
+    "equivalence of the final netlist and the RTL:$(MAKE) equivalence" \
+    "equivalence check on a planted fault:$(MAKE) test-equivalence" \
+    "ECO on the rebuilt routed database:$(MAKE) eco-layout" \
+    "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout"
+CI_LAST := "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence" \
+    "equivalence of the doubly changed netlist and its RTL:$(MAKE) eco2-equivalence" \
+    "doubly changed netlist against Release 1.2's RTL:$(MAKE) eco2-unequal"
+
+# Run a list of steps in order, each step's name on the log, the names of failed steps in a file
+ci_steps = for step in $(1); do \
+        echo "ci: $${step%%:*}"; \
+        $${step\#*:} || echo "$${step%%:*}" >> $(2); \
+    done
+
 ci:
-	@failed=""; \
-	for step in "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage" \
-	            "testbench with the map clock watch:$(MAKE) bench" \
-	            "testbench watches on planted faults:$(MAKE) test-bench" \
-	            "flow to the merged GDS:$(MAKE) final" \
-	            "wiring budget of the placed layout:$(MAKE) budget" \
-	            "wiring budget on faulty layouts:$(MAKE) test-budget" \
-	            "early sign-off on the placed layout:$(MAKE) early" \
-	            "floorplan targets:$(MAKE) check-floorplan" \
-	            "floorplan check on planted faults:$(MAKE) test-check-floorplan" \
-	            "routed flow:$(MAKE) check-flow" \
-	            "flow check on planted faults:$(MAKE) test-check-flow" \
-	            "equivalence of the final netlist and the RTL:$(MAKE) equivalence" \
-	            "equivalence check on a planted fault:$(MAKE) test-equivalence" \
-	            "ECO on the rebuilt routed database:$(MAKE) eco-layout" \
-	            "testbench on the patched RTL:$(MAKE) eco-bench" \
-	            "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage" \
-	            "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence" \
-	            "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout" \
-	            "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
-	            "changed testbench on Release 1.2's RTL, its bad input:$(MAKE) eco2-test-bench" \
-	            "second ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco2.toml --only lock,design,bench,mutants,coverage" \
-	            "equivalence of the doubly changed netlist and its RTL:$(MAKE) eco2-equivalence" \
-	            "doubly changed netlist against Release 1.2's RTL:$(MAKE) eco2-unequal"; do \
-	    echo "ci: $${step%%:*}"; \
-	    $${step#*:} || failed="$$failed; $${step%%:*}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed$${failed#;}"; exit 1; fi; echo "ci: every step passed"
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@touch $(CI_LOGS)/failed
+	@echo "ci: patched sources of both ECOs"
+	@$(MAKE) --no-print-directory eco-sources eco2-sources || echo "patched sources" >> $(CI_LOGS)/failed
+	@echo "ci: sources and layouts side by side, logs in $(CI_LOGS)"
+	@{ $(call ci_steps,$(CI_SOURCES),$(CI_LOGS)/failed); } > $(CI_LOGS)/sources.log 2>&1 & \
+	{ $(call ci_steps,$(CI_LAYOUTS),$(CI_LOGS)/failed); } > $(CI_LOGS)/layouts.log 2>&1 & \
+	wait
+	@cat $(CI_LOGS)/sources.log $(CI_LOGS)/layouts.log
+	@$(call ci_steps,$(CI_LAST),$(CI_LOGS)/failed)
+	@if [ -s $(CI_LOGS)/failed ]; then echo "ci: failed: $$(paste -sd ';' $(CI_LOGS)/failed)"; exit 1; fi; \
+	    echo "ci: every step passed"
 
 # Supply sources for sign-off's drop analysis, one at each bump, on the final layout's straps
 power-sources: $(FLOW_RESULTS)/8_final.def
