@@ -568,8 +568,10 @@ listed in the README.
      - None in the block, as M4-1. The interface page now also tells you to
        clear every stored exercise before you write the mode of either end. A
        latched exercise signal is proposed for the next change.
-     - Bench case model_mixed_modes checks what the block does; no model run of
-       this sequence
+     - Bench case model_mixed_modes checks what the block does. The model's
+       passing runs with writes keep an exercise stored across a write and did
+       not find this trace; whether the model does not reach it or the hand
+       trace is wrong was not settled.
      - open (operating rule)
    * - R4-2
      - An exercise written over a stored FS or MS-P replaces it, and the pair

@@ -880,3 +880,54 @@ and then clears its exercise, it follows the RR with NR/1, and this end holds
 DNR through its RR/1 and sends DNR/1, so both ends stay on protection. This was
 worked by hand from the two releases' rules; the model run above stops at its
 first case.
+
+The ECO
+~~~~~~~
+
+The script leaves Release 1.2's evaluation and corrections in place. Where no
+request at MS or above is local (no effective defect, and no command other than
+EXER or none), it evaluates the requests below MS again by the rules of the
+change, from registers alone: the read state word, the event and command
+registers and the timer flag, each taken through a buffer beside its register.
+Its results are worked out for each value of the late inputs (far-end
+acceptance, the WTR and DNR states, the exercise signal) and picked at the end,
+so that the lane loop keeps its timing. Each pin whose value can differ takes
+the result in one of four ways:
+
+* where Release 1.2 corrects the pin with a multiplexer (224 pins), the change
+  takes that multiplexer over: its select holds below MS and in Release 1.2's
+  own MS-W cases, whose results the change also gives, so the earlier releases'
+  value reaches the pin through that multiplexer alone;
+* where Release 1.2 clears the pin with a gate (40 pins), the change switches
+  that gate's input and holds its select off below MS;
+* the timer generation and kind in the state word and status register, and the
+  timer request (64 pins), are driven from the change's own results, which it
+  works out for every case;
+* request bit 2 at the bank and in the status register (16 pins) takes a switch
+  of two NAND levels in front.
+
+``ID`` bit 0 is set in the read data register on the cycle that takes a ring
+access to address 0, beside Release 1.2's correction of bits 1:0.
+
+The size of the change follows from the script. A lane gets about 530 gates:
+about 100 buffers take the registers that the change reads; about 80 decode
+the command, configuration, effective defects and far end of the visit; about
+220 work out the results below MS for each far end and state and pick them;
+about 40 give Release 1.2's MS-W cases, the selects and the timer; and about
+90 sit at the pins. Eight lanes and the identity correction give 4,249 gates,
+and repair of the changed paths adds up to about 20 % in buffers and sized
+cells, so the sign-off goal on cells added is 6,000. No start cell is removed
+or moved (goals 0). The change routes about 6,200 nets, and with the nets that
+the router opens around them the trial layout rerouted 15,731, so the goal on
+nets rerouted is 18,000.
+
+The inner gates are placed at the weighted centre of the pins that their nets
+join and legalized three times, each pass drawing a gate to the place that the
+last one gave it, because the lanes' fences are full where their registers and
+bank pins lie. Repair sizes and buffers only the new cells and their nets, with
+every start cell locked and every start net held. Start nets that the router
+takes round about (30 % and 60 um longer) are routed again. The flow's
+extraction reads the earlier releases' paths up to 0.1 ns slower than
+sign-off's, so the script prints its slack for reading and sign-off's slack
+check judges the layout. The trials are recorded in
+``runs/eco_exercise.rst``.

@@ -1,0 +1,108 @@
+Exercise and do-not-revert ECO
+==============================
+
+The change after Release 1.2 was built as a script on Release 1.2's routed
+database (``make eco2-layout``, ``eco2/eco.tcl`` and ``eco2/lane_change.tcl``).
+The trials below ran the script by hand on the routed database of Release 1.2
+rebuilt from fa0cab6's scripts, with 8 threads, and the figures are the
+script's own (the flow's extraction at the slow corner) unless a row names
+sign-off. Trials 23 and 21 ran the same inputs and gave the same figures, cell
+for cell.
+
+Equivalence first
+-----------------
+
+The change's gates were proved equal to the doubly patched RTL before any
+timing work, on the layout of trial 8, and again after each change of
+structure (trials 15, 26 and 27): every proof ended ``EQUIVALENT`` in 11 s or
+less with registers unpaired.
+
+What limited timing
+-------------------
+
+Release 1.2 left its own correction paths into the lanes' pending, busy and
+status registers with 0.1 to 0.4 ns of setup slack, and Release 1.1's paths
+into the same registers with 0.2 to 0.5 ns. Every trial read three limits:
+
+* the change's own paths, from the registers it reads through the evaluation
+  below MS to the pins, at first about 8 ns deep;
+* a gate of the change in series with those earlier paths, which costs 0.15 to
+  0.3 ns on a path that had less;
+* routing round the new cells, which lengthens start nets (registers' nets
+  that gain a tap, and neighbours that the router moves aside) and slows the
+  earlier paths by 0.1 to 0.4 ns with no gate of the change on them.
+
+The first was cured by working the results out for both values of the late
+inputs (far-end acceptance, the WTR and DNR states, the selector) and picking
+at the end, and by placing the inner gates between the pins that they join.
+The second was cured by taking Release 1.2's multiplexers over, with the
+change's select and value covering Release 1.2's own MS-W cases, so that the
+earlier value reaches the pin through that multiplexer alone, and by driving
+the timer pins from the change's own results for every case. The third was
+reduced by legalizing in passes that draw each gate back to the place it got,
+and by routing again the start nets that the router took round about.
+
+==========  ===============================================================  =========  ========  =======
+Trial       Change                                                           New cells  Setup ns  TNS ns
+==========  ===============================================================  =========  ========  =======
+1           Multiplexer at 44 pins a lane, repair moving start cells         4,404      -0.476    -14.33
+2           Start cells locked during repair                                 4,328      -1.397    -44.28
+3           Release 1.2's gate kept last, correction on one of its inputs    4,452      -1.168    -24.92
+4           Results for both values of far-end acceptance                    --         -1.058    -23.38
+5           Inner gates settled between their pins                           --         -0.206    -2.96
+8           NAND switch; start nets held as they are in repair               --         -0.299    -4.28
+9           Pending steps for both values of the selector                    --         -0.168    -2.32
+11          Start nets buffered by repair (not taken)                        --         -0.338    -7.46
+12          Switch input gate where the start net used to end                --         -0.239    -2.16
+14          Detoured start nets routed again                                 --         -0.213    -2.87
+15          Results by state (WTR, DNR, neither) picked last                 --         -0.294    -4.74
+21          Three passes of settling and legalizing                          5,180      -0.121    -1.48
+26          Release 1.2's multiplexers taken over                            5,048      -0.289    -0.66
+27          Timer pins from the change's results                             5,000      -0.088    -0.34
+==========  ===============================================================  =========  ========  =======
+
+Sign-off's slack check on the layouts of trials 12, 21 and 27 read -0.155,
+-0.079 and +0.009 ns of setup (hold +0.068, +0.068, +0.067 ns); its extraction
+reads these paths up to 0.1 ns faster than the flow's. The script therefore
+prints its own slack for reading, and sign-off's check judges the layout.
+
+Trials that were not taken
+--------------------------
+
+* Repair free to buffer start nets (trial 11): it took more from Release 1.2's
+  paths than it gave back.
+* Repair free to size start cells where they stand (trials 17, 18, 20):
+  legalization inside repair moved about a thousand start cells, and some that
+  were put back overlapped others, so the placement check failed. A stage of the
+  script's own that sized gates of the missing paths into free sites (trials 23,
+  24) gained nothing and moved flipped cells.
+* New cells kept out of the fences (trial 19): 4,699 of 4,969 cells landed more
+  than 50 um from where they were put.
+* A multiplexer in place of the NAND switch wherever slack was ample (trial 25):
+  -0.277 ns.
+
+Placement of the new cells
+--------------------------
+
+The first legalization moved 1,133 to 1,330 of the new cells more than 50 um,
+because the lanes' fences are full where their registers and bank pins are. Two
+more passes, each drawing a gate to the place that the last legalization gave
+it, left 208 to 236 cells over 50 um (trial 21 on).
+
+Figures of the final trial
+--------------------------
+
+Trial 27 added 4,249 gates (224 multiplexers of Release 1.2 taken over, 40 of
+its clearing gates switched, 16 pins switched in front, 64 pins driven by the
+change alone, about 100 taps a lane), and repair made that 5,000. No start cell
+was moved, removed or resized. The script routed 6,212 nets, and sign-off's
+frozen check counted 15,731 rerouted (frozen 6 of 6). Equivalence with the
+doubly patched RTL was proved.
+
+What was not done
+-----------------
+
+Which start nets the router detours, and by how much, changed from trial to
+trial with the new wiring; the script routes again only those that grew by 30 %
+and 60 um. Whether a start net left wholly unrouted until the new nets are in
+would fare better was not tried.
