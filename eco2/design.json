@@ -65,8 +65,7 @@
             "+test=malformed",
             "+test=ring",
             "+test=resets",
-            "+test=manual",
-            "+test=exercise"
+            "+test=protection"
         ]
     },
     "spec": "doc/interface.rst",

@@ -278,6 +278,19 @@ for {set pass 2} {$pass <= $eco(place_passes)} {incr pass} {
     legalize_new_cells
 }
 
+# Ends that miss setup on a path with no new cell
+proc start_only_ends {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+        set new 0
+        foreach point [get_property $path points] {
+            if {[string match "eco2_*" [get_full_name [get_property $point pin]]]} { set new 1; break }
+        }
+        if {!$new} { lappend ends [get_property $path endpoint] }
+    }
+    return $ends
+}
+
 # Repair the changed paths: size and buffer the new cells and the nets that they drive, with
 # every cell and net of the start held as it is and where it is, then legalize what repair
 # added. Repair that buffered start nets, or sized start cells where they stand, took more
@@ -298,10 +311,17 @@ proc repair_changed_paths {when} {
         $inst setDoNotTouch 1
     }
     puts "eco: $when, before repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+
+    # Keep from repair the ends whose worst path holds no new cell, which it cannot mend: it
+    # takes back all its work where such an end stays the worst
+    set unmendable [start_only_ends]
+    if {[llength $unmendable]} { set_false_path -to $unmendable }
     repair_design -slew_margin $::eco(slew_margin) -cap_margin $::eco(slew_margin)
     repair_timing -setup -setup_margin $::eco(setup_margin)
     repair_timing -hold -setup_margin $::eco(setup_margin) -hold_margin $::eco(hold_margin)
-    puts "eco: $when, after repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+    if {[llength $unmendable]} { unset_path_exceptions -to $unmendable }
+    puts "eco: $when, after repair, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]],\
+          [llength $unmendable] ends with no new cell on their worst path kept from repair"
     puts "eco: $when, [restore_start_cells] start cells that repair moved put back"
     foreach {inst status} $locked {
         $inst setPlacementStatus $status
@@ -387,6 +407,79 @@ for {set round 1} {$round <= $eco(rounds) && ([sta::worst_slack -max] < 0 || [st
     set places_routed [cell_places]
     global_route -start_incremental
     repair_changed_paths "round $round on extracted wires"
+    set rerouted [lsort -unique [concat $rerouted [route_changed_nets $pins_routed $places_routed]]]
+    read_extraction
+}
+
+# Where an earlier release's path with no new cell on it still misses, the new wires beside its
+# nets have slowed it. Size up, where they stand (same origin and orientation), its gates that
+# drive long wires, where the row and fence have room for the larger cell, then route their nets
+# again.
+proc fits_where_it_stands {inst} {
+    set box [$inst getBBox]
+    set in_row 0
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} { set in_row 1 }
+    }
+    if {!$in_row} { return 0 }
+    foreach other [dict get $::row_cells [$box yMin]] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]} { return 0 }
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        set inside 0
+        foreach fence [[$group getRegion] getBoundaries] {
+            if {[$fence xMin] <= [$box xMin] && [$box xMax] <= [$fence xMax] && [$fence yMin] <= [$box yMin] && [$box yMax] <= [$fence yMax]} { set inside 1 }
+        }
+        if {!$inside} { return 0 }
+    }
+    return 1
+}
+proc size_up_start_paths {} {
+    set ::row_cells {}
+    foreach inst [$::block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} continue
+        dict lappend ::row_cells [[$inst getBBox] yMin] $inst
+    }
+    set sized 0
+    foreach end [start_only_ends] {
+        set path [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+            if {$inst eq "NULL" || ![dict exists $::places_before [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(sg13g2_(?:buf|inv|and|or|nand|nor|xor|xnor|mux|a2|o2)[a-z0-9]*_)([0-9]+)$} $master -> stem size]} continue
+            set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+            if {[[$net getWire] getLength] < $::eco(size_wire_dbu)} continue
+            set location [$inst getLocation]
+            foreach larger [lmap step {2 4 8} {expr {$step > $size ? "$stem$step" : [continue]}}] {
+                set candidate [[ord::get_db] findMaster $larger]
+                if {$candidate eq "NULL"} continue
+                $inst swapMaster $candidate
+                $inst setLocation {*}$location
+                if {[fits_where_it_stands $inst]} {
+                    incr sized
+                    break
+                }
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                $inst setLocation {*}$location
+            }
+        }
+    }
+    return $sized
+}
+for {set round 1} {$round <= $eco(size_rounds) && [sta::worst_slack -max] < 0} {incr round} {
+    set pins_routed [net_pins]
+    set places_routed [cell_places]
+    global_route -start_incremental
+    puts "eco: sizing round $round, setup [format %.3f [sta::worst_slack -max]], [size_up_start_paths] start gates sized up where they stand"
+    check_placement -verbose
     set rerouted [lsort -unique [concat $rerouted [route_changed_nets $pins_routed $places_routed]]]
     read_extraction
 }

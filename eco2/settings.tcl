@@ -34,6 +34,11 @@ set eco(route_passes) 3
 set eco(detour_share) 0.3
 set eco(detour_dbu) 60000
 
+# Rounds of sizing up, where they stand, the gates of earlier releases' paths that still miss,
+# and the least wire length (database units) that such a gate must drive
+set eco(size_rounds) 3
+set eco(size_wire_dbu) 100000
+
 # Rounds of repair on the extracted layout, each followed by routing and extraction, while a
 # changed path misses
 set eco(rounds) 4
