@@ -295,7 +295,8 @@ CI_LAYOUTS := "flow to the merged GDS:$(MAKE) final" \
     "equivalence of the final netlist and the RTL:$(MAKE) equivalence" \
     "equivalence check on a planted fault:$(MAKE) test-equivalence" \
     "ECO on the rebuilt routed database:$(MAKE) eco-layout" \
-    "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout"
+    "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout" \
+    "second ECO's script without the wire-estimate hook, its bad input:$(MAKE) eco2-test-guard"
 CI_LAST := "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence" \
     "equivalence of the doubly changed netlist and its RTL:$(MAKE) eco2-equivalence" \
     "doubly changed netlist against Release 1.2's RTL:$(MAKE) eco2-unequal"

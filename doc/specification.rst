@@ -925,8 +925,13 @@ The inner gates are placed at the weighted centre of the pins that their nets
 join and legalized three times, each pass drawing a gate to the place that the
 last one gave it, because the lanes' fences are full where their registers and
 bank pins lie. Repair sizes and buffers only the new cells and their nets, with
-every start cell locked and every start net held. Start nets that the router
-takes round about (30 % and 60 um longer) are routed again. The flow's
+every start cell locked and every start net held, and ends whose worst path
+holds no new cell are kept from it, since it cannot mend them. Start nets that
+the router takes round about (30 % and 60 um longer) are routed again. Where an
+earlier release's path with no new cell still misses, because new wires beside
+its long nets slow it, its gates that drive over 100 um of wire are sized up
+where they stand, if the row and fence have room; this sizes a few start cells,
+and the frozen check keeps their places. The flow's
 extraction reads the earlier releases' paths up to 0.1 ns slower than
 sign-off's, so the script prints its slack for reading and sign-off's slack
 check judges the layout. The trials are recorded in

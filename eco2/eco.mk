@@ -12,7 +12,7 @@ ECO2_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 ECO2_TB_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("eco2/design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 
 .PHONY: eco2-sources eco2-synth eco2-layout eco2-bench eco2-equivalence eco2-unequal eco2-views eco2-signoff-command \
-    eco2-signoff-checks eco-model eco-model-mutants
+    eco2-signoff-checks eco-model eco-model-mutants eco2-test-guard eco2-groups
 
 # Copies of the RTL, model, bench and protocol models with Release 1.2's patches and then this
 # change's applied
@@ -45,6 +45,34 @@ $(ECO2_RESULTS)/8_final.odb: $(STAMPS)/eco2_layout.sum
 	    | tee $(ECO2_LOGS)/eco_gds.log $(PROGRESS)
 $(ECO2_RESULTS)/8_final.def $(ECO2_RESULTS)/8_final.gds: $(ECO2_RESULTS)/8_final.odb
 eco2-layout: $(ECO2_RESULTS)/8_final.odb
+
+# Post-route slack of the lane loop and the lane's output, pending and status flops on Release
+# 1.2's and Release 1.3's layouts, each with the flow's extraction that its ECO wrote
+ECO2_GROUPS := $(ECO2_DIR)/groups
+eco2-groups: $(ECO2_RESULTS)/8_final.odb
+	@mkdir -p $(ECO2_GROUPS)
+	@for release in 1.2:$(ECO_RESULTS) 1.3:$(ECO2_RESULTS); do \
+	    results=$${release#*:}; name=release_$${release%%:*}; \
+	    rm -f $(ECO2_GROUPS)/$$name.rpt; \
+	    GROUPS_DB=$$results/8_final.odb GROUPS_SPEF=$$results/8_final GROUPS_REPORT=$(ECO2_GROUPS)/$$name.rpt \
+	        $(LAYOUT) -log $(ECO2_GROUPS)/$$name.log eco2/groups.tcl > /dev/null 2>&1 \
+	        && test -s $(ECO2_GROUPS)/$$name.rpt \
+	        || { echo "eco2: FAIL groups of $$name, see $(ECO2_GROUPS)/$$name.log"; exit 1; }; \
+	    echo "Release $${release%%:*} ($$results/8_final.odb)"; cat $(ECO2_GROUPS)/$$name.rpt; \
+	done
+
+# The script must refuse to run without the wire-estimate hook that make exports, since a run
+# without it gives another layout. Its bad input: the script run with the hook unset.
+eco2-test-guard:
+	@rm -rf $(ECO2_DIR)/guard
+	@mkdir -p $(ECO2_DIR)/guard
+	@if env -u FLOW_HOOK_ESTIMATE ECO_START=$(ECO_RESULTS)/8_final.odb ECO_RESULTS=$(ECO2_DIR)/guard \
+	    ECO_REPORTS=$(ECO2_DIR)/guard $(LAYOUT) -log $(ECO2_DIR)/guard/eco.log eco2/eco.tcl \
+	    > $(ECO2_DIR)/guard/out 2>&1; then echo "eco2: FAIL the script ran without the wire-estimate hook"; exit 1; fi
+	@grep -q "no wire-estimate hook" $(ECO2_DIR)/guard/out \
+	    || { echo "eco2: FAIL the script stopped without the hook, but not at its guard:"; tail -5 $(ECO2_DIR)/guard/out; exit 1; }
+	@test ! -e $(ECO2_DIR)/guard/8_final.odb || { echo "eco2: FAIL a database was written without the hook"; exit 1; }
+	@echo "eco2: PASS the script refuses to run without the wire-estimate hook"
 
 # Testbench on the doubly patched RTL, with the patched model and bench
 eco2-bench: eco2-sources

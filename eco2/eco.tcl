@@ -5,6 +5,12 @@ source flow/settings/route.tcl
 source flow/plan.tcl
 source eco2/settings.tcl
 source eco2/lane_change.tcl
+# The change was closed with the flow's wire-estimate hook, which flow/timing.tcl sources only when
+# FLOW_HOOK_ESTIMATE names it; without it, placement and repair price wires otherwise and give another
+# layout (Release 1.3 trial record, Hand trials and make). Refuse to run without it.
+if {![info exists ::env(FLOW_HOOK_ESTIMATE)] || ![file readable $::env(FLOW_HOOK_ESTIMATE)]} {
+    error "eco: no wire-estimate hook (FLOW_HOOK_ESTIMATE unset or unreadable); run make eco2-layout"
+}
 set start $::env(ECO_START)
 set results $::env(ECO_RESULTS)
 set reports $::env(ECO_REPORTS)

@@ -59,12 +59,43 @@ Trial       Change                                                           New
 21          Three passes of settling and legalizing                          5,180      -0.121    -1.48
 26          Release 1.2's multiplexers taken over                            5,048      -0.289    -0.66
 27          Timer pins from the change's results                             5,000      -0.088    -0.34
+28, make    As 27, with make's wire estimates (see below)                    4,474      -0.209    -2.33
+29, make    Ends with no new cell on their worst path kept from repair       4,474      -0.172    -0.17
+30, make    Gates of such a path sized up where they stand                   4,474      +0.028    0.00
 ==========  ===============================================================  =========  ========  =======
 
 Sign-off's slack check on the layouts of trials 12, 21 and 27 read -0.155,
 -0.079 and +0.009 ns of setup (hold +0.068, +0.068, +0.067 ns); its extraction
 reads these paths up to 0.1 ns faster than the flow's. The script therefore
 prints its own slack for reading, and sign-off's check judges the layout.
+
+Hand trials and make
+--------------------
+
+Trials 1 to 27 ran the script by hand. Make exports the flow's hooks, and the
+one for wire estimates prices estimated wires by the extraction rules, so a
+build by make placed and repaired the change differently from the hand trials
+from the first repair on (placement repair ended at +0.001 ns against -0.806 ns
+by hand). The layout that CI built at b9127ab, the script of trial 27, read
+-0.098 ns at sign-off, on Release 1.1's path from the lanes' event buffers to the
+sweep clock gate, which no gate of the change touches: the new wires beside its
+long nets had slowed it by 0.26 ns. Repair then took back all its work in each
+round (``The repair is taken back ... it ended worse than it began``), because
+that end stayed the worst. Trials 28 to 30 therefore ran with make's
+settings. The script now keeps such ends from repair (trial 29) and sizes up,
+where they stand, the gates of those paths that drive long wires (trial 30: four
+gates, among them a ``sg13g2_buf_1`` and an ``sg13g2_or4_1`` that drive 455 um
+and 374 um).
+
+The hook is loaded only when make exports its name, and the layout scripts
+went on without it unawares. Release 1.3's script therefore stops at its start
+when the hook is not set (``make eco2-test-guard`` runs it so, as its bad input,
+and expects that stop; it is a step of CI). The same difference between hand
+runs and make is the likely cause of the spread of Release 1.2's hand trials
+(3,105 to 3,339 cells); those trials were not repeated to show it, and Release
+1.2's script stays as it was released. Trials 21 and 23, by hand with the same settings,
+gave the same figures, and builds by make are compared under Release 1.3's
+record.
 
 Trials that were not taken
 --------------------------
@@ -92,12 +123,13 @@ it, left 208 to 236 cells over 50 um (trial 21 on).
 Figures of the final trial
 --------------------------
 
-Trial 27 added 4,249 gates (224 multiplexers of Release 1.2 taken over, 40 of
+Trial 30 added 4,249 gates (224 multiplexers of Release 1.2 taken over, 40 of
 its clearing gates switched, 16 pins switched in front, 64 pins driven by the
-change alone, about 100 taps a lane), and repair made that 5,000. No start cell
-was moved, removed or resized. The script routed 6,212 nets, and sign-off's
-frozen check counted 15,731 rerouted (frozen 6 of 6). Equivalence with the
-doubly patched RTL was proved.
+change alone, about 100 taps a lane), repair made that 4,474, and four start
+gates were sized up where they stand. No start cell was moved or removed. The
+sign-off figures of the release build are in ``runs/release_1_3_signoff.rst``.
+Trial 27's layout, checked by sign-off's frozen check, kept all six items and
+counted 15,731 nets rerouted, which sized the goal.
 
 What was not done
 -----------------
