@@ -444,12 +444,31 @@ proc fits_where_it_stands {inst} {
     }
     return 1
 }
-proc size_up_start_paths {} {
+proc index_rows {} {
     set ::row_cells {}
     foreach inst [$::block getInsts] {
         if {![$inst isPlaced] || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} continue
         dict lappend ::row_cells [[$inst getBBox] yMin] $inst
     }
+}
+# Size up a start gate where it stands, to the next size that fits; 1 if it was sized
+proc size_up {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv|and|or|nand|nor|xor|xnor|mux|a2|o2)[a-z0-9]*_)([0-9]+)$} $master -> stem size]} { return 0 }
+    set location [$inst getLocation]
+    foreach larger [lmap step {2 4 8} {expr {$step > $size ? "$stem$step" : [continue]}}] {
+        set candidate [[ord::get_db] findMaster $larger]
+        if {$candidate eq "NULL"} continue
+        $inst swapMaster $candidate
+        $inst setLocation {*}$location
+        if {[fits_where_it_stands $inst]} { return 1 }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation {*}$location
+    }
+    return 0
+}
+proc size_up_start_paths {} {
+    index_rows
     set sized 0
     foreach end [start_only_ends] {
         set path [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
@@ -458,28 +477,96 @@ proc size_up_start_paths {} {
             if {[get_property $pin direction] ne "output"} continue
             set inst [$::block findInst [get_full_name [get_property $pin instance]]]
             if {$inst eq "NULL" || ![dict exists $::places_before [$inst getName]]} continue
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(sg13g2_(?:buf|inv|and|or|nand|nor|xor|xnor|mux|a2|o2)[a-z0-9]*_)([0-9]+)$} $master -> stem size]} continue
             set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
             if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
             if {[[$net getWire] getLength] < $::eco(size_wire_dbu)} continue
-            set location [$inst getLocation]
-            foreach larger [lmap step {2 4 8} {expr {$step > $size ? "$stem$step" : [continue]}}] {
-                set candidate [[ord::get_db] findMaster $larger]
-                if {$candidate eq "NULL"} continue
-                $inst swapMaster $candidate
-                $inst setLocation {*}$location
-                if {[fits_where_it_stands $inst]} {
-                    incr sized
-                    break
-                }
-                $inst swapMaster [[ord::get_db] findMaster $master]
-                $inst setLocation {*}$location
-            }
+            incr sized [size_up $inst]
         }
     }
     return $sized
 }
+
+# Start nets that the change's wires slowed to within the margin of the slew limit: the worst
+# slew at a pin of the net against the settings' figure, the lower one at an SRAM pin
+proc slow_start_nets {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $::pins_before [$net getName]]} continue
+        set driver ""
+        set over 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set inst [$iterm getInst]
+            set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {![string is double -strict $slew]} continue
+            set limit [expr {[[$inst getMaster] getType] eq "BLOCK" ? $::eco(macro_slew) : $::eco(start_slew)}]
+            if {$slew > $limit} { set over 1 }
+        }
+        if {$over && $driver ne "" && ![regexp {^clk} [$driver getName]]} { lappend found $net $driver }
+    }
+    return $found
+}
+
+# Mend each such net: size its driver up where it stands if that is a start gate and the row and
+# fence have room, else put a buffer of the change halfway between the driver and its loads,
+# which then drives them
+proc mend_slow_nets {} {
+    index_rows
+    set sized 0
+    set split 0
+    foreach {net driver} [slow_start_nets] {
+        if {[dict exists $::places_before [$driver getName]] && [size_up $driver]} {
+            incr sized
+            continue
+        }
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found driver_x driver_y
+                if {!$found} { lassign [$driver getLocation] driver_x driver_y }
+                continue
+            }
+            lappend loads $iterm
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $loads]
+        set name "eco2_slew_split[incr ::eco_splits]"
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::eco(split_buffer)] $name]
+        set output [odb::dbNet_create $::block ${name}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {round(($driver_x + $sum_x / $count) / 2.0)}] [expr {round(($driver_y + $sum_y / $count) / 2.0)}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    return [list $sized $split]
+}
+set eco_splits 0
+set pins_routed [net_pins]
+set places_routed [cell_places]
+global_route -start_incremental
+lassign [mend_slow_nets] sized split
+puts "eco: start nets near the slew limit: $sized drivers sized up where they stand, $split nets split by a buffer"
+if {$split} { legalize_new_cells }
+check_placement -verbose
+set rerouted [lsort -unique [concat $rerouted [route_changed_nets $pins_routed $places_routed]]]
+read_extraction
+puts "eco: after mending slow nets, setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]],\
+      [expr {[llength [slow_start_nets]] / 2}] start nets still near the slew limit"
+
+# Then size up the gates of earlier releases' paths that still miss, as above
 for {set round 1} {$round <= $eco(size_rounds) && [sta::worst_slack -max] < 0} {incr round} {
     set pins_routed [net_pins]
     set places_routed [cell_places]

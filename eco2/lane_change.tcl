@@ -71,17 +71,55 @@ proc register {name} {
     error "eco: no register $name"
 }
 
-# Output of a register through a buffer of the change beside it. The buffer keeps the change's
-# wires off the register's own net, whose paths belong to the earlier releases, and keeps its
-# smallest size, which loads that net least.
+# Output of a register through a buffer of the change, one for each register however many lanes
+# read it. The buffer keeps the change's wires off the register's own net, whose paths belong to
+# the earlier releases, and keeps its smallest size, which loads its source least. Its source is
+# Release 1.2's buffer of that register where there is one with room, so that the register's
+# own net, often long, keeps its pins and its wire; else the register's net, where it has room
+# under the Liberty's fanout limit; else another buffer of that net with room.
 proc register_q {name} {
+    if {[dict exists $::eco_register_taps $name]} { return [dict get $::eco_register_taps $name] }
     set tap "tap[incr ::eco_taps]"
-    set net [gate buf $tap [[[register $name] findITerm Q] getNet]]
+    set net [gate buf $tap [tap_source [[[register $name] findITerm Q] getNet]]]
     edge $tap
     lappend ::eco_fixed_size [[ord::get_db_block] findInst "eco2_$::eco_unit\_$tap"]
+    dict set ::eco_register_taps $name $net
     return $net
 }
 set eco_taps 0
+set eco_register_taps {}
+
+proc sink_count {net} {
+    return [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+}
+proc tap_source {net} {
+    set earlier {}
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [sink_count $output] >= $::eco(max_fanout)} continue
+        if {[regexp {^eco_[a-z]+[0-9]*_tap[0-9]+$} [$inst getName]]} {
+            lappend earlier [list [sink_count $output] $output]
+        } else {
+            lappend others [list [sink_count $output] $output]
+        }
+    }
+    if {[llength $earlier]} { return [lindex [lsort -integer -index 0 $earlier] 0 1] }
+    if {[sink_count $net] < $::eco(max_fanout)} { return $net }
+    if {[llength $others]} { return [lindex [lsort -integer -index 0 $others] 0 1] }
+    error "eco: [$net getName] has no room for a tap under the fanout limit"
+}
+
+# A start net that is no register's output, through a buffer of the change beside its driver, so
+# that the net keeps its length. Repair may size this buffer, which drives the change's wires.
+proc net_q {net name} {
+    set tapped [gate buf $name $net]
+    edge $name
+    return $tapped
+}
 
 # Bit of a vector register, as synthesis names it
 proc bit {name index} {
@@ -476,7 +514,7 @@ proc change_lane {lane} {
     set tx_load [gate mux2 tx_load [gate and2 tx_load0 $tx_kept $visit] $visit $tx_change]
     set map_held [gate mux2 map_held [gate and2 map_held0 $map_pending0 $map_valid] [gate and2 map_held1 $map_pending1 $map_valid] $signal]
     set map_sent [gate mux2 map_sent [gate and2 map_sent0 $map_pending0 $visit] [gate and2 map_sent1 $map_pending1 $visit] $signal]
-    set recheck [[$bank findITerm "A_DIN\[57\]"] getNet]
+    set recheck [net_q [[$bank findITerm "A_DIN\[57\]"] getNet] recheck]
     set pending_old [gate or3 pending_old $r55 $r56 $r57]
     set held_tx [list [gate andn tx_held0_copy $aps_free $tx_kept] [gate inv tx_held1_copy $aps_free]]
     set held_map [list [gate and2 map_held0_copy $map_pending0 $map_valid] [gate and2 map_held1_copy $map_pending1 $map_valid]]

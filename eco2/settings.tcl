@@ -39,6 +39,18 @@ set eco(detour_dbu) 60000
 set eco(size_rounds) 3
 set eco(size_wire_dbu) 100000
 
+# Fanout limit of the Liberty, which a register's tap must leave room for
+set eco(max_fanout) 8
+
+# Slew, in ns on the flow's extraction, above which a start gate whose net the change's wires
+# slowed is sized up where it stands: the limit is 1.0 ns, and sign-off's extraction read up to
+# 3% more than the flow's on these nets. At an SRAM pin the limit is 0.595 ns at the slow corner.
+set eco(start_slew) 0.9
+set eco(macro_slew) 0.5
+
+# Buffer that splits a start net whose driver has no room to grow
+set eco(split_buffer) sg13g2_buf_2
+
 # Rounds of repair on the extracted layout, each followed by routing and extraction, while a
 # changed path misses
 set eco(rounds) 4
