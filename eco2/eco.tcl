@@ -577,6 +577,59 @@ for {set round 1} {$round <= $eco(size_rounds) && [sta::worst_slack -max] < 0} {
     read_extraction
 }
 
+# Trunk nets that the router narrowed. Routing beside a trunk, the router may take up a stretch
+# of it and lay it again at the default width, far from any pin, which the trunk rule does not
+# allow (Release 1.1's clock trunks on Metal4 and Metal5). Such a trunk routed again alone
+# takes its rule's width again. A narrow piece counts here where it lies on the clock layers
+# farther than the settings' reach from every pin of its net.
+proc narrowed_trunks {} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [expr {round($::route(trunk_width) * $units)}]
+    set reach [expr {round($::eco(trunk_reach) * $units)}]
+    set layers [split [string map {- " "} $::route(clock_layers)]]
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin [$net getWire]
+        set narrowed 0
+        while {!$narrowed && [$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} continue
+            if {min([$shape getDX], [$shape getDY]) >= $width} continue
+            set far 1
+            foreach pin $pins {
+                lassign $pin x0 y0 x1 y1
+                set gap [expr {max($x0 - [$shape xMax], [$shape xMin] - $x1, $y0 - [$shape yMax], [$shape yMin] - $y1, 0)}]
+                if {$gap <= $reach} { set far 0; break }
+            }
+            set narrowed $far
+        }
+        if {$narrowed} { lappend found $net }
+    }
+    return $found
+}
+for {set round 1} {$round <= $eco(trunk_rounds)} {incr round} {
+    set narrowed [narrowed_trunks]
+    puts "eco: trunk round $round, [llength $narrowed] trunk nets narrowed by the router"
+    if {![llength $narrowed]} break
+    global_route -start_incremental
+    foreach net $narrowed {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+    }
+    global_route -end_incremental
+    detailed_route_clean
+}
+set rerouted [lsort -unique $rerouted]
+if {[llength [narrowed_trunks]]} { error "eco: [llength [narrowed_trunks]] trunk nets still narrowed by the router" }
+read_extraction
+
 # List the new, resized, moved and removed cells
 set places_after [cell_places]
 set changes {}

@@ -51,6 +51,12 @@ set eco(macro_slew) 0.5
 # Buffer that splits a start net whose driver has no room to grow
 set eco(split_buffer) sg13g2_buf_2
 
+# Trunk nets narrowed by the router are routed again, in at most this many rounds. A narrow piece
+# of a trunk counts farther than this reach, in um, from every pin of its net: pin access may
+# narrow a trunk within 2 um of a cell pin and about 3.9 um of a macro pin.
+set eco(trunk_rounds) 3
+set eco(trunk_reach) 4.0
+
 # Rounds of repair on the extracted layout, each followed by routing and extraction, while a
 # changed path misses
 set eco(rounds) 4
