@@ -888,7 +888,12 @@ The script leaves Release 1.2's evaluation and corrections in place. Where no
 request at MS or above is local (no effective defect, and no command other than
 EXER or none), it evaluates the requests below MS again by the rules of the
 change, from registers alone: the read state word, the event and command
-registers and the timer flag, each taken through a buffer beside its register.
+registers and the timer flag, each taken through one buffer for all lanes. That
+buffer takes its input from Release 1.2's buffer of the register where there is
+one, so that the register's own net, often several hundred micrometres long,
+keeps its pins and its wire; else from the register, where its net stays within
+the Liberty's fanout limit of 8. The bank data pin that the pending steps read
+(bit 57) is taken through a buffer beside its driver.
 Its results are worked out for each value of the late inputs (far-end
 acceptance, the WTR and DNR states, the exercise signal) and picked at the end,
 so that the lane loop keeps its timing. Each pin whose value can differ takes
@@ -914,7 +919,7 @@ about 100 buffers take the registers that the change reads; about 80 decode
 the command, configuration, effective defects and far end of the visit; about
 220 work out the results below MS for each far end and state and pick them;
 about 40 give Release 1.2's MS-W cases, the selects and the timer; and about
-90 sit at the pins. Eight lanes and the identity correction give 4,249 gates,
+90 sit at the pins. Eight lanes and the identity correction give 4,243 gates,
 and repair of the changed paths adds up to about 20 % in buffers and sized
 cells, so the sign-off goal on cells added is 6,000. No start cell is removed
 or moved (goals 0). The change routes about 6,200 nets, and with the nets that
@@ -931,7 +936,12 @@ the router takes round about (30 % and 60 um longer) are routed again. Where an
 earlier release's path with no new cell still misses, because new wires beside
 its long nets slow it, its gates that drive over 100 um of wire are sized up
 where they stand, if the row and fence have room; this sizes a few start cells,
-and the frozen check keeps their places. The flow's
+and the frozen check keeps their places. Start nets whose slew the new wires
+beside them raised above 0.9 ns on the flow's extraction (0.5 ns at an SRAM
+pin), against the limit of 1.0 ns, get the same sizing, or, where the driver has
+no room, a buffer halfway between the driver and its loads. Last, every trunk
+net that the router narrowed beside the new wires, away from its pins, is
+routed again alone, which gives it its rule's width. The flow's
 extraction reads the earlier releases' paths up to 0.1 ns slower than
 sign-off's, so the script prints its slack for reading and sign-off's slack
 check judges the layout. The trials are recorded in

@@ -62,6 +62,8 @@ Trial       Change                                                           New
 28, make    As 27, with make's wire estimates (see below)                    4,474      -0.209    -2.33
 29, make    Ends with no new cell on their worst path kept from repair       4,474      -0.172    -0.17
 30, make    Gates of such a path sized up where they stand                   4,474      +0.028    0.00
+31, make    One tap a register, from Release 1.2's; slow start nets mended   4,832      +0.017    0.00
+32, make    Trunk nets that the router narrowed routed again                 4,832      +0.017    0.00
 ==========  ===============================================================  =========  ========  =======
 
 Sign-off's slack check on the layouts of trials 12, 21 and 27 read -0.155,
@@ -97,6 +99,76 @@ runs and make is the likely cause of the spread of Release 1.2's hand trials
 gave the same figures, and builds by make are compared under Release 1.3's
 record.
 
+Electrical check of trial 30
+----------------------------
+
+The whole ``make signoff`` on a clean clone of 96cbd7d built trial 30's layout
+(the DEF that the hand trial gave, SHA-256 2580fe59afdef040). Releases 1.1 and
+1.2 passed every check there, and Release 1.1's project checks passed 12 of 12,
+but sign-off's electrical check failed on the changed layout, 9 of 19 items;
+its other checks that had run by then passed (slack 39 of 39, frozen 6 of 6).
+The run was stopped there. The misses, read from sign-off's reports and the
+flow's extraction of both layouts:
+
+* Fanout of ``u_sweep.access_index[8]`` 16 and ``[7]`` 11, against 8: each lane
+  put its own buffer on these shared registers, and ``[8]`` already drove 8
+  pins. ``slot_command[0]`` of lane 1 drove 8 pins before its buffer (9).
+* Slew at the data pin 57 of the state banks of lanes 1, 3 and 5, up to
+  0.872 ns at the slow corner against the SRAM's 0.595 ns: the pending steps'
+  four gates hung on the bank's data net, which grew from 14 um to 480 um on a
+  ``sg13g2_buf_1``.
+* Data slew over 1.0 ns at 8 pins. ``rd_data[9]`` of lane 6 (1.069 ns): a buffer
+  on the register's net made the router route the whole net again, 542 um to
+  673 um. Three ``sg13g2_nand4_1`` nets of lane 6's event logic (1.02 to
+  1.03 ns), which the change neither loads nor routes: the new wires beside them
+  raised their capacitance.
+
+Trial 31 therefore takes one buffer for each register, whatever lanes read it,
+and feeds it from Release 1.2's buffer of that register where there is one, so
+that the register's own net keeps its pins and its wire; else from the register
+within the fanout limit of 8. The bank data net gets a buffer beside its driver.
+After routing, every start net whose worst slew is over 0.9 ns on the flow's
+extraction (0.5 ns at an SRAM pin) has its driver sized up where it stands, or,
+where it is a register or the row has no room, as for all eight nets found
+(one register, seven gates), a ``sg13g2_buf_2`` halfway between the driver and
+its loads. Sign-off's checks of timing,
+electrical, frozen, goals' layout figures, routing, antennas and equivalence on
+trial 31's layout (``--only``, in the working build): electrical 19 of 19,
+worst data slew 0.929 ns at ``_069465_/B_N``, setup +0.085 ns, hold +0.068 ns,
+4,832 cells added, 3 resized, 15,415 nets rerouted.
+
+Clock trunks of trial 31
+------------------------
+
+The project's checks on trial 31's layout failed the trunk check on 4 of 494
+trunk nets (``clknet_8_140__f_u_gate_sweep_gclk``, ``clknet_6_2_0`` and
+``clknet_5_3_0`` of the sweep clock, and lane 2's bank capture root): pieces of
+Metal4 and Metal5 at 0.10 and 0.20 um, 95 to 170 um from any pin, which the
+script had not routed. The router had taken up stretches of these trunks beside
+the change's new wires and laid them again at the default width (``TAPER`` in
+the DEF). The same four nets, with their wires destroyed and routed again alone
+on that layout, took the trunk width, the router left no violation, and the
+trunk check passed (0 of 494 failing). Trial 32 therefore ends with that stage:
+each trunk net with a narrow piece on Metal4 or Metal5 farther than 4 um from
+every pin of its net is routed again, up to three rounds, and the script stops
+if one is left. On trial 31's layout it found 5 nets (the 4 above and one whose
+narrow piece lies within wider metal of its net, which the trunk check
+accepts); on trial 32's, after one round, none.
+
+Slew at ``_048890_/A``
+----------------------
+
+Release 1.2's worst data slew, 0.914 ns at ``_048890_/A``, is on net
+``_002304_``: a ``sg13g2_nand4_1`` (``_048889_``) drives one ``sg13g2_or2_1``
+(``_048890_``) over about 210 um in lane 6's event logic. Release 1.2 added no
+load to it. On the flow's extraction its slew was 0.655 ns in Release 1.1 and
+0.912 ns in Release 1.2, with its wire 201 um and then 214 um, and the wire
+capacitance of its neighbour ``_002258_`` rose from 0.03 to 0.04 pF at the same
+length: the cause is the wires that Release 1.2 routed beside these nets, not a
+load. Release 1.3 loads it no more either, but its wires raised it again (0.988
+ns); the slow-net stage of trial 31 splits it with ``eco2_slew_split4``, after
+which it reads 0.535 ns.
+
 Trials that were not taken
 --------------------------
 
@@ -123,13 +195,14 @@ it, left 208 to 236 cells over 50 um (trial 21 on).
 Figures of the final trial
 --------------------------
 
-Trial 30 added 4,249 gates (224 multiplexers of Release 1.2 taken over, 40 of
+Trials 31 and 32 added 4,243 gates (224 multiplexers of Release 1.2 taken over, 40 of
 its clearing gates switched, 16 pins switched in front, 64 pins driven by the
-change alone, about 100 taps a lane), repair made that 4,474, and four start
-gates were sized up where they stand. No start cell was moved or removed. The
-sign-off figures of the release build are in ``runs/release_1_3_signoff.rst``.
-Trial 27's layout, checked by sign-off's frozen check, kept all six items and
-counted 15,731 nets rerouted, which sized the goal.
+change alone, about 100 taps a lane, one for each register), repair made that
+4,824, and the slow-net stage added 8 buffers; three start gates were sized up
+where they stand. No start cell was moved or removed. The sign-off figures of
+the release build are in ``runs/release_1_3_signoff.rst``. Trial 27's layout,
+checked by sign-off's frozen check, kept all six items and counted 15,731 nets
+rerouted, which sized the goal.
 
 What was not done
 -----------------
