@@ -247,9 +247,38 @@ proc restore_start_cells {} {
     return $restored
 }
 
-# Legalize the new cells into free sites of their fences, with every start cell locked
+# Put the gates that sit at pins of the start into the fence that holds them. Every other new cell
+# stays out of the fences, which the flow sized for the units' own cells and which the change
+# would otherwise fill past the plan's 65 %; legalization takes it to the open part of its plan
+# region, which the flow leaves for gates shared between units and for buffers.
+proc join_edge_fences {} {
+    set fences {}
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+        }
+    }
+    set joined 0
+    foreach inst [concat $::eco_edge_cells [dict keys $::eco_companions]] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach fence $fences {
+            lassign $fence x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}
+
+# Legalize the new cells into free sites, with every start cell locked
 proc legalize_new_cells {} {
-    puts "eco: [join_fences] new cells joined their fences"
+    puts "eco: [join_edge_fences] new cells at pins joined their fences"
     set locked {}
     set wanted {}
     foreach inst [$::block getInsts] {
