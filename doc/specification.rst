@@ -929,7 +929,10 @@ nets rerouted is 18,000.
 The inner gates are placed at the weighted centre of the pins that their nets
 join and legalized three times, each pass drawing a gate to the place that the
 last one gave it, because the lanes' fences are full where their registers and
-bank pins lie. Repair sizes and buffers only the new cells and their nets, with
+bank pins lie. Only the gates at pins of the start join the lane fences; the
+inner gates and repair's buffers go to the open part of the lane's plan region,
+which the flow leaves for shared gates and buffers, so that each fence stays
+under the 65 % that the plan allows every region. Repair sizes and buffers only the new cells and their nets, with
 every start cell locked and every start net held, and ends whose worst path
 holds no new cell are kept from it, since it cannot mend them. Start nets that
 the router takes round about (30 % and 60 um longer) are routed again. Where an

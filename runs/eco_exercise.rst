@@ -64,6 +64,7 @@ Trial       Change                                                           New
 30, make    Gates of such a path sized up where they stand                   4,474      +0.028    0.00
 31, make    One tap a register, from Release 1.2's; slow start nets mended   4,832      +0.017    0.00
 32, make    Trunk nets that the router narrowed routed again                 4,832      +0.017    0.00
+33, make    Only the gates at pins join the lane fences                      4,399      +0.088    0.00
 ==========  ===============================================================  =========  ========  =======
 
 Sign-off's slack check on the layouts of trials 12, 21 and 27 read -0.155,
@@ -155,6 +156,23 @@ if one is left. On trial 31's layout it found 5 nets (the 4 above and one whose
 narrow piece lies within wider metal of its net, which the trunk check
 accepts); on trial 32's, after one round, none.
 
+Lane fences of trial 32
+-----------------------
+
+The floorplan check on trial 32's layout failed the eight lane fences at 66.0 to
+67.1 % full, against the plan's 65 % for every region after the tree and repair
+(Release 1.2: 61.9 to 63.0 %); the plan regions of the lanes read 54.7 to
+61.0 %. The flow sizes each lane's fence for the lane's own cells at 55 % and
+leaves the rest of the plan region open to shared gates and buffers, and the
+change had put about 560 cells a lane inside the fences, because each
+legalization joined every new cell whose centre lay in a fence to it. In trial
+33 only the gates at pins of the start (the buffers at the registers, the
+switches and clearing gates in front of pins, the timer drivers; 1,005 cells)
+join their fences; the inner gates and the buffers of repair are legalized into
+the open part of their plan regions. The fences then read 63.0 to 64.0 % and
+the floorplan check passed 97 of 97; the flow's slack rose to +0.088 ns, and
+repair added 4,399 cells in all.
+
 Slew at ``_048890_/A``
 ----------------------
 
@@ -195,14 +213,14 @@ it, left 208 to 236 cells over 50 um (trial 21 on).
 Figures of the final trial
 --------------------------
 
-Trials 31 and 32 added 4,243 gates (224 multiplexers of Release 1.2 taken over, 40 of
+Trial 33 added 4,243 gates (224 multiplexers of Release 1.2 taken over, 40 of
 its clearing gates switched, 16 pins switched in front, 64 pins driven by the
-change alone, about 100 taps a lane, one for each register), repair made that
-4,824, and the slow-net stage added 8 buffers; three start gates were sized up
-where they stand. No start cell was moved or removed. The sign-off figures of
-the release build are in ``runs/release_1_3_signoff.rst``. Trial 27's layout,
-checked by sign-off's frozen check, kept all six items and counted 15,731 nets
-rerouted, which sized the goal.
+change alone, about 100 taps a lane, one for each register), and with repair's
+buffers and the slow-net stage's 3 buffers that made 4,399; seven start gates
+were sized up where they stand. No start cell was moved or removed. The
+sign-off figures of the release build are in ``runs/release_1_3_signoff.rst``.
+Trial 27's layout, checked by sign-off's frozen check, kept all six items and
+counted 15,731 nets rerouted, which sized the goal.
 
 What was not done
 -----------------
