@@ -43,16 +43,16 @@ lpc_top_eco2,bench_protection_latency_cycles,1037
 lpc_top_eco2,bench_steady_end_ns,971372
 lpc_top_eco2,bench_steady_start_ns,774764
 lpc_top_eco2,bench_sweep_cycles,1024
-lpc_top_eco2,cell_area_um2,1.51118e+06
+lpc_top_eco2,cell_area_um2,1.50407e+06
 lpc_top_eco2,core_area_um2,5.32946e+06
 lpc_top_eco2,die_area_um2,5.61843e+06
 lpc_top_eco2,excepted_endpoints,3148
 lpc_top_eco2,exceptions,12
-lpc_top_eco2,hold_slack_ns,0.067494
+lpc_top_eco2,hold_slack_ns,0.067496
 lpc_top_eco2,max_delays_ns,48
 lpc_top_eco2,period_ns,8
-lpc_top_eco2,power_mw,91.8946
-lpc_top_eco2,setup_slack_ns,0.009471
+lpc_top_eco2,power_mw,91.826
+lpc_top_eco2,setup_slack_ns,0.130559
 lpc_top_eco2,synth_cells,59640
 lpc_top_eco2,timed_endpoints,56224
-lpc_top_eco2,wire_length_um,8.2887e+06
+lpc_top_eco2,wire_length_um,8.29997e+06
