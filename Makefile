@@ -223,13 +223,20 @@ signoff:
 	$(MAKE) eco-views
 	$(MAKE) eco2-layout eco2-synth
 	$(MAKE) eco2-views
+	sha256sum $(SIGNOFF_LAYOUTS) > $(SIGNOFF_LAYOUT_SUMS)
 	$(MAKE) -k -j 2 signoff-command eco-signoff-command; status=$$?; \
 	    $(MAKE) -k -j 2 eco2-signoff-command signoff-checks; status2=$$?; \
 	    $(MAKE) -k eco-signoff-checks; eco_checks=$$?; \
 	    $(MAKE) -k eco2-signoff-checks; eco2_checks=$$?; \
+	    sha256sum --quiet -c $(SIGNOFF_LAYOUT_SUMS); same=$$?; \
 	    echo "signoff: Release 1.1 and 1.2 commands exit $$status, Release 1.3 command and Release 1.1 checks exit $$status2," \
-	        "Release 1.2 checks exit $$eco_checks, Release 1.3 checks exit $$eco2_checks"; \
-	    test $$status -eq 0 -a $$status2 -eq 0 -a $$eco_checks -eq 0 -a $$eco2_checks -eq 0
+	        "Release 1.2 checks exit $$eco_checks, Release 1.3 checks exit $$eco2_checks, layouts unchanged since the views exit $$same"; \
+	    test $$status -eq 0 -a $$status2 -eq 0 -a $$eco_checks -eq 0 -a $$eco2_checks -eq 0 -a $$same -eq 0
+
+# The three layouts that sign-off and the checks judge. Their checksums, taken once the views are
+# written, must hold to the end of the run: a layout rebuilt by a later step would be judged in part.
+SIGNOFF_LAYOUTS = $(FLOW_RESULTS)/8_final.def $(ECO_RESULTS)/8_final.def $(ECO2_RESULTS)/8_final.def
+SIGNOFF_LAYOUT_SUMS = build/signoff_layouts.sha256
 
 signoff-command:
 	signoff run signoff/lpc_top.toml

@@ -62,8 +62,11 @@ eco-signoff-command: eco-sources eco-synth
 	signoff run signoff/lpc_top_eco.toml
 
 # The project's checks on the changed layout. Stages before the ECO are Release 1.1's.
+# The checks take the changed RTL under RTL_FILES, which Release 1.1's synthesis also reads: -o keeps
+# make from synthesizing Release 1.1 again from it, and from rebuilding every layout after it.
 eco-signoff-checks: eco-sources eco-synth
-	$(MAKE) --no-print-directory -k checks check-views budget check-floorplan \
+	$(MAKE) --no-print-directory -k -o $(STAMPS)/synth.sum -o $(FLOW_RESULTS)/1_synth.v \
+	    checks check-views budget check-floorplan \
 	    ROUTED_DB=$(ECO_RESULTS)/8_final.odb FINAL_GDS=$(ECO_RESULTS)/8_final.gds FINAL_DB=$(ECO_RESULTS)/8_final.odb \
 	    SYNTH_NETLIST=$(ECO_DIR)/synth/results/1_synth.v RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
 	    CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views LOGS=$(ECO_LOGS) \

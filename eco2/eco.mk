@@ -109,8 +109,11 @@ eco2-signoff-command: eco2-sources eco2-synth
 	signoff run signoff/lpc_top_eco2.toml
 
 # The project's checks on the changed layout. Stages before the ECO are Release 1.1's.
+# The checks take the changed RTL under RTL_FILES, which Release 1.1's synthesis also reads: -o keeps
+# make from synthesizing Release 1.1 again from it, and from rebuilding every layout after it.
 eco2-signoff-checks: eco2-sources eco2-synth
-	$(MAKE) --no-print-directory -k checks check-views budget check-floorplan \
+	$(MAKE) --no-print-directory -k -o $(STAMPS)/synth.sum -o $(FLOW_RESULTS)/1_synth.v \
+	    checks check-views budget check-floorplan \
 	    ROUTED_DB=$(ECO2_RESULTS)/8_final.odb FINAL_GDS=$(ECO2_RESULTS)/8_final.gds FINAL_DB=$(ECO2_RESULTS)/8_final.odb \
 	    SYNTH_NETLIST=$(ECO2_DIR)/synth/results/1_synth.v RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES="$(ECO2_BENCH_FILES)" \
 	    CHECKS_DIR=$(ECO2_DIR)/checks VIEWS_DIR=$(ECO2_DIR)/views LOGS=$(ECO2_LOGS) \
