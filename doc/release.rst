@@ -1,3 +1,72 @@
+Release 1.3
+===========
+
+Release 1.3 of ``lpc_top`` is Release 1.2 with the exercise and do-not-revert
+rules changed so that an exercise never moves traffic, made as a second ECO on
+Release 1.2's routed database (*Interface of lpc_top*, Protection logic and
+Exercises and the do-not-revert state; *Specification of lpc_top*, Change after
+Release 1.2). ``ID`` reads 0x4C50_4303. **It is signed off.** The one ``make
+signoff`` run on a clean checkout rebuilt Release 1.1, ran both ECOs, and gave
+SIGNOFF PASS on the configurations of Releases 1.1, 1.2 and 1.3, and every
+project check passed on the three layouts in the same build.
+
+Release
+-------
+
+========================  ==========================================================
+Field                     Value
+========================  ==========================================================
+Commit                    9d67d71, cloned into an empty folder beside the locked
+                          folder, with an empty ``build/``
+Command                   ``make signoff`` (93 minutes)
+Verdict, Release 1.1      ``SIGNOFF PASS lpc_top: 30 passed; not applicable:
+                          frozen, rebuilt, levels, faults``
+Verdict, Release 1.2      ``SIGNOFF PASS lpc_top_eco: 31 passed; not applicable:
+                          rebuilt, levels, faults``
+Verdict, Release 1.3      ``SIGNOFF PASS lpc_top_eco2: 31 passed; not applicable:
+                          rebuilt, levels, faults``
+Project checks            12 of 12, models 3 of 3, budget, floorplan 97 of 97, on
+                          each layout; no judged layout changed after its views
+Run record                ``runs/release_1_3_signoff.rst``
+Views GDS, SHA-256        516b3307c5cce77d (rebuilt in the same run: Release 1.2's
+                          e102954b6eef2f98, Release 1.1's d0d583cb2132d7c6)
+========================  ==========================================================
+
+The second ECO
+--------------
+
+===============================  ===========  ==================================
+Figure                           Goal         Result
+===============================  ===========  ==================================
+cells_added                      6,000        4,399
+cells_removed                    0            0
+cells_moved                      0            0
+cells_resized                    none set     7
+nets_rerouted                    18,000       12,666
+frozen                           6 of 6       ports, pins, pin order, outline,
+                                              clock tree, placement unchanged
+setup, slow / hold, fast         0 ns         +0.131 ns / +0.067 ns
+===============================  ===========  ==================================
+
+Open items
+----------
+
+``signoff/pending`` is empty. In the function (*Design review*, Review of the
+change after Release 1.2): M4-1 and R4-1, an exercise between ends whose
+revertive settings differ can still return the pair to working, which the
+interface page meets with an operating rule; M4-2, a far end on Release 1.2 or
+1.1 can still move traffic on an exercise at that end, which the integration
+notes meet by changing both ends of a group together; R4-3, R4-5 and R4-6 keep
+Release 1.1's rules and are proposed for the next change. Mutant 14 of
+sign-off's mutant run survives in all three configurations. The protocol
+model's mutant runs were not repeated for this release.
+
+Release 1.2's release record lists project checks that its ``make signoff``
+took on a layout rebuilt from the patched RTL (its ECO checks remade Release
+1.1's synthesis, ``runs/release_1_3_signoff.rst``); its sign-off runs, made
+before, judged its own layout. This release's run checks Release 1.2's own
+layout, with the results above.
+
 Release 1.2
 ===========
 
@@ -22,7 +91,7 @@ Verdict, Release 1.1      ``SIGNOFF PASS lpc_top: 29 passed; not applicable: loc
 Verdict, ECO              ``SIGNOFF PASS lpc_top_eco: 30 passed; not applicable:
                           lock, rebuilt, levels, faults``
 Project checks            12 of 12, models 3 of 3, budget, floorplan 97 of 97, on
-                          each layout
+                          each layout; no judged layout changed after its views
 Run record                ``runs/release_1_2_signoff.rst``
 Views GDS, SHA-256        e102954b6eef2f98 (Release 1.1's, rebuilt: d0d583cb2132d7c6)
 ========================  ==========================================================

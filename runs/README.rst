@@ -52,6 +52,10 @@ d6f0c69, ECO      ECO        0.144   0.000     0.077   none        0           1
 b34afa1, ECO      ECO        0.068   0.000     0.078   none        0           1,458,378
 fa0cab6, signoff  final      0.164   0.000     0.047   none        0           1,414,220
 fa0cab6, signoff  ECO        0.164   0.000     0.068   none        0           1,458,378
+cc47f31, record   ECO2       0.131   0.000     0.067   none        0           1,504,070
+9d67d71, signoff  final      0.164   0.000     0.047   none        0           1,414,220
+9d67d71, signoff  ECO        0.164   0.000     0.068   none        0           1,458,378
+9d67d71, signoff  ECO2       0.131   0.000     0.067   none        0           1,504,070
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -104,3 +108,11 @@ Records
   named.
 - ``release_1_2_signoff.rst``: the two whole runs for Release 1.2, the first
   with a scan chain through the change, the second the release run.
+- ``eco_exercise.rst``: the exercise and do-not-revert ECO on Release 1.2's
+  routed database, trials 1 to 33: placement of the change, the hook that made
+  hand trials differ from make, and the electrical, trunk and fence misses of
+  the whole run at 96cbd7d and how the script mends them. Rows "ECO2" of the summary are
+  sign-off's figures of its layout.
+- ``release_1_3_signoff.rst``: the whole runs for Release 1.3, the first with
+  the electrical misses, the record run, the run that showed the ECO checks
+  rebuilding Release 1.1, and the release run at 9d67d71.

@@ -183,9 +183,11 @@ load to it. On the flow's extraction its slew was 0.655 ns in Release 1.1 and
 0.912 ns in Release 1.2, with its wire 201 um and then 214 um, and the wire
 capacitance of its neighbour ``_002258_`` rose from 0.03 to 0.04 pF at the same
 length: the cause is the wires that Release 1.2 routed beside these nets, not a
-load. Release 1.3 loads it no more either, but its wires raised it again (0.988
-ns); the slow-net stage of trial 31 splits it with ``eco2_slew_split4``, after
-which it reads 0.535 ns.
+load. Release 1.3 loads it no more either. In trial 31 its wires raised it
+again (0.988 ns) and the slow-net stage split it with a buffer; in trial 33,
+whose inner gates lie outside the fences, it reads 0.873 ns on the flow's
+extraction, under the stage's 0.9 ns, and is left as Release 1.2 left it. The
+stage split three other nets there.
 
 Trials that were not taken
 --------------------------
