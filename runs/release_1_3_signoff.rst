@@ -116,3 +116,40 @@ release run had rebuilt. The router's share of the row tracks, which the check
 prints beside the budget, reads 74.4 % in both rows of Release 1.3 (69.7 and
 66.4 % in Release 1.2). The mutant that survives in all three is the scan
 enable inverted at the map's clock gate.
+
+Release 1.3's checks in this run, in the order they ended (times left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed
