@@ -280,15 +280,17 @@ test-check-floorplan: $(CHECK_DEF)
 
 # Continuous integration: sources and benches of the three releases, the flow to the merged GDS,
 # the early sign-off check on the placed layout, the floorplan and flow checks with their planted
-# faults, both ECOs and the equivalence proofs. The sources and the layouts go side by side, each
-# step list in order, and the proofs of the ECOs, which read both, come last.
+# faults, both ECOs and the equivalence proofs. Three lists go side by side, each in order: the
+# sources and benches of Releases 1.1 and 1.2, those of Release 1.3, and the layouts. The proofs of
+# the ECOs, which read sources and layouts, come last. Release 1.3's list starts with its benches,
+# which compile on two cores, while the other lists run their multi-core steps.
 CI_LOGS := build/ci
 CI_SOURCES := "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top" \
     "testbench with the map clock watch:$(MAKE) bench" \
     "testbench watches on planted faults:$(MAKE) test-bench" \
     "testbench on the patched RTL:$(MAKE) eco-bench" \
-    "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco" \
-    "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
+    "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco"
+CI_SOURCES2 := "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
     "changed testbench on Release 1.2's RTL, its bad input:$(MAKE) eco2-test-bench" \
     "second ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco2.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco2"
 CI_LAYOUTS := "flow to the merged GDS:$(MAKE) final" \
@@ -320,11 +322,12 @@ ci:
 	@touch $(CI_LOGS)/failed
 	@echo "ci: patched sources of both ECOs"
 	@$(MAKE) --no-print-directory eco-sources eco2-sources || echo "patched sources" >> $(CI_LOGS)/failed
-	@echo "ci: sources and layouts side by side, logs in $(CI_LOGS)"
+	@echo "ci: sources of Releases 1.1 and 1.2, sources of Release 1.3 and layouts side by side, logs in $(CI_LOGS)"
 	@{ $(call ci_steps,$(CI_SOURCES),$(CI_LOGS)/failed); } > $(CI_LOGS)/sources.log 2>&1 & \
+	{ $(call ci_steps,$(CI_SOURCES2),$(CI_LOGS)/failed); } > $(CI_LOGS)/sources2.log 2>&1 & \
 	{ $(call ci_steps,$(CI_LAYOUTS),$(CI_LOGS)/failed); } > $(CI_LOGS)/layouts.log 2>&1 & \
 	wait
-	@cat $(CI_LOGS)/sources.log $(CI_LOGS)/layouts.log
+	@cat $(CI_LOGS)/sources.log $(CI_LOGS)/sources2.log $(CI_LOGS)/layouts.log
 	@$(call ci_steps,$(CI_LAST),$(CI_LOGS)/failed)
 	@if [ -s $(CI_LOGS)/failed ]; then echo "ci: failed: $$(paste -sd ';' $(CI_LOGS)/failed)"; exit 1; fi; \
 	    echo "ci: every step passed"

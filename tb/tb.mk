@@ -11,7 +11,7 @@ TB_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 TB_FILES := model/lpc_model_pkg.sv tb/lpc_tb.sv
 TB_WATCH := tb/lpc_tb_map_clock.sv
 TB_BIN   := $(TB_DIR)/obj/lpc_tb
-TB_FLAGS := --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+TB_FLAGS := --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
 .PHONY: bench bench-one test-bench
 
