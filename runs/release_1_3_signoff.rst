@@ -153,3 +153,24 @@ Release 1.3's checks in this run, in the order they ended (times left out)::
     PASS  goals        8 of 8 items passed
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME``, on clean clones, each alone on the machine:
+
+- 17e815e (the release commit's code with its records): every step passed in
+  46 minutes (2,746 s). Its sources and benches ran as one list beside the
+  layouts, and took 44 of the 46 minutes; the layouts ended after 7.5.
+  Release 1.3's two bench steps took 19 of them, mostly compiling the bench,
+  and its sign-off run 11.6.
+- c89dd58 (tree of d64e5d6): Release 1.3's benches and sign-off run as a list
+  of their own, and the benches compile on four jobs. Every step passed in 25
+  minutes (1,494 s). Release 1.3's list took 23.5 minutes (bench 6.6, its bad
+  input 6.3, sign-off on sources, bench, mutants and coverage 10.6); its layout
+  stage and the guard's bad input took 2.5 minutes in the layouts list, and its
+  two equivalence steps 1.5 minutes at the end.
+
+The commits after 9d67d71 change documents, CI's step lists and the number of
+compile jobs of the bench (``tb/tb.mk``); ``make signoff`` runs none of CI's
+lists, and the job count changes only how fast a bench compiles.

@@ -157,7 +157,7 @@ eco2-groups`, worst over the slow and fast corners, setup / hold in ns):
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. CI runs it through `.ci/run`: sign-off's source, bench, mutant and coverage checks on the three configurations, the benches with their watches and bad inputs, the flow at full size to the merged GDS, the wiring budget, sign-off's early check on the placed layout, the floorplan and flow checks with their planted faults, both ECOs on the rebuilt databases, the second ECO's script without its hook (its bad input), and the equivalence of the three final netlists with their RTL (and the second ECO's netlist shown unequal to Release 1.2's RTL). |
+| `make ci` | The test command. CI runs it through `.ci/run`: sign-off's source, bench, mutant and coverage checks on the three configurations, the benches with their watches and bad inputs, the flow at full size to the merged GDS, the wiring budget, sign-off's early check on the placed layout, the floorplan and flow checks with their planted faults, both ECOs on the rebuilt databases, the second ECO's script without its hook (its bad input), and the equivalence of the three final netlists with their RTL (and the second ECO's netlist shown unequal to Release 1.2's RTL). Three step lists go side by side: 25 minutes on a clean clone of c89dd58, alone on the machine (`runs/release_1_3_signoff.rst`). |
 | `make signoff` | The whole sign-off from a clean build: Release 1.1's flow and views, both ECOs and their views, the three sign-off runs and the project's checks on the three layouts (93 minutes in the release run, on 15 cores). |
 | `make bench` | The eleven testbench runs of Release 1.1 in Verilator (about 20 s). |
 | `make eco-bench`, `make eco2-bench` | The runs of the patched bench on the patched RTL of Release 1.2 (twelve) and Release 1.3 (twelve, `protection` joining the manual-switch and exercise cases). `make eco2-test-bench` runs the changed bench on Release 1.2's RTL, which must fail. |
