@@ -168,7 +168,9 @@ eco2-groups`, worst over the slow and fast corners, setup / hold in ns):
 | `make checks` | The project's own checks of what sign-off does not measure (see `checks/README.rst`); `make eco-signoff-checks` and `make eco2-signoff-checks` run them on the changed layouts. |
 | `make model`, `make eco-model` | The Murphi protocol models, of Release 1.1 and of both changes with either end on Release 1.1, 1.2 or 1.3 (not in CI). |
 
-The tools each step uses, and their versions, are in `tools/README.rst`.
+The project needs the machine's `signoff` command, which is its sign-off
+(version 1.6d in the release run of Release 1.3; `make signoff` and `make ci` call it),
+and the tools each step uses, listed with their versions in `tools/README.rst`.
 `build/` should be a link to a scratch folder; nothing in it is committed.
 
 ## Documents
