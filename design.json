@@ -64,7 +64,8 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=protection"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,6 +31,7 @@ package lpc_model_pkg;
   localparam logic [2:0] CMD_FS    = 3'd2;
   localparam logic [2:0] CMD_MS    = 3'd3;
   localparam logic [2:0] CMD_EXER  = 3'd4;
+  localparam logic [2:0] CMD_MSW   = 3'd5;
 
   // Per-connection operations
   localparam logic [2:0] OP_CONFIG   = 3'd1;
@@ -49,6 +50,11 @@ package lpc_model_pkg;
   localparam logic [1:0] TIMER_HOLDOFF = 2'd1;
   localparam logic [1:0] TIMER_WTR     = 2'd2;
 
+  // Request rules of each release, for far ends that still run an older one
+  localparam int RELEASE_1_1 = 1;
+  localparam int RELEASE_1_2 = 2;
+  localparam int RELEASE_1_3 = 3;
+
   // Registers
   localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_STATUS       = 16'h0004;
@@ -60,7 +66,7 @@ package lpc_model_pkg;
   localparam logic [15:0] REG_CONN_DATA_HI = 16'h0028;
   localparam logic [15:0] REG_CONN_COMMAND = 16'h002C;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4C50_4301;
+  localparam logic [31:0] ID_VALUE          = 32'h4C50_4303;
   localparam logic [31:0] TICK_PERIOD_RESET = 32'd12_500_000;
 
   // Ring frame status
@@ -258,6 +264,19 @@ package lpc_model_pkg;
   function automatic void evaluate(input state_t s, input event_t e, input command_t cmd,
                                    input bit expired, input bit rise_from_level,
                                    output state_t n, output visit_t v);
+    evaluate_rules(s, e, cmd, expired, rise_from_level, RELEASE_1_3, n, v);
+  endfunction
+
+  // The same visit under an older release's request rules, for a far end that still runs them
+  function automatic void evaluate_release(input state_t s, input event_t e, input command_t cmd,
+                                           input bit expired, input bit rise_from_level,
+                                           input int version, output state_t n, output visit_t v);
+    evaluate_rules(s, e, cmd, expired, rise_from_level, version, n, v);
+  endfunction
+
+  function automatic void evaluate_rules(input state_t s, input event_t e, input command_t cmd,
+                                         input bit expired, input bit rise_from_level,
+                                         input int version, output state_t n, output visit_t v);
     logic [3:0] old_level;
     logic [3:0] kept;
     logic [3:0] rises;
@@ -265,25 +284,36 @@ package lpc_model_pkg;
     logic       local_signal;
     logic [3:0] top_code;
     logic       top_signal;
+    bit         old_rules;
     bit         clear;
+    bit         state_clear;
     bit         enabling;
+    bit         to_revertive;
+    bit         dnr_held;
+    bit         far_dnr;
     bit         wtr_state;
     bit         dnr_state;
     bit         wtr_expired;
     bit         last_sf_sd;
     bit         far_ok;
     bit         far_tie;
+    bit         far_yield;
+    bit         manual;
+    logic [3:0] far_rank;
 
-    n        = s;
-    v        = '0;
-    clear    = 1'b0;
-    enabling = 1'b0;
+    n            = s;
+    v            = '0;
+    old_rules    = version == RELEASE_1_1;
+    clear        = 1'b0;
+    enabling     = 1'b0;
+    to_revertive = 1'b0;
 
     // Apply the command first
     if (cmd.valid) begin
       case (cmd.op)
         OP_CONFIG: begin
           enabling      = !s.enable && cmd.data[0];
+          to_revertive  = !s.revertive && cmd.data[2];
           n.enable      = cmd.data[0];
           n.arch        = cmd.data[1];
           n.revertive   = cmd.data[2];
@@ -297,6 +327,7 @@ package lpc_model_pkg;
               clear     = 1'b1;
             end
             CMD_LO, CMD_FS, CMD_MS, CMD_EXER: n.command = cmd.data[2:0];
+            CMD_MSW: if (!old_rules) n.command = CMD_MSW;
             default: ;
           endcase
         end
@@ -344,12 +375,28 @@ package lpc_model_pkg;
       end
     end
 
+    // Wait-to-restore and do-not-revert states. From Release 1.3 an RR or WTR last sent on
+    // protection holds DNR too, a Clear that removes an exercise keeps both states, and a write
+    // to revertive from DNR (judged in the old mode) enters WTR. A disabled connection has
+    // neither state, so a visit while disabled ends them.
+    last_sf_sd  = (s.tx_request == REQ_SF || s.tx_request == REQ_SD) && s.signal;
+    dnr_held    = last_sf_sd || s.tx_request == REQ_DNR || (s.tx_request == REQ_EXER && s.signal);
+    state_clear = clear;
+    if (version >= RELEASE_1_3) begin
+      dnr_held    = dnr_held || (s.tx_request == REQ_RR && s.signal) || s.tx_request == REQ_WTR;
+      state_clear = clear && s.command != CMD_EXER;
+    end
+    to_revertive = to_revertive && version >= RELEASE_1_3 && dnr_held;
+    wtr_state  = n.enable && n.revertive && !state_clear &&
+                 (last_sf_sd || (s.tx_request == REQ_WTR && !wtr_expired) || to_revertive);
+    dnr_state  = n.enable && !n.revertive && !state_clear && dnr_held;
+
+    // Far end taking part. From Release 1.3 a far EXER with signal 1 counts as a far DNR for
+    // the exercise signal, so that an exercise at this end joins it.
+    far_ok  = n.enable && n.far_valid && !n.fop_pm && !n.fop_inv;
+    far_dnr = far_ok && (n.far_request == REQ_DNR || (n.far_request == REQ_EXER && n.far_signal));
+
     // Local request
-    last_sf_sd = (s.tx_request == REQ_SF || s.tx_request == REQ_SD) && s.signal;
-    wtr_state  = n.revertive && !clear &&
-                 (last_sf_sd || (s.tx_request == REQ_WTR && !wtr_expired));
-    dnr_state  = !n.revertive && !clear &&
-                 (last_sf_sd || s.tx_request == REQ_DNR || (s.tx_request == REQ_EXER && s.signal));
     if (n.command == CMD_LO)      begin local_code = REQ_LO;   local_signal = 1'b0; end
     else if (n.effective[SFP])    begin local_code = REQ_SFP;  local_signal = 1'b0; end
     else if (n.command == CMD_FS) begin local_code = REQ_FS;   local_signal = 1'b1; end
@@ -357,8 +404,16 @@ package lpc_model_pkg;
     else if (n.effective[SDW])    begin local_code = REQ_SD;   local_signal = 1'b1; end
     else if (n.effective[SDP])    begin local_code = REQ_SD;   local_signal = 1'b0; end
     else if (n.command == CMD_MS) begin local_code = REQ_MS;   local_signal = 1'b1; end
+    else if (n.command == CMD_MSW) begin local_code = REQ_MS;  local_signal = 1'b0; end
     else if (wtr_state)           begin local_code = REQ_WTR;  local_signal = 1'b1; end
-    else if (n.command == CMD_EXER) begin local_code = REQ_EXER; local_signal = dnr_state; end
+    else if (n.command == CMD_EXER && (version < RELEASE_1_3 || far_ok)) begin
+      local_code = REQ_EXER;
+      case (version)
+        RELEASE_1_1: local_signal = dnr_state;
+        RELEASE_1_2: local_signal = s.selector;
+        default:     local_signal = dnr_state || far_dnr;
+      endcase
+    end
     else if (dnr_state)           begin local_code = REQ_DNR;  local_signal = 1'b1; end
     else                          begin local_code = REQ_NR;   local_signal = 1'b0; end
 
@@ -375,16 +430,19 @@ package lpc_model_pkg;
       n.timer_kind = TIMER_NONE;
     end
 
-    // Top request
-    far_ok  = n.enable && n.far_valid && !n.fop_pm && !n.fop_inv;
-
     // A far-end SD with signal 1 beats a local SD with signal 0 of the same code, so that an
     // end with SD-W and an end with SD-P both select protection.
     far_tie = n.far_request == REQ_SD && n.far_signal && local_code == REQ_SD && !local_signal;
-    if (far_ok && (n.far_request > local_code || far_tie)) begin
+
+    // A received RR only answers an exercise and ranks as NR. A manual switch to working
+    // yields to a far-end manual switch to protection, as a local SD-P does to a far SD-W.
+    far_rank  = (!old_rules && n.far_request == REQ_RR) ? REQ_NR : n.far_request;
+    far_yield = !old_rules && n.command == CMD_MSW && local_code == REQ_MS && !local_signal &&
+                n.far_request == REQ_MS && n.far_signal;
+    if (far_ok && (far_rank > local_code || far_tie || far_yield)) begin
       top_code     = n.far_request;
       top_signal   = n.far_signal;
-      n.tx_request = REQ_NR;
+      n.tx_request = (!old_rules && n.far_request == REQ_EXER) ? REQ_RR : REQ_NR;
     end else begin
       top_code     = local_code;
       top_signal   = local_signal;
@@ -392,6 +450,11 @@ package lpc_model_pkg;
     end
     n.request = top_code;
     n.signal  = top_signal;
+
+    // A manual switch of either kind is cancelled when a request above MS is on top
+    manual = n.command == CMD_MS || n.command == CMD_MSW;
+    if (!old_rules && n.enable && manual && top_code > REQ_MS)
+      n.command = 3'd0;
     if (n.enable) begin
       n.selector = top_signal;
       n.bridge   = n.arch ? top_signal : 1'b1;

@@ -3,9 +3,11 @@
 -- Cut down to finish in five minutes. A round allows two rises or operator
 -- commands over both ends, while clears are free, and each direction holds at
 -- most two messages between the output register and the receiving lane. Both
--- ends start enabled, configured alike and in step. Enabling, configuration
--- changes, protocol-failure recovery, merged defect pulses and timer durations
--- are left out (a running timer may expire at any step).
+-- ends start enabled, configured alike and in step, each on its own release.
+-- Writes of the revertive bit and protocol failures are changes of a round
+-- only in the runs that turn them on. Enabling, other configuration changes,
+-- merged defect pulses and timer durations are left out (a running timer may
+-- expire at any step).
 
 const
   CHANNEL_DEPTH: 2;
@@ -17,6 +19,63 @@ const
   -- selecting different paths. Applying the same tie break to NR locks both ends
   -- on protection after a forced switch is cleared.
   SIGNAL_BREAKS_TIES: true;
+
+  -- False keeps the first exercise rule of this model, which always requests
+  -- working. True takes the rule of Release 1.1 (signal 1 in DNR, and DNR held
+  -- after EXER with signal 1), which leaves opposite exercises at two ends in DNR
+  -- on different paths.
+  SPECIFIED_1_1_EXERCISE: false;
+
+  -- Release of each end, and the rules of the change that a run can turn off
+  RELEASE_1_1: 0;
+  RELEASE_ECO: 1;
+  RELEASE_1_3: 2;
+  A_RELEASE: RELEASE_1_1;
+  B_RELEASE: RELEASE_1_1;
+  MS_W_YIELDS: true;
+  EXERCISE_FOLLOWS_SELECTOR: true;
+  RR_RANKS_AS_NR: true;
+
+  -- False, as the change is written: the Clear that ends an exercise also ends
+  -- the do-not-revert state, so the exercising end goes back to working.
+  EXERCISE_CLEAR_KEEPS_DNR: false;
+
+  -- False, as written: an end that answers an exercise with RR leaves DNR, so
+  -- two ends that exercise and clear together both go back to working.
+  RR_KEEPS_DNR: false;
+
+  -- False leaves out exercises at a Release 1.1 end
+  EXERCISE_AT_1_1_END: true;
+
+  -- Rules of Release 1.3 that a run can turn off
+  EXERCISE_SIGNAL_FROM_DNR: true;
+  DNR_AFTER_RR_AND_WTR: true;
+  EXERCISE_CLEAR_KEEPS_STATE: true;
+  EXERCISE_JOINS_FAR: true;
+  EXERCISE_NEEDS_ACTIVE_FAR: true;
+  REVERTIVE_WRITE_ENTERS_WTR: true;
+
+  -- True takes the crossing rule first proposed, in which EXER with signal 0
+  -- yields to a far EXER with signal 1. The yielding end sends RR with signal 1
+  -- and its next visit changes that to EXER, so the rule was not taken.
+  EXERCISE_YIELDS: false;
+
+  -- Changes that only some runs make, and limits of the mixed-pair runs
+  MODE_WRITES: false;
+  PROTOCOL_FAILURES: false;
+  EXERCISE_AT_OLD_END: true;
+  MODE_WRITE_AT_OLD_END: true;
+
+  -- False writes no exercise while the ends differ in mode, where an exercise
+  -- at the revertive end can still move traffic
+  EXERCISE_IN_MIXED_MODES: true;
+
+  -- Start states, cut down for the runs that must fit the time limit
+  ONE_PLUS_ONE: true;
+  ONE_TO_ONE: true;
+  REVERTIVE_START: true;
+  NON_REVERTIVE_START: true;
+  BOTH_HOLDOFFS: true;
 
   REQ_NR: 0;
   REQ_DNR: 1;
@@ -34,7 +93,7 @@ type
   node_t: scalarset(2);
   code_t: 0..15;
   defect_t: enum {SF_W, SD_W, SF_P, SD_P};
-  operator_t: enum {CMD_NONE, CMD_LO, CMD_FS, CMD_MS, CMD_EXER};
+  operator_t: enum {CMD_NONE, CMD_LO, CMD_FS, CMD_MS, CMD_EXER, CMD_MS_W};
   timer_kind_t: enum {TIMER_NONE, TIMER_HOLDOFF, TIMER_WTR};
   defects_t: array[defect_t] of boolean;
 
@@ -59,6 +118,10 @@ type
   end;
 
   node_state_t: record
+    changed: boolean;
+    far_changed: boolean;
+    release_1_3: boolean;
+    revertive: boolean;
     holdoff: boolean;
     line: defects_t;
 
@@ -68,6 +131,8 @@ type
     command_valid: boolean;
     command_value: operator_t;
     expired: boolean;
+    mode_valid: boolean;
+    failure_valid: boolean;
 
     level: defects_t;
     effective: defects_t;
@@ -79,6 +144,7 @@ type
     far_request: code_t;
     far_signal: boolean;
     far_bridged: boolean;
+    far_active: boolean;
     command: operator_t;
     timer_kind: timer_kind_t;
     tx_pending: boolean;
@@ -89,10 +155,15 @@ type
 
 var
   one_to_one: boolean;
-  revertive: boolean;
   settling: boolean;
   budget: 0..CHANGE_BUDGET;
   settle_sends: 0..SETTLE_SEND_LIMIT;
+  exercise_watch: boolean;
+  step_watch: boolean;
+  rest_watch: boolean;
+  rest_selector: boolean;
+  mode_watch: boolean;
+  mode_selector: boolean;
   node: array[node_t] of node_state_t;
   channel: array[node_t] of channel_t;
 
@@ -113,9 +184,10 @@ begin
   return request = REQ_SF | request = REQ_SD;
 end;
 
-function valid_request(request: code_t): boolean;
+function valid_request(request: code_t; rr_allowed: boolean): boolean;
 begin
-  return request = REQ_NR | request = REQ_DNR | request = REQ_EXER |
+  return request = REQ_NR | request = REQ_DNR | (rr_allowed & request = REQ_RR) |
+         request = REQ_EXER |
          request = REQ_WTR | request = REQ_MS | request = REQ_SD | request = REQ_SF |
          request = REQ_FS | request = REQ_SFP | request = REQ_LO;
 end;
@@ -125,18 +197,32 @@ begin
   return exists d: defect_t do n.level[d] & !n.effective[d] end;
 end;
 
+function dnr_holds(n: node_state_t; clear_now: boolean): boolean;
+begin
+  return !n.revertive & !clear_now &
+         ((is_sf_or_sd(n.tx_request) & n.signal) | n.tx_request = REQ_DNR |
+          ((n.changed | SPECIFIED_1_1_EXERCISE) & n.tx_request = REQ_EXER & n.signal) |
+          (n.changed & RR_KEEPS_DNR & n.tx_request = REQ_RR & n.signal) |
+          (n.release_1_3 & DNR_AFTER_RR_AND_WTR &
+           ((n.tx_request = REQ_RR & n.signal) | n.tx_request = REQ_WTR)));
+end;
+
 -- Local request table, first match wins
-function local_request(n: node_state_t; clear_now: boolean; wtr_done: boolean): choice_t;
+function local_request(n: node_state_t; clear_now: boolean; wtr_done: boolean;
+                       wtr_entered: boolean): choice_t;
 var
   result: choice_t;
   wtr_state: boolean;
   dnr_state: boolean;
+  exercise: boolean;
 begin
-  wtr_state := revertive & !clear_now &
-               ((is_sf_or_sd(n.tx_request) & n.signal) |
-                (n.tx_request = REQ_WTR & !wtr_done));
-  dnr_state := !revertive & !clear_now &
-               ((is_sf_or_sd(n.tx_request) & n.signal) | n.tx_request = REQ_DNR);
+  wtr_state := wtr_entered |
+               (n.revertive & !clear_now &
+                ((is_sf_or_sd(n.tx_request) & n.signal) |
+                 (n.tx_request = REQ_WTR & !wtr_done)));
+  dnr_state := dnr_holds(n, clear_now);
+  exercise := n.command = CMD_EXER &
+              !(n.release_1_3 & EXERCISE_NEEDS_ACTIVE_FAR & !n.far_active);
 
   if n.command = CMD_LO then
     result.request := REQ_LO; result.signal := false;
@@ -152,10 +238,24 @@ begin
     result.request := REQ_SD; result.signal := false;
   elsif n.command = CMD_MS then
     result.request := REQ_MS; result.signal := true;
+  elsif n.command = CMD_MS_W then
+    result.request := REQ_MS; result.signal := false;
   elsif wtr_state then
     result.request := REQ_WTR; result.signal := true;
-  elsif n.command = CMD_EXER then
-    result.request := REQ_EXER; result.signal := false;
+  elsif exercise then
+    result.request := REQ_EXER;
+    if n.release_1_3 & EXERCISE_SIGNAL_FROM_DNR then
+      result.signal := dnr_state |
+                       (n.far_active & n.far_request = REQ_DNR) |
+                       (EXERCISE_JOINS_FAR & n.far_active & n.far_request = REQ_EXER &
+                        n.far_signal);
+    elsif n.changed & EXERCISE_FOLLOWS_SELECTOR then
+      result.signal := n.selector;
+    elsif n.changed | SPECIFIED_1_1_EXERCISE then
+      result.signal := dnr_state;
+    else
+      result.signal := false;
+    end;
   elsif dnr_state then
     result.request := REQ_DNR; result.signal := true;
   else
@@ -169,20 +269,26 @@ procedure evaluate(var n: node_state_t);
 var
   clear_now: boolean;
   wtr_done: boolean;
+  wtr_entered: boolean;
   start_holdoff: boolean;
   local: choice_t;
+  far_rank: code_t;
   old_request: code_t;
   old_signal: boolean;
 begin
   clear_now := false;
   wtr_done := false;
+  wtr_entered := false;
   start_holdoff := false;
   old_request := n.tx_request;
   old_signal := n.signal;
 
   -- apply the command first
   if n.command_valid then
-    clear_now := n.command_value = CMD_NONE;
+    clear_now := n.command_value = CMD_NONE &
+                 !(((EXERCISE_CLEAR_KEEPS_DNR & n.changed) |
+                    (EXERCISE_CLEAR_KEEPS_STATE & n.release_1_3)) &
+                   n.command = CMD_EXER);
     n.command := n.command_value;
     n.command_valid := false;
     undefine n.command_value;
@@ -191,13 +297,27 @@ begin
   -- accept the far-end APS
   if n.aps_valid then
     assert n.aps.type_b = one_to_one "far-end APS with a type mismatch";
-    assert valid_request(n.aps.request) & n.aps.bridged = n.aps.signal
+    assert valid_request(n.aps.request, n.far_changed) & n.aps.bridged = n.aps.signal
            "far-end APS with an invalid request";
     n.far_request := n.aps.request;
     n.far_signal := n.aps.signal;
     n.far_bridged := n.aps.bridged;
+    n.far_active := true;
     n.aps_valid := false;
     undefine n.aps;
+  end;
+
+  -- take a protocol failure, which lasts until an APS is accepted
+  if n.failure_valid then
+    n.far_active := false;
+    n.failure_valid := false;
+  end;
+
+  -- write the revertive bit
+  if n.mode_valid then
+    wtr_entered := n.release_1_3 & REVERTIVE_WRITE_ENTERS_WTR & dnr_holds(n, clear_now);
+    n.revertive := !n.revertive;
+    n.mode_valid := false;
   end;
 
   -- take a timer expiry
@@ -241,20 +361,38 @@ begin
   end;
 
   -- pick the top request
-  local := local_request(n, clear_now, wtr_done);
-  if local.request > n.far_request |
-     (local.request = n.far_request &
-      !(SIGNAL_BREAKS_TIES & local.request = REQ_SD & n.far_signal & !local.signal)) then
+  local := local_request(n, clear_now, wtr_done, wtr_entered);
+  far_rank := n.far_request;
+  if n.changed & RR_RANKS_AS_NR & n.far_request = REQ_RR then
+    far_rank := REQ_NR;
+  end;
+  if !n.far_active |
+     ((local.request > far_rank |
+       (local.request = far_rank &
+        !(SIGNAL_BREAKS_TIES & local.request = REQ_SD & n.far_signal & !local.signal))) &
+      !(n.changed & MS_W_YIELDS & n.command = CMD_MS_W & local.request = REQ_MS &
+        n.far_request = REQ_MS & n.far_signal) &
+      !(n.release_1_3 & EXERCISE_YIELDS & local.request = REQ_EXER & !local.signal &
+        n.far_request = REQ_EXER & n.far_signal)) then
     n.request := local.request;
     n.signal := local.signal;
     n.tx_request := local.request;
   else
     n.request := n.far_request;
     n.signal := n.far_signal;
-    n.tx_request := REQ_NR;
+    if n.changed & n.far_request = REQ_EXER then
+      n.tx_request := REQ_RR;
+    else
+      n.tx_request := REQ_NR;
+    end;
   end;
   n.selector := n.signal;
   n.bridge := one_to_one -> n.signal;
+
+  -- cancel a pre-empted manual switch
+  if n.changed & (n.command = CMD_MS | n.command = CMD_MS_W) & n.request > REQ_MS then
+    n.command := CMD_NONE;
+  end;
 
   -- start or stop wait-to-restore
   if n.timer_kind = TIMER_NONE & n.tx_request = REQ_WTR then
@@ -280,7 +418,7 @@ end;
 function has_work(n: node_state_t): boolean;
 begin
   return n.event_valid | n.aps_valid | n.command_valid | n.expired |
-         (n.tx_pending & !n.out_valid);
+         n.mode_valid | n.failure_valid | (n.tx_pending & !n.out_valid);
 end;
 
 function node_stable(x: node_t): boolean;
@@ -291,7 +429,7 @@ end;
 
 function stable(): boolean;
 begin
-  return forall x: node_t do node_stable(x) end;
+  return forall x: node_t do node_stable(x) & node[x].far_active end;
 end;
 
 function quiescent(): boolean;
@@ -303,11 +441,42 @@ begin
          end;
 end;
 
+function goals_checked(): boolean;
+begin
+  return exists x: node_t do node[x].release_1_3 end;
+end;
+
+-- Both ends stable with no defect, command or timer
+function at_rest(): boolean;
+begin
+  return stable() &
+         forall x: node_t do
+           node[x].command = CMD_NONE & node[x].timer_kind = TIMER_NONE &
+           forall d: defect_t do !node[x].line[d] & !node[x].level[d] end
+         end;
+end;
+
+-- Both ends stable with no defect and no command above an exercise
+function quiet_below_exercise(): boolean;
+begin
+  return stable() &
+         forall x: node_t do
+           (node[x].command = CMD_NONE | node[x].command = CMD_EXER) &
+           forall d: defect_t do !node[x].line[d] & !node[x].level[d] end
+         end;
+end;
+
+procedure end_exercise_watch();
+begin
+  step_watch := false;
+  rest_watch := false;
+end;
+
 function resting_code(x: node_t): code_t;
 var
   local: choice_t;
 begin
-  local := local_request(node[x], false, false);
+  local := local_request(node[x], false, false, false);
   return local.request;
 end;
 
@@ -315,8 +484,18 @@ function resting_signal(x: node_t): boolean;
 var
   local: choice_t;
 begin
-  local := local_request(node[x], false, false);
+  local := local_request(node[x], false, false, false);
   return local.signal;
+end;
+
+-- Both ends quiet on protection in non-revertive operation (DNR)
+function settled_on_protection(): boolean;
+begin
+  return stable() &
+         forall x: node_t do
+           !node[x].revertive & node[x].selector & node[x].command = CMD_NONE & node[x].timer_kind = TIMER_NONE &
+           forall d: defect_t do !node[x].line[d] & !node[x].level[d] end
+         end;
 end;
 
 function visit_changes(x: node_t): boolean;
@@ -330,6 +509,8 @@ begin
          copy.timer_kind != node[x].timer_kind |
          copy.tx_pending != node[x].tx_pending |
          copy.out_valid != node[x].out_valid |
+         copy.command != node[x].command |
+         copy.revertive != node[x].revertive |
          exists d: defect_t do copy.effective[d] != node[x].effective[d] end;
 end;
 
@@ -339,13 +520,19 @@ startstate "idle"
 var
   first: boolean;
 begin
-  one_to_one := arch;
-  revertive := mode;
+  one_to_one := (arch & ONE_TO_ONE) | !ONE_PLUS_ONE;
   settling := false;
   budget := CHANGE_BUDGET;
   settle_sends := 0;
+  exercise_watch := false;
+  step_watch := false;
+  rest_watch := false;
+  rest_selector := false;
+  mode_watch := false;
+  mode_selector := false;
   for x: node_t do
     undefine node[x];
+    node[x].revertive := (mode & REVERTIVE_START) | !NON_REVERTIVE_START;
     node[x].holdoff := false;
     for d: defect_t do
       node[x].line[d] := false;
@@ -356,14 +543,17 @@ begin
     node[x].aps_valid := false;
     node[x].command_valid := false;
     node[x].expired := false;
+    node[x].mode_valid := false;
+    node[x].failure_valid := false;
     node[x].request := REQ_NR;
     node[x].signal := false;
     node[x].selector := false;
-    node[x].bridge := !arch;
+    node[x].bridge := !one_to_one;
     node[x].tx_request := REQ_NR;
     node[x].far_request := REQ_NR;
     node[x].far_signal := false;
     node[x].far_bridged := false;
+    node[x].far_active := true;
     node[x].command := CMD_NONE;
     node[x].timer_kind := TIMER_NONE;
     node[x].tx_pending := false;
@@ -372,13 +562,19 @@ begin
     channel[x].count := 0;
   end;
 
-  -- give the ends their own hold-off settings
+  -- give the ends their own hold-off settings and releases
   first := true;
   for x: node_t do
     if first then
-      node[x].holdoff := holdoff_a;
+      node[x].holdoff := holdoff_a & BOTH_HOLDOFFS;
+      node[x].changed := A_RELEASE != RELEASE_1_1;
+      node[x].far_changed := B_RELEASE != RELEASE_1_1;
+      node[x].release_1_3 := A_RELEASE = RELEASE_1_3;
     else
-      node[x].holdoff := holdoff_b;
+      node[x].holdoff := holdoff_b & BOTH_HOLDOFFS;
+      node[x].changed := B_RELEASE != RELEASE_1_1;
+      node[x].far_changed := A_RELEASE != RELEASE_1_1;
+      node[x].release_1_3 := B_RELEASE = RELEASE_1_3;
     end;
     first := false;
   end;
@@ -394,6 +590,9 @@ ruleset x: node_t; d: defect_t do
     node[x].line[d] := true;
     node[x].event_valid := true;
     budget := budget - 1;
+    exercise_watch := false;
+    end_exercise_watch();
+    mode_watch := false;
   end;
 
   rule "line defect clears"
@@ -407,9 +606,35 @@ end;
 
 ruleset x: node_t; value: operator_t do
   rule "operator command"
-    !settling & budget > 0 & !node[x].command_valid
+    !settling & budget > 0 & !node[x].command_valid &
+    (value != CMD_MS_W | node[x].changed) &
+    (value != CMD_EXER | node[x].changed | EXERCISE_AT_1_1_END) &
+    (value != CMD_EXER | node[x].release_1_3 | !goals_checked() | EXERCISE_AT_OLD_END) &
+    (value != CMD_EXER | EXERCISE_IN_MIXED_MODES |
+     forall y: node_t do node[y].revertive = node[x].revertive & !node[y].mode_valid end)
   ==>
   begin
+    -- watch an exercise made by a changed end from DNR on protection
+    if value = CMD_EXER & node[x].changed then
+      exercise_watch := exercise_watch | settled_on_protection();
+    elsif value != CMD_NONE | node[x].command != CMD_EXER then
+      exercise_watch := false;
+    end;
+
+    -- watch an exercise made at either end of a pair at rest
+    if goals_checked() then
+      if value = CMD_EXER then
+        if !rest_watch & at_rest() then
+          step_watch := true;
+          rest_watch := true;
+          rest_selector := node[x].selector;
+        end;
+      elsif value != CMD_NONE | node[x].command != CMD_EXER then
+        end_exercise_watch();
+      end;
+      mode_watch := false;
+    end;
+
     node[x].command_valid := true;
     node[x].command_value := value;
     budget := budget - 1;
@@ -421,8 +646,63 @@ ruleset x: node_t do
     !node[x].command_valid & node[x].command != CMD_NONE
   ==>
   begin
+    -- a Clear that ends no exercise also ends DNR, as specified
+    if node[x].command != CMD_EXER then
+      exercise_watch := false;
+      end_exercise_watch();
+    end;
+    mode_watch := false;
+
     node[x].command_valid := true;
     node[x].command_value := CMD_NONE;
+  end;
+end;
+
+ruleset x: node_t do
+  rule "revertive bit written"
+    MODE_WRITES & !settling & budget > 0 & !node[x].mode_valid &
+    (node[x].release_1_3 | MODE_WRITE_AT_OLD_END)
+  ==>
+  begin
+    -- watch a pair that is quiet apart from an exercise and a timer
+    if !mode_watch & quiet_below_exercise() then
+      mode_watch := true;
+      mode_selector := node[x].selector;
+    end;
+    exercise_watch := false;
+    end_exercise_watch();
+
+    node[x].mode_valid := true;
+    budget := budget - 1;
+  end;
+
+  rule "protocol failure"
+    PROTOCOL_FAILURES & !settling & budget > 0 & !node[x].failure_valid
+  ==>
+  begin
+    -- the failure moves the failed end, so only the check at rest stays on
+    exercise_watch := false;
+    step_watch := false;
+    mode_watch := false;
+
+    node[x].failure_valid := true;
+    budget := budget - 1;
+  end;
+
+  -- The framer repeats the far end's last APS, which clears the failure.
+  rule "far end APS repeated"
+    !node[x].far_active & !node[x].failure_valid & !node[x].aps_valid &
+    channel[other(x)].count = 0 & !node[other(x)].out_valid & !node[other(x)].tx_pending
+  ==>
+  var
+    y: node_t;
+  begin
+    y := other(x);
+    node[x].aps.request := node[y].tx_request;
+    node[x].aps.type_b := one_to_one;
+    node[x].aps.signal := node[y].signal;
+    node[x].aps.bridged := node[y].signal;
+    node[x].aps_valid := true;
   end;
 end;
 
@@ -450,6 +730,7 @@ ruleset x: node_t do
   ==>
   begin
     node[x].expired := true;
+    mode_watch := false;
   end;
 
   rule "visit"
@@ -550,5 +831,35 @@ invariant "settled ends agree"
     forall x: node_t do
       node[x].selector = node[other(x)].selector &
       node[x].bridge = node[other(x)].bridge &
-      (revertive -> !node[x].selector & node[x].request = REQ_NR)
+      (node[x].revertive & node[other(x)].revertive ->
+         !node[x].selector & node[x].request = REQ_NR)
     end;
+
+invariant "stored manual switch is never below a higher top request"
+  forall x: node_t do
+    node[x].changed & !has_work(node[x]) &
+    (node[x].command = CMD_MS | node[x].command = CMD_MS_W) ->
+      node[x].request <= REQ_MS
+  end;
+
+invariant "exercise from DNR leaves both ends on protection"
+  exercise_watch ->
+    forall x: node_t do node[x].selector end;
+
+invariant "exercise never moves a selector"
+  step_watch ->
+    forall x: node_t do node[x].selector = rest_selector end;
+
+invariant "ended exercise leaves the ends where they rested"
+  rest_watch & stable() &
+  (forall x: node_t do node[x].command != CMD_EXER end) ->
+    forall x: node_t do node[x].selector = rest_selector end;
+
+invariant "revertive ends rest on working after wait-to-restore"
+  goals_checked() & quiet_below_exercise() &
+  (forall x: node_t do node[x].revertive & node[x].timer_kind = TIMER_NONE end) ->
+    forall x: node_t do !node[x].selector end;
+
+invariant "mode write moves no selector"
+  mode_watch ->
+    forall x: node_t do node[x].selector = mode_selector end;

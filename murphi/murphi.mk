@@ -2,7 +2,7 @@
 
 MURPHI_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MURPHI_BUILD ?= build/murphi
-MURPHI_THREADS ?= 2
+MURPHI_THREADS ?= 4
 MURPHI_TIME_LIMIT ?= 300
 
 .PHONY: model model-mutants model-tools

@@ -74,7 +74,7 @@ mutant aps_exchange wtr_never_started \
   's/^    n.timer_kind := TIMER_WTR;/    n.timer_kind := TIMER_NONE;/'
 mutant aps_exchange dnr_forgotten \
   'stable visit changes nothing' \
-  's/ | n.tx_request = REQ_DNR);/);/'
+  's/ | n.tx_request = REQ_DNR |$/ |/'
 mutant aps_exchange signal_change_not_sent \
   'stable far end sees the transmitted APS' \
   's/^  if n.tx_request != old_request | n.signal != old_signal then/  if n.tx_request != old_request then/'
@@ -92,10 +92,10 @@ mutant aps_exchange answer_every_aps \
   's/^    n.far_bridged := n.aps.bridged;/    n.far_bridged := n.aps.bridged;\n    n.tx_pending := true;/'
 mutant aps_exchange far_end_always_wins \
   'stable ends follow the higher request' \
-  's/^  if local.request > n.far_request |/  if local.request > n.far_request \& false |/'
+  's/^     ((local.request > far_rank |/     ((local.request > far_rank \& false |/'
 mutant aps_exchange follower_sends_rr \
   'far-end APS with an invalid request' \
-  's/^    n.tx_request := REQ_NR;/    n.tx_request := REQ_RR;/'
+  's/^      n.tx_request := REQ_NR;/      n.tx_request := REQ_RR;/'
 mutant aps_exchange no_rule_after_quiescence \
   'deadlock' \
   's/^  quiescent()$/  quiescent() \& false/'
@@ -105,6 +105,36 @@ mutant aps_exchange type_mismatch \
 mutant aps_exchange wtr_not_restored \
   'wait-to-restore runs while it is sent' \
   's/^  if n.timer_kind = TIMER_NONE \& n.tx_request = REQ_WTR then/  if n.timer_kind = TIMER_NONE \& n.tx_request = REQ_WTR \& old_request != REQ_WTR then/'
+
+# Change after Release 1.1, from the two-ended run that passes
+eco_ends='s/^  A_RELEASE: .*/  A_RELEASE: RELEASE_ECO;/'
+eco_far='s/^  B_RELEASE: .*/  B_RELEASE: RELEASE_ECO;/'
+eco_clear='s/^  EXERCISE_CLEAR_KEEPS_DNR: .*/  EXERCISE_CLEAR_KEEPS_DNR: true;/'
+eco_rr='s/^  RR_KEEPS_DNR: .*/  RR_KEEPS_DNR: true;/'
+mutant aps_exchange eco_manual_switch_kept \
+  'stored manual switch is never below a higher top request' \
+  "$eco_ends" "$eco_far" "$eco_clear" "$eco_rr" \
+  's/^  if n.changed \& (n.command = CMD_MS | n.command = CMD_MS_W) \& n.request > REQ_MS then/  if false then/'
+mutant aps_exchange eco_ms_w_never_yields \
+  'stable selector is bridged at the far end' \
+  "$eco_ends" "$eco_far" "$eco_clear" "$eco_rr" \
+  's/^      !(n.changed \& MS_W_YIELDS \& /      !(false \& /'
+mutant aps_exchange eco_exercise_from_dnr_state \
+  'exercise from DNR leaves both ends on protection' \
+  "$eco_ends" "$eco_far" "$eco_clear" "$eco_rr" \
+  's/^      result.signal := n.selector;/      result.signal := dnr_state;/'
+mutant aps_exchange eco_exercise_answered_with_nr \
+  'exercise from DNR leaves both ends on protection' \
+  "$eco_ends" "$eco_far" "$eco_clear" "$eco_rr" \
+  's/^      n.tx_request := REQ_RR;/      n.tx_request := REQ_NR;/'
+# Cut to 1+1, non-revertive and hold-off zero, where its counterexample lies, to fit the limit
+mutant aps_exchange eco_rr_ranked_by_code \
+  'exercise from DNR leaves both ends on protection' \
+  "$eco_ends" "$eco_far" "$eco_clear" "$eco_rr" \
+  's/^  ONE_TO_ONE: .*/  ONE_TO_ONE: false;/' \
+  's/^  REVERTIVE_START: .*/  REVERTIVE_START: false;/' \
+  's/^  BOTH_HOLDOFFS: .*/  BOTH_HOLDOFFS: false;/' \
+  's/^  if n.changed \& RR_RANKS_AS_NR \& n.far_request = REQ_RR then/  if false then/'
 
 # Lane pipeline
 mutant lane_pipeline merge_while_searched \

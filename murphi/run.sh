@@ -5,7 +5,7 @@ set -u
 
 build=${1:?build folder}
 here=$(cd "$(dirname "$0")" && pwd)
-threads=${MURPHI_THREADS:-2}
+threads=${MURPHI_THREADS:-4}
 limit=${MURPHI_TIME_LIMIT:-300}
 summary="$build/summary.txt"
 runs=0
@@ -13,7 +13,7 @@ failed=0
 
 mkdir -p "$build"
 command -v rumur > /dev/null || { echo "[model] rumur not found (apt-get install -y rumur)"; exit 1; }
-printf '%-22s %-6s %12s %8s  %s\n' run result states seconds "first error" > "$summary"
+printf '%-26s %-6s %12s %8s  %s\n' run result states seconds "first error" > "$summary"
 
 # Build and check one run, with constants set as NAME=VALUE
 check() {
@@ -31,7 +31,7 @@ check() {
     value=${setting#*=}
     if ! grep -q "^  $name: " "$stem.m"; then
       echo "[model] $run: no constant $name in $model.m"
-      printf '%-22s %-6s %12s %8s  %s\n' "$run" FAIL - - "no constant $name" >> "$summary"
+      printf '%-26s %-6s %12s %8s  %s\n' "$run" FAIL - - "no constant $name" >> "$summary"
       failed=$((failed + 1))
       return
     fi
@@ -44,7 +44,7 @@ check() {
          --output "$stem.c" "$stem.m" > "$stem.rumur.log" 2>&1 ||
      ! cc -std=c11 -O2 -mcx16 -o "$stem" "$stem.c" -lpthread > "$stem.cc.log" 2>&1; then
     echo "[model] $run: build failed, see $stem.rumur.log and $stem.cc.log"
-    printf '%-22s %-6s %12s %8s  %s\n' "$run" FAIL - - "build failed" >> "$summary"
+    printf '%-26s %-6s %12s %8s  %s\n' "$run" FAIL - - "build failed" >> "$summary"
     failed=$((failed + 1))
     return
   fi
@@ -75,13 +75,13 @@ check() {
   fi
 
   echo "[model] $run: $result, ${states:--} states in ${seconds} s, ${first}"
-  printf '%-22s %-6s %12s %8s  %s\n' "$run" "$result" "${states:--}" "$seconds" "$first" >> "$summary"
+  printf '%-26s %-6s %12s %8s  %s\n' "$run" "$result" "${states:--}" "$seconds" "$first" >> "$summary"
   if [ "$result" != PASS ]; then
     failed=$((failed + 1))
   fi
 }
 
-# Check one run that must fail: the tie rule that the specification had before this model
+# Check one run that must fail on the named check
 counterexample() {
   local run=$1 expect=$2
   shift 2
@@ -90,7 +90,7 @@ counterexample() {
   if [ "$failed" -gt "$before" ] && grep -q "$expect" "$build/$run.log"; then
     failed=$before
     echo "[model] $run: failed as expected ($expect)"
-    printf '%-22s %-6s %12s %8s  %s\n' "$run" "FAILED" - - "as expected" >> "$summary"
+    printf '%-26s %-6s %12s %8s  %s\n' "$run" "FAILED" - - "as expected" >> "$summary"
   else
     failed=$((before + 1))
     echo "[model] $run: expected the failure '$expect', which did not come"
@@ -100,6 +100,71 @@ counterexample() {
 # APS exchange as specified, and the old equal-code tie that it disproved
 check aps_exchange aps_exchange
 counterexample aps_exchange_old_tie "stable selector is bridged at the far end" aps_exchange SIGNAL_BREAKS_TIES=false
+counterexample aps_exchange_1_1_exercise "stable selector is bridged at the far end" aps_exchange SPECIFIED_1_1_EXERCISE=true
+
+# Release 1.2 as released, against a Release 1.1 end and at both ends, which must fail on
+# finding E1 (M3-1), closed by Release 1.3
+counterexample eco_against_1_1 "exercise from DNR leaves both ends on protection" \
+  aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true
+counterexample eco_two_ends "exercise from DNR leaves both ends on protection" \
+  aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO
+
+# Change with DNR kept after an exercise and after an RR answer
+dnr_kept="EXERCISE_CLEAR_KEEPS_DNR=true RR_KEEPS_DNR=true"
+check eco_against_1_1_dnr_kept aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true \
+  EXERCISE_AT_1_1_END=false $dnr_kept
+check eco_two_ends_dnr_kept aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept
+
+# Rules of the change taken out one at a time, each of which must fail
+counterexample eco_exercise_at_1_1_end "stable selector is bridged at the far end" \
+  aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true $dnr_kept
+counterexample eco_without_rr_rule "exercise from DNR leaves both ends on protection" \
+  aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept RR_RANKS_AS_NR=false
+counterexample eco_old_exercise "exercise from DNR leaves both ends on protection" \
+  aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept EXERCISE_FOLLOWS_SELECTOR=false
+counterexample eco_ms_w_holds "stable selector is bridged at the far end" \
+  aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept MS_W_YIELDS=false
+
+# Release 1.3 at both ends, split by architecture where writes or failures are added
+r13="A_RELEASE=RELEASE_1_3 B_RELEASE=RELEASE_1_3"
+check r13_two_ends aps_exchange $r13
+writes="MODE_WRITES=true EXERCISE_IN_MIXED_MODES=false BOTH_HOLDOFFS=false"
+check r13_mode_writes_1_plus_1 aps_exchange $r13 $writes ONE_TO_ONE=false
+check r13_mode_writes_1_to_1 aps_exchange $r13 $writes ONE_PLUS_ONE=false
+check r13_failures_1_plus_1 aps_exchange $r13 PROTOCOL_FAILURES=true ONE_TO_ONE=false
+check r13_failures_1_to_1 aps_exchange $r13 PROTOCOL_FAILURES=true ONE_PLUS_ONE=false
+
+# Rules of Release 1.3 taken out one at a time, each of which must fail
+counterexample r13_selector_exercise "revertive ends rest on working after wait-to-restore" \
+  aps_exchange $r13 EXERCISE_SIGNAL_FROM_DNR=false
+counterexample r13_dnr_ends_at_rr "exercise from DNR leaves both ends on protection" \
+  aps_exchange $r13 DNR_AFTER_RR_AND_WTR=false
+counterexample r13_clear_ends_dnr "exercise from DNR leaves both ends on protection" \
+  aps_exchange $r13 EXERCISE_CLEAR_KEEPS_STATE=false
+counterexample r13_crossing_exercises "exercise from DNR leaves both ends on protection" \
+  aps_exchange $r13 EXERCISE_JOINS_FAR=false
+counterexample r13_crossing_yield "stable visit changes nothing" \
+  aps_exchange $r13 EXERCISE_JOINS_FAR=false EXERCISE_YIELDS=true
+counterexample r13_exercise_no_far_end "ended exercise leaves the ends where they rested" \
+  aps_exchange $r13 EXERCISE_NEEDS_ACTIVE_FAR=false PROTOCOL_FAILURES=true ONE_PLUS_ONE=false
+counterexample r13_write_reverts "mode write moves no selector" \
+  aps_exchange $r13 $writes ONE_PLUS_ONE=false REVERTIVE_WRITE_ENTERS_WTR=false
+
+# Exercises written while the two ends differ in mode, which must fail
+counterexample r13_exercise_mixed_modes "exercise never moves a selector" \
+  aps_exchange $r13 $writes ONE_PLUS_ONE=false EXERCISE_IN_MIXED_MODES=true
+
+# Release 1.3 against a Release 1.2 and a Release 1.1 far end, which must fail, and the
+# same pairs with exercises only at the Release 1.3 end and hold-off zero
+against_1_2="A_RELEASE=RELEASE_1_3 B_RELEASE=RELEASE_ECO"
+against_1_1="A_RELEASE=RELEASE_1_3 SPECIFIED_1_1_EXERCISE=true"
+counterexample r13_against_1_2 "revertive ends rest on working after wait-to-restore" \
+  aps_exchange $against_1_2
+counterexample r13_against_1_1 "exercise never moves a selector" aps_exchange $against_1_1
+check r13_against_1_2_limited aps_exchange $against_1_2 EXERCISE_AT_OLD_END=false \
+  BOTH_HOLDOFFS=false
+check r13_against_1_1_limited aps_exchange $against_1_1 EXERCISE_AT_OLD_END=false \
+  BOTH_HOLDOFFS=false
 
 # Lane pipeline at the sizes that fit the time limit
 check lane_pipeline lane_pipeline

@@ -51,7 +51,8 @@ package lpc_pkg;
     CMD_LO   = 3'd1,
     CMD_FS   = 3'd2,
     CMD_MS   = 3'd3,
-    CMD_EXER = 3'd4
+    CMD_EXER = 3'd4,
+    CMD_MSW  = 3'd5
   } operator_t;
 
   // Timer entry kinds

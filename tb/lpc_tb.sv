@@ -122,8 +122,9 @@ module lpc_tb;
   localparam int BEAT_TAIL  = 2;
 
   string  test_name  = "";
-  int     errors     = 0;
-  longint test_limit = 3_000_000;
+  int     errors      = 0;
+  int     error_limit = 40;
+  longint test_limit  = 3_000_000;
   longint seed_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic void fail(string text);
@@ -458,6 +459,122 @@ module lpc_tb;
       bound_msg = SWEEP + 64;
   endfunction
 
+  // Far ends of the manual and exercise runs. Each is a model connection that takes the
+  // block's transmitted APS and answers at fr_rx with its own, under the rules of its release.
+  // Every message carries the block's own defect flags of the connection (near_flags). The
+  // block's APS reaches the far end far_delay cycles after it left. A muted far end sends
+  // nothing and a deaf one hears nothing, until the link is restored.
+  bit          far_on[int];
+  int          far_release[int];
+  state_t      far_state[int];
+  logic [3:0]  near_flags[int];
+  logic [4:0]  far_history[int][$];
+  int          far_delay[int];
+  bit          far_mute[int];
+  bit          far_deaf[int];
+  int          far_inbox_conn[$];
+  longint      far_inbox_due[$];
+  logic [31:0] far_inbox_aps[$];
+
+  // Selectors held while an exercise runs or ends: every APS that the block sends and every
+  // visit of the far end must keep hold_value. With hold_revert set, the end that waits to
+  // restore may return both to working when its timer expires. The block's timer may expire
+  // only a minute after it sent WTR (setting 1), so that a WTR ended early still fails.
+  bit          hold_on[int];
+  logic        hold_value[int];
+  bit          hold_revert[int];
+  string       hold_name[int];
+  longint      wtr_sent[int];
+
+  function automatic void far_check(int c);
+    if (!hold_on.exists(c) || !hold_on[c] || !far_state[c].enable)
+      return;
+    if (far_state[c].selector != hold_value[c] ||
+        (far_state[c].arch && far_state[c].bridge != hold_value[c]))
+      fail($sformatf("%s: connection %0d far end selects %0d and bridges %0d, held at %0d",
+                     hold_name[c], c, far_state[c].selector, far_state[c].bridge, hold_value[c]));
+  endfunction
+
+  // A wait-to-restore of N minutes expires on the N+1-th minute boundary, so never before
+  // N minutes
+  function automatic longint wtr_shortest(int c);
+    int minutes;
+    minutes = config_of[c][13:10] == 0 ? 1 : config_of[c][13:10];
+    return settings.wheel.period * MINUTE * minutes - 2 * SWEEP;
+  endfunction
+
+  function automatic void near_check(int c, logic [31:0] aps, logic [31:0] previous);
+    if (aps[31:28] == REQ_WTR && previous[31:28] != REQ_WTR)
+      wtr_sent[c] = cyc;
+    if (!hold_on.exists(c) || !hold_on[c] || aps[16] == hold_value[c])
+      return;
+    if (hold_revert[c] && !aps[16] && previous[31:28] == REQ_WTR && previous[16] &&
+        wtr_sent.exists(c) && cyc - wtr_sent[c] >= wtr_shortest(c)) begin
+      hold_value[c] = 1'b0;
+      note($sformatf("%s: connection %0d returns to working as its wait-to-restore expires",
+                     hold_name[c], c));
+      return;
+    end
+    fail($sformatf("%s: connection %0d sent %s after %s, held at %0d", hold_name[c], c,
+                   aps_text(aps), aps_text(previous), hold_value[c]));
+  endfunction
+
+  function automatic void far_visit(int c, bit aps_valid, logic [31:0] aps, command_t cmd,
+                                    bit expired = 1'b0);
+    event_t e;
+    state_t n;
+    visit_t v;
+    e = '0;
+    if (aps_valid) begin
+      e.valid     = 1'b1;
+      e.level     = far_state[c].level;
+      e.seen      = far_state[c].level;
+      e.aps_valid = 1'b1;
+      e.aps       = aps;
+    end
+    evaluate_release(far_state[c], e, cmd, expired, 1'b0, far_release[c], n, v);
+    far_state[c] = n;
+    if (v.send_aps) begin
+      far_history[c].push_back({v.aps[31:28], v.aps[16]});
+      if (!far_mute[c])
+        send_message(c, near_flags.exists(c) ? near_flags[c] : 4'd0, 1'b1, v.aps);
+    end
+    far_check(c);
+  endfunction
+
+  // A block APS on its way to the far end
+  function automatic void far_receive(int c, logic [31:0] aps);
+    if (far_deaf[c])
+      return;
+    if (far_delay[c] == 0) begin
+      far_visit(c, 1'b1, aps, '0);
+      return;
+    end
+    far_inbox_conn.push_back(c);
+    far_inbox_due.push_back(cyc + far_delay[c]);
+    far_inbox_aps.push_back(aps);
+  endfunction
+
+  function automatic void far_step();
+    while (far_inbox_due.size() != 0 && far_inbox_due[0] <= cyc) begin
+      int          c;
+      logic [31:0] aps;
+      c   = far_inbox_conn.pop_front();
+      aps = far_inbox_aps.pop_front();
+      void'(far_inbox_due.pop_front());
+      if (!far_deaf[c])
+        far_visit(c, 1'b1, aps, '0);
+    end
+  endfunction
+
+  function automatic void far_command(int c, logic [2:0] op, logic [31:0] data);
+    command_t cmd;
+    cmd.valid = 1'b1;
+    cmd.op    = op;
+    cmd.data  = data;
+    far_visit(c, 1'b0, '0, cmd);
+  endfunction
+
   // One watched message: the interval from the last one, and the isolated interval where
   // both ends were isolated
   function automatic void watch_record(int c, longint t, bit isolated);
@@ -486,6 +603,7 @@ module lpc_tb;
     for (int k = 0; k < STREAMS; k++) begin
       bit          ready;
       logic [31:0] d;
+      logic [31:0] aps_before;
       int          c;
       case (tx_mode[k])
         TX_RANDOM: ready = rnd(100) < tx_percent[k];
@@ -537,6 +655,7 @@ module lpc_tb;
           end
           if (trace_tx)
             $display("TX %0d stream %0d: %s at %0d", c, k, aps_text(d), cyc);
+          aps_before   = aps_last[c];
           aps_cycle[c] = cyc;
           aps_head_cycle[c] = tx_head_cycle[k];
           aps_last[c]  = d;
@@ -545,6 +664,9 @@ module lpc_tb;
             aps_history[c].push_back({d[31:28], d[16]});
           trk[c].see_aps(d, cyc);
           touch(c);
+          near_check(c, d, aps_before);
+          if (far_on.exists(c))
+            far_receive(c, d);
           tx_mid[k] = 1'b0;
           tx_messages[k]++;
         end
@@ -766,9 +888,10 @@ module lpc_tb;
     core_step();
     rx_step();
     tx_step();
+    far_step();
     fabric_step();
     track_step();
-    if (errors + settings.errors > 40) begin
+    if (errors + settings.errors > error_limit) begin
       $display("BENCH FAIL: too many errors");
       $error("%0d errors", errors + settings.errors);
       $finish;
@@ -2145,7 +2268,8 @@ module lpc_tb;
 
     // Directed cases from the APS exchange model: the SD tie in both orders of arrival and
     // in one message, the far end's NR with signal 1, a far-end FS during WTR, exercise
-    // inside and outside the do-not-revert state
+    // inside and outside the do-not-revert state. No APS reaches the exercise cases, so their
+    // exercise stays stored without being requested, and its Clear keeps DNR.
     directed = '{"tie_local", "tie_local_1p1", "tie_far", "tie_far_1p1", "tie_one",
                  "tie_one_1p1", "sdw_local", "sdw_local_1p1", "sdw_far", "sdw_far_1p1",
                  "sdp_sd_null", "sdw_sd_normal", "nr_far", "wtr_far_fs", "exer_dnr",
@@ -2196,13 +2320,12 @@ module lpc_tb;
                                      sent(REQ_NR, 0), sent(REQ_NR, 0)};
     history["wtr_far_fs"]        = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_WTR, 1),
                                      sent(REQ_NR, 1), sent(REQ_NR, 0)};
-    after_round["exer_dnr"]      = '{sent(REQ_SF, 1), sent(REQ_DNR, 1), sent(REQ_EXER, 1),
-                                     sent(REQ_EXER, 1), sent(REQ_NR, 0)};
-    history["exer_dnr"]          = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_DNR, 1),
-                                     sent(REQ_EXER, 1), sent(REQ_NR, 0)};
-    after_round["exer_nr"]       = '{sent(REQ_EXER, 0), sent(REQ_EXER, 0), sent(REQ_NR, 0),
+    after_round["exer_dnr"]      = '{sent(REQ_SF, 1), sent(REQ_DNR, 1), sent(REQ_DNR, 1),
+                                     sent(REQ_DNR, 1), sent(REQ_DNR, 1)};
+    history["exer_dnr"]          = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_DNR, 1)};
+    after_round["exer_nr"]       = '{sent(REQ_NR, 0), sent(REQ_NR, 0), sent(REQ_NR, 0),
                                      sent(REQ_NR, 0), sent(REQ_NR, 0)};
-    history["exer_nr"]           = '{sent(REQ_NR, 0), sent(REQ_EXER, 0), sent(REQ_NR, 0)};
+    history["exer_nr"]           = '{sent(REQ_NR, 0)};
     foreach (directed[i]) begin
       string name;
       string base;
@@ -4131,6 +4254,1230 @@ module lpc_tb;
     final_check(conns, 1'b1);
   endtask
 
+  // ---------------------------------------------------------------------------------------
+  // manual: manual switch to working, pre-emption of manual switches, opposite manual
+  // switches and exercise against a far end that answers through the ports
+  // ---------------------------------------------------------------------------------------
+
+  // Block-side defect flags, kept for the far end's messages
+  function automatic void near_defect(int c, logic [3:0] flags);
+    near_flags[c] = flags;
+    send_message(c, flags, 1'b0, '0);
+  endfunction
+
+  task automatic attach_far(input int c, input int version, input bit muted = 1'b0);
+    far_on[c]      = 1'b1;
+    far_release[c] = version;
+    far_state[c]   = '0;
+    far_history[c] = {};
+    far_delay[c]   = 0;
+    far_mute[c]    = muted;
+    far_deaf[c]    = 1'b0;
+    near_flags[c]  = F_NONE;
+    far_command(c, OP_CONFIG, config_of[c]);
+  endtask
+
+  // Far end's APS sent again, as its framer repeats it. The block takes it as new, so a
+  // protocol failure or a missing far-end request at the block is cleared.
+  function automatic void far_repeat(int c);
+    if (far_state[c].enable)
+      send_message(c, near_flags[c], 1'b1, tx_aps(far_state[c]));
+  endfunction
+
+  // Defect levels at the far end
+  function automatic void far_defect(int c, logic [3:0] flags);
+    command_t cmd;
+    event_t   e;
+    state_t   n;
+    visit_t   v;
+    cmd     = '0;
+    e       = '0;
+    e.valid = 1'b1;
+    e.level = flags;
+    e.seen  = flags;
+    evaluate_release(far_state[c], e, cmd, 1'b0, 1'b0, far_release[c], n, v);
+    far_state[c] = n;
+    if (v.send_aps) begin
+      far_history[c].push_back({v.aps[31:28], v.aps[16]});
+      if (!far_mute[c])
+        send_message(c, near_flags[c], 1'b1, v.aps);
+    end
+    far_check(c);
+  endfunction
+
+  // Wait-to-restore expiry at the far end, whose timers the bench runs by hand
+  function automatic void far_expire(int c);
+    state_t n;
+    visit_t v;
+    if (far_state[c].timer_kind != TIMER_WTR) begin
+      fail($sformatf("connection %0d: far end has no wait-to-restore timer to expire", c));
+      return;
+    end
+    evaluate_release(far_state[c], '0, '0, 1'b1, 1'b0, far_release[c], n, v);
+    if (hold_on.exists(c) && hold_on[c] && hold_revert[c] && hold_value[c] && !n.selector) begin
+      hold_value[c] = 1'b0;
+      note($sformatf("%s: connection %0d returns to working as the far end's wait-to-restore expires",
+                     hold_name[c], c));
+    end
+    far_visit(c, 1'b0, '0, '0, 1'b1);
+  endfunction
+
+  // Links between the ends; a restored link carries the last APS again
+  function automatic void far_link(int c, bit to_block, bit from_block);
+    bit was_mute;
+    bit was_deaf;
+    was_mute     = far_mute[c];
+    was_deaf     = far_deaf[c];
+    far_mute[c]  = !to_block;
+    far_deaf[c]  = !from_block;
+    if (was_mute && to_block)
+      far_repeat(c);
+    if (was_deaf && from_block && aps_count[c] != 0)
+      far_visit(c, 1'b1, aps_last[c], '0);
+  endfunction
+
+  // Hold both ends' selectors from now on
+  function automatic void hold(int c, string name, logic value, bit revert);
+    hold_on[c]     = 1'b1;
+    hold_name[c]   = name;
+    hold_value[c]  = value;
+    hold_revert[c] = revert;
+    far_check(c);
+    if (aps_count[c] != 0 && aps_last[c][16] != value)
+      fail($sformatf("%s: connection %0d last sent %s, held at %0d", name, c,
+                     aps_text(aps_last[c]), value));
+  endfunction
+
+  function automatic void release_hold(int c);
+    hold_on[c] = 1'b0;
+  endfunction
+
+  task automatic expect_command(input int c, input logic [2:0] command, input string what);
+    logic [63:0] word;
+    conn_op(c, OP_STATUS, '0, word);
+    if (word[49:47] != command)
+      fail($sformatf("%s: connection %0d command field %0d, expected %0d", what, c, word[49:47],
+                     command));
+  endtask
+
+  // Both ends select and bridge the same entity
+  function automatic void expect_pair(int c, logic selector, string what);
+    logic [1:0] entry;
+    entry = last_word[c / 8][16 * (c % 8) +: 2];
+    if (entry[0] != selector || far_state[c].selector != selector)
+      fail($sformatf("%s: connection %0d selects %0d here and %0d at the far end, expected %0d",
+                     what, c, entry[0], far_state[c].selector, selector));
+    if (config_of[c][1] && (entry[1] != selector || far_state[c].bridge != selector))
+      fail($sformatf("%s: connection %0d bridges %0d here and %0d at the far end, expected %0d",
+                     what, c, entry[1], far_state[c].bridge, selector));
+  endfunction
+
+  task automatic test_manual();
+    int          mc[string];
+    int          conns[$];
+    string       names[$];
+    string       opposite[$];
+    int          round_cycles;
+    logic [4:0]  history[string][$];
+    logic [1:0]  before_exercise[string];
+    round_cycles = 6000;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 200;
+
+    // Pre-emption: command at the block (p_) or at the far end (pf_)
+    names = '{"p_rev_msp", "p_rev_msw", "p_nrev_msp", "p_nrev_msw", "pf_rev_msp", "pf_rev_msw",
+              "pf_nrev_msp", "pf_nrev_msw", "p_disabled", "p_commands", "p_same_defect",
+              "p_same_far",
+              // Opposite manual switches: block MS-W against a Release 1.1 (rel) or changed
+              // (new) far MS-P, block MS-P against a far MS-W, and MS-W on both ends
+              "o_rel_near_first", "o_rel_far_first", "o_rel_one", "o_new_near_first",
+              "o_new_far_first", "o_new_one", "o_msp_near_first", "o_msp_far_first",
+              "o_msp_one", "o_msw_both",
+              // Exercise in a non-revertive pair in DNR, at the leading (block) or following
+              // (far) end, and in revertive operation
+              "x_lead", "x_lead_1p1", "x_follow", "x_follow_1p1", "x_rev", "x_rev_far"};
+    foreach (names[i]) begin
+      string name;
+      bit    revertive;
+      name = names[i];
+      mc[name] = connection_at(60 + 9 * i, i % LANES);
+      conns.push_back(mc[name]);
+      revertive = name.substr(0, 1) == "o_" || name == "x_rev" || name == "x_rev_far" ||
+                  (name.len() > 6 && name.substr(0, 5) == "p_rev_") ||
+                  (name.len() > 7 && name.substr(0, 6) == "pf_rev_");
+      config_of[mc[name]] = config_data(1'b1, name.substr(name.len() - 4, name.len() - 1) != "_1p1",
+                                        revertive, 0, 1);
+    end
+    foreach (names[i]) begin
+      string name;
+      name = names[i];
+      if (name.substr(0, 2) == "pf_" || name.substr(0, 1) == "o_" || name.substr(0, 1) == "x_")
+        attach_far(mc[name], name.substr(0, 5) == "o_rel_" ? RELEASE_1_1 : RELEASE_1_3);
+      aps_history[mc[name]] = {};
+    end
+    configure_list(conns);
+
+    // Repeat each far end's first APS, which reached a block end still disabled and of the
+    // other architecture and so set its type mismatch flag
+    foreach (names[i])
+      if (far_on.exists(mc[names[i]]))
+        far_repeat(mc[names[i]]);
+    set_tick(64);
+    opposite = '{"o_rel_near_first", "o_rel_far_first", "o_rel_one", "o_new_near_first",
+                 "o_new_far_first", "o_new_one", "o_msp_near_first", "o_msp_far_first",
+                 "o_msp_one"};
+
+    // Round 1: manual switches stored, the exercise pairs fail over
+    note("round 1: manual switches stored");
+    operator_command(mc["p_rev_msp"], CMD_MS);
+    operator_command(mc["p_rev_msw"], CMD_MSW);
+    operator_command(mc["p_nrev_msp"], CMD_MS);
+    operator_command(mc["p_nrev_msw"], CMD_MSW);
+    far_command(mc["pf_rev_msp"], OP_OPERATOR, CMD_MS);
+    far_command(mc["pf_rev_msw"], OP_OPERATOR, CMD_MSW);
+    far_command(mc["pf_nrev_msp"], OP_OPERATOR, CMD_MS);
+    far_command(mc["pf_nrev_msw"], OP_OPERATOR, CMD_MSW);
+    operator_command(mc["p_disabled"], CMD_MSW);
+    operator_command(mc["p_commands"], CMD_FS);
+    operator_command(mc["o_rel_near_first"], CMD_MSW);
+    operator_command(mc["o_new_near_first"], CMD_MSW);
+    operator_command(mc["o_msp_near_first"], CMD_MS);
+    far_command(mc["o_rel_far_first"], OP_OPERATOR, CMD_MS);
+    far_command(mc["o_new_far_first"], OP_OPERATOR, CMD_MS);
+    far_command(mc["o_msp_far_first"], OP_OPERATOR, CMD_MSW);
+    operator_command(mc["o_msw_both"], CMD_MSW);
+    far_command(mc["o_msw_both"], OP_OPERATOR, CMD_MSW);
+
+    // Aim both commands at one visit: the far end's APS goes first and the ring command
+    // follows within its sweep
+    far_command(mc["o_rel_one"], OP_OPERATOR, CMD_MS);
+    operator_command(mc["o_rel_one"], CMD_MSW);
+    far_command(mc["o_new_one"], OP_OPERATOR, CMD_MS);
+    operator_command(mc["o_new_one"], CMD_MSW);
+    far_command(mc["o_msp_one"], OP_OPERATOR, CMD_MSW);
+    operator_command(mc["o_msp_one"], CMD_MS);
+    foreach (names[i])
+      if (names[i].substr(0, 1) == "x_" && names[i].substr(0, 4) != "x_rev")
+        near_defect(mc[names[i]], F_SFW);
+    wait_cycles(round_cycles);
+
+    // Round 2: the other command of each opposite pair, defects rise
+    note("round 2: defects rise, opposite commands");
+    far_command(mc["o_rel_near_first"], OP_OPERATOR, CMD_MS);
+    far_command(mc["o_new_near_first"], OP_OPERATOR, CMD_MS);
+    far_command(mc["o_msp_near_first"], OP_OPERATOR, CMD_MSW);
+    operator_command(mc["o_rel_far_first"], CMD_MSW);
+    operator_command(mc["o_new_far_first"], CMD_MSW);
+    operator_command(mc["o_msp_far_first"], CMD_MS);
+    near_defect(mc["p_rev_msp"], F_SFW);
+    near_defect(mc["p_rev_msw"], F_SDW);
+    near_defect(mc["p_nrev_msp"], F_SDW);
+    near_defect(mc["p_nrev_msw"], F_SFW);
+    near_defect(mc["pf_rev_msp"], F_SFW);
+    near_defect(mc["pf_rev_msw"], F_SDW);
+    near_defect(mc["pf_nrev_msp"], F_SDW);
+    near_defect(mc["pf_nrev_msw"], F_SFW);
+    configure(mc["p_disabled"], 1'b0, 1'b1, 1'b0, 0, 1);
+    near_defect(mc["p_disabled"], F_SFW);
+    operator_command(mc["p_commands"], CMD_MSW);
+    foreach (names[i])
+      if (names[i].substr(0, 1) == "x_" && names[i].substr(0, 4) != "x_rev")
+        near_defect(mc[names[i]], F_NONE);
+
+    // Pre-emption written in the same visit as the manual switch
+    near_defect(mc["p_same_defect"], F_SFW);
+    operator_command(mc["p_same_defect"], CMD_MS);
+    send_message(mc["p_same_far"], F_NONE, 1'b1, far_aps(mc["p_same_far"], REQ_SF, 1'b1));
+    operator_command(mc["p_same_far"], CMD_MSW);
+    wait_cycles(round_cycles);
+    foreach (opposite[i])
+      expect_pair(mc[opposite[i]], 1'b1, "opposite manual switches");
+    expect_pair(mc["o_msw_both"], 1'b0, "manual switch to working at both ends");
+
+    // Round 3: defects clear; the manual switches must not come back
+    note("round 3: defects clear");
+    near_defect(mc["p_rev_msp"], F_NONE);
+    near_defect(mc["p_rev_msw"], F_NONE);
+    near_defect(mc["p_nrev_msp"], F_NONE);
+    near_defect(mc["p_nrev_msw"], F_NONE);
+    near_defect(mc["pf_rev_msp"], F_NONE);
+    near_defect(mc["pf_rev_msw"], F_NONE);
+    near_defect(mc["pf_nrev_msp"], F_NONE);
+    near_defect(mc["pf_nrev_msw"], F_NONE);
+    near_defect(mc["p_disabled"], F_NONE);
+    near_defect(mc["p_same_defect"], F_NONE);
+    send_message(mc["p_same_far"], F_NONE, 1'b1, far_aps(mc["p_same_far"], REQ_NR, 1'b0));
+    operator_command(mc["p_commands"], 3'd6);
+    operator_command(mc["p_commands"], 3'd7);
+
+    // Exercise at the leading end, at the following end, and in revertive operation
+    foreach (names[i])
+      if (names[i].substr(0, 1) == "x_") begin
+        before_exercise[names[i]] = {far_state[mc[names[i]]].selector,
+                                     last_word[mc[names[i]] / 8][16 * (mc[names[i]] % 8)]};
+        hold(mc[names[i]], names[i], before_exercise[names[i]][0], 1'b0);
+      end
+    operator_command(mc["x_lead"], CMD_EXER);
+    operator_command(mc["x_lead_1p1"], CMD_EXER);
+    operator_command(mc["x_rev"], CMD_EXER);
+    far_command(mc["x_follow"], OP_OPERATOR, CMD_EXER);
+    far_command(mc["x_follow_1p1"], OP_OPERATOR, CMD_EXER);
+    far_command(mc["x_rev_far"], OP_OPERATOR, CMD_EXER);
+    wait_cycles(round_cycles);
+    foreach (names[i])
+      if (names[i].substr(0, 2) == "p_r" || names[i].substr(0, 2) == "p_n" ||
+          names[i].substr(0, 3) == "p_sa")
+        expect_command(mc[names[i]], 3'd0, "pre-empted manual switch");
+    foreach (names[i])
+      if (names[i].substr(0, 2) == "pf_" && far_state[mc[names[i]]].command != 3'd0)
+        fail($sformatf("%s: far end command field %0d after pre-emption, expected 0", names[i],
+                       far_state[mc[names[i]]].command));
+    expect_command(mc["p_disabled"], CMD_MSW, "disabled connection");
+    expect_command(mc["p_commands"], CMD_MSW, "op 2 values 6 and 7");
+
+    // The answer to an exercise at the far end is RR with its signal
+    expect_outcome(mc["x_follow"], sent(REQ_RR, 1'b1), "far exercise in DNR");
+    expect_outcome(mc["x_follow_1p1"], sent(REQ_RR, 1'b1), "far exercise in DNR");
+    expect_outcome(mc["x_rev_far"], sent(REQ_RR, 1'b0), "far exercise, revertive");
+    expect_outcome(mc["x_lead"], sent(REQ_EXER, 1'b1), "exercise in DNR");
+    expect_outcome(mc["x_rev"], sent(REQ_EXER, 1'b0), "exercise, revertive");
+
+    // Round 4: exercises end, Clear removes the stored MS-W
+    note("round 4: exercises cleared");
+    operator_command(mc["x_lead"], CMD_CLEAR);
+    operator_command(mc["x_lead_1p1"], CMD_CLEAR);
+    operator_command(mc["x_rev"], CMD_CLEAR);
+    far_command(mc["x_follow"], OP_OPERATOR, CMD_CLEAR);
+    far_command(mc["x_follow_1p1"], OP_OPERATOR, CMD_CLEAR);
+    far_command(mc["x_rev_far"], OP_OPERATOR, CMD_CLEAR);
+    operator_command(mc["p_commands"], CMD_CLEAR);
+    wait_cycles(round_cycles);
+    expect_command(mc["p_commands"], 3'd0, "Clear after MS-W");
+
+    // A Clear that removes an exercise keeps the do-not-revert state, so every pair selects
+    // what it selected before its exercise. +exercise_end_strict is still taken and changes
+    // nothing.
+    foreach (names[i])
+      if (names[i].substr(0, 1) == "x_")
+        expect_pair(mc[names[i]], before_exercise[names[i]][0], "after the exercise");
+
+    // Expected APS of the pre-empted manual switches, every one in order
+    history["p_rev_msp"]   = '{sent(REQ_NR, 0), sent(REQ_MS, 1), sent(REQ_SF, 1), sent(REQ_WTR, 1),
+                               sent(REQ_NR, 0)};
+    history["p_rev_msw"]   = '{sent(REQ_NR, 0), sent(REQ_MS, 0), sent(REQ_SD, 1), sent(REQ_WTR, 1),
+                               sent(REQ_NR, 0)};
+    history["p_nrev_msp"]  = '{sent(REQ_NR, 0), sent(REQ_MS, 1), sent(REQ_SD, 1), sent(REQ_DNR, 1)};
+    history["p_nrev_msw"]  = '{sent(REQ_NR, 0), sent(REQ_MS, 0), sent(REQ_SF, 1), sent(REQ_DNR, 1)};
+    history["pf_rev_msp"]  = '{sent(REQ_NR, 0), sent(REQ_NR, 1), sent(REQ_SF, 1), sent(REQ_WTR, 1),
+                               sent(REQ_NR, 0)};
+    history["pf_nrev_msp"] = '{sent(REQ_NR, 0), sent(REQ_NR, 1), sent(REQ_SD, 1), sent(REQ_DNR, 1)};
+    history["pf_rev_msw"]  = '{sent(REQ_NR, 0), sent(REQ_SD, 1), sent(REQ_WTR, 1), sent(REQ_NR, 0)};
+    history["pf_nrev_msw"] = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_DNR, 1)};
+    history["p_same_defect"] = '{sent(REQ_NR, 0), sent(REQ_SF, 1), sent(REQ_DNR, 1)};
+    history["p_same_far"]  = '{sent(REQ_NR, 0), sent(REQ_NR, 1), sent(REQ_NR, 0)};
+    history["o_rel_one"]   = '{sent(REQ_NR, 0), sent(REQ_NR, 1)};
+    history["o_new_one"]   = history["o_rel_one"];
+    history["o_msp_one"]   = '{sent(REQ_NR, 0), sent(REQ_MS, 1)};
+
+    final_check(conns, 1'b1);
+    foreach (history[name])
+      expect_history(mc[name], history[name], name);
+    foreach (names[i])
+      if (far_on.exists(mc[names[i]]))
+        note($sformatf("%s: block sent%s, far end sent%s", names[i], history_text(aps_history[mc[names[i]]]),
+                       history_text(far_history[mc[names[i]]])));
+  endtask
+
+  function automatic string history_text(logic [4:0] values[$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, " ", sent_text(values[i])};
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // exercise: exercise and do-not-revert rules between two ends that both run them, with
+  // both ends' selectors held at every visit
+  // ---------------------------------------------------------------------------------------
+
+  localparam int XR = 4000;
+
+  int          xc[string];
+  string       label_of[int];
+  string       case_of[int];
+  int          stories_left;
+  bit          cross_lead[string];
+  bit          cross_far_first[string];
+  int          cross_offset[string];
+
+  function automatic void expect_far(int c, logic [3:0] code, logic signal, string what);
+    if (far_state[c].tx_request != code || far_state[c].signal != signal)
+      fail($sformatf("%s: connection %0d far end sends %s %0d, expected %s", what, c,
+                     code_name(far_state[c].tx_request), far_state[c].signal,
+                     sent_text(sent(code, signal))));
+  endfunction
+
+  // Block's last APS is one of two
+  function automatic void expect_either(int c, logic [4:0] first, logic [4:0] second,
+                                        string what);
+    logic [4:0] last;
+    last = {aps_last[c][31:28], aps_last[c][16]};
+    if (last != first && last != second)
+      fail($sformatf("%s: connection %0d sent %s last, expected %s or %s", what, c,
+                     aps_text(aps_last[c]), sent_text(first), sent_text(second)));
+  endfunction
+
+  // APS that the block sent since the last mark
+  int history_mark[int];
+
+  function automatic void mark(int c);
+    history_mark[c] = aps_history[c].size();
+  endfunction
+
+  function automatic string sent_since(int c);
+    string seen;
+    seen = "";
+    for (int i = history_mark[c]; i < aps_history[c].size(); i++)
+      seen = {seen, " ", sent_text(aps_history[c][i])};
+    return seen;
+  endfunction
+
+  function automatic void expect_sent_since(int c, logic [4:0] values[$], string what);
+    string wanted;
+    wanted = "";
+    foreach (values[i])
+      wanted = {wanted, " ", sent_text(values[i])};
+    if (sent_since(c) != wanted)
+      fail($sformatf("%s: connection %0d sent%s since, expected%s", what, c, sent_since(c),
+                     wanted));
+  endfunction
+
+  function automatic void expect_quiet_since(int c, string what);
+    if (sent_since(c) != "")
+      fail($sformatf("%s: connection %0d sent%s since, expected nothing", what, c, sent_since(c)));
+  endfunction
+
+  function automatic bit pair_dnr(int c);
+    return case_of[c].substr(0, 8) != "cross_wor";
+  endfunction
+
+  // Signal fail on working rises and clears at one end, which then leads in DNR or WTR
+  task automatic fail_over(input int c, input bit at_block);
+    if (at_block)
+      near_defect(c, F_SFW);
+    else
+      far_defect(c, F_SFW);
+    wait_cycles(XR);
+    if (at_block)
+      near_defect(c, F_NONE);
+    else
+      far_defect(c, F_NONE);
+    wait_cycles(XR);
+  endtask
+
+  task automatic command_at(input int c, input bit at_block, input logic [2:0] command);
+    if (at_block)
+      operator_command(c, command);
+    else
+      far_command(c, OP_OPERATOR, command);
+  endtask
+
+  task automatic mode_at(input int c, input bit at_block, input bit revertive);
+    logic [31:0] data;
+    data = config_data(1'b1, config_of[c][1], revertive, 0, 1);
+    if (at_block) begin
+      config_of[c] = data;
+      configure(c, 1'b1, data[1], revertive, 0, 1);
+    end else begin
+      far_command(c, OP_CONFIG, data);
+    end
+  endtask
+
+  task automatic enable_at(input int c, input bit at_block, input bit enable);
+    logic [31:0] data;
+    data = config_data(enable, config_of[c][1], config_of[c][2], 0, 1);
+    if (at_block) begin
+      config_of[c] = data;
+      configure(c, enable, data[1], data[2], 0, 1);
+    end else begin
+      far_command(c, OP_CONFIG, data);
+    end
+  endtask
+
+  // The held pair returns to working when the end in WTR sees its timer expire
+  task automatic wait_revert(input int c);
+    longint start;
+    start = cyc;
+    while (hold_value[c] && cyc - start < 5 * MINUTE * settings.wheel.period)
+      @(posedge clk);
+    if (hold_value[c])
+      fail($sformatf("%s: connection %0d did not return to working within %0d cycles",
+                     label_of[c], c, cyc - start));
+    wait_cycles(XR);
+    expect_pair(c, 1'b0, label_of[c]);
+  endtask
+
+  task automatic wait_sent(input int c, input logic [4:0] value, input longint limit);
+    longint start;
+    start = cyc;
+    while ({aps_last[c][31:28], aps_last[c][16]} != value && cyc - start < limit)
+      @(posedge clk);
+    if ({aps_last[c][31:28], aps_last[c][16]} != value)
+      fail($sformatf("connection %0d: %s not sent within %0d cycles", c, sent_text(value), limit));
+  endtask
+
+  // Both ends exercise, in a DNR pair led by the block or the far end, with the far end's
+  // command at an offset from the block's
+  task automatic crossing(input int c, input bit block_leads, input bit far_first,
+                          input int offset);
+    if (far_first) begin
+      far_command(c, OP_OPERATOR, CMD_EXER);
+      wait_cycles(offset);
+      operator_command(c, CMD_EXER);
+    end else begin
+      operator_command(c, CMD_EXER);
+      wait_sent(c, sent(REQ_EXER, 1'b1), 2 * SWEEP);
+      wait_cycles(offset);
+      far_command(c, OP_OPERATOR, CMD_EXER);
+    end
+    wait_cycles(XR);
+    expect_pair(c, 1'b1, label_of[c]);
+    expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+    expect_far(c, REQ_EXER, 1'b1, label_of[c]);
+  endtask
+
+  // Strings are read from the tables at each use, because a string local of a task that
+  // runs in several threads at once was seen shared between them in the simulator.
+  task automatic exercise_story(input int c);
+    case (case_of[c])
+
+      // Revertive bit written in DNR, with and without an exercise (ECO2-1)
+      "mode_lead": begin
+        fail_over(c, 1'b1);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        mode_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        expect_far(c, REQ_NR, 1'b1, case_of[c]);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+      end
+      "mode_follow": begin
+        fail_over(c, 1'b0);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        mode_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), case_of[c]);
+        mode_at(c, 1'b0, 1'b1);
+        wait_cycles(XR);
+        expect_far(c, REQ_WTR, 1'b1, case_of[c]);
+        expect_pair(c, 1'b1, case_of[c]);
+        far_expire(c);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+      end
+      "mode_exer_lead": begin
+        fail_over(c, 1'b1);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), case_of[c]);
+        expect_far(c, REQ_RR, 1'b1, case_of[c]);
+        mode_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+        expect_far(c, REQ_RR, 1'b0, case_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, case_of[c]);
+      end
+      "mode_exer_follow": begin
+        fail_over(c, 1'b1);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_RR, 1'b1), case_of[c]);
+        mode_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        expect_far(c, REQ_NR, 1'b1, case_of[c]);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_RR, 1'b0), case_of[c]);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, case_of[c]);
+      end
+      "mode_exer_far": begin
+        fail_over(c, 1'b1);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        mode_at(c, 1'b0, 1'b1);
+        wait_cycles(XR);
+        expect_far(c, REQ_WTR, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), case_of[c]);
+        far_expire(c);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, case_of[c]);
+      end
+
+      // Non-revertive written during WTR (R3-7)
+      "wtr_to_dnr": begin
+        fail_over(c, 1'b1);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        mode_at(c, 1'b1, 1'b0);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        wait_cycles(2 * MINUTE * settings.wheel.period);
+        expect_pair(c, 1'b1, case_of[c]);
+      end
+      "wtr_to_dnr_far": begin
+        fail_over(c, 1'b0);
+        expect_far(c, REQ_WTR, 1'b1, case_of[c]);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        mode_at(c, 1'b0, 1'b0);
+        wait_cycles(XR);
+        expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), case_of[c]);
+      end
+
+      // Exercises written at both ends in one visit (ECO2-2, R3-2)
+      "cross_lead_one", "cross_follow_one", "cross_working", "cross_working_rev": begin
+        if (pair_dnr(c))
+          fail_over(c, case_of[c] == "cross_lead_one");
+        hold(c, case_of[c], pair_dnr(c), 1'b0);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_pair(c, pair_dnr(c), case_of[c]);
+        expect_outcome(c, sent(REQ_EXER, pair_dnr(c)), case_of[c]);
+        expect_far(c, REQ_EXER, pair_dnr(c), case_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, pair_dnr(c), case_of[c]);
+        expect_outcome(c, pair_dnr(c) ? sent(REQ_DNR, 1'b1) : sent(REQ_NR, 1'b0), case_of[c]);
+      end
+
+      // Enabling with an exercise stored (ECO2-2, R3-6)
+      "enable_block", "enable_block_exer": begin
+        fail_over(c, 1'b0);
+        enable_at(c, 1'b1, 1'b0);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        operator_command(c, CMD_EXER);
+        if (case_of[c] == "enable_block_exer")
+          far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_far(c, case_of[c] == "enable_block_exer" ? REQ_EXER : REQ_DNR, 1'b1, case_of[c]);
+        mark(c);
+        enable_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_sent_since(c, '{sent(REQ_EXER, 1'b1)}, case_of[c]);
+      end
+      "enable_far": begin
+        fail_over(c, 1'b1);
+        enable_at(c, 1'b0, 1'b0);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        enable_at(c, 1'b0, 1'b1);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_far(c, REQ_EXER, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_RR, 1'b1), case_of[c]);
+      end
+      "enable_rev": begin
+        enable_at(c, 1'b1, 1'b0);
+        hold(c, case_of[c], 1'b0, 1'b0);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        enable_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, case_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+        expect_far(c, REQ_RR, 1'b0, case_of[c]);
+      end
+
+      // Exercise written while the far end is not active, at the block (ECO2-2, ECO2-3)
+      "fop_pm", "fop_inv", "fop_none": begin
+        logic [31:0] bad;
+        fail_over(c, 1'b0);
+        if (case_of[c] == "fop_pm")
+          bad = aps_word(REQ_DNR, protection_type(!config_of[c][1], 1'b0), 8'd1, 8'd1);
+        else
+          bad = aps_word(4'b0011, protection_type(config_of[c][1], 1'b0), 8'd1, 8'd1);
+        if (case_of[c] != "fop_none") begin
+          send_message(c, near_flags[c], 1'b1, bad);
+          wait_cycles(XR);
+        end
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+        if (far_state[c].selector != 1'b1)
+          fail($sformatf("%s: connection %0d far end left protection", case_of[c], c));
+        far_link(c, 1'b1, 1'b1);
+        if (case_of[c] != "fop_none")
+          far_repeat(c);
+        wait_cycles(XR);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), case_of[c]);
+        expect_far(c, REQ_RR, 1'b1, case_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+      end
+
+      // The same at the far end
+      "fop_pm_far", "fop_none_far": begin
+        fail_over(c, 1'b1);
+        if (case_of[c] == "fop_pm_far")
+          far_visit(c, 1'b1, aps_word(REQ_DNR, protection_type(!config_of[c][1], 1'b0), 8'd1,
+                                      8'd1), '0);
+        wait_cycles(XR);
+        expect_far(c, REQ_NR, 1'b0, case_of[c]);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_far(c, REQ_NR, 1'b0, case_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        if (case_of[c] == "fop_pm_far")
+          far_visit(c, 1'b1, aps_last[c], '0);
+        else
+          far_link(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_far(c, REQ_EXER, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_RR, 1'b1), case_of[c]);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+      end
+
+      // Exercise stored under SF-W in a revertive pair, WTR expiring (ECO2-4, R3-1)
+      "wtr_exer", "wtr_exer_far", "wtr_exer_both": begin
+        near_defect(c, F_SFW);
+        wait_cycles(XR);
+        if (case_of[c] != "wtr_exer_far")
+          operator_command(c, CMD_EXER);
+        if (case_of[c] != "wtr_exer")
+          far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_SF, 1'b1), case_of[c]);
+        expect_far(c, REQ_NR, 1'b1, case_of[c]);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        near_defect(c, F_NONE);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        wait_revert(c);
+        case (case_of[c])
+          "wtr_exer": begin
+            expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+            expect_far(c, REQ_RR, 1'b0, case_of[c]);
+          end
+          "wtr_exer_far": begin
+            expect_outcome(c, sent(REQ_RR, 1'b0), case_of[c]);
+            expect_far(c, REQ_EXER, 1'b0, case_of[c]);
+          end
+          default: begin
+            expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+            expect_far(c, REQ_EXER, 1'b0, case_of[c]);
+          end
+        endcase
+        operator_command(c, CMD_CLEAR);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, case_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+      end
+      "wtr_exer_far_wtr": begin
+        far_defect(c, F_SFW);
+        wait_cycles(XR);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), case_of[c]);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        far_defect(c, F_NONE);
+        wait_cycles(XR);
+        expect_far(c, REQ_WTR, 1'b1, case_of[c]);
+        far_expire(c);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+        expect_far(c, REQ_RR, 1'b0, case_of[c]);
+      end
+
+      // Clear during WTR with an exercise stored only removes the exercise (ECO2-5)
+      "wtr_clear": begin
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), case_of[c]);
+        fail_over(c, 1'b1);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        hold(c, case_of[c], 1'b1, 1'b1);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), case_of[c]);
+        expect_command(c, 3'd0, case_of[c]);
+        wait_revert(c);
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+      end
+
+      // Clear at one and at both ends of a DNR pair after an exercise, MS-W from DNR (ECO2-5)
+      "clear_one", "clear_one_far", "clear_both", "msw", "msw_far": begin
+        fail_over(c, 1'b1);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), case_of[c]);
+        expect_far(c, REQ_RR, 1'b1, case_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+        case (case_of[c])
+          "clear_one", "clear_one_far": begin
+            command_at(c, case_of[c] == "clear_one", CMD_CLEAR);
+            wait_cycles(XR);
+            expect_pair(c, 1'b1, case_of[c]);
+            if (case_of[c] == "clear_one") begin
+              expect_outcome(c, sent(REQ_NR, 1'b1), case_of[c]);
+              expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+            end else begin
+              expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+              expect_far(c, REQ_NR, 1'b1, case_of[c]);
+            end
+            release_hold(c);
+            command_at(c, case_of[c] != "clear_one", CMD_CLEAR);
+          end
+          "clear_both": begin
+            release_hold(c);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+            operator_command(c, CMD_CLEAR);
+          end
+          default: begin
+            release_hold(c);
+            command_at(c, case_of[c] == "msw", CMD_MSW);
+            wait_cycles(XR);
+            expect_pair(c, 1'b0, case_of[c]);
+            command_at(c, case_of[c] == "msw", CMD_CLEAR);
+          end
+        endcase
+        wait_cycles(XR);
+        hold(c, case_of[c], 1'b0, 1'b0);
+        expect_pair(c, 1'b0, case_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
+        expect_far(c, REQ_NR, 1'b0, case_of[c]);
+      end
+
+      // An exercise in DNR cleared at the leading or the following end (M3-1)
+      "m3_1_lead", "m3_1_follow": begin
+        fail_over(c, case_of[c] == "m3_1_lead");
+        hold(c, case_of[c], 1'b1, 1'b0);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), case_of[c]);
+        expect_far(c, REQ_RR, 1'b1, case_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+      end
+
+      // Both ends exercise and clear with the other's EXER in flight (M3-2)
+      "m3_2_one", "m3_2_flight": begin
+        fail_over(c, 1'b1);
+        hold(c, case_of[c], 1'b1, 1'b0);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), case_of[c]);
+        expect_far(c, REQ_EXER, 1'b1, case_of[c]);
+        if (case_of[c] == "m3_2_one") begin
+          far_command(c, OP_OPERATOR, CMD_CLEAR);
+          operator_command(c, CMD_CLEAR);
+        end else begin
+          operator_command(c, CMD_CLEAR);
+          wait_sent(c, sent(REQ_RR, 1'b1), 2 * SWEEP);
+          wait_cycles(100);
+          far_command(c, OP_OPERATOR, CMD_CLEAR);
+        end
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, case_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), case_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, case_of[c]);
+      end
+
+      // Protocol model traces. Both ends exercise, the block applying its command and the far
+      // EXER with signal 1 at one visit. It joins with EXER 1 at once, or answers RR 1 first
+      // where the far APS came a visit earlier, and a later visit changes nothing.
+      "model_join": begin
+        fail_over(c, 1'b0);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        mark(c);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        expect_far(c, REQ_EXER, 1'b1, label_of[c]);
+        if (sent_since(c) == " EXER 1")
+          note($sformatf("%s: connection %0d joined the far exercise at one visit", label_of[c], c));
+        else
+          expect_sent_since(c, '{sent(REQ_RR, 1'b1), sent(REQ_EXER, 1'b1)}, label_of[c]);
+        mark(c);
+        far_repeat(c);
+        wait_cycles(XR);
+        expect_quiet_since(c, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+      end
+
+      // Exercise stored and cleared while the far end is not active, then an accepted APS
+      "model_fop_clear": begin
+        fail_over(c, 1'b0);
+        send_message(c, near_flags[c], 1'b1,
+                     aps_word(REQ_DNR, protection_type(!config_of[c][1], 1'b0), 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        if (far_state[c].selector != 1'b1)
+          fail($sformatf("%s: connection %0d far end left protection", label_of[c], c));
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_command(c, 3'd0, label_of[c]);
+        far_repeat(c);
+        wait_cycles(XR);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+      end
+
+      // Revertive written from DNR and taken back during WTR
+      "model_mode_back": begin
+        fail_over(c, 1'b1);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        mode_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), label_of[c]);
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        mode_at(c, 1'b1, 1'b0);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        wait_cycles(2 * MINUTE * settings.wheel.period);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+      end
+
+      // Exercise replacing a forced switch in a revertive pair, at the block or the far end.
+      // The pair returns to working with the exercise, as revertive operation does.
+      "model_fs_exer", "model_fs_exer_far": begin
+        command_at(c, case_of[c] == "model_fs_exer", CMD_FS);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        if (case_of[c] == "model_fs_exer") begin
+          expect_outcome(c, sent(REQ_FS, 1'b1), label_of[c]);
+          expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        end else begin
+          expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+          expect_far(c, REQ_FS, 1'b1, label_of[c]);
+        end
+        command_at(c, case_of[c] == "model_fs_exer", CMD_EXER);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, label_of[c]);
+        if (case_of[c] == "model_fs_exer") begin
+          expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+          expect_far(c, REQ_RR, 1'b0, label_of[c]);
+        end else begin
+          expect_outcome(c, sent(REQ_RR, 1'b0), label_of[c]);
+          expect_far(c, REQ_EXER, 1'b0, label_of[c]);
+        end
+        command_at(c, case_of[c] == "model_fs_exer", CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+      end
+
+      // A revertive block end follows a non-revertive far end in DNR and exercises. The rules
+      // move both ends to working here, which is the outcome checked, so that the case fails
+      // as soon as the rules or the block change it. Clearing the exercise leaves both there.
+      "model_mixed_modes": begin
+        fail_over(c, 1'b0);
+        expect_pair(c, 1'b1, label_of[c]);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        expect_far(c, REQ_RR, 1'b0, label_of[c]);
+        note($sformatf("%s: connection %0d exercise moved both ends to working", label_of[c], c));
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+      end
+
+      // Far end on Release 1.2 rules, revertive. Its exercise replaces a forced switch and
+      // keeps its selector, so the pair rests on protection with no wait-to-restore until the
+      // far end clears it.
+      "model_against_1_2": begin
+        far_command(c, OP_OPERATOR, CMD_FS);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        mark(c);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_far(c, REQ_EXER, 1'b1, label_of[c]);
+        wait_cycles(2 * MINUTE * settings.wheel.period);
+        expect_sent_since(c, '{sent(REQ_RR, 1'b1)}, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+        note($sformatf("%s: connection %0d rests on protection, revertive, while the far exercise is stored",
+                       label_of[c], c));
+        release_hold(c);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+      end
+
+      // Far end on Release 1.1 rules. The block leads in DNR, and the far exercise takes
+      // signal 0 from its own state, so both ends move to working.
+      "model_against_1_1": begin
+        fail_over(c, 1'b1);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        mark(c);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_far(c, REQ_EXER, 1'b0, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_RR, 1'b0)}, label_of[c]);
+        expect_pair(c, 1'b0, label_of[c]);
+        note($sformatf("%s: connection %0d far exercise moved both ends to working", label_of[c], c));
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+      end
+
+      // The leading end of a DNR pair disabled and enabled again. Disabled, it selects and
+      // bridges working and sends nothing. The disabled visit ends its DNR state, so it sends
+      // NR 0 when enabled and both ends return to working.
+      "enable_lead": begin
+        fail_over(c, 1'b1);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        mark(c);
+        enable_at(c, 1'b1, 1'b0);
+        wait_cycles(XR);
+        expect_quiet_since(c, label_of[c]);
+        if (last_word[c / 8][16 * (c % 8) +: 2] != 2'b00)
+          fail($sformatf("%s: connection %0d disabled with map bridge/selector %b, expected 00",
+                         label_of[c], c, last_word[c / 8][16 * (c % 8) +: 2]));
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        if (far_state[c].selector != 1'b1)
+          fail($sformatf("%s: connection %0d far end left protection", label_of[c], c));
+        enable_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b0)}, label_of[c]);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+        hold(c, label_of[c], 1'b0, 1'b0);
+        wait_cycles(XR);
+      end
+
+      default: begin
+        if (!cross_offset.exists(label_of[c])) begin
+          fail($sformatf("no exercise case named %s", label_of[c]));
+        end else begin
+          fail_over(c, cross_lead[label_of[c]]);
+          hold(c, label_of[c], 1'b1, 1'b0);
+          crossing(c, cross_lead[label_of[c]], cross_far_first[label_of[c]], cross_offset[label_of[c]]);
+        end
+      end
+    endcase
+    note($sformatf("%s: block sent%s, far end sent%s", label_of[c], history_text(aps_history[c]),
+                   history_text(far_history[c])));
+    stories_left--;
+  endtask
+
+  // One story in a thread of its own; set_up only takes a crossing case to its DNR pair
+  task automatic start_story(input int c, input bit set_up);
+    stories_left++;
+    fork
+      if (set_up) begin
+        fail_over(c, cross_lead[label_of[c]]);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        stories_left--;
+      end else begin
+        exercise_story(c);
+      end
+    join_none
+  endtask
+
+  function automatic int story_phase(string name);
+    if (cross_far_first.exists(name) && cross_far_first[name])
+      return 0;
+    if (name == "model_join")
+      return 1;
+    if (name == "model_join_1p1")
+      return 2;
+    return 3;
+  endfunction
+
+  task automatic test_exercise();
+    string names[$];
+    string timed[$];
+    int    conns[$];
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 200;
+
+    // Cases that run side by side. Names ending in _1p1 are 1+1, and the revertive ones are
+    // listed below.
+    names = '{"mode_lead", "mode_lead_1p1", "mode_follow", "mode_exer_lead", "mode_exer_follow",
+              "mode_exer_far", "wtr_to_dnr", "wtr_to_dnr_far", "cross_lead_one",
+              "cross_follow_one", "cross_follow_one_1p1", "cross_working", "cross_working_rev",
+              "enable_block", "enable_block_exer", "enable_far", "enable_rev", "fop_pm",
+              "fop_inv", "fop_none", "fop_pm_far", "fop_none_far", "wtr_exer", "wtr_exer_1p1",
+              "wtr_exer_far", "wtr_exer_both", "wtr_exer_far_wtr", "wtr_clear", "clear_one",
+              "clear_one_1p1", "clear_one_far", "clear_both", "msw", "msw_far", "m3_1_lead",
+              "m3_1_lead_1p1", "m3_1_follow", "m3_2_one", "m3_2_flight", "model_mixed_modes",
+              "model_fop_clear", "model_mode_back", "model_fs_exer_1p1", "model_fs_exer_far_1p1",
+              "model_against_1_2", "model_against_1_2_1p1", "model_against_1_1",
+              "model_against_1_1_1p1", "enable_lead", "enable_lead_1p1", "model_join",
+              "model_join_1p1"};
+
+    // Crossing exercises in a DNR pair led by either end: the block's command first with the
+    // far end's at an offset from the block's EXER, which takes 512 cycles to reach the far
+    // end, or the far end's first with the block's ring command at an offset
+    for (int k = 0; k < 8; k++)
+      for (int lead = 0; lead < 2; lead++)
+        for (int far_first = 0; far_first < 2; far_first++) begin
+          string name;
+          string role;
+          string first;
+          role  = lead ? "lead" : "follow";
+          first = far_first ? "far" : "near";
+          name  = $sformatf("cross_%s_%s_%0d", role, first, 160 * k);
+          cross_lead[name]      = lead;
+          cross_far_first[name] = far_first;
+          cross_offset[name]    = 160 * k;
+          if (far_first)
+            timed.push_back(name);
+          else
+            names.push_back(name);
+        end
+    foreach (timed[i])
+      names.push_back(timed[i]);
+    foreach (names[i]) begin
+      string name;
+      string base;
+      bit    one_plus_one;
+      bit    revertive;
+      name         = names[i];
+      one_plus_one = name.len() > 4 && name.substr(name.len() - 4, name.len() - 1) == "_1p1";
+      base         = one_plus_one ? name.substr(0, name.len() - 5) : name;
+      revertive    = base == "wtr_to_dnr" || base == "wtr_to_dnr_far" || base == "cross_working_rev" ||
+                     base == "enable_rev" || base == "wtr_clear" || base == "model_mixed_modes" ||
+                     base == "model_fs_exer" || base == "model_fs_exer_far" ||
+                     base == "model_against_1_2" ||
+                     (base.len() >= 8 && base.substr(0, 7) == "wtr_exer");
+      xc[name] = connection_at(20 + 3 * i, i % LANES);
+      label_of[xc[name]] = name;
+      case_of[xc[name]]  = base;
+      conns.push_back(xc[name]);
+      config_of[xc[name]] = config_data(1'b1, !one_plus_one, revertive, 0, base == "wtr_clear" ? 3 : 1);
+    end
+
+    // Far ends: a muted one for no accepted APS at the block, a deaf one for none at the far
+    // end, and 512 or 256 cycles in flight to the far end where a crossing is aimed
+    foreach (names[i]) begin
+      int c;
+      c = xc[names[i]];
+      case (case_of[c])
+        "model_against_1_2": attach_far(c, RELEASE_1_2);
+        "model_against_1_1": attach_far(c, RELEASE_1_1);
+        default:             attach_far(c, RELEASE_1_3, names[i] == "fop_none");
+      endcase
+      if (names[i] == "fop_none_far")
+        far_link(c, 1'b1, 1'b0);
+      if (cross_offset.exists(names[i]))
+        far_delay[c] = cross_far_first[names[i]] ? 256 : 512;
+      if (names[i] == "m3_2_flight")
+        far_delay[c] = 512;
+      if (names[i] == "model_mixed_modes")
+        far_command(c, OP_CONFIG, config_data(1'b1, 1'b1, 1'b0, 0, 1));
+      aps_history[c] = {};
+    end
+    configure_list(conns);
+    foreach (names[i])
+      if (!far_mute[xc[names[i]]])
+        far_repeat(xc[names[i]]);
+    set_tick(64);
+
+    // Phases: the timed crossings' DNR pairs, each joining exercise alone, then every other
+    // case side by side. The timed crossings and the joins run with no other ring access, so
+    // that nothing delays the block's command. Stories start from one place only, because the
+    // simulator expands a task at each call and the story is large.
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: note("crossings with the far end's exercise first");
+        1: begin
+          foreach (timed[i]) begin
+            crossing(xc[timed[i]], cross_lead[timed[i]], 1'b1, cross_offset[timed[i]]);
+            note($sformatf("%s: block sent%s, far end sent%s", timed[i],
+                           history_text(aps_history[xc[timed[i]]]),
+                           history_text(far_history[xc[timed[i]]])));
+          end
+          note("exercises joined at one visit");
+        end
+        3: note("cases side by side");
+        default: ;
+      endcase
+      stories_left = 0;
+      foreach (names[i])
+        if (story_phase(names[i]) == phase)
+          start_story(xc[names[i]], phase == 0);
+      while (stories_left != 0)
+        @(posedge clk);
+    end
+
+    final_check(conns, 1'b1);
+  endtask
 
   // ---------------------------------------------------------------------------------------
   // Procedures that use the ring run in one server thread. Tests reach them through the
@@ -4392,7 +5739,11 @@ module lpc_tb;
   // timers (hold-off against wait-to-restore), R2-4 resets (ring reset across a transfer).
   // DR-8, DR-9 and DR-11 are layout cases with no bench test. Protocol model cases: A1 to A3
   // and exercise in the do-not-revert state in scenarios, L1 in events, and the lane output
-  // register cases of the lane pipeline model in backpressure.
+  // register cases of the lane pipeline model in backpressure. Cases of the change after
+  // Release 1.1: ECO-1 to ECO-3 in manual. Cases of the change after Release 1.2 in exercise:
+  // ECO2-1 and R3-7 (mode_, wtr_to_dnr), ECO2-2, R3-2 and R3-6 (cross_, enable_, fop_), ECO2-3
+  // (fop_), ECO2-4 and R3-1 (wtr_exer), ECO2-5 (clear_, msw, wtr_clear), M3-1 (m3_1_ and the
+  // x_ cases of manual), M3-2 (m3_2_), and the APS exchange model's traces (model_).
   initial begin
     string name;
     int    seed;
@@ -4403,6 +5754,7 @@ module lpc_tb;
     if ($value$plusargs("trace=%d", trace_conn))
       trk[trace_conn].trace = 1'b1;
     trace_tx = $test$plusargs("trace_tx");
+    void'($value$plusargs("error_limit=%d", error_limit));
     seed_state = seed_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     test_name  = name;
     $display("[%s] seed %0d, clock half period %0.3f ns", name, seed, clk_half);
@@ -4418,6 +5770,9 @@ module lpc_tb;
       "malformed":    begin test_limit = 600_000;   test_malformed();    end
       "ring":         begin test_limit = 400_000;   test_ring();         end
       "resets":       begin test_limit = 600_000;   test_resets();       end
+      "manual":       begin test_limit = 600_000;   test_manual();       end
+      "exercise":     begin test_limit = 800_000;   test_exercise();     end
+      "protection":   begin test_limit = 1_400_000; test_manual(); test_exercise(); end
       default: fail($sformatf("no run named %s", name));
     endcase
     finish_run();

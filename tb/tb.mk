@@ -1,7 +1,7 @@
 # Testbench targets
 
 TB_DIR   := build/tb
-TB_RUNS  := workload latency idle scenarios timers events map backpressure malformed ring resets
+TB_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 TB_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_CELLS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
             $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
