@@ -69,6 +69,16 @@ define eq_run
 	@grep -h -E 'Verdict:|Found difference|diagnosis: suspect' $(EQ_DIR)/$(1).out | sed 's/^.*\[eqcheck\] /eqcheck: /' || true
 endef
 
+# The same in the folder $(1), for the job $(2)
+define eq_run_in
+	@rm -f $(1)/$(2).status $(1)/$(2).out $(1)/$(2).json
+	@echo "eqcheck: running $(2).yaml in $(1)"
+	@cd "$$(readlink -f $(1))" && start=$$(date +%s) && \
+	    { $(PROVE) $(2).yaml > $(2).out 2>&1; echo $$? > $(2).status; } && \
+	    echo "eqcheck: $(2) ended with exit $$(cat $(2).status) after $$(( $$(date +%s) - start )) s"
+	@grep -h -E 'Verdict:|Found difference|diagnosis: suspect' $(1)/$(2).out | sed 's/^.*\[eqcheck\] /eqcheck: /' || true
+endef
+
 # Reference, netlist of the final layout, and its copy without the scan outputs
 equivalence-inputs:
 	@for input in $(EQ_FINAL_DB) $(EQ_STAGES)/hints.lec $(RTL_FILES); do \
@@ -106,3 +116,74 @@ test-equivalence: equivalence-inputs
 	@test "$$(cat $(EQ_DIR)/swapped_gate.status)" = 1 \
 	    || { echo "eqcheck: FAIL the swapped gate ended with exit $$(cat $(EQ_DIR)/swapped_gate.status), not 1"; exit 1; }
 	@echo "eqcheck: PASS the check fails on the swapped gate"
+
+# Release 1.3's function written into the units. The netlist that synthesis makes of the RTL must
+# equal Release 1.3's doubly patched RTL, rebuilt from its release commit, and the same proof
+# against Release 1.2's RTL, its bad input, must end with a difference. FOLD_COMMIT names the
+# commit whose RTL is proved; empty, the working tree's.
+FOLD_DIR := build/fold
+FOLD_RELEASE := 9d67d71
+FOLD_COMMIT ?=
+FOLD_SRC := $(FOLD_DIR)/src
+FOLD_EQ := $(FOLD_DIR)/eq
+FOLD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOLD_STAGES = $(FOLD_DIR)/synth/results/1_synth_stages
+
+# Write a job that compares the netlist with the reference $(1)
+define fold_job
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/$(1).v', 'inputs/$(1).v.boxes']"; \
+	   echo "  - ['inputs/fold_synth.v', 'inputs/$(1).v.boxes']"; \
+	   echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	   echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	   echo "liberty_files: $(call eq_list,$(EQ_LIBS))"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: $(call eq_list,$(EQ_CLOCKS))"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {$(EQ_CONSTANTS)}"; \
+	   echo "reset: {$(EQ_RESETS)}"; \
+	   echo "reset_cycles: 4"; \
+	   echo "hints: ['$$(readlink -f $(FOLD_STAGES))']"; \
+	   echo "threads: $(EQ_THREADS)"; \
+	   echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	   echo "report_json: $(1).json"; \
+	   echo "log_file: $(1).log"; \
+	 } > $(FOLD_EQ)/$(1).yaml
+endef
+
+.PHONY: fold-equivalence
+fold-equivalence:
+	@rm -rf $(FOLD_SRC) $(FOLD_EQ)
+	@mkdir -p $(FOLD_SRC)/release_1_3 $(FOLD_SRC)/release_1_2 $(FOLD_SRC)/fold $(FOLD_EQ)/inputs
+	@echo "fold: Release 1.3's and 1.2's RTL from commit $(FOLD_RELEASE)"
+	@git archive $(FOLD_RELEASE) rtl eco/rtl.patch eco2/rtl.patch | tar -x -C $(FOLD_SRC)/release_1_3
+	@git archive $(FOLD_RELEASE) rtl eco/rtl.patch | tar -x -C $(FOLD_SRC)/release_1_2
+	@patch -s -p1 -d $(FOLD_SRC)/release_1_3 < $(FOLD_SRC)/release_1_3/eco/rtl.patch
+	@patch -s -p1 -d $(FOLD_SRC)/release_1_3 < $(FOLD_SRC)/release_1_3/eco2/rtl.patch
+	@patch -s -p1 -d $(FOLD_SRC)/release_1_2 < $(FOLD_SRC)/release_1_2/eco/rtl.patch
+	@if [ -n "$(FOLD_COMMIT)" ]; then \
+	    echo "fold: RTL of commit $(FOLD_COMMIT)"; git archive $(FOLD_COMMIT) rtl | tar -x -C $(FOLD_SRC)/fold; \
+	else echo "fold: RTL of the working tree"; cp -r rtl $(FOLD_SRC)/fold/; fi
+
+	@# Synthesize the RTL under proof as the flow does
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(FOLD_DIR)/synth RTL_FILES="$(addprefix $(FOLD_SRC)/fold/,$(FOLD_RTL))"
+	@cp $(FOLD_DIR)/synth/results/1_synth.v $(FOLD_EQ)/inputs/fold_synth.v
+
+	@# Write each release's reference
+	@for release in release_1_3 release_1_2; do \
+	    echo "fold: writing the reference of $$release"; \
+	    $(EQ_REFERENCE) --top $(DESIGN_TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(FOLD_EQ)/inputs/$$release.v \
+	        $(addprefix $(FOLD_SRC)/$$release/,$(FOLD_RTL)) > $(FOLD_EQ)/$$release.ref.log 2>&1 \
+	        || { echo "fold: FAIL no reference of $$release, see $(FOLD_EQ)/$$release.ref.log"; exit 1; }; \
+	done
+	$(call fold_job,release_1_3)
+	$(call fold_job,release_1_2)
+	$(call eq_run_in,$(FOLD_EQ),release_1_3)
+	$(call eq_run_in,$(FOLD_EQ),release_1_2)
+	@test "$$(cat $(FOLD_EQ)/release_1_3.status)" = 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' $(FOLD_EQ)/release_1_3.out \
+	    || { echo "fold: FAIL the RTL is not proved equal to Release 1.3's, see $(FOLD_EQ)/release_1_3.out"; exit 1; }
+	@test "$$(cat $(FOLD_EQ)/release_1_2.status)" = 1 \
+	    || { echo "fold: FAIL the proof against Release 1.2's RTL, its bad input, ended with exit $$(cat $(FOLD_EQ)/release_1_2.status), not 1"; exit 1; }
+	@echo "fold: PASS the RTL equals Release 1.3's doubly patched RTL and differs from Release 1.2's"
