@@ -120,10 +120,11 @@ test-equivalence: equivalence-inputs
 # Release 1.3's function written into the units. The netlist that synthesis makes of the RTL must
 # equal Release 1.3's doubly patched RTL, rebuilt from its release commit, and the same proof
 # against Release 1.2's RTL, its bad input, must end with a difference. FOLD_COMMIT names the
-# commit whose RTL is proved; empty, the working tree's.
+# commit whose RTL is proved, by default the one that wrote Release 1.3's function into the
+# units; set it empty for the working tree.
 FOLD_DIR := build/fold
 FOLD_RELEASE := 9d67d71
-FOLD_COMMIT ?=
+FOLD_COMMIT ?= 54cc421
 FOLD_SRC := $(FOLD_DIR)/src
 FOLD_EQ := $(FOLD_DIR)/eq
 FOLD_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
