@@ -64,13 +64,13 @@ set cuts {}
 set rows [merge [lmap inst $macros { list [[$inst getBBox] yMin] [[$inst getBBox] yMax] }]]
 set number 1
 foreach span $rows {
-    lappend cuts "row $number" y [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    lappend cuts "row $number" y [expr {([lindex $span 0] + [lindex $span 1]) / 2}] $span
     incr number
 }
 set columns [merge [lmap inst $macros { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
 set letter 65
 foreach span $columns {
-    lappend cuts "column [format %c $letter]" x [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    lappend cuts "column [format %c $letter]" x [expr {([lindex $span 0] + [lindex $span 1]) / 2}] $span
     incr letter
 }
 puts "budget: [llength $macros] macros in [llength $rows] rows and [llength $columns] columns"
@@ -160,15 +160,14 @@ while {[llength $work]} {
     }
 }
 
-# Collect each remaining net as its extent and its pins (x, y and unit). A cell pin stands at the
-# cell's centre, a macro pin at its own shapes.
-set signal_nets {}
-set clock_list {}
+# Collect every net but the supply as its extent, its pins (x, y and unit) and its kind. A cell
+# pin stands at the cell's centre, a macro pin at its own shapes.
+set counted_nets {}
 set supply 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} { incr supply; continue }
-    if {[dict exists $constant_nets $name]} continue
+    set kind [expr {[dict exists $constant_nets $name] ? "constant" : [dict exists $clock_nets $name] ? "clock" : "signal"}]
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -194,11 +193,12 @@ foreach net [$block getNets] {
     if {[llength $pins] < 6} continue
     set xs [lmap {x y unit} $pins { set x }]
     set ys [lmap {x y unit} $pins { set y }]
-    set record [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $pins]
-    if {[dict exists $clock_nets $name]} { lappend clock_list $record } else { lappend signal_nets $record }
+    lappend counted_nets [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $pins $kind]
 }
-puts "budget: [llength $signal_nets] signal nets counted, [llength $clock_list] clock nets apart,\
-      [dict size $constant_nets] constant and $supply supply nets left out"
+set net_kinds {signal 0 clock 0 constant 0}
+foreach record $counted_nets { dict incr net_kinds [lindex $record 5] }
+puts "budget: [llength $counted_nets] nets counted ([dict get $net_kinds clock] clock, [dict get $net_kinds constant] constant),\
+      $supply supply nets left out"
 
 # Unit that names one side of a net: the one with most pins there, a named unit before other
 proc side_unit {counts} {
@@ -213,16 +213,18 @@ proc side_unit {counts} {
     return $best
 }
 
-# Nets with pins on both sides of a cut, and their count by pair of units
+# Nets with pins on both sides of a cut, their count by kind, and by pair of units
 proc crossings {nets axis position} {
     set total 0
+    set kinds {signal 0 clock 0 constant 0}
     set pairs {}
     foreach record $nets {
-        lassign $record x0 x1 y0 y1 pins
+        lassign $record x0 x1 y0 y1 pins kind
         set low [expr {$axis eq "y" ? $y0 : $x0}]
         set high [expr {$axis eq "y" ? $y1 : $x1}]
         if {$low >= $position || $high < $position} continue
         incr total
+        dict incr kinds $kind
         set below {}
         set above {}
         foreach {x y unit} $pins {
@@ -230,7 +232,7 @@ proc crossings {nets axis position} {
         }
         dict incr pairs [join [lsort -unique [list [side_unit $below] [side_unit $above]]] -]
     }
-    list $total $pairs
+    list $total $kinds $pairs
 }
 
 # Layers that cross the cuts: the signal layers but Metal1, whose tracks the cell rails and pins hold
@@ -244,57 +246,82 @@ foreach layer [$tech getLayers] {
     dict lappend crossing_layers [expr {[$layer getDirection] eq "VERTICAL" ? "y" : "x"}] $layer
 }
 
-# Find what takes tracks on each layer: the macros whose views obstruct it, and the supply wires
-# and routing blockages on it, widened by half a wire and its spacing
-set blockers {}
-foreach layer [concat {*}[dict values $crossing_layers]] { dict set blockers [$layer getName] {} }
+# Find what takes tracks on each layer: the macros whose views obstruct it, and the supply wires,
+# the landings of the supply vias and the routing blockages on it, widened by half a wire and its
+# spacing. The via stacks under a stripe close its tracks every two cell rows, and the router's
+# own capacity leaves those tracks out too.
+set macro_blockers {}
+set grid_blockers {}
+foreach layer [concat {*}[dict values $crossing_layers]] {
+    dict set macro_blockers [$layer getName] {}
+    dict set grid_blockers [$layer getName] {}
+}
 foreach inst $macros {
     set box [$inst getBBox]
     set obstructed {}
     foreach shape [[$inst getMaster] getObstructions] { dict set obstructed [[$shape getTechLayer] getName] 1 }
     foreach name [dict keys $obstructed] {
-        if {[dict exists $blockers $name]} { dict lappend blockers $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        if {[dict exists $macro_blockers $name]} { dict lappend macro_blockers $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
     }
 }
 set shapes {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
-        foreach box [$swire getWires] { if {![$box isVia]} { lappend shapes $box } }
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {$via eq "NULL"} { fail "a via of net [$net getName] at [$box getViaXY] has no definition" }
+            lassign [$box getViaXY] x y
+            foreach part [$via getBoxes] {
+                lappend shapes [list [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                    [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+            }
+        }
     }
 }
-foreach obstruction [$block getObstructions] { lappend shapes [$obstruction getBBox] }
-foreach box $shapes {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || ![dict exists $blockers [$layer getName]]} continue
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer eq "NULL" || ![dict exists $grid_blockers [$layer getName]]} continue
     set margin [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-    dict lappend blockers [$layer getName] [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    dict lappend grid_blockers [$layer getName] [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
-# Tracks of a layer that cross a cut inside the core and clear of its blockers
-proc free_tracks {layer axis position} {
-    global core blockers
+# Tracks of a layer that cross a cut inside the core and stay clear of its blockers along the
+# whole depth of the row or column, from low to high
+proc free_tracks {layer axis low high blocker_sets} {
+    global core
     set grid [[ord::get_db_block] findTrackGrid $layer]
     if {$axis eq "y"} {
         set tracks [$grid getGridX]
-        set low [$core xMin]
-        set high [$core xMax]
+        set first [$core xMin]
+        set last [$core xMax]
     } else {
         set tracks [$grid getGridY]
-        set low [$core yMin]
-        set high [$core yMax]
+        set first [$core yMin]
+        set last [$core yMax]
     }
     set blocked {}
-    foreach rect [dict get $blockers [$layer getName]] {
-        lassign $rect x0 y0 x1 y1
-        if {$axis eq "y" && $y0 <= $position && $position <= $y1} { lappend blocked [list $x0 $x1] }
-        if {$axis eq "x" && $x0 <= $position && $position <= $x1} { lappend blocked [list $y0 $y1] }
+    foreach blockers $blocker_sets {
+        foreach rect [dict get $blockers [$layer getName]] {
+            lassign $rect x0 y0 x1 y1
+            if {$axis eq "y" && $y0 <= $high && $low <= $y1} { lappend blocked [list $x0 $x1] }
+            if {$axis eq "x" && $x0 <= $high && $low <= $x1} { lappend blocked [list $y0 $y1] }
+        }
     }
     set blocked [merge $blocked]
     set count 0
     set next 0
     foreach track [lsort -integer $tracks] {
-        if {$track < $low || $track > $high} continue
+        if {$track < $first || $track > $last} continue
         while {$next < [llength $blocked] && [lindex $blocked $next 1] < $track} { incr next }
         if {$next < [llength $blocked] && [lindex $blocked $next 0] <= $track} continue
         incr count
@@ -306,7 +333,8 @@ proc free_tracks {layer axis position} {
 set results {}
 set layer_rows {}
 set over {}
-foreach {cut axis position} $cuts {
+foreach {cut axis position span} $cuts {
+    lassign $span low high
     set passed {}
     foreach inst $macros {
         set box [$inst getBBox]
@@ -319,27 +347,30 @@ foreach {cut axis position} $cuts {
         lappend names [expr {$bank eq "" ? [[lindex $entry 1] getName] : $bank}]
     }
 
-    lassign [crossings $signal_nets $axis $position] demand pairs
-    set clock_demand [lindex [crossings $clock_list $axis $position] 0]
+    lassign [crossings $counted_nets $axis $position] demand kinds pairs
 
     set tracks 0
     set router_tracks 0
     foreach layer [dict get $crossing_layers $axis] {
-        set count [free_tracks $layer $axis $position]
+        set outside [free_tracks $layer $axis $low $high [list $macro_blockers]]
+        set count [free_tracks $layer $axis $low $high [list $macro_blockers $grid_blockers]]
         set adjustment [expr {[dict exists $route(adjustment) [$layer getName]] ? [dict get $route(adjustment) [$layer getName]] : 0.0}]
         set left [expr {int(round($count * (1.0 - $adjustment)))}]
         incr tracks $count
         incr router_tracks $left
-        lappend layer_rows [list $cut [$layer getName] $count [format %.0f%% [expr {100 * $adjustment}]] $left]
+        lappend layer_rows [list $cut [$layer getName] $outside [expr {$outside - $count}] $count \
+            [format %.0f%% [expr {100 * $adjustment}]] $left]
     }
 
     set top_pairs [lrange [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $pairs]] 0 19]
     set fits [expr {$tracks > 0 && $demand < $floorplan(budget_limit) * $tracks}]
     if {!$fits} { lappend over $cut }
-    lappend results [list $cut "$axis [microns $position]" [join $names] $demand $clock_demand $tracks \
-        [percent $demand $tracks] $router_tracks [percent $demand $router_tracks] [join [lmap {pair count} $top_pairs { list $pair $count }] ",\n"]]
-    puts "budget: $cut at $axis [microns $position] um ([join $names]), $demand nets on $tracks tracks [percent $demand $tracks],\
-          $router_tracks router tracks [percent $demand $router_tracks], $clock_demand clock nets, [expr {$fits ? "under" : "OVER"}]"
+    lappend results [list $cut "$axis [microns $position]" [join $names] $demand [dict get $kinds clock] [dict get $kinds constant] \
+        $tracks [percent $demand $tracks] $router_tracks [percent $demand $router_tracks] \
+        [join [lmap {pair count} $top_pairs { list $pair $count }] ",\n"]]
+    puts "budget: $cut at $axis [microns $position] um ([join $names]), $demand nets ([dict get $kinds clock] clock,\
+          [dict get $kinds constant] constant) on $tracks tracks [percent $demand $tracks], [expr {$fits ? "under" : "OVER"}];\
+          router's share [percent $demand $router_tracks] of $router_tracks"
 }
 
 # Write a simple table. A cell may hold several lines, but not in the first column.
@@ -394,17 +425,20 @@ paragraph $channel "[$block getName] in ``$odb`` has [llength $macros] macros in
     [llength $columns] columns. A line through the middle of each row runs across the core, and one through\
     the middle of each column runs up it. The table counts the nets that cross each line against the\
     routing tracks that cross it. Every cut must stay under $limit of its tracks."
-paragraph $channel "A row's line is crossed by $vertical, and a column's by $horizontal. The tracks of a\
-    layer are counted inside the core, outside the macros whose views obstruct that layer, and clear of\
-    the supply wires and routing blockages on it. The vias of the supply grid are not subtracted. Metal1\
-    is not counted, because the cell rails and pins hold its tracks. Router tracks are what the global\
-    router's layer adjustments leave of them."
-paragraph $channel "A net crosses when it has pins on both sides. Supply and constant nets are left out,\
-    and clock nets are given in their own column. Each net is counted once under the units on its two\
-    sides, or under one unit when it holds both sides. A side is named by the unit that holds most of the\
-    net's pins there, and a named unit goes before other, which holds buffers and every cell outside the\
-    units. The ten largest pairs of each cut are listed. Positions are in um."
-rst_table $channel {Cut Position {Macros passed} Nets Clock Tracks Share {Router tracks} {Router share} {Top unit pairs}} $results
+paragraph $channel "A row's line is crossed by $vertical, and a column's by $horizontal. A track is counted\
+    when a wire can follow it across the whole row or column of macros inside the core, outside the macros\
+    whose views obstruct its layer and clear of the supply grid's wires and via landings and of the routing\
+    blockages on it. Metal1 is not counted, because the cell rails and pins hold its tracks."
+paragraph $channel "A net crosses when it has pins on both sides. Every net but the supply nets is counted,\
+    and the clock and constant nets among them are given in their own columns. Before the clock tree is\
+    built, each clock is one net. Each net is counted once under the units on its two sides, or under one\
+    unit when it holds both sides. A side is named by the unit that holds most of the net's pins there, and\
+    a named unit goes before other, which holds buffers and every cell outside the units. The ten\
+    largest pairs of each cut are listed. Positions are in um."
+paragraph $channel "Router tracks are what the global router's layer adjustments leave of the tracks, and\
+    the router's share is given beside the judged one. The limit does not apply to it, because the\
+    adjustments hold back the same room for pin access and detours that the limit keeps."
+rst_table $channel {Cut Position {Macros passed} Nets Clock Constant Tracks Share {Router tracks} {Router share} {Top unit pairs}} $results
 puts $channel ""
 if {[llength $over]} {
     paragraph $channel "Over the limit: [join $over {, }]."
@@ -414,15 +448,18 @@ if {[llength $over]} {
 puts $channel "Tracks by layer"
 puts $channel "---------------"
 puts $channel ""
-paragraph $channel "The adjustment is the share of a layer's tracks that the global router leaves to detailed routing."
-rst_table $channel {Cut Layer Tracks Adjustment {Router tracks}} $layer_rows
+paragraph $channel "Outside macros counts the tracks that cross the line outside the macros that obstruct the\
+    layer. Grid gives those of them that the supply grid or a routing blockage closes somewhere along the\
+    row or column, and Tracks what is left. The adjustment is the share of a layer's tracks that the global\
+    router leaves to detailed routing."
+rst_table $channel {Cut Layer {Outside macros} Grid Tracks Adjustment {Router tracks}} $layer_rows
 puts $channel ""
 puts $channel "Written by ``make budget`` (``flow/budget.tcl``)."
 close $channel
 puts "budget: wrote $report"
 
 if {[llength $over]} {
-    puts "budget: [llength $over] of [expr {[llength $cuts] / 3}] cuts over $limit of their tracks: [join $over {, }]"
+    puts "budget: [llength $over] of [expr {[llength $cuts] / 4}] cuts over $limit of their tracks: [join $over {, }]"
     exit 1
 }
 puts "budget: every cut is under $limit of its tracks"
