@@ -289,3 +289,34 @@ test-check-idle-power: | $(CHECK_CASES)
 	    CHECK_VCD_SCOPE=lpc_tb/dut CHECK_REPORTS=$(CHECK_CASES)/idle_power_busy \
 	    CHECK_WORKLOAD_VCD=$(POWER_DIR)/workload.vcd CHECK_IDLE_VCD=$(POWER_DIR)/workload.vcd \
 	    $(LAYOUT_CHECK) checks/idle_power.tcl,tests/cases/idle_power_busy.expect)
+
+# Outline and pins of the hand-off abstract against another abstract of the block, such as an
+# earlier release's, which LEF_REFERENCE names
+.PHONY: lef-compare test-lef-compare
+LEF_DIR := build/lefcmp
+LEF_CANDIDATE = $(VIEWS_DIR)/$(DESIGN_TOP).lef
+
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "lef: FAIL no reference abstract, give LEF_REFERENCE=FILE"; exit 1; }
+	@mkdir -p $(LEF_DIR)
+	@set -o pipefail; python3 checks/compare_lef.py $(LEF_REFERENCE) $(LEF_CANDIDATE) | tee $(LEF_DIR)/compare.log
+
+# The comparison must pass on the abstract against itself, and fail on a copy with a pin moved by
+# one track, a pin on another layer and a wider outline, printing every line of
+# tests/cases/lef_faults.expect
+test-lef-compare:
+	@$(call need,$(LEF_CANDIDATE),lef_faults)
+	@mkdir -p $(LEF_DIR)
+	@echo "lef_faults: comparing $(LEF_CANDIDATE) with itself"
+	@python3 checks/compare_lef.py $(LEF_CANDIDATE) $(LEF_CANDIDATE) > $(LEF_DIR)/lef_same.log 2>&1 \
+	    || { cat $(LEF_DIR)/lef_same.log; echo "lef_faults: FAIL the abstract differs from itself"; exit 1; }
+	@python3 tests/cases/lef_faults.py $(LEF_CANDIDATE) $(LEF_DIR)/lef_faults.lef
+	@echo "lef_faults: running the comparison on its bad input"
+	@python3 checks/compare_lef.py $(LEF_CANDIDATE) $(LEF_DIR)/lef_faults.lef > $(LEF_DIR)/lef_faults.log 2>&1; \
+	    status=$$?; test $$status -eq 1 \
+	    || { cat $(LEF_DIR)/lef_faults.log; echo "lef_faults: FAIL the comparison ended with exit $$status, not 1"; exit 1; }
+	@missed=0; while read -r line; do \
+	    if grep -q -F -- "$$line" $(LEF_DIR)/lef_faults.log; then echo "found: $$line"; \
+	    else echo "missed: $$line"; missed=$$((missed + 1)); fi; \
+	done < tests/cases/lef_faults.expect; \
+	echo "lef_faults: $$(( $$(wc -l < tests/cases/lef_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
