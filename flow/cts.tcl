@@ -252,7 +252,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold
-repair_timing -setup
+repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 puts "clock: [join_fences] repair buffers joined their fences"
 detailed_placement

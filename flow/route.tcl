@@ -179,6 +179,26 @@ for {set round 1} {$round <= $route(trunk_rounds)} {incr round} {
     global_connect
     detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
 }
+
+# Route each trunk net that a stub still reaches again on its own, with the cells where they
+# stand. A net of a clock port keeps its stub at the port.
+for {set round 1} {$round <= $route(trunk_alone_rounds)} {incr round} {
+    set ruled {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq $rule && ![llength [$net getBTerms]]} { lappend ruled $net }
+    }
+    set stubs [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]
+    set names [lsort -unique [lmap term [dict keys $stubs] { [$term getNet] getName }]]
+    puts "route: trunk alone round $round, [llength $names] trunk nets with stubs over $route(trunk_reach) um"
+    if {![llength $names]} break
+    remove_fillers
+    global_route -start_incremental
+    foreach name $names { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    global_route -end_incremental
+    filler_placement $route(fillers)
+    global_connect
+    detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+}
 set ruled {}
 foreach net [$block getNets] { if {[$net getNonDefaultRule] eq $rule} { lappend ruled $net } }
 puts "route: [dict size [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]] pins left with trunk stubs over $route(trunk_reach) um"

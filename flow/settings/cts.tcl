@@ -47,3 +47,8 @@ set cts(even_skew) 0.35
 
 # Hold margin of repair, in ns; the SRAM address and data pins need it
 set cts(hold_margin) 0.1
+
+# Setup margin of repair, in ns. On Release 2.0's netlist the repair without a margin ended
+# above its own start and was taken back whole, which left -1.19 ns to the repair at global
+# route, whose cells then crowded the clock buffers' pins and left trunk stubs.
+set cts(setup_margin) 0.05

@@ -26,6 +26,10 @@ set route(trunk_reach)  2.0
 set route(trunk_shift)  6.0
 set route(trunk_rounds) 2
 
+# Rounds that route each trunk net still reached by a stub again on its own, after the rounds
+# above. Port nets are left out, since their stub is the port's own pin access.
+set route(trunk_alone_rounds) 3
+
 # Rounds of antenna repair and routing after the first detailed route
 set route(repair_rounds) 3
 
