@@ -211,32 +211,22 @@ test-check-views:
 # Whole sign-off from a clean build: the flow to GDS, the views, the sign-off command and the
 # project's own checks. The command and the checks both run when one of them fails (make -k),
 # so that one run lists every miss.
-# Release 1.1's layout comes first, then the manual-switch ECO on it (Release 1.2), then the
-# exercise and do-not-revert ECO on that (Release 1.3). Two sign-off runs go side by side, then
-# the third beside Release 1.1's checks, then the checks of the two ECO layouts.
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(ECO2_DIR)
+	rm -rf $(VIEWS_DIR) $(CHECKS_DIR)
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) eco-layout eco-synth
-	$(MAKE) eco-views
-	$(MAKE) eco2-layout eco2-synth
-	$(MAKE) eco2-views
-	sha256sum $(SIGNOFF_LAYOUTS) > $(SIGNOFF_LAYOUT_SUMS)
-	$(MAKE) -k -j 2 signoff-command eco-signoff-command; status=$$?; \
-	    $(MAKE) -k -j 2 eco2-signoff-command signoff-checks; status2=$$?; \
-	    $(MAKE) -k eco-signoff-checks; eco_checks=$$?; \
-	    $(MAKE) -k eco2-signoff-checks; eco2_checks=$$?; \
-	    sha256sum --quiet -c $(SIGNOFF_LAYOUT_SUMS); same=$$?; \
-	    echo "signoff: Release 1.1 and 1.2 commands exit $$status, Release 1.3 command and Release 1.1 checks exit $$status2," \
-	        "Release 1.2 checks exit $$eco_checks, Release 1.3 checks exit $$eco2_checks, layouts unchanged since the views exit $$same"; \
-	    test $$status -eq 0 -a $$status2 -eq 0 -a $$eco_checks -eq 0 -a $$eco2_checks -eq 0 -a $$same -eq 0
+	sha256sum $(SIGNOFF_DEF) > $(SIGNOFF_DEF_SUM)
+	$(MAKE) -k signoff-command; command=$$?; \
+	    $(MAKE) -k signoff-checks; checks=$$?; \
+	    sha256sum --quiet -c $(SIGNOFF_DEF_SUM); same=$$?; \
+	    echo "signoff: command exit $$command, project checks exit $$checks, layout unchanged since the views exit $$same"; \
+	    test $$command -eq 0 -a $$checks -eq 0 -a $$same -eq 0
 
-# The three layouts that sign-off and the checks judge. Their checksums, taken once the views are
-# written, must hold to the end of the run: a layout rebuilt by a later step would be judged in part.
-SIGNOFF_LAYOUTS = $(FLOW_RESULTS)/8_final.def $(ECO_RESULTS)/8_final.def $(ECO2_RESULTS)/8_final.def
-SIGNOFF_LAYOUT_SUMS = build/signoff_layouts.sha256
+# The layout that sign-off and the checks judge. Its checksum, taken once the views are written,
+# must hold to the end of the run: a layout rebuilt by a later step would be judged in part.
+SIGNOFF_DEF = $(FLOW_RESULTS)/8_final.def
+SIGNOFF_DEF_SUM = $(FLOW_DIR)/signoff_def.sha256
 
 signoff-command:
 	signoff run signoff/lpc_top.toml
@@ -249,8 +239,9 @@ signoff-checks:
 	$(MAKE) -k checks check-views budget check-floorplan CHECK_DEF=$(FLOW_RESULTS)/8_final.def
 
 # Sign-off's check of constraints on the placed layout
+EARLY_DIR ?= build/signoff/$(DESIGN_TOP).early
 early: $(FLOW_RESULTS)/5_place.def
-	signoff run signoff/lpc_top.toml --early $<
+	signoff run signoff/lpc_top.toml --early $< --out $(EARLY_DIR)
 
 # Floorplan targets on a layout, by default the placed one
 CHECK_DEF ?= $(FLOW_RESULTS)/5_place.def
@@ -278,57 +269,52 @@ test-check-floorplan: $(CHECK_DEF)
 	done < tests/cases/floorplan_faults.expect; \
 	echo "$$(( $$(wc -l < tests/cases/floorplan_faults.expect) - missed )) passed, $$missed failed"; test $$missed -eq 0
 
-# Continuous integration: sources and benches of the three releases, the flow to the merged GDS,
-# the early sign-off check on the placed layout, the floorplan and flow checks with their planted
-# faults, both ECOs and the equivalence proofs. Three lists go side by side, each in order: the
-# sources and benches of Releases 1.1 and 1.2, those of Release 1.3, and the layouts. The proofs of
-# the ECOs, which read sources and layouts, come last. Release 1.3's list starts with its benches,
-# which compile on two cores, while the other lists run their multi-core steps.
+# Continuous integration: sign-off on the sources, the benches and their bad inputs, the flow to
+# the merged GDS, the early sign-off check on the placed layout, the floorplan, flow, LEF and
+# project checks on their bad inputs, and the equivalence proof. Three lists go side by side,
+# each in order: sign-off on the sources, the benches, and the layouts. Each bench compiles for
+# about five minutes on four cores, so the three benches take a list of their own.
 CI_LOGS := build/ci
-CI_SOURCES := "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top" \
-    "testbench with the map clock watch:$(MAKE) bench" \
+CI_SOURCES := "sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top"
+CI_BENCHES := "testbench with the map clock watch:$(MAKE) bench" \
     "testbench watches on planted faults:$(MAKE) test-bench" \
-    "testbench on the patched RTL:$(MAKE) eco-bench" \
-    "ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco"
-CI_SOURCES2 := "testbench on the doubly patched RTL:$(MAKE) eco2-bench" \
-    "changed testbench on Release 1.2's RTL, its bad input:$(MAKE) eco2-test-bench" \
-    "second ECO sign-off on sources, bench, mutants and coverage:signoff run signoff/lpc_top_eco2.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_LOGS)/lpc_top_eco2"
+    "changed testbench on Release 1.3's RTL, its bad input:$(MAKE) test-bench-release"
 CI_LAYOUTS := "flow to the merged GDS:$(MAKE) final" \
     "wiring budget of the placed layout:$(MAKE) budget" \
     "wiring budget on faulty layouts:$(MAKE) test-budget" \
-    "early sign-off on the placed layout:$(MAKE) early" \
+    "early sign-off on the placed layout:$(MAKE) early EARLY_DIR=$(CI_LOGS)/lpc_top.early" \
     "floorplan targets:$(MAKE) check-floorplan" \
     "floorplan check on planted faults:$(MAKE) test-check-floorplan" \
     "routed flow:$(MAKE) check-flow" \
     "flow check on planted faults:$(MAKE) test-check-flow" \
     "equivalence of the final netlist and the RTL:$(MAKE) equivalence" \
     "equivalence check on a planted fault:$(MAKE) test-equivalence" \
-    "ECO on the rebuilt routed database:$(MAKE) eco-layout" \
-    "second ECO on the rebuilt routed database of the first:$(MAKE) eco2-layout" \
-    "second ECO's script without the wire-estimate hook, its bad input:$(MAKE) eco2-test-guard"
-CI_LAST := "equivalence of the changed netlist and the patched RTL:$(MAKE) eco-equivalence" \
-    "equivalence of the doubly changed netlist and its RTL:$(MAKE) eco2-equivalence" \
-    "doubly changed netlist against Release 1.2's RTL:$(MAKE) eco2-unequal"
+    "hand-off views:$(MAKE) views" \
+    "LEF comparison on planted faults:$(MAKE) test-lef-compare" \
+    "model check on an underated model:$(MAKE) test-check-views" \
+    "idle power, whose workload activity a bad input reuses:$(MAKE) check-idle-power" \
+    "project checks on their bad inputs:$(MAKE) test-checks"
 
-# Run a list of steps in order, each step's name on the log, the names of failed steps in a file
+# Run a list of steps in order, each step's name and time on the log, the names of failed steps
+# in a file
 ci_steps = for step in $(1); do \
-        echo "ci: $${step%%:*}"; \
-        $${step\#*:} || echo "$${step%%:*}" >> $(2); \
+        echo "ci: $${step%%:*}"; start=$$(date +%s); \
+        if $${step\#*:}; then result=passed; else result=failed; echo "$${step%%:*}" >> $(2); fi; \
+        echo "ci: $$result after $$(( $$(date +%s) - start )) s: $${step%%:*}"; \
     done
 
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@touch $(CI_LOGS)/failed
-	@echo "ci: patched sources of both ECOs"
-	@$(MAKE) --no-print-directory eco-sources eco2-sources || echo "patched sources" >> $(CI_LOGS)/failed
-	@echo "ci: sources of Releases 1.1 and 1.2, sources of Release 1.3 and layouts side by side, logs in $(CI_LOGS)"
-	@{ $(call ci_steps,$(CI_SOURCES),$(CI_LOGS)/failed); } > $(CI_LOGS)/sources.log 2>&1 & \
-	{ $(call ci_steps,$(CI_SOURCES2),$(CI_LOGS)/failed); } > $(CI_LOGS)/sources2.log 2>&1 & \
+	@echo "ci: sources, benches and layouts side by side, logs in $(CI_LOGS)"
+	@start=$$(date +%s); \
+	{ $(call ci_steps,$(CI_SOURCES),$(CI_LOGS)/failed); } > $(CI_LOGS)/sources.log 2>&1 & \
+	{ $(call ci_steps,$(CI_BENCHES),$(CI_LOGS)/failed); } > $(CI_LOGS)/benches.log 2>&1 & \
 	{ $(call ci_steps,$(CI_LAYOUTS),$(CI_LOGS)/failed); } > $(CI_LOGS)/layouts.log 2>&1 & \
-	wait
-	@cat $(CI_LOGS)/sources.log $(CI_LOGS)/sources2.log $(CI_LOGS)/layouts.log
-	@$(call ci_steps,$(CI_LAST),$(CI_LOGS)/failed)
+	wait; \
+	cat $(CI_LOGS)/sources.log $(CI_LOGS)/benches.log $(CI_LOGS)/layouts.log; \
+	echo "ci: both lists ended after $$(( $$(date +%s) - start )) s"
 	@if [ -s $(CI_LOGS)/failed ]; then echo "ci: failed: $$(paste -sd ';' $(CI_LOGS)/failed)"; exit 1; fi; \
 	    echo "ci: every step passed"
 
@@ -353,21 +339,25 @@ budget: $(BUDGET_ODB) | $(FLOW_REPORTS) $(LOGS)
 	    status=$$?; grep -E '^budget:|rror' $(LOGS)/budget.log; \
 	    test $$status -eq 0 && grep -q '^budget: every cut' $(LOGS)/budget.log
 
-# The budget must fail on a layout whose cells are not placed and on one without macros
+# The budget must fail on a layout whose cells are not placed, on one without macros, and on one
+# whose rows lose tracks away from their middle lines. The faulty layouts write their report to the
+# logs, so that the placed layout's report stays.
 BUDGET_UNPLACED_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 test-budget: $(BUDGET_UNPLACED_ODB) $(BUDGET_ODB) | $(FLOW_RESULTS) $(LOGS)
 	@echo "wiring budget on faulty layouts"
 	BUDGET_GOOD_ODB=$(BUDGET_ODB) BUDGET_BAD_ODB=$(FLOW_RESULTS)/budget_no_macros.odb \
 	    $(LAYOUT) tests/cases/budget_no_macros.tcl > $(LOGS)/budget_no_macros.log 2>&1
+	BUDGET_GOOD_ODB=$(BUDGET_ODB) BUDGET_BAD_ODB=$(FLOW_RESULTS)/budget_blocked.odb \
+	    $(LAYOUT) tests/cases/budget_blocked.tcl > $(LOGS)/budget_blocked.log 2>&1
 	@rm -f $(LOGS)/budget_faults.log; failed=0; \
-	for odb in $(BUDGET_UNPLACED_ODB) $(FLOW_RESULTS)/budget_no_macros.odb; do \
-	    BUDGET_ODB=$$odb $(LAYOUT) flow/budget.tcl >> $(LOGS)/budget_faults.log 2>&1; status=$$?; \
+	for odb in $(BUDGET_UNPLACED_ODB) $(FLOW_RESULTS)/budget_no_macros.odb $(FLOW_RESULTS)/budget_blocked.odb; do \
+	    FLOW_REPORTS=$(LOGS) BUDGET_ODB=$$odb $(LAYOUT) flow/budget.tcl >> $(LOGS)/budget_faults.log 2>&1; status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "failed on $$odb"; else echo "exit $$status on $$odb"; failed=$$((failed + 1)); fi; \
 	done; \
 	while read -r line; do \
 	    if grep -q -F "$$line" $(LOGS)/budget_faults.log; then echo "found: $$line"; \
 	    else echo "missed: $$line"; failed=$$((failed + 1)); fi; \
-	done < tests/cases/budget_faults.expect; \
+	done < <(cat tests/cases/budget_faults.expect tests/cases/budget_blocked.expect); \
 	echo "$$failed failed"; test $$failed -eq 0
 
 # Router violations and final slack of the routed flow, against signoff/pending
@@ -395,5 +385,3 @@ include tb/tb.mk
 include checks/checks.mk
 include tools/equivalence.mk
 include murphi/murphi.mk
-include eco/eco.mk
-include eco2/eco.mk

@@ -1,5 +1,4 @@
-# Modes, ports, crossings, power and allowances of lpc_top, shared by the configurations of
-# Release 1.1 and of both ECOs
+# Modes, ports, crossings, power and allowances of lpc_top
 
 [[mode]]
 name = "func"
