@@ -181,7 +181,9 @@ for {set round 1} {$round <= $route(trunk_rounds)} {incr round} {
 }
 
 # Route each trunk net that a stub still reaches again on its own, with the cells where they
-# stand. A net of a clock port keeps its stub at the port.
+# stand. From the second round, a stub on a net of two cells, such as the net from a delay buffer
+# to its leaf buffer, moves the cell at the stub beside the other one, so that the whole net lies
+# within the pins' reach. A net of a clock port keeps its stub at the port.
 for {set round 1} {$round <= $route(trunk_alone_rounds)} {incr round} {
     set ruled {}
     foreach net [$block getNets] {
@@ -193,7 +195,32 @@ for {set round 1} {$round <= $route(trunk_alone_rounds)} {incr round} {
     if {![llength $names]} break
     remove_fillers
     global_route -start_incremental
-    foreach name $names { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    set joined {}
+    if {$round > 1} {
+        foreach term [dict keys $stubs] {
+            set inst [$term getInst]
+            set others [lsearch -all -inline -not -exact [lmap pin [[$term getNet] getITerms] { $pin getInst }] $inst]
+            if {[llength $others] != 1 || [$inst isFixed] || $inst in $joined} continue
+            set other [lindex $others 0]
+            set box [$other getBBox]
+            set width [[$inst getMaster] getWidth]
+            $inst setOrient [$other getOrient]
+            $inst setLocation [expr {[$box xMin] - $width}] [$box yMin]
+            $inst setPlacementStatus FIRM
+            lappend joined $inst
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+            }
+        }
+        if {[llength $joined]} { detailed_placement }
+        foreach inst $joined { $inst setPlacementStatus PLACED }
+        puts "route: trunk alone round $round, [llength $joined] cells moved beside the other cell of their net"
+    }
+    foreach name [lsort -unique $names] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     global_route -end_incremental
     filler_placement $route(fillers)
     global_connect
