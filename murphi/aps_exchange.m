@@ -4,10 +4,11 @@
 -- commands over both ends, while clears are free, and each direction holds at
 -- most two messages between the output register and the receiving lane. Both
 -- ends start enabled, configured alike and in step, each on its own release.
--- Writes of the revertive bit and protocol failures are changes of a round
--- only in the runs that turn them on. Enabling, other configuration changes,
--- merged defect pulses and timer durations are left out (a running timer may
--- expire at any step).
+-- Writes of the revertive bit or the architecture, protocol failures and bad
+-- APS are changes of a round only in the runs that turn them on. Enabling,
+-- other configuration changes, merged defect pulses and timer durations are
+-- left out (a running timer may expire at any step, and a tick boundary may
+-- come at any step while a connection is marked).
 
 const
   CHANNEL_DEPTH: 2;
@@ -30,6 +31,7 @@ const
   RELEASE_1_1: 0;
   RELEASE_ECO: 1;
   RELEASE_1_3: 2;
+  RELEASE_2_0: 3;
   A_RELEASE: RELEASE_1_1;
   B_RELEASE: RELEASE_1_1;
   MS_W_YIELDS: true;
@@ -55,6 +57,21 @@ const
   EXERCISE_NEEDS_ACTIVE_FAR: true;
   REVERTIVE_WRITE_ENTERS_WTR: true;
 
+  -- Rules of Release 2.0 that a run can turn off
+  SWITCHES_IN_DNR_LIST: true;
+  SWITCH_CLEAR_KEEPS_STATE: true;
+  EXERCISE_JOINS_FAR_RR: true;
+  FOLLOWER_KEEPS_DNR: true;
+  FAR_RR_RANKS_AS_DNR: true;
+  TIMED_ACCEPTANCE: true;
+  CONFIRM_TICKS: 3;
+
+  -- The exercise signal stays 1 while EXER with signal 1 is the transmitted
+  -- request and the far end is non-revertive. True for the latch also against
+  -- a revertive far end.
+  EXERCISE_SIGNAL_LATCHED: true;
+  LATCH_WITH_REVERTIVE_FAR: false;
+
   -- True takes the crossing rule first proposed, in which EXER with signal 0
   -- yields to a far EXER with signal 1. The yielding end sends RR with signal 1
   -- and its next visit changes that to EXER, so the rule was not taken.
@@ -63,7 +80,12 @@ const
   -- Changes that only some runs make, and limits of the mixed-pair runs
   MODE_WRITES: false;
   PROTOCOL_FAILURES: false;
+  BAD_APS: false;
+  ARCH_WRITES: false;
   EXERCISE_AT_OLD_END: true;
+  SWITCH_AT_OLD_END: true;
+  EXERCISES: true;
+  SWITCHES: true;
   MODE_WRITE_AT_OLD_END: true;
 
   -- False writes no exercise while the ends differ in mode, where an exercise
@@ -77,9 +99,16 @@ const
   NON_REVERTIVE_START: true;
   BOTH_HOLDOFFS: true;
 
+  -- True starts the two ends on different revertive settings
+  MIXED_MODES_START: false;
+
+  -- True makes the cover check below fail where its state is reached
+  COVER_MISMATCH_DROPS_DNR: false;
+
   REQ_NR: 0;
   REQ_DNR: 1;
   REQ_RR: 2;
+  REQ_BAD: 3;
   REQ_EXER: 4;
   REQ_WTR: 5;
   REQ_MS: 7;
@@ -105,6 +134,7 @@ type
   aps_t: record
     request: code_t;
     type_b: boolean;
+    type_r: boolean;
     signal: boolean;
     bridged: boolean;
   end;
@@ -121,7 +151,10 @@ type
     changed: boolean;
     far_changed: boolean;
     release_1_3: boolean;
+    release_2_0: boolean;
+    far_2_0: boolean;
     revertive: boolean;
+    arch_written: boolean;
     holdoff: boolean;
     line: defects_t;
 
@@ -132,7 +165,9 @@ type
     command_value: operator_t;
     expired: boolean;
     mode_valid: boolean;
+    arch_valid: boolean;
     failure_valid: boolean;
+    tick_pending: boolean;
 
     level: defects_t;
     effective: defects_t;
@@ -144,7 +179,14 @@ type
     far_request: code_t;
     far_signal: boolean;
     far_bridged: boolean;
+    far_revertive: boolean;
     far_active: boolean;
+    fop_inv: boolean;
+    fop_pm: boolean;
+    mark: boolean;
+    reason_inv: boolean;
+    reason_pm: boolean;
+    ticks: 0..CONFIRM_TICKS;
     command: operator_t;
     timer_kind: timer_kind_t;
     tx_pending: boolean;
@@ -164,6 +206,13 @@ var
   rest_selector: boolean;
   mode_watch: boolean;
   mode_selector: boolean;
+  hold_watch: boolean;
+  bad_watch: boolean;
+  bad_selector: boolean;
+  steady_bad: array[node_t] of boolean;
+  ticks_seen: array[node_t] of 0..CONFIRM_TICKS;
+  bad_code: array[node_t] of boolean;
+  bad_type: array[node_t] of boolean;
   node: array[node_t] of node_state_t;
   channel: array[node_t] of channel_t;
 
@@ -192,24 +241,46 @@ begin
          request = REQ_FS | request = REQ_SFP | request = REQ_LO;
 end;
 
+function one_to_one_at(n: node_state_t): boolean;
+begin
+  return one_to_one != n.arch_written;
+end;
+
+function aps_accepted(n: node_state_t): boolean;
+begin
+  return valid_request(n.aps.request, n.far_changed) & n.aps.bridged = n.aps.signal &
+         n.aps.type_b = one_to_one_at(n);
+end;
+
 function waiting_defect(n: node_state_t): boolean;
 begin
   return exists d: defect_t do n.level[d] & !n.effective[d] end;
 end;
 
-function dnr_holds(n: node_state_t; clear_now: boolean): boolean;
+-- Judged from the fields as they stood before the visit
+function follows_switch(n: node_state_t): boolean;
+begin
+  return n.release_2_0 & FOLLOWER_KEEPS_DNR & n.far_active &
+         n.tx_request = REQ_NR & n.signal &
+         (n.far_request = REQ_FS | n.far_request = REQ_MS) & n.far_signal;
+end;
+
+function dnr_holds(n: node_state_t; clear_now: boolean; followed: boolean): boolean;
 begin
   return !n.revertive & !clear_now &
          ((is_sf_or_sd(n.tx_request) & n.signal) | n.tx_request = REQ_DNR |
           ((n.changed | SPECIFIED_1_1_EXERCISE) & n.tx_request = REQ_EXER & n.signal) |
           (n.changed & RR_KEEPS_DNR & n.tx_request = REQ_RR & n.signal) |
           (n.release_1_3 & DNR_AFTER_RR_AND_WTR &
-           ((n.tx_request = REQ_RR & n.signal) | n.tx_request = REQ_WTR)));
+           ((n.tx_request = REQ_RR & n.signal) | n.tx_request = REQ_WTR)) |
+          (n.release_2_0 & SWITCHES_IN_DNR_LIST &
+           (n.tx_request = REQ_FS | n.tx_request = REQ_MS) & n.signal) |
+          followed);
 end;
 
 -- Local request table, first match wins
 function local_request(n: node_state_t; clear_now: boolean; wtr_done: boolean;
-                       wtr_entered: boolean): choice_t;
+                       wtr_entered: boolean; followed: boolean): choice_t;
 var
   result: choice_t;
   wtr_state: boolean;
@@ -220,7 +291,7 @@ begin
                (n.revertive & !clear_now &
                 ((is_sf_or_sd(n.tx_request) & n.signal) |
                  (n.tx_request = REQ_WTR & !wtr_done)));
-  dnr_state := dnr_holds(n, clear_now);
+  dnr_state := dnr_holds(n, clear_now, followed);
   exercise := n.command = CMD_EXER &
               !(n.release_1_3 & EXERCISE_NEEDS_ACTIVE_FAR & !n.far_active);
 
@@ -248,7 +319,12 @@ begin
       result.signal := dnr_state |
                        (n.far_active & n.far_request = REQ_DNR) |
                        (EXERCISE_JOINS_FAR & n.far_active & n.far_request = REQ_EXER &
-                        n.far_signal);
+                        n.far_signal) |
+                       (n.release_2_0 & EXERCISE_JOINS_FAR_RR & n.far_active &
+                        n.far_request = REQ_RR & n.far_signal & !n.far_revertive) |
+                       (n.release_2_0 & EXERCISE_SIGNAL_LATCHED & n.far_active &
+                        (!n.far_revertive | LATCH_WITH_REVERTIVE_FAR) &
+                        n.tx_request = REQ_EXER & n.signal);
     elsif n.changed & EXERCISE_FOLLOWS_SELECTOR then
       result.signal := n.selector;
     elsif n.changed | SPECIFIED_1_1_EXERCISE then
@@ -275,8 +351,14 @@ var
   far_rank: code_t;
   old_request: code_t;
   old_signal: boolean;
+  code_good: boolean;
+  type_good: boolean;
+  marked_now: boolean;
+  followed: boolean;
 begin
   clear_now := false;
+  marked_now := false;
+  followed := follows_switch(n);
   wtr_done := false;
   wtr_entered := false;
   start_holdoff := false;
@@ -288,7 +370,9 @@ begin
     clear_now := n.command_value = CMD_NONE &
                  !(((EXERCISE_CLEAR_KEEPS_DNR & n.changed) |
                     (EXERCISE_CLEAR_KEEPS_STATE & n.release_1_3)) &
-                   n.command = CMD_EXER);
+                   n.command = CMD_EXER) &
+                 !(n.release_2_0 & SWITCH_CLEAR_KEEPS_STATE &
+                   (n.command = CMD_FS | n.command = CMD_MS));
     n.command := n.command_value;
     n.command_valid := false;
     undefine n.command_value;
@@ -296,15 +380,54 @@ begin
 
   -- accept the far-end APS
   if n.aps_valid then
-    assert n.aps.type_b = one_to_one "far-end APS with a type mismatch";
-    assert valid_request(n.aps.request, n.far_changed) & n.aps.bridged = n.aps.signal
+    code_good := valid_request(n.aps.request, n.far_changed) & n.aps.bridged = n.aps.signal;
+    type_good := n.aps.type_b = one_to_one_at(n);
+    assert type_good | (n.release_2_0 & ARCH_WRITES) "far-end APS with a type mismatch";
+    assert code_good | (n.release_2_0 & n.aps.request = REQ_BAD)
            "far-end APS with an invalid request";
-    n.far_request := n.aps.request;
-    n.far_signal := n.aps.signal;
-    n.far_bridged := n.aps.bridged;
-    n.far_active := true;
+    if code_good & type_good then
+      n.far_request := n.aps.request;
+      n.far_signal := n.aps.signal;
+      n.far_bridged := n.aps.bridged;
+      if n.release_2_0 then
+        n.far_revertive := n.aps.type_r;
+      end;
+      n.far_active := true;
+      n.fop_inv := false;
+      n.fop_pm := false;
+      n.mark := false;
+      n.reason_inv := false;
+      n.reason_pm := false;
+      n.ticks := 0;
+    elsif n.fop_inv | n.fop_pm | !TIMED_ACCEPTANCE then
+      n.fop_inv := !code_good;
+      n.fop_pm := !type_good;
+      n.far_active := false;
+    else
+      -- keep the far end on its last accepted APS until the mark is confirmed
+      if !n.mark then
+        n.mark := true;
+        n.ticks := 0;
+        marked_now := true;
+      end;
+      n.reason_inv := !code_good;
+      n.reason_pm := !type_good;
+    end;
     n.aps_valid := false;
     undefine n.aps;
+  end;
+
+  -- count a tick boundary, except at the visit that sets the mark
+  if n.tick_pending then
+    if n.mark & !marked_now & !n.fop_inv & !n.fop_pm then
+      n.ticks := n.ticks + 1;
+      if n.ticks = CONFIRM_TICKS then
+        n.fop_inv := n.reason_inv;
+        n.fop_pm := n.reason_pm;
+        n.far_active := false;
+      end;
+    end;
+    n.tick_pending := false;
   end;
 
   -- take a protocol failure, which lasts until an APS is accepted
@@ -315,9 +438,21 @@ begin
 
   -- write the revertive bit
   if n.mode_valid then
-    wtr_entered := n.release_1_3 & REVERTIVE_WRITE_ENTERS_WTR & dnr_holds(n, clear_now);
+    wtr_entered := n.release_1_3 & REVERTIVE_WRITE_ENTERS_WTR & dnr_holds(n, clear_now, followed);
     n.revertive := !n.revertive;
     n.mode_valid := false;
+
+    -- send the new R bit, which only a Release 2.0 far end reads
+    if n.far_2_0 then
+      n.tx_pending := true;
+    end;
+  end;
+
+  -- write the architecture, which changes the type of the transmitted APS
+  if n.arch_valid then
+    n.arch_written := !n.arch_written;
+    n.arch_valid := false;
+    n.tx_pending := true;
   end;
 
   -- take a timer expiry
@@ -361,10 +496,14 @@ begin
   end;
 
   -- pick the top request
-  local := local_request(n, clear_now, wtr_done, wtr_entered);
+  local := local_request(n, clear_now, wtr_done, wtr_entered, followed);
   far_rank := n.far_request;
   if n.changed & RR_RANKS_AS_NR & n.far_request = REQ_RR then
     far_rank := REQ_NR;
+  end;
+  if n.release_2_0 & FAR_RR_RANKS_AS_DNR & n.far_request = REQ_RR & n.far_signal &
+     !n.far_revertive then
+    far_rank := REQ_DNR;
   end;
   if !n.far_active |
      ((local.request > far_rank |
@@ -387,7 +526,7 @@ begin
     end;
   end;
   n.selector := n.signal;
-  n.bridge := one_to_one -> n.signal;
+  n.bridge := one_to_one_at(n) -> n.signal;
 
   -- cancel a pre-empted manual switch
   if n.changed & (n.command = CMD_MS | n.command = CMD_MS_W) & n.request > REQ_MS then
@@ -407,7 +546,8 @@ begin
   end;
   if n.tx_pending & !n.out_valid then
     n.out.request := n.tx_request;
-    n.out.type_b := one_to_one;
+    n.out.type_b := one_to_one_at(n);
+    n.out.type_r := n.far_2_0 & n.revertive;
     n.out.signal := n.signal;
     n.out.bridged := n.signal;
     n.out_valid := true;
@@ -418,7 +558,8 @@ end;
 function has_work(n: node_state_t): boolean;
 begin
   return n.event_valid | n.aps_valid | n.command_valid | n.expired |
-         n.mode_valid | n.failure_valid | (n.tx_pending & !n.out_valid);
+         n.mode_valid | n.arch_valid | n.failure_valid | n.tick_pending |
+         (n.tx_pending & !n.out_valid);
 end;
 
 function node_stable(x: node_t): boolean;
@@ -429,12 +570,19 @@ end;
 
 function stable(): boolean;
 begin
-  return forall x: node_t do node_stable(x) & node[x].far_active end;
+  return forall x: node_t do
+           node_stable(x) & node[x].far_active & !node[x].mark & !steady_bad[x]
+         end;
+end;
+
+function arch_differs(): boolean;
+begin
+  return exists x: node_t do node[x].arch_written | node[x].arch_valid end;
 end;
 
 function quiescent(): boolean;
 begin
-  return settling & stable() &
+  return settling & stable() & !arch_differs() &
          forall x: node_t do
            node[x].command = CMD_NONE & node[x].timer_kind = TIMER_NONE &
            forall d: defect_t do !node[x].line[d] end
@@ -444,6 +592,16 @@ end;
 function goals_checked(): boolean;
 begin
   return exists x: node_t do node[x].release_1_3 end;
+end;
+
+function goals_2_0_checked(): boolean;
+begin
+  return exists x: node_t do node[x].release_2_0 end;
+end;
+
+function any_timer(): boolean;
+begin
+  return exists x: node_t do node[x].timer_kind != TIMER_NONE end;
 end;
 
 -- Both ends stable with no defect, command or timer
@@ -472,11 +630,23 @@ begin
   rest_watch := false;
 end;
 
+-- Both ends stable on protection in non-revertive operation, no defect or timer,
+-- and no command that moves the pair by itself
+function held_on_protection(): boolean;
+begin
+  return stable() & !any_timer() &
+         forall x: node_t do
+           !node[x].revertive & node[x].selector & !node[x].mode_valid &
+           node[x].command != CMD_LO & node[x].command != CMD_MS_W &
+           forall d: defect_t do !node[x].line[d] & !node[x].level[d] end
+         end;
+end;
+
 function resting_code(x: node_t): code_t;
 var
   local: choice_t;
 begin
-  local := local_request(node[x], false, false, false);
+  local := local_request(node[x], false, false, false, follows_switch(node[x]));
   return local.request;
 end;
 
@@ -484,7 +654,7 @@ function resting_signal(x: node_t): boolean;
 var
   local: choice_t;
 begin
-  local := local_request(node[x], false, false, false);
+  local := local_request(node[x], false, false, false, follows_switch(node[x]));
   return local.signal;
 end;
 
@@ -498,6 +668,51 @@ begin
          end;
 end;
 
+-- An end whose release is older than the newest release in the pair
+function old_end(x: node_t): boolean;
+begin
+  return (goals_2_0_checked() & !node[x].release_2_0) |
+         (goals_checked() & !node[x].release_1_3);
+end;
+
+procedure end_failure_watches();
+begin
+  hold_watch := false;
+  bad_watch := false;
+end;
+
+-- Watch a bad APS that reaches a stable pair with no timer running
+procedure watch_bad_aps();
+begin
+  if !bad_watch & stable() & !any_timer() then
+    bad_watch := true;
+    bad_selector := exists x: node_t do node[x].selector end;
+  end;
+  exercise_watch := false;
+  step_watch := false;
+  mode_watch := false;
+  hold_watch := false;
+end;
+
+-- Nothing of the far end on its way, so the framer repeats its last APS
+function far_end_idle(x: node_t): boolean;
+begin
+  return channel[other(x)].count = 0 & !node[other(x)].out_valid &
+         !node[other(x)].tx_pending;
+end;
+
+function last_sent(y: node_t; x: node_t): aps_t;
+var
+  result: aps_t;
+begin
+  result.request := node[y].tx_request;
+  result.type_b := one_to_one_at(node[y]);
+  result.type_r := node[x].release_2_0 & node[y].revertive;
+  result.signal := node[y].signal;
+  result.bridged := node[y].signal;
+  return result;
+end;
+
 function visit_changes(x: node_t): boolean;
 var
   copy: node_state_t;
@@ -505,6 +720,7 @@ begin
   copy := node[x];
   evaluate(copy);
   return copy.request != node[x].request | copy.signal != node[x].signal |
+         copy.far_active != node[x].far_active | copy.mark != node[x].mark |
          copy.tx_request != node[x].tx_request |
          copy.timer_kind != node[x].timer_kind |
          copy.tx_pending != node[x].tx_pending |
@@ -519,6 +735,7 @@ ruleset arch: boolean; mode: boolean; holdoff_a: boolean; holdoff_b: boolean do
 startstate "idle"
 var
   first: boolean;
+  mode_a: boolean;
 begin
   one_to_one := (arch & ONE_TO_ONE) | !ONE_PLUS_ONE;
   settling := false;
@@ -530,10 +747,19 @@ begin
   rest_selector := false;
   mode_watch := false;
   mode_selector := false;
+  hold_watch := false;
+  bad_watch := false;
+  bad_selector := false;
+  mode_a := (mode & REVERTIVE_START) | !NON_REVERTIVE_START;
   for x: node_t do
     undefine node[x];
-    node[x].revertive := (mode & REVERTIVE_START) | !NON_REVERTIVE_START;
+    node[x].revertive := mode_a;
+    node[x].arch_written := false;
     node[x].holdoff := false;
+    steady_bad[x] := false;
+    ticks_seen[x] := 0;
+    bad_code[x] := false;
+    bad_type[x] := false;
     for d: defect_t do
       node[x].line[d] := false;
       node[x].level[d] := false;
@@ -544,7 +770,9 @@ begin
     node[x].command_valid := false;
     node[x].expired := false;
     node[x].mode_valid := false;
+    node[x].arch_valid := false;
     node[x].failure_valid := false;
+    node[x].tick_pending := false;
     node[x].request := REQ_NR;
     node[x].signal := false;
     node[x].selector := false;
@@ -554,6 +782,12 @@ begin
     node[x].far_signal := false;
     node[x].far_bridged := false;
     node[x].far_active := true;
+    node[x].fop_inv := false;
+    node[x].fop_pm := false;
+    node[x].mark := false;
+    node[x].reason_inv := false;
+    node[x].reason_pm := false;
+    node[x].ticks := 0;
     node[x].command := CMD_NONE;
     node[x].timer_kind := TIMER_NONE;
     node[x].tx_pending := false;
@@ -569,14 +803,26 @@ begin
       node[x].holdoff := holdoff_a & BOTH_HOLDOFFS;
       node[x].changed := A_RELEASE != RELEASE_1_1;
       node[x].far_changed := B_RELEASE != RELEASE_1_1;
-      node[x].release_1_3 := A_RELEASE = RELEASE_1_3;
+      node[x].release_1_3 := A_RELEASE >= RELEASE_1_3;
+      node[x].release_2_0 := A_RELEASE = RELEASE_2_0;
+      node[x].far_2_0 := B_RELEASE = RELEASE_2_0;
     else
       node[x].holdoff := holdoff_b & BOTH_HOLDOFFS;
       node[x].changed := B_RELEASE != RELEASE_1_1;
       node[x].far_changed := A_RELEASE != RELEASE_1_1;
-      node[x].release_1_3 := B_RELEASE = RELEASE_1_3;
+      node[x].release_1_3 := B_RELEASE >= RELEASE_1_3;
+      node[x].release_2_0 := B_RELEASE = RELEASE_2_0;
+      node[x].far_2_0 := A_RELEASE = RELEASE_2_0;
+      if MIXED_MODES_START then
+        node[x].revertive := !mode_a;
+      end;
     end;
     first := false;
+  end;
+
+  -- record the far end's R bit where it is read
+  for x: node_t do
+    node[x].far_revertive := node[x].release_2_0 & node[other(x)].revertive;
   end;
 end;
 end;
@@ -593,6 +839,7 @@ ruleset x: node_t; d: defect_t do
     exercise_watch := false;
     end_exercise_watch();
     mode_watch := false;
+    end_failure_watches();
   end;
 
   rule "line defect clears"
@@ -609,7 +856,10 @@ ruleset x: node_t; value: operator_t do
     !settling & budget > 0 & !node[x].command_valid &
     (value != CMD_MS_W | node[x].changed) &
     (value != CMD_EXER | node[x].changed | EXERCISE_AT_1_1_END) &
-    (value != CMD_EXER | node[x].release_1_3 | !goals_checked() | EXERCISE_AT_OLD_END) &
+    (value != CMD_EXER | EXERCISES) &
+    (value = CMD_NONE | value = CMD_EXER | SWITCHES) &
+    (value != CMD_EXER | !old_end(x) | EXERCISE_AT_OLD_END) &
+    ((value != CMD_FS & value != CMD_MS) | !old_end(x) | SWITCH_AT_OLD_END) &
     (value != CMD_EXER | EXERCISE_IN_MIXED_MODES |
      forall y: node_t do node[y].revertive = node[x].revertive & !node[y].mode_valid end)
   ==>
@@ -635,6 +885,15 @@ ruleset x: node_t; value: operator_t do
       mode_watch := false;
     end;
 
+    -- keep the hold watch through exercises and Clears that end no DNR state
+    if value != CMD_EXER &
+       !(value = CMD_NONE &
+         (node[x].command = CMD_EXER | node[x].command = CMD_FS |
+          node[x].command = CMD_MS | !dnr_holds(node[x], false, follows_switch(node[x])))) then
+      hold_watch := false;
+    end;
+    bad_watch := false;
+
     node[x].command_valid := true;
     node[x].command_value := value;
     budget := budget - 1;
@@ -653,6 +912,16 @@ ruleset x: node_t do
     end;
     mode_watch := false;
 
+    -- watch a non-revertive pair that a forced or manual switch holds on protection
+    if node[x].command = CMD_FS | node[x].command = CMD_MS then
+      if goals_2_0_checked() & held_on_protection() then
+        hold_watch := true;
+      end;
+    elsif node[x].command != CMD_EXER then
+      hold_watch := false;
+    end;
+    bad_watch := false;
+
     node[x].command_valid := true;
     node[x].command_value := CMD_NONE;
   end;
@@ -661,7 +930,7 @@ end;
 ruleset x: node_t do
   rule "revertive bit written"
     MODE_WRITES & !settling & budget > 0 & !node[x].mode_valid &
-    (node[x].release_1_3 | MODE_WRITE_AT_OLD_END)
+    (!old_end(x) | MODE_WRITE_AT_OLD_END)
   ==>
   begin
     -- watch a pair that is quiet apart from an exercise and a timer
@@ -671,38 +940,107 @@ ruleset x: node_t do
     end;
     exercise_watch := false;
     end_exercise_watch();
+    end_failure_watches();
 
     node[x].mode_valid := true;
     budget := budget - 1;
   end;
 
+  rule "architecture written"
+    ARCH_WRITES & node[x].release_2_0 & !settling & budget > 0 & !arch_differs()
+  ==>
+  begin
+    exercise_watch := false;
+    end_exercise_watch();
+    mode_watch := false;
+    end_failure_watches();
+
+    node[x].arch_valid := true;
+    budget := budget - 1;
+  end;
+
+  rule "architecture written back"
+    settling & node[x].arch_written & !node[x].arch_valid
+  ==>
+  begin
+    node[x].arch_valid := true;
+  end;
+
   rule "protocol failure"
-    PROTOCOL_FAILURES & !settling & budget > 0 & !node[x].failure_valid
+    PROTOCOL_FAILURES & !node[x].release_2_0 & !settling & budget > 0 &
+    !node[x].failure_valid
   ==>
   begin
     -- the failure moves the failed end, so only the check at rest stays on
     exercise_watch := false;
     step_watch := false;
     mode_watch := false;
+    end_failure_watches();
 
     node[x].failure_valid := true;
     budget := budget - 1;
   end;
 
-  -- The framer repeats the far end's last APS, which clears the failure.
+  -- The framer repeats the far end's last APS, which clears a failure or mark
+  -- unless the far end keeps sending bad APS.
   rule "far end APS repeated"
-    !node[x].far_active & !node[x].failure_valid & !node[x].aps_valid &
-    channel[other(x)].count = 0 & !node[other(x)].out_valid & !node[other(x)].tx_pending
+    (!node[x].far_active | node[x].mark | steady_bad[x]) &
+    !node[x].failure_valid & !node[x].aps_valid & far_end_idle(x)
   ==>
-  var
-    y: node_t;
   begin
-    y := other(x);
-    node[x].aps.request := node[y].tx_request;
-    node[x].aps.type_b := one_to_one;
-    node[x].aps.signal := node[y].signal;
-    node[x].aps.bridged := node[y].signal;
+    node[x].aps := last_sent(other(x), x);
     node[x].aps_valid := true;
+  end;
+
+  rule "bad APS arrives"
+    BAD_APS & node[x].release_2_0 & !settling & budget > 0 & !steady_bad[x] &
+    !node[x].aps_valid & far_end_idle(x)
+  ==>
+  begin
+    watch_bad_aps();
+
+    node[x].aps := last_sent(other(x), x);
+    node[x].aps.request := REQ_BAD;
+    node[x].aps_valid := true;
+    budget := budget - 1;
+  end;
+
+  rule "APS corrupted on the way"
+    BAD_APS & node[other(x)].release_2_0 & !settling & budget > 0 & channel[x].count > 0
+  ==>
+  begin
+    watch_bad_aps();
+
+    channel[x].slot[0].request := REQ_BAD;
+    budget := budget - 1;
+  end;
+
+  rule "far end keeps sending bad APS"
+    BAD_APS & node[x].release_2_0 & !settling & budget > 0 & !steady_bad[x]
+  ==>
+  begin
+    exercise_watch := false;
+    step_watch := false;
+    mode_watch := false;
+    end_failure_watches();
+
+    steady_bad[x] := true;
+    budget := budget - 1;
+  end;
+
+  -- A transient bad APS is followed by a good one well within a tick, so it
+  -- sees at most one tick boundary. A tick just before the visit that sets the
+  -- mark is taken too, because that visit can fall in the sweep after a tick.
+  rule "tick boundary"
+    (node[x].mark | (node[x].release_2_0 & node[x].aps_valid & !aps_accepted(node[x]))) &
+    !node[x].tick_pending & ticks_seen[x] < CONFIRM_TICKS &
+    (steady_bad[x] | arch_differs() | ticks_seen[x] = 0)
+  ==>
+  begin
+    node[x].tick_pending := true;
+    if node[x].mark then
+      ticks_seen[x] := ticks_seen[x] + 1;
+    end;
   end;
 end;
 
@@ -712,6 +1050,9 @@ rule "settle"
 begin
   settling := true;
   budget := 0;
+  for x: node_t do
+    steady_bad[x] := false;
+  end;
 end;
 
 rule "start again"
@@ -731,13 +1072,25 @@ ruleset x: node_t do
   begin
     node[x].expired := true;
     mode_watch := false;
+    bad_watch := false;
   end;
 
   rule "visit"
     has_work(node[x])
   ==>
   begin
+    -- record the reasons of a failing APS for the checks
+    if node[x].aps_valid & node[x].release_2_0 then
+      bad_code[x] := !(valid_request(node[x].aps.request, node[x].far_changed) &
+                       node[x].aps.bridged = node[x].aps.signal);
+      bad_type[x] := node[x].aps.type_b != one_to_one_at(node[x]);
+    end;
+
     evaluate(node[x]);
+
+    if !node[x].mark then
+      ticks_seen[x] := 0;
+    end;
   end;
 end;
 
@@ -765,6 +1118,9 @@ ruleset x: node_t do
   begin
     y := other(x);
     node[y].aps := channel[x].slot[0];
+    if steady_bad[y] then
+      node[y].aps.request := REQ_BAD;
+    end;
     node[y].aps_valid := true;
     for i: slot_t do
       if i + 1 < channel[x].count then
@@ -863,3 +1219,49 @@ invariant "revertive ends rest on working after wait-to-restore"
 invariant "mode write moves no selector"
   mode_watch ->
     forall x: node_t do node[x].selector = mode_selector end;
+
+invariant "cleared switch leaves a non-revertive pair on protection"
+  hold_watch ->
+    forall x: node_t do node[x].selector end;
+
+invariant "bad APS moves no selector"
+  bad_watch ->
+    forall x: node_t do node[x].selector = bad_selector end;
+
+invariant "mark follows a bad APS"
+  forall x: node_t do
+    node[x].mark -> bad_code[x] | bad_type[x]
+  end;
+
+invariant "marked far end stays active"
+  forall x: node_t do
+    node[x].mark & !node[x].fop_inv & !node[x].fop_pm -> node[x].far_active
+  end;
+
+invariant "flag only after three tick boundaries"
+  forall x: node_t do
+    node[x].fop_inv | node[x].fop_pm -> ticks_seen[x] = CONFIRM_TICKS & !node[x].far_active
+  end;
+
+invariant "third tick boundary raises the flag"
+  forall x: node_t do
+    ticks_seen[x] = CONFIRM_TICKS & !node[x].tick_pending ->
+      (node[x].fop_inv | node[x].fop_pm) & !node[x].far_active
+  end;
+
+invariant "flags give the reasons of the latest bad APS"
+  forall x: node_t do
+    node[x].fop_inv | node[x].fop_pm ->
+      node[x].fop_inv = bad_code[x] & node[x].fop_pm = bad_type[x]
+  end;
+
+-- Cover: a far end in DNR is written to the other architecture and clears to
+-- NR/0, and the end that followed it confirms the mismatch and goes to working
+invariant "cover type mismatch drops a far DNR"
+  COVER_MISMATCH_DROPS_DNR ->
+    !exists x: node_t do
+       node[x].fop_pm & !node[x].fop_inv & !node[x].far_active &
+       node[x].far_request = REQ_DNR & !node[x].selector &
+       node[other(x)].arch_written & node[other(x)].tx_request = REQ_NR &
+       !node[other(x)].signal
+     end;

@@ -89,7 +89,7 @@ mutant aps_exchange answer_every_aps \
   's/^  CHANGE_BUDGET: .*/  CHANGE_BUDGET: 1;/' \
   's/^  CHANNEL_DEPTH: .*/  CHANNEL_DEPTH: 1;/' \
   's/^  SETTLE_SEND_LIMIT: .*/  SETTLE_SEND_LIMIT: 6;/' \
-  's/^    n.far_bridged := n.aps.bridged;/    n.far_bridged := n.aps.bridged;\n    n.tx_pending := true;/'
+  's/^      n.far_bridged := n.aps.bridged;/      n.far_bridged := n.aps.bridged;\n      n.tx_pending := true;/'
 mutant aps_exchange far_end_always_wins \
   'stable ends follow the higher request' \
   's/^     ((local.request > far_rank |/     ((local.request > far_rank \& false |/'
@@ -101,7 +101,7 @@ mutant aps_exchange no_rule_after_quiescence \
   's/^  quiescent()$/  quiescent() \& false/'
 mutant aps_exchange type_mismatch \
   'far-end APS with a type mismatch' \
-  's/^    n.out.type_b := one_to_one;/    n.out.type_b := true;/'
+  's/^    n.out.type_b := one_to_one_at(n);/    n.out.type_b := true;/'
 mutant aps_exchange wtr_not_restored \
   'wait-to-restore runs while it is sent' \
   's/^  if n.timer_kind = TIMER_NONE \& n.tx_request = REQ_WTR then/  if n.timer_kind = TIMER_NONE \& n.tx_request = REQ_WTR \& old_request != REQ_WTR then/'
@@ -135,6 +135,63 @@ mutant aps_exchange eco_rr_ranked_by_code \
   's/^  REVERTIVE_START: .*/  REVERTIVE_START: false;/' \
   's/^  BOTH_HOLDOFFS: .*/  BOTH_HOLDOFFS: false;/' \
   's/^  if n.changed \& RR_RANKS_AS_NR \& n.far_request = REQ_RR then/  if false then/'
+
+# Release 2.0, from cut-down runs of two Release 2.0 ends that pass
+r20_ends='s/^  A_RELEASE: .*/  A_RELEASE: RELEASE_2_0;/'
+r20_far='s/^  B_RELEASE: .*/  B_RELEASE: RELEASE_2_0;/'
+one_to_one='s/^  ONE_PLUS_ONE: .*/  ONE_PLUS_ONE: false;/'
+non_revertive='s/^  REVERTIVE_START: .*/  REVERTIVE_START: false;/'
+holdoff_zero='s/^  BOTH_HOLDOFFS: .*/  BOTH_HOLDOFFS: false;/'
+bad_aps='s/^  BAD_APS: .*/  BAD_APS: true;/'
+mutant aps_exchange r20_ms_clear_ends_dnr \
+  'cleared switch leaves a non-revertive pair on protection' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" \
+  's/^                   (n.command = CMD_FS | n.command = CMD_MS));/                   n.command = CMD_FS);/'
+mutant aps_exchange r20_ms_not_in_dnr \
+  'cleared switch leaves a non-revertive pair on protection' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" \
+  's/^           (n.tx_request = REQ_FS | n.tx_request = REQ_MS) \& n.signal) |/           n.tx_request = REQ_FS \& n.signal) |/'
+mutant aps_exchange r20_follower_judged_late \
+  'cleared switch leaves a non-revertive pair on protection' \
+  "$r20_ends" "$r20_far" "$non_revertive" "$holdoff_zero" \
+  's/^  local := local_request(n, clear_now, wtr_done, wtr_entered, followed);/  local := local_request(n, clear_now, wtr_done, wtr_entered, follows_switch(n));/'
+mutant aps_exchange r20_r_bit_not_read \
+  'revertive ends rest on working after wait-to-restore' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$holdoff_zero" \
+  's/^  MODE_WRITES: .*/  MODE_WRITES: true;/' \
+  's/^  SWITCHES: .*/  SWITCHES: false;/' \
+  's/^        n.far_revertive := n.aps.type_r;/        n.far_revertive := false;/'
+mutant aps_exchange r20_confirm_after_one_tick \
+  'flag only after three tick boundaries' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  's/^      if n.ticks = CONFIRM_TICKS then/      if n.ticks = 1 then/'
+mutant aps_exchange r20_marking_visit_counts \
+  'flag only after three tick boundaries' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  's/^    if n.mark \& !marked_now \& !n.fop_inv \& !n.fop_pm then/    if n.mark \& !n.fop_inv \& !n.fop_pm then/'
+mutant aps_exchange r20_count_restarted \
+  'third tick boundary raises the flag' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  '/keep the far end on its last accepted APS/,/^      end;/s/^      if !n.mark then/      if true then/'
+mutant aps_exchange r20_mark_kept \
+  'mark follows a bad APS' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  's/^      n.mark := false;/      n.mark := n.mark;/'
+mutant aps_exchange r20_flags_swapped \
+  'flags give the reasons of the latest bad APS' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  's/^        n.fop_inv := n.reason_inv;/        n.fop_inv := n.reason_pm;/' \
+  's/^        n.fop_pm := n.reason_pm;/        n.fop_pm := n.reason_inv;/'
+mutant aps_exchange r20_far_dropped_at_mark \
+  'marked far end stays active' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  's/^        marked_now := true;/        marked_now := true;\n        n.far_active := false;/'
+# The same bug with the narrower check off, so that the goal is seen to fail
+mutant aps_exchange r20_bad_aps_moves_traffic \
+  'bad APS moves no selector' \
+  "$r20_ends" "$r20_far" "$one_to_one" "$non_revertive" "$holdoff_zero" "$bad_aps" \
+  's/^        marked_now := true;/        marked_now := true;\n        n.far_active := false;/' \
+  '/^invariant "marked far end stays active"/,/^$/s/^    node\[x\].mark \& .*/    true/'
 
 # Lane pipeline
 mutant lane_pipeline merge_while_searched \

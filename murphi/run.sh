@@ -13,7 +13,7 @@ failed=0
 
 mkdir -p "$build"
 command -v rumur > /dev/null || { echo "[model] rumur not found (apt-get install -y rumur)"; exit 1; }
-printf '%-26s %-6s %12s %8s  %s\n' run result states seconds "first error" > "$summary"
+printf '%-36s %-6s %12s %8s  %s\n' run result states seconds "first error" > "$summary"
 
 # Build and check one run, with constants set as NAME=VALUE
 check() {
@@ -31,7 +31,7 @@ check() {
     value=${setting#*=}
     if ! grep -q "^  $name: " "$stem.m"; then
       echo "[model] $run: no constant $name in $model.m"
-      printf '%-26s %-6s %12s %8s  %s\n' "$run" FAIL - - "no constant $name" >> "$summary"
+      printf '%-36s %-6s %12s %8s  %s\n' "$run" FAIL - - "no constant $name" >> "$summary"
       failed=$((failed + 1))
       return
     fi
@@ -44,7 +44,7 @@ check() {
          --output "$stem.c" "$stem.m" > "$stem.rumur.log" 2>&1 ||
      ! cc -std=c11 -O2 -mcx16 -o "$stem" "$stem.c" -lpthread > "$stem.cc.log" 2>&1; then
     echo "[model] $run: build failed, see $stem.rumur.log and $stem.cc.log"
-    printf '%-26s %-6s %12s %8s  %s\n' "$run" FAIL - - "build failed" >> "$summary"
+    printf '%-36s %-6s %12s %8s  %s\n' "$run" FAIL - - "build failed" >> "$summary"
     failed=$((failed + 1))
     return
   fi
@@ -75,7 +75,7 @@ check() {
   fi
 
   echo "[model] $run: $result, ${states:--} states in ${seconds} s, ${first}"
-  printf '%-26s %-6s %12s %8s  %s\n' "$run" "$result" "${states:--}" "$seconds" "$first" >> "$summary"
+  printf '%-36s %-6s %12s %8s  %s\n' "$run" "$result" "${states:--}" "$seconds" "$first" >> "$summary"
   if [ "$result" != PASS ]; then
     failed=$((failed + 1))
   fi
@@ -90,7 +90,7 @@ counterexample() {
   if [ "$failed" -gt "$before" ] && grep -q "$expect" "$build/$run.log"; then
     failed=$before
     echo "[model] $run: failed as expected ($expect)"
-    printf '%-26s %-6s %12s %8s  %s\n' "$run" "FAILED" - - "as expected" >> "$summary"
+    printf '%-36s %-6s %12s %8s  %s\n' "$run" "FAILED" - - "as expected" >> "$summary"
   else
     failed=$((before + 1))
     echo "[model] $run: expected the failure '$expect', which did not come"
@@ -109,25 +109,33 @@ counterexample eco_against_1_1 "exercise from DNR leaves both ends on protection
 counterexample eco_two_ends "exercise from DNR leaves both ends on protection" \
   aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO
 
-# Change with DNR kept after an exercise and after an RR answer
+# Change with DNR kept after an exercise and after an RR answer, split by architecture
 dnr_kept="EXERCISE_CLEAR_KEEPS_DNR=true RR_KEEPS_DNR=true"
-check eco_against_1_1_dnr_kept aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true \
-  EXERCISE_AT_1_1_END=false $dnr_kept
-check eco_two_ends_dnr_kept aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept
+check eco_against_1_1_dnr_kept_1_plus_1 aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true \
+  EXERCISE_AT_1_1_END=false $dnr_kept ONE_TO_ONE=false
+check eco_against_1_1_dnr_kept_1_to_1 aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true \
+  EXERCISE_AT_1_1_END=false $dnr_kept ONE_PLUS_ONE=false
+check eco_two_ends_dnr_kept_1_plus_1 aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO \
+  $dnr_kept ONE_TO_ONE=false
+check eco_two_ends_dnr_kept_1_to_1 aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO \
+  $dnr_kept ONE_PLUS_ONE=false
 
-# Rules of the change taken out one at a time, each of which must fail
+# Rules of the change taken out one at a time, each of which must fail. The first two
+# start in 1+1, where their counterexamples lie.
 counterexample eco_exercise_at_1_1_end "stable selector is bridged at the far end" \
-  aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true $dnr_kept
+  aps_exchange A_RELEASE=RELEASE_ECO SPECIFIED_1_1_EXERCISE=true $dnr_kept ONE_TO_ONE=false
 counterexample eco_without_rr_rule "exercise from DNR leaves both ends on protection" \
-  aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept RR_RANKS_AS_NR=false
+  aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept RR_RANKS_AS_NR=false \
+  ONE_TO_ONE=false
 counterexample eco_old_exercise "exercise from DNR leaves both ends on protection" \
   aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept EXERCISE_FOLLOWS_SELECTOR=false
 counterexample eco_ms_w_holds "stable selector is bridged at the far end" \
   aps_exchange A_RELEASE=RELEASE_ECO B_RELEASE=RELEASE_ECO $dnr_kept MS_W_YIELDS=false
 
-# Release 1.3 at both ends, split by architecture where writes or failures are added
+# Release 1.3 at both ends, split by architecture
 r13="A_RELEASE=RELEASE_1_3 B_RELEASE=RELEASE_1_3"
-check r13_two_ends aps_exchange $r13
+check r13_two_ends_1_plus_1 aps_exchange $r13 ONE_TO_ONE=false
+check r13_two_ends_1_to_1 aps_exchange $r13 ONE_PLUS_ONE=false
 writes="MODE_WRITES=true EXERCISE_IN_MIXED_MODES=false BOTH_HOLDOFFS=false"
 check r13_mode_writes_1_plus_1 aps_exchange $r13 $writes ONE_TO_ONE=false
 check r13_mode_writes_1_to_1 aps_exchange $r13 $writes ONE_PLUS_ONE=false
@@ -165,6 +173,95 @@ check r13_against_1_2_limited aps_exchange $against_1_2 EXERCISE_AT_OLD_END=fals
   BOTH_HOLDOFFS=false
 check r13_against_1_1_limited aps_exchange $against_1_1 EXERCISE_AT_OLD_END=false \
   BOTH_HOLDOFFS=false
+
+# Release 2.0 at both ends, split by architecture and by revertive setting
+r20="A_RELEASE=RELEASE_2_0 B_RELEASE=RELEASE_2_0"
+check r20_revertive_1_plus_1 aps_exchange $r20 ONE_TO_ONE=false NON_REVERTIVE_START=false
+check r20_revertive_1_to_1 aps_exchange $r20 ONE_PLUS_ONE=false NON_REVERTIVE_START=false
+check r20_non_revertive_1_plus_1 aps_exchange $r20 ONE_TO_ONE=false REVERTIVE_START=false
+check r20_non_revertive_1_to_1 aps_exchange $r20 ONE_PLUS_ONE=false REVERTIVE_START=false
+
+# Ends of different revertive settings from the start, and writes of the revertive bit
+# with either exercises or the other commands, all with hold-off zero
+mixed="MIXED_MODES_START=true BOTH_HOLDOFFS=false"
+check r20_mixed_modes_1_plus_1 aps_exchange $r20 $mixed ONE_TO_ONE=false
+check r20_mixed_modes_1_to_1 aps_exchange $r20 $mixed ONE_PLUS_ONE=false
+r20_writes="MODE_WRITES=true BOTH_HOLDOFFS=false"
+check r20_writes_exercises_1_plus_1 aps_exchange $r20 $r20_writes SWITCHES=false ONE_TO_ONE=false
+check r20_writes_exercises_1_to_1 aps_exchange $r20 $r20_writes SWITCHES=false ONE_PLUS_ONE=false
+check r20_writes_switches_1_plus_1 aps_exchange $r20 $r20_writes EXERCISES=false ONE_TO_ONE=false
+check r20_writes_switches_1_to_1 aps_exchange $r20 $r20_writes EXERCISES=false ONE_PLUS_ONE=false
+
+# Bad APS and type mismatch, confirmed after three tick boundaries, with hold-off zero
+bad="BAD_APS=true BOTH_HOLDOFFS=false"
+check r20_bad_aps_revertive_1_plus_1 aps_exchange $r20 $bad ONE_TO_ONE=false NON_REVERTIVE_START=false
+check r20_bad_aps_revertive_1_to_1 aps_exchange $r20 $bad ONE_PLUS_ONE=false NON_REVERTIVE_START=false
+check r20_bad_aps_non_revertive_1_plus_1 aps_exchange $r20 $bad ONE_TO_ONE=false REVERTIVE_START=false
+check r20_bad_aps_non_revertive_1_to_1 aps_exchange $r20 $bad ONE_PLUS_ONE=false REVERTIVE_START=false
+check r20_type_mismatch_1_plus_1 aps_exchange $r20 ARCH_WRITES=true BOTH_HOLDOFFS=false \
+  ONE_TO_ONE=false
+check r20_type_mismatch_1_to_1 aps_exchange $r20 ARCH_WRITES=true BOTH_HOLDOFFS=false \
+  ONE_PLUS_ONE=false
+counterexample r20_type_mismatch_cover "cover type mismatch drops a far DNR" \
+  aps_exchange $r20 ARCH_WRITES=true BOTH_HOLDOFFS=false ONE_PLUS_ONE=false REVERTIVE_START=false \
+  COVER_MISMATCH_DROPS_DNR=true
+
+# Rules of Release 2.0 taken out one at a time, each of which must fail
+counterexample r20_crossing_clears "cleared switch leaves a non-revertive pair on protection" \
+  aps_exchange $r20 FOLLOWER_KEEPS_DNR=false
+counterexample r20_switch_clear_ends_dnr "cleared switch leaves a non-revertive pair on protection" \
+  aps_exchange $r20 SWITCH_CLEAR_KEEPS_STATE=false ONE_PLUS_ONE=false
+counterexample r20_switches_not_in_dnr "cleared switch leaves a non-revertive pair on protection" \
+  aps_exchange $r20 SWITCHES_IN_DNR_LIST=false ONE_PLUS_ONE=false
+counterexample r20_no_far_rr "exercise never moves a selector" \
+  aps_exchange $r20 $mixed ONE_PLUS_ONE=false EXERCISE_JOINS_FAR_RR=false
+counterexample r20_rr_ranks_as_nr "exercise never moves a selector" \
+  aps_exchange $r20 $mixed ONE_PLUS_ONE=false FAR_RR_RANKS_AS_DNR=false
+counterexample r20_unlatched "APS exchange does not settle" \
+  aps_exchange $r20 $mixed ONE_PLUS_ONE=false EXERCISE_SIGNAL_LATCHED=false
+counterexample r20_latch_any_far "revertive ends rest on working after wait-to-restore" \
+  aps_exchange $r20 $r20_writes SWITCHES=false ONE_PLUS_ONE=false LATCH_WITH_REVERTIVE_FAR=true
+counterexample r20_acceptance_at_once "flag only after three tick boundaries" \
+  aps_exchange $r20 $bad ONE_PLUS_ONE=false TIMED_ACCEPTANCE=false
+
+# Release 2.0 against a Release 1.3, 1.2 and 1.1 far end, with hold-off zero. Runs that
+# give a case at the older end fail, and the same case at the Release 2.0 end passes.
+h0="BOTH_HOLDOFFS=false"
+here="EXERCISE_AT_OLD_END=false SWITCH_AT_OLD_END=false"
+against_1_3="A_RELEASE=RELEASE_2_0 B_RELEASE=RELEASE_1_3"
+check r20_against_1_3_exercise aps_exchange $against_1_3 $h0 SWITCHES=false
+counterexample r20_against_1_3_mixed_exercise "exercise never moves a selector" \
+  aps_exchange $against_1_3 $h0 SWITCHES=false MIXED_MODES_START=true
+check r20_against_1_3_mixed_exercise_here aps_exchange $against_1_3 $h0 SWITCHES=false \
+  MIXED_MODES_START=true EXERCISE_AT_OLD_END=false
+counterexample r20_against_1_3_switch "cleared switch leaves a non-revertive pair on protection" \
+  aps_exchange $against_1_3 $h0 EXERCISES=false
+check r20_against_1_3_here aps_exchange $against_1_3 $h0 $here
+check r20_against_1_3_writes aps_exchange $against_1_3 $h0 MODE_WRITES=true SWITCHES=false \
+  EXERCISE_AT_OLD_END=false ONE_PLUS_ONE=false
+
+against_1_2="A_RELEASE=RELEASE_2_0 B_RELEASE=RELEASE_ECO"
+against_1_1="A_RELEASE=RELEASE_2_0 SPECIFIED_1_1_EXERCISE=true"
+for far in 1_2 1_1; do
+  if [ "$far" = 1_2 ]; then
+    pair=$against_1_2
+    exercise_error="exercise from DNR leaves both ends on protection"
+  else
+    pair=$against_1_1
+    exercise_error="exercise never moves a selector"
+  fi
+  counterexample r20_against_${far}_exercise "$exercise_error" \
+    aps_exchange $pair $h0 SWITCHES=false
+  counterexample r20_against_${far}_mixed_exercise_here "exercise never moves a selector" \
+    aps_exchange $pair $h0 SWITCHES=false MIXED_MODES_START=true EXERCISE_AT_OLD_END=false
+  counterexample r20_against_${far}_switch "cleared switch leaves a non-revertive pair on protection" \
+    aps_exchange $pair $h0 EXERCISES=false
+  counterexample r20_against_${far}_write "mode write moves no selector" \
+    aps_exchange $pair $h0 MODE_WRITES=true SWITCHES=false $here
+  check r20_against_${far}_here aps_exchange $pair $h0 $here
+  check r20_against_${far}_writes_switch_here aps_exchange $pair $h0 MODE_WRITES=true \
+    EXERCISES=false SWITCH_AT_OLD_END=false MODE_WRITE_AT_OLD_END=false ONE_PLUS_ONE=false
+done
 
 # Lane pipeline at the sizes that fit the time limit
 check lane_pipeline lane_pipeline
