@@ -666,3 +666,174 @@ listed in the README.
        column names cases that hold traffic wrongly as well.
      - None beyond the text
      - closed (text)
+
+Review of Release 2.0
+---------------------
+
+The plan of Release 2.0 was reviewed before the work (rows R20-1 to R20-6),
+its rules were then taken into the two-ended APS model with Release 2.0 at both
+ends and against a far end on Releases 1.1 to 1.3 (``make model``, rows M5-n),
+and the changed interface and specification sections were reviewed once more
+by a reviewer who saw only the requirements and those sections (rows R5-n,
+worked by hand from two-ended traces). Rows of earlier reviews that Release
+2.0 closes say so in their state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 24 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+     - State
+   * - R20-1
+     - Non-revertive 1:1, FS at A, B following with NR/1; a Clear at A ends
+       DNR, so A sends NR/0 and both go to working. Adding FS/1 and MS/1 to the
+       DNR list alone does not close R4-3.
+     - serious
+     - A Clear that removes a stored FS or MS-P keeps the DNR state, as a Clear
+       of an exercise does; FS/1 and MS/1 join the DNR list.
+     - Bench cases r20_1_* (FS and MS-P cleared at either end, 1+1 and 1:1,
+       revertive and not, and the return by a second Clear or MS-W); model
+       runs r20_non_revertive_* and r20_writes_switches_* pass,
+       r20_switch_clear_ends_dnr and r20_switches_not_in_dnr fail without the
+       rules
+     - closed
+   * - R20-2
+     - A steady failing APS is seen once, so a count of failing reports never
+       flags it: the R20-2 trace leaves one end following a far DNR that no
+       longer holds.
+     - serious
+     - The failure is confirmed in time: the mark, the far end kept on its last
+       accepted request, the flags of the latest reasons at the third tick.
+     - Bench cases once_*, steady_*, valid_between, r20_2 and their copies in
+       every lane (run malformed); model runs r20_bad_aps_* and
+       r20_type_mismatch_* pass, r20_acceptance_at_once fails without the rule
+     - closed
+   * - R20-3
+     - 1:1, A non-revertive in DNR, B revertive; an exercise at B written again
+       before A's DNR/1 arrives takes 0 from the far RR/1, and the pair rests on
+       working.
+     - serious
+     - A far RR with signal 1 from a non-revertive far end (R = 0) counts as a
+       far DNR for the exercise signal.
+     - Bench cases r20_3_* at four offsets of the far APS in flight,
+       r20_3_rr_rev, model_mixed_modes; model runs
+       r20_mixed_modes_* pass, r20_no_far_rr fails without the rule and
+       r20_unlatched without the latch that the model added
+     - closed
+   * - R20-4
+     - ``ID`` 0x4C50_4320 read as major and minor digits.
+     - minor
+     - ``ID`` 0x4C50_4304, the low byte counting releases.
+     - Run ring and every bring-up read ``ID``
+     - closed
+   * - R20-5
+     - Utilization near 62 % unchecked against the new rules.
+     - minor
+     - Utilization at synthesis stays within 62 % +/- 1 point.
+     - ``make check-utilization-synthesis`` (62.7 % in the flow runs of Release 2.0)
+     - closed
+   * - R20-6
+     - One failure count for both reasons hides a provisioning mismatch.
+     - minor
+     - The flags set are those of the latest failing APS's own reasons.
+     - Bench cases pm_then_inv, inv_then_pm, both_reasons in every lane
+     - closed
+   * - R5-1
+     - A signal fail on working that clears at both ends within one round trip:
+       each end answers the other's stale SF/1 with NR/1, which ends its own WTR
+       or DNR state, and a revertive pair returns to working with no
+       wait-to-restore (a non-revertive one returns instead of resting in DNR).
+     - serious
+     - None in this release: the same holds in Releases 1.1 to 1.3, and the
+       plan's change list does not touch it. The interface page states it; a
+       held bit that keeps the state while a far request of the same code wins
+       is proposed for the next change.
+     - None
+     - open
+   * - R5-2
+     - FS (or MS-P) at both ends of a non-revertive pair, Clears at both ends
+       within one round trip: each end answers the other's stale FS/1 with
+       NR/1 and both return to working.
+     - serious
+     - Taken from the model: an end that follows a far FS or MS with signal 1
+       by NR/1 holds DNR (judged before the visit's APS), so both ends rest in
+       DNR on protection.
+     - Bench cases of FS and MS-P at both ends with close Clears (run
+       protection); model run r20_crossing_clears fails without the rule
+     - closed
+   * - R5-3
+     - The architecture written at one end, then 50 ms later at the other: the
+       second end marks the first end's new APS, nothing clears the mark
+       because the first end sends nothing new, and after three ticks
+       ``fop_pm`` is set although both ends match.
+     - serious
+     - None in this release (Release 1.3 set the flag at once, with the same
+       end). The interface page tells you to disable and enable the first end
+       after the second end's write, which sends its APS again; a visit that
+       accepts an APS of a new type answering with its own APS is proposed for
+       the next change. The specification's claim that such a write raises
+       nothing was removed.
+     - None
+     - open
+   * - R5-4
+     - A Clear at the DNR end and an exercise at the other end within one round
+       trip: the exercising end takes 1 from the stale DNR, the Clear end
+       selects working until the EXER/1 reaches it, answers RR/1, and the pair
+       rests on protection.
+     - serious
+     - None in this release: the outcome depends on the order of arrival,
+       which no end can see. The row of Where requests meet states both
+       outcomes and the round trip on working.
+     - None
+     - open
+   * - R5-5
+     - Where requests meet said that the latest accepted APS wins, the far-end
+       text that the buffer keeps the latest APS.
+     - minor
+     - Stated: the latest APS is evaluated, accepted or not, and an accepted
+       one that a failing one follows before the visit is lost.
+     - Bench cases once_* and valid_between
+     - closed (text)
+   * - R5-6
+     - The bullet on ends of different revertive settings still described
+       Release 1.3's move.
+     - minor
+     - Rewritten for Release 2.0; a far RR with signal 1 from a non-revertive
+       end ranks as DNR (taken from the model), so the clearing end follows it.
+     - Bench cases of mixed settings (run protection); model runs r20_mixed_modes_* pass, r20_rr_ranks_as_nr
+       fails without the rule
+     - closed
+   * - R5-7
+     - The mark's fields after the flag were not stated.
+     - minor
+     - Stated: they read 0 from the visit that sets a flag until the next mark.
+     - Bench acceptance cases (status reads)
+     - closed (text)
+   * - R5-8
+     - The goals were stated for two Release 1.3 ends, and a far end on Release
+       1.3 was not covered.
+     - minor
+     - Goals stated for Release 2.0; pairs with a Release 1.3 far end are in
+       the specification's table of pairs of different releases.
+     - Model runs against Release 1.3
+     - closed (text)
+   * - R5-9
+     - What leaves when an update waits at a held transmit stream, and what a
+       disable does to a waiting update.
+     - minor
+     - Stated: only the latest update leaves; a disable drops one that waits in
+       the lane, and one that the inserter holds is sent.
+     - Run backpressure
+     - closed (text)
+   * - R5-10
+     - A write to revertive during a hold-off, and a hold-off written to 0: the
+       timer rules were not stated in one place.
+     - minor
+     - Stated: WTR starts once no defect waits; a hold-off written to 0 stops a
+       running hold-off.
+     - Run timers
+     - closed (text)

@@ -10,10 +10,48 @@ behaviour is given in *Interface of lpc_top*, and the plan of the block in
 clock, time and test the block in the chip, and tells you which figures still
 come from a run before the final layout.
 
-Figures that depend on the final layout come from the release run, the one
-``make signoff`` on a clean checkout of 4e7dac9 (*Release 1.1*), and each is
-printed by the command that this page names. A figure from an earlier run
-names that run.
+Figures that depend on the final layout come from the release run of Release
+2.0, the one ``make signoff`` on a clean checkout that *Releases of lpc_top*
+names, and each is printed by the command that this page names. A figure from
+an earlier run names that run.
+
+Release 2.0
+-----------
+
+Release 2.0 is built again from RTL and holds Release 1.3's function with four
+rules changed (*Interface of lpc_top*, Protection logic; *Specification of
+lpc_top*, Release 2.0). For you as integrator:
+
+* The LEF is a drop-in for Release 1.3's. Its size and every pin's name,
+  direction, use, layer and shapes equal Release 1.3's, in the same order
+  (``make lef-compare`` against the LEF that a whole ``make signoff`` of
+  9d67d71 wrote, ``runs/release_2_0.rst``). The outline, macro places, supply
+  straps and pin plan are those of Releases 1.1 to 1.3. The cells inside, the
+  clock tree and the obstructions of the routing are new, so use Release 2.0's
+  GDS, netlists, Liberty and SPEF together and none of Release 1.3's.
+* ``ID`` reads 0x4C50_4304. The low byte counts releases (0x01 to 0x04 for
+  Releases 1.1 to 2.0). Software that checks the version must accept it.
+* The state word's bits 62:58 now hold the failure mark of the received APS
+  (``mark``, ``mark_inv``, ``mark_pm``, ``mark_ticks``). Status reads return
+  them. No other register, port or request code changes.
+* A received APS that fails acceptance raises ``fop_inv`` or ``fop_pm`` only
+  after three ticks, 200 to 300 ms at the reset ``TICK_PERIOD``, and the far
+  end is followed on its last accepted request until then. Software that
+  polls the flags sees them that much later than in Release 1.3. A far end
+  that keeps sending failing APS keeps the sweep running after each tick until
+  its flag is set, as a running timer does.
+* A non-revertive pair that FS or MS-P held on protection now stays there in
+  DNR when the command is cleared. Send MS-W, or a Clear at both ends, to return
+  it to working.
+* Exercises between ends of different revertive settings no longer need the
+  operating rule of Release 1.3, provided both ends run Release 2.0: the
+  exercise signal takes a non-revertive far end's RR with signal 1 as its DNR.
+* Disable both ends of a protection group, or disable an end only while it
+  sends NR. A disabled connection sends nothing, and its framer repeats the last
+  APS sent before the disable.
+* Change both ends of a protection group together. The pairs of an end on
+  Release 2.0 and a far end on an older release that can still move traffic are
+  listed in *Specification of lpc_top*, Release 2.0.
 
 Release 1.3
 -----------
@@ -40,7 +78,7 @@ you as integrator:
   protocol-failure flag (a message of the other architecture seen while it was
   disabled) until the far end's next message, and its exercise waits until then.
 * The change was made as an ECO on Release 1.2's routed database
-  (``make eco2-layout``). The views of the changed layout come from
+  (``make eco2-layout`` at its release commit). The views of the changed layout come from
   ``make eco2-views`` into ``build/eco2/views``, with the same files and names as
   Release 1.1's. Use the Liberty, netlists and SPEF of Release 1.3 together.
 
@@ -59,7 +97,7 @@ the exercise, the answer to a far-end exercise and the rank of a received RR
   command field can read 5. A manual switch that a higher request pre-empts
   reads 0 afterwards.
 * The change was made as an ECO on Release 1.1's routed database
-  (``make eco-layout``). The views of the changed layout come from
+  (``make eco-layout`` at its release commit). The views of the changed layout come from
   ``make eco-views`` into ``build/eco/views``, with the same files and names as
   Release 1.1's. Port timing changes within the figures of the release run
   (*Release*, Release 1.2). Use the Liberty, netlists and SPEF of Release 1.2

@@ -127,7 +127,10 @@ A message is sent when an enabled connection's transmitted APS changes, and once
 when a connection is enabled. Updates of one connection leave in the order they
 were made. Between connections the order is free. A disabled connection sends
 nothing. When ``fr_tx_ready[k]`` stays low, updates of stream ``k`` wait in the
-lanes, and the other streams are not delayed.
+lanes, and the other streams are not delayed. While an update waits in its
+lane, a later change of the same connection replaces it, so only the latest
+APS leaves. A disable drops an update that still waits in the lane. One that the
+lane has handed to the inserter is sent.
 
 Protection logic
 ----------------
@@ -151,7 +154,8 @@ longer effective. When every defect that waited for the hold-off has fallen, the
 hold-off timer stops. Rises merged away are ignored with a hold-off above 0.
 A config write that changes the hold-off keeps every effective defect effective
 until its level falls. The new setting applies to the next rise, and a setting
-of 0 makes a defect whose level is high effective at that visit.
+of 0 makes a defect whose level is high effective at that visit and stops a
+running hold-off there.
 
 Local request
 ~~~~~~~~~~~~~
@@ -177,17 +181,25 @@ Step  Condition                                           Request  Signal
 
 Exercise requests the signal of the request that it stands in for: 1 when the
 connection's own do-not-revert state holds, or an active far end requests DNR, or
-an active far end requests EXER with signal 1, and 0 otherwise. The local state
+an active far end requests EXER with signal 1, or an active non-revertive far
+end (R = 0 in its accepted type) requests RR with signal 1, or the end last
+transmitted EXER with signal 1 and the active far end is non-revertive, and 0
+otherwise. The last term keeps an exercise at 1 while the far end's state
+changes under it, for example when a Clear at the far end ends its DNR while
+the exercise's EXER/1 is on the way. A
+far RR with signal 1 answers an exercise on protection, and a non-revertive end
+sends it only from its do-not-revert state, so it stands for that state. A
+revertive far end's RR with signal 1 does not count. The local state
 wins a tie, so a revertive end whose own request below EXER is NR exercises with
 0 even where the far end sends NR with signal 1. An end therefore joins a far
 exercise that stands for a do-not-revert state, and two ends that exercise at
 once request the same signal. Step 9 holds only while the far end is active.
 Without an active far end (no APS accepted, or a protocol-failure flag set) the
 end transmits the request below EXER, and the exercise stays stored until the
-far end becomes active or the exercise is cleared. Release 1.2 requested the
-signal that the connection selected before the visit, and Release 1.1 requested
-1 in the do-not-revert state and 0 otherwise, in both cases with or without an
-active far end.
+far end becomes active or the exercise is cleared. Release 1.3 did not take a
+far RR into account. Release 1.2 requested the signal that the connection
+selected before the visit, and Release 1.1 requested 1 in the do-not-revert
+state and 0 otherwise, in both cases with or without an active far end.
 
 Both states are judged from the request and signal that the end last
 transmitted (state word fields ``tx_request`` and ``signal``), not from the top
@@ -198,21 +210,34 @@ wait-to-restore timer has not expired. A config write that makes a connection
 revertive while its do-not-revert state holds (judged with the old,
 non-revertive setting) also puts it in the wait-to-restore state at that visit,
 as step 8. A higher request at that visit still wins, and WTR is then not
-transmitted and no timer starts. Otherwise the end transmits WTR with signal 1
-and the timer starts, so traffic returns to working only when it expires.
+transmitted and no timer starts. Otherwise the end transmits WTR with signal 1,
+and the timer starts once no defect waits for its hold-off (Timers), so traffic
+returns to working only when it expires.
 
 The do-not-revert state holds in non-revertive operation when the last
 transmitted request was SF or SD with signal 1, DNR, EXER with signal 1, RR with
-signal 1, or WTR. FS and MS are not in the list, as in Release 1.1: a
-non-revertive pair that a forced or manual switch to protection holds returns to
-working when that command is cleared. RR with signal 1 is the answer to a far exercise on protection,
-and WTR covers a config write that makes a connection non-revertive while its
-wait-to-restore timer runs, which then rests in DNR.
+signal 1, WTR, FS with signal 1, or MS with signal 1. It also holds at a visit
+when, before the visit's own APS is applied, the end last transmitted NR with
+signal 1 while an active far end requested FS or MS with signal 1, so an end
+that follows a far forced or manual switch to protection holds it too, and a
+Clear at the far end, or Clears at both ends close together, find both ends in
+it. RR with signal 1 is the
+answer to a far exercise on protection, and WTR covers a config write that makes
+a connection non-revertive while its wait-to-restore timer runs, which then
+rests in DNR. FS and MS-P put a non-revertive pair on protection, and it stays
+there in DNR when the command is cleared. MS-W, sent with signal 0, is not in
+the list. Releases 1.1 to 1.3 left FS and MS out, so such a pair returned to
+working at the Clear.
 
-A Clear command that removes a stored exercise leaves both states as they were.
-Any other Clear ends both states at the visit that applies it, and a message
-applied in the same visit does not bring them back at that visit. Release 1.2
-ended both states at every Clear. A command written over a stored LO, FS or
+A Clear command that removes a stored exercise, FS or MS-P leaves both states as
+they were. Any other Clear (with nothing stored, or with LO or MS-W stored) ends
+both states at the visit that applies it, and a message applied in the same
+visit does not bring them back at that visit. A non-revertive end whose Clear
+removes an FS or MS-P therefore sends DNR with signal 1, and the far end follows
+it on protection. In revertive operation a Clear of FS or MS-P returns to working
+at once, because neither command leads to the wait-to-restore state. Release 1.3
+kept the states only at a Clear of an exercise, and Release 1.2 ended them at
+every Clear. A command written over a stored LO, FS or
 MS replaces it, so an exercise written over a forced or manual switch to
 protection ends that switch, and traffic returns to what the requests below EXER
 give.
@@ -223,23 +248,67 @@ Far-end request
 A received APS is accepted when its request code is one of the eleven above, its
 requested and bridged signals are 0 or 1, and its type has A = 1, D = 1 and B
 equal to the connection's architecture. An accepted APS becomes the far-end
-request and clears both protocol-failure flags. A bad code or signal sets
-``fop_inv``, a type mismatch sets ``fop_pm``, and the far-end request is then
-ignored until an accepted APS arrives. The R bit is not compared. The far end is
-active while the connection is enabled, an APS has been accepted (``far_valid``)
-and neither protocol-failure flag is set. Only an active far end takes part in
-the comparison below.
+request. The R bit is not compared. The far end is active while the connection
+is enabled, an APS has been accepted (``far_valid``) and neither
+protocol-failure flag is set. Only an active far end takes part in the
+comparison below.
+
+A received APS that fails acceptance does not act at once, because a far end
+sends an APS only when it changes and the event buffer keeps only the latest
+APS of a connection, so one bad APS can stand for a long time and a good one can
+follow it within microseconds. The failure is confirmed in time:
+
+* The first failing APS after an accepted one, or after reset, sets the
+  connection's failure mark (state word field ``mark``) and stores its reasons,
+  a bad code or signal (``mark_inv``) and a type mismatch (``mark_pm``). An APS
+  can fail for both. The far end stays active on its last accepted request.
+* Each later failing APS replaces the stored reasons. It does not restart the
+  time.
+* While the mark is set, the connection keeps the sweep running for one full
+  sweep after every tick, as a running timer does. Each visit in such a sweep
+  counts one tick (``mark_ticks``). The visit that sets the mark counts none.
+* At the visit that counts the third tick, the protocol-failure flags of the
+  stored reasons are set (``fop_inv`` for a bad code or signal, ``fop_pm`` for a
+  type mismatch), the mark is cleared, and the far end drops out. With the reset
+  ``TICK_PERIOD`` this is 200 to 300 ms after the first failing APS reaches the
+  lane, plus at most two sweeps (16 µs). With a
+  ``TICK_PERIOD`` below 1,024 cycles the sweeps after ticks overlap, fewer visits
+  count, and the flags come later, never earlier.
+* Once a flag is set, each further failing APS sets the flags of its own reasons
+  at once and clears the other one, so the flags always show the reasons of the
+  latest failing APS. No mark is set while a flag is, so ``mark``,
+  ``mark_inv``, ``mark_pm`` and ``mark_ticks`` read 0 from the visit that sets a
+  flag until the next mark.
+* An accepted APS clears the mark, its count, its reasons and both flags.
+
+When you change the architecture of a protection group, the end written first
+sends its APS of the new type at once, and the other end marks it until its own
+write. That end's APS is then accepted at the first end, but the first end sends
+nothing new, so the mark at the other end stays and sets ``fop_pm`` three ticks
+later. After writing both ends, disable and enable the end written first, so
+that it sends its APS again, or write both ends while they are disabled.
+
+Acceptance, the mark and its count run whether the connection is enabled or not.
+The time adds nothing to the protection latency below, because the path from a
+signal-fail flag to the map does not pass the mark. It only delays the moment at
+which a far end that keeps sending failing APS drops out. Release 1.3 set the
+flag of the failing APS at its visit and dropped the far end at once.
 
 A received RR is stored with its own code, but it ranks as NR in the comparison
 with the local request, so the local request always wins over it. RR only
 answers an exercise, so it never pre-empts the exercising end's own DNR or NR.
-Release 1.1 ranked a received RR by its code.
+An RR with signal 1 from a non-revertive far end (R = 0) ranks as DNR instead,
+because that end sends it only from its do-not-revert state: an end whose
+exercise is cleared, or whose own DNR a Clear has ended, then follows it on
+protection rather than selecting working until the far end's DNR arrives.
+Release 1.3 ranked every received RR as NR, and Release 1.1 ranked it by its
+code.
 
 Exercises and the do-not-revert state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Between two ends that run Release 1.3, in 1+1 and 1:1, revertive and
-non-revertive, an exercise never moves traffic while it runs or after it ends by
+Between two ends that run Release 2.0, in 1+1 and 1:1, revertive,
+non-revertive or one of each, an exercise never moves traffic while it runs or after it ends by
 Clear, by another command or by a higher request, and each end selects and
 bridges what the requests below EXER give it. A change of mode alone never moves
 traffic, and revertive operation returns to working when the wait-to-restore
@@ -257,12 +326,21 @@ timer expires, whatever command is stored below WTR.
   holds DNR again.
 * A Clear during WTR with an exercise stored only removes the exercise, and the
   timer runs on.
-* Keep exercises off a pair whose ends have different revertive settings:
-  write an exercise only while both ends have the same setting, and clear every
-  stored exercise before you write the setting of either end. When one end is
-  revertive and the other is not, an exercise at the revertive end can take
-  signal 1 from the far DNR, and then 0 once the far end answers with RR, which
-  moves both ends to working.
+* When one end is revertive and the other is not, and the non-revertive end
+  rests in DNR on protection, an exercise at the revertive end takes signal 1
+  from the far DNR and keeps it through the far RR with signal 1 and through
+  its own EXER with signal 1. When it is cleared, the end follows the far RR
+  with signal 1, which ranks as DNR, so neither end leaves protection. Release
+  1.3 needed an operating rule here (write exercises only while both ends have
+  the same setting), and Release 2.0 ends need none.
+* FS or MS-P cleared at one end of a non-revertive pair leaves both ends in DNR
+  on protection, the one that held the command from its FS or MS with signal 1
+  and the other from following it. The same holds for Clears at both ends
+  close together.
+* Two events that cross on the line can still move traffic for one round trip:
+  a Clear at the DNR end and an exercise at the other end (Where requests
+  meet), and a signal fail on working that clears at both ends at once, which
+  returns a revertive pair to working without wait-to-restore.
 
 Ends of older releases behave as their releases specify, and a pair in which
 one end runs Release 1.2 or 1.1 can still move traffic on an exercise at that
@@ -283,7 +361,7 @@ The selector, the requested signal and the bridged signal all take the top
 request's signal. The bridge follows it in 1:1 and is permanent (1) in 1+1. A
 disabled connection keeps its selector and bridge at working (0), transmits
 nothing and ignores the far end, but its defect levels and far-end APS are still
-recorded.
+recorded (Disable and enable).
 
 Two ties are broken in favour of the far end, so that both ends select
 protection:
@@ -314,6 +392,35 @@ has just recovered without the wait-to-restore time. A disabled connection keeps
 its command. Release 1.1 kept a pre-empted manual switch stored and resumed it
 when the higher request cleared.
 
+Disable and enable
+~~~~~~~~~~~~~~~~~~
+
+A config write that clears enable takes effect at the visit that applies it:
+
+* The selector and the bridge go to working (0), and the map entry is written
+  where that changes it.
+* No APS is sent, at that visit or later while the connection stays disabled.
+  The framer repeats the last APS of the connection, so the far end keeps
+  receiving the APS that was sent before the disable. Disable both ends of a
+  protection group, or disable an end only while it sends NR, so that the far
+  end does not act on a request that no longer holds.
+* The fields ``tx_request`` and ``signal`` are written as NR with signal 0,
+  although nothing is sent, and the effective defects are cleared.
+* A running hold-off or wait-to-restore timer stops (``timer_kind`` 0).
+* The stored operator command stays stored, and a manual switch is not
+  cancelled while the connection is disabled.
+* Defect levels, received APS, the failure mark and its count go on being
+  recorded, so a far end can be flagged while the connection is disabled.
+
+A config write that sets enable is evaluated at its visit like any other
+visit, from the fields above. Because ``tx_request`` reads NR with signal 0,
+neither the wait-to-restore nor the do-not-revert state holds at that visit. A
+defect whose level is high is effective at once with a hold-off of 0 and starts
+the hold-off otherwise. The far end is active again if an APS has been accepted
+and no protocol-failure flag is set, and a stored command acts again. The visit
+sends one APS with the request that it gives, even where it equals the last one
+sent before the disable, and writes the map entry.
+
 Timers
 ~~~~~~
 
@@ -336,7 +443,8 @@ Visit timing
 
 A sweep visits each connection once every 1,024 cycles while it runs. The sweep
 runs while an event, a command or an output update waits, while a connection
-needs another visit, and for one full sweep after every tick while a timer runs.
+needs another visit, and for one full sweep after every tick while a timer runs
+or a connection holds a failure mark.
 Otherwise it stops, and no state changes.
 
 Fabric map port
@@ -407,9 +515,10 @@ a read-only register changes nothing and leaves with status done.
 ==========  ================  ====  ============  ==========================================
 Address     Name              Type  Reset         Contents
 ==========  ================  ====  ============  ==========================================
-0x0000      ``ID``            RO    0x4C50_4303   Block identity and version
-                                                  (0x4C50_4302 in Release 1.2,
-                                                  0x4C50_4301 in Release 1.1)
+0x0000      ``ID``            RO    0x4C50_4304   Block identity and release;
+                                                  the low byte counts releases
+                                                  (0x01 to 0x03 for Releases
+                                                  1.1 to 1.3)
 0x0004      ``STATUS``        RO    0             [0] ready, [1] sweep clock running,
                                                   [2] swap request, [3] log copy running,
                                                   [14:8] log entries
@@ -436,7 +545,8 @@ the block has any of the following left to do:
   connection's visit,
 * a config write, operator command or status read (ops 1 to 3) written to
   ``CONN_COMMAND`` and not yet done,
-* a tick while any timer runs, and the full sweep that follows it,
+* a tick while any timer runs or any connection holds a failure mark, and the
+  full sweep that follows it,
 * a connection whose state word holds ``tx_pending``, ``map_pending`` or
   ``recheck``,
 * an APS update that a visit has made and that has not yet reached the transmit
@@ -508,7 +618,13 @@ Bits     Field            Meaning
 55       tx_pending       APS update not yet handed to the inserter
 56       map_pending      Map update not yet handed to the map unit
 57       recheck          Another visit is needed
-63:58    reserved         0
+59:58    mark_ticks       Ticks counted since the failure mark was set (0 to 2)
+60       mark_pm          Reason of the latest failing APS: type mismatch
+61       mark_inv         Reason of the latest failing APS: invalid request or
+                          signal
+62       mark             Failure mark: an APS has failed acceptance since the
+                          last accepted one, and no flag is set yet
+63       reserved         0
 =======  ===============  ==========================================================
 
 Where requests meet
@@ -518,7 +634,11 @@ Where requests meet
 Case                                                   Outcome
 =====================================================  ====================================================
 Two messages of one connection before its visit        Merged: levels take the latest, a rise is kept
-                                                       for one evaluation, the latest accepted APS wins
+                                                       for one evaluation, and the latest APS is
+                                                       evaluated, accepted or not. An accepted APS
+                                                       that a failing one follows before the visit
+                                                       is lost, and the far end stays on the request
+                                                       before it until the next APS or the flag
 A message for a connection in the cycle its index is   Goes to a new entry and is evaluated at the next
 searched, or while its entry is being evaluated        visit. With no free entry the stream stalls,
                                                        at most until that entry is freed at its write
@@ -532,11 +652,15 @@ MS-P at one end and MS-W at the other                  The MS-W end yields, in e
                                                        MS-W stays stored
 Exercises at both ends, in any order or at once        Both request the same signal, the one of the
                                                        requests below EXER, and nothing moves
-A Clear at the DNR end of a pair and an exercise at    The visit order decides. If the exercise is seen
-the other end close together                           first, the Clear is answered with RR/1 and the
-                                                       pair stays in DNR on protection. If the Clear is
-                                                       seen first, the exercise takes 0 and the pair
-                                                       returns to working, as the Clear alone would
+A Clear at the DNR end of a pair and an exercise at    The order in which the APS arrive decides. If the
+the other end close together                           exercising end applies its exercise before the
+                                                       Clear's NR/0 reaches it, it takes 1 from the
+                                                       stale DNR and keeps DNR through its EXER/1, the
+                                                       Clear end selects working until that EXER/1
+                                                       reaches it, answers RR/1, and the pair rests in
+                                                       DNR on protection. If the NR/0 arrives first,
+                                                       the exercise takes 0 and the pair returns to
+                                                       working, as the Clear alone would
 A write to revertive with an exercise stored in DNR    WTR, which ranks above the exercise, until the
                                                        timer expires. The exercise then takes 0, and
                                                        both ends return to working

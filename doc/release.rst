@@ -1,5 +1,44 @@
+Releases of lpc_top
+===================
+
+Every release is rebuilt and signed off from a clean checkout of its release
+commit with the command below, run in an empty folder with an empty ``build/``.
+Releases 1.2 and 1.3 were made as ECOs on the routed database of the release
+before, and their commits hold the ECO scripts, patches and sign-off
+configurations that ``make signoff`` runs after rebuilding Release 1.1. The main
+line holds Release 2.0 only. The views write the GDS with fixed time stamps from
+Release 1.2 on, so a rebuild of the same commit gives the same bytes.
+
+Rebuilding a release
+--------------------
+
+=======  =======  ========================================  ==========================================
+Release  Commit   Command and what it signs off             Last run that did so
+=======  =======  ========================================  ==========================================
+1.3      9d67d71  ``make signoff``: Release 1.1 rebuilt,    One ``make signoff`` on a clean clone of
+                  both ECOs, sign-off of                    9d67d71 (93 minutes), SIGNOFF PASS on all
+                  ``signoff/lpc_top.toml``,                 three configurations, views GDS
+                  ``signoff/lpc_top_eco.toml`` and          516b3307c5cce77d
+                  ``signoff/lpc_top_eco2.toml`` and the     (``runs/release_1_3_signoff.rst``)
+                  project checks on the three layouts
+1.2      fa0cab6  ``make signoff``: Release 1.1 rebuilt,    One ``make signoff`` on a clean clone of
+                  the ECO, sign-off of                      fa0cab6 (57 minutes), SIGNOFF PASS on both,
+                  ``signoff/lpc_top.toml`` and              views GDS e102954b6eef2f98
+                  ``signoff/lpc_top_eco.toml`` and the      (``runs/release_1_2_signoff.rst``)
+                  project checks on both layouts
+1.1      4e7dac9  ``make signoff``: the flow from RTL,      One ``make signoff`` on a clean clone of
+                  sign-off of ``signoff/lpc_top.toml``      4e7dac9 (40 minutes), SIGNOFF PASS
+                  and the project checks                    (``runs/final_signoff.rst``). Later whole
+                                                            runs at fa0cab6 and 9d67d71 rebuilt
+                                                            it with views GDS d0d583cb2132d7c6
+=======  =======  ========================================  ==========================================
+
+A clone placed beside a locked folder also runs the lock check against it.
+The runs above were made in clones without one (1.1 and 1.2) or beside the
+locked folder of their time (1.3).
+
 Release 1.3
-===========
+-----------
 
 Release 1.3 of ``lpc_top`` is Release 1.2 with the exercise and do-not-revert
 rules changed so that an exercise never moves traffic, made as a second ECO on
@@ -11,7 +50,7 @@ SIGNOFF PASS on the configurations of Releases 1.1, 1.2 and 1.3, and every
 project check passed on the three layouts in the same build.
 
 Release
--------
+~~~~~~~
 
 ========================  ==========================================================
 Field                     Value
@@ -33,7 +72,7 @@ Views GDS, SHA-256        516b3307c5cce77d (rebuilt in the same run: Release 1.2
 ========================  ==========================================================
 
 The second ECO
---------------
+~~~~~~~~~~~~~~
 
 ===============================  ===========  ==================================
 Figure                           Goal         Result
@@ -49,7 +88,7 @@ setup, slow / hold, fast         0 ns         +0.131 ns / +0.067 ns
 ===============================  ===========  ==================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. In the function (*Design review*, Review of the
 change after Release 1.2): M4-1 and R4-1, an exercise between ends whose
@@ -68,7 +107,7 @@ before, judged its own layout. This release's run checks Release 1.2's own
 layout, with the results above.
 
 Release 1.2
-===========
+-----------
 
 Release 1.2 of ``lpc_top`` is Release 1.1 with the manual switch to working,
 made as an ECO on Release 1.1's routed database (*Interface of lpc_top*,
@@ -78,7 +117,7 @@ Release 1.1, ran the ECO, and gave SIGNOFF PASS on both configurations, and
 every project check passed on both layouts in the same build.
 
 Release
--------
+~~~~~~~
 
 ========================  ==========================================================
 Field                     Value
@@ -103,7 +142,7 @@ does not reproduce it; its rebuilt views GDS reads d0d583cb2132d7c6 in both
 whole runs of this release.
 
 The ECO
--------
+~~~~~~~
 
 ===============================  ===========  ==================================
 Figure                           Goal         Result
@@ -118,7 +157,7 @@ setup, slow / hold, fast         0 ns         +0.164 ns / +0.068 ns
 ===============================  ===========  ==================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. In the function of the change, its protocol
 model shows that clearing an exercise from DNR returns a non-revertive pair to
@@ -129,7 +168,7 @@ bench's strict check of the selectors after an exercise ends
 sign-off's mutant run survives in both configurations.
 
 Release 1.1
-===========
+-----------
 
 Release 1.1 of ``lpc_top`` is the hard block at the outline fixed at RTL
 freeze, its hand-off views and the record of the sign-off run made on them.
@@ -141,7 +180,7 @@ Release 1.0 (30a537b), which was not signed off: one antenna net, clock skew
 closed.
 
 Release
--------
+~~~~~~~
 
 ========================  ==========================================================
 Field                     Value
@@ -163,7 +202,7 @@ Lock does not apply in the clone, which has no locked folder beside it. The
 limits file of the repository is a copy of the locked one.
 
 Sign-off checks
----------------
+~~~~~~~~~~~~~~~
 
 ==============  ========  ========  ====================================================
 Check           Result    Items     Figure or note
@@ -210,7 +249,7 @@ that never stops. ``make bench`` watches that clock in the idle run and fails
 on this fault; sign-off's bench does not reach inside the block.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ===============================  ========  ==================================================
 Target                           Result    Figure
@@ -239,12 +278,12 @@ The flow check, the equivalence check and the checks on their bad inputs run
 in CI (``make ci``) and were not part of this run.
 
 Open items
-----------
+~~~~~~~~~~
 
 None. ``signoff/pending`` is empty.
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` in the same run wrote the views into ``build/flow/views``. The
 first 16 hexadecimal digits of each file's SHA-256:

@@ -307,14 +307,14 @@ At 62 % the core needs 5,329,255 µm². A 3:2 die whose core lies 30.24 µm
 inside it then measures 2,903.0 x 1,935.3 µm, and the site grid rounds it as
 below.
 
-=================  =====================  ==========================================
-Item               Size                   Derivation
-=================  =====================  ==========================================
+=================  ======================  ==========================================
+Item               Size                    Derivation
+=================  ======================  ==========================================
 Core               2,842.56 x 1,874.88 µm  5,922 sites of 0.48 µm, 496 rows of 3.78 µm
 Die                2,903.04 x 1,935.36 µm  Core plus 30.24 µm on each side, 3:2
 Die area           5.618 mm²               Limit 5.56 to 5.67 mm²
 Core area          5.329 mm²               Utilization 3.304 / 5.329 = 62.0 %
-=================  =====================  ==========================================
+=================  ======================  ==========================================
 
 The 30.24 µm margin is a whole number of Metal2 (0.48 µm) and Metal3 (0.42 µm)
 pitches, which gives sites, rows and tracks one origin. These numbers stand in
@@ -336,6 +336,31 @@ that cross that line outside the macros. Every cut must stay under 70 % of its
 tracks. ``make budget`` measures this (``flow/budget.tcl``) and writes the table
 with the largest unit pairs of each cut to ``wiring_budget.rst`` among the
 reports.
+
+A track counts when a wire can follow it across the whole row or column of
+macros. It must lie inside the core, outside the macros that block its layer,
+and clear of the supply grid's wires and via landings and of routing
+blockages. The via stacks under each TopMetal1 stripe close about 13 % of the
+north-south tracks in the gaps between the macros, and over the macros the
+grid's landings close 2,323 of the 4,465 Metal5 tracks of a column. Every net
+but the supply nets counts, clock and constant nets included, because each
+takes a track where it crosses. Before the clock tree is built each clock is one
+net, so a placed layout reads about 120 fewer clock nets a row than a routed
+one.
+
+The limit judges the share of the tracks themselves. The check prints the
+router's share beside it for reading only: the same nets against what the
+global router's layer adjustments leave of the tracks (35 % of Metal2, 50 % of
+Metal3 and 85 % of Metal4 and Metal5). Those adjustments hold back room for pin
+access, vias and detours, which is the room that the 30 % below the limit
+keeps, so a limit on the router's share would count it twice and allow a row
+only 42 % of its tracks. The adjustments are also a router setting that can
+change while every macro stays where it is, and the budget sizes the
+floorplan. When the router's share of a cut nears 100 %, expect global routing
+to spill over its adjusted capacity there, and check that detailed routing
+still closes. Releases 1.1 to 1.3 counted neither the via landings nor the clock
+and constant nets, so their figures read low (Release 1.3's routed rows 44.6 %,
+against 54.1 % and 54.2 % by the count above).
 
 The first floorplan at this outline kept the plan's three columns and five rows
 of macros, turned R0 and MX. Its rows 3 and 4 formed a wall across the core, and
@@ -369,9 +394,11 @@ Column 6    map A-low, A-high                        297  5,194    6 %   4,160  
 Column 7    map B-low, B-high                        304  5,194    6 %   4,160    7 %
 ==========  ======================================  ====  ======  =====  ======  =====
 
-Router tracks are what the global router's layer adjustments leave. The first
-placement of this arrangement, with the frozen netlist and a buffered tree on
-the constant nets, read 46 % (77 % of router tracks) on the south row.
+This table was made by the count of Releases 1.1 to 1.3, without the supply
+via landings and the clock and constant nets. Router tracks are what the
+global router's layer adjustments leave. The first placement of this
+arrangement, with the frozen netlist and a buffered tree on the constant nets,
+read 46 % (77 % of router tracks) on the south row.
 
 Much of what crosses the row cuts is local, a lane's own logic in its patch
 above and below the cut, and the buffers of the scan enable and reset trees.
@@ -706,7 +733,7 @@ latency          One SF flag with a hold-off of zero and an immediate acknowledg
 idle             No stream traffic and no timer, the fabric still reading.
                  ``STATUS`` bit 1 must read 0 once the work is gone. Gives the idle
                  activity
-protocol         G.873.1 cases: SF and SD on both paths, operator commands,
+scenarios        G.873.1 cases: SF and SD on both paths, operator commands,
                  far-end requests, protocol failures, wait-to-restore and DNR
 timers           Ticks at each offset around one compare, a deadline across a
                  wheel wrap, a WTR with no other traffic, a hold-off that replaces
@@ -718,9 +745,15 @@ map              Logged updates with an immediate acknowledge, an acknowledge in
                  update and a provisioning write to one entry
 backpressure     One stream's ``fr_tx_ready`` held low, a burst on one index of
                  all lanes as the last traffic, receive stalls
-malformed        Malformed and misrouted messages and the ``RX_DROP`` counters
+malformed        Malformed and misrouted messages and the ``RX_DROP`` counters;
+                 acceptance confirmed in time (one bad APS, steady bad codes,
+                 signals and types, the reasons in either order, a good APS
+                 between bad ones), and disable and enable in mid-traffic
 ring             Every register, ops 1 to 4, error and not-ready answers,
                  forwarding, a command while the sweep is stopped
+protection       Manual switches of both kinds, exercises and the do-not-revert
+                 state at both ends, FS and MS-P cleared at either end, ends of
+                 different revertive settings, far ends of every release
 resets           Each reset alone in mid-traffic and both together, at the minimum
                  length, from a random start state, a ring reset in each cycle of a
                  transfer, an access in the first cycle after each reset, and a
@@ -764,6 +797,10 @@ made it.
 
 Change after Release 1.1
 ------------------------
+
+This section and the next tell how Releases 1.2 and 1.3 were made as ECOs. Their
+scripts and patches are at the release commits that *Releases of lpc_top*
+names, and Release 2.0 holds both changes in its RTL.
 
 Release 1.1's RTL, constraints and flow stay as they are, and ``make final``
 rebuilds its routed database. The manual switch to working is made on that
@@ -949,3 +986,152 @@ extraction reads the earlier releases' paths up to 0.1 ns slower than
 sign-off's, so the script prints its slack for reading and sign-off's slack
 check judges the layout. The trials are recorded in
 ``runs/eco_exercise.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the next tape-out of the block. Release 1.3's function is written
+into the units as RTL, four faults of the function that the reviews of Release
+1.3 left open are closed, and the block is synthesized, placed, routed and
+signed off again from RTL by Release 1.1's flow, in ``signoff/lpc_top.toml``
+with the locked limits. The outline, the macro places and orientations, the pin
+sides, positions and order, the constraints, the clocks, the modes and the
+resets are those of Release 1.3, so its LEF replaces Release 1.3's in the chip.
+
+The RTL was written in two steps. Commit 54cc421 applies both changes' patches
+of the RTL, the reference model, the testbench and the protocol models to the
+sources themselves, and ``make fold-equivalence`` proves the netlist of its RTL
+equal to Release 1.3's doubly patched RTL, which it rebuilds from the release
+commit, and unequal to Release 1.2's (``runs/release_2_0.rst``). The rules below
+came after that proof.
+
+Rules
+~~~~~
+
+The rules are given in *Interface of lpc_top*, Protection logic, and the state
+word's new fields under State word. Against Release 1.3:
+
+=====================================  ==============================================
+Item                                   Release 2.0
+=====================================  ==============================================
+Do-not-revert state, non-revertive     Also after a transmitted FS or MS with signal
+                                       1, so a pair that FS or MS-P held on
+                                       protection rests there in DNR when the
+                                       command is cleared (R4-3, R20-1)
+Clear, non-revertive                   A Clear that removes a stored FS or MS-P keeps
+                                       the states, as a Clear of an exercise does. A
+                                       Clear with nothing stored ends them, so the
+                                       pair still leaves DNR by a Clear at both ends
+                                       or by MS-W
+Exercise signal                        Also 1 from a far RR with signal 1 sent by a
+                                       non-revertive far end (R = 0 in its type),
+                                       which stands for that end's DNR (R4-1, M4-1,
+                                       R20-3)
+Received APS that fails acceptance     Confirmed in time: a mark in the state word,
+                                       the far end kept on its last accepted request,
+                                       and the flags of the latest failing APS's own
+                                       reasons set at the third tick after the mark
+                                       (R4-5, R20-2, R20-6)
+Follower of a far FS or MS-P           Holds DNR, so Clears at both ends close
+                                       together leave the pair on protection
+                                       (taken from the model, R5-2)
+Far RR with signal 1, R = 0            Ranks as DNR, so an end whose exercise is
+                                       cleared follows it on protection (taken from
+                                       the model, R5-6)
+Exercise signal latch                  Kept at 1 while EXER/1 is sent to an active
+                                       non-revertive far end (taken from the model)
+Disable and enable                     Unchanged, and stated in full (R4-6)
+``ID``                                 0x4C50_4304; the low byte counts releases
+                                       (R20-4)
+=====================================  ==============================================
+
+The confirmation time is three ticks, 200 to 300 ms at the reset tick of
+100 ms. It is long against the time that a far end and the framers take to
+follow a change (a sweep of 8.2 µs at each end and a few frames on the line), so
+a corrupted report that the framer follows with the repeated good APS raises
+nothing. A type written at one end before the other is marked at the other end
+and flagged unless the first end sends again (*Interface of lpc_top*, Far-end
+request). It is short
+against the operator's and the wait-to-restore times, so a lasting fault is
+flagged within a third of a second. The mark is counted in the sweeps that
+follow the ticks, which a marked connection keeps running as a running timer
+does, so no timer entry is used and a connection can hold a mark and a
+hold-off or wait-to-restore timer at once. The protection latency does not
+change: the path from a signal-fail flag to the swapped map does not pass the
+mark, and the latency figure of the bench (1,037 cycles) is the same as Release
+1.3's. Only the drop-out of a far end that keeps sending failing APS comes
+later, by the confirmation time.
+
+What the model decided
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's rules were the starting point. The two-ended APS model (``murphi/``,
+``make model``, with either end on Release 1.1, 1.2, 1.3 or 2.0) took them in,
+and three more rules came from its traces:
+
+* Clears close together. With FS at both ends of a non-revertive pair, each
+  Clear keeps its end's DNR, but the far FS with signal 1 still ranks higher, so
+  each end answers it with NR/1 and then, seeing the other's NR/1, leaves DNR:
+  both return to working. An end that follows a far FS or MS with signal 1 by
+  NR/1 therefore holds DNR too (run ``r20_crossing_clears`` fails without it).
+* The exercise's Clear between ends of different revertive settings. The
+  revertive end's exercise takes 1 from the far DNR, and the non-revertive end
+  answers RR/1. When the exercise is cleared, the revertive end's NR with signal
+  0 beat the far RR, which ranked as NR, and it selected working for a round
+  trip. A far RR with signal 1 from a non-revertive end now ranks as DNR
+  (``r20_rr_ranks_as_nr`` fails without it).
+* The exercise signal latch, which the plan left to the model. With the far RR
+  rule alone, an exercise at the revertive end of a mixed pair can change its
+  signal at a visit that brings a far change under it, and the exchange does not
+  settle (``r20_unlatched``). The signal is therefore kept at 1 while EXER/1 is
+  sent to an active non-revertive far end. Kept against a revertive far end as
+  well, it holds two revertive ends on protection after wait-to-restore
+  (``r20_latch_any_far``), so the latch looks at the far R bit.
+
+Each rule of the plan is needed as well: a run with it taken out fails on the
+goals (``r20_switches_not_in_dnr``, ``r20_switch_clear_ends_dnr``,
+``r20_no_far_rr``, ``r20_acceptance_at_once``). The goals of Release 1.3 stand
+unchanged, and one more is checked: a non-revertive pair that FS or MS-P held
+on protection stays there when the command is cleared, until a Clear at both
+ends or MS-W. The model's notes list the runs, their results and what each
+cut-down run leaves out.
+
+Pairs of different releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against a far end on an older release only this end's rules change. The model
+runs of such pairs that must fail show the cases that still move traffic:
+
+=============  ===================================================================
+Far end        Case that moves traffic (model run)
+=============  ===================================================================
+Release 1.3    An exercise between ends of different revertive settings
+               (``r20_against_1_3_mixed_exercise``), and FS or MS-P cleared at the
+               Release 1.3 end, which returns a non-revertive pair to working
+               (``r20_against_1_3_switch``)
+Release 1.2    An exercise at the Release 1.2 end (``r20_against_1_2_exercise``),
+               an exercise at this end between different revertive settings
+               (``r20_against_1_2_mixed_exercise_here``), FS or MS-P cleared at the
+               older end (``r20_against_1_2_switch``), and a mode write at the
+               older end (``r20_against_1_2_write``)
+Release 1.1    The same four cases (``r20_against_1_1_*``)
+=============  ===================================================================
+
+With exercises, switches and mode writes only at the Release 2.0 end, the
+pairs pass (``r20_against_1_3_here``, ``r20_against_1_2_here``,
+``r20_against_1_1_here``, with a hold-off of 0 at both ends). Change both ends
+of a protection group together.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The flow of Release 1.1 builds the block, with three changes that the new
+netlist gave a reason for (``runs/release_2_0.rst``). Setup repair after the
+clock tree keeps a margin of 0.05 ns, since without one the repair on this
+netlist ended above its start and was taken back whole. Each trunk net that a
+stub still reaches after the trunk rounds is routed again on its own, and a
+stub on a net of two cells, such as the net from a delay buffer to its leaf,
+moves the cell beside the other one. Two of the project checks' bad inputs
+were written again for the new layout. Utilization at synthesis is 62.7 %,
+within the band of 62 % plus or minus one point, in the outline fixed at RTL
+freeze.
