@@ -549,7 +549,7 @@ listed in the README.
        the same revertive setting.
      - Model run r13_exercise_mixed_modes (fails, as it must); bench case
        model_mixed_modes checks what the block does
-     - open (operating rule)
+     - closed in Release 2.0 (R20-3)
    * - M4-2
      - Found by the model: a far end on Release 1.2 or 1.1 can still move
        traffic on an exercise at that end (specification, Change after Release
@@ -572,7 +572,7 @@ listed in the README.
        passing runs with writes keep an exercise stored across a write and did
        not find this trace; whether the model does not reach it or the hand
        trace is wrong was not settled.
-     - open (operating rule)
+     - closed in Release 2.0 (R20-3)
    * - R4-2
      - An exercise written over a stored FS or MS-P replaces it, and the pair
        goes to working.
@@ -590,7 +590,7 @@ listed in the README.
        page now states the Release 1.1 rule; adding FS/1 and MS/1 to the DNR
        list is proposed for the next change.
      - None
-     - open
+     - closed in Release 2.0 (R20-1)
    * - R4-4
      - The states rest on the last transmitted request, which the text did not
        name; the top request field holds the far code when the far end wins.
@@ -606,7 +606,7 @@ listed in the README.
      - None in this change: the acceptance rule is Release 1.1's. Proposed for
        the next change.
      - None
-     - open
+     - closed in Release 2.0 (R20-2)
    * - R4-6
      - Disable and enable: what the far end receives while one end is disabled,
        and what the state and timer hold at the first visit after enable.
@@ -615,7 +615,7 @@ listed in the README.
        the next change; the testbench's reference model was brought in line with
        the RTL for a connection that leads in DNR and is disabled and enabled.
      - Bench case in run exercise (disable and enable in DNR)
-     - open (text)
+     - closed in Release 2.0 (text and bench cases dis_*)
    * - R4-7
      - One timer per connection: a write to revertive starts WTR while a
        hold-off may run, and the text did not say when a WTR timer stops.
