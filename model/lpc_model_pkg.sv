@@ -54,6 +54,7 @@ package lpc_model_pkg;
   localparam int RELEASE_1_1 = 1;
   localparam int RELEASE_1_2 = 2;
   localparam int RELEASE_1_3 = 3;
+  localparam int RELEASE_2_0 = 4;
 
   // Registers
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -66,7 +67,7 @@ package lpc_model_pkg;
   localparam logic [15:0] REG_CONN_DATA_HI = 16'h0028;
   localparam logic [15:0] REG_CONN_COMMAND = 16'h002C;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4C50_4303;
+  localparam logic [31:0] ID_VALUE          = 32'h4C50_4304;
   localparam logic [31:0] TICK_PERIOD_RESET = 32'd12_500_000;
 
   // Ring frame status
@@ -80,7 +81,11 @@ package lpc_model_pkg;
 
   // State word
   typedef struct packed {
-    logic [5:0] reserved;
+    logic       reserved;
+    logic [1:0] fail_ticks;
+    logic       fail_inv;
+    logic       fail_pm;
+    logic       fail_mark;
     logic       recheck;
     logic       map_pending;
     logic       tx_pending;
@@ -109,9 +114,11 @@ package lpc_model_pkg;
     logic       enable;
   } state_t;
 
-  // Fields that a disabled connection still keeps exactly
-  localparam logic [63:0] DISABLED_MASK = 64'hFC0C_7FF0_001F_FFFF;
+  // Fields that a disabled connection still keeps exactly. The failure mark (bits 63:58) is
+  // left out of every exact comparison, because its layout is the block's own.
+  localparam logic [63:0] DISABLED_MASK = 64'h000C_7FF0_001F_FFFF;
   localparam logic [63:0] PENDING_MASK  = 64'h0180_0000_0000_0000;
+  localparam logic [63:0] MARK_MASK     = 64'hFC00_0000_0000_0000;
 
   // Waiting event after merging
   typedef struct packed {
@@ -138,6 +145,15 @@ package lpc_model_pkg;
     logic [1:0]  timer_kind;
     logic [6:0]  timer_setting;
   } visit_t;
+
+  // Compare the failure mark by meaning. The bits read 0 while no mark is set and no flag has
+  // been set since the last accepted APS, and not 0 while the mark is set. With a flag set they
+  // are not judged.
+  function automatic bit mark_agrees(input state_t expected, input logic [63:0] word);
+    if (expected.fop_pm || expected.fop_inv)
+      return 1'b1;
+    return (word[63:58] != 6'd0) == expected.fail_mark;
+  endfunction
 
   // Message formats
 
@@ -230,7 +246,8 @@ package lpc_model_pkg;
   endfunction
 
   // Far-end acceptance
-  function automatic state_t receive_aps(input state_t s, input logic [31:0] aps);
+  function automatic state_t receive_aps(input state_t s, input logic [31:0] aps,
+                                         input int version);
     state_t     n;
     logic [3:0] code;
     logic [3:0] ptype;
@@ -249,34 +266,51 @@ package lpc_model_pkg;
       n.far_valid   = 1'b1;
       n.fop_pm      = 1'b0;
       n.fop_inv     = 1'b0;
-    end else begin
+      n.fail_mark   = 1'b0;
+      n.fail_pm     = 1'b0;
+      n.fail_inv    = 1'b0;
+      n.fail_ticks  = 2'd0;
+    end else if (version < RELEASE_2_0) begin
       if (!code_ok)
         n.fop_inv = 1'b1;
       if (!type_ok)
         n.fop_pm = 1'b1;
+    end else if (s.fop_pm || s.fop_inv) begin
+      n.fop_inv = !code_ok;
+      n.fop_pm  = !type_ok;
+    end else begin
+      // Mark the connection and keep the far end on its last accepted request
+      if (!s.fail_mark)
+        n.fail_ticks = 2'd0;
+      n.fail_mark = 1'b1;
+      n.fail_inv  = !code_ok;
+      n.fail_pm   = !type_ok;
     end
     return n;
   endfunction
 
   // One visit of one connection. A kept rise counts either for every flag seen in the
   // merged messages or only for flags that were low before them; rise_from_level picks the
-  // second reading.
+  // second reading. counted is set at a visit that counts a tick boundary for the failure mark.
   function automatic void evaluate(input state_t s, input event_t e, input command_t cmd,
-                                   input bit expired, input bit rise_from_level,
-                                   output state_t n, output visit_t v);
-    evaluate_rules(s, e, cmd, expired, rise_from_level, RELEASE_1_3, n, v);
+                                   input bit expired, input bit counted,
+                                   input bit rise_from_level, output state_t n,
+                                   output visit_t v);
+    evaluate_rules(s, e, cmd, expired, counted, rise_from_level, RELEASE_2_0, n, v);
   endfunction
 
-  // The same visit under an older release's request rules, for a far end that still runs them
+  // The same visit under the rules of any release, for a far end that runs it
   function automatic void evaluate_release(input state_t s, input event_t e, input command_t cmd,
-                                           input bit expired, input bit rise_from_level,
-                                           input int version, output state_t n, output visit_t v);
-    evaluate_rules(s, e, cmd, expired, rise_from_level, version, n, v);
+                                           input bit expired, input bit counted,
+                                           input bit rise_from_level, input int version,
+                                           output state_t n, output visit_t v);
+    evaluate_rules(s, e, cmd, expired, counted, rise_from_level, version, n, v);
   endfunction
 
   function automatic void evaluate_rules(input state_t s, input event_t e, input command_t cmd,
-                                         input bit expired, input bit rise_from_level,
-                                         input int version, output state_t n, output visit_t v);
+                                         input bit expired, input bit counted,
+                                         input bit rise_from_level, input int version,
+                                         output state_t n, output visit_t v);
     logic [3:0] old_level;
     logic [3:0] kept;
     logic [3:0] rises;
@@ -288,6 +322,7 @@ package lpc_model_pkg;
     bit         clear;
     bit         state_clear;
     bit         enabling;
+    bit         disabled;
     bit         to_revertive;
     bit         dnr_held;
     bit         far_dnr;
@@ -298,6 +333,8 @@ package lpc_model_pkg;
     bit         far_ok;
     bit         far_tie;
     bit         far_yield;
+    bit         far_switch;
+    bit         exercise_latch;
     bit         manual;
     logic [3:0] far_rank;
 
@@ -344,12 +381,33 @@ package lpc_model_pkg;
       if (rise_from_level)
         kept = kept & ~old_level;
       if (e.aps_valid)
-        n = receive_aps(n, e.aps);
+        n = receive_aps(n, e.aps, version);
     end
 
-    // Defects
+    // Count tick boundaries of a mark set before this visit, and confirm its reasons at the
+    // third
+    if (version >= RELEASE_2_0 && counted && s.fail_mark && n.fail_mark) begin
+      if (n.fail_ticks == 2'd2) begin
+        n.fop_inv    = n.fail_inv;
+        n.fop_pm     = n.fail_pm;
+        n.fail_mark  = 1'b0;
+        n.fail_inv   = 1'b0;
+        n.fail_pm    = 1'b0;
+        n.fail_ticks = 2'd0;
+      end else begin
+        n.fail_ticks = n.fail_ticks + 2'd1;
+      end
+    end
+
+    // Defects. From Release 1.3 a disabled connection keeps no effective defect and no timer,
+    // and the visit that enables it takes every high level as a rise.
+    disabled    = !n.enable && version >= RELEASE_1_3;
     wtr_expired = (s.timer_kind == TIMER_WTR) && expired;
-    if (n.holdoff == 0) begin
+    if (disabled) begin
+      n.effective  = '0;
+      n.recheck    = 1'b0;
+      n.timer_kind = TIMER_NONE;
+    end else if (n.holdoff == 0) begin
       n.effective = n.level | kept;
       n.recheck   = |kept;
       if (n.timer_kind == TIMER_HOLDOFF)
@@ -363,7 +421,10 @@ package lpc_model_pkg;
       end
 
       // A rise that the expiry above made effective starts no timer of its own
-      rises = e.valid ? (n.level & ~old_level & ~n.effective) : 4'd0;
+      if (enabling && version >= RELEASE_1_3)
+        rises = n.level & ~n.effective;
+      else
+        rises = e.valid ? (n.level & ~old_level & ~n.effective) : 4'd0;
       if (rises != 0) begin
         n.timer_kind    = TIMER_HOLDOFF;
         n.timer_gen     = !n.timer_gen;
@@ -386,6 +447,22 @@ package lpc_model_pkg;
       dnr_held    = dnr_held || (s.tx_request == REQ_RR && s.signal) || s.tx_request == REQ_WTR;
       state_clear = clear && s.command != CMD_EXER;
     end
+
+    // From Release 2.0 FS or MS-P last sent holds DNR too, and a Clear that removes either
+    // keeps both states like one that removes an exercise
+    if (version >= RELEASE_2_0) begin
+      dnr_held    = dnr_held || ((s.tx_request == REQ_FS || s.tx_request == REQ_MS) && s.signal);
+      state_clear = state_clear && s.command != CMD_FS && s.command != CMD_MS;
+    end
+
+    // From Release 2.0 an end that last sent NR 1 to follow an active far FS or MS-P holds DNR
+    // as well. It is judged from the word before this visit's APS, so that the follower stays
+    // on protection when both ends clear their switches with the other's APS in flight.
+    far_switch = s.enable && s.far_valid && !s.fop_pm && !s.fop_inv && s.far_signal &&
+                 (s.far_request == REQ_FS || s.far_request == REQ_MS);
+    if (version >= RELEASE_2_0)
+      dnr_held = dnr_held || (s.tx_request == REQ_NR && s.signal && far_switch);
+
     to_revertive = to_revertive && version >= RELEASE_1_3 && dnr_held;
     wtr_state  = n.enable && n.revertive && !state_clear &&
                  (last_sf_sd || (s.tx_request == REQ_WTR && !wtr_expired) || to_revertive);
@@ -395,6 +472,16 @@ package lpc_model_pkg;
     // the exercise signal, so that an exercise at this end joins it.
     far_ok  = n.enable && n.far_valid && !n.fop_pm && !n.fop_inv;
     far_dnr = far_ok && (n.far_request == REQ_DNR || (n.far_request == REQ_EXER && n.far_signal));
+
+    // From Release 2.0 a far RR with signal 1 counts as well when the far end is non-revertive
+    // (R bit 0), so that a revertive end keeps signal 1 while a non-revertive far end answers
+    if (version >= RELEASE_2_0)
+      far_dnr = far_dnr || (far_ok && n.far_request == REQ_RR && n.far_signal && !n.far_type[0]);
+
+    // From Release 2.0 an exercise last sent with signal 1 keeps it while the active far end
+    // is non-revertive, whatever that end answers in the meantime
+    exercise_latch = version >= RELEASE_2_0 && far_ok && !n.far_type[0] &&
+                     s.tx_request == REQ_EXER && s.signal;
 
     // Local request
     if (n.command == CMD_LO)      begin local_code = REQ_LO;   local_signal = 1'b0; end
@@ -411,7 +498,7 @@ package lpc_model_pkg;
       case (version)
         RELEASE_1_1: local_signal = dnr_state;
         RELEASE_1_2: local_signal = s.selector;
-        default:     local_signal = dnr_state || far_dnr;
+        default:     local_signal = dnr_state || far_dnr || exercise_latch;
       endcase
     end
     else if (dnr_state)           begin local_code = REQ_DNR;  local_signal = 1'b1; end
@@ -434,9 +521,13 @@ package lpc_model_pkg;
     // end with SD-W and an end with SD-P both select protection.
     far_tie = n.far_request == REQ_SD && n.far_signal && local_code == REQ_SD && !local_signal;
 
-    // A received RR only answers an exercise and ranks as NR. A manual switch to working
-    // yields to a far-end manual switch to protection, as a local SD-P does to a far SD-W.
-    far_rank  = (!old_rules && n.far_request == REQ_RR) ? REQ_NR : n.far_request;
+    // A received RR only answers an exercise and ranks as NR. From Release 2.0 an RR with
+    // signal 1 from a non-revertive far end stands for its DNR and ranks as DNR, and the end
+    // then answers NR 1. A manual switch to working yields to a far-end manual switch to
+    // protection, as a local SD-P does to a far SD-W.
+    far_rank = n.far_request;
+    if (!old_rules && n.far_request == REQ_RR)
+      far_rank = (version >= RELEASE_2_0 && n.far_signal && !n.far_type[0]) ? REQ_DNR : REQ_NR;
     far_yield = !old_rules && n.command == CMD_MSW && local_code == REQ_MS && !local_signal &&
                 n.far_request == REQ_MS && n.far_signal;
     if (far_ok && (far_rank > local_code || far_tie || far_yield)) begin
@@ -450,6 +541,13 @@ package lpc_model_pkg;
     end
     n.request = top_code;
     n.signal  = top_signal;
+
+    // A disabled connection sends nothing, and its transmitted request reads NR 0
+    if (disabled) begin
+      n.request    = REQ_NR;
+      n.signal     = 1'b0;
+      n.tx_request = REQ_NR;
+    end
 
     // A manual switch of either kind is cancelled when a request above MS is on top
     manual = n.command == CMD_MS || n.command == CMD_MSW;
@@ -517,6 +615,19 @@ package lpc_model_pkg;
       due_lo = nth_after(start_lo - e, setting + 1, step, origin) - e;
       due_hi = nth_after(start_hi + e, setting + 1, step, origin) + e + 8;
     endfunction
+
+    // Window of the tick boundary that the next count of a failure mark takes, after a visit
+    // between start_lo and start_hi. With ticks shorter than a sweep the sweeps after ticks
+    // overlap, and a count is taken as due at the next visit or the one after it.
+    function void mark_window(input longint start_lo, input longint start_hi,
+                              output longint due_lo, output longint due_hi);
+      if (period < SWEEP) begin
+        due_lo = start_lo + 1;
+        due_hi = start_hi + SWEEP + 8;
+      end else begin
+        due_window(TIMER_HOLDOFF, 0, start_lo, start_hi, due_lo, due_hi);
+      end
+    endfunction
   endclass
 
   // One received message or ring command waiting for a visit
@@ -539,6 +650,8 @@ package lpc_model_pkg;
     longint      t_last;
     longint      due_lo;
     longint      due_hi;
+    longint      mark_lo;
+    longint      mark_hi;
     logic [31:0] owed[$];
     longint      owed_by[$];
     bit          cmd_done;
@@ -553,6 +666,8 @@ package lpc_model_pkg;
       k.t_last     = t_last;
       k.due_lo     = due_lo;
       k.due_hi     = due_hi;
+      k.mark_lo    = mark_lo;
+      k.mark_hi    = mark_hi;
       k.owed       = owed;
       k.owed_by    = owed_by;
       k.cmd_done   = cmd_done;
@@ -581,6 +696,14 @@ package lpc_model_pkg;
       if (k.due_hi > due_hi) begin
         due_hi = k.due_hi;
         wider  = 1'b1;
+      end
+      if (k.mark_lo < mark_lo) begin
+        mark_lo = k.mark_lo;
+        wider   = 1'b1;
+      end
+      if (k.mark_hi > mark_hi) begin
+        mark_hi = k.mark_hi;
+        wider   = 1'b1;
       end
       if (k.recheck_by > recheck_by)
         recheck_by = k.recheck_by;
@@ -643,6 +766,8 @@ package lpc_model_pkg;
       k.t_last     = -4 * SWEEP;
       k.due_lo     = 0;
       k.due_hi     = 0;
+      k.mark_lo    = 0;
+      k.mark_hi    = 0;
       k.cmd_done   = 1'b0;
       k.cmd_word   = '0;
       k.recheck_by = 0;
@@ -694,7 +819,7 @@ package lpc_model_pkg;
         return 1'b1;
       foreach (cands[i])
         if (cands[i].owed.size() != 0 || cands[i].s.recheck ||
-            cands[i].s.timer_kind != TIMER_NONE)
+            cands[i].s.timer_kind != TIMER_NONE || cands[i].s.fail_mark)
           return 1'b1;
       return 1'b0;
     endfunction
@@ -706,7 +831,7 @@ package lpc_model_pkg;
         return 1'b0;
       foreach (cands[i])
         if (cands[i].owed.size() != 0 || cands[i].s.recheck ||
-            cands[i].s.timer_kind != TIMER_NONE ||
+            cands[i].s.timer_kind != TIMER_NONE || cands[i].s.fail_mark ||
             {cands[i].s.bridge, cands[i].s.selector} != {cands[0].s.bridge, cands[0].s.selector})
           return 1'b0;
       return 1'b1;
@@ -791,6 +916,7 @@ package lpc_model_pkg;
       longint   v_lo;
       longint   v_hi;
       bit       timer_running;
+      bit       marked;
       bit       cmd_seen;
       for (int j = k.next; j <= inputs.size(); j++) begin
         e        = '0;
@@ -820,20 +946,35 @@ package lpc_model_pkg;
         if (v_lo > v_hi)
           continue;
         timer_running = k.s.timer_kind != TIMER_NONE;
-        for (int x = 0; x < 2; x++) begin
-          if (x == 1 && !timer_running)
+        marked        = k.s.fail_mark;
+
+        // The visit may see the timer expired, and may count a tick boundary of the mark
+        for (int x = 0; x < 4; x++) begin
+          bit expire;
+          bit count;
+          expire = x[0];
+          count  = x[1];
+          if (expire && !timer_running)
             continue;
-          if (timer_running && x == 0 && v_lo > k.due_hi)
+          if (timer_running && !expire && v_lo > k.due_hi)
             continue;
-          if (timer_running && x == 1 && v_hi < k.due_lo)
+          if (timer_running && expire && v_hi < k.due_lo)
+            continue;
+          if (count && !marked)
+            continue;
+          if (marked && !count && v_lo > k.mark_hi)
+            continue;
+          if (marked && count && v_hi < k.mark_lo)
             continue;
           for (int r = 0; r < 2; r++) begin
             state_t   n;
             visit_t   v;
             candidate m;
+            longint   c_lo;
+            longint   c_hi;
             if (r == 1 && (!e.valid || (e.seen & ~e.level & k.s.level) == 0))
               continue;
-            evaluate(k.s, e, cmd, x == 1, r == 1, n, v);
+            evaluate(k.s, e, cmd, expire, count, r == 1, n, v);
             if (j == k.next && n == k.s && !v.send_aps && !v.write_map && !v.timer_start)
               continue;
             m = k.copy();
@@ -843,6 +984,17 @@ package lpc_model_pkg;
             if (v.timer_start)
               cfg.wheel.due_window(v.timer_kind, v.timer_setting, v_lo, v_hi, m.due_lo,
                                    m.due_hi);
+
+            // The visit that counts a boundary comes within a sweep of it
+            if (n.fail_mark && (!marked || count)) begin
+              c_lo = v_lo;
+              c_hi = v_hi;
+              if (count && k.mark_lo > c_lo)
+                c_lo = k.mark_lo;
+              if (count && k.mark_hi + SWEEP + 64 < c_hi)
+                c_hi = k.mark_hi + SWEEP + 64;
+              cfg.wheel.mark_window(c_lo, c_hi, m.mark_lo, m.mark_hi);
+            end
             if (n.recheck)
               m.recheck_by = v_hi + 2 * SWEEP + 64;
             if (v.send_aps) begin
@@ -927,6 +1079,11 @@ package lpc_model_pkg;
           ok  = 1'b0;
           why = $sformatf("timer (kind %0d) due by cycle %0d not acted on", k.s.timer_kind,
                           k.due_hi);
+        end
+        if (ok && k.s.fail_mark && now > k.mark_hi + SWEEP + 64) begin
+          ok  = 1'b0;
+          why = $sformatf("failure mark's tick boundary due by cycle %0d not counted",
+                          k.mark_hi);
         end
         if (ok && k.s.recheck && now > k.recheck_by) begin
           ok  = 1'b0;
@@ -1034,10 +1191,11 @@ package lpc_model_pkg;
         k = cands[i];
         if (!k.cmd_done)
           continue;
-        mask = ~PENDING_MASK;
+        mask = ~(PENDING_MASK | MARK_MASK);
         if (!k.cmd_word.enable)
           mask = DISABLED_MASK;
-        if (has_word && ((k.cmd_word ^ word) & mask) != 0) begin
+        if (has_word &&
+            (((k.cmd_word ^ word) & mask) != 0 || !mark_agrees(k.cmd_word, word))) begin
           expected = {expected, $sformatf(" %h", k.cmd_word)};
           continue;
         end

@@ -481,13 +481,15 @@ module lpc_tb;
   // restore may return both to working when its timer expires. The block's timer may expire
   // only a minute after it sent WTR (setting 1), so that a WTR ended early still fails.
   bit          hold_on[int];
+  bit          hold_block[int];
+  bit          hold_far[int];
   logic        hold_value[int];
   bit          hold_revert[int];
   string       hold_name[int];
   longint      wtr_sent[int];
 
   function automatic void far_check(int c);
-    if (!hold_on.exists(c) || !hold_on[c] || !far_state[c].enable)
+    if (!hold_on.exists(c) || !hold_on[c] || !hold_far[c] || !far_state[c].enable)
       return;
     if (far_state[c].selector != hold_value[c] ||
         (far_state[c].arch && far_state[c].bridge != hold_value[c]))
@@ -506,7 +508,7 @@ module lpc_tb;
   function automatic void near_check(int c, logic [31:0] aps, logic [31:0] previous);
     if (aps[31:28] == REQ_WTR && previous[31:28] != REQ_WTR)
       wtr_sent[c] = cyc;
-    if (!hold_on.exists(c) || !hold_on[c] || aps[16] == hold_value[c])
+    if (!hold_on.exists(c) || !hold_on[c] || !hold_block[c] || aps[16] == hold_value[c])
       return;
     if (hold_revert[c] && !aps[16] && previous[31:28] == REQ_WTR && previous[16] &&
         wtr_sent.exists(c) && cyc - wtr_sent[c] >= wtr_shortest(c)) begin
@@ -520,7 +522,7 @@ module lpc_tb;
   endfunction
 
   function automatic void far_visit(int c, bit aps_valid, logic [31:0] aps, command_t cmd,
-                                    bit expired = 1'b0);
+                                    bit expired = 1'b0, bit counted = 1'b0);
     event_t e;
     state_t n;
     visit_t v;
@@ -532,7 +534,7 @@ module lpc_tb;
       e.aps_valid = 1'b1;
       e.aps       = aps;
     end
-    evaluate_release(far_state[c], e, cmd, expired, 1'b0, far_release[c], n, v);
+    evaluate_release(far_state[c], e, cmd, expired, counted, 1'b0, far_release[c], n, v);
     far_state[c] = n;
     if (v.send_aps) begin
       far_history[c].push_back({v.aps[31:28], v.aps[16]});
@@ -555,13 +557,23 @@ module lpc_tb;
     far_inbox_aps.push_back(aps);
   endfunction
 
+  // Delays differ between connections, so every entry is looked at. One connection's delay
+  // only changes while none of its APS is in flight, which keeps its own order.
   function automatic void far_step();
-    while (far_inbox_due.size() != 0 && far_inbox_due[0] <= cyc) begin
+    int i;
+    i = 0;
+    while (i < far_inbox_due.size()) begin
       int          c;
       logic [31:0] aps;
-      c   = far_inbox_conn.pop_front();
-      aps = far_inbox_aps.pop_front();
-      void'(far_inbox_due.pop_front());
+      if (far_inbox_due[i] > cyc) begin
+        i++;
+        continue;
+      end
+      c   = far_inbox_conn[i];
+      aps = far_inbox_aps[i];
+      far_inbox_conn.delete(i);
+      far_inbox_aps.delete(i);
+      far_inbox_due.delete(i);
       if (!far_deaf[c])
         far_visit(c, 1'b1, aps, '0);
     end
@@ -1332,7 +1344,15 @@ module lpc_tb;
     conn_op(c, OP_PROVISION, {18'd0, value}, word);
   endtask
 
-  // Status read compared exactly with the model, pending bits included
+  // A string variable, because a conditional between string literals pads the shorter one
+  function automatic string set_text(bit value);
+    if (value)
+      return "set";
+    return "clear";
+  endfunction
+
+  // Status read compared exactly with the model, pending bits included. The failure mark is
+  // compared by meaning only (mark_agrees), because the layout of bits 63:58 is the block's.
   task automatic status_check_i(input int c);
     logic [63:0] word;
     state_t      expected;
@@ -1341,10 +1361,13 @@ module lpc_tb;
     if (trk[c].failed || trk[c].cands.size() != 1)
       return;
     expected = trk[c].state();
-    mask = expected.enable ? 64'hFFFF_FFFF_FFFF_FFFF : DISABLED_MASK;
+    mask = expected.enable ? ~MARK_MASK : DISABLED_MASK;
     if (((word ^ expected) & mask) != 0)
       fail($sformatf("connection %0d status %h, expected %h (differs in %h)", c, word, expected,
                      (word ^ expected) & mask));
+    if (!mark_agrees(expected, word))
+      fail($sformatf("connection %0d status %h: failure mark bits %b, expected the mark %s", c,
+                     word, word[63:58], set_text(expected.fail_mark)));
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -4295,7 +4318,7 @@ module lpc_tb;
     e.valid = 1'b1;
     e.level = flags;
     e.seen  = flags;
-    evaluate_release(far_state[c], e, cmd, 1'b0, 1'b0, far_release[c], n, v);
+    evaluate_release(far_state[c], e, cmd, 1'b0, 1'b0, 1'b0, far_release[c], n, v);
     far_state[c] = n;
     if (v.send_aps) begin
       far_history[c].push_back({v.aps[31:28], v.aps[16]});
@@ -4313,13 +4336,18 @@ module lpc_tb;
       fail($sformatf("connection %0d: far end has no wait-to-restore timer to expire", c));
       return;
     end
-    evaluate_release(far_state[c], '0, '0, 1'b1, 1'b0, far_release[c], n, v);
+    evaluate_release(far_state[c], '0, '0, 1'b1, 1'b0, 1'b0, far_release[c], n, v);
     if (hold_on.exists(c) && hold_on[c] && hold_revert[c] && hold_value[c] && !n.selector) begin
       hold_value[c] = 1'b0;
       note($sformatf("%s: connection %0d returns to working as the far end's wait-to-restore expires",
                      hold_name[c], c));
     end
     far_visit(c, 1'b0, '0, '0, 1'b1);
+  endfunction
+
+  // A tick boundary counted at the far end, whose failure mark the bench confirms by hand
+  function automatic void far_tick(int c);
+    far_visit(c, 1'b0, '0, '0, 1'b0, 1'b1);
   endfunction
 
   // Links between the ends; a restored link carries the last APS again
@@ -4339,6 +4367,8 @@ module lpc_tb;
   // Hold both ends' selectors from now on
   function automatic void hold(int c, string name, logic value, bit revert);
     hold_on[c]     = 1'b1;
+    hold_block[c]  = 1'b1;
+    hold_far[c]    = 1'b1;
     hold_name[c]   = name;
     hold_value[c]  = value;
     hold_revert[c] = revert;
@@ -4350,6 +4380,20 @@ module lpc_tb;
 
   function automatic void release_hold(int c);
     hold_on[c] = 1'b0;
+  endfunction
+
+  // Judge the block's APS against the hold or leave them out, the far end staying held
+  function automatic void hold_at_block(int c, bit on);
+    hold_block[c] = on;
+    if (on && aps_count[c] != 0 && aps_last[c][16] != hold_value[c])
+      fail($sformatf("%s: connection %0d last sent %s, held at %0d", hold_name[c], c,
+                     aps_text(aps_last[c]), hold_value[c]));
+  endfunction
+
+  // The same for the far end's visits, the block staying held
+  function automatic void hold_at_far(int c, bit on);
+    hold_far[c] = on;
+    far_check(c);
   endfunction
 
   task automatic expect_command(input int c, input logic [2:0] command, input string what);
@@ -4415,13 +4459,13 @@ module lpc_tb;
       string name;
       name = names[i];
       if (name.substr(0, 2) == "pf_" || name.substr(0, 1) == "o_" || name.substr(0, 1) == "x_")
-        attach_far(mc[name], name.substr(0, 5) == "o_rel_" ? RELEASE_1_1 : RELEASE_1_3);
+        attach_far(mc[name], name.substr(0, 5) == "o_rel_" ? RELEASE_1_1 : RELEASE_2_0);
       aps_history[mc[name]] = {};
     end
     configure_list(conns);
 
     // Repeat each far end's first APS, which reached a block end still disabled and of the
-    // other architecture and so set its type mismatch flag
+    // other architecture and so marked it with a type mismatch
     foreach (names[i])
       if (far_on.exists(mc[names[i]]))
         far_repeat(mc[names[i]]);
@@ -4610,6 +4654,14 @@ module lpc_tb;
   string       label_of[int];
   string       case_of[int];
   int          stories_left;
+  logic [2:0]  switch_command[int];
+  bit          switch_at_block[int];
+  int          switch_exit[int];
+  int          clear_order[int];
+  bit          race_at_block[int];
+  int          race_order[int];
+  int          latch_order[int];
+  int          exercise_offset[int];
   bit          cross_lead[string];
   bit          cross_far_first[string];
   int          cross_offset[string];
@@ -4631,11 +4683,21 @@ module lpc_tb;
                      aps_text(aps_last[c]), sent_text(first), sent_text(second)));
   endfunction
 
-  // APS that the block sent since the last mark
+  // APS that the block and the far end sent since the last mark
   int history_mark[int];
+  int far_history_mark[int];
 
   function automatic void mark(int c);
-    history_mark[c] = aps_history[c].size();
+    history_mark[c]     = aps_history[c].size();
+    far_history_mark[c] = far_history[c].size();
+  endfunction
+
+  function automatic string far_sent_since(int c);
+    string seen;
+    seen = "";
+    for (int i = far_history_mark[c]; i < far_history[c].size(); i++)
+      seen = {seen, " ", sent_text(far_history[c][i])};
+    return seen;
   endfunction
 
   function automatic string sent_since(int c);
@@ -4659,6 +4721,22 @@ module lpc_tb;
   function automatic void expect_quiet_since(int c, string what);
     if (sent_since(c) != "")
       fail($sformatf("%s: connection %0d sent%s since, expected nothing", what, c, sent_since(c)));
+  endfunction
+
+  function automatic void expect_far_quiet_since(int c, string what);
+    if (far_sent_since(c) != "")
+      fail($sformatf("%s: connection %0d far end sent%s since, expected nothing", what, c,
+                     far_sent_since(c)));
+  endfunction
+
+  function automatic void expect_far_sent_since(int c, logic [4:0] values[$], string what);
+    string wanted;
+    wanted = "";
+    foreach (values[i])
+      wanted = {wanted, " ", sent_text(values[i])};
+    if (far_sent_since(c) != wanted)
+      fail($sformatf("%s: connection %0d far end sent%s since, expected%s", what, c,
+                     far_sent_since(c), wanted));
   endfunction
 
   function automatic bit pair_dnr(int c);
@@ -4699,10 +4777,11 @@ module lpc_tb;
 
   task automatic enable_at(input int c, input bit at_block, input bit enable);
     logic [31:0] data;
-    data = config_data(enable, config_of[c][1], config_of[c][2], 0, 1);
+    data = {config_of[c][31:1], enable};
     if (at_block) begin
+      logic [63:0] word;
       config_of[c] = data;
-      configure(c, enable, data[1], data[2], 0, 1);
+      conn_op(c, OP_CONFIG, data, word);
     end else begin
       far_command(c, OP_CONFIG, data);
     end
@@ -4919,9 +4998,10 @@ module lpc_tb;
           bad = aps_word(REQ_DNR, protection_type(!config_of[c][1], 1'b0), 8'd1, 8'd1);
         else
           bad = aps_word(4'b0011, protection_type(config_of[c][1], 1'b0), 8'd1, 8'd1);
+        // The failing APS sets its flag at the third counted tick, a few sweeps later
         if (case_of[c] != "fop_none") begin
           send_message(c, near_flags[c], 1'b1, bad);
-          wait_cycles(XR);
+          wait_cycles(2 * XR);
         end
         expect_outcome(c, sent(REQ_NR, 1'b0), case_of[c]);
         operator_command(c, CMD_EXER);
@@ -4948,9 +5028,13 @@ module lpc_tb;
       // The same at the far end
       "fop_pm_far", "fop_none_far": begin
         fail_over(c, 1'b1);
-        if (case_of[c] == "fop_pm_far")
+        // The far end has no ticks of its own, so its three counted ticks are given here
+        if (case_of[c] == "fop_pm_far") begin
           far_visit(c, 1'b1, aps_word(REQ_DNR, protection_type(!config_of[c][1], 1'b0), 8'd1,
                                       8'd1), '0);
+          repeat (3)
+            far_tick(c);
+        end
         wait_cycles(XR);
         expect_far(c, REQ_NR, 1'b0, case_of[c]);
         far_command(c, OP_OPERATOR, CMD_EXER);
@@ -5157,7 +5241,7 @@ module lpc_tb;
         fail_over(c, 1'b0);
         send_message(c, near_flags[c], 1'b1,
                      aps_word(REQ_DNR, protection_type(!config_of[c][1], 1'b0), 8'd1, 8'd1));
-        wait_cycles(XR);
+        wait_cycles(2 * XR);
         expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
         expect_far(c, REQ_DNR, 1'b1, label_of[c]);
         if (far_state[c].selector != 1'b1)
@@ -5224,21 +5308,167 @@ module lpc_tb;
         expect_far(c, REQ_NR, 1'b0, label_of[c]);
       end
 
-      // A revertive block end follows a non-revertive far end in DNR and exercises. The rules
-      // move both ends to working here, which is the outcome checked, so that the case fails
-      // as soon as the rules or the block change it. Clearing the exercise leaves both there.
+      // A revertive block end follows a non-revertive far end in DNR and exercises. The
+      // exercise takes signal 1 from the far DNR and keeps it from the far RR with signal 1
+      // that answers it, so both ends stay on protection (R20-3). At the Clear that RR ranks
+      // as DNR, so the block answers NR 1 and never selects working, and the far end rests in
+      // DNR from its RR.
       "model_mixed_modes": begin
         fail_over(c, 1'b0);
         expect_pair(c, 1'b1, label_of[c]);
+        hold(c, label_of[c], 1'b1, 1'b0);
         operator_command(c, CMD_EXER);
         wait_cycles(XR);
-        expect_pair(c, 1'b0, label_of[c]);
-        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
-        expect_far(c, REQ_RR, 1'b0, label_of[c]);
-        note($sformatf("%s: connection %0d exercise moved both ends to working", label_of[c], c));
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        expect_far(c, REQ_RR, 1'b1, label_of[c]);
+        mark(c);
         operator_command(c, CMD_CLEAR);
         wait_cycles(XR);
-        expect_pair(c, 1'b0, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+        expect_far_sent_since(c, '{sent(REQ_DNR, 1'b1)}, label_of[c]);
+      end
+
+      // The same settings the other way round: the block leads in DNR and the revertive far
+      // end exercises. At the far end's Clear the block's RR 1 ranks as DNR, so the far end
+      // answers NR 1 and stays on protection.
+      "mixed_modes_far": begin
+        fail_over(c, 1'b1);
+        expect_pair(c, 1'b1, label_of[c]);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        far_command(c, OP_OPERATOR, CMD_EXER);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_RR, 1'b1), label_of[c]);
+        expect_far(c, REQ_EXER, 1'b1, label_of[c]);
+        mark(c);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_DNR, 1'b1)}, label_of[c]);
+        expect_far_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+      end
+
+      // The same pair with the block's exercise written again at an offset from the NR 1 of
+      // its Clear, while that NR 1 and the far DNR that answers it are in flight (R20-3). The
+      // far RR with signal 1 ranks as DNR at the Clear and gives the new exercise signal 1,
+      // so both ends stay held on protection throughout.
+      "r20_3": begin
+        fail_over(c, 1'b0);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        expect_far(c, REQ_RR, 1'b1, label_of[c]);
+        mark(c);
+        operator_command(c, CMD_CLEAR);
+        wait_sent(c, sent(REQ_NR, 1'b1), 2 * SWEEP);
+        wait_cycles(exercise_offset[c]);
+        operator_command(c, CMD_EXER);
+        wait_sent(c, sent(REQ_EXER, 1'b1), 3 * SWEEP);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        expect_far(c, REQ_RR, 1'b1, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b1), sent(REQ_EXER, 1'b1)}, label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(2 * XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+      end
+
+      // A far RR with signal 1 sets the exercise signal only from a non-revertive far end
+      // (R20-3). The far end is muted, and its APS are written here with either R bit.
+      "r20_3_rr_rev": begin
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, protection_type(config_of[c][1], 1'b1),
+                                               8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, protection_type(config_of[c][1], 1'b0),
+                                               8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, protection_type(config_of[c][1], 1'b1),
+                                               8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+      end
+
+      // FS or MS-P cleared at the end that holds it (R20-1). A revertive pair returns to
+      // working at once without WTR. A non-revertive pair rests in DNR on protection, the end
+      // that followed with NR 1 taking DNR from it when the other end's DNR arrives. A Clear
+      // at that end ends its own DNR, and it follows on protection with NR 1. A second Clear
+      // at the holding end or MS-W at either end returns the pair to working.
+      "r20_1": begin
+        command_at(c, switch_at_block[c], switch_command[c]);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        if (switch_at_block[c]) begin
+          expect_outcome(c, sent(switch_command[c] == CMD_FS ? REQ_FS : REQ_MS, 1'b1),
+                         label_of[c]);
+          expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        end else begin
+          expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+          expect_far(c, switch_command[c] == CMD_FS ? REQ_FS : REQ_MS, 1'b1, label_of[c]);
+        end
+        mark(c);
+        if (config_of[c][2]) begin
+          command_at(c, switch_at_block[c], CMD_CLEAR);
+          wait_cycles(XR);
+          hold(c, label_of[c], 1'b0, 1'b0);
+          expect_pair(c, 1'b0, label_of[c]);
+          expect_sent_since(c, '{sent(REQ_NR, 1'b0)}, label_of[c]);
+          if (far_sent_since(c) != " NR 0")
+            fail($sformatf("%s: connection %0d far end sent%s since the Clear, expected NR 0",
+                           label_of[c], c, far_sent_since(c)));
+        end else begin
+          hold(c, label_of[c], 1'b1, 1'b0);
+          command_at(c, switch_at_block[c], CMD_CLEAR);
+          wait_cycles(XR);
+          expect_pair(c, 1'b1, label_of[c]);
+          expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+          expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+          mark(c);
+          command_at(c, !switch_at_block[c], CMD_CLEAR);
+          wait_cycles(XR);
+          expect_pair(c, 1'b1, label_of[c]);
+          if (switch_at_block[c]) begin
+            expect_quiet_since(c, label_of[c]);
+            expect_far_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+          end else begin
+            expect_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+            expect_far_quiet_since(c, label_of[c]);
+          end
+          release_hold(c);
+          case (switch_exit[c])
+            0:       command_at(c, switch_at_block[c], CMD_CLEAR);
+            1:       command_at(c, 1'b1, CMD_MSW);
+            default: command_at(c, 1'b0, CMD_MSW);
+          endcase
+          wait_cycles(XR);
+          hold(c, label_of[c], 1'b0, 1'b0);
+          expect_pair(c, 1'b0, label_of[c]);
+          if (switch_exit[c] != 0) begin
+            expect_outcome(c, sent(switch_exit[c] == 1 ? REQ_MS : REQ_NR, 1'b0), label_of[c]);
+            expect_far(c, switch_exit[c] == 1 ? REQ_NR : REQ_MS, 1'b0, label_of[c]);
+            command_at(c, switch_exit[c] == 1, CMD_CLEAR);
+            wait_cycles(XR);
+            expect_pair(c, 1'b0, label_of[c]);
+          end
+        end
         expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
         expect_far(c, REQ_NR, 1'b0, label_of[c]);
       end
@@ -5317,6 +5547,305 @@ module lpc_tb;
         wait_cycles(XR);
       end
 
+      // Forced or manual switch at both ends of a non-revertive pair, cleared at both ends
+      // with each end's APS in flight to the other: the block first, the far end first, or
+      // both at once. The block's APS takes 2,000 cycles to the far end. A far end that
+      // clears first or at once is muted until the block has applied its Clear, so that its
+      // NR 1 arrives after it. Each end answers the stale far switch with NR 1 and takes DNR
+      // from it, so the pair rests in DNR on protection. A Clear at both ends then returns it
+      // to working.
+      "keep": begin
+        command_at(c, 1'b1, switch_command[c]);
+        wait_cycles(XR);
+        command_at(c, 1'b0, switch_command[c]);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(switch_command[c] == CMD_FS ? REQ_FS : REQ_MS, 1'b1), label_of[c]);
+        expect_far(c, switch_command[c] == CMD_FS ? REQ_FS : REQ_MS, 1'b1, label_of[c]);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        far_delay[c] = XR / 2;
+        mark(c);
+        case (clear_order[c])
+          0: begin
+            operator_command(c, CMD_CLEAR);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+          end
+          1: begin
+            far_link(c, 1'b0, 1'b1);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+            wait_cycles(SWEEP);
+            operator_command(c, CMD_CLEAR);
+            far_link(c, 1'b1, 1'b1);
+          end
+          default: begin
+            far_link(c, 1'b0, 1'b1);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+            operator_command(c, CMD_CLEAR);
+            far_link(c, 1'b1, 1'b1);
+          end
+        endcase
+        wait_cycles(2 * XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b1), sent(REQ_DNR, 1'b1)}, label_of[c]);
+        expect_far_sent_since(c, '{sent(REQ_NR, 1'b1), sent(REQ_DNR, 1'b1)}, label_of[c]);
+        far_delay[c] = 0;
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        release_hold(c);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        wait_cycles(XR);
+        hold(c, label_of[c], 1'b0, 1'b0);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+      end
+
+      // A follower that takes DNR from its NR 1 against a far FS or MS-P, with the far APS
+      // written here. Neither a far SF nor a revertive setting gives that DNR.
+      "keep_written": begin
+        logic [3:0] own;
+        own = protection_type(config_of[c][1], 1'b0);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_FS, own, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, own, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_MS, own, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_DNR, own, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, own, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_SF, own, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, own, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        mode_at(c, 1'b1, 1'b1);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_FS, own, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, own, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+      end
+
+      // A non-revertive pair in DNR on protection, a Clear at the end A that leads and an
+      // exercise at the end B that follows. Where B's EXER 1 reaches A before the Clear,
+      // nothing moves. Where A's NR 0 reaches B before the exercise, both ends go to working
+      // with the Clear and the exercise takes 0. Where both are in flight, in either order,
+      // B keeps EXER 1 from its own DNR, and A selects working from its Clear until B's
+      // EXER 1 reaches it and it answers RR 1. Once B's exercise is cleared, the pair rests
+      // in DNR on protection in every order but the second.
+      "race": begin
+        bit a_block;
+        a_block = race_at_block[c];
+        fail_over(c, a_block);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(a_block ? REQ_DNR : REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, a_block ? REQ_NR : REQ_DNR, 1'b1, label_of[c]);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        case (race_order[c])
+          0: begin
+            command_at(c, !a_block, CMD_EXER);
+            wait_cycles(XR);
+            expect_outcome(c, sent(a_block ? REQ_RR : REQ_EXER, 1'b1), label_of[c]);
+            expect_far(c, a_block ? REQ_EXER : REQ_RR, 1'b1, label_of[c]);
+            mark(c);
+            command_at(c, a_block, CMD_CLEAR);
+            wait_cycles(XR);
+            expect_quiet_since(c, label_of[c]);
+            expect_far_quiet_since(c, label_of[c]);
+          end
+          1: begin
+            release_hold(c);
+            command_at(c, a_block, CMD_CLEAR);
+            wait_cycles(XR);
+            hold(c, label_of[c], 1'b0, 1'b0);
+            expect_pair(c, 1'b0, label_of[c]);
+            mark(c);
+            command_at(c, !a_block, CMD_EXER);
+            wait_cycles(XR);
+            expect_outcome(c, sent(a_block ? REQ_RR : REQ_EXER, 1'b0), label_of[c]);
+            expect_far(c, a_block ? REQ_EXER : REQ_RR, 1'b0, label_of[c]);
+          end
+          default: begin
+            far_delay[c] = XR / 2;
+            mark(c);
+            if (a_block)
+              hold_at_block(c, 1'b0);
+            else
+              hold_at_far(c, 1'b0);
+            if (race_order[c] == 2 && a_block) begin
+              operator_command(c, CMD_CLEAR);
+              far_command(c, OP_OPERATOR, CMD_EXER);
+            end else if (race_order[c] == 2) begin
+              far_link(c, 1'b0, 1'b1);
+              far_command(c, OP_OPERATOR, CMD_CLEAR);
+              operator_command(c, CMD_EXER);
+              far_link(c, 1'b1, 1'b1);
+            end else if (a_block) begin
+              far_link(c, 1'b0, 1'b1);
+              far_command(c, OP_OPERATOR, CMD_EXER);
+              operator_command(c, CMD_CLEAR);
+              far_link(c, 1'b1, 1'b1);
+            end else begin
+              operator_command(c, CMD_EXER);
+              far_command(c, OP_OPERATOR, CMD_CLEAR);
+            end
+            wait_cycles(2 * XR);
+            if (a_block) begin
+              hold_at_block(c, 1'b1);
+              expect_sent_since(c, '{sent(REQ_NR, 1'b0), sent(REQ_RR, 1'b1)}, label_of[c]);
+              expect_far_sent_since(c, '{sent(REQ_EXER, 1'b1)}, label_of[c]);
+            end else begin
+              hold_at_far(c, 1'b1);
+              expect_sent_since(c, '{sent(REQ_EXER, 1'b1)}, label_of[c]);
+              expect_far_sent_since(c, '{sent(REQ_NR, 1'b0), sent(REQ_RR, 1'b1)}, label_of[c]);
+            end
+            note($sformatf("%s: connection %0d end A selected working between its Clear and B's EXER 1",
+                           label_of[c], c));
+            far_delay[c] = 0;
+          end
+        endcase
+        command_at(c, !a_block, CMD_CLEAR);
+        wait_cycles(XR);
+        if (race_order[c] == 1) begin
+          expect_pair(c, 1'b0, label_of[c]);
+          expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+          expect_far(c, REQ_NR, 1'b0, label_of[c]);
+        end else begin
+          expect_pair(c, 1'b1, label_of[c]);
+          expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+          expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        end
+      end
+
+      // A revertive block end exercising with EXER 1 against a non-revertive far end in DNR,
+      // whose Clear sends NR 0 with the block's EXER 1 in flight, in either order, or comes
+      // after its RR 1 and changes nothing. The block keeps EXER 1 while the far end stays
+      // non-revertive and active, so it never selects working. Its Clear then answers the
+      // far RR 1 with NR 1, and the pair rests on protection with the far end in DNR.
+      "latch": begin
+        fail_over(c, 1'b0);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        mark(c);
+        case (latch_order[c])
+          0: begin
+            far_delay[c] = XR / 2;
+            hold_at_far(c, 1'b0);
+            far_link(c, 1'b0, 1'b1);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+            operator_command(c, CMD_EXER);
+            far_link(c, 1'b1, 1'b1);
+          end
+          1: begin
+            far_delay[c] = XR / 2;
+            hold_at_far(c, 1'b0);
+            operator_command(c, CMD_EXER);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+          end
+          default: begin
+            operator_command(c, CMD_EXER);
+            wait_cycles(XR);
+            expect_far(c, REQ_RR, 1'b1, label_of[c]);
+            far_command(c, OP_OPERATOR, CMD_CLEAR);
+          end
+        endcase
+        wait_cycles(2 * XR);
+        hold_at_far(c, 1'b1);
+        far_delay[c] = 0;
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        expect_far(c, REQ_RR, 1'b1, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_EXER, 1'b1)}, label_of[c]);
+        if (latch_order[c] < 2)
+          expect_far_sent_since(c, '{sent(REQ_NR, 1'b0), sent(REQ_RR, 1'b1)}, label_of[c]);
+        else
+          expect_far_sent_since(c, '{sent(REQ_RR, 1'b1)}, label_of[c]);
+        mark(c);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+      end
+
+      // The exercise signal of a revertive block end against far APS written here: kept from
+      // its last EXER 1 against a non-revertive far NR 0, lost against a revertive one
+      "latch_written": begin
+        logic [3:0] steady;
+        logic [3:0] revertive;
+        steady    = protection_type(config_of[c][1], 1'b0);
+        revertive = protection_type(config_of[c][1], 1'b1);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_DNR, steady, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, steady, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, revertive, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, steady, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_DNR, revertive, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, steady, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+      end
+
+      // A far RR with signal 1 ranks as DNR only from a non-revertive far end, and the block
+      // then answers NR 1. The status read checks the top request, which holds the far RR.
+      "rank_written": begin
+        logic [3:0] steady;
+        logic [3:0] revertive;
+        steady    = protection_type(config_of[c][1], 1'b0);
+        revertive = protection_type(config_of[c][1], 1'b1);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, steady, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        status_check(c);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, revertive, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, steady, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_RR, steady, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        status_check(c);
+      end
+
       default: begin
         if (!cross_offset.exists(label_of[c])) begin
           fail($sformatf("no exercise case named %s", label_of[c]));
@@ -5353,12 +5882,28 @@ module lpc_tb;
       return 1;
     if (name == "model_join_1p1")
       return 2;
+    if (name.len() > 6 && name.substr(0, 5) == "r20_3_")
+      return 5;
+    if (name.len() > 6 && name.substr(0, 5) == "r20_1_")
+      return 4;
+    if (name.len() > 5 && (name.substr(0, 4) == "keep_" || name.substr(0, 4) == "race_") &&
+        !ends_with(name, "written") && !ends_with(name, "written_1p1"))
+      return 4;
+    if (name.len() > 6 && name.substr(0, 5) == "latch_" && !ends_with(name, "written") &&
+        !ends_with(name, "written_1p1"))
+      return 4;
     return 3;
+  endfunction
+
+  function automatic bit ends_with(string text, string tail);
+    return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
   task automatic test_exercise();
     string names[$];
     string timed[$];
+    string switch_cases[$];
+    string follow_cases[$];
     int    conns[$];
     bring_up();
     rd_mode  = READ_SEQ;
@@ -5379,7 +5924,42 @@ module lpc_tb;
               "model_fop_clear", "model_mode_back", "model_fs_exer_1p1", "model_fs_exer_far_1p1",
               "model_against_1_2", "model_against_1_2_1p1", "model_against_1_1",
               "model_against_1_1_1p1", "enable_lead", "enable_lead_1p1", "model_join",
-              "model_join_1p1"};
+              "model_join_1p1", "r20_3_rr_rev"};
+
+    // Forced or manual switch cleared at the end that holds it: the command, the holding end,
+    // and for a non-revertive pair the way out of DNR (a second Clear at the holding end, or
+    // MS-W at the block or the far end)
+    switch_cases = '{"r20_1_fs_near_clear", "r20_1_fs_far_clear", "r20_1_msp_near_clear",
+                     "r20_1_msp_far_clear", "r20_1_fs_near_clear_1p1", "r20_1_fs_far_clear_1p1",
+                     "r20_1_msp_near_clear_1p1", "r20_1_msp_far_clear_1p1",
+                     "r20_1_fs_near_msw_near", "r20_1_fs_near_msw_far", "r20_1_fs_far_msw_near",
+                     "r20_1_fs_far_msw_far", "r20_1_msp_near_msw_near", "r20_1_msp_near_msw_far",
+                     "r20_1_msp_far_msw_near", "r20_1_msp_far_msw_far", "r20_1_rev_fs_near",
+                     "r20_1_rev_fs_far", "r20_1_rev_msp_near", "r20_1_rev_msp_far",
+                     "r20_1_rev_fs_near_1p1", "r20_1_rev_msp_far_1p1"};
+    foreach (switch_cases[i])
+      names.push_back(switch_cases[i]);
+
+    // Exercise written again at an offset from the NR 1 of the block's Clear, which takes
+    // 2,048 cycles to reach the far end
+    for (int k = 0; k < 4; k++)
+      names.push_back($sformatf("r20_3_%0d", 512 * k));
+
+    // Switches at both ends cleared in flight, a Clear in DNR against an exercise, and the
+    // exercise signal and far RR ranking of ends with different revertive settings
+    follow_cases = '{"keep_fs_near_first", "keep_fs_far_first", "keep_fs_one",
+                     "keep_msp_near_first", "keep_msp_far_first", "keep_msp_one",
+                     "keep_fs_near_first_1p1", "keep_fs_far_first_1p1", "keep_fs_one_1p1",
+                     "keep_msp_near_first_1p1", "keep_msp_far_first_1p1", "keep_msp_one_1p1",
+                     "keep_written", "keep_written_1p1",
+                     "race_near_exercise_seen", "race_near_clear_seen", "race_near_clear_first",
+                     "race_near_exercise_first", "race_far_exercise_seen", "race_far_clear_seen",
+                     "race_far_clear_first", "race_far_exercise_first",
+                     "race_near_clear_first_1p1", "race_far_exercise_first_1p1",
+                     "model_mixed_modes_1p1", "mixed_modes_far", "mixed_modes_far_1p1",
+                     "latch_clear_first", "latch_exercise_first", "latch_clear_after",
+                     "latch_clear_first_1p1", "latch_written", "latch_written_1p1",
+                     "rank_written", "rank_written_1p1"};
 
     // Crossing exercises in a DNR pair led by either end: the block's command first with the
     // far end's at an offset from the block's EXER, which takes 512 cycles to reach the far
@@ -5403,6 +5983,8 @@ module lpc_tb;
         end
     foreach (timed[i])
       names.push_back(timed[i]);
+    foreach (follow_cases[i])
+      names.push_back(follow_cases[i]);
     foreach (names[i]) begin
       string name;
       string base;
@@ -5415,10 +5997,47 @@ module lpc_tb;
                      base == "enable_rev" || base == "wtr_clear" || base == "model_mixed_modes" ||
                      base == "model_fs_exer" || base == "model_fs_exer_far" ||
                      base == "model_against_1_2" ||
-                     (base.len() >= 8 && base.substr(0, 7) == "wtr_exer");
+                     (base.len() >= 8 && base.substr(0, 7) == "wtr_exer") ||
+                     (base.len() > 6 && base.substr(0, 5) == "latch_") ||
+                     (base.len() > 6 && base.substr(0, 5) == "r20_3_") ||
+                     (base.len() > 10 && base.substr(0, 9) == "r20_1_rev_");
       xc[name] = connection_at(20 + 3 * i, i % LANES);
       label_of[xc[name]] = name;
       case_of[xc[name]]  = base;
+      if (base.len() > 6 && base.substr(0, 5) == "r20_1_") begin
+        string rest;
+        rest = base.substr(6, base.len() - 1);
+        if (rest.substr(0, 3) == "rev_")
+          rest = rest.substr(4, rest.len() - 1);
+        case_of[xc[name]]         = "r20_1";
+        switch_command[xc[name]]  = rest.substr(0, 2) == "fs_" ? CMD_FS : CMD_MS;
+        rest = rest.substr(rest.substr(0, 2) == "fs_" ? 3 : 4, rest.len() - 1);
+        switch_at_block[xc[name]] = rest.substr(0, 3) == "near";
+        switch_exit[xc[name]]     = ends_with(rest, "msw_near") ? 1 :
+                                    ends_with(rest, "msw_far") ? 2 : 0;
+      end
+      if (base.len() > 6 && base.substr(0, 5) == "r20_3_" && base != "r20_3_rr_rev") begin
+        case_of[xc[name]]         = "r20_3";
+        exercise_offset[xc[name]] = base.substr(6, base.len() - 1).atoi();
+      end
+      if (base.len() > 5 && base.substr(0, 4) == "keep_" && base != "keep_written") begin
+        case_of[xc[name]]        = "keep";
+        switch_command[xc[name]] = base.substr(5, 6) == "fs" ? CMD_FS : CMD_MS;
+        clear_order[xc[name]]    = ends_with(base, "near_first") ? 0 :
+                                   ends_with(base, "far_first") ? 1 : 2;
+      end
+      if (base.len() > 5 && base.substr(0, 4) == "race_") begin
+        case_of[xc[name]]       = "race";
+        race_at_block[xc[name]] = base.substr(5, 8) == "near";
+        race_order[xc[name]]    = ends_with(base, "exercise_seen") ? 0 :
+                                  ends_with(base, "clear_seen") ? 1 :
+                                  ends_with(base, "clear_first") ? 2 : 3;
+      end
+      if (base.len() > 6 && base.substr(0, 5) == "latch_" && base != "latch_written") begin
+        case_of[xc[name]]     = "latch";
+        latch_order[xc[name]] = ends_with(base, "clear_first") ? 0 :
+                                ends_with(base, "exercise_first") ? 1 : 2;
+      end
       conns.push_back(xc[name]);
       config_of[xc[name]] = config_data(1'b1, !one_plus_one, revertive, 0, base == "wtr_clear" ? 3 : 1);
     end
@@ -5431,7 +6050,9 @@ module lpc_tb;
       case (case_of[c])
         "model_against_1_2": attach_far(c, RELEASE_1_2);
         "model_against_1_1": attach_far(c, RELEASE_1_1);
-        default:             attach_far(c, RELEASE_1_3, names[i] == "fop_none");
+        default:             attach_far(c, RELEASE_2_0, names[i] == "fop_none" ||
+                                                    names[i] == "r20_3_rr_rev" ||
+                                                    ends_with(case_of[c], "written"));
       endcase
       if (names[i] == "fop_none_far")
         far_link(c, 1'b1, 1'b0);
@@ -5439,8 +6060,12 @@ module lpc_tb;
         far_delay[c] = cross_far_first[names[i]] ? 256 : 512;
       if (names[i] == "m3_2_flight")
         far_delay[c] = 512;
-      if (names[i] == "model_mixed_modes")
-        far_command(c, OP_CONFIG, config_data(1'b1, 1'b1, 1'b0, 0, 1));
+      if (case_of[c] == "model_mixed_modes" || case_of[c] == "r20_3" || case_of[c] == "latch")
+        far_command(c, OP_CONFIG, config_data(1'b1, config_of[c][1], 1'b0, 0, 1));
+      if (case_of[c] == "mixed_modes_far")
+        far_command(c, OP_CONFIG, config_data(1'b1, config_of[c][1], 1'b1, 0, 1));
+      if (case_of[c] == "r20_3")
+        far_delay[c] = 2048;
       aps_history[c] = {};
     end
     configure_list(conns);
@@ -5453,7 +6078,7 @@ module lpc_tb;
     // case side by side. The timed crossings and the joins run with no other ring access, so
     // that nothing delays the block's command. Stories start from one place only, because the
     // simulator expands a task at each call and the story is large.
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       case (phase)
         0: note("crossings with the far end's exercise first");
         1: begin
@@ -5466,6 +6091,8 @@ module lpc_tb;
           note("exercises joined at one visit");
         end
         3: note("cases side by side");
+        4: note("forced and manual switches cleared, and Clears and exercises in flight, side by side");
+        5: note("exercises between revertive and non-revertive ends");
         default: ;
       endcase
       stories_left = 0;
@@ -5475,6 +6102,465 @@ module lpc_tb;
       while (stories_left != 0)
         @(posedge clk);
     end
+
+    final_check(conns, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // acceptance: failing APS confirmed in time, and disable and enable in mid-traffic, against
+  // far ends that run the block's rules
+  // ---------------------------------------------------------------------------------------
+
+  // A tick of 4,096 cycles keeps one count a tick and leaves room for a status read between
+  // boundaries
+  localparam int ACCEPT_TICK = 4096;
+
+  // Ways for an APS to fail acceptance
+  localparam int BAD_CODE   = 0;
+  localparam int BAD_SIGNAL = 1;
+  localparam int BAD_TYPE   = 2;
+  localparam int BAD_BOTH   = 3;
+
+  localparam longint ANY_TIME = 64'h7FFF_FFFF_FFFF;
+
+  int first_bad[int];
+  int second_bad[int];
+
+  // The far end's DNR with signal 1, spoilt
+  function automatic logic [31:0] bad_aps(int c, int kind);
+    logic [3:0] own;
+    logic [3:0] other;
+    own   = protection_type(config_of[c][1], 1'b0);
+    other = protection_type(!config_of[c][1], 1'b0);
+    case (kind)
+      BAD_CODE:   return aps_word(4'b0011, own, 8'd1, 8'd1);
+      BAD_SIGNAL: return aps_word(REQ_DNR, own, 8'd2, 8'd1);
+      BAD_TYPE:   return aps_word(REQ_DNR, other, 8'd1, 8'd1);
+      default:    return aps_word(4'b0011, other, 8'd1, 8'd1);
+    endcase
+  endfunction
+
+  function automatic bit bad_pm(int kind);
+    return kind == BAD_TYPE || kind == BAD_BOTH;
+  endfunction
+
+  function automatic bit bad_inv(int kind);
+    return kind != BAD_TYPE;
+  endfunction
+
+  function automatic longint boundary_after(longint t, int count);
+    return wheel_model::nth_after(t, count, settings.wheel.period, settings.wheel.phase);
+  endfunction
+
+  // Earliest and latest cycle at which the flags of a mark can change the block's APS. The
+  // mark's visit follows the failing APS within a sweep, and the flags are set at the third
+  // tick boundary that the connection counts after that visit.
+  function automatic longint confirm_earliest(longint arrival);
+    return boundary_after(arrival, 3) - settings.wheel.err;
+  endfunction
+
+  function automatic longint confirm_latest(longint arrival);
+    return boundary_after(arrival + SWEEP + 64, 3) + settings.wheel.err + SWEEP + 200;
+  endfunction
+
+  task automatic wait_until(input longint t);
+    while (cyc < t)
+      @(posedge clk);
+  endtask
+
+  // Send a far APS at the block and wait until the block has taken it
+  task automatic send_taken(input int c, input logic [31:0] aps, output longint taken);
+    longint since;
+    since = cyc;
+    send_message(c, near_flags[c], 1'b1, aps);
+    while (rx_tail_cycle[c] < since)
+      @(posedge clk);
+    taken = rx_tail_cycle[c];
+  endtask
+
+  // The block's APS after the far end dropped out came within the confirmation window
+  function automatic void expect_confirmed(int c, longint arrival, string what);
+    if (aps_cycle[c] < confirm_earliest(arrival) || aps_cycle[c] > confirm_latest(arrival))
+      fail($sformatf("%s: connection %0d dropped the far end %0d cycles after the failing APS, expected %0d to %0d",
+                     what, c, aps_cycle[c] - arrival, confirm_earliest(arrival) - arrival,
+                     confirm_latest(arrival) - arrival));
+    else
+      note($sformatf("%s: connection %0d dropped the far end %0d cycles after the failing APS",
+                     what, c, aps_cycle[c] - arrival));
+  endfunction
+
+  // Flags and failure mark in a status word; a mark of -1 is not judged
+  task automatic expect_flags(input int c, input bit pm, input bit inv, input int marked,
+                              input longint deadline, input string what);
+    logic [63:0] word;
+    conn_op(c, OP_STATUS, '0, word);
+    if (cyc > deadline)
+      fail($sformatf("%s: connection %0d status read done at cycle %0d, after %0d", what, c,
+                     cyc, deadline));
+    if (word[50] != pm || word[51] != inv)
+      fail($sformatf("%s: connection %0d status %h with fop_pm %0d fop_inv %0d, expected %0d %0d",
+                     what, c, word, word[50], word[51], pm, inv));
+    if (marked >= 0 && (word[63:58] != 6'd0) != (marked == 1))
+      fail($sformatf("%s: connection %0d status %h with failure mark bits %b, expected the mark %s",
+                     what, c, word, word[63:58], set_text(marked == 1)));
+  endtask
+
+  // A disabled connection: nothing sent since the mark, working in the map, and a state word
+  // that holds NR 0, no effective defect and no timer. With marked 0 or 1 the word also holds
+  // no flag, and the failure mark clear or set.
+  task automatic expect_disabled(input int c, input int marked, input string what);
+    logic [63:0] word;
+    longint      start;
+    start = cyc;
+    conn_op(c, OP_STATUS, '0, word);
+
+    // Give the map entry the time of a swap and a read of the whole bank
+    while (last_word[c / 8][16 * (c % 8) +: 2] != 2'b00 && cyc < start + MAP_SETTLE)
+      @(posedge clk);
+    if (last_word[c / 8][16 * (c % 8) +: 2] != 2'b00)
+      fail($sformatf("%s: connection %0d disabled with map bridge/selector %b, expected 00", what,
+                     c, last_word[c / 8][16 * (c % 8) +: 2]));
+    expect_quiet_since(c, what);
+    if (word[0] || word[31:30] != 2'b00 || word[35:32] != REQ_NR || word[29] ||
+        word[24:21] != 4'd0 || word[54:53] != TIMER_NONE)
+      fail($sformatf("%s: connection %0d disabled with status %h, expected NR 0 on working with no effective defect and no timer",
+                     what, c, word));
+    if (marked >= 0 && (word[51:50] != 2'b00 || (word[63:58] != 6'd0) != (marked == 1)))
+      fail($sformatf("%s: connection %0d disabled with status %h, expected no flag and the failure mark %s",
+                     what, c, word, set_text(marked == 1)));
+  endtask
+
+  task automatic expect_timer(input int c, input logic [1:0] kind, input string what);
+    logic [63:0] word;
+    conn_op(c, OP_STATUS, '0, word);
+    if (word[54:53] != kind)
+      fail($sformatf("%s: connection %0d timer kind %0d, expected %0d", what, c, word[54:53], kind));
+  endtask
+
+  task automatic acceptance_story(input int c);
+    longint arrival;
+    longint second;
+    longint start;
+    case (case_of[c])
+
+      // One failing APS and the far end's APS again: nothing moves, no flag, mark cleared
+      // (R20-2, R4-5)
+      "once_code", "once_type": begin
+        fail_over(c, 1'b0);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        send_taken(c, bad_aps(c, first_bad[c]), arrival);
+        expect_flags(c, 1'b0, 1'b0, 1, confirm_earliest(arrival), label_of[c]);
+        far_repeat(c);
+        wait_until(confirm_latest(arrival) + SWEEP);
+        expect_flags(c, 1'b0, 1'b0, 0, ANY_TIME, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+      end
+
+      // A failing APS sent again a tick later, with the same or other reasons. The count goes
+      // on, the far end drops out at the third counted tick with the flags of the latest
+      // reasons, and from then on each failing APS sets its own flags at once (R20-2, R4-5,
+      // R20-6).
+      "steady_code", "steady_signal", "steady_type", "pm_then_inv", "inv_then_pm",
+      "both_reasons": begin
+        fail_over(c, 1'b0);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        send_taken(c, bad_aps(c, first_bad[c]), arrival);
+        wait_cycles(ACCEPT_TICK);
+        send_taken(c, bad_aps(c, second_bad[c]), second);
+        expect_flags(c, 1'b0, 1'b0, 1, confirm_earliest(arrival), label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        wait_until(confirm_earliest(arrival));
+        release_hold(c);
+        wait_sent(c, sent(REQ_NR, 1'b0), confirm_latest(arrival) - cyc + SWEEP);
+        expect_confirmed(c, arrival, label_of[c]);
+        expect_flags(c, bad_pm(second_bad[c]), bad_inv(second_bad[c]), -1, ANY_TIME, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        if (far_state[c].selector != 1'b1)
+          fail($sformatf("%s: connection %0d far end left protection", label_of[c], c));
+        send_taken(c, bad_aps(c, first_bad[c]), second);
+        expect_flags(c, bad_pm(first_bad[c]), bad_inv(first_bad[c]), -1, ANY_TIME, label_of[c]);
+        far_repeat(c);
+        wait_cycles(XR);
+        expect_flags(c, 1'b0, 1'b0, 0, ANY_TIME, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+      end
+
+      // An accepted APS between two failing ones: the count starts again at the second
+      // (R20-2, R4-5)
+      "valid_between": begin
+        fail_over(c, 1'b0);
+        hold(c, label_of[c], 1'b1, 1'b0);
+        send_taken(c, bad_aps(c, BAD_CODE), arrival);
+        wait_cycles(ACCEPT_TICK);
+        far_repeat(c);
+        expect_flags(c, 1'b0, 1'b0, 0, confirm_earliest(arrival), label_of[c]);
+        wait_cycles(ACCEPT_TICK);
+        send_taken(c, bad_aps(c, BAD_CODE), second);
+        wait_until(confirm_earliest(second));
+        release_hold(c);
+        wait_sent(c, sent(REQ_NR, 1'b0), confirm_latest(second) - cyc + SWEEP);
+        expect_confirmed(c, second, label_of[c]);
+        expect_flags(c, 1'b0, 1'b1, -1, ANY_TIME, label_of[c]);
+        far_repeat(c);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+      end
+
+      // The far end leads in DNR and is written to the other architecture, so its APS fail
+      // the type check. Its Clear then sends NR 0, still failing. The block follows the far
+      // DNR until fop_pm is set, and then returns to working (R20-2).
+      "r20_2": begin
+        fail_over(c, 1'b0);
+        expect_pair(c, 1'b1, label_of[c]);
+        start = cyc;
+        far_command(c, OP_CONFIG, config_data(1'b1, !config_of[c][1], 1'b0, 0, 1));
+        while (rx_tail_cycle[c] < start)
+          @(posedge clk);
+        arrival = rx_tail_cycle[c];
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        far_command(c, OP_OPERATOR, CMD_CLEAR);
+        expect_far(c, REQ_NR, 1'b0, label_of[c]);
+        expect_flags(c, 1'b0, 1'b0, 1, confirm_earliest(arrival), label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        wait_sent(c, sent(REQ_NR, 1'b0), confirm_latest(arrival) - cyc + SWEEP);
+        expect_confirmed(c, arrival, label_of[c]);
+        expect_flags(c, 1'b1, 1'b0, -1, ANY_TIME, label_of[c]);
+        wait_cycles(XR);
+        if (last_word[c / 8][16 * (c % 8)] != 1'b0 || far_state[c].selector != 1'b0)
+          fail($sformatf("%s: connection %0d selects %0d here and %0d at the far end, expected 0",
+                         label_of[c], c, last_word[c / 8][16 * (c % 8)], far_state[c].selector));
+      end
+
+      // Disabled with a defect, enabled with it still high: SF 1 at once (R4-6)
+      "dis_defect": begin
+        near_defect(c, F_SFW);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_SF, 1'b1), label_of[c]);
+        mark(c);
+        enable_at(c, 1'b1, 1'b0);
+        wait_cycles(XR);
+        expect_disabled(c, -1, label_of[c]);
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        near_defect(c, F_SFW);
+        wait_cycles(XR);
+        expect_quiet_since(c, label_of[c]);
+        enable_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_sent_since(c, '{sent(REQ_SF, 1'b1)}, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+        near_defect(c, F_NONE);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+      end
+
+      // Disabled while the hold-off runs: the timer stops, and the enable starts a new
+      // hold-off of its own, so SF 1 follows NR 0 by the full hold-off (R4-6)
+      "dis_holdoff": begin
+        near_defect(c, F_SFW);
+        wait_cycles(ACCEPT_TICK);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        expect_timer(c, TIMER_HOLDOFF, label_of[c]);
+        mark(c);
+        enable_at(c, 1'b1, 1'b0);
+        wait_cycles(4 * ACCEPT_TICK);
+        expect_disabled(c, -1, label_of[c]);
+        start = cyc;
+        enable_at(c, 1'b1, 1'b1);
+        expect_timer(c, TIMER_HOLDOFF, label_of[c]);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b0)}, label_of[c]);
+        wait_sent(c, sent(REQ_SF, 1'b1), 6 * ACCEPT_TICK);
+        if (aps_cycle[c] < boundary_after(start, 4) - settings.wheel.err)
+          fail($sformatf("%s: connection %0d sent SF 1 %0d cycles after the enable, before its hold-off",
+                         label_of[c], c, aps_cycle[c] - start));
+        expect_sent_since(c, '{sent(REQ_NR, 1'b0), sent(REQ_SF, 1'b1)}, label_of[c]);
+        near_defect(c, F_NONE);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_DNR, 1'b1), label_of[c]);
+      end
+
+      // Disabled during WTR: the timer stops, and the enabled end sends NR 0 (R4-6)
+      "dis_wtr": begin
+        fail_over(c, 1'b1);
+        expect_outcome(c, sent(REQ_WTR, 1'b1), label_of[c]);
+        expect_far(c, REQ_NR, 1'b1, label_of[c]);
+        mark(c);
+        enable_at(c, 1'b1, 1'b0);
+        wait_cycles(XR);
+        expect_disabled(c, -1, label_of[c]);
+        enable_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b0)}, label_of[c]);
+        expect_pair(c, 1'b0, label_of[c]);
+        expect_timer(c, TIMER_NONE, label_of[c]);
+      end
+
+      // Disabled with the mark set, enabled before or after its flag (R4-6). The mark counts
+      // on while disabled.
+      "dis_mark_early", "dis_mark_late": begin
+        fail_over(c, 1'b0);
+        send_taken(c, bad_aps(c, BAD_CODE), arrival);
+        mark(c);
+        enable_at(c, 1'b1, 1'b0);
+        expect_disabled(c, 1, label_of[c]);
+        if (case_of[c] == "dis_mark_early") begin
+          enable_at(c, 1'b1, 1'b1);
+          wait_cycles(SWEEP);
+          if (cyc > confirm_earliest(arrival))
+            fail($sformatf("%s: connection %0d enabled too late to see the mark", label_of[c], c));
+          expect_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+          expect_pair(c, 1'b1, label_of[c]);
+          wait_sent(c, sent(REQ_NR, 1'b0), confirm_latest(arrival) - cyc + SWEEP);
+          expect_confirmed(c, arrival, label_of[c]);
+        end else begin
+          wait_until(confirm_latest(arrival) + SWEEP);
+          expect_flags(c, 1'b0, 1'b1, -1, ANY_TIME, label_of[c]);
+          expect_quiet_since(c, label_of[c]);
+          enable_at(c, 1'b1, 1'b1);
+          wait_cycles(XR);
+          expect_sent_since(c, '{sent(REQ_NR, 1'b0)}, label_of[c]);
+          expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        end
+        far_repeat(c);
+        wait_cycles(XR);
+        expect_pair(c, 1'b1, label_of[c]);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+      end
+
+      // Disabled while it follows a far DNR: the far end stays in DNR on the repeated NR 1,
+      // and the enabled end follows it again with one NR 1 (R4-6)
+      "dis_far_dnr": begin
+        fail_over(c, 1'b0);
+        expect_pair(c, 1'b1, label_of[c]);
+        mark(c);
+        enable_at(c, 1'b1, 1'b0);
+        wait_cycles(XR);
+        expect_disabled(c, -1, label_of[c]);
+        expect_far(c, REQ_DNR, 1'b1, label_of[c]);
+        if (far_state[c].selector != 1'b1)
+          fail($sformatf("%s: connection %0d far end left protection", label_of[c], c));
+        enable_at(c, 1'b1, 1'b1);
+        wait_cycles(XR);
+        expect_sent_since(c, '{sent(REQ_NR, 1'b1)}, label_of[c]);
+        expect_pair(c, 1'b1, label_of[c]);
+      end
+
+      default: fail($sformatf("no acceptance case named %s", label_of[c]));
+    endcase
+    note($sformatf("%s: block sent%s, far end sent%s", label_of[c], history_text(aps_history[c]),
+                   history_text(far_history[c])));
+    stories_left--;
+  endtask
+
+  // One case in a thread of its own, after a delay
+  task automatic start_acceptance(input int c, input longint delay);
+    stories_left++;
+    fork
+      begin
+        wait_cycles(delay);
+        acceptance_story(c);
+      end
+    join_none
+  endtask
+
+  task automatic test_acceptance();
+    string names[$];
+    string copied[$];
+    int    conns[$];
+    int    lane_of[string];
+    int    index_of[string];
+    int    copies;
+    bring_up();
+    rd_mode  = READ_SEQ;
+    ack_mode = ACK_DELAYED;
+    ack_min  = 1;
+    ack_max  = 200;
+
+    // Every pair is 1:1 and non-revertive with a hold-off of 0 unless listed below
+    names = '{"once_code", "once_type", "steady_code", "steady_signal", "steady_type",
+              "steady_type_1p1", "pm_then_inv", "inv_then_pm", "both_reasons", "valid_between",
+              "r20_2", "dis_defect", "dis_holdoff", "dis_wtr", "dis_mark_early",
+              "dis_mark_late", "dis_far_dnr"};
+    foreach (names[i]) begin
+      lane_of[names[i]]  = i % LANES;
+      index_of[names[i]] = 30 + 7 * i;
+    end
+
+    // Copy the cases that tell a type mismatch from a bad code into every other lane, because
+    // each lane judges the reasons in logic of its own
+    copied = '{"steady_code", "steady_type", "pm_then_inv", "inv_then_pm"};
+    copies = 0;
+    foreach (copied[k])
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != lane_of[copied[k]]) begin
+          string name;
+          name           = $sformatf("%s_lane%0d", copied[k], lane);
+          lane_of[name]  = lane;
+          index_of[name] = 160 + 3 * copies;
+          names.push_back(name);
+          copies++;
+        end
+
+    foreach (names[i]) begin
+      string name;
+      string base;
+      bit    one_plus_one;
+      int    c;
+      name         = names[i];
+      one_plus_one = ends_with(name, "_1p1");
+      base         = one_plus_one ? name.substr(0, name.len() - 5) : name;
+      if (name.len() > 6 && name.substr(name.len() - 6, name.len() - 2) == "_lane")
+        base = name.substr(0, name.len() - 7);
+      c            = connection_at(index_of[name], lane_of[name]);
+      xc[name]    = c;
+      label_of[c] = name;
+      case_of[c]  = base;
+      conns.push_back(c);
+      config_of[c] = config_data(1'b1, !one_plus_one, base == "dis_wtr",
+                                 base == "dis_holdoff" ? 3 : 0, 1);
+      first_bad[c]  = BAD_CODE;
+      second_bad[c] = BAD_CODE;
+      case (base)
+        "once_type", "steady_type": begin
+          first_bad[c]  = BAD_TYPE;
+          second_bad[c] = BAD_TYPE;
+        end
+        "steady_signal": begin
+          first_bad[c]  = BAD_SIGNAL;
+          second_bad[c] = BAD_SIGNAL;
+        end
+        "pm_then_inv":  first_bad[c] = BAD_TYPE;
+        "inv_then_pm":  second_bad[c] = BAD_TYPE;
+        "both_reasons": begin
+          first_bad[c]  = BAD_BOTH;
+          second_bad[c] = BAD_BOTH;
+        end
+        default: ;
+      endcase
+    end
+    foreach (conns[i]) begin
+      attach_far(conns[i], RELEASE_2_0);
+      aps_history[conns[i]] = {};
+    end
+    configure_list(conns);
+    foreach (conns[i])
+      far_repeat(conns[i]);
+    set_tick(ACCEPT_TICK);
+    measure_wheel(1'b0, 4 * ACCEPT_TICK);
+
+    // Start the cases a tick and a half apart, so that their status reads do not queue on
+    // the ring behind each other
+    stories_left = 0;
+    foreach (conns[i])
+      start_acceptance(conns[i], i * (ACCEPT_TICK * 3 / 2));
+    while (stories_left != 0)
+      @(posedge clk);
 
     final_check(conns, 1'b1);
   endtask
@@ -5743,7 +6829,15 @@ module lpc_tb;
   // Release 1.1: ECO-1 to ECO-3 in manual. Cases of the change after Release 1.2 in exercise:
   // ECO2-1 and R3-7 (mode_, wtr_to_dnr), ECO2-2, R3-2 and R3-6 (cross_, enable_, fop_), ECO2-3
   // (fop_), ECO2-4 and R3-1 (wtr_exer), ECO2-5 (clear_, msw, wtr_clear), M3-1 (m3_1_ and the
-  // x_ cases of manual), M3-2 (m3_2_), and the APS exchange model's traces (model_).
+  // x_ cases of manual), M3-2 (m3_2_), and the APS exchange model's traces (model_). Cases of
+  // Release 2.0: R20-1 (r20_1_) and R20-3 (r20_3_, model_mixed_modes) in exercise, R20-2, R4-5
+  // and R20-6 (once_, steady_, valid_between, pm_then_inv, inv_then_pm, both_reasons, r20_2)
+  // and R4-6 (dis_) in acceptance, which runs in malformed, and R20-4 in ring (reset values)
+  // and at every bring-up. Rules that the two-ended model added to Release 2.0, in exercise:
+  // the follower of a far FS or MS-P keeping DNR (keep_ and the r20_1_ Clears), a far RR with
+  // signal 1 from a non-revertive end ranking as DNR (rank_written, model_mixed_modes,
+  // mixed_modes_far, r20_3_), the exercise signal kept from the last EXER 1 (latch_), and a
+  // Clear in DNR against an exercise in flight (race_).
   initial begin
     string name;
     int    seed;
@@ -5767,7 +6861,7 @@ module lpc_tb;
       "events":       begin test_limit = 500_000;   test_events();       end
       "map":          begin test_limit = 400_000;   test_map();          end
       "backpressure": begin test_limit = 400_000;   test_backpressure(); end
-      "malformed":    begin test_limit = 600_000;   test_malformed();    end
+      "malformed":    begin test_limit = 1_000_000; test_malformed(); test_acceptance(); end
       "ring":         begin test_limit = 400_000;   test_ring();         end
       "resets":       begin test_limit = 600_000;   test_resets();       end
       "manual":       begin test_limit = 600_000;   test_manual();       end

@@ -77,3 +77,33 @@ test-bench: $(TB_BAD_BIN)
 	  if [ $$missed -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "test-bench: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Bad input of the changed bench: Release 1.3's RTL as 54cc421 wrote it into the units (make
+# fold-equivalence proves it equal to the release's), under this bench and model. Every run that holds a case of Release 2.0 must fail, and every line of the
+# expect file must be in their logs.
+TB_R13_COMMIT := 54cc421
+TB_R13_DIR    := $(TB_DIR)_release_1_3
+TB_R13_RTL     = $(addprefix $(TB_R13_DIR)/src/,$(shell git show $(TB_R13_COMMIT):design.json | \
+                   python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+TB_R13_RUNS   := protection malformed ring
+TB_R13_EXPECT := tests/cases/release_1_3_bench.expect
+
+.PHONY: test-bench-release
+test-bench-release:
+	@test -d $(TB_R13_DIR)/src/rtl || { mkdir -p $(TB_R13_DIR)/src && \
+	  git archive $(TB_R13_COMMIT) rtl | tar -x -C $(TB_R13_DIR)/src; }
+	@$(MAKE) --no-print-directory $(TB_R13_DIR)/obj/lpc_tb TB_DIR=$(TB_R13_DIR) TB_RTL="$(TB_R13_RTL)"
+	@failed=0; \
+	for run in $(TB_R13_RUNS); do \
+	  log=$(TB_R13_DIR)/$$run.log; \
+	  echo "test-bench-release: run $$run on Release 1.3's RTL"; \
+	  $(TB_R13_DIR)/obj/lpc_tb +test=$$run +error_limit=1000 +period_ns=8 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "test-bench-release: run $$run passed its bad input"; failed=$$((failed + 1)); \
+	  else echo "test-bench-release: run $$run failed with $$(grep -c '^ERROR' $$log) errors"; fi; \
+	done; \
+	while read -r line; do \
+	  if grep -q -F -- "$$line" $(foreach run,$(TB_R13_RUNS),$(TB_R13_DIR)/$(run).log); then \
+	    echo "found: $$line"; else echo "missed: $$line"; failed=$$((failed + 1)); fi; \
+	done < $(TB_R13_EXPECT); \
+	echo "test-bench-release: $$failed failed"; test $$failed -eq 0
