@@ -63,7 +63,8 @@ Signal                 Meaning
                        ``step_search_index`` in this cycle
 ``init``               Initial sweep: write the reset word at
                        ``step_write_index`` (every cycle, no reads)
-``tick_sweep``         A tick arrived while a timer runs (to the timer unit)
+``pair_after_tick``    The slot pair belongs to the full sweep after a tick
+                       (to the lanes)
 =====================  ====================================================
 
 Every lane keeps its own copies of ``init`` and ``step_write``, registers named
@@ -100,13 +101,33 @@ Run rule
 
 The sweep runs while ``init`` is high, any lane's ``lane_work`` is high, or the
 post-tick count is not zero. A tick (``tick`` from the timer unit, one cycle of
-``clk``) while ``timers_running`` is high loads the post-tick count with 256 slot
+``clk``) is armed while ``timers_running`` is high or a state word holds the
+failure mark (``mark``). An armed tick loads the post-tick count with 256 slot
 pairs, counted from the first slot pair that starts after the tick. When the run
 condition is false at the end of a slot pair, the sweep stops.
 
+The sequencer counts the marked words of all lanes in ``marked_count``. It adds
+the lanes' ``mark_rise`` and ``mark_fall`` pulses every cycle, as the timer unit
+adds its started and stopped timers. A word counts as marked from the cycle of
+its ``mark_rise`` on, before the count has taken it, so that a tick in that
+cycle is armed too. The initial sweep clears the count.
+
+``pair_after_tick`` is loaded in the first read cycle of every slot pair with
+``post_tick != 0``, before the count steps down, and holds until the first read
+cycle of the next pair. It therefore flags the 256 pairs that a tick's count
+covers. A pair that starts in the cycle of a new tick still counts for the tick
+before. With a tick period of exactly one sweep (1,024 cycles) every index is
+thus flagged once a tick, and with a longer period no index is flagged twice for
+one tick. With a shorter period a new tick cuts the count short, and an index
+is flagged fewer times than there are ticks, never more.
+
+A tick that arrives between a pair's first read and its writes is counted at the
+pair's next visit, also when one of those writes set the mark. The APS that set
+the mark was taken at the search before that read, so the tick still follows it.
+
 The sweep gate's enable is the OR of: the run condition, ``init``, any lane's
-``push_valid``, any ``cmd_valid``, any ``lane_busy``, the tick while
-``timers_running``, and the sweep still inside a slot pair.
+``push_valid``, any ``cmd_valid``, any ``lane_busy``, an armed tick, and the
+sweep still inside a slot pair.
 
 Lane
 ----
@@ -121,6 +142,8 @@ Port                       Dir   Meaning
 ``step_write_next``        in    Next state of ``step_write``, into the lane's
                                  copy
 ``step_*``                 in    The other sweep steps
+``pair_after_tick``        in    Post-tick flag of the slot pair, into the
+                                 lane's copy
 ``push_valid``             in    Event from the extractor
 ``push_ready``             out   Event taken in this cycle
 ``push_event``             in    ``event_t``
@@ -146,6 +169,9 @@ Port                       Dir   Meaning
                                  bit remain (keeps the sweep running)
 ``lane_busy``              out   ``lane_work``, a busy APS stream or a full map
                                  output register (keeps the clock running)
+``mark_rise``              out   The word written in the cycle before gained the
+                                 failure mark
+``mark_fall``              out   The word written in the cycle before lost it
 =========================  ====  ===============================================
 
 The event buffer has ``EVENT_DEPTH`` entries, each with valid, in-flight, index,
@@ -163,7 +189,20 @@ written.
 
 The lane counts words of its bank with ``tx_pending``, ``map_pending`` or
 ``recheck`` set, from the old and new words at every write. The count is cleared
-by the initial sweep.
+by the initial sweep. From the same two words it registers a change of ``mark``
+in ``mark_rise`` or ``mark_fall``, so the sequencer's sum stays off the lane loop.
+
+The lane's copy ``after_tick`` registers ``pair_after_tick`` every cycle. It
+holds the flag of the current pair in both write cycles, and it is placed in the
+lane's fence, so the flag does not cross the die inside the lane loop.
+
+The failure mark is evaluated in the write cycle from the old word's ``mark``,
+``mark_inv``, ``mark_pm`` and ``mark_ticks``, the acceptance of the event's APS
+and ``after_tick``. A marked word is due when its count is 2 and ``after_tick``
+is high. The far end's activity is judged from ``far_valid``, the old flags,
+the acceptance and the due mark, not from the new flags, which keeps the reasons
+of the event's APS off the request-priority compare. Both give the same result,
+because a mark always holds a reason.
 
 A pending map update is loaded into the map output register when the register
 is empty at the write, and ``map_pending`` is then cleared.

@@ -18,6 +18,7 @@ module lpc_lane
   input  logic [INDEX_W-1:0]        step_write_index,
   input  logic                      step_search,
   input  logic [INDEX_W-1:0]        step_search_index,
+  input  logic                      pair_after_tick,
   input  logic                      push_valid,
   output logic                      push_ready,
   input  event_t                    push_event,
@@ -36,7 +37,9 @@ module lpc_lane
   input  logic                      map_ready,
   output map_update_t               map_update,
   output logic                      lane_work,
-  output logic                      lane_busy
+  output logic                      lane_busy,
+  output logic                      mark_rise,
+  output logic                      mark_fall
 );
 
   localparam int PENDING_W = $clog2(INDEXES + 1);
@@ -166,6 +169,19 @@ module lpc_lane
   assign aps_free = ~aps_busy[write_stream];
   assign map_free = ~map_valid;
 
+  // Take the sweep's post-tick flag one cycle after the pair's first read. It
+  // holds for the whole pair, so the copy is valid in both write cycles and
+  // the flag does not cross the die inside the lane loop.
+  logic after_tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_tick <= 1'b0;
+    end else begin
+      after_tick <= pair_after_tick;
+    end
+  end
+
   // Evaluate the visit
   state_t    old_word;
   timer_op_t eval_timer_op;
@@ -185,6 +201,7 @@ module lpc_lane
     .command_op      (command_op),
     .command_data    (command_data),
     .timer_flag      (timer_flag),
+    .after_tick      (after_tick),
     .aps_free        (aps_free),
     .map_free        (map_free),
     .new_word        (new_word),
@@ -266,7 +283,7 @@ module lpc_lane
   // Command completion. The status stays until the next command completes,
   // and its reserved and spare fields, always 0, are not stored. The word is
   // driven only with cmd_done, so that the lanes' words merge by OR.
-  logic [57:4] status_fields;
+  logic [62:4] status_fields;
   logic        status_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,12 +296,12 @@ module lpc_lane
 
   always_ff @(posedge clk) begin
     if (command_hit) begin
-      status_fields <= new_word[57:4];
+      status_fields <= new_word[62:4];
       status_enable <= new_word.enable;
     end
   end
 
-  assign cmd_status = state_t'({6'd0, status_fields, 3'd0, status_enable} & {64{cmd_done}});
+  assign cmd_status = state_t'({1'b0, status_fields, 3'd0, status_enable} & {64{cmd_done}});
 
   // Count the words that still hold a pending bit. The change is registered
   // first to keep the counter's carry out of the lane loop, and lane_work
@@ -317,6 +334,18 @@ module lpc_lane
       pending_count <= pending_count + 1'b1;
     end else if (pending_fall) begin
       pending_count <= pending_count - 1'b1;
+    end
+  end
+
+  // Report the words that gain or lose the failure mark, for the sequencer's
+  // count of marked words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_rise <= 1'b0;
+      mark_fall <= 1'b0;
+    end else begin
+      mark_rise <= visit & new_word.mark & ~old_word.mark;
+      mark_fall <= visit & old_word.mark & ~new_word.mark;
     end
   end
 

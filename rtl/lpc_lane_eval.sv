@@ -16,6 +16,7 @@ module lpc_lane_eval
   input  conn_op_t    command_op,
   input  logic [13:0] command_data,
   input  timer_flag_t timer_flag,
+  input  logic        after_tick,
   input  logic        aps_free,
   input  logic        map_free,
   output state_t      new_word,
@@ -118,6 +119,7 @@ module lpc_lane_eval
   logic       type_match;
   logic       received;
   logic       accepted;
+  logic       rejected;
   logic [3:0] far_request;
   logic [3:0] far_type;
   logic       far_signal;
@@ -138,20 +140,84 @@ module lpc_lane_eval
   assign type_match = event_aps.prot_type[3] & event_aps.prot_type[1] & (event_aps.prot_type[2] == arch);
   assign received = event_hit & event_aps_valid;
   assign accepted = received & code_valid & signal_valid & type_match;
+  assign rejected = received & ~accepted;
 
   assign far_request = accepted ? event_aps.request : old_word.far_request;
   assign far_type = accepted ? event_aps.prot_type : old_word.far_type;
   assign far_signal = accepted ? event_aps.signal[0] : old_word.far_signal;
   assign far_bridged = accepted ? event_aps.bridged[0] : old_word.far_bridged;
   assign far_valid = accepted | old_word.far_valid;
-  assign fop_inv = ~accepted & (old_word.fop_inv | (received & ~(code_valid & signal_valid)));
-  assign fop_pm = ~accepted & (old_word.fop_pm | (received & ~type_match));
-  assign far_active = enable & far_valid & ~fop_inv & ~fop_pm;
 
-  // A far-end RR only answers an exercise and ranks as NR
+  // Failure mark. The first rejected APS after an accepted one marks the
+  // connection, and the flags wait for the third tick boundary after the mark.
+  logic       flagged;
+  logic       reason_inv;
+  logic       reason_pm;
+  logic       mark_set;
+  logic       latest_inv;
+  logic       latest_pm;
+  logic       mark_due;
+  logic       confirmed;
+  logic       mark;
+  logic       mark_inv;
+  logic       mark_pm;
+  logic [1:0] mark_ticks;
+
+  assign flagged = old_word.fop_inv | old_word.fop_pm;
+  assign reason_inv = ~(code_valid & signal_valid);
+  assign reason_pm = ~type_match;
+  assign mark_set = rejected & ~flagged & ~old_word.mark;
+  assign latest_inv = rejected ? reason_inv : old_word.mark_inv;
+  assign latest_pm = rejected ? reason_pm : old_word.mark_pm;
+
+  // Count each visit of the sweep after a tick, but not the marking visit
+  assign mark_due = old_word.mark & after_tick & (old_word.mark_ticks == 2'd2);
+  assign confirmed = mark_due & ~accepted;
+  assign mark = ~accepted & ~confirmed & (old_word.mark | mark_set);
+  assign mark_inv = mark & latest_inv;
+  assign mark_pm = mark & latest_pm;
+  assign mark_ticks = (mark & old_word.mark) ? old_word.mark_ticks + {1'b0, after_tick} : 2'd0;
+
+  // Set the flags of the latest reasons at the confirmation, and of each
+  // rejected APS at once while a flag is set
+  always_comb begin
+    if (accepted) begin
+      fop_inv = 1'b0;
+      fop_pm = 1'b0;
+    end else if (flagged & rejected) begin
+      fop_inv = reason_inv;
+      fop_pm = reason_pm;
+    end else if (confirmed) begin
+      fop_inv = latest_inv;
+      fop_pm = latest_pm;
+    end else begin
+      fop_inv = old_word.fop_inv;
+      fop_pm = old_word.fop_pm;
+    end
+  end
+
+  // Judge the far end from the old flags and the due mark, which keeps the
+  // reasons out of the lane loop. Every rejected APS has a reason, so a set
+  // flag and a confirmed mark both leave a flag set.
+  assign far_active = enable & (accepted | (old_word.far_valid & ~flagged & ~mark_due));
+
+  // A far-end RR only answers an exercise and ranks as NR, but an RR with
+  // signal 1 from a non-revertive far end stands for its do-not-revert state
+  // and ranks as DNR
+  logic       far_answer_held;
   logic [3:0] far_rank;
 
-  assign far_rank = (far_request == REQ_RR) ? REQ_NR : far_request;
+  assign far_answer_held = far_signal & ~far_type[0];
+
+  always_comb begin
+    if (far_request != REQ_RR) begin
+      far_rank = far_request;
+    end else if (far_answer_held) begin
+      far_rank = REQ_DNR;
+    end else begin
+      far_rank = REQ_NR;
+    end
+  end
 
   // Wait-to-restore and do-not-revert states
   logic last_switched;
@@ -166,22 +232,39 @@ module lpc_lane_eval
   assign exercise_switched = (old_word.tx_request == REQ_EXER) & old_word.signal;
 
   // An RR with signal 1 answers an exercise on protection, and a WTR that is made
-  // non-revertive stays on protection, so both hold the do-not-revert state
+  // non-revertive stays on protection, so both hold the do-not-revert state.
+  // A forced switch or a manual switch to protection holds it in the same way.
   logic answer_switched;
   logic sent_wtr;
+  logic command_switched;
+  logic old_far_active;
+  logic follows_switch;
   logic dnr_held;
   logic mode_to_wtr;
+  logic clear_keeps;
   logic state_clear;
 
   assign answer_switched = (old_word.tx_request == REQ_RR) & old_word.signal;
   assign sent_wtr = old_word.tx_request == REQ_WTR;
-  assign dnr_held = last_switched | (old_word.tx_request == REQ_DNR) | exercise_switched | answer_switched | sent_wtr;
+  assign command_switched = ((old_word.tx_request == REQ_FS) | (old_word.tx_request == REQ_MS)) & old_word.signal;
+
+  // An end that follows a far-end FS or MS-P with NR and signal 1 holds the
+  // state too, judged from the word before the visit, so that a Clear at the
+  // far end finds both ends in it
+  assign old_far_active = old_word.enable & old_word.far_valid & ~old_word.fop_inv & ~old_word.fop_pm;
+  assign follows_switch = old_far_active & (old_word.tx_request == REQ_NR) & old_word.signal & old_word.far_signal
+                          & ((old_word.far_request == REQ_FS) | (old_word.far_request == REQ_MS));
+
+  assign dnr_held = last_switched | (old_word.tx_request == REQ_DNR) | exercise_switched | answer_switched | sent_wtr
+                    | command_switched | follows_switch;
 
   // A write to revertive from the do-not-revert state waits to restore
   assign mode_to_wtr = ~old_word.revertive & dnr_held;
 
-  // A Clear that removes an exercise keeps the wait-to-restore and do-not-revert states
-  assign state_clear = clear & (old_word.command != CMD_EXER);
+  // A Clear that removes an exercise, a forced switch or a manual switch to
+  // protection keeps the wait-to-restore and do-not-revert states
+  assign clear_keeps = (old_word.command == CMD_EXER) | (old_word.command == CMD_FS) | (old_word.command == CMD_MS);
+  assign state_clear = clear & ~clear_keeps;
   assign wtr_state = revertive & ~state_clear & (last_switched | (sent_wtr & ~wtr_expired) | mode_to_wtr);
   assign dnr_state = ~revertive & ~state_clear & dnr_held;
 
@@ -214,18 +297,30 @@ module lpc_lane_eval
   // requests the signal of the request below it, the local one winning a tie.
   // A far-end exercise with signal 1 stands for a do-not-revert state, so an
   // exercise at this end joins it rather than yielding at one visit and
-  // changing its request at the next.
-  logic             far_dnr;
-  logic             far_exercise_switched;
-  logic [STEPS-1:0] step_signal;
+  // changing its request at the next. A far-end RR with signal 1 from a
+  // non-revertive end (R = 0) answers an exercise in such a state.
+  localparam int EXERCISE_REASONS = 5;
+
+  logic                        far_dnr;
+  logic                        far_exercise_switched;
+  logic                        far_answer_switched;
+  logic                        exercise_latched;
+  logic [EXERCISE_REASONS-1:0] exercise_reason;
+  logic [STEPS-1:0]            step_signal;
 
   assign far_dnr = far_active & (far_request == REQ_DNR);
   assign far_exercise_switched = far_active & (far_request == REQ_EXER) & far_signal;
+  assign far_answer_switched = far_active & (far_request == REQ_RR) & far_answer_held;
+
+  // Keep signal 1 while EXER with signal 1 is sent to a non-revertive far end,
+  // which may answer with RR or clear its own state meanwhile
+  assign exercise_latched = far_active & ~far_type[0] & exercise_switched;
+  assign exercise_reason = {exercise_latched, far_answer_switched, far_exercise_switched, far_dnr, dnr_state};
 
   always_comb begin
     step_signal = STEP_SIGNAL;
     step_signal[STEP_MS] = command == CMD_MS;
-    step_signal[STEP_EXER] = dnr_state | far_dnr | far_exercise_switched;
+    step_signal[STEP_EXER] = |exercise_reason;
   end
 
   // Top request as one of twelve candidates, the eleven steps and the far end.
@@ -363,7 +458,11 @@ module lpc_lane_eval
   end
 
   // New state word
-  assign new_word.reserved = 6'd0;
+  assign new_word.reserved = 1'b0;
+  assign new_word.mark = mark;
+  assign new_word.mark_inv = mark_inv;
+  assign new_word.mark_pm = mark_pm;
+  assign new_word.mark_ticks = mark_ticks;
   assign new_word.recheck = recheck;
   assign new_word.map_pending = map_pending & ~map_free;
   assign new_word.tx_pending = tx_pending & ~aps_free;

@@ -64,7 +64,11 @@ package lpc_pkg;
 
   // Per-connection state word, 64 bits
   typedef struct packed {
-    logic [5:0]  reserved;     // 63:58
+    logic        reserved;     // 63
+    logic        mark;         // 62   APS rejected since the last accepted one
+    logic        mark_inv;     // 61   reasons of the latest rejected APS
+    logic        mark_pm;      // 60
+    logic [1:0]  mark_ticks;   // 59:58 tick boundaries counted since the mark
     logic        recheck;      // 57
     logic        map_pending;  // 56
     logic        tx_pending;   // 55

@@ -29,15 +29,15 @@ module lpc_status_merge
   // Take the word on the sweep clock, which always runs at the end of a done
   // cycle, so that these registers cost nothing while the block is idle. The
   // reserved and spare fields are always 0 and are not stored.
-  logic [57:4] group_fields;
+  logic [62:4] group_fields;
   logic        group_enabled;
 
   always_ff @(posedge clk_sweep) begin
-    group_fields <= merged[57:4];
+    group_fields <= merged[62:4];
     group_enabled <= merged.enable;
   end
 
-  assign group_status = state_t'({6'd0, group_fields, 3'd0, group_enabled});
+  assign group_status = state_t'({1'b0, group_fields, 3'd0, group_enabled});
 
   // Keep the done flag on clk, so that it falls after one cycle whatever the
   // sweep does next

@@ -9,6 +9,8 @@ module lpc_sweep
   input  logic [LANES-1:0]   lane_busy,
   input  logic [LANES-1:0]   push_valid,
   input  logic [LANES-1:0]   cmd_valid,
+  input  logic [LANES-1:0]   mark_rise,
+  input  logic [LANES-1:0]   mark_fall,
   input  logic               tick,
   input  logic               timers_running,
   output logic               init,
@@ -20,6 +22,7 @@ module lpc_sweep
   output logic [INDEX_W-1:0] step_write_index,
   output logic               step_search,
   output logic [INDEX_W-1:0] step_search_index,
+  output logic               pair_after_tick,
   output logic               init_next,
   output logic               write_next,
   output logic               gate_enable
@@ -28,6 +31,7 @@ module lpc_sweep
   localparam int PAIR_W = INDEX_W - 1;
   localparam logic [PAIR_W:0] SWEEP_PAIRS = (PAIR_W + 1)'(INDEXES / 2);
   localparam logic [INDEX_W-1:0] LAST_INDEX = INDEX_W'(INDEXES - 1);
+  localparam int MARKED_W = $clog2(CONNECTIONS + 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -47,6 +51,7 @@ module lpc_sweep
   logic [PAIR_W-1:0]   pair_after;
   logic [PAIR_W:0]     post_tick;
   logic                run;
+  logic                marked;
   logic                tick_armed;
   logic                read_next;
   logic                search_next;
@@ -56,7 +61,7 @@ module lpc_sweep
 
   // Run rule
   assign run = (|lane_work) | (post_tick != '0);
-  assign tick_armed = tick & timers_running;
+  assign tick_armed = tick & (timers_running | marked);
   assign pair_after = pair + 1'b1;
 
   // Next step
@@ -180,6 +185,45 @@ module lpc_sweep
       post_tick <= SWEEP_PAIRS;
     end else if (phase == READ_EVEN && post_tick != '0) begin
       post_tick <= post_tick - 1'b1;
+    end
+  end
+
+  // Count the marked words of all lanes from the lanes' registered changes.
+  // A rise arms the tick before it reaches the count, so that no tick is missed.
+  logic [MARKED_W-1:0] marked_count;
+  logic [3:0]          marks_set;
+  logic [3:0]          marks_cleared;
+
+  always_comb begin
+    marks_set = '0;
+    marks_cleared = '0;
+    for (int l = 0; l < LANES; l++) begin
+      marks_set = marks_set + {3'd0, mark_rise[l]};
+      marks_cleared = marks_cleared + {3'd0, mark_fall[l]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_count <= '0;
+    end else if (init) begin
+      marked_count <= '0;
+    end else begin
+      marked_count <= marked_count + MARKED_W'(marks_set) - MARKED_W'(marks_cleared);
+    end
+  end
+
+  assign marked = (|mark_rise) | (marked_count != '0);
+
+  // Flag the pairs that the post-tick count covers, valid from the second read
+  // of the pair to the first read of the next. A pair that starts with a new
+  // tick still counts for the tick before, so that a period of exactly one
+  // sweep counts every connection once a tick.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_after_tick <= 1'b0;
+    end else if (phase == READ_EVEN) begin
+      pair_after_tick <= post_tick != '0;
     end
   end
 

@@ -108,12 +108,15 @@ module lpc_top
   logic [INDEX_W-1:0] step_search_index;
   logic               init_next;
   logic               write_next;
+  logic               pair_after_tick;
   logic               tick;
   logic               timers_running;
 
   // Lane connections
   logic [LANES-1:0]                 lane_work;
   logic [LANES-1:0]                 lane_busy;
+  logic [LANES-1:0]                 mark_rise;
+  logic [LANES-1:0]                 mark_fall;
   logic [LANES-1:0]                 push_valid;
   logic [LANES-1:0]                 push_ready;
   event_t [LANES-1:0]               push_event;
@@ -139,6 +142,8 @@ module lpc_top
     .lane_busy         (lane_busy),
     .push_valid        (push_valid),
     .cmd_valid         (cmd_valid),
+    .mark_rise         (mark_rise),
+    .mark_fall         (mark_fall),
     .tick              (tick),
     .timers_running    (timers_running),
     .init              (init),
@@ -153,6 +158,7 @@ module lpc_top
     .step_write_index  (step_write_index),
     .step_search       (step_search),
     .step_search_index (step_search_index),
+    .pair_after_tick   (pair_after_tick),
     .init_next         (init_next),
     .write_next        (write_next),
     .gate_enable       (sweep_enable)
@@ -169,6 +175,7 @@ module lpc_top
       .step_write_index  (step_write_index),
       .step_search       (step_search),
       .step_search_index (step_search_index),
+      .pair_after_tick   (pair_after_tick),
       .push_valid        (push_valid[N]),
       .push_ready        (push_ready[N]),
       .push_event        (push_event[N]),
@@ -187,7 +194,9 @@ module lpc_top
       .map_ready         (map_ready[N]),
       .map_update        (map_update[N]),
       .lane_work         (lane_work[N]),
-      .lane_busy         (lane_busy[N])
+      .lane_busy         (lane_busy[N]),
+      .mark_rise         (mark_rise[N]),
+      .mark_fall         (mark_fall[N])
     );
   end
 
