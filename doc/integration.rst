@@ -171,9 +171,9 @@ one level and was given the whole 3 %.
 =====================================  =====================  =======================================
 Figure                                 Value                  Run
 =====================================  =====================  =======================================
-Drop, worst rail                       0.164 % (1.97 mV),     ``make signoff`` of Release 1.1
-                                       ``VDD``                (4e7dac9)
-Power of the workload run, typical     91.25 mW               Same run
+Drop, worst rail                       0.175 % (2.09 mV),     ``make signoff`` of Release 2.0
+                                       ``VDD``                (4c96715)
+Power of the workload run, typical     91.72 mW               Same run
 Bumps of each net                      63                     ``make power-sources`` on that layout
 =====================================  =====================  =======================================
 

@@ -3,7 +3,7 @@ Releases of lpc_top
 
 Every release is rebuilt and signed off from a clean checkout of its release
 commit with the command below, run in an empty folder with an empty ``build/``.
-Releases 1.2 and 1.3 were made as ECOs on the routed database of the release
+Release 2.0 is built from RTL. Releases 1.2 and 1.3 were made as ECOs on the routed database of the release
 before, and their commits hold the ECO scripts, patches and sign-off
 configurations that ``make signoff`` runs after rebuilding Release 1.1. The main
 line holds Release 2.0 only. The views write the GDS with fixed time stamps from
@@ -15,6 +15,11 @@ Rebuilding a release
 =======  =======  ========================================  ==========================================
 Release  Commit   Command and what it signs off             Last run that did so
 =======  =======  ========================================  ==========================================
+2.0      4c96715  ``make signoff``: the flow from RTL,      One ``make signoff`` on a clean clone of
+                  sign-off of ``signoff/lpc_top.toml``      4c96715 beside the locked folder (67
+                  and the project checks                    minutes), SIGNOFF PASS, views GDS
+                                                            5fe958a6ea078a95
+                                                            (``runs/release_2_0.rst``)
 1.3      9d67d71  ``make signoff``: Release 1.1 rebuilt,    One ``make signoff`` on a clean clone of
                   both ECOs, sign-off of                    9d67d71 (93 minutes), SIGNOFF PASS on all
                   ``signoff/lpc_top.toml``,                 three configurations, views GDS
@@ -36,6 +41,37 @@ Release  Commit   Command and what it signs off             Last run that did so
 A clone placed beside a locked folder also runs the lock check against it.
 The runs above were made in clones without one (1.1 and 1.2) or beside the
 locked folder of their time (1.3).
+
+Release 2.0
+-----------
+
+Release 2.0 of ``lpc_top`` is the block built again from RTL: Release 1.3's
+function written into the units (54cc421, proved equal by ``make
+fold-equivalence``), the rules of *Specification of lpc_top*, Release 2.0, and
+the footprint and pins of Release 1.3, whose LEF it replaces. ``ID`` reads
+0x4C50_4304. **It is signed off.**
+
+========================  ==========================================================
+Field                     Value
+========================  ==========================================================
+Commit                    4c96715, cloned into an empty folder beside the locked
+                          folder, with an empty ``build/``
+Command                   ``make signoff`` (67 minutes)
+Verdict                   ``SIGNOFF PASS lpc_top: 30 passed; not applicable:
+                          frozen, rebuilt, levels, faults``
+Project checks            12 of 12, models 3 of 3, budget, floorplan 97 of 97; the
+                          judged layout did not change after its views
+LEF                       equal to Release 1.3's in size and every pin's layers and
+                          shapes (``make lef-compare``)
+Run record                ``runs/release_2_0.rst``
+Views GDS, SHA-256        5fe958a6ea078a95
+========================  ==========================================================
+
+Open items: ``signoff/pending`` is empty. In the function (*Design review*,
+Review of Release 2.0): R5-1, R5-3 and R5-4 stay open with their reasons, and
+pairs with a far end on an older release still move traffic in the cases that
+the specification lists. Mutants 14 and 15 of sign-off's mutant run survive
+(README, State).
 
 Release 1.3
 -----------

@@ -56,6 +56,11 @@ cc47f31, record   ECO2       0.131   0.000     0.067   none        0           1
 9d67d71, signoff  final      0.164   0.000     0.047   none        0           1,414,220
 9d67d71, signoff  ECO        0.164   0.000     0.068   none        0           1,458,378
 9d67d71, signoff  ECO2       0.131   0.000     0.067   none        0           1,504,070
+54cc421, final    final      0.007   0.000     0.046   none        0           1,418,237
+74d033c, final    final      0.120   0.000     0.050   none        0           not reported
+74d033c, signoff  final      0.185   0.000     0.049   none        0           1,432,284
+d580bc5, final    final      0.163   0.000     0.066   none        0           not reported
+4c96715, signoff  final      0.182   0.000     0.042   none        0           1,436,580
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -116,3 +121,10 @@ Records
 - ``release_1_3_signoff.rst``: the whole runs for Release 1.3, the first with
   the electrical misses, the record run, the run that showed the ECO checks
   rebuilding Release 1.1, and the release run at 9d67d71.
+- ``release_2_0.rst``: Release 2.0, from the proof that the RTL of 54cc421
+  equals Release 1.3's to the release run: the flow runs on the new netlist
+  (the repair taken back after the tree, the trunk stubs and how the flow mends
+  them), the trial sign-off runs with the mutant that survived them, the LEF
+  comparison with Release 1.3 and the whole ``make signoff``. Rows "final" of
+  54cc421 to d580bc5 are the flow in the working build on the RTL of that
+  commit's tree.
