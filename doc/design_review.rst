@@ -819,7 +819,7 @@ worked by hand from two-ended traces). Rows of earlier reviews that Release
      - minor
      - Goals stated for Release 2.0; pairs with a Release 1.3 far end are in
        the specification's table of pairs of different releases.
-     - Model runs against Release 1.3
+     - Model runs against Release 1.3 (set up, not finished)
      - closed (text)
    * - R5-9
      - What leaves when an update waits at a held transmit stream, and what a

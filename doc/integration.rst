@@ -51,7 +51,8 @@ lpc_top*, Release 2.0). For you as integrator:
   APS sent before the disable.
 * Change both ends of a protection group together. The pairs of an end on
   Release 2.0 and a far end on an older release that can still move traffic are
-  listed in *Specification of lpc_top*, Release 2.0.
+  listed in *Specification of lpc_top*, Release 2.0 (the model's runs of these
+  pairs have not yet finished).
 
 Release 1.3
 -----------

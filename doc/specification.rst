@@ -1081,9 +1081,8 @@ and three more rules came from its traces:
   trip. A far RR with signal 1 from a non-revertive end now ranks as DNR
   (``r20_rr_ranks_as_nr`` fails without it).
 * The exercise signal latch, which the plan left to the model. With the far RR
-  rule alone, an exercise at the revertive end of a mixed pair can change its
-  signal at a visit that brings a far change under it, and the exchange does not
-  settle (``r20_unlatched``). The signal is therefore kept at 1 while EXER/1 is
+  rule alone, the exchange of a mixed pair with an exercise at the revertive
+  end does not settle (``r20_unlatched``). The signal is therefore kept at 1 while EXER/1 is
   sent to an active non-revertive far end. Kept against a revertive far end as
   well, it holds two revertive ends on protection after wait-to-restore
   (``r20_latch_any_far``), so the latch looks at the far R bit.
@@ -1099,8 +1098,10 @@ cut-down run leaves out.
 Pairs of different releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Against a far end on an older release only this end's rules change. The model
-runs of such pairs that must fail show the cases that still move traffic:
+Against a far end on an older release only this end's rules change. The
+cases below are those on which the model's runs of such pairs are set up to
+fail. Those runs ended without a result in the run of Release 2.0 (the model's
+notes), so the table is not yet confirmed by them:
 
 =============  ===================================================================
 Far end        Case that moves traffic (model run)
@@ -1117,10 +1118,10 @@ Release 1.2    An exercise at the Release 1.2 end (``r20_against_1_2_exercise``)
 Release 1.1    The same four cases (``r20_against_1_1_*``)
 =============  ===================================================================
 
-With exercises, switches and mode writes only at the Release 2.0 end, the
-pairs pass (``r20_against_1_3_here``, ``r20_against_1_2_here``,
-``r20_against_1_1_here``, with a hold-off of 0 at both ends). Change both ends
-of a protection group together.
+The runs with exercises, switches and mode writes only at the Release 2.0 end
+(``r20_against_1_3_here``, ``r20_against_1_2_here``, ``r20_against_1_1_here``)
+ended without a result as well. Change both ends of a protection group
+together.
 
 Implementation
 ~~~~~~~~~~~~~~
