@@ -70,7 +70,8 @@ Views GDS, SHA-256        5fe958a6ea078a95
 Open items: ``signoff/pending`` is empty. In the function (*Design review*,
 Review of Release 2.0): R5-1, R5-3 and R5-4 stay open with their reasons, and
 pairs with a far end on an older release still move traffic in the cases that
-the specification lists. Mutants 14 and 15 of sign-off's mutant run survive
+the specification lists. Mutants 14 and 15 of sign-off's mutant run survived
+in the release run; the bench gained per-lane latch cases for 15 after it
 (README, State).
 
 Release 1.3

@@ -5823,6 +5823,41 @@ module lpc_tb;
         expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
       end
 
+      // The same with the far end dropping out under the block's EXER 1 on a type mismatch.
+      // The block sends the request below EXER while the far end is not active, and after a
+      // revertive far NR 0 it exercises with 0.
+      "latch_fop_written": begin
+        logic [3:0] steady;
+        logic [3:0] revertive;
+        logic [3:0] mismatch;
+        steady    = protection_type(config_of[c][1], 1'b0);
+        revertive = protection_type(config_of[c][1], 1'b1);
+        mismatch  = protection_type(!config_of[c][1], 1'b0);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_DNR, steady, 8'd1, 8'd1));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b1), label_of[c]);
+        operator_command(c, CMD_EXER);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, steady, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b1), label_of[c]);
+
+        // Wait for the third counted tick, which sets fop_pm
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, mismatch, 8'd0, 8'd0));
+        wait_cycles(2 * XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, revertive, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        send_message(c, F_NONE, 1'b1, aps_word(REQ_NR, steady, 8'd0, 8'd0));
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_EXER, 1'b0), label_of[c]);
+        operator_command(c, CMD_CLEAR);
+        wait_cycles(XR);
+        expect_outcome(c, sent(REQ_NR, 1'b0), label_of[c]);
+      end
+
       // A far RR with signal 1 ranks as DNR only from a non-revertive far end, and the block
       // then answers NR 1. The status read checks the top request, which holds the far RR.
       "rank_written": begin
@@ -5875,7 +5910,16 @@ module lpc_tb;
     join_none
   endtask
 
+  // Case name without the lane of a copy
+  function automatic string lane_stem(string name);
+    if (name.len() > 6 && name.substr(name.len() - 6, name.len() - 2) == "_lane")
+      return name.substr(0, name.len() - 7);
+    return name;
+  endfunction
+
   function automatic int story_phase(string name);
+    if (lane_stem(name) != name)
+      return 6;
     if (cross_far_first.exists(name) && cross_far_first[name])
       return 0;
     if (name == "model_join")
@@ -5904,7 +5948,11 @@ module lpc_tb;
     string timed[$];
     string switch_cases[$];
     string follow_cases[$];
+    string copied[$];
     int    conns[$];
+    int    lane_of[string];
+    int    index_of[string];
+    int    copies;
     bring_up();
     rd_mode  = READ_SEQ;
     ack_mode = ACK_DELAYED;
@@ -5986,13 +6034,38 @@ module lpc_tb;
     foreach (follow_cases[i])
       names.push_back(follow_cases[i]);
     foreach (names[i]) begin
+      lane_of[names[i]]  = i % LANES;
+      index_of[names[i]] = 20 + 3 * i;
+    end
+
+    // Copy the cases that tell a revertive from a non-revertive far end under a sent EXER 1
+    // into every lane, because each lane keeps the exercise signal in logic of its own. The
+    // copies take indexes that no other case here uses. They run in a phase of their own,
+    // because side by side with the other cases they delayed model_mode_back, which then
+    // left WTR for NR 0 instead of DNR.
+    copied = '{"latch_written", "latch_written_1p1", "latch_fop_written"};
+    copies = 0;
+    foreach (copied[k])
+      for (int lane = 0; lane < LANES; lane++)
+        if (!lane_of.exists(copied[k]) || lane != lane_of[copied[k]]) begin
+          string name;
+          name           = $sformatf("%s_lane%0d", copied[k], lane);
+          lane_of[name]  = lane;
+          index_of[name] = 100 + 3 * copies;
+          names.push_back(name);
+          copies++;
+        end
+
+    foreach (names[i]) begin
       string name;
+      string stem;
       string base;
       bit    one_plus_one;
       bit    revertive;
       name         = names[i];
-      one_plus_one = name.len() > 4 && name.substr(name.len() - 4, name.len() - 1) == "_1p1";
-      base         = one_plus_one ? name.substr(0, name.len() - 5) : name;
+      stem         = lane_stem(name);
+      one_plus_one = ends_with(stem, "_1p1");
+      base         = one_plus_one ? stem.substr(0, stem.len() - 5) : stem;
       revertive    = base == "wtr_to_dnr" || base == "wtr_to_dnr_far" || base == "cross_working_rev" ||
                      base == "enable_rev" || base == "wtr_clear" || base == "model_mixed_modes" ||
                      base == "model_fs_exer" || base == "model_fs_exer_far" ||
@@ -6001,7 +6074,7 @@ module lpc_tb;
                      (base.len() > 6 && base.substr(0, 5) == "latch_") ||
                      (base.len() > 6 && base.substr(0, 5) == "r20_3_") ||
                      (base.len() > 10 && base.substr(0, 9) == "r20_1_rev_");
-      xc[name] = connection_at(20 + 3 * i, i % LANES);
+      xc[name] = connection_at(index_of[name], lane_of[name]);
       label_of[xc[name]] = name;
       case_of[xc[name]]  = base;
       if (base.len() > 6 && base.substr(0, 5) == "r20_1_") begin
@@ -6033,7 +6106,7 @@ module lpc_tb;
                                   ends_with(base, "clear_seen") ? 1 :
                                   ends_with(base, "clear_first") ? 2 : 3;
       end
-      if (base.len() > 6 && base.substr(0, 5) == "latch_" && base != "latch_written") begin
+      if (base.len() > 6 && base.substr(0, 5) == "latch_" && !ends_with(base, "written")) begin
         case_of[xc[name]]     = "latch";
         latch_order[xc[name]] = ends_with(base, "clear_first") ? 0 :
                                 ends_with(base, "exercise_first") ? 1 : 2;
@@ -6078,7 +6151,7 @@ module lpc_tb;
     // case side by side. The timed crossings and the joins run with no other ring access, so
     // that nothing delays the block's command. Stories start from one place only, because the
     // simulator expands a task at each call and the story is large.
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 7; phase++) begin
       case (phase)
         0: note("crossings with the far end's exercise first");
         1: begin
@@ -6093,6 +6166,7 @@ module lpc_tb;
         3: note("cases side by side");
         4: note("forced and manual switches cleared, and Clears and exercises in flight, side by side");
         5: note("exercises between revertive and non-revertive ends");
+        6: note("exercise signal under EXER 1 on every lane");
         default: ;
       endcase
       stories_left = 0;

@@ -122,8 +122,16 @@ as the plan foresaw, no longer by the lane loop.
   cross on the line send the Clear end to working for one round trip. Pairs
   with a far end on an older release still move traffic in the cases that the
   specification lists; change both ends of a group together.
-- **Left as it is.** Mutant 14 of sign-off's mutant run (scan enable inverted at
-  the map's clock gate) survives, as in every release. The idle power and IR
+- **Mutants.** The release run's mutant run caught 28 of 30. Mutant 14 (scan
+  enable inverted at the map's clock gate) survives, as in every release.
+  Mutant 15 of the new draw (the far end's terms stuck at 1 in lane 1's
+  exercise latch) survived because the latch cases ran in other lanes only;
+  after the release run the bench copies them into every lane, with a case of
+  an inactive far end, and a hand-made copy of the RTL with that mutant fails
+  the protection run (21 errors) on the first version of the copies. The final
+  version moved the copies into a phase of their own and was not run against
+  that mutant, and sign-off's mutant run was not repeated.
+- **Left as it is.** The idle power and IR
   drop rest on the SRAM's typical view and on an assumed bump array.
 
 ## Using the repository
