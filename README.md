@@ -35,7 +35,9 @@ State.
 Figures are from one `make signoff` run on a clean clone of commit 4c96715
 beside the locked folder, with an empty `build/` (run record
 `runs/release_2_0.rst`). Release 1.3's figures are those of its release run at
-9d67d71 (`runs/release_1_3_signoff.rst`).
+9d67d71 (`runs/release_1_3_signoff.rst`). The commits after 4c96715 change
+documents, the protocol models' notes and the testbench (per-lane latch
+cases), not the RTL, constraints or flow.
 
 | Target | Limit | Release 2.0 | Release 1.3 | State |
 |---|---|---|---|---|
