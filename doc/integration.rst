@@ -71,10 +71,8 @@ lpc_top*, Release 2.0). For you as integrator:
 * Disable both ends of a protection group, or disable an end only while it
   sends NR. A disabled connection sends nothing, and its framer repeats the last
   APS sent before the disable.
-* Change both ends of a protection group together. The pairs of an end on
-  Release 2.0 and a far end on an older release that can still move traffic are
-  listed in *Specification of lpc_top*, Release 2.0 (the model's runs of these
-  pairs have not yet finished).
+* Pairs with a far end on an older release can still move traffic (*Interface
+  of lpc_top*, Exercises and the do-not-revert state).
 
 Release 1.3
 -----------

@@ -371,6 +371,9 @@ timer expires, whatever command is stored below WTR.
   ends, or by MS-W at either end. A Clear at the end that answers a far exercise
   does not last while that exercise runs, because its next RR with signal 1
   holds DNR again.
+* A Clear at the DNR end and an exercise at the other end that cross on the
+  line still send the Clear end to working for one round trip (Where requests
+  meet).
 * A Clear during WTR with an exercise stored only removes the exercise, and the
   timer runs on.
 * When one end is revertive and the other is not, and the non-revertive end
@@ -403,8 +406,60 @@ timer expires, whatever command is stored below WTR.
   end, or a stale far DNR or WTR with signal 1 in between, does not change the
   outcome, because ``switch_kept`` stays 1 while the end sends signal 1 to those
   far requests. With a far end on Release 2.0, that end goes to working for one
-  round trip before it follows this end's WTR or DNR; change both ends of a
-  protection group together.
+  round trip before it follows this end's WTR or DNR.
+
+Ends of older releases behave as their releases specify. None of them has
+``switch_kept``, so in the last case above a far end on Release 1.3, 1.2 or 1.1
+behaves as a Release 2.0 end does, and a far end on Release 2.0 differs from one
+on Release 2.1 in nothing else. A far end on Release 1.3, 1.2 or 1.1 can still
+move traffic on exercises, on Clears of FS or MS-P and on mode writes as well,
+in the cases that *Specification of lpc_top* lists for a Release 2.0 end
+(Release 2.0, Pairs of different releases). The model's runs of those pairs have
+not yet given a result. Change both ends of a protection group together.
+
+Top request and outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the local request's code is at least the far-end request's, the local
+request is the top request and is transmitted. Otherwise the far-end request is
+the top request, and the state word's ``request`` field holds its code. The end
+then transmits RR with the far-end requested signal when the far-end request is
+EXER, and NR with that signal for any other far-end request. A received RR takes
+part with the rank given under Far-end request, and at an end with
+``switch_kept`` a far NR with signal 1 can win where its code alone would not
+(Local request). Release 1.1 answered a far-end EXER with NR.
+
+The selector, the requested signal and the bridged signal all take the top
+request's signal. The bridge follows it in 1:1 and is permanent (1) in 1+1.
+
+Two ties are broken in favour of the far end, so that both ends select
+protection:
+
+* A far-end SD with signal 1 (working degraded at the far end) beats a local SD
+  with signal 0 (protection degraded here). Without this rule an end that sees
+  SD-W and an end that sees SD-P would each keep its own request, and in 1:1
+  each would bridge where the other does not select.
+* A far-end MS with signal 1 beats a local MS-W, so the MS-W end transmits NR
+  with signal 1 (Where requests meet gives the outcome). Only the MS-W end
+  yields. If the MS-P end yielded as well, both ends could yield at once, each
+  would then see NR and take its own MS again, and the pair could alternate
+  without settling. Release 1.1 keeps its own MS on this tie, so the one-sided
+  rule also settles a pair in which the far end runs Release 1.1.
+
+A far-end MS with signal 0 against a local MS-W is a plain tie. Each end keeps
+its own, and both select working.
+
+A manual switch of either kind is cancelled (``command`` becomes 0) at a visit at
+which a request above MS is the top request. Such a request is a local SF-P,
+SF-W, SD-W or SD-P that is effective, or a far-end SD, SF, FS, SF-P or LO from an
+active far end. The rule applies to the command as it stands after the visit's
+own command write, which covers a manual switch written at that visit (Where
+requests meet). The switch does not return when the higher request clears. Left
+stored, it would move traffic to the chosen path long after the command was
+overridden, and an MS-W, which ranks above WTR, would return traffic to a
+working path that has just recovered without the wait-to-restore time. Release
+1.1 kept a pre-empted manual switch stored and resumed it when the higher
+request cleared.
 
 Disable and enable
 ~~~~~~~~~~~~~~~~~~
@@ -521,11 +576,11 @@ blocks.
 * The reservation is armed at the first visit of index ``16 x (b - 1)`` after it
   was taken, where ``b`` is the owner's block. That is the next sweep, or the
   same sweep when ``b`` is 0.
-* While it is armed, the visits of block ``b - 1`` and of block ``b`` up to the
-  owner's visit (the armed window) hand over no update of another connection to
-  the map output register, and none to the holding register of the owner's
-  stream. These updates wait for their next visit, although the register may be
-  empty.
+* While it is armed, the visits of block ``b - 1`` after the arming visit and
+  those of block ``b`` up to the owner's visit (the armed window) hand over no
+  update of another connection to the map output register, and none to the
+  holding register of the owner's stream. These updates wait for their next
+  visit, although the register may be empty.
 * At the owner's next visit its updates are handed over where the registers are
   empty, and the reservation ends, also when an update of the owner still waits
   (for example while ``fr_tx_ready[k]`` is low). The owner cannot take it again
@@ -534,19 +589,31 @@ blocks.
 
 After the arming visit, neither the map output register nor the holding
 register of the owner's stream takes another connection's update, which leaves
-them 16 to 31 visits (32 to 61 cycles) to empty before the owner's visit. That
-is longer than a holding register takes to empty while ``fr_tx_ready[k]`` is
-high (about 20 cycles), and than the map output register takes while no swap's
-log copy runs. With ``fr_tx_ready[k]`` high, swaps acknowledged and no log copy
-in the window, the owner's updates are therefore handed over at its next visit.
+them 16 to 31 visits (32 to 61 cycles) to empty before the owner's visit. While
+``fr_tx_ready[k]`` is high, every visit 25 cycles or more after the visit that
+loads a holding register finds it empty. The inserter sees the update two cycles
+after that visit and takes it at most 21 cycles later, which is when the holding
+registers of all seven other lanes of the stream go first at one message every
+3 cycles. The lane sees the take two cycles after it. The map output
+register also empties within the window while no swap's log copy runs. With
+``fr_tx_ready[k]`` high, swaps acknowledged and no log copy in the window, the
+owner's updates are therefore handed over at its next visit.
 
 The reservation passes in visit order to the next connection of the lane whose
-update waits. Under the same conditions an update waits at most one sweep for
-each connection of its lane that takes the reservation before it, plus about
-two sweeps, and never more than 513 sweeps, however many updates wait. An
-update whose visit lies in another connection's armed window waits one sweep
-more, so in a burst of updates in one lane, such as hold-offs that expire at
-one tick, some updates wait two sweeps.
+update waits, so no connection takes it a second time ahead of one whose update
+waits. Under the same conditions an update that is not handed over at the visit
+that makes it is handed over at most ``n + 1`` sweeps after that visit, where
+``n`` is the number of connections of its lane that hold the reservation before
+its own connection takes it, the one that holds it at that visit included. Each
+of them keeps it from one of its visits to the next, which spans exactly one
+visit of the waiting connection, and the connection that takes it is served one
+sweep later. A later change that replaces the update does not restart the
+count. A lane has 511 other connections, so no update waits more than 512 sweeps
+(524,288 cycles), however many updates wait. An update whose visit lies in
+another connection's armed window waits for its next visit although the register
+may be empty. That sweep is part of the bound, because the window's owner holds
+the reservation and is counted in ``n``. In a burst of updates in one lane, such
+as hold-offs that expire at one tick, some updates therefore wait two sweeps.
 
 Register ring
 -------------
