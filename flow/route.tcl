@@ -226,10 +226,6 @@ for {set round 1} {$round <= $route(trunk_alone_rounds)} {incr round} {
     global_connect
     detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
 }
-set ruled {}
-foreach net [$block getNets] { if {[$net getNonDefaultRule] eq $rule} { lappend ruled $net } }
-puts "route: [dict size [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]] pins left with trunk stubs over $route(trunk_reach) um"
-
 # Repair the antenna violations that the detailed routes show and route again. Long east-west
 # wires on Metal5 over the macros reach gates whose lower layers the global routes did not
 # foresee. A net that the router leaves in a violation loses its wires, so that the next pass
@@ -252,6 +248,87 @@ for {set round 1} {($antennas > 0 || [llength $shorts]) && $round <= $route(repa
     set shorts [violating_nets $reports/7_route_drc.rpt]
     puts "route: repair round $round, $antennas antenna nets and [llength $shorts] nets in router violations left"
 }
+
+# The nets rerouted above for a violation can come back with a stub. Route again, on their own,
+# the trunk nets that a stub reaches and the nets that the router names in a violation, and repair
+# the antenna violations, until none is left. From the second round the cell at a stub moves as
+# well: beside the other cell on a net of two cells, such as the net from a delay buffer to its
+# leaf buffer, and under its trunk's drop on a net of more cells. A net of a clock port keeps its
+# stub at the port, which is the port's own pin access.
+set antennas [check_antennas -report_file $reports/7_route_antenna.rpt]
+for {set round 1} {$round <= $route(close_rounds)} {incr round} {
+    set ruled {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq $rule && ![llength [$net getBTerms]]} { lappend ruled $net }
+    }
+    set stubs [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]
+    set trunks [lsort -unique [lmap term [dict keys $stubs] { [$term getNet] getName }]]
+    set shorts [violating_nets $reports/7_route_drc.rpt]
+    puts "route: closing round $round, [llength $trunks] trunk nets with stubs over $route(trunk_reach) um,\
+        $antennas antenna nets, [llength $shorts] nets in router violations"
+    if {![llength $trunks] && $antennas == 0 && ![llength $shorts]} break
+    remove_fillers
+    if {$antennas > 0} { repair_antennas -ratio_margin $route(antenna_margin) }
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    global_route -start_incremental
+
+    # Move the cells at the stubs
+    set joined {}
+    set drops [dict create]
+    if {$round > 1} {
+        dict for {term boxes} $stubs {
+            set inst [$term getInst]
+            set others [lsearch -all -inline -not -exact [lmap pin [[$term getNet] getITerms] { $pin getInst }] $inst]
+            if {[llength $others] != 1} {
+                dict set drops $term $boxes
+                continue
+            }
+            if {[$inst isFixed] || $inst in $joined} continue
+            set other [lindex $others 0]
+            set box [$other getBBox]
+            $inst setOrient [$other getOrient]
+            $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth]}] [$box yMin]
+            lappend joined $inst
+        }
+        set aligned [trunk_align $drops $route(trunk_shift)]
+        set moved [concat $joined $aligned]
+        foreach inst $moved { $inst setPlacementStatus FIRM }
+        join_fences
+        detailed_placement
+        foreach inst $moved { $inst setPlacementStatus PLACED }
+        puts "route: closing round $round, [llength $joined] cells moved beside the other cell of their net,\
+            [llength $aligned] under their trunk's drop"
+    } else {
+        join_fences
+        detailed_placement
+    }
+
+    # Take the wires off the nets to route again
+    set names [concat $trunks $shorts]
+    foreach inst [$block getInsts] {
+        if {[$inst getLocation] eq [dict get $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+        }
+    }
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    filler_placement $route(fillers)
+    global_connect
+    detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+    set antennas [check_antennas -report_file $reports/7_route_antenna.rpt]
+}
+set ruled {}
+foreach net [$block getNets] { if {[$net getNonDefaultRule] eq $rule} { lappend ruled $net } }
+set stubs [trunk_stubs $ruled $trunk_layer_names $route(trunk_width) $route(trunk_reach)]
+set at_ports [llength [lsearch -all [lmap term [dict keys $stubs] { llength [[$term getNet] getBTerms] }] {[1-9]*}]]
+puts "route: [dict size $stubs] pins left with trunk stubs over $route(trunk_reach) um, $at_ports of them on clock port nets,\
+    $antennas antenna nets and [llength [violating_nets $reports/7_route_drc.rpt]] nets in router violations"
 
 write_db $results/7_route.odb
 write_def $results/7_route.def

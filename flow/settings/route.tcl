@@ -33,6 +33,9 @@ set route(trunk_alone_rounds) 3
 # Rounds of antenna repair and routing after the first detailed route
 set route(repair_rounds) 3
 
+# Closing rounds after the repair rounds, which look at trunk stubs and router violations together
+set route(close_rounds) 6
+
 # Filler cells; decap cells break the kit's Metal1 rules, so none are used
 set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
