@@ -3,12 +3,12 @@ Releases of lpc_top
 
 Every release is rebuilt and signed off from a clean checkout of its release
 commit with the command below, run in an empty folder with an empty ``build/``.
-Releases 2.0 and 2.1 are built from RTL. Releases 1.2 and 1.3 were made as ECOs on the routed database of the release
-before, and their commits hold the ECO scripts, patches and sign-off
-configurations that ``make signoff`` runs after rebuilding Release 1.1. The main
-line holds Release 2.1, which is not signed off, because two of its clock
-trunk nets miss the trunk rule; Release 2.0 stays the signed-off release. The views write the GDS with fixed time stamps from Release 1.2 on, so a
-rebuild of the same commit gives the same bytes.
+Releases 2.0 and 2.1 are built from RTL. Releases 1.2 and 1.3 were made as ECOs
+on the routed database of the release before, and their commits hold the ECO
+scripts, patches and sign-off configurations that ``make signoff`` runs after
+rebuilding Release 1.1. The main line holds Release 2.1. The views write the
+GDS with fixed time stamps from Release 1.2 on, so a rebuild of the same commit
+gives the same bytes.
 
 Rebuilding a release
 --------------------
@@ -16,10 +16,11 @@ Rebuilding a release
 =======  =======  ========================================  ==========================================
 Release  Commit   Command and what it signs off             Last run that did so
 =======  =======  ========================================  ==========================================
-2.1      a2982ad  ``make signoff``: the flow from RTL,      One ``make signoff`` on a clean clone of
-                  sign-off of ``signoff/lpc_top.toml``      a2982ad beside the locked folder; not
-                  and the project checks                    signed off, the trunk check fails on 2
-                                                            of 527 nets (``runs/release_2_1.rst``)
+2.1      aefecb6  ``make signoff``: the flow from RTL,      One ``make signoff`` on a clean clone of
+                  sign-off of ``signoff/lpc_top.toml``      aefecb6 beside the locked folder (107
+                  and the project checks                    minutes), SIGNOFF PASS, views GDS
+                                                            cc230e7d8d17c2df
+                                                            (``runs/release_2_1.rst``)
 2.0      4c96715  ``make signoff``: the flow from RTL,      One ``make signoff`` on a clean clone of
                   sign-off of ``signoff/lpc_top.toml``      4c96715 beside the locked folder (67
                   and the project checks                    minutes), SIGNOFF PASS, views GDS
@@ -46,6 +47,39 @@ Release  Commit   Command and what it signs off             Last run that did so
 A clone placed beside a locked folder also runs the lock check against it.
 The runs above were made in clones without one (1.1 and 1.2) or beside the
 locked folder of their time (1.3).
+
+Release 2.1
+-----------
+
+Release 2.1 of ``lpc_top`` is Release 2.0 with three rules mended
+(*Specification of lpc_top*, Release 2.1): the wait-to-restore and
+do-not-revert states survive a defect on working that clears at both ends at
+once, an update waiting for a lane output register leaves within a stated
+bound, and a message that could merge no longer waits behind another stream's
+message. It is built again from RTL with the footprint and pins of Release 2.0,
+whose LEF it replaces. ``ID`` reads 0x4C50_4305. **It is signed off.**
+
+========================  ==========================================================
+Field                     Value
+========================  ==========================================================
+Commit                    aefecb6, cloned into an empty folder beside the locked
+                          folder, with an empty ``build/``
+Command                   ``make signoff`` (107 minutes, with a CI run beside it)
+Verdict                   ``SIGNOFF PASS lpc_top: 30 passed; not applicable:
+                          frozen, rebuilt, levels, faults``
+Project checks            12 of 12, models 3 of 3, budget, floorplan 97 of 97; the
+                          judged layout did not change after its views
+LEF                       equal to Release 2.0's in size and every pin's layers and
+                          shapes (``make lef-compare``)
+Run record                ``runs/release_2_1.rst``
+Views GDS, SHA-256        cc230e7d8d17c2df
+========================  ==========================================================
+
+Open items: ``signoff/pending`` is empty. In the function (*Design review*):
+R5-3 and R5-4 stay open with their reasons, pairs with a far end on an older
+release still move traffic in the cases that the interface page lists, and
+mutants 14, 91, 93, 101 and 102 of sign-off's mutant run survived in the release
+run (README, State).
 
 Release 2.0
 -----------

@@ -63,6 +63,8 @@ d580bc5, final    final      0.163   0.000     0.066   none        0           n
 4c96715, signoff  final      0.182   0.000     0.042   none        0           1,436,580
 02eaa02, final    final      0.148   0.000     0.058   none        0           not reported
 a2982ad, record   final      0.177   0.000     0.050   none        0           1,458,475
+5f09f53, final    final      0.147   0.000     0.058   none        0           not reported
+aefecb6, signoff  final      0.177   0.000     0.050   none        0           1,458,475
 ================  =========  ======  ========  ======  ==========  ==========  ===============
 
 At placement the clocks are ideal and the wires estimated from placement. The
@@ -131,6 +133,9 @@ Records
   54cc421 to d580bc5 are the flow in the working build on the RTL of that
   commit's tree.
 - ``release_2_1.rst``: Release 2.1, from the flow trials of each form of the
-  changed RTL against the utilization band, through the trial sign-off runs,
-  to the whole ``make signoff`` of a2982ad. Row "02eaa02, final" is the flow in
-  the working build, and row "a2982ad, record" sign-off's record run on it.
+  changed RTL against the utilization band, through the trial sign-off runs and
+  the first whole ``make signoff`` of a2982ad, which was stopped and left a
+  trunk miss, to the closing rounds of the routing stage and the release run
+  of aefecb6. Row "02eaa02, final" is the flow in the working build, row
+  "a2982ad, record" sign-off's record run on it, and row "5f09f53, final" the
+  flow with the mended routing stage in the working build.

@@ -3,8 +3,9 @@ Release 2.1
 
 Runs of Release 2.1, in the order they were made: the flow trials on the
 changed RTL in the working build, the synthesis area of the rule's forms
-against the utilization band, the trial sign-off runs, and the whole ``make
-signoff`` of the release commit.
+against the utilization band, the trial sign-off runs, the first whole ``make
+signoff``, which was stopped, the mend of the routing stage for the trunk miss
+that it left, and the release run.
 
 Flow trials in the working build
 --------------------------------
@@ -92,14 +93,65 @@ upper levels start. The flow's mend for a stub on a net of two cells (moving
 the cell beside the other one) does not apply to them, and the timing ECO
 changed nothing on this layout, so the stubs come from the routing stage. The
 earlier layouts of this release's trials passed the check (0 of 477 nets on the
-first trial's layout). The miss stands in ``signoff/pending``; its mend is a
-change of the routing stage's trunk rounds, which was not made in this release
-because a new release run could not be made in the time left.
+first trial's layout). The miss stood in ``signoff/pending`` until the routing
+stage was mended (Closing rounds of the routing stage, below).
 
 The bad inputs of the trunk check had one line that counted the clk tree's
 failing nets as exactly the three planted ones, which is true only on a layout
 that passes; CI's project checks on bad inputs failed on it (a2982ad) while
 every planted net was found. The line now stops before the count (bc46bf7).
+
+Closing rounds of the routing stage
+-----------------------------------
+
+The stage's own stub finder, run on the ``7_route.odb`` of a2982ad, lists four
+pins: the two clock ports' own pin access and the two failing nets' pins
+(``clkbuf_3_4_0_clk/A`` and ``clkbuf_5_11_0_clk/A``). Its log shows that the
+rounds that route trunk nets alone had ended with none of the latter::
+
+    route: trunk alone round 3, 0 trunk nets with stubs over 2.0 um
+    route: 2 pins left with trunk stubs over 2.0 um
+    route: repair round 1, 0 antenna nets and 0 nets in router violations left
+
+The two pins counted there were the ports'. The repair round that followed
+destroyed the wires of the nets in the router's last 14 violations and routed
+again, and nothing looked at the trunks' pin access after it, so the stubs were
+made in that round. Whether the two nets were among the destroyed ones, or
+were moved by the router's own repair around them, was not read, since the next
+route overwrites the round's violation report.
+
+The routing stage now ends with closing rounds after the repair rounds (5f09f53).
+Each round finds the trunk nets without a clock port that a stub reaches, the
+nets in router violations and the antenna violations, and stops when there are
+none. Otherwise it repairs the antennas, routes those nets again with the nets
+of every cell that moved, and, from the second round, moves the cell at each
+stub: beside the other cell on a net of two cells, and under its trunk's drop
+on a net of more cells. Two forms were run on the working build of 02eaa02's
+RTL, each from the same tree database:
+
+==========================================  =====================================  ===============
+Form                                        Trunk nets with stubs, by round        Result
+==========================================  =====================================  ===============
+closing rounds in place of the alone and    7, 4, 7, 6 (cells moved in rounds 2,   stopped, not
+repair rounds                               3 and 4: 4, 7 and 9)                   converging
+closing rounds after the repair rounds      2, 2, 1, 0 (2 cells moved in round 2)  0 trunk nets
+==========================================  =====================================  ===============
+
+In the first form every round moved cells and routed again the nets of every
+cell that the legalizer then shifted, and the count did not fall; which nets
+the moves touched was not read. In the second form the existing rounds left
+only the two nets, and the closing rounds closed them::
+
+    route: closing round 4, 0 trunk nets with stubs over 2.0 um, 0 antenna nets, 0 nets in router violations
+    route: 2 pins left with trunk stubs over 2.0 um, 2 of them on clock port nets, 0 antenna nets and 0 nets in router violations
+
+The timing ECO again found nothing to repair (setup +0.147 ns, hold +0.058 ns
+on the extracted layout, against +0.148 and +0.058 for a2982ad), and the trunk
+check passed on both clocks (working build, DEF SHA-256 0e54157d7b3665f5)::
+
+    trunk: clock clk, 514 trunk nets checked, 0 failing, 0 shapes broken, 514 on a wire rule
+    trunk: clock ring_clk, 13 trunk nets checked, 0 failing, 0 shapes broken, 13 on a wire rule
+    trunk: PASS
 
 Release run, a2982ad
 --------------------
@@ -140,6 +192,41 @@ build); the sources list had passed lock, design, bench (16 of 16) and
 coverage (3 of 3) and was in its mutant run, and the benches list had passed
 ``make bench`` (41 minutes with its compile on the loaded machine) and was in
 the watches' bad inputs, when CI was stopped with the release run.
+
+Release run, aefecb6
+--------------------
+
+``make signoff`` on a clean clone of aefecb6 (the routing stage of 5f09f53 and
+the empty pending list) placed beside the locked folder, with an empty
+``build/``, took 107 minutes (6,391 s) with CI of the same commit beside it.
+Its flow wrote the same DEF as the working build and CI (SHA-256
+0e54157d7b3665f5), and the views GDS reads cc230e7d8d17c2df. The last lines::
+
+    SIGNOFF PASS lpc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: command exit 0, project checks exit 0, layout unchanged since the views exit 0
+    release run exit 0, 6391 s
+
+Sign-off's figures: setup +0.177 ns and hold +0.050 ns, 92.93 mW on the workload, IR drop 0.180 % on VDD
+and 0.153 % on VSS, DRC 0 (3 of 3, 33 minutes), LVS 10 of 10, 0 router
+violations, record 21 of 21 against the rows of a2982ad's layout, lines 100 %
+and branches 99.5 % covered, bench 16 of 16 (its runs 84 s in all). The mutant
+run caught 29 of 30 and 16 of 20 in control logic::
+
+    note: survivor 14 (all): rtl/lpc_clock_gate.sv:10: u_gate_apsi.scan_en inverted at pin SCE of u_gate_map.u_cell
+    note: survivor 91 (control): rtl/lpc_lane_events.sv:69: g_lane[1].u_lane.u_events.push_merge_only stuck at 0 in '~push_merge_only', ...
+    note: survivor 93 (control): rtl/lpc_lane_eval.sv:233: g_lane[1].u_lane.u_eval.old_word[51] stuck at 0 in '~old_word.fop_inv', ...
+    note: survivor 101 (control): rtl/lpc_ohx.sv:292: '... (push_stream == owed_stream) ...' stuck at 1 as the condition of 'owed <= 1'b0;', ...
+    note: survivor 102 (control): rtl/lpc_lane.sv:190: '(write_block == reservation_block) | (write_block == window_start)' stuck at 1 ...
+
+Survivors 91, 93, 101 and 102 lie in logic that Release 2.1 added. The project
+checks passed 12 of 12: utilization 62.98 % at synthesis, 65.6 % placed,
+66.6 % after the tree, 66.8 % final, densest region 60.5 %; insertion
+2.674 ns and skew 0.483 ns at the slow corner (0.288 typical, 0.212 fast);
+clock slew 0.341 ns; trunks 0 of 527 nets failing (514 clk, 13 ring_clk);
+idle 7.859 / 63.302 mW = 12.4 %; Liberty models 92 of 92 at each corner;
+budget rows 43.2 % and 42.8 % on the placed layout; floorplan 97 of 97. Its
+LEF, held to Release 2.0's rebuilt views (below) with ``make lef-compare``,
+passed with 479 pins and 813 shapes equal.
 
 LEF comparison with Release 2.0
 -------------------------------
