@@ -11,18 +11,24 @@ clock, time and test the block in the chip, and tells you which figures still
 come from a run before the final layout.
 
 Figures that depend on the final layout come from the release run of Release
-2.0, the one ``make signoff`` on a clean checkout that *Releases of lpc_top*
-names, and each is printed by the command that this page names. A figure from
-an earlier run names that run.
+2.1, the one ``make signoff`` on a clean clone of aefecb6 that *Releases of
+lpc_top* names, and each is printed by the command that this page names. A
+figure from an earlier run names that run.
 
 Release 2.1
 -----------
 
 Release 2.1 is Release 2.0 with three rules changed (*Specification of
-lpc_top*, Release 2.1). It is built but not signed off, because two of its
-clock trunk nets miss the trunk rule (*Releases of lpc_top*), so every figure
-on this page is Release 2.0's. For you as integrator:
+lpc_top*, Release 2.1). It is signed off, and the figures on this page come
+from its release run unless they name another run. For you as integrator:
 
+* The LEF is a drop-in for Release 2.0's. Its size and every pin's name,
+  direction, use, layer and shapes equal Release 2.0's (``make lef-compare`` on
+  the release run's LEF, against the LEF of Release 2.0's views rebuilt from
+  2ea84b5, with 479 pins and 813 shapes equal). The outline, macro places,
+  supply straps and pin plan do not change. The cells inside, the clock tree
+  and the obstructions of the routing are new, so use Release 2.1's GDS,
+  netlists, Liberty and SPEF together and none of Release 2.0's.
 * ``ID`` reads 0x4C50_4305. Software that checks the version must accept it.
 * Status reads return the state word as before. Bit 63 now holds ``switch_kept``
   and bit 3 the lane's reservation inside the block, but a status read returns
@@ -185,17 +191,18 @@ array of bumps. The array has a pitch of 200 µm, ``VDD`` and ``VSS`` alternate
 in a checkerboard, the outer bumps lie at least 100 µm inside the die, and each
 bump feeds the nearest TopMetal2 strap of its net. ``make power-sources`` writes
 these points from the final layout into ``signoff/lpc_top.sources.toml`` and
-prints how many bumps of each net it placed (63 of each for the release). The drop must stay under
-3 % on each rail at the workload's power, that is 32 mV at 1.08 V. The block is
-one level and was given the whole 3 %.
+prints how many bumps of each net it placed. The file is committed, and the
+release run's IR check read 63 bumps of each net from it. The drop must stay
+under 3 % on each rail at the workload's power, that is 32 mV at 1.08 V. The
+block is one level and was given the whole 3 %.
 
 =====================================  =====================  =======================================
 Figure                                 Value                  Run
 =====================================  =====================  =======================================
-Drop, worst rail                       0.175 % (2.09 mV),     ``make signoff`` of Release 2.0
-                                       ``VDD``                (4c96715)
-Power of the workload run, typical     91.72 mW               Same run
-Bumps of each net                      63                     ``make power-sources`` on that layout
+Drop, worst rail                       0.180 % (2.16 mV),     ``make signoff`` of Release 2.1
+                                       ``VDD``                (aefecb6)
+Power of the workload run, typical     92.93 mW               Same run
+Bumps of each net                      63                     Same run, its IR check
 =====================================  =====================  =======================================
 
 The figure holds only if your chip holds each of those bump points at the
@@ -227,7 +234,7 @@ core period, with no hold check.
 
 The insertion delay of each clock inside the block is in the timing models as
 their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the
-release, ``clk`` reads 1.902 to 2.779 ns in the slow model, within 0.4 % of the
+release, ``clk`` reads 1.874 to 2.762 ns in the slow model, within 0.3 % of the
 timer. Your
 tree must deliver ``clk`` at the block's pin early enough that your registers
 on the block's ports see the clock at the block's mean arrival, which the port
@@ -301,7 +308,7 @@ Inputs are timed with an ``sg13g2_buf_4`` driver, and outputs with a load of
 The Liberty models give each port's figures from the block's pins, with an
 ideal clock edge at the ``clk`` or ``ring_clk`` pin. Because the budgets count
 from the mean arrival inside the block, an input's hold figure is close to the
-clock's insertion delay and its setup figure is negative. Both are right once
+clock's insertion delay and its setup figure is small or negative. Both are right once
 your registers see the clock at that arrival. ``make check-views`` prints every
 figure that it measures. The table gives the largest of each kind over the
 ports that it measures, from the release run's models.
@@ -309,12 +316,12 @@ ports that it measures, from the release run's models.
 =============  ========  ==========================  ==========================  ======================
 Interface      Corner    Input setup, worst          Input hold, worst           Clock to output
 =============  ========  ==========================  ==========================  ======================
-Framers        slow      0.394 ns                    1.719 ns                    4.280 ns
-Framers        fast      0.065 ns                    0.722 ns                    1.683 ns
-Fabric         slow      -0.326 ns                   1.592 ns                    4.071 ns
-Fabric         fast      -0.243 ns                   0.629 ns                    1.572 ns
-Ring           slow      0.300 ns                    0.063 ns                    1.444 ns
-Ring           fast      0.091 ns                    0.051 ns                    0.581 ns
+Framers        slow      1.056 ns                    1.550 ns                    5.053 ns
+Framers        fast      0.330 ns                    0.586 ns                    1.890 ns
+Fabric         slow      0.032 ns                    1.475 ns                    4.170 ns
+Fabric         fast      -0.119 ns                   0.573 ns                    1.611 ns
+Ring           slow      0.327 ns                    0.263 ns                    1.726 ns
+Ring           fast      0.111 ns                    0.117 ns                    0.683 ns
 =============  ========  ==========================  ==========================  ======================
 
 Scan
@@ -332,7 +339,7 @@ period.
 ==========  ============  ========================  ===========================
 Chains      Clock         Ports                     Length (flops)
 ==========  ============  ========================  ===========================
-0 to 14     ``clk``       ``scan_in[14:0]``,        831 or 832 each, from the
+0 to 14     ``clk``       ``scan_in[14:0]``,        847 or 848 each, from the
                           ``scan_out[14:0]``        release's ``make check-scan``
 15          ``ring_clk``  ``scan_in[15]``,          212, same run
                           ``scan_out[15]``
@@ -399,11 +406,11 @@ stay within 0.007 ns. Setup at the fast corner has nanoseconds to spare.
 Net delays carry no derate in the models, since wires are not in a library
 view. Scaled delay tables also move the slews that the delay calculator finds
 on long wires, which makes the models read a little late on long paths. On the
-release's layout the models came within 0.5 % of the timer in every one of
-the 276 figures that ``make check-views`` compares (largest 0.019 ns, on the
-clock-to-output of ``fr_tx_valid[0]`` at the slow corner). The worst setup
-slack read 0.158 ns in the slow model's session against 0.164 ns in
-sign-off's timer. The models cover mode ``func``
+release's layout the models came within 0.7 % of the timer in every one of
+the 276 figures that ``make check-views`` compares (largest 0.033 ns, on the
+clock-to-output of ``fr_tx_valid[0]`` at the slow corner). Inside the
+block the slow model's session is pessimistic: its worst setup slack read
+0.108 ns against 0.177 ns in sign-off's timer. The models cover mode ``func``
 only and leave out the bounds on the crossings between ``clk`` and
 ``ring_clk`` and on the resets.
 
@@ -519,7 +526,9 @@ Open items
 ----------
 
 The release is signed off: ``signoff/pending`` is empty, and every project
-check passed in the release run. The items that Release 1.0 left open were
+check passed in the release run. In the function, R5-3 and R5-4 stay open
+(*Design review*), and five mutants of sign-off's mutant run survived
+the release run (*Releases of lpc_top*, Release 2.1). The items that Release 1.0 left open were
 closed by the changes in *Release 1.1* and ``runs/closure_misses.rst``: a diode
 at each SRAM address pin whose gate the macro's abstract puts on Metal3, the
 clock tree evened out after the build, the extractor's skid entries behind its

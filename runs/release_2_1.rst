@@ -226,7 +226,8 @@ clock slew 0.341 ns; trunks 0 of 527 nets failing (514 clk, 13 ring_clk);
 idle 7.859 / 63.302 mW = 12.4 %; Liberty models 92 of 92 at each corner;
 budget rows 43.2 % and 42.8 % on the placed layout; floorplan 97 of 97. Its
 LEF, held to Release 2.0's rebuilt views (below) with ``make lef-compare``,
-passed with 479 pins and 813 shapes equal.
+passed with 479 pins and 813 shapes equal (its LEF reads SHA-256
+833d8d8b73a1afeb).
 
 LEF comparison with Release 2.0
 -------------------------------
