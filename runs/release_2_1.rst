@@ -229,6 +229,14 @@ LEF, held to Release 2.0's rebuilt views (below) with ``make lef-compare``,
 passed with 479 pins and 813 shapes equal (its LEF reads SHA-256
 833d8d8b73a1afeb).
 
+CI of aefecb6 on a clean clone with an empty HOME, beside the release run,
+passed every step in 127 minutes (7,608 s). Its layouts list (flow, budget,
+early sign-off, floorplan, flow, LEF, model and project checks with their bad
+inputs, equivalence, views and idle power) took 27 minutes and wrote the same
+DEF; its sources list (sign-off's lock, design, bench, coverage and mutants,
+with the same five survivors) took 55 minutes, and the four steps of its benches list
+took 29 to 35 minutes each.
+
 LEF comparison with Release 2.0
 -------------------------------
 
