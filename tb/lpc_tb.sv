@@ -7579,6 +7579,88 @@ module lpc_tb;
     end
   endtask
 
+  // A full buffer of lane l and three streams that wait on it: a on stream 1 refused first,
+  // then one connection each on streams 2 and 3. One entry frees 20 indexes ahead of a's
+  // visit and the next 50 indexes after it, so a's message is evaluated at that visit only if
+  // the first free entry goes to a. The three messages come 2 cycles later in each round,
+  // which moves the turn of the streams that meets the free entry.
+  localparam int OWED_ROUNDS = 3;
+
+  function automatic void owed_connections(input int lane, output int a, output int fill[$],
+                                           output int others[$]);
+    a    = connection_at(150, lane);
+    fill = '{connection_at(130, lane)};
+    for (int j = 0; j < EVENT_DEPTH - 1; j++)
+      fill.push_back(connection_at(200 + 8 * j, lane));
+    others = '{connection_at(330, lane), connection_at(400, lane)};
+  endfunction
+
+  task automatic owed_round(input int lane, input longint a_departure, input int round);
+    int         a;
+    int         fill[$];
+    int         others[$];
+    longint     due;
+    int         count;
+    logic [3:0] code;
+    owed_connections(lane, a, fill, others);
+    due = a_departure;
+    while (due - 450 < cyc + 8)
+      due += SWEEP;
+    count = aps_count[a];
+    code  = round[0] ? REQ_SF : REQ_DNR;
+
+    // Fill first, then a, then the other two streams
+    foreach (fill[i])
+      send_message(fill[i], F_NONE, 1'b0, '0, due - 450);
+    send_message(a, round[0] ? F_SFW : F_NONE, 1'b0, '0, due - 200 + 2 * round);
+    foreach (others[i])
+      send_message(others[i], F_NONE, 1'b0, '0, due - 190 + 2 * round);
+    while (cyc < due + 64)
+      @(posedge clk);
+
+    if (aps_count[a] != count + 1 || aps_last[a][31:28] != code)
+      fail($sformatf("owed_entry: connection %0d sent %0d APS by cycle %0d, last %s, %s %s, round %0d",
+                     a, aps_count[a] - count, due + 64, aps_text(aps_last[a]),
+                     "expected one with", code_name(code), round));
+    else
+      note($sformatf("owed_entry: connection %0d sent %s at cycle %0d, visit due by %0d, round %0d",
+                     a, aps_text(aps_last[a]), aps_cycle[a], due, round));
+  endtask
+
+  // Only a is configured, because a message of a disabled connection takes an entry all the
+  // same, and each configuration costs a ring access
+  task automatic owed_entry(input int lanes[$]);
+    int     conns[$];
+    longint departure[$];
+    foreach (lanes[n]) begin
+      conns.push_back(connection_at(150, lanes[n]));
+      config_of[conns[n]] = config_data(1'b1, 1'b1, 1'b0, 0, 1);
+    end
+    configure_list(conns);
+
+    // a rests in SF 1, and its departures give the visits
+    foreach (lanes[n]) begin
+      int a;
+      int count;
+      a     = connection_at(150, lanes[n]);
+      count = aps_count[a];
+      send_message(a, F_SFW, 1'b0, '0);
+      wait_aps(a, count + 1, 2 * SWEEP);
+      departure.push_back(aps_cycle[a]);
+      if (aps_last[a][31:28] != REQ_SF)
+        fail($sformatf("owed_entry: connection %0d sent %s, expected SF 1", a,
+                       aps_text(aps_last[a])));
+    end
+
+    foreach (lanes[n]) begin
+      note($sformatf("owed_entry: %0d rounds of a full buffer in lane %0d, connection %0d refused first",
+                     OWED_ROUNDS, lanes[n], connection_at(150, lanes[n])));
+      for (int round = 0; round < OWED_ROUNDS; round++)
+        owed_round(lanes[n], departure[n], round);
+    end
+    wait_cycles(SWEEP);
+  endtask
+
   task automatic test_extractor();
     int     conns[$];
     int     checked[$];
@@ -7631,6 +7713,7 @@ module lpc_tb;
     wait_cycles(MAP_SETTLE);
     expect_outcome(x, sent(REQ_SD, 1'b1), "extract_sf");
     expect_outcome(follower, sent(REQ_NR, 1'b1), "extract_nr");
+    owed_entry('{1, 4});
     stop_keeper();
 
     // Status reads of a tenth of the fill, because each costs a ring access
@@ -7921,7 +8004,8 @@ module lpc_tb;
   // at rest (clears_, disable_), a FS and Clear at the follower of a WTR (r24_1_) and an
   // exercise stored during the crossing (r24_2_). In backpressure: the hand-over of APS
   // and map updates in a lane (aps_starve, map_starve, close_updates). In latency: messages
-  // that merge behind a full event buffer (extract_sf, extract_nr).
+  // that merge behind a full event buffer (extract_sf, extract_nr), and the entry owed to the
+  // first stream that a full buffer refuses (owed_entry).
   initial begin
     string name;
     int    seed;
