@@ -527,8 +527,8 @@ Open items
 
 The release is signed off: ``signoff/pending`` is empty, and every project
 check passed in the release run. In the function, R5-3 and R5-4 stay open
-(*Design review*), and five mutants of sign-off's mutant run survived
-the release run (*Releases of lpc_top*, Release 2.1). The items that Release 1.0 left open were
+(*Design review*), and three mutants of sign-off's mutant run survive
+(*Releases of lpc_top*, Release 2.1). The items that Release 1.0 left open were
 closed by the changes in *Release 1.1* and ``runs/closure_misses.rst``: a diode
 at each SRAM address pin whose gate the macro's abstract puts on Metal3, the
 clock tree evened out after the build, the extractor's skid entries behind its

@@ -79,7 +79,8 @@ Open items: ``signoff/pending`` is empty. In the function (*Design review*):
 R5-3 and R5-4 stay open with their reasons, pairs with a far end on an older
 release still move traffic in the cases that the interface page lists, and
 mutants 14, 91, 93, 101 and 102 of sign-off's mutant run survived in the release
-run (README, State).
+run. The bench gained ``owed_entry`` for 91 and 101 after it, and 93 and 102
+are equivalent by reading the RTL (README, State).
 
 Release 2.0
 -----------

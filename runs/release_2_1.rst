@@ -237,6 +237,27 @@ DEF; its sources list (sign-off's lock, design, bench, coverage and mutants,
 with the same five survivors) took 55 minutes, and the four steps of its benches list
 took 29 to 35 minutes each.
 
+Bench case for two surviving mutants
+------------------------------------
+
+Control mutants 91 (lane 1's ``push_merge_only`` ignored at ``push_ready``) and
+101 (lane 4's owed flag cleared at once) survived the release run, because no
+case filled a lane's event buffer while messages of other streams waited for
+it. The case ``owed_entry`` of the latency test (2caa56d) fills lane 1's and
+then lane 4's buffer, sends the message of a connection first and one each on
+two other streams 10 cycles later, and checks that the first connection's APS
+leaves at its next visit. ``make bench`` passed 12 of 12 on the RTL. With each
+mutant edited by hand into a scratch copy of the RTL and compiled at ``-O0``,
+the latency test failed::
+
+    ERROR [latency] cycle 313055: owed_entry: connection 1201 sent 0 APS by cycle 313055, last DNR type e req 1 br 1, expected one with SF, round 1
+    ERROR [latency] cycle 315103: owed_entry: connection 1204 sent 0 APS by cycle 315103, last DNR type e req 1 br 1, expected one with SF, round 1
+
+CI of 2caa56d then ran sign-off's mutant run with the new bench: 29 of 30 and
+18 of 20 in control logic, 91 and 101 caught by ``test=latency``, and survivors
+14, 93 and 102. Mutants 93 and 102 were judged equivalent by reading the RTL
+(the commit message of 2caa56d gives both arguments); no run checks them.
+
 LEF comparison with Release 2.0
 -------------------------------
 

@@ -30,7 +30,8 @@ commit aefecb6 ended in SIGNOFF PASS with all 12 project checks passing
 
 ## Targets and results
 
-The figures for Release 2.1 are from that release run. Its flow wrote the same
+The figures for Release 2.1 are from that release run, except where a row names
+another run. Its flow wrote the same
 DEF as the working build and CI of the same commit (SHA-256
 0e54157d7b3665f5). The figures for Release 2.0 are from its release run at
 4c96715.
@@ -61,7 +62,7 @@ DEF as the working build and CI of the same commit (SHA-256
 | Antennas | ratio 200 | 0 nets over | 0 | met |
 | Equivalence of the final netlist and the RTL | proved | equiv 6 of 6 | 6 of 6 | met |
 | Scan shift through every chain, four-state reset | pass | pass, pass | pass, pass | met |
-| Mutants and coverage | 85%, 70% control, 90% | 29 of 30, 16 of 20 control; 100% lines, 99.5% branches | 28 of 30, 20 of 20 control; 100% lines, 99.7% branches | met |
+| Mutants and coverage | 85%, 70% control, 90% | 29 of 30, 18 of 20 control (CI of 2caa56d, whose bench adds owed_entry; the release run read 16 of 20); 100% lines, 99.5% branches | 28 of 30, 20 of 20 control; 100% lines, 99.7% branches | met |
 | Liberty models against the timer | within 2% | 92 of 92 at each corner | 92 of 92 | met |
 
 ## Release 2.1 against Release 2.0
@@ -119,18 +120,25 @@ bound by the SRAM read capture.
 - **Utilization.** Utilization at synthesis is 62.98 %, inside the band of
   62 % plus or minus one point by 0.02 point. The next change of the RTL will
   need room found first (`runs/release_2_1.rst` has the synthesis trials).
-- **Mutants.** Five mutants of the release run's draw survived:
+- **Mutants.** The release run's mutant run left five survivors. The bench
+  case `owed_entry` (2caa56d) kills two of them, 91 and 101, the extractor's
+  owed-stream rule in lanes 1 and 4, and sign-off's mutant run in CI of that
+  commit caught both. Three survive:
   - 14: the scan enable inverted at the map's clock gate. It has survived every
     release's run.
-  - 91 and 101: the extractor's owed-stream rule in lanes 1 and 4.
   - 93: an invalid far APS not excluded from the crossing rule's far-end
-    activity, in lane 1.
-  - 102: the armed window's block compare in lane 4.
+    activity, in lane 1. Read from the RTL, it is equivalent: a word marked
+    invalid was written with no active far end, so it never holds the NR with
+    signal 1 that both users of the term need.
+  - 102: the armed window without its block compare, in lane 4. Read from the
+    RTL, it is equivalent: the reservation is armed only from the visit of index
+    16(b - 1) to the owner's visit, which all lie in blocks b - 1 and b.
 
-  The bench has no case that fails on 14, 91, 93, 101 or 102.
+  No run checks the two equivalence arguments.
 - **Left as it is.** The idle power and IR drop rest on the SRAM's typical view
-  and on an assumed bump array. The bench's runs take 84 s in all, over
-  sign-off's 40 s, which slows its gate-level and mutant runs.
+  and on an assumed bump array. The bench's runs took 84 s in all in the
+  release run and 64 s in CI of 2caa56d, over sign-off's 40 s, which slows its
+  gate-level and mutant runs.
 
 ## Using the repository
 
