@@ -31,9 +31,8 @@ commit aefecb6 ended in SIGNOFF PASS with all 12 project checks passing
 ## Targets and results
 
 The figures for Release 2.1 are from that release run, except where a row names
-another run. Its flow wrote the same
-DEF as the working build and CI of the same commit (SHA-256
-0e54157d7b3665f5). The figures for Release 2.0 are from its release run at
+another run. Its flow wrote the same DEF as the working build and CI of the
+same commit (SHA-256 0e54157d7b3665f5). The figures for Release 2.0 are from its release run at
 4c96715.
 
 | Target | Limit | Release 2.1 | Release 2.0 | State |
@@ -83,10 +82,11 @@ bound by the SRAM read capture.
 
 ## State
 
-- **Release 2.1** is signed off at aefecb6, and `doc/release.rst` gives the
-  command that rebuilds it and each earlier release from its own commit. The
-  ECO scripts and patches of Releases 1.2 and 1.3 are at their release commits
-  fa0cab6 and 9d67d71 and run there, outside this tree's build and CI.
+- **Release 2.1** is signed off at aefecb6. The commits after it change only
+  the bench and the documents. `doc/release.rst` gives the command that
+  rebuilds it and each earlier release from its own commit. The ECO scripts
+  and patches of Releases 1.2 and 1.3 are at their release commits fa0cab6
+  and 9d67d71 and run there, outside this tree's build and CI.
 - **Release 2.1's rules** (specification, Release 2.1, and the interface
   page) are as follows.
   - A bit `switch_kept` marks an end whose own SF-W or SD-W switch has gone on
