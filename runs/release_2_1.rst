@@ -255,7 +255,9 @@ the latency test failed::
 
 CI of 2caa56d then ran sign-off's mutant run with the new bench: 29 of 30 and
 18 of 20 in control logic, 91 and 101 caught by ``test=latency``, and survivors
-14, 93 and 102. Mutants 93 and 102 were judged equivalent by reading the RTL
+14, 93 and 102. That CI passed every step in 108 minutes (6,503 s), its
+benches list with this bench on Release 1.3's and Release 2.0's RTL among
+them. Mutants 93 and 102 were judged equivalent by reading the RTL
 (the commit message of 2caa56d gives both arguments); no run checks them.
 
 LEF comparison with Release 2.0
